@@ -1,0 +1,573 @@
+TXE interface
+=============
+
+The send engine takes work requests and gather entries from the host on the west edge, reads the payload from host memory over a DMA read port, and sends InfiniBand packets to the link layer on the east edge. Credit updates come back from the link receive side. Software configures the engine and reads its status over APB4 on the south edge.
+
+This document gives what is seen at the ports and in the registers. The header and CRC formats follow the InfiniBand Architecture Specification, Volume 1, chapters 7 (link layer) and 9 (transport layer). Section numbers below refer to that document.
+
+Clocks and resets
+-----------------
+
+Two clocks drive the engine. Every port except the APB port is synchronous to the rising edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1176 ps (850.3 MHz)
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous to both clocks
+   * - ``rst_active``
+     - out
+     - High while the core is in reset (registered on ``clk``)
+   * - ``pclk``
+     - in
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - APB reset, active low, asynchronous
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Hold it low in functional operation
+   * - ``scan_in[15:0]``
+     - in
+     - Scan chain inputs (15 chains on ``clk``, chain 15 on ``pclk``)
+   * - ``scan_out[15:0]``
+     - out
+     - Scan chain outputs
+
+``rst_n`` is synchronized by two flip-flops in the core domain and then registered once more. The output of that register is the core reset, and ``rst_active`` is that register. The core is therefore in reset in exactly the cycles in which ``rst_active`` is high. ``rst_active`` rises at the third rising edge of ``clk`` at which ``rst_n`` has been low, and falls at the third edge at which it has been high.
+
+``presetn`` is synchronized the same way in the ``pclk`` domain.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it must clear
+   * - ``rst_n``
+     - 80 ns (69 ``clk`` cycles, 8 ``pclk`` cycles)
+     - core pipelines and queues, and the APB handshake, whose ``pclk`` side must see the core reset through its synchronizer
+   * - ``presetn``
+     - 40 ns (4 ``pclk`` cycles)
+     - the APB slave, and the core side of the APB handshake, which sees the APB reset within 4 ``clk`` cycles
+
+The two resets can be applied alone or together, in any order and overlap.
+
+Behavior in reset
+~~~~~~~~~~~~~~~~~
+
+While ``rst_active`` is high:
+
+- ``wqe_ready``, ``dma_rsp_ready``, ``dma_req_valid`` and ``tx_valid`` are low, so no port accepts or offers a transfer.
+- ``fc_valid`` is ignored.
+- Every register, queue, slot and credit counter returns to its reset value. SRAM contents are kept but are not read or written.
+
+A core reset alone is a link-level event. The host DMA must discard every response that it still owes, and the link layer must drop a packet that has started without ``tx_eop`` and re-initialize flow control for every VL, because FCTBS and FCCL restart at zero. The first transfer on any port can be accepted in the first cycle after ``rst_active`` falls.
+
+An APB reset alone leaves the core running. The APB slave holds ``pready``, ``pslverr`` and ``prdata`` low while ``presetn`` is low. An APB transfer that was in progress is abandoned. A write that was in progress may or may not take effect. An access whose setup phase is in the first ``pclk`` cycle after ``presetn`` rises is served normally.
+
+APB accesses while the core is in reset complete with ``pslverr`` high and ``prdata`` zero, and change nothing. This holds for every access whose setup phase starts while ``rst_active`` is high and at least 3 ``pclk`` cycles after it rose. An access that starts at least 3 ``pclk`` cycles after ``rst_active`` falls is served normally. An access that starts inside either 3-cycle window, or that is in progress when ``rst_n`` falls, completes within 8 ``pclk`` cycles of the window with one of the two outcomes.
+
+Ports
+-----
+
+Every valid/ready port follows the same rules. A transfer takes place at a rising edge of ``clk`` at which valid and ready are both high. Once an output valid is high, it stays high and its data stays unchanged until the transfer. Ready may change in any cycle. Every port is registered at the block edge.
+
+West: work requests
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``wqe_valid``
+     - in
+     - A work-request word is offered
+   * - ``wqe_ready``
+     - out
+     - The engine accepts it
+   * - ``wqe_data[255:0]``
+     - in
+     - The word, one of the kinds below
+
+Bits 3 to 0 of every word give its kind. A word of another kind is consumed, counted in ``ERRORS`` with error code 1, and has no other effect.
+
+Gather write (kind 1) stores one gather entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - 1
+   * - 17:8
+     - gather index, 0 to 1023
+   * - 191:128
+     - entry bits 63:0, the host address of the data
+   * - 223:192
+     - entry bits 95:64, the length in bytes
+   * - 255:224
+     - entry bits 127:96, stored and readable, not used by the engine
+
+Send (kind 2) starts one SEND message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - 2
+   * - 4
+     - solicited event: sets BTH.SE in the last packet of the message
+   * - 15:8
+     - QP number, 0 to 255
+   * - 63:32
+     - message length in bytes, 0 to 2\ :sup:`31`
+   * - 73:64
+     - index of the first gather entry
+   * - 84:80
+     - number of gather entries, 0 to 16
+
+Other bits are ignored. The message takes its gather entries from consecutive indices, modulo 1024, starting at the first. An entry of length zero is skipped.
+
+The words form one in-order stream. A gather write lands in the gather list before any later word is acted on, so a send always sees the gather entries written ahead of it.
+
+A send is refused, consumed and counted in ``ERRORS`` when its QP context is not valid (code 2), when its address vector names VL 8 to 14 (code 3), or when it names more than 16 gather entries (code 4). A refused send sends nothing.
+
+A send that is accepted waits at the port (``wqe_ready`` low, and every later word waits behind it) while any of these holds:
+
+- ``CONTROL.ENABLE`` is 0.
+- A slot still holds an earlier message of the same QP.
+- Its VL is a data VL and holds ``SLOT_CAP`` slots already. Each such cycle increments ``CAP_STALLS`` of that VL.
+- No slot is free for it. One slot is kept for VL15, so data VLs together hold at most ``SLOTS`` minus 1 slots.
+
+Gather writes also wait behind a waiting send, because the stream is in order. This is a limit of the interface: a VL without credit that reaches its cap holds the port until its packets leave.
+
+West: DMA read requests
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``dma_req_valid``
+     - out
+     - A read request is offered
+   * - ``dma_req_ready``
+     - in
+     - The host DMA accepts it
+   * - ``dma_req_addr[63:0]``
+     - out
+     - Host byte address
+   * - ``dma_req_len[12:0]``
+     - out
+     - Length in bytes, 1 to 4096
+
+The engine reads a packet's payload only after the packet is granted. Its payload is split into one read for each piece that lies in one gather entry, in order. A read never crosses a gather entry or a packet.
+
+West: payload
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``dma_rsp_valid``
+     - in
+     - A payload beat is offered
+   * - ``dma_rsp_ready``
+     - out
+     - The engine accepts it
+   * - ``dma_rsp_data[511:0]``
+     - in
+     - 64 bytes, the byte at the lowest address in bits 7:0
+
+The host DMA returns the data of every read in request order, in ceil(length / 64) beats. Each read starts in a new beat at bits 7:0. Bytes past the length in the last beat are ignored. Staging space is reserved for every beat before its read is issued, so ``dma_rsp_ready`` is high in every cycle in which the core is not in reset.
+
+East: packets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``tx_valid``
+     - out
+     - A packet beat is offered
+   * - ``tx_ready``
+     - in
+     - The link layer accepts it
+   * - ``tx_data[511:0]``
+     - out
+     - 64 bytes of the packet, byte 64k + i of the packet in bits 8i+7:8i of beat k
+   * - ``tx_sop``
+     - out
+     - First beat of a packet
+   * - ``tx_eop``
+     - out
+     - Last beat of a packet
+   * - ``tx_byte_valid[63:0]``
+     - out
+     - Bit i is high when byte i of the beat belongs to the packet. All ones except on the last beat, where bytes 0 to n-1 are valid
+
+A packet starts with ``tx_sop`` and ends with ``tx_eop``. A packet of one beat has both. Packets follow each other with no gap when the link layer is ready.
+
+East: credit updates
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``fc_valid``
+     - in
+     - An update is present in this cycle. It has no ready
+   * - ``fc_vl[3:0]``
+     - in
+     - The VL
+   * - ``fc_fccl[11:0]``
+     - in
+     - The new flow-control credit limit (FCCL) of that VL
+
+An update sets FCCL of VL 0 to 7 to ``fc_fccl``. Updates for VL 8 to 15 are ignored, and so are updates while the core is in reset. A grant of the same VL in the same cycle sees the old FCCL.
+
+South: APB
+~~~~~~~~~~
+
+The APB4 slave runs on ``pclk`` and is reset by ``presetn``. Its ports are ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``, ``pstrb[3:0]``, ``pprot[2:0]`` (in) and ``prdata[31:0]``, ``pready``, ``pslverr`` (out). Every access inserts wait states while the request crosses to the core and the response comes back, typically 4 to 8 ``pclk`` cycles. ``pstrb`` selects the bytes written. ``pprot`` is ignored.
+
+Packets
+-------
+
+The engine sends SEND packets of the RC and UC transports: FIRST, MIDDLE, LAST and ONLY. A packet is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bytes
+   * - LRH (section 7.7)
+     - 8
+   * - GRH (section 8.3), when the address vector asks for it
+     - 40
+   * - BTH (section 9.2)
+     - 12
+   * - payload
+     - 0 to MTU
+   * - pad, zeros
+     - 0 to 3, to a multiple of 4
+   * - ICRC (section 7.8.1)
+     - 4
+   * - VCRC (section 7.8.2)
+     - 2
+
+Header fields are sent most significant byte first.
+
+Segmentation
+~~~~~~~~~~~~
+
+A message of length L with the QP's MTU (256, 512, 1024, 2048 or 4096 bytes) is sent as ceil(L / MTU) packets, or one packet when L is 0. Each packet carries MTU bytes except the last, which carries the rest. The opcode is ONLY for a single packet, otherwise FIRST, MIDDLE and LAST. The first packet takes the PSN stored in the QP context, each further packet the next PSN modulo 2\ :sup:`24`, and the PSN after the last packet is written back to the context when the message's last header is formed.
+
+Header fields
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - LRH.VL
+     - address vector VL
+   * - LRH.LVer
+     - 0
+   * - LRH.SL
+     - address vector SL
+   * - LRH.LNH
+     - 3 (GRH follows) or 2 (BTH follows)
+   * - LRH.DLID
+     - address vector DLID
+   * - LRH.PktLen
+     - (header + payload + pad + 4) / 4, in words from LRH through ICRC
+   * - LRH.SLID
+     - ``PORT_LID``
+   * - GRH.IPVer, TClass, FlowLabel
+     - 6, address vector traffic class, address vector flow label
+   * - GRH.PayLen
+     - 12 + payload + pad + 4, in bytes from BTH through ICRC
+   * - GRH.NxtHdr, HopLmt
+     - 0x1B, address vector hop limit
+   * - GRH.SGID, DGID
+     - ``SGID0`` to ``SGID3``, address vector DGID
+   * - BTH.OpCode
+     - RC: 0x00 FIRST, 0x01 MIDDLE, 0x02 LAST, 0x04 ONLY. UC: 0x20, 0x21, 0x22, 0x24
+   * - BTH.SE
+     - solicited event of the send, in LAST and ONLY packets, else 0
+   * - BTH.M
+     - QP context migrated bit
+   * - BTH.PadCnt
+     - pad bytes
+   * - BTH.TVer
+     - 0
+   * - BTH.P_Key
+     - QP context P_Key
+   * - BTH.Resv8a
+     - 0
+   * - BTH.DestQP
+     - QP context destination QP
+   * - BTH.A
+     - 1 in LAST and ONLY packets of RC, else 0
+   * - BTH.PSN
+     - as above
+
+Reserved bits are zero.
+
+CRCs
+~~~~
+
+The ICRC is the CRC-32 of Ethernet (polynomial 0x04C11DB7, bits reflected, initial value all ones, final inversion, as computed by zlib's ``crc32``). It covers the packet from the first byte of LRH through the pad, with the variant fields set to ones: LRH.VL (the high four bits of byte 0), GRH.TClass, GRH.FlowLabel and GRH.HopLmt (GRH bytes 0 to 3 except the IPVer nibble, and byte 7), and BTH.Resv8a (BTH byte 4). The four ICRC bytes are sent least significant byte first.
+
+The VCRC is a CRC-16 with polynomial 0x100B, bits reflected, initial value 0xFFFF and final inversion. It covers the packet from the first byte of LRH through the ICRC, with no field masked. The two VCRC bytes are sent least significant byte first.
+
+Flow control and VL arbitration
+-------------------------------
+
+Credits
+~~~~~~~
+
+Each data VL 0 to 7 has a 12-bit count of total blocks sent (FCTBS) and a 12-bit credit limit (FCCL), both zero after reset (section 7.9.4). A packet occupies ceil(bytes / 64) blocks, counting every byte from LRH through VCRC. A packet of a data VL may be granted only when (FCCL - (FCTBS + blocks)) modulo 4096 is at most 2048. The grant adds its blocks to FCTBS, modulo 4096, within two cycles. VL15 has no credit check.
+
+Arbitration
+~~~~~~~~~~~
+
+Packets of one VL leave in the order in which they were queued. The arbiter picks the VL of the next packet as in section 7.6.9:
+
+1. A queued VL15 packet goes first.
+2. Otherwise a data VL packet that has credit is chosen from the high-priority table or the low-priority table. Each table has 16 entries of a VL and a weight in units of 64 bytes. Entries of weight 0 are skipped.
+3. Within a table, the current entry keeps the grant while its VL has a packet with credit and its remaining weight is above zero. Each grant subtracts the packet's blocks from the remaining weight, down to zero. Otherwise the next entry in table order whose VL has a packet with credit becomes current, with its full weight.
+4. The high-priority table goes first. When a low-priority packet with credit is waiting, the high-priority table may send at most ``HIGH_LIMIT`` times 4096 bytes before one low-priority packet is sent (at least one high-priority packet when ``HIGH_LIMIT`` is 0, and no limit when it is 255).
+
+A VL that appears in neither table is never sent. The arbiter grants at most one packet every two cycles.
+
+Ordering and shared resources
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where requests meet
+     - Outcome
+   * - Two messages of one QP
+     - All packets of the first leave before any of the second. The second starts only when the first's slot is released.
+   * - Messages of different QPs on one VL
+     - Packets leave in the order of their descriptors, and descriptors of messages in different slots interleave round-robin.
+   * - Packets on different VLs
+     - The order follows the arbitration above and the credits, and is not otherwise fixed.
+   * - Gather write and a later send that uses the entry
+     - The send sees the new entry.
+   * - Gather write and APB write to one gather entry
+     - The order is free: the entry holds whichever lands last.
+   * - APB access and the scheduler on one SRAM
+     - The scheduler goes first, but an APB access waits no more than 8 ``clk`` cycles for the SRAM.
+   * - APB write to the QP context of a QP that holds a slot
+     - Completes with ``pslverr`` and changes nothing.
+   * - APB write to an address vector or gather entry in use
+     - Takes effect. A message in progress keeps the header fields that it read at its start, and reads gather entries as it goes.
+   * - Message longer than its gather entries
+     - The bytes past the last entry are sent as zeros, and ``ERRORS`` counts the message once with code 5. No port is held.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. A read of an unmapped address returns zero with ``pslverr``. A write to a read-only or unmapped address changes nothing and completes with ``pslverr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x54584501
+     - identification
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``: sends are accepted from the work-request port
+   * - 0x008
+     - ``SLOTS``
+     - RO
+     - ``SLOTS``
+     - bits 4:0 number of slots, bits 12:8 slots in use
+   * - 0x00C
+     - ``SLOT_CAP``
+     - RW
+     - ``SLOTS``/2
+     - bits 4:0 most slots that one data VL may hold
+   * - 0x010
+     - ``PORT_LID``
+     - RW
+     - 0
+     - bits 15:0 source LID
+   * - 0x014
+     - ``HIGH_LIMIT``
+     - RW
+     - 0
+     - bits 7:0 limit of high priority
+   * - 0x020 to 0x02C
+     - ``SGID0`` to ``SGID3``
+     - RW
+     - 0
+     - source GID, ``SGID0`` bits 31:24 are GID byte 0 (sent first)
+   * - 0x040 + 4n
+     - ``VLARB_HIGH[n]``, n = 0 to 15
+     - RW
+     - 0
+     - bits 3:0 VL, bits 15:8 weight
+   * - 0x080 + 4n
+     - ``VLARB_LOW[n]``, n = 0 to 15
+     - RW
+     - VL n, weight 64 for n below 8; 0 otherwise
+     - bits 3:0 VL, bits 15:8 weight
+   * - 0x100 + 4v
+     - ``CREDIT[v]``, v = 0 to 7
+     - RO
+     - 0
+     - bits 11:0 FCTBS, bits 27:16 FCCL
+   * - 0x120 + 4v
+     - ``CAP_STALLS[v]``, v = 0 to 7
+     - RO
+     - 0
+     - cycles in which a send waited at the port for the slot cap of VL v
+   * - 0x140
+     - ``PACKETS``
+     - RO
+     - 0
+     - packets sent
+   * - 0x144
+     - ``ERRORS``
+     - RO
+     - 0
+     - refused sends and short gather lists
+   * - 0x148
+     - ``ERROR_INFO``
+     - RO
+     - 0
+     - bits 3:0 code of the last error, bits 15:8 its QP number
+   * - 0x200
+     - ``MEM_ADDRESS``
+     - RW
+     - 0
+     - bits 9:0 entry index, bits 13:12 table: 0 QP context, 1 address vector, 2 gather list
+   * - 0x204
+     - ``MEM_COMMAND``
+     - WO
+     - 0
+     - write 1 to read the entry into ``MEM_DATA``, 2 to write ``MEM_DATA`` to it
+   * - 0x220 + 4n
+     - ``MEM_DATA[n]``, n = 0 to 7
+     - RW
+     - 0
+     - entry bits 32n+31:32n
+
+Counters are 32 bits wide and wrap. A write to ``MEM_COMMAND`` completes when the SRAM access is done. It completes with ``pslverr``, and nothing is written, for table 3, for any other command value, and for a write to the QP context of a QP that holds a slot. QP context and address vector entries use index bits 7:0. Gather entries use ``MEM_DATA0`` to ``MEM_DATA3``.
+
+Tables
+~~~~~~
+
+QP send context, 256 bits for each QP:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 1
+     - transport: 0 RC, 1 UC
+   * - 2
+     - migrated (BTH.M)
+   * - 6:4
+     - MTU: 1 = 256, 2 = 512, 3 = 1024, 4 = 2048, 5 = 4096 bytes. Other values are taken as 4096
+   * - 31:8
+     - destination QP
+   * - 47:32
+     - P_Key
+   * - 87:64
+     - next PSN, written back at the end of every message
+
+Address vector, 256 bits for each QP:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - DLID
+   * - 19:16
+     - SL
+   * - 23:20
+     - VL: 0 to 7, or 15
+   * - 24
+     - GRH present
+   * - 39:32
+     - traffic class
+   * - 59:40
+     - flow label
+   * - 71:64
+     - hop limit
+   * - 255:128
+     - DGID, bits 255:248 are GID byte 0 (sent first)
+
+Gather entry, 128 bits: address in bits 63:0, length in bytes in bits 95:64, bits 127:96 unused.
+
+All other bits are stored and read back, and have no effect.
+
+Performance
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Payload rate
+     - one 64-byte beat per cycle, sustained, for payloads whose gather entries are multiples of 64 bytes except the last of each packet
+   * - 4 KB-MTU packet with GRH (4162 bytes, 66 beats)
+     - one every 66 cycles, back to back
+   * - Latency
+     - at most 12 cycles, from the edge at which a payload beat is accepted on ``dma_rsp`` to the edge at which the last packet beat that carries any of its bytes is accepted on ``tx``, with no other traffic and ``tx_ready`` high
+   * - Packet start
+     - at most one packet every two cycles
+   * - DMA latency covered at full rate
+     - about 60 cycles, with the 128-beat staging buffer
+
+Each extra partial beat of a gather entry costs one input cycle.
