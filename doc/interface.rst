@@ -36,7 +36,7 @@ Two clocks drive the engine. Every port except the APB port is synchronous to th
      - Scan shift enable. Hold it low in functional operation
    * - ``scan_in[15:0]``
      - in
-     - Scan chain inputs (15 chains on ``clk``, chain 15 on ``pclk``)
+     - Scan chain inputs (chains 0 to 14 on ``clk``, chain 15 on ``pclk``)
    * - ``scan_out[15:0]``
      - out
      - Scan chain outputs
@@ -73,6 +73,12 @@ While ``rst_active`` is high:
 - Every register, queue, slot and credit counter returns to its reset value. SRAM contents are kept but are not read or written.
 
 A core reset alone is a link-level event. The host DMA must discard every response that it still owes, and the link layer must drop a packet that has started without ``tx_eop`` and re-initialize flow control for every VL, because FCTBS and FCCL restart at zero. The first transfer on any port can be accepted in the first cycle after ``rst_active`` falls.
+
+The re-initialization must meet three rules, or the partner's buffer can overrun or a VL can stall:
+
+- The partner sets its count of received blocks (ABR) of every VL to zero, in order behind every packet that was on the wire before the reset.
+- No credit update that the partner computed before that point reaches ``fc_*`` after the reset.
+- Updates are repeated, as the periodic flow control packets are, because an update presented while ``rst_active`` is high is lost. After ``rst_active`` falls, FCCL of every VL stays zero until the next update.
 
 An APB reset alone leaves the core running. The APB slave holds ``pready``, ``pslverr`` and ``prdata`` low while ``presetn`` is low. An APB transfer that was in progress is abandoned. A write that was in progress may or may not take effect. An access whose setup phase is in the first ``pclk`` cycle after ``presetn`` rises is served normally.
 
@@ -156,6 +162,8 @@ A send that is accepted waits at the port (``wqe_ready`` low, and every later wo
 - No slot is free for it. One slot is kept for VL15, so data VLs together hold at most ``SLOTS`` minus 1 slots.
 
 Gather writes also wait behind a waiting send, because the stream is in order. This is a limit of the interface: a VL without credit that reaches its cap holds the port until its packets leave.
+
+The cap keeps slots free for the other data VLs while k VLs have no credit only when k times ``SLOT_CAP`` is at most ``SLOTS`` minus 2. At the reset value this holds for one VL. With 8 slots, two VLs without credit can hold 4 and 3 slots, every data slot, and a send for a third VL then waits for a free slot. Set ``SLOT_CAP`` to 3 or less to cover two such VLs.
 
 West: DMA read requests
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,6 +260,8 @@ East: credit updates
      - The new flow-control credit limit (FCCL) of that VL
 
 An update sets FCCL of VL 0 to 7 to ``fc_fccl``. Updates for VL 8 to 15 are ignored, and so are updates while the core is in reset. A grant of the same VL in the same cycle sees the old FCCL.
+
+The partner must advertise at most 2048 blocks beyond its ABR (section 7.9.4). The credit check below is exact only under that bound.
 
 South: APB
 ~~~~~~~~~~
@@ -564,7 +574,7 @@ Performance
    * - 4 KB-MTU packet with GRH (4162 bytes, 66 beats)
      - one every 66 cycles, back to back
    * - Latency
-     - at most 12 cycles, from the edge at which a payload beat is accepted on ``dma_rsp`` to the edge at which the last packet beat that carries any of its bytes is accepted on ``tx``, with no other traffic and ``tx_ready`` high
+     - at most 12 cycles, from the edge at which a payload beat is accepted on ``dma_rsp`` to the edge at which the last packet beat that carries any of its bytes is accepted on ``tx``, with no other traffic and ``tx_ready`` high. For the last payload beat of a packet that beat is the one that carries the VCRC
    * - Packet start
      - at most one packet every two cycles
    * - DMA latency covered at full rate

@@ -44,4 +44,12 @@ package txe_pkg;
     logic [7:0] weight;
   } arb_entry_t;
 
+  // One queued packet, from the scheduler through a VL queue to the fetch unit
+  typedef struct packed {
+    logic [7:0]  qp;
+    logic [9:0]  gather_index;
+    logic [4:0]  gather_count;
+    packet_t     packet;
+  } descriptor_t;
+
 endpackage

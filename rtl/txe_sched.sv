@@ -1,0 +1,811 @@
+// Send scheduler
+
+module txe_sched
+  import txe_pkg::*;
+#(
+  parameter int SLOTS = 8
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+
+  input  logic                 request_word_valid,
+  output logic                 request_word_ready,
+  input  logic [255:0]         request_word,
+
+  input  logic                 enable,
+  input  logic [4:0]           slot_cap,
+  output logic [4:0]           slots_in_use,
+  output logic [7:0]           cap_stall,
+  output logic                 error_valid,
+  output logic [3:0]           error_code,
+  output logic [7:0]           error_qp,
+
+  input  logic                 mem_request,
+  input  logic                 mem_write,
+  input  logic [1:0]           mem_table,
+  input  logic [9:0]           mem_index,
+  input  logic [255:0]         mem_write_data,
+  output logic                 mem_done,
+  output logic                 mem_error,
+  output logic [255:0]         mem_read_data,
+
+  output logic                 gather_store_valid,
+  input  logic                 gather_store_ready,
+  output logic [9:0]           gather_store_index,
+  output logic [127:0]         gather_store_data,
+  output logic                 gather_access_request,
+  output logic                 gather_access_write,
+  output logic [9:0]           gather_access_index,
+  output logic [127:0]         gather_access_write_data,
+  input  logic                 gather_access_done,
+  input  logic [127:0]         gather_access_read_data,
+  input  logic                 short_error_valid,
+  input  logic [7:0]           short_error_qp,
+
+  input  logic [8:0]           queue_space,
+  output logic                 enqueue_valid,
+  output logic [3:0]           enqueue_vl,
+  output logic [6:0]           enqueue_blocks,
+  output descriptor_t          enqueue_descriptor,
+
+  output slot_context_t        slot_context [SLOTS],
+  input  logic                 header_done,
+  input  logic [SLOT_BITS-1:0] header_done_slot,
+  input  logic                 header_done_last
+);
+
+  localparam logic [3:0] KIND_GATHER = 4'd1;
+  localparam logic [3:0] KIND_SEND = 4'd2;
+
+  localparam logic [3:0] ERROR_KIND = 4'd1;
+  localparam logic [3:0] ERROR_CONTEXT = 4'd2;
+  localparam logic [3:0] ERROR_VL = 4'd3;
+  localparam logic [3:0] ERROR_ENTRIES = 4'd4;
+  localparam logic [3:0] ERROR_SHORT = 4'd5;
+
+  localparam int APB_FORCE_WAIT = 6;
+  localparam int INDEX_BITS = $clog2(SLOTS);
+
+  // Slot state
+  logic                 slot_active [SLOTS];
+  logic                 slot_releasing [SLOTS];
+  logic                 slot_segmenting [SLOTS];
+  logic                 slot_first [SLOTS];
+  logic [7:0]           slot_qp [SLOTS];
+  logic                 slot_solicited [SLOTS];
+  logic [9:0]           slot_gather_index [SLOTS];
+  logic [4:0]           slot_gather_count [SLOTS];
+  logic [23:0]          slot_packets_left [SLOTS];
+  logic                 slot_final [SLOTS];
+  logic [12:0]          slot_last_payload [SLOTS];
+  logic [6:0]           slot_last_blocks [SLOTS];
+  logic [2:0]           slot_mtu [SLOTS];
+  logic [23:0]          slot_psn [SLOTS];
+  slot_context_t        slot_fields [SLOTS];
+
+  logic [4:0]           vl_slots [DATA_VLS];
+  logic [4:0]           data_slots;
+
+  // Work-request word fields
+  logic [3:0]   word_kind;
+  logic         word_solicited;
+  logic [7:0]   word_qp;
+  logic [31:0]  word_length;
+  logic [9:0]   word_gather_index;
+  logic [4:0]   word_gather_count;
+  logic         word_is_send;
+  logic         word_is_gather;
+
+  assign word_kind = request_word[3:0];
+  assign word_solicited = request_word[4];
+  assign word_qp = request_word[15:8];
+  assign word_length = request_word[63:32];
+  assign word_gather_index = request_word[73:64];
+  assign word_gather_count = request_word[84:80];
+  assign word_is_send = request_word_valid & (word_kind == KIND_SEND);
+  assign word_is_gather = request_word_valid & (word_kind == KIND_GATHER);
+
+  // Context SRAMs
+  logic         qpc0_enable;
+  logic         qpc0_write;
+  logic [7:0]   qpc0_address;
+  logic [127:0] qpc0_write_data;
+  logic [127:0] qpc0_read_data;
+  logic         qpc1_enable;
+  logic [127:0] qpc1_read_data;
+  logic         av_enable;
+  logic         av_write;
+  logic [7:0]   av_address;
+  logic [127:0] av0_read_data;
+  logic [127:0] av1_read_data;
+
+  txe_sram_sp256x128 u_qpc_mem0 (
+    .clk        (clk),
+    .enable     (qpc0_enable),
+    .write      (qpc0_write),
+    .address    (qpc0_address),
+    .write_data (qpc0_write_data),
+    .read_data  (qpc0_read_data)
+  );
+
+  txe_sram_sp256x128 u_qpc_mem1 (
+    .clk        (clk),
+    .enable     (qpc1_enable),
+    .write      (mem_write),
+    .address    (mem_index[7:0]),
+    .write_data (mem_write_data[255:128]),
+    .read_data  (qpc1_read_data)
+  );
+
+  txe_sram_sp256x128 u_av_mem0 (
+    .clk        (clk),
+    .enable     (av_enable),
+    .write      (av_write),
+    .address    (av_address),
+    .write_data (mem_write_data[127:0]),
+    .read_data  (av0_read_data)
+  );
+
+  txe_sram_sp256x128 u_av_mem1 (
+    .clk        (clk),
+    .enable     (av_enable),
+    .write      (av_write),
+    .address    (av_address),
+    .write_data (mem_write_data[255:128]),
+    .read_data  (av1_read_data)
+  );
+
+  // Indirect access from the registers
+  logic       access_busy;
+  logic       access_pending;
+  logic       access_context;
+  logic       access_held;
+  logic       access_refuse;
+  logic       access_go;
+  logic [3:0] access_wait;
+  logic       access_force;
+  logic       access_done_context;
+  logic       access_done_vector;
+  logic       access_done_write;
+  logic       access_done_error;
+
+  assign access_context = mem_table == 2'd0;
+  assign access_pending = mem_request & ~access_busy & ~mem_table[1];
+  assign access_force = access_wait >= 4'(APB_FORCE_WAIT);
+
+  always_comb begin
+    access_held = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_active[s] && slot_qp[s] == mem_index[7:0]) begin
+        access_held = 1'b1;
+      end
+    end
+  end
+
+  assign access_refuse = access_pending & mem_write & access_context & access_held;
+
+  // Hold a served request until the registers drop it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_busy <= 1'b0;
+    end else if (access_go | access_refuse) begin
+      access_busy <= 1'b1;
+    end else if (~mem_request) begin
+      access_busy <= 1'b0;
+    end
+  end
+
+  // Count the cycles that an access waits for the port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_wait <= '0;
+    end else if (access_pending & ~access_go & ~access_refuse) begin
+      if (~access_force) begin
+        access_wait <= access_wait + 4'd1;
+      end
+    end else begin
+      access_wait <= '0;
+    end
+  end
+
+  // Write back the next PSN by a read and a write of context word 0, because the macro has no write mask
+  logic                 writeback_request;
+  logic                 writeback_read_go;
+  logic                 writeback_write_now;
+  logic [INDEX_BITS-1:0] writeback_pick;
+  logic [INDEX_BITS-1:0] writeback_slot;
+  logic [7:0]           writeback_qp;
+  logic [23:0]          writeback_psn;
+
+  always_comb begin
+    writeback_request = 1'b0;
+    writeback_pick = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_releasing[s]) begin
+        writeback_request = 1'b1;
+        writeback_pick = INDEX_BITS'(s);
+      end
+    end
+  end
+
+  // Head read of the context for a send
+  logic                 head_loaded;
+  logic                 head_known;
+  logic                 head_reading;
+  logic                 head_read_request;
+  logic                 head_read_go;
+  logic                 head_stale;
+  logic [INDEX_BITS-1:0] head_target;
+  logic                 head_target_valid;
+  logic                 head_context_valid;
+  logic [3:0]           head_vl;
+  logic [2:0]           head_mtu;
+  logic                 head_grh;
+
+  assign head_read_request = word_is_send & ~head_loaded & ~head_reading;
+
+  // Grant the context port
+  always_comb begin
+    access_go = 1'b0;
+    writeback_read_go = 1'b0;
+    head_read_go = 1'b0;
+    if (~writeback_write_now) begin
+      if (access_pending & ~access_refuse & (access_force | ~(writeback_request | head_read_request))) begin
+        access_go = 1'b1;
+      end else if (writeback_request) begin
+        writeback_read_go = 1'b1;
+      end else if (head_read_request) begin
+        head_read_go = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      writeback_write_now <= 1'b0;
+    end else begin
+      writeback_write_now <= writeback_read_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback_read_go) begin
+      writeback_slot <= writeback_pick;
+      writeback_qp <= slot_qp[writeback_pick];
+      writeback_psn <= slot_psn[writeback_pick];
+    end
+  end
+
+  // Drive the context SRAMs, never while the core is in reset
+  assign qpc0_enable = ~reset & (head_read_go | writeback_read_go | writeback_write_now | (access_go & access_context));
+  assign qpc0_write = writeback_write_now | (access_go & mem_write);
+  assign qpc1_enable = ~reset & access_go & access_context;
+  assign av_enable = ~reset & (head_read_go | (access_go & ~access_context));
+  assign av_write = access_go & mem_write;
+
+  always_comb begin
+    if (writeback_write_now | writeback_read_go) begin
+      qpc0_address = writeback_write_now ? writeback_qp : slot_qp[writeback_pick];
+    end else if (head_read_go) begin
+      qpc0_address = word_qp;
+    end else begin
+      qpc0_address = mem_index[7:0];
+    end
+  end
+
+  assign av_address = head_read_go ? word_qp : mem_index[7:0];
+
+  always_comb begin
+    if (writeback_write_now) begin
+      qpc0_write_data = {qpc0_read_data[127:88], writeback_psn, qpc0_read_data[63:0]};
+    end else begin
+      qpc0_write_data = mem_write_data[127:0];
+    end
+  end
+
+  // Answer the registers one cycle after the port was taken
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_done_context <= 1'b0;
+      access_done_vector <= 1'b0;
+      access_done_write <= 1'b0;
+      access_done_error <= 1'b0;
+    end else begin
+      access_done_context <= access_go & access_context & ~mem_write;
+      access_done_vector <= access_go & ~access_context & ~mem_write;
+      access_done_write <= access_go & mem_write;
+      access_done_error <= access_refuse;
+    end
+  end
+
+  assign mem_done = access_done_context | access_done_vector | access_done_write | access_done_error | gather_access_done;
+  assign mem_error = access_done_error;
+
+  always_comb begin
+    mem_read_data = '0;
+    if (access_done_context) begin
+      mem_read_data = {qpc1_read_data, qpc0_read_data};
+    end
+    if (access_done_vector) begin
+      mem_read_data = {av1_read_data, av0_read_data};
+    end
+    if (gather_access_done) begin
+      mem_read_data = {128'b0, gather_access_read_data};
+    end
+  end
+
+  // Pass gather-list accesses to the fetch unit
+  assign gather_access_request = mem_request & (mem_table == 2'd2);
+  assign gather_access_write = mem_write;
+  assign gather_access_index = mem_index;
+  assign gather_access_write_data = mem_write_data[127:0];
+
+  // Pick the lowest free slot as the target of the next head read
+  logic                 any_free;
+  logic [INDEX_BITS-1:0] free_slot;
+
+  always_comb begin
+    any_free = 1'b0;
+    free_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (!slot_active[s]) begin
+        any_free = 1'b1;
+        free_slot = INDEX_BITS'(s);
+      end
+    end
+  end
+
+  // Mark the loaded context stale when its SRAM words or the free slots change
+  logic access_hits_head;
+  logic writeback_hits_head;
+
+  assign access_hits_head = access_go & mem_write & (mem_index[7:0] == word_qp);
+  assign writeback_hits_head = writeback_write_now & (writeback_qp == word_qp);
+  assign head_stale = access_hits_head | writeback_hits_head | (~head_target_valid & any_free);
+
+  // Decide on a loaded send
+  logic       head_refuse;
+  logic [3:0] head_refuse_code;
+  logic       head_data_vl;
+  logic       head_qp_busy;
+  logic       head_at_cap;
+  logic       head_no_slot;
+  logic       head_accept;
+  logic       head_error;
+  logic       head_consume;
+
+  assign head_data_vl = ~head_vl[3];
+
+  always_comb begin
+    head_qp_busy = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_active[s] && slot_qp[s] == word_qp) begin
+        head_qp_busy = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (!head_context_valid) begin
+      head_refuse_code = ERROR_CONTEXT;
+    end else if (head_vl[3] && head_vl != 4'd15) begin
+      head_refuse_code = ERROR_VL;
+    end else if (word_gather_count > 5'd16) begin
+      head_refuse_code = ERROR_ENTRIES;
+    end else begin
+      head_refuse_code = 4'd0;
+    end
+  end
+
+  assign head_refuse = word_is_send & head_loaded & (head_refuse_code != 4'd0);
+  assign head_at_cap = head_data_vl & (vl_slots[head_vl[2:0]] >= slot_cap);
+  assign head_no_slot = ~head_target_valid | (head_data_vl & (data_slots >= 5'(SLOTS - 1)));
+
+  // Register the slot checks, and decide only on checks made after the load
+  logic head_settled;
+  logic head_qp_busy_seen;
+  logic head_at_cap_seen;
+  logic head_no_slot_seen;
+  logic head_write_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_settled <= 1'b0;
+    end else begin
+      head_settled <= head_loaded & ~head_consume & ~head_stale;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_qp_busy_seen <= head_qp_busy;
+    head_at_cap_seen <= head_at_cap;
+    head_no_slot_seen <= head_no_slot;
+  end
+
+  // Never start a send in a cycle in which an APB write to its context may land
+  assign head_write_pending = access_pending & mem_write & (mem_index[7:0] == word_qp);
+
+  assign head_accept = word_is_send & head_loaded & head_settled & (head_refuse_code == 4'd0) & enable & ~head_qp_busy_seen & ~head_at_cap_seen & ~head_no_slot_seen & ~head_write_pending & ~writeback_hits_head;
+
+  // Take error reports from the fetch unit first, and hold a refused word for a cycle
+  assign head_error = ~short_error_valid & (head_refuse | (request_word_valid & ~word_is_send & ~word_is_gather));
+
+  assign gather_store_valid = word_is_gather;
+  assign gather_store_index = request_word[17:8];
+  assign gather_store_data = request_word[255:128];
+
+  assign head_consume = head_accept | head_error | (word_is_gather & gather_store_ready);
+  assign request_word_ready = head_consume;
+
+  // Track the head read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_loaded <= 1'b0;
+      head_known <= 1'b0;
+      head_reading <= 1'b0;
+    end else begin
+      head_reading <= head_read_go;
+      if (head_consume | head_stale) begin
+        head_loaded <= 1'b0;
+      end else if (head_reading) begin
+        head_loaded <= 1'b1;
+      end
+      if (head_consume) begin
+        head_known <= 1'b0;
+      end else if (head_reading & ~head_stale) begin
+        head_known <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_read_go) begin
+      head_target <= free_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_target_valid <= 1'b0;
+    end else if (head_read_go) begin
+      head_target_valid <= any_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_reading) begin
+      head_context_valid <= qpc0_read_data[0];
+      head_vl <= av0_read_data[23:20];
+      head_mtu <= qpc0_read_data[6:4];
+      head_grh <= av0_read_data[24];
+    end
+  end
+
+  // Count the cycles that a send waits for its VL's slot cap
+  logic [7:0] cap_stall_next;
+
+  always_comb begin
+    cap_stall_next = '0;
+    if (word_is_send & head_known & (head_refuse_code == 4'd0) & head_at_cap) begin
+      cap_stall_next[head_vl[2:0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cap_stall <= '0;
+    end else begin
+      cap_stall <= cap_stall_next;
+    end
+  end
+
+  // Report errors
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      error_valid <= 1'b0;
+    end else begin
+      error_valid <= short_error_valid | head_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (short_error_valid) begin
+      error_code <= ERROR_SHORT;
+      error_qp <= short_error_qp;
+    end else if (head_error) begin
+      error_code <= word_is_send ? head_refuse_code : ERROR_KIND;
+      error_qp <= word_qp;
+    end
+  end
+
+  // Split the message length by the MTU
+  logic [3:0]  head_mtu_shift;
+  logic [12:0] head_mtu_mask;
+  logic [23:0] head_full_packets;
+  logic [12:0] head_remainder;
+  logic [23:0] head_packets;
+  logic [12:0] head_last_payload;
+
+  always_comb begin
+    case (head_mtu)
+      3'd1: head_mtu_shift = 4'd8;
+      3'd2: head_mtu_shift = 4'd9;
+      3'd3: head_mtu_shift = 4'd10;
+      3'd4: head_mtu_shift = 4'd11;
+      default: head_mtu_shift = 4'd12;
+    endcase
+  end
+
+  assign head_mtu_mask = (13'd1 << head_mtu_shift) - 13'd1;
+  assign head_full_packets = 24'(word_length >> head_mtu_shift);
+  assign head_remainder = word_length[12:0] & head_mtu_mask;
+
+  always_comb begin
+    if (word_length == 32'd0) begin
+      head_packets = 24'd1;
+      head_last_payload = 13'd0;
+    end else if (head_remainder == 13'd0) begin
+      head_packets = head_full_packets;
+      head_last_payload = head_mtu_mask + 13'd1;
+    end else begin
+      head_packets = head_full_packets + 24'd1;
+      head_last_payload = head_remainder;
+    end
+  end
+
+  // Count blocks of the last packet from LRH through VCRC, rounded up to 64 bytes
+  logic [12:0] head_last_bytes;
+  logic [6:0]  head_last_blocks;
+
+  assign head_last_bytes = ((head_last_payload + 13'd3) & ~13'd3) + (head_grh ? 13'd66 : 13'd26);
+  assign head_last_blocks = head_last_bytes[12:6] + {6'd0, |head_last_bytes[5:0]};
+
+  // Pick the next slot to segment, round-robin, every other cycle
+  logic                 segment_valid;
+  logic [INDEX_BITS-1:0] segment_slot;
+  logic [INDEX_BITS-1:0] segment_pointer;
+  logic [SLOTS-1:0]     segment_eligible;
+  logic                 pick_found;
+  logic [INDEX_BITS-1:0] pick_slot;
+  logic                 pick_upper_found;
+  logic [INDEX_BITS-1:0] pick_upper_slot;
+  logic                 pick_lower_found;
+  logic [INDEX_BITS-1:0] pick_lower_slot;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [3:0] vl;
+      logic       space;
+      vl = slot_fields[s].vl;
+      space = (vl == 4'd15) ? queue_space[8] : queue_space[{1'b0, vl[2:0]}];
+      segment_eligible[s] = slot_segmenting[s] & space;
+    end
+  end
+
+  always_comb begin
+    pick_upper_found = 1'b0;
+    pick_upper_slot = '0;
+    pick_lower_found = 1'b0;
+    pick_lower_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (segment_eligible[s]) begin
+        pick_lower_found = 1'b1;
+        pick_lower_slot = INDEX_BITS'(s);
+        if (INDEX_BITS'(s) >= segment_pointer) begin
+          pick_upper_found = 1'b1;
+          pick_upper_slot = INDEX_BITS'(s);
+        end
+      end
+    end
+  end
+
+  assign pick_found = pick_lower_found;
+  assign pick_slot = pick_upper_found ? pick_upper_slot : pick_lower_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      segment_valid <= 1'b0;
+      segment_pointer <= '0;
+    end else begin
+      segment_valid <= ~segment_valid & pick_found;
+      if (~segment_valid & pick_found) begin
+        segment_pointer <= (pick_slot == INDEX_BITS'(SLOTS - 1)) ? '0 : pick_slot + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~segment_valid & pick_found) begin
+      segment_slot <= pick_slot;
+    end
+  end
+
+  // Build the descriptor of the picked slot's next packet
+  logic        build_last;
+  logic [12:0] build_mtu_bytes;
+  logic [6:0]  build_mtu_blocks;
+  logic [12:0] build_payload;
+  logic        build_grh;
+  logic [23:0] build_psn;
+
+  assign build_grh = slot_fields[segment_slot].grh;
+  assign build_psn = slot_psn[segment_slot];
+  assign build_last = slot_final[segment_slot];
+
+  always_comb begin
+    case (slot_mtu[segment_slot])
+      3'd1: build_mtu_bytes = 13'd256;
+      3'd2: build_mtu_bytes = 13'd512;
+      3'd3: build_mtu_bytes = 13'd1024;
+      3'd4: build_mtu_bytes = 13'd2048;
+      default: build_mtu_bytes = 13'd4096;
+    endcase
+  end
+
+  // Add one block for a 26-byte header and trailer, two with GRH
+  assign build_mtu_blocks = build_mtu_bytes[12:6] + (build_grh ? 7'd2 : 7'd1);
+  assign build_payload = build_last ? slot_last_payload[segment_slot] : build_mtu_bytes;
+
+  assign enqueue_valid = segment_valid;
+  assign enqueue_vl = slot_fields[segment_slot].vl;
+  assign enqueue_blocks = build_last ? slot_last_blocks[segment_slot] : build_mtu_blocks;
+
+  always_comb begin
+    enqueue_descriptor.qp = slot_qp[segment_slot];
+    enqueue_descriptor.gather_index = slot_gather_index[segment_slot];
+    enqueue_descriptor.gather_count = slot_gather_count[segment_slot];
+    enqueue_descriptor.packet.slot = SLOT_BITS'(segment_slot);
+    enqueue_descriptor.packet.first = slot_first[segment_slot];
+    enqueue_descriptor.packet.last = build_last;
+    enqueue_descriptor.packet.solicited = slot_solicited[segment_slot] & build_last;
+    enqueue_descriptor.packet.psn = build_psn;
+    enqueue_descriptor.packet.payload_length = build_payload;
+  end
+
+  // Update the slots
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset) begin
+        slot_active[s] <= 1'b0;
+        slot_releasing[s] <= 1'b0;
+        slot_segmenting[s] <= 1'b0;
+        slot_first[s] <= 1'b0;
+      end else begin
+        if (head_accept && head_target == INDEX_BITS'(s)) begin
+          slot_active[s] <= 1'b1;
+          slot_segmenting[s] <= 1'b1;
+          slot_first[s] <= 1'b1;
+        end
+        if (segment_valid && segment_slot == INDEX_BITS'(s)) begin
+          slot_first[s] <= 1'b0;
+          slot_segmenting[s] <= ~build_last;
+        end
+        if (header_done && header_done_last && header_done_slot == SLOT_BITS'(s)) begin
+          slot_releasing[s] <= 1'b1;
+        end
+        if (writeback_write_now && writeback_slot == INDEX_BITS'(s)) begin
+          slot_releasing[s] <= 1'b0;
+          slot_active[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Load the target slot from the context SRAMs, through a clock gate per slot
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_load
+    logic          load_clk;
+    slot_context_t fields;
+    logic [2:0]    mtu;
+
+    txe_clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (head_reading & head_target_valid & (head_target == INDEX_BITS'(s))),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      fields.grh <= av0_read_data[24];
+      fields.unreliable <= qpc0_read_data[1];
+      fields.migrated <= qpc0_read_data[2];
+      fields.vl <= av0_read_data[23:20];
+      fields.service_level <= av0_read_data[19:16];
+      fields.dlid <= av0_read_data[15:0];
+      fields.traffic_class <= av0_read_data[39:32];
+      fields.flow_label <= av0_read_data[59:40];
+      fields.hop_limit <= av0_read_data[71:64];
+      fields.dgid <= av1_read_data;
+      fields.pkey <= qpc0_read_data[47:32];
+      fields.dest_qp <= qpc0_read_data[31:8];
+      mtu <= qpc0_read_data[6:4];
+    end
+
+    assign slot_fields[s] = fields;
+    assign slot_mtu[s] = mtu;
+  end
+
+  // Keep the next PSN, loaded with the context and advanced per packet
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (head_reading && head_target_valid && head_target == INDEX_BITS'(s)) begin
+        slot_psn[s] <= qpc0_read_data[87:64];
+      end else if (segment_valid && segment_slot == INDEX_BITS'(s)) begin
+        slot_psn[s] <= slot_psn[s] + 24'd1;
+      end
+    end
+  end
+
+  // Start a message in the target slot
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (head_accept && head_target == INDEX_BITS'(s)) begin
+        slot_qp[s] <= word_qp;
+        slot_solicited[s] <= word_solicited;
+        slot_gather_index[s] <= word_gather_index;
+        slot_gather_count[s] <= word_gather_count;
+        slot_last_payload[s] <= head_last_payload;
+        slot_last_blocks[s] <= head_last_blocks;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (head_accept && head_target == INDEX_BITS'(s)) begin
+        slot_packets_left[s] <= head_packets;
+        slot_final[s] <= head_packets == 24'd1;
+      end else if (segment_valid && segment_slot == INDEX_BITS'(s)) begin
+        slot_packets_left[s] <= slot_packets_left[s] - 24'd1;
+        slot_final[s] <= slot_packets_left[s] == 24'd2;
+      end
+    end
+  end
+
+  // Count slots per VL and in use
+  logic [2:0] release_vl;
+  logic       release_data_vl;
+
+  assign release_vl = slot_fields[writeback_slot].vl[2:0];
+  assign release_data_vl = ~slot_fields[writeback_slot].vl[3];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_slots <= '0;
+      slots_in_use <= '0;
+      for (int v = 0; v < DATA_VLS; v++) begin
+        vl_slots[v] <= '0;
+      end
+    end else begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        logic up;
+        logic down;
+        up = head_accept & head_data_vl & (head_vl[2:0] == 3'(v));
+        down = writeback_write_now & release_data_vl & (release_vl == 3'(v));
+        if (up & ~down) begin
+          vl_slots[v] <= vl_slots[v] + 5'd1;
+        end else if (down & ~up) begin
+          vl_slots[v] <= vl_slots[v] - 5'd1;
+        end
+      end
+      if ((head_accept & head_data_vl) & ~(writeback_write_now & release_data_vl)) begin
+        data_slots <= data_slots + 5'd1;
+      end else if (~(head_accept & head_data_vl) & (writeback_write_now & release_data_vl)) begin
+        data_slots <= data_slots - 5'd1;
+      end
+      if (head_accept & ~writeback_write_now) begin
+        slots_in_use <= slots_in_use + 5'd1;
+      end else if (~head_accept & writeback_write_now) begin
+        slots_in_use <= slots_in_use - 5'd1;
+      end
+    end
+  end
+
+  // Cached header fields for the header builder
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_context[s] = slot_fields[s];
+    end
+  end
+
+endmodule

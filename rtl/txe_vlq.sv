@@ -1,0 +1,286 @@
+// Per-VL descriptor queues
+
+module txe_vlq
+  import txe_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        enqueue_valid,
+  input  logic [3:0]  enqueue_vl,
+  input  logic [6:0]  enqueue_blocks,
+  input  descriptor_t enqueue_descriptor,
+  output logic [8:0]  queue_space,
+
+  output logic [7:0]  head_valid,
+  output logic [6:0]  head_blocks [DATA_VLS],
+  output logic        vl15_head_valid,
+  input  logic        grant_valid,
+  input  logic [3:0]  grant_vl,
+
+  output logic        descriptor_valid,
+  output descriptor_t descriptor,
+  input  logic        descriptor_pop
+);
+
+  localparam int DEPTH = 16;
+  localparam int OUTSTANDING_LIMIT = 16;
+  localparam int DESCRIPTOR_BITS = $bits(descriptor_t);
+
+  // Alternate SRAM writes (even cycles) and reads (odd cycles)
+  logic phase;
+  logic write_phase;
+  logic read_phase;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  assign write_phase = ~phase;
+  assign read_phase = phase;
+
+  // Data VL queue state
+  logic [3:0] head_index [DATA_VLS];
+  logic [3:0] tail_index [DATA_VLS];
+  logic [4:0] count [DATA_VLS];
+  logic [6:0] blocks [DATA_VLS][DEPTH];
+
+  // VL15 queue in flops
+  descriptor_t vl15_entry [2];
+  logic        vl15_head;
+  logic        vl15_tail;
+  logic [1:0]  vl15_count;
+
+  // Hold one enqueue for the next write cycle
+  logic        pending_valid;
+  logic [2:0]  pending_vl;
+  logic [6:0]  pending_blocks;
+  descriptor_t pending_descriptor;
+  logic        pending_write;
+  logic        enqueue_data_vl;
+
+  assign enqueue_data_vl = enqueue_valid & ~enqueue_vl[3];
+  assign pending_write = pending_valid & write_phase;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_valid <= 1'b0;
+    end else if (enqueue_data_vl) begin
+      pending_valid <= 1'b1;
+    end else if (pending_write) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enqueue_data_vl) begin
+      pending_vl <= enqueue_vl[2:0];
+      pending_blocks <= enqueue_blocks;
+      pending_descriptor <= enqueue_descriptor;
+    end
+  end
+
+  // Space left, counting the held enqueue
+  always_comb begin
+    for (int v = 0; v < DATA_VLS; v++) begin
+      logic held;
+      held = pending_valid & (pending_vl == 3'(v));
+      queue_space[v] = (count[v] + 5'(held)) < 5'(DEPTH);
+    end
+    queue_space[8] = vl15_count != 2'd2;
+  end
+
+  // Hold off the arbiter while the fetch queue is full
+  logic [4:0] outstanding;
+  logic       hold;
+
+  assign hold = outstanding >= 5'(OUTSTANDING_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outstanding <= '0;
+    end else if (grant_valid & ~descriptor_pop) begin
+      outstanding <= outstanding + 5'd1;
+    end else if (descriptor_pop & ~grant_valid) begin
+      outstanding <= outstanding - 5'd1;
+    end
+  end
+
+  // Heads for the arbiter
+  always_comb begin
+    for (int v = 0; v < DATA_VLS; v++) begin
+      head_valid[v] = (count[v] != 5'd0) & ~hold;
+    end
+  end
+
+  assign vl15_head_valid = (vl15_count != 2'd0) & ~hold;
+
+  // Hold one grant for the next read cycle
+  logic       grant_data_vl;
+  logic       read_pending;
+  logic       read_vl15;
+  logic [6:0] read_address;
+  logic       read_vl15_index;
+  logic       read_go;
+
+  assign grant_data_vl = grant_valid & ~grant_vl[3];
+  assign read_go = read_pending & read_phase;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pending <= 1'b0;
+    end else if (grant_valid) begin
+      read_pending <= 1'b1;
+    end else if (read_go) begin
+      read_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      read_vl15 <= ~grant_data_vl;
+      read_address <= {grant_vl[2:0], head_index[grant_vl[2:0]]};
+      read_vl15_index <= vl15_head;
+    end
+  end
+
+  // Update the queue pointers and the block counts
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < DATA_VLS; v++) begin
+      if (reset) begin
+        head_index[v] <= '0;
+        tail_index[v] <= '0;
+        count[v] <= '0;
+      end else begin
+        logic push;
+        logic pop;
+        push = pending_write & (pending_vl == 3'(v));
+        pop = grant_data_vl & (grant_vl[2:0] == 3'(v));
+        if (push) begin
+          tail_index[v] <= tail_index[v] + 4'd1;
+        end
+        if (pop) begin
+          head_index[v] <= head_index[v] + 4'd1;
+        end
+        if (push & ~pop) begin
+          count[v] <= count[v] + 5'd1;
+        end else if (pop & ~push) begin
+          count[v] <= count[v] - 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_write) begin
+      blocks[pending_vl][tail_index[pending_vl]] <= pending_blocks;
+    end
+  end
+
+  // Register each head's block count, so that the arbiter sees no read mux
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < DATA_VLS; v++) begin
+      logic push;
+      logic pop;
+      push = pending_write & (pending_vl == 3'(v));
+      pop = grant_data_vl & (grant_vl[2:0] == 3'(v));
+      if (pop & (count[v] > 5'd1)) begin
+        head_blocks[v] <= blocks[v][head_index[v] + 4'd1];
+      end else if (push & (count[v] == (pop ? 5'd1 : 5'd0))) begin
+        head_blocks[v] <= pending_blocks;
+      end
+    end
+  end
+
+  // VL15 queue
+  logic vl15_push;
+  logic vl15_pop;
+
+  assign vl15_push = enqueue_valid & enqueue_vl[3];
+  assign vl15_pop = grant_valid & grant_vl[3];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      vl15_head <= 1'b0;
+      vl15_tail <= 1'b0;
+      vl15_count <= '0;
+    end else begin
+      if (vl15_push) begin
+        vl15_tail <= ~vl15_tail;
+      end
+      if (vl15_pop) begin
+        vl15_head <= ~vl15_head;
+      end
+      if (vl15_push & ~vl15_pop) begin
+        vl15_count <= vl15_count + 2'd1;
+      end else if (vl15_pop & ~vl15_push) begin
+        vl15_count <= vl15_count - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (vl15_push) begin
+      vl15_entry[vl15_tail] <= enqueue_descriptor;
+    end
+  end
+
+  // Descriptor SRAMs
+  logic         sram_enable;
+  logic [6:0]   sram_address;
+  logic [127:0] sram_write_data;
+  logic [127:0] sram_read_data;
+
+  assign sram_enable = ~reset & (pending_write | (read_go & ~read_vl15));
+  assign sram_address = pending_write ? {pending_vl, tail_index[pending_vl]} : read_address;
+  assign sram_write_data = 128'(pending_descriptor);
+
+  txe_sram_sp128x64 u_desc_mem0 (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (pending_write),
+    .address    (sram_address),
+    .write_data (sram_write_data[63:0]),
+    .read_data  (sram_read_data[63:0])
+  );
+
+  txe_sram_sp128x64 u_desc_mem1 (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (pending_write),
+    .address    (sram_address),
+    .write_data (sram_write_data[127:64]),
+    .read_data  (sram_read_data[127:64])
+  );
+
+  // Pass the granted descriptor on in the cycle after its read
+  logic        output_vl15;
+  descriptor_t output_vl15_descriptor;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      descriptor_valid <= 1'b0;
+    end else begin
+      descriptor_valid <= read_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_go) begin
+      output_vl15 <= read_vl15;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_go & read_vl15) begin
+      output_vl15_descriptor <= vl15_entry[read_vl15_index];
+    end
+  end
+
+  assign descriptor = output_vl15 ? output_vl15_descriptor : descriptor_t'(sram_read_data[DESCRIPTOR_BITS-1:0]);
+
+endmodule
