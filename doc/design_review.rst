@@ -1,0 +1,83 @@
+TXE design review
+=================
+
+The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification.
+
+The budgets that were recomputed and held are the core of about 296 x 148 um at 53%, the macro width with 10 um pin channels, the pin counts per side, the CRC tree depth, the byte rotator in one cycle, and the staging FIFO against DMA latency. They are derived in *TXE design specification*, sections Floorplan and Sizes and margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - A message waits for credit on VL1, its slot is reused by a message of another QP, and the old packet is then built with the new QP's LRH, GRH and BTH fields.
+     - high
+     - A slot is released only after the header of its message's last packet has been formed, in the cycle of the PSN write-back.
+     - ``slots`` (a starved message keeps its slot while other messages reuse slots), model ``order_release_at_grant``
+   * - 2
+     - Packet 2 of a message with gather entries of 1,000, 5,000 and 2,192 bytes needs "entry 1, offset 3,096" in its descriptor, but the scheduler never reads gather lengths.
+     - high
+     - The descriptor carries the byte offset within the message, and the fetch unit keeps a gather cursor for each slot, advanced in PSN order.
+     - ``fragments``
+   * - 3
+     - The host DMA returns each read from byte 0 of a new beat and ``dma_rsp`` has no byte count, so the aligner cannot tell the valid bytes of a partial beat. Each extra partial beat also costs an input cycle.
+     - medium
+     - The fetch unit passes every read length to the aligner through a FIFO, and the rate loss with fragmented gather lists is stated in the interface.
+     - ``fragments`` (cycle count against the stated rate)
+   * - 4
+     - One VL alone with 2-beat packets takes the next head's block count from the single-port descriptor SRAM, so grants come every 3 or 4 cycles instead of 2.
+     - medium
+     - The block count of every queued packet is held in flops from enqueue.
+     - ``credits`` (two-beat packets of one VL at the full rate)
+   * - 5
+     - Small messages at one every two cycles keep the single-port QP context busy in every cycle. The scheduler has priority, so an APB access never completes. The gather list fails the same way.
+     - medium
+     - An APB access that has waited 8 core cycles takes the next SRAM cycle and the scheduler stalls for it.
+     - ``apb`` (access time on each table under small-message traffic)
+   * - 6
+     - Latency was counted to the first byte and with one register too few, so the VCRC beat of a 4 KB packet with GRH left 13 to 14 cycles after the last payload beat.
+     - high
+     - Latency is measured to the beat that carries a payload beat's last byte, which for the last payload beat is the VCRC. Two stages were removed and the pipeline gives exactly 12 cycles. Merging the two CRC finish stages is to give one cycle of margin.
+     - ``workload`` (``FIGURE latency_cycles``, limit 12)
+   * - 7
+     - ``tx_ready`` drops for one cycle in mid-packet. With ready registered at the edge, the output register loads the next beat and the refused one is lost. ``dma_req`` fails the same way.
+     - high
+     - Every valid/ready port has a register slice with a skid entry.
+     - ``tx_ready`` and ``dma_req_ready`` stalls in ``workload``, ``mixed``, ``fragments``, ``credits``, ``slots``, ``arbitration`` and ``apb``, with every byte checked
+   * - 8
+     - VL0 has no credit and eight messages on VL0 take all eight slots, so a following request for VL1 never gets a slot.
+     - high
+     - A data VL holds at most ``SLOT_CAP`` slots (reset value ``SLOTS``/2) and one slot is kept for VL15. The in-order port still holds requests behind one that waits at its cap, which is stated as a limit of the interface with a stall counter for each VL. The cap covers one VL without credit at its reset value, and the interface states the rule for more.
+     - ``slots`` (VL0 starved up to its cap and beyond, data VLs fill all but the VL15 slot), model ``slots_no_cap``, ``slots_no_vl15_slot``, ``slots_two_starved``
+   * - 9
+     - ``rst_n`` alone clears FCTBS and FCCL while the link partner keeps its ABR, so the credit check either never passes again or overruns the partner's buffer.
+     - high
+     - ``rst_active`` marks a core reset as a link-level event, after which the link re-initializes flow control under the three rules of the interface.
+     - ``reset_core``, ``reset_both``, model ``credit_no_link_reinit``, ``credit_stale_update``
+   * - 10
+     - ``rst_n`` alone while the host DMA holds 64 response beats. The stale beats are taken as the next packet's payload with valid CRCs, and a packet cut after ``tx_sop`` is never ended.
+     - high
+     - While ``rst_active`` is high the host DMA discards outstanding responses and the link layer drops a started packet.
+     - ``reset_core`` (core reset during a DMA burst and in the middle of a packet)
+   * - 11
+     - QP 5 has packets waiting on VL2 without credit. Its address vector is rewritten to VL4, and its next message on VL4 leaves first, out of PSN order.
+     - medium
+     - The next message of a QP starts only when the previous message's slot has been released, so none of its packets still waits in a queue.
+     - ``slots`` (a path change between two messages of one QP), model ``order_next_message_early``
+   * - 12
+     - An APB access starts in the first ``pclk`` cycle after ``presetn`` rises.
+     - medium
+     - The slave holds ``pready`` low in reset and serves a transfer from its access phase, so the access completes normally.
+     - ``reset_apb``, ``reset_both``
+   * - 13
+     - A message is longer than the sum of its gather entries.
+     - medium
+     - The bytes past the last entry are sent as zeros and ``ERRORS`` counts the message once with code 5. No port is held.
+     - ``mixed`` (short and whole gather lists in several slots, with zero packets past the entries)
+
+The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

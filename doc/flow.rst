@@ -1,0 +1,262 @@
+Implementation flow
+===================
+
+The send engine is implemented as one flat block, ``txe``, on ASAP7 with RVT and LVT cells only. The flow is a chain of Yosys and OpenROAD stages under make. Python scripts on OpenDB replace the flops with scan flops, size the die, place the macros and pins, and check the result. Every stage writes its database under ``build/txe/`` and its log under ``build/txe/logs/``.
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Leaves
+   * - ``make tech``
+     - the approved cell set
+     - ``build/tech/``
+   * - ``make synth``
+     - synthesis at the slow corner
+     - ``1_synth.v``
+   * - ``make floorplan``
+     - scan flop replacement, floorplan, macros, pins, taps and power grid
+     - ``2_1_scan.odb``, ``2_2_macros.odb``, ``2_floorplan.odb``
+   * - ``make global_place``
+     - constraint check, port buffers, timing-driven global placement
+     - ``3_1_place_gp.odb``
+   * - ``make place``
+     - repair, detailed placement, reports and a picture
+     - ``3_2_place_resized.odb``, ``3_place.odb``, ``reports/3_place.png``
+   * - ``make ci-flow``
+     - the flow through global placement, then ``scripts/check_floorplan.py``, ``scripts/slvt_count`` and ``signoff run --early``
+     - a pass or a failure
+
+A stage runs again only when the content of one of its inputs or settings has changed. Each stage keeps a hash of its inputs in ``build/txe/stamps/``, so a fresh checkout with new file times rebuilds nothing that is already built. The settings are in ``flow/config.mk``, grouped by stage. Each tool run uses at most 8 threads (``THREADS``).
+
+The flow stops with an error when the constraints name an object that does not exist, when ``check_setup`` finds an unconstrained endpoint, when a macro lies outside the core, off the grid or in another macro's channel, and when a supply pin is not connected. ``scripts/slvt_count FILE...`` counts SLVT cells in a Verilog netlist, an ``.odb`` or a GDS (cells and shapes on the SLVT implant layer, 97/0) and exits with 1 when it finds any or cannot read a file.
+
+Cell set
+--------
+
+``flow/tech/build.py`` copies the views that the flow may use from the installed kit into ``build/tech/`` and writes ``build/tech/tech.tcl``, which every stage sources. It unzips the RVT and LVT Liberty files for the SS, TT and FF corners, and copies the technology LEF, the RVT and LVT cell LEFs and the three SRAM views. The SLVT and SRAM flavours are never copied, so no step of synthesis, repair, clock tree, tie or fill can pick one. RVT is the primary flavour, which gives the flops, ties and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dont-use pattern
+     - Reason
+   * - ``*_ASAP7_75t_SL``, ``*_ASAP7_75t_SRAM``
+     - the SLVT mask is dropped, and the SRAM flavour is not a logic cell
+   * - ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``
+     - the kit's default, which eases congestion
+   * - ``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1``
+     - no scan twin
+
+Synthesis also keeps ``SDF*``, ``ICG*`` and the latches out of mapping, because only the RTL (``txe_clock_gate``) and the scan step place them.
+
+Constraints
+-----------
+
+Sign-off reads one SDC for each mode. Times are in ps and loads in fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - ``clk``
+     - ``pclk``
+     - ``scan_en``
+   * - ``func``
+     - ``constraints/txe_func.sdc``
+     - 1176 ps
+     - 10000 ps
+     - 0
+   * - ``shift``
+     - ``constraints/txe_shift.sdc``
+     - 10000 ps
+     - 10000 ps
+     - 1
+
+Both clocks have 35 ps of setup and 10 ps of hold uncertainty. Cells and nets are derated by 5% early and late, and the SRAMs by 10%, because their Liberty has a typical corner only. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Port delays count from the mean clock arrival at the registers (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``), and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` in, out
+     - ``shift`` in, out
+   * - ``wqe_*``, ``dma_*``
+     - ``clk``
+     - 530, 530
+     - 4000, 4000
+   * - ``tx_*``
+     - ``clk``
+     - 590, 590
+     - 4000, 4000
+   * - ``fc_*``
+     - ``clk``
+     - 470
+     - 4000
+   * - APB ports
+     - ``pclk``
+     - 4000, 4000
+     - 4000, 4000
+   * - ``rst_active``
+     - ``clk``
+     - 530
+     - 4000
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 530, 530
+     - 4000, 4000
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 530, 530
+     - 4000, 4000
+
+The exceptions are the same in both modes:
+
+- Paths between the registers of the two clock domains (the APB request and response and the two reset statuses) are bounded by ``set_max_delay 1176 -ignore_clock_latency`` and have no hold check, because each side samples the other through a two-stage synchronizer. The registers are named rather than the clocks, so that ``scan_en`` keeps its own budget into both domains.
+- ``rst_n`` and ``presetn`` are asynchronous. They are timed by the same 1176 ps bound alone, from an input delay of 0.
+
+The flow reads ``flow/txe.sdc``, which sources the functional constraints with ``scan_en`` left free, so that hold repair also covers the shift paths. It drops the setup check from ``scan_en``, which only the shift mode times (10 ns period, 4 ns budget), and the path from ``scan_en`` to the ``pclk`` registers, which exists only in shift. The stages after the clock tree must set ``clock_tree_built`` to 1 and source ``flow/txe.sdc`` again, so that the port budgets follow the tree.
+
+Synthesis and scan
+------------------
+
+``flow/synth.tcl`` reads the RTL files of ``design.json`` with ``read_slang``, and the cell and SRAM Liberty files as black boxes. It flattens the design, maps the flops to ``DFFHQNx*``, and maps the logic with ABC for delay at the slow corner (``flow/abc_delay.script``, ``-D 1176``, RVT and LVT). It uses no adder map and skips the generic ABC pass of ``synth`` (``SYNTH_NOABC``). Registers are renamed after the signals that they drive, so that the equivalence check can match them.
+
+``flow/scan_replace.py`` replaces every ``DFFHQNx<n>`` with ``SDFHx<n>`` of the same flavour, which has the same ``QN`` function while ``SE`` is low. ``SE`` goes to ``scan_en``. Each ``SI`` is tied to its own flop's ``QN`` until the chains are stitched by location after placement, which models the load of the chain without extra cells. The first stage of every synchronizer stays a plain flop, so that nothing but the second stage reads it. The scan ports are in the RTL, with ``scan_out`` tied low until stitching. The design gets 16 chains, 15 on ``clk`` and one on ``pclk``.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle with its long axis west to east. Its area is the standard-cell area after scan replacement plus the macro area, at 53% utilization:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + 14\,205\ \mu m^2}{0.53}, \qquad H = \sqrt{A_{core} / 2}, \qquad W = 2H
+
+``flow/floorplan.py`` rounds ``H`` up to a multiple of eight rows (2.16 um) and ``W`` to a multiple of eight sites (0.432 um), so the utilization lands just under 53%. The die adds a 2.16 um margin on every side for the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um\ :sup:`2`)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 8
+     - 11 235.8
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 8
+     - 2 247.2
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 2
+     - 722.3
+
+Every macro has its pins on its west edge (orientation R0), on M4, and faces the logic to its west. Each one gets a 10 um pin channel on that edge and a 2 um halo on the others. The halo is blocked outright, and the channel carries a soft blockage, which keeps logic out in global placement but lets the later buffers in. Macros are placed by name from this table, from west to east along the north edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Arrangement
+   * - Gather lists
+     - ``u_gather_mem0`` to ``3``
+     - a row, north-west
+   * - Packet descriptors
+     - ``u_desc_mem0``, ``u_desc_mem1``
+     - a column, north-centre
+   * - Payload staging
+     - ``u_stage_mem0`` to ``3``, ``u_stage_mem4`` to ``7``
+     - two columns of four, centre
+   * - QP contexts and address vectors
+     - ``u_qpc_mem0``, ``u_qpc_mem1``, ``u_av_mem0``, ``u_av_mem1``
+     - a row, north-east
+
+Rows and columns are flush with the north edge of the core. Macros lie on whole groups of eight sites in x and on the M4 track pitch (0.048 um) in y, so that their pins are on track. The macros and their channels take 8 x 16.72 + 2 x 8.36 + 16.72 + 11 x 10 = 277.2 um of the width. The floorplan stops when less than one channel width is left, and otherwise splits the rest evenly between the west and east port strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order along the edge
+     - Layer
+   * - West
+     - ``wqe_*``, ``dma_req_*``, ``dma_rsp_*``, from north to south, spread over the core height
+     - M4
+   * - East
+     - ``fc_*`` at the north end, then ``tx_*``
+     - M4
+   * - South
+     - ``scan_in``, ``scan_en``, ``pclk``, ``presetn``, the APB ports, then ``clk`` at the middle, then ``rst_n``, ``rst_active``, ``scan_out``, at a 0.96 um pitch
+     - M5
+
+Taps are placed at most 25 um apart, with the rows cut 2 um around each macro.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+   * - M1, M2
+     - cell rails
+     - 0.018
+     -
+     - 0.54
+   * - M5
+     - straps
+     - 0.12
+     - 0.072
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 0.096
+     - 5.4
+   * - M7
+     - joins M6 to M8
+     - 0.544
+     - 0.64
+     - 21.6
+   * - M8
+     - straps
+     - 1.6
+     - 2.0
+     - 10.8
+   * - M9
+     - straps and block pins
+     - 1.6
+     - 2.0
+     - 10.8
+   * - M5 over each SRAM
+     - joins the SRAM's M4 supply pins
+     - 0.12
+     - 0.072
+     - 2.16
+
+M6 and M8 both run west to east, so sparse M7 straps join them. The M6 to M7 vias are spaced at 0.078 um and the M8 to M9 vias at 0.114 um, because the kit's DRC deck asks for more cut spacing than its LEF (V6 45 nm). Signals route on M2 to M7 and the clock on M4 to M7.
+
+Placement
+---------
+
+Global placement is timing and routability driven at a target density of 0.62, after synthesis buffers are removed and every port gets a buffer. Repair then fixes slew and capacitance (20% margin) and setup at the slow corner (10 ps margin). Detailed placement legalizes the cells. The reports are in ``build/txe/reports/``: ``3_place_timing.txt`` (worst slack and total negative slack), ``3_place_paths.txt`` (the ten worst paths at the slow corner) and ``3_place.png``. In the picture, flops are blue, buffers and inverters orange, other logic green, macros lilac with their pin edge in red, and the channel blockages beige.
+
+Checks
+------
+
+``scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb`` holds the databases and ``flow/config.mk`` to the floorplan and scan targets: the utilization at the floorplan (53% within 1.5 points), the 2:1 outline, the macro grid, halos and channels, cells clear of the halos, each macro's pin edge facing the cells on its data and address nets, the pin side of every port, supply pins on M9 and no signal wiring above M7, the scan ports, and a scan flop with its enable from ``scan_en`` in place of every flop but the synchronizer first stages. It prints one line for each check and exits with 1 when any fails.

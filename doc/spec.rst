@@ -1,0 +1,555 @@
+TXE design specification
+========================
+
+The TXE is the send engine of one 400 Gb/s 4x NDR port of a host channel adapter. It takes work requests for 256 queue pairs (QPs) from the host, reads their payload over a DMA read port, and sends InfiniBand SEND packets of the RC and UC transports (FIRST, MIDDLE, LAST and ONLY) to the link layer at one 64-byte beat per cycle. The adapter carries two engines, one for each port. Each is one flat block, the level ``txe`` with the top module ``txe``, built in ASAP7 with RVT and LVT cells only. It runs at 850 MHz (1176 ps) and holds about 48,000 placed cells and 18 SRAM macros.
+
+Every packet carries LRH and BTH (20 bytes), or LRH, GRH and BTH (60 bytes), then the payload, a pad to a 4-byte boundary, the ICRC and the VCRC. No extended transport header is sent. The header formats are those of the InfiniBand Architecture Specification, Volume 1, sections 7.7 (LRH), 8.3 (GRH) and 9.2 (BTH), and the CRCs are those of sections 7.8.1 (ICRC) and 7.8.2 (VCRC). What you see at the ports and in the registers, with every value that a testbench checks, is given in *TXE interface*. This document explains how the engine produces it and derives the sizes, margins and floorplan.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Cells (estimate)
+     - Job
+   * - Scheduler
+     - ``txe_sched``, ``txe_fetch``
+     - 10,000
+     - Takes work requests and gather writes, holds ``SLOTS`` active messages, segments them into MTU packets round-robin and writes one descriptor per packet to its VL queue. On a grant it advances the slot's gather cursor and issues the DMA reads.
+   * - Header builder and aligner
+     - ``txe_hdr``, ``txe_align``
+     - 12,000
+     - Forms LRH, GRH and BTH from the slot's cached fields and the descriptor, and packs the DMA fragments behind the 20- or 60-byte header with a 64-position byte rotator.
+   * - CRC
+     - ``txe_crc``
+     - 11,000
+     - Computes the ICRC over the invariant fields and then the VCRC over LRH through ICRC, handles the byte valids of the last beat, inserts both CRCs and sets ``tx_byte_valid``.
+   * - Credit and VL arbiter
+     - ``txe_arb``
+     - 3,000
+     - Holds FCTBS and FCCL of every data VL in flops, applies the high and low priority tables and the limit of high priority, sends VL15 first without a credit check, and grants one VL's head packet.
+   * - SRAMs and port registers
+     - ``txe_stage``, ``txe_vlq``, SRAM wrappers, ``txe_slice``
+     - 6,000
+     - Staging FIFO control, per-VL descriptor queues, port register slices and edge registers.
+   * - APB and control
+     - ``txe_apb``, ``txe_regs``, ``txe_sync``, ``txe_reset_sync``, ``txe_clock_gate``
+     - 6,000
+     - APB4 slave, the crossing to the core clock, registers and counters, indirect SRAM access, reset synchronizers and clock gates.
+
+A packet moves through the engine as follows.
+
+1. A send at the head of the work-request port starts a message in the lowest free slot. The slot reads the QP context and the address vector once and caches the header fields (``slot_context_t``) and the first PSN.
+2. The scheduler serves the slots round-robin. For each packet it writes a descriptor (slot, PSN, first and last flags, payload length, byte offset within the message, pad count) into the queue of the message's VL, and writes the packet's block count into flops so that the arbiter sees the next head of a VL in the cycle after a grant.
+3. The arbiter grants one VL whose head packet has credit, and the grant debits FCTBS. The granted descriptor is read once.
+4. The fetch unit advances the slot's gather cursor (entry and offset), reserves staging space and issues one DMA read for each piece of the packet that lies in one gather entry. This is correct because the packets of one slot are granted in PSN order from one VL queue. The length of every read is passed to the aligner through a small FIFO, so the aligner knows the valid bytes of each beat.
+5. The header builder forms the header from the descriptor and the slot's cached fields and reports it with ``header_done``. After the header of the message's last packet, the scheduler writes the next PSN back to the QP context and releases the slot.
+6. The payload passes through the staging FIFO, the aligner and the CRC unit to the east port.
+
+Payload is fetched only after its packet is granted, so the staging FIFO holds only packets that already have credit. A VL without credit therefore never fills the staging FIFO and never blocks the other VLs. Staging space is reserved when a DMA read is issued, so ``dma_rsp_ready`` never drops for lack of space.
+
+Transmit pipeline
+-----------------
+
+Every payload beat passes through the same stages, so the last beat of a packet waits for no CRC result and packets follow each other with no gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - payload beat accepted into the port register at the west edge
+   * - 1
+     - staging write (center)
+   * - 2
+     - staging read of the same entry
+   * - 3
+     - aligner rotate, taking the SRAM output directly
+   * - 4
+     - aligner merge with the header or the residue of the previous beat
+   * - 5
+     - CRC data term
+   * - 6
+     - ICRC and VCRC state
+   * - 7
+     - last beat: partial-length finish and ICRC insert
+   * - 8
+     - last beat: VCRC over the ICRC and VCRC insert
+   * - 9
+     - output register at the east edge, accepted by the link layer at edge 10
+
+Latency
+~~~~~~~
+
+The latency of a payload beat runs from the edge at which it is accepted on ``dma_rsp`` to the edge at which the last packet beat that carries any of its bytes is accepted on ``tx``. For the last payload beat of a packet that is the beat that carries the VCRC. It is measured with no other traffic and ``tx_ready`` high, and the limit is 12 cycles.
+
+The worst case is a 4 KB-MTU packet with GRH. Payload beat k (0 to 63) holds packet bytes 60 + 64k to 123 + 64k, so its bytes leave in packet beats k and k + 1. The last payload beat leaves in beats 63 and 64, the ICRC (bytes 4156 to 4159) in beat 64, and the VCRC (bytes 4160 and 4161) alone in beat 65. Packet beat 63 is accepted at edge 10 of that payload beat, and beat 65 two cycles later at edge 12. Every other payload beat reaches its last packet beat at edge 11. Without a GRH the VCRC fits into beat 64, which gives 11 cycles.
+
+The pipeline therefore meets the limit with no margin. The two finish stages at edges 7 and 8 are to be merged before the RTL is frozen, which gives 11 cycles. Whether the merged stage closes at 850 MHz on RVT and LVT is known only after synthesis.
+
+Packet time
+~~~~~~~~~~~
+
+A 4 KB-MTU packet with GRH is 60 + 4096 + 4 + 2 = 4162 bytes with no pad, which is 65 full beats and one beat of 2 bytes, or 66 beats and 66 blocks of credit. Packets leave back to back, so one leaves every 66 cycles. That carries 4096 × 8 bits in 66 × 1176 ps, or 422 Gb/s of payload, above the 400 Gb/s of the port. The core clock itself is the 4x NDR data rate over a 512-bit bus (781 MHz) with 9% headroom.
+
+The arbiter starts at most one packet every two cycles (see the credit loop below). Packets of one beat therefore leave at half the beat rate, and packets of two beats or more at the full rate. Each extra partial beat of a gather entry costs one input cycle, so the full rate needs gather entries that are multiples of 64 bytes, except the last one of each packet.
+
+Scheduler and slots
+-------------------
+
+A slot holds one message from its start to the release after its last header, with about 400 flops of message state and cached header fields. ``SLOTS`` is 8 as planned and may be set from 4 to 16, and throughput holds across that range. Cells are counted at the first synthesis and ``SLOTS`` is then set to come nearest 48,000 placed cells, counting scan flops, clock gates and buffers.
+
+The slot rules below keep every packet in PSN order on the wire and build every header from its own message's fields. The Murphi model of the pipeline (see Model checking) found each of them necessary.
+
+- A slot is released only after the header of its message's last packet has been formed. Releasing it at the last grant, or earlier, lets a new message take the slot while an old packet still waits for its header, and the old packet is then built with the new message's LRH, GRH and BTH fields.
+- The PSN write-back and the release happen in the same cycle. When the QP context SRAM is taken by an APB access that has waited 8 cycles, the release waits with the write-back. A release ahead of a delayed write-back lets the QP's next message read the old PSN, and a PSN is sent twice.
+- The next message of a QP starts only when the previous message's slot has been released. None of the previous message's packets then waits in a VL queue, so a change of path or VL between the messages cannot reorder them. Waiting only until the previous message's last descriptor is queued is not enough.
+- A data VL holds at most ``SLOT_CAP`` slots (reset value ``SLOTS``/2), and the data VLs together hold at most ``SLOTS`` − 1, so one slot is always left for VL15.
+
+At its reset value the cap protects the other VLs against one VL without credit, but not against two. With ``SLOTS`` at 8, two VLs without credit can hold 4 + 3 slots, all seven data slots, and then only VL15 messages start. The rule that software follows to cover more such VLs is given in *TXE interface*, section West: work requests.
+
+The work-request port is one in-order stream, so a send that waits for its cap or for a free slot holds the words behind it. This is a stated limit of the interface, and ``CAP_STALLS`` counts the cycles for each VL.
+
+Credit loop
+-----------
+
+Flow control follows the InfiniBand Architecture Specification, Volume 1, section 7.9. Each data VL has a 12-bit FCTBS and a 12-bit FCCL in flops, counted in 64-byte blocks from LRH through VCRC. A packet may be sent when (FCCL − (FCTBS + blocks)) modulo 4096 is at most 2048. VL15 has no credit check.
+
+The arbiter evaluates the heads in cycle t and registers the grant, which is high in cycle t + 1. FCTBS takes the debit at the end of cycle t + 1. The arbiter does not arbitrate in a cycle in which a grant is high, so the next arbitration is in cycle t + 2 and sees the debited FCTBS together with the next head's block count from flops. Grant to debit is therefore two cycles, and one VL alone can take a grant every two cycles.
+
+A credit update is registered at the east edge and loaded into FCCL at the next edge, so an arbitration in the same cycle sees the old FCCL. That is safe because FCCL never moves backwards between resets, and a later credit only delays a packet by a cycle.
+
+The modular check is exact because of two bounds. The partner advertises at most 2048 blocks beyond the blocks it has received (section 7.9), so the engine's FCCL − FCTBS lies between 0 and 2048. A packet is at most 66 blocks, so a packet that does not fit gives a difference of at least 4096 − 66, which the check refuses. A partner that advertises more than 2048 blocks would make the engine refuse packets that fit.
+
+After a core reset FCTBS and FCCL are zero on every data VL, so nothing is sent on a data VL until its first credit update. The link layer re-initializes flow control while ``rst_active`` is high. The credit model showed what that re-initialization must guarantee.
+
+- The partner must set its count of received blocks (ABR) to the engine's FCTBS of zero, in order behind every packet that is already on the wire.
+- A credit update that the partner computed before that point must never reach ``fc_*`` after the reset, because it counts space that the old packets have since taken.
+- An update presented while ``rst_active`` is high is lost, so the link layer must repeat updates, as the periodic flow control packets of section 7.9 do.
+
+VL arbitration
+--------------
+
+The arbiter follows section 7.6.9 of the InfiniBand Architecture Specification, Volume 1. A queued VL15 packet goes first. Otherwise the high priority table and then the low priority table are searched for a current entry whose VL has a head packet with credit, and the limit of high priority lets one low priority packet through after ``HIGH_LIMIT`` × 4096 bytes. Each table has 16 entries of a VL and a weight in 64-byte units, and the exact rules are in *TXE interface*, section Arbitration.
+
+A packet counts against its entry's weight with the same block count as its credit, so no extra arithmetic is needed. The arbiter's state is the current entry and remaining weight of each table and the high priority byte count. Arbitration, grant and debit take the two cycles described above.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Words
+     - Macro
+     - Count
+     - Instances
+     - Access
+   * - QP send context
+     - 256 x 256 bits
+     - ``fakeram_256x128``
+     - 2
+     - ``u_qpc_mem0``, ``u_qpc_mem1``
+     - read at slot start, PSN written back at release, APB
+   * - Gather lists
+     - 1,024 x 128 bits
+     - ``fakeram_256x128``
+     - 4
+     - ``u_gather_mem0`` to ``u_gather_mem3``
+     - gather writes, fetch reads, APB
+   * - Address vectors
+     - 256 x 256 bits
+     - ``fakeram_256x128``
+     - 2
+     - ``u_av_mem0``, ``u_av_mem1``
+     - read at slot start, APB
+   * - Payload staging
+     - 128 x 512 bits
+     - ``fakeregfile_128x64`` (two-port)
+     - 8
+     - ``u_stage_mem0`` to ``u_stage_mem7``
+     - one write and one read each cycle, both on ``clk``
+   * - Packet descriptors
+     - 128 x 128 bits
+     - ``fakeram7_128x64``
+     - 2
+     - ``u_desc_mem0``, ``u_desc_mem1``
+     - 16 entries for each data VL 0 to 7
+
+VL15 descriptors are held in a two-entry flop queue. Every macro sits behind a wrapper (``txe_sram_sp256x128``, ``txe_sram_tp128x64``, ``txe_sram_sp128x64``) with a behavioral model for simulation. Read data is valid in the cycle after an enabled read, and a read of an address written at the same edge returns the old word.
+
+The single-port SRAMs are shared as follows. The scheduler has priority over APB on the QP context and the address vectors, but an APB access that has waited 8 core cycles takes the next cycle and the scheduler stalls for it. On the gather list the fetch unit goes first, then gather writes, then APB with the same 8-cycle bound. A gather write that meets a fetch read of the same entry lands first, in port order. On the descriptor SRAM, enqueue writes and dequeue reads alternate on even and odd cycles. The staging SRAM reads an entry no earlier than the edge after its write.
+
+The macro views hold typical timing only (clock to output 218 ps, setup 50 ps), so every timing figure through an SRAM, such as the staging read that feeds the rotator at edge 3, is an estimate until a slow-corner view exists.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+     - Domain holds
+   * - core
+     - ``clk``
+     - 1176 ps (850.3 MHz)
+     - 10 ns
+     - everything but the APB slave
+   * - APB
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - the APB slave and its half of the crossing
+
+The uncertainty is 35 ps for setup and 10 ps for hold in every mode. There are two modes, ``func`` and ``shift``. Shift runs both clocks at 100 MHz with ``scan_en`` high. Clock gating uses ``txe_clock_gate`` alone, with its test enable tied to ``scan_en`` so that every gated flop shifts.
+
+Each domain has its own reset, ``rst_n`` for the core and ``presetn`` for APB, both active low and asynchronous at the port. ``txe_reset_sync`` samples the reset with two flops in its own domain and registers the result in a third. The third flop is the domain's reset, and every flop of the domain uses it as a synchronous reset. In the core domain that flop also drives ``rst_active``. The port slices and the ``fc_*`` edge registers take the third flop's input instead, so no ready or valid is high in a cycle in which ``rst_active`` is high, and a transfer can be accepted in the first cycle after it falls. The minimum length of each reset and the windows of an APB access around a core reset are given in *TXE interface*, section Clocks and resets.
+
+All configuration and status registers live in the core domain. The only crossings are the APB request and response, as a four-phase handshake whose fields are sampled after the synchronized request, and the two reset statuses. Every crossing goes through ``txe_sync``. The APB request and response paths are bounded to one core period.
+
+A core reset alone is a link-level event. The host DMA discards the responses it still owes, the link layer drops a packet that has started without ``tx_eop``, and flow control is re-initialized as described under Credit loop. An APB reset alone drops a half-transferred request on both sides of the handshake and leaves the core running.
+
+Scan
+----
+
+The design has full scan with 16 chains. Chains 0 to 14 hold the core flops and run on ``clk``, and chain 15 holds the APB domain's flops and runs on ``pclk``, so no chain crosses a clock. The core chains are balanced to within one flop of each other. The SRAM macros are not on the chains, and the flops around them are. The chain ports ``scan_in[15:0]`` and ``scan_out[15:0]`` and ``scan_en`` sit on the south edge. In scan shift every port has a 4 ns budget at 100 MHz.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect ratio 2:1 with its long axis from west to east, at 53% starting utilization, and is fixed at RTL freeze. Its size follows from the macro and cell areas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 8
+     - 11,235.8
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 8
+     - 2,247.2
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 2
+     - 722.3
+   * - Macros
+     -
+     - 18
+     - 14,205.3
+   * - Standard cells (estimate)
+     -
+     - about 48,000
+     - about 9,000
+
+At 53%, the 23,205 um2 of macros and cells need 43,784 um2 of core, which at 2:1 is about 296 um by 148 um.
+
+The macros block M1 to M4 and have every pin on one long edge. Buses pass over them on M5 to M7, and a channel of at least 10 um lies on every pin edge. Every macro stands upright in its R0 orientation, hanging from the north edge, with its pins on its west edge facing the logic to its west. The groups follow each other from west to east in the order of the data flow, as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Arrangement
+     - Width with channels (um)
+   * - Gather lists
+     - four side by side (16.72 + 10 each)
+     - 106.9
+   * - Packet descriptors
+     - one column of two
+     - 26.7
+   * - Payload staging
+     - two columns of four (8.36 + 10 each)
+     - 36.7
+   * - QP contexts and address vectors
+     - four side by side
+     - 106.9
+   * - Macros and channels
+     -
+     - 277.2
+   * - Left for the west and east port strips
+     -
+     - 18.8
+
+The 84 um macros leave a band 64 um tall along the south edge, except at the staging columns, which with the keep-out gaps between their macros run nearly the full height. Logic on the two sides of the staging columns connects over them on M5 to M7. The port registers need more than the 9.4 um strip at each end beside the macros. About 1,700 flops at the west edge and 1,170 at the east edge, at 0.29 um2 each and as much again for the slice multiplexers, would take 13 um and 9 um of width at 53% over the full 148 um (estimate). They therefore also spread into the south band, next to the pins in its height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West edge
+     - ``wqe_*``, ``dma_req_*`` and ``dma_rsp_*`` pins with their input and output registers
+   * - North-west
+     - the four gather-list SRAMs, pins facing the fetch logic
+   * - West-center
+     - scheduler and fetch
+   * - North-center
+     - the two descriptor SRAMs, west of the staging columns, with ``txe_vlq`` and the arbiter
+   * - Center
+     - the eight staging SRAMs in two columns of four
+   * - North-east
+     - the two QP context and two address vector SRAMs, next to the slots' header caches
+   * - Center-east
+     - header builder, aligner and CRC
+   * - East edge
+     - ``tx_*`` pins with their output registers, ``fc_*`` pins at the north end
+   * - South edge
+     - APB pins, ``clk``, ``rst_n``, ``rst_active`` and the scan pins, with the APB slave and registers south-center, on either side of the staging columns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Edge (um)
+     - Layer
+     - Tracks used
+   * - West
+     - 851 (``wqe`` 258, ``dma_req`` 79, ``dma_rsp`` 514)
+     - 148
+     - M4 (48 nm pitch)
+     - 851 of 3,083
+   * - East
+     - 597 (``tx`` 580, ``fc`` 17)
+     - 148
+     - M4
+     - 597 of 3,083
+   * - South
+     - 126 (APB 90, clock and reset 3, scan 33)
+     - 296
+     - M5 (48 nm pitch)
+     - 126 of 6,166
+
+The two 512-bit buses run from the west edge to the staging columns and from there to the east edge. The clock enters at the middle of the south edge, and the tree is balanced across the full width so that the port registers on both edges arrive within 5% of the period of the mean.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, with the supply pins on M9. Each macro's M4 supply pins are joined by M5 straps. Signals route on M1 to M7.
+
+Sizes and margins
+-----------------
+
+Staging depth against DMA latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 4 KB packet read from one gather entry is one DMA read of 64 beats, and its reservation is taken whole when the read is issued. The reads of packet n + 1 must be issued L cycles before its first beat is needed, L being the host DMA latency, and at that moment packet n still holds the beats it has not yet passed on, about L + 1 of them at one beat per cycle. The 128 entries hold both when 64 + L + 1 ≤ 128, so the full rate holds for a DMA latency up to about 63 cycles (about 60 with a few cycles of slack). A longer latency costs rate, not correctness.
+
+CRC depth
+~~~~~~~~~
+
+Each ICRC output bit is the XOR of roughly half of the 512 data bits and 32 state bits of a beat, which is a tree of about 9 XOR2 levels, about 420 ps at the slow corner on RVT (estimate). The data term and the state update sit in separate stages (edges 5 and 6), so each stage has most of the 1141 ps left after uncertainty. The 64-position byte rotator is six levels of 2:1 multiplexers over 512 bits and fits one stage.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered at the edge with no logic between the pin and its flop. An input budget of 530 ps on the west edge leaves 1176 − 530 − 35 = 611 ps for the route to the edge register and its setup, and the 470 ps of ``fc_*`` leaves 671 ps. The east outputs at 590 ps leave 551 ps for clock to output and the route to the pin. Budgets count from the mean clock arrival at the registers, and minimum delays are 0 ps.
+
+IR budget
+~~~~~~~~~
+
+The static IR drop limit is 2.5% of 0.63 V, 15.75 mV, for each rail, measured from the block's M9 supply pins. The SRAMs draw 43 mW for the IR analysis (eight ``fakeram_256x128`` at 3.0 mW, eight ``fakeregfile_128x64`` at 2.0 mW and two ``fakeram7_128x64`` at 1.5 mW), or 68 mA. The logic current comes from the activity of the workload run and has not been measured yet. The grid must hold the sum of both within 15.75 mV on each rail. The drop of the chip grid down to the M9 pins adds to it, and the integration notes give that share.
+
+Model checking
+--------------
+
+The credit loop and the order of one QP's packets through slots, VL queues and the arbiter are model-checked in Murphi (rumur 2025.02.02, verifiers compiled with ``-O2 -mcx16``, 4 threads). ``make model`` runs every configuration outside CI and checks each result. A configuration marked "must fail" undoes one design choice and passes only when the verifier reports the stated error, so every property is seen to fail once.
+
+The credit model (``model/credit.m``) runs one data VL with its FCTBS and FCCL, the two-cycle grant and debit, FCCL updates through the edge register, the link to the partner in order, a partner with a buffer of 6 blocks that advertises at most the window, and one core reset at any time with the link re-initialization. The counters run modulo 8 with a window of 4, in place of 4096 and 2048, and a packet takes 1 to 3 blocks in place of 66. The check stays exact because a packet is shorter than the window, as at full size. A second VL only takes grant cycles from the first, and the model lets the arbiter pass over the VL in any cycle for that reason. With two VLs the model did not finish within 15 minutes at these sizes, nor within 10 minutes with 2-block packets (37.7 million states by then), so it was cut to one.
+
+The order model (``model/order.m``) runs the work-request port, the slots with their cached fields, segmentation, the VL queues, VL15 first, the grant every two cycles, a header builder that may stall in any cycle, the release after the last header and the PSN write-back, with credit given and withdrawn at any time and the address vector of the observed QP rewritten at any time. One QP is observed with PSNs. The messages of all other QPs take slots and queue entries and are checked for their header fields only. It leaves out the payload path, the DMA, the descriptor SRAM alternation (the scheduler may idle in any cycle, which covers it) and the APB stalls of the QP context, except for the delayed write-back of one must-fail run. Sizes are cut to 3 slots, 2 data VLs and VL15, queues of 2 entries (16 in the engine), messages of 1 or 2 packets (1 for other QPs) and PSNs modulo 3. The slot runs use 4 slots, 3 data VLs and VL15 without the observed QP, with queues of 1 entry.
+
+Deadlock is checked as a bounded drain. From every reachable state a rule may stop the requests, return credit to every VL that is not starved and let the header builder keep up, and then every VL with credit must be empty, and no request for such a VL may wait at the port, within 24 cycles. In the ``order`` run 20 cycles also hold and 16 do not. The liveness pass of rumur was tried first and had not finished after 5 minutes on a smaller order configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Result
+     - States
+     - Rules fired
+     - Time (s)
+   * - ``credit``
+     - as designed
+     - no error
+     - 238,824
+     - 2,700,178
+     - 3
+   * - ``credit_grant_every_cycle``
+     - grants in consecutive cycles, must fail
+     - credit within partner space
+     - 485
+     - 1,624
+     - 0
+   * - ``credit_debit_three_cycles``
+     - debit three cycles after the grant, must fail
+     - credit within partner space
+     - 287
+     - 1,517
+     - 0
+   * - ``credit_no_link_reinit``
+     - partner keeps its ABR after a core reset, must fail
+     - FCTBS matches ABR when idle
+     - 215
+     - 1,400
+     - 0
+   * - ``credit_stale_update``
+     - an update from before the reset is delivered after it, must fail
+     - credit within partner space
+     - 1,600
+     - 9,698
+     - 0
+   * - ``credit_no_clamp``
+     - partner advertises its whole buffer, must fail
+     - check matches partner space when idle
+     - 20
+     - 99
+     - 0
+   * - ``order``
+     - as designed
+     - no error
+     - 6,498,083
+     - 59,244,376
+     - 162
+   * - ``order_vl0_starved``
+     - VL0 never gets credit, ``SLOT_CAP`` 1
+     - no error
+     - 1,703,145
+     - 10,256,364
+     - 39
+   * - ``slots``
+     - 4 slots, credit given and withdrawn
+     - no error
+     - 3,218,588
+     - 37,231,582
+     - 151
+   * - ``slots_vl0_starved``
+     - VL0 never gets credit
+     - no error
+     - 1,200,668
+     - 10,527,454
+     - 53
+   * - ``slots_all_starved``
+     - no data VL gets credit, VL15 must flow
+     - no error
+     - 196,936
+     - 681,505
+     - 8
+   * - ``slots_two_starved_cap1``
+     - VL0 and VL1 never get credit, ``SLOT_CAP`` 1
+     - no error
+     - 300,146
+     - 1,599,161
+     - 12
+   * - ``slots_two_starved``
+     - VL0 and VL1 never get credit, ``SLOT_CAP`` 2, a stated limit
+     - work not drained in time
+     - 89,010
+     - 305,802
+     - 2
+   * - ``order_release_at_grant``
+     - slot released at its last grant, must fail
+     - header built with another VL
+     - 8,199
+     - 19,262
+     - 0
+   * - ``order_next_message_early``
+     - next message starts after the last descriptor is queued, must fail
+     - observed QP out of PSN order
+     - 54,982
+     - 147,476
+     - 0
+   * - ``order_late_writeback``
+     - PSN write-back lands after the release, must fail
+     - observed QP out of PSN order
+     - 1,263,683
+     - 5,689,391
+     - 14
+   * - ``slots_no_cap``
+     - ``SLOT_CAP`` 3 of 3 data slots, VL0 starved, must fail
+     - work not drained in time
+     - 156,361
+     - 566,220
+     - 3
+   * - ``slots_no_vl15_slot``
+     - no slot kept for VL15, no data VL has credit, must fail
+     - work not drained in time
+     - 35,265
+     - 83,971
+     - 1
+
+The whole ``make model`` took 8 minutes of wall time. With 4 threads the verifier stops at the first error that any thread finds, so the state count and the trace of a must-fail run change from run to run. The counts above are from one run of the final models, and the traces below were seen in these runs.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Every counterexample below is also a testbench scenario at full size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Trace
+     - Testbench scenario
+   * - ``credit_grant_every_cycle``
+     - FCCL is 4 ahead of FCTBS. One packet is granted, and in the next cycle a second passes the check against the same FCTBS, so 5 blocks are granted against 4 of credit. With the invariants removed and the model's queues made deeper, the same configuration overruns the partner's buffer.
+     - VL0 has 3 blocks of credit and three 2-block packets (20-byte header, 64-byte payload) are queued back to back. Exactly one leaves until the next update, and the link model checks that its buffer never overflows.
+   * - ``credit_debit_three_cycles``
+     - With grants two cycles apart and the debit a cycle later, the second grant again sees the old FCTBS, and 5 blocks are granted against 4.
+     - The same scenario, and one VL alone with ample credit sends 2-beat packets back to back at one grant every two cycles.
+   * - ``credit_no_link_reinit``
+     - A 3-block packet is sent and the core is reset. The engine restarts at FCTBS 0 while the partner's ABR counts the packet and stays at 3, so its next update gives the engine 3 blocks too many. With the invariants removed, the partner overruns.
+     - A core reset in mid-traffic. The link model resets its ABR to zero behind the packets already sent, traffic resumes after its first update, and its buffer never overflows.
+   * - ``credit_stale_update``
+     - The partner advertises 4 blocks, a 3-block packet is sent, and the core is reset while a second update is in flight. After the reset the old update arrives and the engine sees 4 blocks where 3 are free. With the invariants removed, the partner overruns.
+     - A core reset while the link model holds an update computed before it. The update is dropped, an update presented while ``rst_active`` is high has no effect, and no packet leaves on that VL until a later update.
+   * - ``credit_no_clamp``
+     - The partner advertises all 6 free blocks. The check of a 1-block packet gives 5, above the window of 4, so the packet is refused although it fits, and the VL stays stalled.
+     - The check at its bounds. FCCL 2048 blocks ahead lets a 66-block packet go. With FCTBS at 4090, FCCL 60 lets a 66-block packet go and FCCL 59 holds it. The link model never advertises more than 2048 blocks beyond its ABR.
+   * - ``order_release_at_grant``
+     - The observed QP's last packet is granted and its slot is released. The QP's next message, on another VL, takes the same slot before that packet's header is formed, and the header is built with the new VL. With the VL check removed, the same configuration gives the case of design review finding 1, in which a message of another QP takes the slot and the old packet is built with that QP's fields.
+     - Messages of QP A are granted while ``tx_ready`` stalls hold back the header builder, A's address vector is rewritten to another VL, and sends of other QPs wait for a slot. Every header is checked against the reference model.
+   * - ``order_next_message_early``
+     - The observed QP's message waits on VL1 without credit. Its next message starts on another VL once the first one's last descriptor is queued, and its first packet leaves ahead of the first message's PSNs.
+     - QP A sends on VL1 without credit, its address vector is rewritten to VL0, and A's next send follows. The send waits at the port until the first message has left, and the PSNs leave in order.
+   * - ``order_late_writeback``
+     - The slot is released while the PSN write-back is still pending. The QP's next message reads the old PSN from the QP context, and that PSN is sent twice.
+     - Back-to-back one-packet messages on one QP while APB reads of that QP's context keep the SRAM contended, so an APB access that has waited 8 cycles meets the write-back. The PSNs run on with no repeat.
+   * - ``slots_no_cap``
+     - VL0 without credit takes all 3 data slots, and a send for VL1, which has credit, waits at the port for good.
+     - VL0 without credit at the reset ``SLOT_CAP``. Four VL0 sends start, then VL1 sends start and leave. A fifth VL0 send holds the port and ``CAP_STALLS[0]`` counts.
+   * - ``slots_no_vl15_slot``
+     - VL0 and VL1 without credit take 2 slots each, all 4, and a VL15 send waits for good.
+     - No data VL has credit. Sends on VL0 and VL1 fill seven slots, then a VL15 send starts and its packet leaves.
+   * - ``slots_two_starved``
+     - VL0 takes 2 slots and VL1 takes 1, all 3 data slots, and a send for VL2 waits although VL2 has credit.
+     - VL0 and VL1 without credit. At the reset ``SLOT_CAP`` four VL0 sends and three VL1 sends hold every data slot and a VL2 send waits at the port. With ``SLOT_CAP`` 3, three VL0 sends and three VL1 sends leave a data slot and the VL2 send starts.
+
+Decisions
+~~~~~~~~~
+
+Writing the models settled several points that were open until then.
+
+- The partner is assumed to follow section 7.9 in advertising at most 2048 blocks beyond ABR. The engine does not check it.
+- The link re-initialization after a core reset is defined by three rules (ABR reset in order behind the old packets, no stale update, repeated updates), because the engine ignores updates while ``rst_active`` is high.
+- The slot's cached fields stay in their flops after release, as in the RTL. The data check therefore catches a reused slot, not merely a released one.
+- The slot is released by the PSN write-back, not by the header alone.
+- The slot cap protects against one VL without credit at its reset value, and the rule for more VLs is stated for software.
+- Deadlock is checked as a bounded drain rather than with the liveness pass of rumur.
+
+References
+----------
+
+InfiniBand Architecture Specification, Volume 1: section 7.6.9 (VL arbitration), 7.7 (local route header), 7.8.1 (invariant CRC), 7.8.2 (variant CRC), 7.9 (flow control), 8.3 (global route header), 9.2 (base transport header).
