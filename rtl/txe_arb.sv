@@ -41,7 +41,7 @@ module txe_arb
   logic [15:0] low_after;
   logic [7:0]  low_remaining;
 
-  // High-priority blocks sent while a low-priority packet waited
+  // High-priority blocks sent since the last low-priority packet
   logic [14:0] high_count;
   logic        high_allowed;
 
@@ -70,7 +70,6 @@ module txe_arb
   // Registered with the grant, to update state in the grant cycle
   logic        granted_high;
   logic        granted_low;
-  logic        granted_low_waiting;
   logic [6:0]  granted_blocks;
   logic        high_granted_keep;
   logic [15:0] high_granted_entry;
@@ -199,7 +198,6 @@ module txe_arb
     high_granted_entry <= high_select;
     low_granted_keep <= low_keep;
     low_granted_entry <= low_select;
-    granted_low_waiting <= low_any;
   end
 
   // Take the granted packet's size while its queue still shows it
@@ -251,18 +249,15 @@ module txe_arb
     end
   end
 
-  // Count high-priority blocks only while a low-priority packet waits
+  // Count high-priority blocks until a low-priority packet is sent. The count
+  // stops once bit 14 is set, because that is past every limit below 255.
   always_ff @(posedge clk) begin
     if (reset) begin
       high_count <= 15'd0;
     end else if (granted_low) begin
       high_count <= 15'd0;
-    end else if (granted_high) begin
-      if (granted_low_waiting && high_limit != 8'd255) begin
-        high_count <= high_count + 15'(granted_blocks);
-      end else begin
-        high_count <= 15'd0;
-      end
+    end else if (granted_high && !high_count[14]) begin
+      high_count <= high_count + 15'(granted_blocks);
     end
   end
 

@@ -315,7 +315,8 @@ module txe_regs
     end
   end
 
-  // Write the indirect access registers, and load a table entry that was read
+  // Write the indirect access registers, and load a table entry that was read.
+  // A gather entry fills MEM_DATA0 to MEM_DATA3 and leaves the rest.
   always_ff @(posedge clk) begin
     if (reset) begin
       memory_index <= 10'd0;
@@ -376,6 +377,7 @@ module txe_regs
     end
   end
 
+  // Replace the strobed bytes of a word
   function automatic logic [31:0] txe_regs_merge(input logic [31:0] current, input logic [31:0] data, input logic [31:0] mask);
     return (current & ~mask) | (data & mask);
   endfunction
