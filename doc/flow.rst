@@ -22,7 +22,7 @@ Running the flow
      - scan flop replacement, floorplan, macros, pins, taps and power grid
      - ``2_1_scan.odb``, ``2_2_macros.odb``, ``2_floorplan.odb``
    * - ``make global_place``
-     - constraint check, port buffers, timing-driven global placement
+     - constraint check, port buffers, timing-driven global placement, legalization
      - ``3_1_place_gp.odb``
    * - ``make place``
      - repair, detailed placement, reports and a picture
@@ -118,7 +118,7 @@ Both clocks have 35 ps of setup and 10 ps of hold uncertainty. Cells and nets ar
 
 The exceptions are the same in both modes:
 
-- Paths between the registers of the two clock domains (the APB request and response and the two reset statuses) are bounded by ``set_max_delay 1176 -ignore_clock_latency`` and have no hold check, because each side samples the other through a two-stage synchronizer. The registers are named rather than the clocks, so that ``scan_en`` keeps its own budget into both domains.
+- Paths between the registers of the two clock domains (the APB request and response and the two reset statuses) are bounded by ``set_max_delay 1176 -ignore_clock_latency`` and have no hold check, because each side samples the other through a two-stage synchronizer. The registers are named rather than the clocks, so that paths from the ports, ``scan_en`` among them, keep their own budgets.
 - ``rst_n`` and ``presetn`` are asynchronous. They are timed by the same 1176 ps bound alone, from an input delay of 0.
 
 The flow reads ``flow/txe.sdc``, which sources the functional constraints with ``scan_en`` left free, so that hold repair also covers the shift paths. It drops the setup check from ``scan_en``, which only the shift mode times (10 ns period, 4 ns budget), and the path from ``scan_en`` to the ``pclk`` registers, which exists only in shift. The stages after the clock tree must set ``clock_tree_built`` to 1 and source ``flow/txe.sdc`` again, so that the port budgets follow the tree.
@@ -126,7 +126,7 @@ The flow reads ``flow/txe.sdc``, which sources the functional constraints with `
 Synthesis and scan
 ------------------
 
-``flow/synth.tcl`` reads the RTL files of ``design.json`` with ``read_slang``, and the cell and SRAM Liberty files as black boxes. It flattens the design, maps the flops to ``DFFHQNx*``, and maps the logic with ABC for delay at the slow corner (``flow/abc_delay.script``, ``-D 1176``, RVT and LVT). It uses no adder map and skips the generic ABC pass of ``synth`` (``SYNTH_NOABC``). Registers are renamed after the signals that they drive, so that the equivalence check can match them.
+``flow/synth.tcl`` reads the RTL files of ``design.json`` with ``read_slang``, and the cell and SRAM Liberty files as black boxes. The SRAMs are kept even where their outputs are unread, so that every macro of the RTL reaches the floorplan. It flattens the design, maps the flops to ``DFFHQNx*``, and maps the logic with ABC for delay at the slow corner (``flow/abc_delay.script``, ``-D 1176``, RVT and LVT). It uses no adder map and skips the generic ABC pass of ``synth`` (``SYNTH_NOABC``). Registers are renamed after the signals that they drive, so that the equivalence check can match them.
 
 ``flow/scan_replace.py`` replaces every ``DFFHQNx<n>`` with ``SDFHx<n>`` of the same flavour, which has the same ``QN`` function while ``SE`` is low. ``SE`` goes to ``scan_en``. Each ``SI`` is tied to its own flop's ``QN`` until the chains are stitched by location after placement, which models the load of the chain without extra cells. The first stage of every synchronizer stays a plain flop, so that nothing but the second stage reads it. The scan ports are in the RTL, with ``scan_out`` tied low until stitching. The design gets 16 chains, 15 on ``clk`` and one on ``pclk``.
 
@@ -254,9 +254,14 @@ M6 and M8 both run west to east, so sparse M7 straps join them. The M6 to M7 via
 Placement
 ---------
 
-Global placement is timing and routability driven at a target density of 0.62, after synthesis buffers are removed and every port gets a buffer. Repair then fixes slew and capacitance (20% margin) and setup at the slow corner (10 ps margin). Detailed placement legalizes the cells. The reports are in ``build/txe/reports/``: ``3_place_timing.txt`` (worst slack and total negative slack), ``3_place_paths.txt`` (the ten worst paths at the slow corner) and ``3_place.png``. In the picture, flops are blue, buffers and inverters orange, other logic green, macros lilac with their pin edge in red, and the channel blockages beige.
+Global placement is timing and routability driven at a target density of 0.62, after synthesis buffers are removed and every port gets a buffer. The stage ends with a legalization, because the last timing-driven pass leaves its buffers where it inserted them, some of them over the macros. Repair then fixes slew and capacitance (20% margin) and setup at the slow corner (10 ps margin). Detailed placement legalizes the cells. The reports are in ``build/txe/reports/``: ``3_place_timing.txt`` (worst slack and total negative slack), ``3_place_paths.txt`` (the ten worst paths at the slow corner) and ``3_place.png``. In the picture, flops are blue, buffers and inverters orange, other logic green, macros lilac with their pin edge in red, and the channel blockages beige.
 
 Checks
 ------
 
-``scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb`` holds the databases and ``flow/config.mk`` to the floorplan and scan targets: the utilization at the floorplan (53% within 1.5 points), the 2:1 outline, the macro grid, halos and channels, cells clear of the halos, each macro's pin edge facing the cells on its data and address nets, the pin side of every port, supply pins on M9 and no signal wiring above M7, the scan ports, and a scan flop with its enable from ``scan_en`` in place of every flop but the synchronizer first stages. It prints one line for each check and exits with 1 when any fails.
+``scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb`` holds the databases and ``flow/config.mk`` to the floorplan and scan targets: the utilization at the floorplan (53% within 1.5 points), the 2:1 outline, the macro grid, halos and channels, cells clear of the halos, no macro with the cells of its data and address nets behind its back edge, the pin side of every port, supply pins on M9 and no signal wiring above M7, the scan ports, and a scan flop with its enable from ``scan_en`` in place of every flop but the synchronizer first stages. It prints one line for each check and exits with 1 when any fails.
+
+Results
+-------
+
+``runs/table.rst`` lists every run with its figures, and ``runs/07_placement.rst`` describes the last one. With the RTL at ``SLOTS`` = 8, synthesis gave 90,121 cells, and the placed design holds 90,795 standard cells and 18 macros in a core of 319.68 x 159.84 um. The worst setup slack after placement is +18.9 ps at the slow corner, on placement parasitics and ideal clocks. The SRAM timing rests on typical-only views, so these figures are estimates.

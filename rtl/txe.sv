@@ -1,7 +1,7 @@
 // Send engine top
 
 module txe #(
-  parameter int SLOTS = 8
+  parameter int SLOTS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -137,7 +137,8 @@ module txe #(
   logic [63:0]  beat_byte_valid;
 
   txe_slice #(
-    .WIDTH (578)
+    .WIDTH   (578),
+    .CLEARED (66)
   ) u_tx_slice (
     .clk       (clk),
     .reset     (reset_early),
@@ -296,6 +297,7 @@ module txe #(
   logic [SLOT_BITS-1:0]  header_done_slot;
   logic                  header_done_last;
   logic [8:0]            queue_space;
+  logic                  write_next;
   logic                  enqueue_valid;
   logic [3:0]            enqueue_vl;
   logic [6:0]            enqueue_blocks;
@@ -350,6 +352,7 @@ module txe #(
     .short_error_valid        (short_error_valid),
     .short_error_qp           (short_error_qp),
     .queue_space              (queue_space),
+    .write_next               (write_next),
     .enqueue_valid            (enqueue_valid),
     .enqueue_vl               (enqueue_vl),
     .enqueue_blocks           (enqueue_blocks),
@@ -368,11 +371,13 @@ module txe #(
   txe_vlq u_vlq (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .enqueue_valid      (enqueue_valid),
     .enqueue_vl         (enqueue_vl),
     .enqueue_blocks     (enqueue_blocks),
     .enqueue_descriptor (enqueue_descriptor),
     .queue_space        (queue_space),
+    .write_next         (write_next),
     .head_valid         (head_valid),
     .head_blocks        (head_blocks),
     .vl15_head_valid    (vl15_head_valid),
@@ -397,6 +402,7 @@ module txe #(
   ) u_fetch (
     .clk                      (clk),
     .reset                    (reset),
+    .scan_en                  (scan_en),
     .descriptor_valid         (descriptor_valid),
     .descriptor               (descriptor),
     .descriptor_pop           (descriptor_pop),

@@ -5,236 +5,155 @@ module txe_fetch
 #(
   parameter int SLOTS = 8
 ) (
-  input  logic         clk,
-  input  logic         reset,
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
 
-  input  logic         descriptor_valid,
-  input  descriptor_t  descriptor,
-  output logic         descriptor_pop,
+  input  logic                 descriptor_valid,
+  input  descriptor_t          descriptor,
+  output logic                 descriptor_pop,
 
-  input  logic         gather_store_valid,
-  output logic         gather_store_ready,
-  input  logic [9:0]   gather_store_index,
-  input  logic [127:0] gather_store_data,
-  input  logic         gather_access_request,
-  input  logic         gather_access_write,
-  input  logic [9:0]   gather_access_index,
-  input  logic [127:0] gather_access_write_data,
-  output logic         gather_access_done,
-  output logic [127:0] gather_access_read_data,
-  output logic         short_error_valid,
-  output logic [7:0]   short_error_qp,
+  input  logic                 gather_store_valid,
+  output logic                 gather_store_ready,
+  input  logic [9:0]           gather_store_index,
+  input  logic [127:0]         gather_store_data,
+  input  logic                 gather_access_request,
+  input  logic                 gather_access_write,
+  input  logic [9:0]           gather_access_index,
+  input  logic [127:0]         gather_access_write_data,
+  output logic                 gather_access_done,
+  output logic [127:0]         gather_access_read_data,
+  output logic                 short_error_valid,
+  output logic [7:0]           short_error_qp,
 
-  output logic         dma_request_valid,
-  input  logic         dma_request_ready,
-  output logic [63:0]  dma_request_address,
-  output logic [12:0]  dma_request_length,
+  output logic                 dma_request_valid,
+  input  logic                 dma_request_ready,
+  output logic [63:0]          dma_request_address,
+  output logic [12:0]          dma_request_length,
 
-  output logic         packet_valid,
-  output packet_t      packet,
-  input  logic         packet_ready,
-  output logic         fragment_valid,
-  output fragment_t    fragment,
-  input  logic         fragment_ready,
-  input  logic         stage_freed
+  output logic                 packet_valid,
+  output packet_t              packet,
+  input  logic                 packet_ready,
+  output logic                 fragment_valid,
+  output fragment_t            fragment,
+  input  logic                 fragment_ready,
+  input  logic                 stage_freed
 );
 
   localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int FRAGMENT_DEPTH = 64;
   localparam int FRAGMENT_BITS = $clog2(FRAGMENT_DEPTH);
-  localparam int ENTRY_DEPTH = 3;
   localparam int STAGE_ENTRIES = 128;
   localparam int APB_FORCE_WAIT = 6;
+  localparam int INDEX_BITS = $clog2(SLOTS);
 
-  // Granted descriptors, kept until the header builder takes the packet record
-  descriptor_t           queue_entry [QUEUE_DEPTH];
+  typedef enum logic [1:0] {
+    CURSOR_EMPTY,
+    CURSOR_WAIT,
+    CURSOR_LOADING,
+    CURSOR_READY
+  } cursor_state_t;
+
+  // Granted packets, kept until the header builder takes the packet record
+  packet_t               queue_entry [QUEUE_DEPTH];
   logic [QUEUE_BITS-1:0] queue_write;
-  logic [QUEUE_BITS-1:0] queue_fetch;
+  logic [QUEUE_BITS-1:0] queue_start;
   logic [QUEUE_BITS-1:0] queue_record;
-  logic [QUEUE_BITS:0]   fetch_count;
+  logic [QUEUE_BITS:0]   start_count;
   logic [QUEUE_BITS:0]   record_count;
   logic                  record_pop;
-  descriptor_t           next;
+  logic [INDEX_BITS-1:0] next_slot;
+  logic                  next_last;
+  logic [12:0]           next_length;
 
-  assign next = queue_entry[queue_fetch];
+  assign next_slot = queue_entry[queue_start].slot[INDEX_BITS-1:0];
+  assign next_last = queue_entry[queue_start].last;
+  assign next_length = queue_entry[queue_start].payload_length;
   assign packet_valid = record_count != '0;
-  assign packet = queue_entry[queue_record].packet;
+  assign packet = queue_entry[queue_record];
   assign record_pop = packet_valid & packet_ready;
   assign descriptor_pop = record_pop;
 
-  // Packet in progress
-  logic                 packet_active;
-  logic                 packet_start;
-  logic [SLOT_BITS-1:0] packet_slot;
-  logic [7:0]           packet_qp;
-  logic                 packet_last;
-  logic                 packet_short;
-  logic [12:0]          need;
-  logic                 packet_done;
-  logic                 cursor_save;
-  logic                 start_blocked;
+  // Write each entry through its own clock gate
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic    entry_clk;
+    packet_t entry;
 
-  // Start the next packet in the cycle that ends this one, unless it needs this slot's cursor
-  assign start_blocked = packet_active & ~(packet_done & ~(cursor_save & ~next.packet.first & (next.packet.slot == packet_slot)));
-  assign packet_start = (fetch_count != '0) & ~start_blocked;
+    txe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (descriptor_valid & (queue_write == QUEUE_BITS'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= descriptor.packet;
+    end
+
+    assign queue_entry[e] = entry;
+  end
+
+  // Gather cursor per slot, holding the current entry from the next byte on
+  cursor_state_t cursor_state [SLOTS];
+  logic [63:0]   cursor_address [SLOTS];
+  logic [31:0]   cursor_remaining [SLOTS];
+  logic [9:0]    cursor_index [SLOTS];
+  logic [4:0]    cursor_left [SLOTS];
+  logic          cursor_short [SLOTS];
+  logic [7:0]    cursor_qp [SLOTS];
+
+  // Packet being cut, with its working copy of the cursor
+  logic                 packet_active;
+  logic [INDEX_BITS-1:0] packet_slot;
+  logic                 packet_last;
+  logic [12:0]          need;
+  logic [63:0]          work_address;
+  logic [31:0]          work_remaining;
+  logic [9:0]           work_index;
+  logic [4:0]           work_left;
+  logic                 work_valid;
+  logic                 work_exhausted;
+
+  // Start the next packet when its cursor is settled, in the cycle that ends this one at the earliest
+  cursor_state_t next_state;
+  logic          next_ready;
+  logic          next_empty;
+  logic          packet_start;
+  logic          packet_done;
+
+  assign next_state = cursor_state[next_slot];
+  assign next_empty = next_length == 13'd0;
+  assign next_ready = next_empty | (next_state == CURSOR_READY) | (next_state == CURSOR_EMPTY);
+  assign packet_start = (start_count != '0) & next_ready & ~(packet_active & ((next_slot == packet_slot) | ~packet_done));
+
+  // Count packets to start and records to hand over, which complete in order
+  logic record_complete;
+  logic start_complete;
+
+  assign start_complete = packet_start & next_empty;
+  assign record_complete = packet_done;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_write <= '0;
-      queue_fetch <= '0;
+      queue_start <= '0;
       queue_record <= '0;
-      fetch_count <= '0;
+      start_count <= '0;
       record_count <= '0;
     end else begin
       if (descriptor_valid) begin
         queue_write <= queue_write + 1'b1;
       end
       if (packet_start) begin
-        queue_fetch <= queue_fetch + 1'b1;
+        queue_start <= queue_start + 1'b1;
       end
       if (record_pop) begin
         queue_record <= queue_record + 1'b1;
       end
-      if (descriptor_valid & ~packet_start) begin
-        fetch_count <= fetch_count + 1'b1;
-      end else if (packet_start & ~descriptor_valid) begin
-        fetch_count <= fetch_count - 1'b1;
-      end
-      if (packet_start & ~record_pop) begin
-        record_count <= record_count + 1'b1;
-      end else if (record_pop & ~packet_start) begin
-        record_count <= record_count - 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (descriptor_valid) begin
-      queue_entry[queue_write] <= descriptor;
-    end
-  end
-
-  // Gather cursor per slot, written a cycle after the packet that moves it
-  logic [9:0]           cursor_index [SLOTS];
-  logic [4:0]           cursor_left [SLOTS];
-  logic [31:0]          cursor_offset [SLOTS];
-  logic                 cursor_short [SLOTS];
-  logic [9:0]           save_index;
-  logic [4:0]           save_left;
-  logic [31:0]          save_offset;
-  logic                 save_short;
-  logic                 saved_valid;
-  logic [SLOT_BITS-1:0] saved_slot;
-  logic [9:0]           saved_index;
-  logic [4:0]           saved_left;
-  logic [31:0]          saved_offset;
-  logic                 saved_short;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      saved_valid <= 1'b0;
-    end else begin
-      saved_valid <= cursor_save;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cursor_save) begin
-      saved_slot <= packet_slot;
-      saved_index <= save_index;
-      saved_left <= save_left;
-      saved_offset <= save_offset;
-      saved_short <= save_short;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (saved_valid && saved_slot == SLOT_BITS'(s)) begin
-        cursor_index[s] <= saved_index;
-        cursor_left[s] <= saved_left;
-        cursor_offset[s] <= saved_offset;
-        cursor_short[s] <= saved_short;
-      end
-    end
-  end
-
-  // Select the cursor of the next packet's slot, taking one still on its way in
-  logic [9:0]  resume_index;
-  logic [4:0]  resume_left;
-  logic [31:0] resume_offset;
-  logic        resume_short;
-
-  always_comb begin
-    resume_index = '0;
-    resume_left = '0;
-    resume_offset = '0;
-    resume_short = 1'b0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (next.packet.slot == SLOT_BITS'(s)) begin
-        resume_index = cursor_index[s];
-        resume_left = cursor_left[s];
-        resume_offset = cursor_offset[s];
-        resume_short = cursor_short[s];
-      end
-    end
-    if (saved_valid && saved_slot == next.packet.slot) begin
-      resume_index = saved_index;
-      resume_left = saved_left;
-      resume_offset = saved_offset;
-      resume_short = saved_short;
-    end
-  end
-
-  // Prefetch gather entries from the cursor on
-  logic [9:0]  prefetch_index;
-  logic [4:0]  prefetch_left;
-  logic        prefetch_first;
-  logic [31:0] first_offset;
-  logic        prefetch_request;
-  logic        prefetch_go;
-  logic        prefetch_arriving;
-  logic [1:0]  entry_count;
-
-  assign prefetch_request = packet_active & (prefetch_left != 5'd0) & ((entry_count + 2'(prefetch_arriving)) < 2'(ENTRY_DEPTH));
-
-  always_ff @(posedge clk) begin
-    if (packet_start) begin
-      packet_slot <= next.packet.slot;
-      packet_qp <= next.qp;
-      packet_last <= next.packet.last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      packet_active <= 1'b0;
-    end else if (packet_start) begin
-      packet_active <= next.packet.payload_length != 13'd0;
-    end else if (packet_done) begin
-      packet_active <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (packet_start) begin
-      if (next.packet.first) begin
-        prefetch_index <= next.gather_index;
-        prefetch_left <= next.gather_count;
-        first_offset <= '0;
-        packet_short <= 1'b0;
-      end else begin
-        prefetch_index <= resume_index;
-        prefetch_left <= resume_left;
-        first_offset <= resume_offset;
-        packet_short <= resume_short;
-      end
-      prefetch_first <= 1'b1;
-    end else if (prefetch_go) begin
-      prefetch_index <= prefetch_index + 10'd1;
-      prefetch_left <= prefetch_left - 5'd1;
-      prefetch_first <= 1'b0;
+      start_count <= start_count + (QUEUE_BITS + 1)'(descriptor_valid) - (QUEUE_BITS + 1)'(packet_start);
+      record_count <= record_count + (QUEUE_BITS + 1)'(record_complete) + (QUEUE_BITS + 1)'(start_complete)
+                    - (QUEUE_BITS + 1)'(record_pop);
     end
   end
 
@@ -246,6 +165,9 @@ module txe_fetch
   logic [127:0] sram_read_data [4];
   logic [1:0]   read_macro;
   logic [127:0] read_data;
+  logic [63:0]  read_address;
+  logic [31:0]  read_length;
+  logic         read_nonzero;
   logic [3:0]   macro_enable;
 
   always_comb begin
@@ -297,6 +219,91 @@ module txe_fetch
   end
 
   assign read_data = sram_read_data[read_macro];
+  assign read_address = read_data[63:0];
+  assign read_length = read_data[95:64];
+  assign read_nonzero = read_length != 32'd0;
+
+  // Load a waiting cursor from its next entry, lowest slot first. Register the
+  // pick, so that the SRAM address comes from flops. A waiting cursor keeps its
+  // index, so the pick stays good while the slot still waits.
+  logic                  pick_found;
+  logic [INDEX_BITS-1:0] pick_slot;
+  logic                  load_pick_valid;
+  logic [INDEX_BITS-1:0] load_slot;
+  logic [9:0]            load_index;
+  logic                  load_request;
+  logic                  load_go;
+  logic                  load_arriving;
+  logic [INDEX_BITS-1:0] load_arriving_slot;
+  logic [9:0]            load_next_index;
+  logic [4:0]            load_next_left;
+  logic                  load_apply;
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (cursor_state[s] == CURSOR_WAIT) begin
+        pick_found = 1'b1;
+        pick_slot = INDEX_BITS'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_pick_valid <= 1'b0;
+    end else begin
+      load_pick_valid <= pick_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_slot <= pick_slot;
+    load_index <= cursor_index[pick_slot];
+  end
+
+  assign load_request = load_pick_valid & (cursor_state[load_slot] == CURSOR_WAIT);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_arriving <= 1'b0;
+    end else begin
+      load_arriving <= load_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_go) begin
+      load_arriving_slot <= load_slot;
+      load_next_index <= load_index + 10'd1;
+      load_next_left <= cursor_left[load_slot] - 5'd1;
+    end
+  end
+
+  // Read ahead the entries after the working one while the packet crosses entries
+  logic        prefetch_on;
+  logic [9:0]  prefetch_index;
+  logic [4:0]  prefetch_left;
+  logic        prefetch_request;
+  logic        prefetch_go;
+  logic        prefetch_arriving;
+  logic [1:0]  ahead_count;
+
+  assign prefetch_request = packet_active & prefetch_on & (prefetch_left != 5'd0)
+                          & ((ahead_count + 2'(prefetch_arriving)) < 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (packet_start) begin
+      prefetch_on <= ~next_empty & (next_state == CURSOR_READY) & (cursor_left[next_slot] != 5'd0)
+                   & (cursor_remaining[next_slot] < {19'd0, next_length});
+      prefetch_index <= cursor_index[next_slot];
+      prefetch_left <= cursor_left[next_slot];
+    end else if (prefetch_go) begin
+      prefetch_index <= prefetch_index + 10'd1;
+      prefetch_left <= prefetch_left - 5'd1;
+    end
+  end
 
   // Indirect access from the registers
   logic       access_served;
@@ -310,19 +317,25 @@ module txe_fetch
   assign access_pending = gather_access_request & ~access_served;
   assign access_force = access_wait >= 4'(APB_FORCE_WAIT);
 
-  // A gather write to the entry that the prefetch wants goes first, in port order
-  assign store_first = gather_store_valid & prefetch_request & (gather_store_index == prefetch_index);
+  // A gather write to the entry that a fetch read wants goes first, in port order
+  assign store_first = gather_store_valid
+                     & ((prefetch_request & (gather_store_index == prefetch_index))
+                      | (load_request & (gather_store_index == load_index)));
 
+  // Grant the SRAM: a waited APB access, then fetch reads, then APB, then gather writes
   always_comb begin
     access_go = 1'b0;
     store_go = 1'b0;
     prefetch_go = 1'b0;
+    load_go = 1'b0;
     if (access_pending & access_force) begin
       access_go = 1'b1;
     end else if (store_first) begin
       store_go = 1'b1;
     end else if (prefetch_request) begin
       prefetch_go = 1'b1;
+    end else if (load_request) begin
+      load_go = 1'b1;
     end else if (access_pending) begin
       access_go = 1'b1;
     end else if (gather_store_valid) begin
@@ -332,7 +345,7 @@ module txe_fetch
 
   assign gather_store_ready = store_go;
 
-  assign sram_enable = access_go | store_go | prefetch_go;
+  assign sram_enable = access_go | store_go | prefetch_go | load_go;
   assign sram_write = store_go | (access_go & gather_access_write);
   assign sram_write_data = store_go ? gather_store_data : gather_access_write_data;
 
@@ -341,6 +354,8 @@ module txe_fetch
       sram_index = gather_store_index;
     end else if (prefetch_go) begin
       sram_index = prefetch_index;
+    end else if (load_go) begin
+      sram_index = load_index;
     end else begin
       sram_index = gather_access_index;
     end
@@ -378,18 +393,14 @@ module txe_fetch
 
   assign gather_access_read_data = read_data;
 
-  // Queue the prefetched entries, head always in position 0
-  logic [63:0] entry_address [ENTRY_DEPTH];
-  logic [31:0] entry_length [ENTRY_DEPTH];
-  logic [9:0]  entry_index [ENTRY_DEPTH];
-  logic [4:0]  entry_left [ENTRY_DEPTH];
-  logic        entry_first [ENTRY_DEPTH];
-  logic        entry_push;
-  logic        entry_pop;
-  logic [1:0]  entry_slot;
-  logic [9:0]  arriving_index;
-  logic [4:0]  arriving_left;
-  logic        arriving_first;
+  // Keep read-ahead entries, head always in position 0
+  logic [63:0] ahead_address [2];
+  logic [31:0] ahead_length [2];
+  logic        ahead_nonzero [2];
+  logic        ahead_push;
+  logic        ahead_pop;
+  logic        ahead_bypass;
+  logic [1:0]  ahead_position;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -399,154 +410,269 @@ module txe_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prefetch_go) begin
-      arriving_index <= prefetch_index;
-      arriving_left <= prefetch_left;
-      arriving_first <= prefetch_first;
-    end
-  end
-
-  assign entry_push = prefetch_arriving & ~packet_done;
-  assign entry_slot = entry_pop ? entry_count - 2'd1 : entry_count;
+  assign ahead_push = prefetch_arriving & ~ahead_bypass & ~packet_done;
+  assign ahead_position = ahead_pop ? ahead_count - 2'd1 : ahead_count;
 
   always_ff @(posedge clk) begin
     if (reset | packet_done) begin
-      entry_count <= '0;
-    end else if (entry_push & ~entry_pop) begin
-      entry_count <= entry_count + 2'd1;
-    end else if (entry_pop & ~entry_push) begin
-      entry_count <= entry_count - 2'd1;
+      ahead_count <= '0;
+    end else if (ahead_push & ~ahead_pop) begin
+      ahead_count <= ahead_count + 2'd1;
+    end else if (ahead_pop & ~ahead_push) begin
+      ahead_count <= ahead_count - 2'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRY_DEPTH; e++) begin
-      if (entry_pop && e < ENTRY_DEPTH - 1) begin
-        entry_address[e] <= entry_address[e + 1];
-        entry_length[e] <= entry_length[e + 1];
-        entry_index[e] <= entry_index[e + 1];
-        entry_left[e] <= entry_left[e + 1];
-        entry_first[e] <= entry_first[e + 1];
-      end
-      if (entry_push && entry_slot == 2'(e)) begin
-        entry_address[e] <= read_data[63:0];
-        entry_length[e] <= read_data[95:64];
-        entry_index[e] <= arriving_index;
-        entry_left[e] <= arriving_left;
-        entry_first[e] <= arriving_first;
-      end
+  for (genvar e = 0; e < 2; e++) begin : g_ahead
+    logic        entry_clk;
+    logic        entry_push;
+    logic [63:0] address;
+    logic [31:0] length;
+    logic        nonzero;
+
+    assign entry_push = ahead_push & (ahead_position == 2'(e));
+
+    txe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_push | (ahead_pop & (e == 0))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      address <= entry_push ? read_address : ahead_address[1];
+      length <= entry_push ? read_length : ahead_length[1];
+      nonzero <= entry_push ? read_nonzero : ahead_nonzero[1];
     end
+
+    assign ahead_address[e] = address;
+    assign ahead_length[e] = length;
+    assign ahead_nonzero[e] = nonzero;
   end
 
-  // Bytes left in the head entry
-  logic        prepared_valid;
-  logic [63:0] prepared_address;
-  logic        prepared_large;
-  logic [12:0] prepared_available;
-  logic        prepared_empty;
-  logic [9:0]  prepared_index;
-  logic [4:0]  prepared_left;
-  logic [31:0] prepared_offset;
-  logic        prepared_load;
-  logic        prepared_take;
-  logic [31:0] head_offset;
-  logic [32:0] head_available;
-
-  assign head_offset = entry_first[0] ? first_offset : 32'd0;
-  assign head_available = {1'b0, entry_length[0]} - {1'b0, head_offset};
-  assign prepared_load = (entry_count != 2'd0) & (~prepared_valid | prepared_take) & ~packet_done;
-  assign entry_pop = prepared_load;
-
-  always_ff @(posedge clk) begin
-    if (reset | packet_done) begin
-      prepared_valid <= 1'b0;
-    end else if (prepared_load) begin
-      prepared_valid <= 1'b1;
-    end else if (prepared_take) begin
-      prepared_valid <= 1'b0;
-    end
-  end
-
-  // Register the head entry, treating one that the offset has passed as empty
-  always_ff @(posedge clk) begin
-    if (prepared_load) begin
-      prepared_address <= entry_address[0];
-      prepared_large <= ~head_available[32] & (head_available[31:13] != 19'd0);
-      prepared_available <= head_available[32] ? 13'd0 : head_available[12:0];
-      prepared_empty <= head_available[32] | (head_available[31:0] == 32'd0);
-      prepared_index <= entry_index[0];
-      prepared_left <= entry_left[0];
-      prepared_offset <= head_offset;
-    end
-  end
-
-  // Cut one fragment per cycle from the prepared entry
+  // Cut one fragment per cycle from the working entry
   logic        fragment_free;
-  logic        covers;
-  logic        consumed;
-  logic [12:0] take;
-  logic [12:0] need_after;
-  logic [6:0]  take_blocks;
-  logic        entries_exhausted;
   logic        cut;
-  logic        cut_zero;
+  logic        covers;
+  logic        exact;
+  logic [12:0] take;
+  logic [6:0]  take_blocks;
+  logic        work_wanted;
 
-  assign covers = prepared_large | (prepared_available >= need);
-  assign consumed = ~covers | (~prepared_large & (prepared_available == need));
-  assign take = covers ? need : prepared_available;
-  assign need_after = covers ? 13'd0 : need - prepared_available;
+  assign covers = work_exhausted | (work_remaining[31:13] != 19'd0) | (work_remaining[12:0] >= need);
+  assign exact = (work_remaining[31:13] == 19'd0) & (work_remaining[12:0] == need);
+  assign take = covers ? need : work_remaining[12:0];
   assign take_blocks = take[12:6] + {6'd0, |take[5:0]};
 
-  assign entries_exhausted = (prefetch_left == 5'd0) & ~prefetch_arriving & (entry_count == 2'd0) & ~prepared_valid;
-  assign cut = packet_active & fragment_free & prepared_valid & ~prepared_empty;
-  assign cut_zero = packet_active & fragment_free & entries_exhausted;
-  assign prepared_take = packet_active & fragment_free & prepared_valid & (prepared_empty | consumed);
-  assign packet_done = (cut & covers) | cut_zero;
+  assign cut = packet_active & (work_valid | work_exhausted) & fragment_free;
+  assign packet_done = cut & covers;
+
+  // Move to the next entry when the working one runs out or was empty
+  assign work_wanted = packet_active & ((cut & ~covers) | (~work_valid & ~work_exhausted));
+  assign ahead_pop = work_wanted & (work_left != 5'd0) & (ahead_count != 2'd0);
+  assign ahead_bypass = work_wanted & (work_left != 5'd0) & (ahead_count == 2'd0) & prefetch_arriving;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      packet_active <= 1'b0;
+    end else if (packet_start) begin
+      packet_active <= ~next_empty;
+    end else if (packet_done) begin
+      packet_active <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (packet_start) begin
-      need <= next.packet.payload_length;
-    end else if (cut) begin
-      need <= need_after;
+      packet_slot <= next_slot;
+      packet_last <= next_last;
     end
   end
 
-  // Save the cursor for the slot's next packet
+  always_ff @(posedge clk) begin
+    if (packet_start) begin
+      need <= next_length;
+    end else if (cut & ~covers) begin
+      need <= need - work_remaining[12:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      work_valid <= 1'b0;
+      work_exhausted <= 1'b0;
+    end else if (packet_start) begin
+      work_valid <= next_state == CURSOR_READY;
+      work_exhausted <= next_state == CURSOR_EMPTY;
+    end else if (work_wanted) begin
+      if (work_left == 5'd0) begin
+        work_valid <= 1'b0;
+        work_exhausted <= 1'b1;
+      end else if (ahead_pop) begin
+        work_valid <= ahead_nonzero[0];
+      end else if (ahead_bypass) begin
+        work_valid <= read_nonzero;
+      end else begin
+        work_valid <= 1'b0;
+      end
+    end
+  end
+
+  logic work_clk;
+
+  txe_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (packet_start | ahead_pop | ahead_bypass),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    if (packet_start) begin
+      work_address <= cursor_address[next_slot];
+      work_remaining <= cursor_remaining[next_slot];
+      work_index <= cursor_index[next_slot];
+      work_left <= cursor_left[next_slot];
+    end else begin
+      work_address <= ahead_pop ? ahead_address[0] : read_address;
+      work_remaining <= ahead_pop ? ahead_length[0] : read_length;
+      work_index <= work_index + 10'd1;
+      work_left <= work_left - 5'd1;
+    end
+  end
+
+  // Write the cursor back when a packet other than the last of its message ends
+  logic                 cursor_save;
+  logic [63:0]          save_address;
+  logic [31:0]          save_remaining;
+  logic [63:0]          cursor_write_address;
+  logic [31:0]          cursor_write_remaining;
+  cursor_state_t        save_state;
+  logic                  cursor_start;
+  logic [INDEX_BITS-1:0] start_slot;
+
   assign cursor_save = packet_done & ~packet_last;
 
+  // Drop an entry that arrives as a cursor is written back, and read it again,
+  // so that the cursors need only one write port for address and length.
+  assign load_apply = load_arriving & ~cursor_save;
+  assign save_address = work_address + {51'd0, need};
+  assign save_remaining = work_remaining - {19'd0, need};
+
   always_comb begin
-    if (cut_zero) begin
-      save_index = prefetch_index;
-      save_left = 5'd0;
-      save_offset = 32'd0;
-      save_short = 1'b1;
-    end else if (consumed) begin
-      save_index = prepared_index + 10'd1;
-      save_left = prepared_left - 5'd1;
-      save_offset = 32'd0;
-      save_short = packet_short;
+    if (work_exhausted) begin
+      save_state = CURSOR_EMPTY;
+    end else if (~exact) begin
+      save_state = CURSOR_READY;
+    end else if (work_left != 5'd0) begin
+      save_state = CURSOR_WAIT;
     end else begin
-      // A packet ends inside an entry only when the entry covers its whole need
-      save_index = prepared_index;
-      save_left = prepared_left;
-      save_offset = prepared_offset + {19'd0, need};
-      save_short = packet_short;
+      save_state = CURSOR_EMPTY;
     end
+  end
+
+  // Open the cursor at the first packet of a message, once it has been granted
+  assign cursor_start = descriptor_valid & descriptor.packet.first;
+  assign start_slot = descriptor.packet.slot[INDEX_BITS-1:0];
+
+  // Update the cursors. The events below never meet on one slot, because a slot
+  // takes a new message only after its last packet is cut, and loads run only
+  // while no packet of the slot is being cut.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset) begin
+        cursor_state[s] <= CURSOR_EMPTY;
+      end else if (cursor_start && start_slot == INDEX_BITS'(s)) begin
+        if (descriptor.gather_count == 5'd0 || descriptor.packet.payload_length == 13'd0) begin
+          cursor_state[s] <= CURSOR_EMPTY;
+        end else begin
+          cursor_state[s] <= CURSOR_WAIT;
+        end
+      end else if (cursor_save && packet_slot == INDEX_BITS'(s)) begin
+        cursor_state[s] <= save_state;
+      end else if (load_go && load_slot == INDEX_BITS'(s)) begin
+        cursor_state[s] <= CURSOR_LOADING;
+      end else if (load_arriving && load_arriving_slot == INDEX_BITS'(s) && cursor_state[s] == CURSOR_LOADING) begin
+        if (~load_apply) begin
+          cursor_state[s] <= CURSOR_WAIT;
+        end else if (read_nonzero) begin
+          cursor_state[s] <= CURSOR_READY;
+        end else if (load_next_left != 5'd0) begin
+          cursor_state[s] <= CURSOR_WAIT;
+        end else begin
+          cursor_state[s] <= CURSOR_EMPTY;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (cursor_start && start_slot == INDEX_BITS'(s)) begin
+        cursor_index[s] <= descriptor.gather_index;
+        cursor_left[s] <= descriptor.gather_count;
+      end else if (cursor_save && packet_slot == INDEX_BITS'(s)) begin
+        cursor_index[s] <= work_index;
+        cursor_left[s] <= work_left;
+      end else if (load_apply && load_arriving_slot == INDEX_BITS'(s) && cursor_state[s] == CURSOR_LOADING) begin
+        cursor_index[s] <= load_next_index;
+        cursor_left[s] <= load_next_left;
+      end
+    end
+  end
+
+  assign cursor_write_address = cursor_save ? save_address : read_address;
+  assign cursor_write_remaining = cursor_save ? save_remaining : read_length;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_cursor
+    logic        entry_clk;
+    logic [63:0] address;
+    logic [31:0] remaining;
+
+    txe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((cursor_save & (packet_slot == INDEX_BITS'(s)))
+                  | (load_apply & (load_arriving_slot == INDEX_BITS'(s)) & (cursor_state[s] == CURSOR_LOADING))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      address <= cursor_write_address;
+      remaining <= cursor_write_remaining;
+    end
+
+    assign cursor_address[s] = address;
+    assign cursor_remaining[s] = remaining;
   end
 
   // Report a short gather list once per message
+  logic cut_zero;
+
+  assign cut_zero = cut & work_exhausted;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (cursor_start && start_slot == INDEX_BITS'(s)) begin
+        cursor_short[s] <= 1'b0;
+        cursor_qp[s] <= descriptor.qp;
+      end else if (cut_zero && packet_slot == INDEX_BITS'(s)) begin
+        cursor_short[s] <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       short_error_valid <= 1'b0;
     end else begin
-      short_error_valid <= cut_zero & ~packet_short;
+      short_error_valid <= cut_zero & ~cursor_short[packet_slot];
     end
   end
 
   always_ff @(posedge clk) begin
     if (cut_zero) begin
-      short_error_qp <= packet_qp;
+      short_error_qp <= cursor_qp[packet_slot];
     end
   end
 
@@ -569,37 +695,49 @@ module txe_fetch
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_valid <= 1'b0;
-    end else if (cut | cut_zero) begin
+    end else if (cut) begin
       issue_valid <= 1'b1;
     end else if (issue_go) begin
       issue_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cut | cut_zero) begin
-      issue_address <= prepared_address + {32'd0, prepared_offset};
-      issue_length <= cut_zero ? need : take;
-      issue_zero <= cut_zero;
-      issue_last <= cut_zero | covers;
-      issue_blocks <= cut_zero ? 7'd0 : take_blocks;
-    end
+  logic issue_clk;
+
+  txe_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (cut),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_address <= work_address;
+    issue_length <= take;
+    issue_zero <= work_exhausted;
+    issue_last <= covers;
+    issue_blocks <= work_exhausted ? 7'd0 : take_blocks;
   end
 
   assign dma_request_valid = issue_valid & ~issue_zero & ~fragment_full & stage_ok;
   assign dma_request_address = issue_address;
   assign dma_request_length = issue_length;
 
-  // Queue fragments for the aligner, which takes them only as their data arrives
-  fragment_t                fragment_entry [FRAGMENT_DEPTH];
+  // Queue fragments for the aligner, which takes them only as their data arrives.
+  // Each entry holds the length modulo 4096, because a fragment is 1 to 4096 bytes.
+  logic [13:0]              fragment_entry [FRAGMENT_DEPTH];
   logic [FRAGMENT_BITS-1:0] fragment_read;
   logic [FRAGMENT_BITS-1:0] fragment_write;
   logic [FRAGMENT_BITS:0]   fragment_count;
   logic                     fragment_pop;
+  logic [13:0]              fragment_head;
 
   assign fragment_full = fragment_count == (FRAGMENT_BITS + 1)'(FRAGMENT_DEPTH);
   assign fragment_valid = fragment_count != '0;
-  assign fragment = fragment_entry[fragment_read];
+  assign fragment_head = fragment_entry[fragment_read];
+  assign fragment.length = {fragment_head[13:2] == 12'd0, fragment_head[13:2]};
+  assign fragment.zero = fragment_head[1];
+  assign fragment.last = fragment_head[0];
   assign fragment_pop = fragment_valid & fragment_ready;
 
   always_ff @(posedge clk) begin
@@ -622,12 +760,22 @@ module txe_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_go) begin
-      fragment_entry[fragment_write].length <= issue_length;
-      fragment_entry[fragment_write].zero <= issue_zero;
-      fragment_entry[fragment_write].last <= issue_last;
+  for (genvar e = 0; e < FRAGMENT_DEPTH; e++) begin : g_fragment
+    logic        entry_clk;
+    logic [13:0] entry;
+
+    txe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (issue_go & (fragment_write == FRAGMENT_BITS'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {issue_length[11:0], issue_zero, issue_last};
     end
+
+    assign fragment_entry[e] = entry;
   end
 
   // Count free staging entries, reserved at issue and returned one per read

@@ -44,6 +44,7 @@ module txe_sched
   input  logic [7:0]           short_error_qp,
 
   input  logic [8:0]           queue_space,
+  input  logic                 write_next,
   output logic                 enqueue_valid,
   output logic [3:0]           enqueue_vl,
   output logic [6:0]           enqueue_blocks,
@@ -561,7 +562,7 @@ module txe_sched
   assign head_last_bytes = ((head_last_payload + 13'd3) & ~13'd3) + (head_grh ? 13'd66 : 13'd26);
   assign head_last_blocks = head_last_bytes[12:6] + {6'd0, |head_last_bytes[5:0]};
 
-  // Pick the next slot to segment, round-robin, every other cycle
+  // Pick the next slot to segment, round-robin, in each cycle before a queue write cycle
   logic                 segment_valid;
   logic [INDEX_BITS-1:0] segment_slot;
   logic [INDEX_BITS-1:0] segment_pointer;
@@ -608,15 +609,15 @@ module txe_sched
       segment_valid <= 1'b0;
       segment_pointer <= '0;
     end else begin
-      segment_valid <= ~segment_valid & pick_found;
-      if (~segment_valid & pick_found) begin
+      segment_valid <= write_next & pick_found;
+      if (write_next & pick_found) begin
         segment_pointer <= (pick_slot == INDEX_BITS'(SLOTS - 1)) ? '0 : pick_slot + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~segment_valid & pick_found) begin
+    if (write_next & pick_found) begin
       segment_slot <= pick_slot;
     end
   end
@@ -725,41 +726,88 @@ module txe_sched
     assign slot_mtu[s] = mtu;
   end
 
-  // Keep the next PSN, loaded with the context and advanced per packet
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (head_reading && head_target_valid && head_target == INDEX_BITS'(s)) begin
-        slot_psn[s] <= qpc0_read_data[87:64];
-      end else if (segment_valid && segment_slot == INDEX_BITS'(s)) begin
-        slot_psn[s] <= slot_psn[s] + 24'd1;
-      end
-    end
-  end
+  // Advance the segmented slot once, for every slot to share
+  logic [23:0] segment_next_psn;
+  logic [23:0] segment_packets_left;
+  logic [23:0] segment_next_left;
+  logic        segment_next_final;
 
-  // Start a message in the target slot
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (head_accept && head_target == INDEX_BITS'(s)) begin
-        slot_qp[s] <= word_qp;
-        slot_solicited[s] <= word_solicited;
-        slot_gather_index[s] <= word_gather_index;
-        slot_gather_count[s] <= word_gather_count;
-        slot_last_payload[s] <= head_last_payload;
-        slot_last_blocks[s] <= head_last_blocks;
-      end
-    end
-  end
+  assign segment_next_psn = build_psn + 24'd1;
+  assign segment_packets_left = slot_packets_left[segment_slot];
+  assign segment_next_left = segment_packets_left - 24'd1;
+  assign segment_next_final = segment_packets_left == 24'd2;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (head_accept && head_target == INDEX_BITS'(s)) begin
-        slot_packets_left[s] <= head_packets;
-        slot_final[s] <= head_packets == 24'd1;
-      end else if (segment_valid && segment_slot == INDEX_BITS'(s)) begin
-        slot_packets_left[s] <= slot_packets_left[s] - 24'd1;
-        slot_final[s] <= slot_packets_left[s] == 24'd2;
-      end
+  // Start a message in the target slot and count its packets, through clock gates per slot
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_message
+    logic        psn_clk;
+    logic        start_clk;
+    logic        count_clk;
+    logic        psn_load;
+    logic        start;
+    logic        segment;
+    logic [23:0] psn;
+    logic [7:0]  qp;
+    logic        solicited;
+    logic [9:0]  gather_index;
+    logic [4:0]  gather_count;
+    logic [12:0] last_payload;
+    logic [6:0]  last_blocks;
+    logic [23:0] packets_left;
+    logic        final_packet;
+
+    assign psn_load = head_reading & head_target_valid & (head_target == INDEX_BITS'(s));
+    assign start = head_accept & (head_target == INDEX_BITS'(s));
+    assign segment = segment_valid & (segment_slot == INDEX_BITS'(s));
+
+    // Keep the next PSN, loaded with the context and advanced per packet
+    txe_clock_gate u_psn_gate (
+      .clk         (clk),
+      .enable      (psn_load | segment),
+      .test_enable (scan_en),
+      .gated_clk   (psn_clk)
+    );
+
+    always_ff @(posedge psn_clk) begin
+      psn <= psn_load ? qpc0_read_data[87:64] : segment_next_psn;
     end
+
+    txe_clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      (start),
+      .test_enable (scan_en),
+      .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      qp <= word_qp;
+      solicited <= word_solicited;
+      gather_index <= word_gather_index;
+      gather_count <= word_gather_count;
+      last_payload <= head_last_payload;
+      last_blocks <= head_last_blocks;
+    end
+
+    txe_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (start | segment),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      packets_left <= start ? head_packets : segment_next_left;
+      final_packet <= start ? head_packets == 24'd1 : segment_next_final;
+    end
+
+    assign slot_psn[s] = psn;
+    assign slot_qp[s] = qp;
+    assign slot_solicited[s] = solicited;
+    assign slot_gather_index[s] = gather_index;
+    assign slot_gather_count[s] = gather_count;
+    assign slot_last_payload[s] = last_payload;
+    assign slot_last_blocks[s] = last_blocks;
+    assign slot_packets_left[s] = packets_left;
+    assign slot_final[s] = final_packet;
   end
 
   // Count slots per VL and in use

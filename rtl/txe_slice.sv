@@ -1,7 +1,8 @@
 // Register slice with skid entry
 
 module txe_slice #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int CLEARED = 0
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -54,9 +55,29 @@ module txe_slice #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_data <= skid_valid ? skid_data : in_data;
+  // Clear the top CLEARED bits in reset, so that framing outputs are known
+  // from reset on rather than from the first beat
+  localparam int KEPT = WIDTH - CLEARED;
+
+  logic [WIDTH-1:0] next_data;
+
+  assign next_data = skid_valid ? skid_data : in_data;
+
+  if (CLEARED > 0) begin : clear_top
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        out_data[WIDTH-1:KEPT] <= '0;
+      end else if (advance) begin
+        out_data[WIDTH-1:KEPT] <= next_data[WIDTH-1:KEPT];
+      end
+    end
+  end
+
+  if (KEPT > 0) begin : hold_rest
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        out_data[KEPT-1:0] <= next_data[KEPT-1:0];
+      end
     end
   end
 

@@ -5,12 +5,14 @@ module txe_vlq
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        enqueue_valid,
   input  logic [3:0]  enqueue_vl,
   input  logic [6:0]  enqueue_blocks,
   input  descriptor_t enqueue_descriptor,
   output logic [8:0]  queue_space,
+  output logic        write_next,
 
   output logic [7:0]  head_valid,
   output logic [6:0]  head_blocks [DATA_VLS],
@@ -29,7 +31,6 @@ module txe_vlq
 
   // Alternate SRAM writes (even cycles) and reads (odd cycles)
   logic phase;
-  logic write_phase;
   logic read_phase;
 
   always_ff @(posedge clk) begin
@@ -40,8 +41,8 @@ module txe_vlq
     end
   end
 
-  assign write_phase = ~phase;
   assign read_phase = phase;
+  assign write_next = phase;
 
   // Data VL queue state
   logic [3:0] head_index [DATA_VLS];
@@ -55,40 +56,41 @@ module txe_vlq
   logic        vl15_tail;
   logic [1:0]  vl15_count;
 
-  // Hold one enqueue for the next write cycle
-  logic        pending_valid;
-  logic [2:0]  pending_vl;
-  logic [6:0]  pending_blocks;
-  descriptor_t pending_descriptor;
-  logic        pending_write;
-  logic        enqueue_data_vl;
+  // Write descriptors in write cycles only, which the scheduler keeps to by
+  // picking while write_next is high
+  logic       enqueue_data_vl;
+  logic [2:0] enqueue_queue;
 
   assign enqueue_data_vl = enqueue_valid & ~enqueue_vl[3];
-  assign pending_write = pending_valid & write_phase;
+  assign enqueue_queue = enqueue_vl[2:0];
+
+  // Register the push for the flop side of the queue, to keep the scheduler's
+  // enqueue path off the block count gates. Enqueues are two cycles apart, so the
+  // tail has moved before the next descriptor write.
+  logic       push_valid;
+  logic [2:0] push_queue;
+  logic [6:0] push_blocks;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending_valid <= 1'b0;
-    end else if (enqueue_data_vl) begin
-      pending_valid <= 1'b1;
-    end else if (pending_write) begin
-      pending_valid <= 1'b0;
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= enqueue_data_vl;
     end
   end
 
   always_ff @(posedge clk) begin
     if (enqueue_data_vl) begin
-      pending_vl <= enqueue_vl[2:0];
-      pending_blocks <= enqueue_blocks;
-      pending_descriptor <= enqueue_descriptor;
+      push_queue <= enqueue_queue;
+      push_blocks <= enqueue_blocks;
     end
   end
 
-  // Space left, counting the held enqueue
+  // Space left, counting the registered push
   always_comb begin
     for (int v = 0; v < DATA_VLS; v++) begin
       logic held;
-      held = pending_valid & (pending_vl == 3'(v));
+      held = push_valid & (push_queue == 3'(v));
       queue_space[v] = (count[v] + 5'(held)) < 5'(DEPTH);
     end
     queue_space[8] = vl15_count != 2'd2;
@@ -116,8 +118,6 @@ module txe_vlq
       head_valid[v] = (count[v] != 5'd0) & ~hold;
     end
   end
-
-  assign vl15_head_valid = (vl15_count != 2'd0) & ~hold;
 
   // Hold one grant for the next read cycle
   logic       grant_data_vl;
@@ -148,6 +148,12 @@ module txe_vlq
     end
   end
 
+  // Hide a VL15 entry from the arbiter once granted, and free it at its read
+  logic vl15_granted;
+
+  assign vl15_granted = read_pending & read_vl15;
+  assign vl15_head_valid = (vl15_count != {1'b0, vl15_granted}) & ~hold;
+
   // Update the queue pointers and the block counts
   always_ff @(posedge clk) begin
     for (int v = 0; v < DATA_VLS; v++) begin
@@ -158,7 +164,7 @@ module txe_vlq
       end else begin
         logic push;
         logic pop;
-        push = pending_write & (pending_vl == 3'(v));
+        push = push_valid & (push_queue == 3'(v));
         pop = grant_data_vl & (grant_vl[2:0] == 3'(v));
         if (push) begin
           tail_index[v] <= tail_index[v] + 4'd1;
@@ -175,9 +181,24 @@ module txe_vlq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pending_write) begin
-      blocks[pending_vl][tail_index[pending_vl]] <= pending_blocks;
+  // Write each block count through its own clock gate
+  for (genvar v = 0; v < DATA_VLS; v++) begin : g_queue
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic       entry_clk;
+      logic [6:0] entry;
+
+      txe_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (push_valid & (push_queue == 3'(v)) & (tail_index[v] == 4'(i))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= push_blocks;
+      end
+
+      assign blocks[v][i] = entry;
     end
   end
 
@@ -186,12 +207,12 @@ module txe_vlq
     for (int v = 0; v < DATA_VLS; v++) begin
       logic push;
       logic pop;
-      push = pending_write & (pending_vl == 3'(v));
+      push = push_valid & (push_queue == 3'(v));
       pop = grant_data_vl & (grant_vl[2:0] == 3'(v));
       if (pop & (count[v] > 5'd1)) begin
         head_blocks[v] <= blocks[v][head_index[v] + 4'd1];
       end else if (push & (count[v] == (pop ? 5'd1 : 5'd0))) begin
-        head_blocks[v] <= pending_blocks;
+        head_blocks[v] <= push_blocks;
       end
     end
   end
@@ -199,9 +220,11 @@ module txe_vlq
   // VL15 queue
   logic vl15_push;
   logic vl15_pop;
+  logic vl15_free;
 
   assign vl15_push = enqueue_valid & enqueue_vl[3];
   assign vl15_pop = grant_valid & grant_vl[3];
+  assign vl15_free = read_go & read_vl15;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -215,18 +238,30 @@ module txe_vlq
       if (vl15_pop) begin
         vl15_head <= ~vl15_head;
       end
-      if (vl15_push & ~vl15_pop) begin
+      if (vl15_push & ~vl15_free) begin
         vl15_count <= vl15_count + 2'd1;
-      end else if (vl15_pop & ~vl15_push) begin
+      end else if (vl15_free & ~vl15_push) begin
         vl15_count <= vl15_count - 2'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (vl15_push) begin
-      vl15_entry[vl15_tail] <= enqueue_descriptor;
+  for (genvar e = 0; e < 2; e++) begin : g_vl15
+    logic        entry_clk;
+    descriptor_t entry;
+
+    txe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (vl15_push & (vl15_tail == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= enqueue_descriptor;
     end
+
+    assign vl15_entry[e] = entry;
   end
 
   // Descriptor SRAMs
@@ -235,14 +270,14 @@ module txe_vlq
   logic [127:0] sram_write_data;
   logic [127:0] sram_read_data;
 
-  assign sram_enable = ~reset & (pending_write | (read_go & ~read_vl15));
-  assign sram_address = pending_write ? {pending_vl, tail_index[pending_vl]} : read_address;
-  assign sram_write_data = 128'(pending_descriptor);
+  assign sram_enable = ~reset & (enqueue_data_vl | (read_go & ~read_vl15));
+  assign sram_address = enqueue_data_vl ? {enqueue_queue, tail_index[enqueue_queue]} : read_address;
+  assign sram_write_data = 128'(enqueue_descriptor);
 
   txe_sram_sp128x64 u_desc_mem0 (
     .clk        (clk),
     .enable     (sram_enable),
-    .write      (pending_write),
+    .write      (enqueue_data_vl),
     .address    (sram_address),
     .write_data (sram_write_data[63:0]),
     .read_data  (sram_read_data[63:0])
@@ -251,15 +286,16 @@ module txe_vlq
   txe_sram_sp128x64 u_desc_mem1 (
     .clk        (clk),
     .enable     (sram_enable),
-    .write      (pending_write),
+    .write      (enqueue_data_vl),
     .address    (sram_address),
     .write_data (sram_write_data[127:64]),
     .read_data  (sram_read_data[127:64])
   );
 
-  // Pass the granted descriptor on in the cycle after its read
-  logic        output_vl15;
-  descriptor_t output_vl15_descriptor;
+  // Pass the granted descriptor on in the cycle after its read. A freed VL15
+  // entry can be written again only from the cycle after that.
+  logic output_vl15;
+  logic output_vl15_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -272,15 +308,10 @@ module txe_vlq
   always_ff @(posedge clk) begin
     if (read_go) begin
       output_vl15 <= read_vl15;
+      output_vl15_index <= read_vl15_index;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_go & read_vl15) begin
-      output_vl15_descriptor <= vl15_entry[read_vl15_index];
-    end
-  end
-
-  assign descriptor = output_vl15 ? output_vl15_descriptor : descriptor_t'(sram_read_data[DESCRIPTOR_BITS-1:0]);
+  assign descriptor = output_vl15 ? vl15_entry[output_vl15_index] : descriptor_t'(sram_read_data[DESCRIPTOR_BITS-1:0]);
 
 endmodule

@@ -1,0 +1,72 @@
+# Send engine build
+
+include flow/config.mk
+
+OUT := build/$(DESIGN)
+LOGS := $(OUT)/logs
+REPORTS := $(OUT)/reports
+TECH := build/tech/tech.tcl build/tech/dont_use.txt
+STAGE := python3 flow/stage.py
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_PY := openroad -python -no_splash -exit -threads $(THREADS)
+RTL_FILES := $(shell python3 flow/rtl_files.py)
+FLOW_SDC := flow/txe.sdc constraints/txe_func.sdc
+
+export OUT REPORTS RTL_FILES CLOCK_PERIOD THREADS
+export SYNTH_ABC_SCRIPT SYNTH_NOABC
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY
+export SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_PIN_LAYER
+
+.PHONY: tech synth floorplan global_place place ci-flow
+
+tech:
+	@$(STAGE) tech --log build/tech/logs/tech.log --in flow/tech/build.py \
+	  --out $(TECH) -- python3 flow/tech/build.py build/tech
+
+synth: tech
+	@mkdir -p $(REPORTS)
+	@$(STAGE) synth --log $(LOGS)/1_synth.log --in $(TECH) flow/synth.tcl $(SYNTH_ABC_SCRIPT) $(RTL_FILES) \
+	  --key "$(CLOCK_PERIOD) $(SYNTH_NOABC)" --out $(OUT)/1_synth.v -- yosys -c flow/synth.tcl
+	@scripts/slvt_count $(OUT)/1_synth.v
+
+floorplan: synth
+	@$(STAGE) scan --log $(LOGS)/2_1_scan.log --in $(TECH) flow/util.tcl flow/scan_replace.py $(OUT)/1_synth.v \
+	  --out $(OUT)/2_1_scan.odb -- $(OPENROAD_PY) flow/scan_replace.py $(OUT)/1_synth.v $(OUT)/2_1_scan.odb
+	@$(STAGE) macros --log $(LOGS)/2_2_macros.log --in $(TECH) flow/util.tcl flow/floorplan.py $(OUT)/2_1_scan.odb \
+	  --key "$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO)" \
+	  --out $(OUT)/2_2_macros.odb -- $(OPENROAD_PY) flow/floorplan.py $(OUT)/2_1_scan.odb $(OUT)/2_2_macros.odb
+	@$(STAGE) pdn --log $(LOGS)/2_3_pdn.log --in $(TECH) flow/util.tcl flow/pdn.tcl $(OUT)/2_2_macros.odb \
+	  --key "$(MACRO_HALO) $(SUPPLY_PIN_LAYER)" --out $(OUT)/2_floorplan.odb -- $(OPENROAD) flow/pdn.tcl
+
+global_place: floorplan
+	@$(STAGE) global_place --log $(LOGS)/3_1_global_place.log --in $(TECH) flow/util.tcl $(FLOW_SDC) \
+	  flow/global_place.tcl $(OUT)/2_floorplan.odb --key "$(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)" \
+	  --out $(OUT)/3_1_place_gp.odb -- $(OPENROAD) flow/global_place.tcl
+
+place: global_place
+	@$(STAGE) resize --log $(LOGS)/3_2_resize.log --in $(TECH) flow/util.tcl $(FLOW_SDC) flow/resize.tcl \
+	  $(OUT)/3_1_place_gp.odb --out $(OUT)/3_2_place_resized.odb -- $(OPENROAD) flow/resize.tcl
+	@$(STAGE) detail_place --log $(LOGS)/3_3_detail_place.log --in $(TECH) flow/util.tcl $(FLOW_SDC) \
+	  flow/detail_place.tcl $(OUT)/3_2_place_resized.odb \
+	  --out $(OUT)/3_place.odb -- $(OPENROAD) flow/detail_place.tcl
+	@$(STAGE) picture --log $(LOGS)/3_4_picture.log --in flow/picture.py $(OUT)/3_place.odb \
+	  --out $(REPORTS)/3_place.png -- $(OPENROAD_PY) flow/picture.py $(OUT)/3_place.odb $(REPORTS)/3_place.png
+	@scripts/slvt_count $(OUT)/3_place.odb
+
+# Flow through global placement, with the floorplan, SLVT and early sign-off checks
+ci-flow: global_place
+	@$(OPENROAD_PY) scripts/check_floorplan.py $(OUT)/2_floorplan.odb $(OUT)/3_1_place_gp.odb
+	@scripts/slvt_count $(OUT)/1_synth.v $(OUT)/3_1_place_gp.odb
+	@signoff run signoff/txe.toml --early $(OUT)/3_1_place_gp.odb
+
+# Lock, design, bench and mutants of the sign-off command
+.PHONY: function ci model
+function:
+	@signoff run signoff/txe.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# Test command of the project, as CI runs it
+ci: function ci-flow
+
+# Murphi models of credit flow control and packet order, outside CI
+model:
+	@$(MAKE) -f model/Makefile

@@ -1,0 +1,24 @@
+# Flow settings
+
+DESIGN := txe
+THREADS := 8
+
+# Synthesis
+CLOCK_PERIOD := 1176
+SYNTH_ABC_SCRIPT := flow/abc_delay.script
+SYNTH_NOABC := 1
+
+# Floorplan
+CORE_UTILIZATION := 53
+CORE_ASPECT := 2.0
+CORE_MARGIN := 2.16
+MACRO_CHANNEL := 10
+MACRO_HALO := 2
+
+# Placement
+PLACE_DENSITY := 0.62
+
+# Routing layers
+SIGNAL_LAYERS := M2-M7
+CLOCK_LAYERS := M4-M7
+SUPPLY_PIN_LAYER := M9

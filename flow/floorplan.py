@@ -1,0 +1,203 @@
+# Floorplan, macros and pins
+
+import math
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+source, result = sys.argv[1:3]
+tech = Tech()
+design = Design(tech)
+design.evalTclString("source flow/util.tcl")
+design.readDb(source)
+block = design.getBlock()
+db = block.getDb()
+dbu = block.getDbUnitsPerMicron()
+
+
+def to_dbu(value):
+    return int(round(value * dbu))
+
+
+def snap(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+# Size the core from the cell and macro area
+insts = list(block.getInsts())
+macros = [inst for inst in insts if inst.getMaster().isBlock()]
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
+                if not inst.getMaster().isBlock()) / dbu**2
+macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / dbu**2
+utilization = float(os.environ["CORE_UTILIZATION"]) / 100
+aspect = float(os.environ["CORE_ASPECT"])
+margin = float(os.environ["CORE_MARGIN"])
+core_area = (cell_area + macro_area) / utilization
+print(f"floorplan: {len(insts) - len(macros)} cells of {cell_area:.0f} um2, {len(macros)} macros of {macro_area:.0f} um2")
+
+# Keep the height on whole groups of eight rows and the width on whole groups of eight sites
+row_grid = 8 * 0.27
+site_grid = 8 * 0.054
+height = snap_up(math.sqrt(core_area / aspect), row_grid)
+width = snap_up(aspect * height, site_grid)
+die = (0, 0, width + 2 * margin, height + 2 * margin)
+core = (margin, margin, margin + width, margin + height)
+print(f"floorplan: core {width:.2f} x {height:.2f} um, {100 * (cell_area + macro_area) / (width * height):.1f}% utilization")
+design.evalTclString(f"initialize_floorplan -die_area {{{' '.join(map(str, die))}}} "
+                     f"-core_area {{{' '.join(map(str, core))}}} -site $place_site")
+design.evalTclString("source $tracks_script")
+
+# Floorplan table, from west to east along the north edge.
+# A row puts each macro beside the last, and a column stacks them from the north edge down.
+TABLE = [
+    ("gather lists", "row", [r"u_gather_mem\d"]),
+    ("packet descriptors", "column", [r"u_desc_mem\d"]),
+    ("payload staging, west column", "column", [r"u_stage_mem[0-3]"]),
+    ("payload staging, east column", "column", [r"u_stage_mem[4-7]"]),
+    ("QP contexts and address vectors", "row", [r"u_qpc_mem\d", r"u_av_mem\d"]),
+]
+channel = float(os.environ["MACRO_CHANNEL"])
+halo = float(os.environ["MACRO_HALO"])
+# Macros sit on whole groups of sites, and on the M4 tracks so that their pins do too
+macro_grid = 8 * 0.054
+stack_grid = 0.048
+
+groups = []
+placed = set()
+for title, shape, patterns in TABLE:
+    members = []
+    for pattern in patterns:
+        found = sorted((inst for inst in macros if re.search(rf"(^|\.){pattern}(\.|$)", inst.getName())),
+                       key=lambda inst: inst.getName())
+        members += found
+    if not members:
+        sys.exit(f"floorplan: no macro for {title}")
+    placed.update(inst.getName() for inst in members)
+    groups.append((title, shape, members))
+unplanned = [inst.getName() for inst in macros if inst.getName() not in placed]
+if unplanned:
+    sys.exit(f"floorplan: macros missing from the table: {unplanned}")
+
+# Share the width that the macros and their pin channels leave between the west and east port strips
+def span(shape, members):
+    widths = [inst.getMaster().getWidth() / dbu for inst in members]
+    return sum(width + channel for width in widths) if shape == "row" else max(widths) + channel
+
+
+spare = width - sum(span(shape, members) for _, shape, members in groups)
+if spare < channel:
+    sys.exit(f"floorplan: the macros leave {spare:.1f} um for the port strips, less than {channel} um")
+cursor = core[0] + spare / 2
+top = core[3]
+
+# Place each macro with its pins (the west edge in R0) facing the logic to its west
+for title, shape, members in groups:
+    column_width = max(inst.getMaster().getWidth() for inst in members) / dbu
+    column_left = snap_up(cursor + channel, macro_grid)
+    next_top = top
+    for inst in members:
+        macro_width = inst.getMaster().getWidth() / dbu
+        macro_height = inst.getMaster().getHeight() / dbu
+        if shape == "row":
+            x = snap_up(cursor + channel, macro_grid)
+            cursor = x + macro_width
+        else:
+            x = column_left
+        y = snap(next_top - macro_height, stack_grid) if shape == "column" else snap(top - macro_height, stack_grid)
+        if shape == "column":
+            next_top = y - 2 * halo
+        inst.setOrient("R0")
+        inst.setLocation(to_dbu(x), to_dbu(y))
+        inst.setPlacementStatus("FIRM")
+        odb.dbBox_create(inst, *[to_dbu(halo)] * 4)
+
+        # Block the halo outright, since global placement does not read halos
+        box = inst.getBBox()
+        odb.dbBlockage_create(block, box.xMin() - to_dbu(halo), box.yMin() - to_dbu(halo), box.xMax() + to_dbu(halo), box.yMax() + to_dbu(halo))
+
+        # Keep cells out of the pin channel in global placement, but let buffers in later
+        blockage = odb.dbBlockage_create(block, box.xMin() - to_dbu(channel), box.yMin(), box.xMin() - to_dbu(halo), box.yMax())
+        blockage.setSoft()
+    if shape == "column":
+        cursor = column_left + column_width
+    print(f"floorplan: {title}: {len(members)} macros, east edge at {cursor:.2f} um")
+
+# Check that every macro lies inside the core, on the site and track grid, and clear of the others' keep-outs
+def keepout(inst):
+    box = inst.getBBox()
+    return (box.xMin() - to_dbu(channel), box.yMin() - to_dbu(halo), box.xMax() + to_dbu(halo), box.yMax() + to_dbu(halo))
+
+
+for inst in macros:
+    box = inst.getBBox()
+    if box.xMin() < to_dbu(core[0]) or box.yMin() < to_dbu(core[1]) or box.xMax() > to_dbu(core[2]) or box.yMax() > to_dbu(core[3]):
+        sys.exit(f"floorplan: {inst.getName()} lies outside the core")
+    if (box.xMin() - to_dbu(core[0])) % to_dbu(macro_grid) or (box.yMin() - to_dbu(core[1])) % to_dbu(stack_grid):
+        sys.exit(f"floorplan: {inst.getName()} is off the site and track grid")
+    left, bottom, right, upper = keepout(inst)
+    for other in macros:
+        frame = other.getBBox()
+        if other != inst and left < frame.xMax() and frame.xMin() < right and bottom < frame.yMax() and frame.yMin() < upper:
+            sys.exit(f"floorplan: {other.getName()} lies in the keep-out of {inst.getName()}")
+
+# Pin table: each side lists its ports by prefix, in order along the edge
+SIDES = {
+    "west": ["wqe_", "dma_req_", "dma_rsp_"],
+    "east": ["fc_", "tx_"],
+    "south": ["scan_in", "scan_en", "pclk", "presetn", "psel", "penable", "pwrite", "paddr", "pwdata", "pstrb",
+              "pprot", "prdata", "pready", "pslverr", "clk", "rst_n", "rst_active", "scan_out"],
+}
+
+
+def pin_order(name, prefixes):
+    base, _, bit = name.partition("[")
+    rank = next((index for index, prefix in enumerate(prefixes)
+                 if base == prefix or (prefix.endswith("_") and base.startswith(prefix))), None)
+    return rank, "[" in name, base, int(bit.rstrip("]") or 0)
+
+
+ports = [term.getName() for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")]
+sides = {side: [] for side in SIDES}
+for port in ports:
+    for side, prefixes in SIDES.items():
+        if pin_order(port, prefixes)[0] is not None:
+            sides[side].append(port)
+            break
+    else:
+        sys.exit(f"floorplan: port {port} has no side")
+for side, prefixes in SIDES.items():
+    sides[side].sort(key=lambda port: pin_order(port, prefixes))
+    print(f"floorplan: {side} edge, {len(sides[side])} pins")
+
+
+# Silence the note for every pin that place_pin moves onto a track
+design.evalTclString("suppress_message PPL 70")
+
+
+def place(port, layer, x, y, size):
+    design.evalTclString(f"place_pin -pin_name {{{port}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
+                         f"-pin_size {{{size[0]} {size[1]}}} -force_to_die_boundary")
+
+
+# Spread the west and east pins over the core height, from the north end down
+for side, x in (("west", die[0]), ("east", die[2])):
+    step = height / len(sides[side])
+    for index, port in enumerate(sides[side]):
+        place(port, "M4", x, core[3] - step * (index + 0.5), (0.096, 0.024))
+
+# Put clk at the middle of the south edge, with the pins before it to its west and the rest to its east
+south = sides["south"]
+middle = south.index("clk")
+pitch = 0.96
+for index, port in enumerate(south):
+    place(port, "M5", (die[0] + die[2]) / 2 + (index - middle) * pitch, die[1], (0.024, 0.096))
+
+design.writeDb(result)
+print(f"floorplan: wrote {result}")

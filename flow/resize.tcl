@@ -1,0 +1,22 @@
+# Resizing and timing repair
+
+source flow/util.tcl
+load_design $::env(OUT)/3_1_place_gp.odb
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, then setup at the slow corner
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+# Connect the new buffers to the supplies
+global_connect
+check_supplies
+
+write_db $::env(OUT)/3_2_place_resized.odb

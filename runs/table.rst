@@ -1,0 +1,112 @@
+Runs
+====
+
+Every run used the full RTL. Slack is at the slow corner on placement parasitics with ideal clocks, and hold at the fast corner, also with ideal clocks. Overflow is the global placer's final density overflow, with the share of routing tiles that its congestion estimate found overflowed. DRC counts ``check_placement`` violations. Area is the cell and macro area that OpenROAD reports, with the utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um\ :sup:`2`)
+     - Record
+   * - 1
+     - global placement, stopped at ``check_setup``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``01_check_setup.rst``
+   * - 2
+     - detailed placement
+     - +11.3
+     - 0
+     - +0.8
+     - 0.0998, 1.44%
+     - 0
+     - 27,379 (54%)
+     - ``02_first_placement.rst``
+   * - 3
+     - global placement, stopped by a script edited during the run
+     - -104.3
+     - -10,445.6
+     -
+     - 0.0997, 1.40%
+     -
+     -
+     - ``02_first_placement.rst``
+   * - 4
+     - global placement, stopped at ``check_power_grid``
+     -
+     -
+     -
+     - 0.0997, 1.40%
+     -
+     -
+     - ``04_supply_check.rst``
+   * - 5
+     - global placement, failed ``check_floorplan.py``
+     - -104.3
+     - -10,445.6
+     -
+     - 0.0997, 1.40%
+     -
+     -
+     - ``05_keepouts.rst``
+   * - 6
+     - global placement, ``make ci-flow`` passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``06_dropped_macro.rst``
+   * - 7
+     - detailed placement
+     - +18.9
+     - 0
+     - -0.2
+     - 0.0995, 1.32%
+     - 0
+     - 27,401 (54%)
+     - ``07_placement.rst``
+
+The figures of run 6 were not kept, because the next synthesis overwrote its logs.
+
+Checks seen failing
+-------------------
+
+Each check that the project writes was run once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/slvt_count``
+     - a netlist with one ``INVx1_ASAP7_75t_SL``, a copy of the placed database with one cell swapped to it, a GDS with three of them, and files that are not a netlist, database or GDS
+     - ``1 SLVT``, ``3 SLVT, 3 shapes on the SLVT implant layer``, ``cannot read``, exit 1
+   * - ``scripts/check_floorplan.py``
+     - a copy of the placed database with ``u_qpc_mem0`` mirrored and ``u_gather_mem1`` moved 6 um into its neighbour's channel
+     - ``FAIL macros``, ``FAIL keep-outs``, ``FAIL macro orientation``, exit 1
+   * - constraints that name nothing
+     - an SDC with ``get_ports nosuch*``
+     - ``[ERROR FLW-0002] ... names 1 objects that do not exist``
+   * - ``check_setup``
+     - run 1
+     - ``[ERROR FLW-0004] check_setup found problems``
+   * - supply check
+     - run 4, cells not yet on rows
+     - ``[ERROR PSM-0069] Check connectivity failed on VDD``
+   * - macro legality in ``flow/floorplan.py``
+     - the scan database of run 7 sized at 66% utilization, where the staging columns are taller than the core
+     - ``floorplan: u_stage.u_stage_mem3.u_macro lies outside the core``, exit 1
