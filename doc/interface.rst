@@ -163,7 +163,7 @@ A send that is accepted waits at the port (``wqe_ready`` low, and every later wo
 
 Gather writes also wait behind a waiting send, because the stream is in order. This is a limit of the interface: a VL without credit that reaches its cap holds the port until its packets leave.
 
-The cap keeps slots free for the other data VLs while k VLs have no credit only when k times ``SLOT_CAP`` is at most ``SLOTS`` minus 2. At the reset value this holds for one VL. With 8 slots, two VLs without credit can hold 4 and 3 slots, every data slot, and a send for a third VL then waits for a free slot. Set ``SLOT_CAP`` to 3 or less to cover two such VLs.
+The cap keeps slots free for the other data VLs while k VLs have no credit only when k times ``SLOT_CAP`` is at most ``SLOTS`` minus 2. With 4 slots and the reset value of 2 this holds for one VL. Two VLs without credit can hold 2 slots and 1 slot, every data slot, and a send for a third VL then waits for a free slot. Set ``SLOT_CAP`` to 1 to cover two such VLs.
 
 West: DMA read requests
 ~~~~~~~~~~~~~~~~~~~~~~~

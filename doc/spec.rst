@@ -101,7 +101,7 @@ The arbiter starts at most one packet every two cycles (see the credit loop belo
 Scheduler and slots
 -------------------
 
-A slot holds one message from its start to the release after its last header, with about 400 flops of message state and cached header fields. ``SLOTS`` is 8 as planned and may be set from 4 to 16, and throughput holds across that range. Cells are counted at the first synthesis and ``SLOTS`` is then set to come nearest 48,000 placed cells, counting scan flops, clock gates and buffers.
+A slot holds one message from its start to the release after its last header, with about 400 flops of message state and cached header fields. ``SLOTS`` may be set from 4 to 16, and throughput holds across that range. The plan gave 8. The first synthesis of the full RTL gave 90,121 cells at 8 slots and 73,225 at 4 (the records in runs/), so ``SLOTS`` is set to 4, which comes nearest the planned 48,000 placed cells. Most of the excess is flops with a load enable (about 14,500 flops), not slots.
 
 The slot rules below keep every packet in PSN order on the wire and build every header from its own message's fields. The Murphi model of the pipeline (see Model checking) found each of them necessary.
 
@@ -110,7 +110,7 @@ The slot rules below keep every packet in PSN order on the wire and build every 
 - The next message of a QP starts only when the previous message's slot has been released. None of the previous message's packets then waits in a VL queue, so a change of path or VL between the messages cannot reorder them. Waiting only until the previous message's last descriptor is queued is not enough.
 - A data VL holds at most ``SLOT_CAP`` slots (reset value ``SLOTS``/2), and the data VLs together hold at most ``SLOTS`` − 1, so one slot is always left for VL15.
 
-At its reset value the cap protects the other VLs against one VL without credit, but not against two. With ``SLOTS`` at 8, two VLs without credit can hold 4 + 3 slots, all seven data slots, and then only VL15 messages start. The rule that software follows to cover more such VLs is given in *TXE interface*, section West: work requests.
+At its reset value the cap protects the other VLs against one VL without credit, but not against two. With ``SLOTS`` at 4 the cap is 2, and two VLs without credit hold 2 + 1 slots, all three data slots, after which only VL15 messages start. The rule that software follows to cover more such VLs is given in *TXE interface*, section West: work requests.
 
 The work-request port is one in-order stream, so a send that waits for its cap or for a free slot holds the words behind it. This is a stated limit of the interface, and ``CAP_STALLS`` counts the cycles for each VL.
 
