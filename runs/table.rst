@@ -78,6 +78,15 @@ Every run used the full RTL. Slack is at the slow corner on placement parasitics
      - 0
      - 27,401 (54%)
      - ``07_placement.rst``
+   * - 8
+     - detailed placement, SLOTS=4
+     - +30.4
+     - 0
+     - +0.4
+     - 0.0997, 1.74%
+     - 0
+     - 25,365 (54%)
+     - ``08_slots4_placement.rst``
 
 The figures of run 6 were not kept, because the next synthesis overwrote its logs.
 

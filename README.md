@@ -2,7 +2,7 @@
 
 The TXE block is the InfiniBand send engine of an NDR host channel adapter, for one 400 Gb/s 4x port. It takes work requests for 256 queue pairs, reads the payload from host memory, and sends RC and UC SEND packets with LRH, GRH, BTH, ICRC and VCRC at one 64-byte beat per cycle. It is one flat level, `txe`, on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with 18 SRAM macros.
 
-![Placed layout, run 7](runs/txe_place.png)
+![Placed layout, run 8](runs/txe_place.png)
 
 The design is not signed off. The flow ends at detailed placement; clock tree, routing, GDS and a whole sign-off run are still to come (see Open items).
 
@@ -10,14 +10,14 @@ The design is not signed off. The flow ends at detailed placement; clock tree, r
 
 | Target | Limit | Result | Run and commit |
 |---|---|---|---|
-| Setup, core and APB, slow corner | no violation | +18.9 ps after placement, ideal clocks, placement parasitics (not sign-off) | run 7 (`runs/07_placement.rst`), RTL of 9f90eca with SLOTS=8 |
+| Setup, core and APB, slow corner | no violation | +30.4 ps after placement, ideal clocks, placement parasitics (not sign-off) | run 8 (`runs/08_slots4_placement.rst`), RTL of 9ad82f3 less the tx slice's framing reset, SLOTS=4 |
 | Hold, fast corner | no violation | not judged before the clock tree | |
-| SLVT instances | 0 | 0 in the synthesized netlist and the placed database | run 7, `scripts/slvt_count` |
+| SLVT instances | 0 | 0 in the synthesized netlist and the placed database | run 8, `scripts/slvt_count` |
 | 4 KB-MTU packet with GRH (`bench_mtu_packet_cycles`) | 66 cycles | 66 | bench `+test=workload`, 9ad82f3 |
 | Payload beat in to packet beat out (`bench_latency_cycles`) | 12 cycles | 10 | bench `+test=workload`, 9ad82f3 |
 | VL grant to credit debit | 2 cycles | 2 by design; one VL with two-beat packets starts a packet every 2 cycles | bench `+test=credits`, 9ad82f3 |
-| Outline | 2:1, west-east, 53% | 319.68 x 159.84 um core, 52.5% at floorplan | run 7 |
-| Placed cells | about 48,000 | 90,795 at SLOTS=8 (run 7); SLOTS is now 4, 73,225 synthesized cells | run 7; trial synthesis of 9ad82f3 |
+| Outline | 2:1, west-east, 53% | 306.72 x 153.36 um core, 52.6% at floorplan | run 8 |
+| Placed cells | about 48,000 | 74,930 standard cells at SLOTS=4 (73,225 synthesized); 90,795 at SLOTS=8 | runs 8 and 7 |
 | Port budgets, skew at port registers | see `signoff/txe.limits.toml` | budgets in the SDC pass `signoff run --early`; skew needs the clock tree | CI |
 | Static IR drop | 2.5% per rail | not run | |
 | Routing layers | signals M1 to M7, M8 and M9 supply | set in `flow/config.mk`, held by `scripts/check_floorplan.py`; not routed yet | |
@@ -56,6 +56,6 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 Every item of a whole sign-off run that is not met yet is listed in `signoff/pending`. In short:
 
 - Scan chain stitching, clock tree, routing, GDS and the hand-off views (LEF, Liberty, scan netlist, SPEF, SDC) are not built yet, so no whole `make signoff` run has been made.
-- The placed design holds about twice the planned 48,000 cells. Most of the excess is about 14,500 flops with load enables. SLOTS was set to 4, the value nearest the plan; placement at SLOTS=4 is the next run.
+- The placed design holds 74,930 cells at SLOTS=4, the value nearest the plan, which is 56% over the planned 48,000. Most of the excess is 12,576 flops with load enables.
 - Coverage, gate-level simulation, the scan shift simulation and the four-state Icarus run are not in place yet.
 - The Murphi models check one data VL for credits and two-entry VL queues for order; `doc/spec.rst` states what they leave out.
