@@ -403,7 +403,7 @@ Ordering and shared resources
    * - APB write to the QP context of a QP that holds a slot
      - Completes with ``pslverr`` and changes nothing.
    * - APB write to an address vector or gather entry in use
-     - Takes effect. A message in progress keeps the header fields that it read at its start, and reads gather entries as it goes.
+     - Takes effect. A message in progress keeps the header fields that it read at its start, and reads gather entries as it goes. A slot's next gather entry can be read as soon as its previous entry is used up, ahead of the packet that needs it, so a rewrite of that entry after that point may not be seen by the message.
    * - Message longer than its gather entries
      - The bytes past the last entry are sent as zeros, and ``ERRORS`` counts the message once with code 5. No port is held.
 

@@ -62,14 +62,17 @@ module txe_fetch
   logic [QUEUE_BITS-1:0] queue_record;
   logic [QUEUE_BITS:0]   start_count;
   logic [QUEUE_BITS:0]   record_count;
+  logic [INDEX_BITS-1:0] queue_slot [QUEUE_DEPTH];
+  logic                  queue_last [QUEUE_DEPTH];
+  logic [12:0]           queue_length [QUEUE_DEPTH];
   logic                  record_pop;
   logic [INDEX_BITS-1:0] next_slot;
   logic                  next_last;
   logic [12:0]           next_length;
 
-  assign next_slot = queue_entry[queue_start].slot[INDEX_BITS-1:0];
-  assign next_last = queue_entry[queue_start].last;
-  assign next_length = queue_entry[queue_start].payload_length;
+  assign next_slot = queue_slot[queue_start];
+  assign next_last = queue_last[queue_start];
+  assign next_length = queue_length[queue_start];
   assign packet_valid = record_count != '0;
   assign packet = queue_entry[queue_record];
   assign record_pop = packet_valid & packet_ready;
@@ -92,6 +95,9 @@ module txe_fetch
     end
 
     assign queue_entry[e] = entry;
+    assign queue_slot[e] = entry.slot[INDEX_BITS-1:0];
+    assign queue_last[e] = entry.last;
+    assign queue_length[e] = entry.payload_length;
   end
 
   // Gather cursor per slot, holding the current entry from the next byte on
@@ -104,18 +110,21 @@ module txe_fetch
   logic [7:0]    cursor_qp [SLOTS];
 
   // Packet being cut, with its working copy of the cursor
-  logic                 packet_active;
+  logic                  packet_active;
   logic [INDEX_BITS-1:0] packet_slot;
-  logic                 packet_last;
-  logic [12:0]          need;
-  logic [63:0]          work_address;
-  logic [31:0]          work_remaining;
-  logic [9:0]           work_index;
-  logic [4:0]           work_left;
-  logic                 work_valid;
-  logic                 work_exhausted;
+  logic                  packet_last;
+  logic [12:0]           need;
+  logic [63:0]           work_address;
+  logic [31:0]           work_remaining;
+  logic [9:0]            work_index;
+  logic [4:0]            work_left;
+  logic                  work_valid;
+  logic                  work_exhausted;
+  logic                  work_clk;
 
-  // Start the next packet when its cursor is settled, in the cycle that ends this one at the earliest
+  // Start the next packet once its cursor is settled. It can start in the cycle
+  // that ends the current packet, except on the same slot, whose cursor is
+  // written back at that edge.
   cursor_state_t next_state;
   logic          next_ready;
   logic          next_empty;
@@ -394,13 +403,20 @@ module txe_fetch
   assign gather_access_read_data = read_data;
 
   // Keep read-ahead entries, head always in position 0
-  logic [63:0] ahead_address [2];
-  logic [31:0] ahead_length [2];
-  logic        ahead_nonzero [2];
+  logic [63:0] ahead_first_address;
+  logic [31:0] ahead_first_length;
+  logic        ahead_first_nonzero;
+  logic [63:0] ahead_second_address;
+  logic [31:0] ahead_second_length;
+  logic        ahead_second_nonzero;
   logic        ahead_push;
   logic        ahead_pop;
   logic        ahead_bypass;
   logic [1:0]  ahead_position;
+  logic        ahead_first_push;
+  logic        ahead_second_push;
+  logic        ahead_first_clk;
+  logic        ahead_second_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -423,31 +439,33 @@ module txe_fetch
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_ahead
-    logic        entry_clk;
-    logic        entry_push;
-    logic [63:0] address;
-    logic [31:0] length;
-    logic        nonzero;
+  assign ahead_first_push = ahead_push & (ahead_position == 2'd0);
+  assign ahead_second_push = ahead_push & (ahead_position == 2'd1);
 
-    assign entry_push = ahead_push & (ahead_position == 2'(e));
+  txe_clock_gate u_ahead_first_gate (
+    .clk         (clk),
+    .enable      (ahead_first_push | ahead_pop),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_first_clk)
+  );
 
-    txe_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (entry_push | (ahead_pop & (e == 0))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+  always_ff @(posedge ahead_first_clk) begin
+    ahead_first_address <= ahead_first_push ? read_address : ahead_second_address;
+    ahead_first_length <= ahead_first_push ? read_length : ahead_second_length;
+    ahead_first_nonzero <= ahead_first_push ? read_nonzero : ahead_second_nonzero;
+  end
 
-    always_ff @(posedge entry_clk) begin
-      address <= entry_push ? read_address : ahead_address[1];
-      length <= entry_push ? read_length : ahead_length[1];
-      nonzero <= entry_push ? read_nonzero : ahead_nonzero[1];
-    end
+  txe_clock_gate u_ahead_second_gate (
+    .clk         (clk),
+    .enable      (ahead_second_push),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_second_clk)
+  );
 
-    assign ahead_address[e] = address;
-    assign ahead_length[e] = length;
-    assign ahead_nonzero[e] = nonzero;
+  always_ff @(posedge ahead_second_clk) begin
+    ahead_second_address <= read_address;
+    ahead_second_length <= read_length;
+    ahead_second_nonzero <= read_nonzero;
   end
 
   // Cut one fragment per cycle from the working entry
@@ -509,7 +527,7 @@ module txe_fetch
         work_valid <= 1'b0;
         work_exhausted <= 1'b1;
       end else if (ahead_pop) begin
-        work_valid <= ahead_nonzero[0];
+        work_valid <= ahead_first_nonzero;
       end else if (ahead_bypass) begin
         work_valid <= read_nonzero;
       end else begin
@@ -517,8 +535,6 @@ module txe_fetch
       end
     end
   end
-
-  logic work_clk;
 
   txe_clock_gate u_work_gate (
     .clk         (clk),
@@ -534,20 +550,20 @@ module txe_fetch
       work_index <= cursor_index[next_slot];
       work_left <= cursor_left[next_slot];
     end else begin
-      work_address <= ahead_pop ? ahead_address[0] : read_address;
-      work_remaining <= ahead_pop ? ahead_length[0] : read_length;
+      work_address <= ahead_pop ? ahead_first_address : read_address;
+      work_remaining <= ahead_pop ? ahead_first_length : read_length;
       work_index <= work_index + 10'd1;
       work_left <= work_left - 5'd1;
     end
   end
 
   // Write the cursor back when a packet other than the last of its message ends
-  logic                 cursor_save;
-  logic [63:0]          save_address;
-  logic [31:0]          save_remaining;
-  logic [63:0]          cursor_write_address;
-  logic [31:0]          cursor_write_remaining;
-  cursor_state_t        save_state;
+  logic                  cursor_save;
+  logic [63:0]           save_address;
+  logic [31:0]           save_remaining;
+  logic [63:0]           cursor_write_address;
+  logic [31:0]           cursor_write_remaining;
+  cursor_state_t         save_state;
   logic                  cursor_start;
   logic [INDEX_BITS-1:0] start_slot;
 
@@ -687,6 +703,7 @@ module txe_fetch
   logic        fragment_full;
   logic [7:0]  stage_free;
   logic        stage_ok;
+  logic        issue_clk;
 
   assign stage_ok = stage_free >= {1'b0, issue_blocks};
   assign issue_go = issue_valid & ~fragment_full & (issue_zero | (dma_request_ready & stage_ok));
@@ -701,8 +718,6 @@ module txe_fetch
       issue_valid <= 1'b0;
     end
   end
-
-  logic issue_clk;
 
   txe_clock_gate u_issue_gate (
     .clk         (clk),

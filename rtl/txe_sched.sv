@@ -84,6 +84,8 @@ module txe_sched
   logic [2:0]           slot_mtu [SLOTS];
   logic [23:0]          slot_psn [SLOTS];
   slot_context_t        slot_fields [SLOTS];
+  logic [3:0]           slot_vl [SLOTS];
+  logic                 slot_grh [SLOTS];
 
   logic [4:0]           vl_slots [DATA_VLS];
   logic [4:0]           data_slots;
@@ -578,7 +580,7 @@ module txe_sched
     for (int s = 0; s < SLOTS; s++) begin
       logic [3:0] vl;
       logic       space;
-      vl = slot_fields[s].vl;
+      vl = slot_vl[s];
       space = (vl == 4'd15) ? queue_space[8] : queue_space[{1'b0, vl[2:0]}];
       segment_eligible[s] = slot_segmenting[s] & space;
     end
@@ -630,7 +632,7 @@ module txe_sched
   logic        build_grh;
   logic [23:0] build_psn;
 
-  assign build_grh = slot_fields[segment_slot].grh;
+  assign build_grh = slot_grh[segment_slot];
   assign build_psn = slot_psn[segment_slot];
   assign build_last = slot_final[segment_slot];
 
@@ -649,7 +651,7 @@ module txe_sched
   assign build_payload = build_last ? slot_last_payload[segment_slot] : build_mtu_bytes;
 
   assign enqueue_valid = segment_valid;
-  assign enqueue_vl = slot_fields[segment_slot].vl;
+  assign enqueue_vl = slot_vl[segment_slot];
   assign enqueue_blocks = build_last ? slot_last_blocks[segment_slot] : build_mtu_blocks;
 
   always_comb begin
@@ -723,6 +725,8 @@ module txe_sched
     end
 
     assign slot_fields[s] = fields;
+    assign slot_vl[s] = fields.vl;
+    assign slot_grh[s] = fields.grh;
     assign slot_mtu[s] = mtu;
   end
 
@@ -814,8 +818,8 @@ module txe_sched
   logic [2:0] release_vl;
   logic       release_data_vl;
 
-  assign release_vl = slot_fields[writeback_slot].vl[2:0];
-  assign release_data_vl = ~slot_fields[writeback_slot].vl[3];
+  assign release_vl = slot_vl[writeback_slot][2:0];
+  assign release_data_vl = ~slot_vl[writeback_slot][3];
 
   always_ff @(posedge clk) begin
     if (reset) begin
