@@ -264,4 +264,4 @@ Checks
 Results
 -------
 
-``runs/table.rst`` lists every run with its figures, and ``runs/07_placement.rst`` describes the last one. With the RTL at ``SLOTS`` = 8, synthesis gave 90,121 cells, and the placed design holds 90,795 standard cells and 18 macros in a core of 319.68 x 159.84 um. The worst setup slack after placement is +18.9 ps at the slow corner, on placement parasitics and ideal clocks. The SRAM timing rests on typical-only views, so these figures are estimates.
+``runs/table.rst`` lists every run with its figures, and ``runs/08_slots4_placement.rst`` describes the latest one. With the RTL at ``SLOTS`` = 4, synthesis gave 73,225 cells, and the placed design holds 74,930 standard cells and 18 macros in a core of 306.72 x 153.36 um. The worst setup slack after placement is +30.4 ps at the slow corner, on placement parasitics and ideal clocks. The SRAM timing rests on typical-only views, so these figures are estimates.
