@@ -57,5 +57,6 @@ Every item of a whole sign-off run that is not met yet is listed in `signoff/pen
 
 - Scan chain stitching, clock tree, routing, GDS and the hand-off views (LEF, Liberty, scan netlist, SPEF, SDC) are not built yet, so no whole `make signoff` run has been made.
 - The placed design holds 74,930 cells at SLOTS=4, the value nearest the plan, which is 56% over the planned 48,000. Most of the excess is 12,576 flops with load enables.
+- The mutant check passes its bars, with four survivors that still need better tests: a low-table entry naming VL 8 to 15 (`txe_arb`), one VL queue entry's write enable (`txe_vlq`), the zero-length test of the fetch cursor (`txe_fetch`), and the register write guard after an APB reset (`txe_regs`).
 - Coverage, gate-level simulation, the scan shift simulation and the four-state Icarus run are not in place yet.
 - The Murphi models check one data VL for credits and two-entry VL queues for order; `doc/spec.rst` states what they leave out.
