@@ -1,7 +1,7 @@
 TXE design review
 =================
 
-The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification.
+The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. A run that the testbench does not have yet is named as planned.
 
 The budgets that were recomputed and held are the core of about 296 x 148 um at 53%, the macro width with 10 um pin channels, the pin counts per side, the CRC tree depth, the byte rotator in one cycle, and the staging FIFO against DMA latency. They are derived in *TXE design specification*, sections Floorplan and Sizes and margins.
 
@@ -79,5 +79,10 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - medium
      - The bytes past the last entry are sent as zeros and ``ERRORS`` counts the message once with code 5. No port is held.
      - ``mixed`` (short and whole gather lists in several slots, with zero packets past the entries)
+   * - 14
+     - ``dma_req_ready`` is held low while the last packet of a message is cut. Its header is formed and the slot is released, although the packet's last DMA read still waits in the request slice. The host can then take the message as finished and rewrite its gather entries or buffers before the engine has read them. The working copy of the cursor is not at fault, because a packet reaches the header builder only after its last read is cut and a new message's cursor never reaches that copy.
+     - high
+     - The fetch unit carries the slot and a last-read flag through the DMA request slice and reports, with a registered pulse, the edge at which the port accepts the message's last read. The slot is released when both that report and the last header have been seen, in either order. A message with no payload is released after its last header, and zeros that end a short message wait until the DMA port is empty.
+     - ``gather_release`` (``dma_req_ready`` held low across the last header, gather entries rewritten right after the completion)
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

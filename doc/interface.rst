@@ -152,6 +152,8 @@ Other bits are ignored. The message takes its gather entries from consecutive in
 
 The words form one in-order stream. A gather write lands in the gather list before any later word is acted on, so a send always sees the gather entries written ahead of it.
 
+An accepted send holds a slot until it is released. The slot is released when the header of the message's last packet has been formed and the last DMA read of that packet has been accepted on the DMA read request port (``dma_req_valid`` and ``dma_req_ready`` high at one edge), in either order. A message with no payload is released after its last header. When the last packet ends in zeros past a short gather list, the zeros follow every earlier read of the message through the DMA port, and the release follows them. The release writes the next PSN back to the QP context.
+
 A send is refused, consumed and counted in ``ERRORS`` when its QP context is not valid (code 2), when its address vector names VL 8 to 14 (code 3), or when it names more than 16 gather entries (code 4). A refused send sends nothing.
 
 A send that is accepted waits at the port (``wqe_ready`` low, and every later word waits behind it) while any of these holds:
@@ -298,7 +300,7 @@ Header fields are sent most significant byte first.
 Segmentation
 ~~~~~~~~~~~~
 
-A message of length L with the QP's MTU (256, 512, 1024, 2048 or 4096 bytes) is sent as ceil(L / MTU) packets, or one packet when L is 0. Each packet carries MTU bytes except the last, which carries the rest. The opcode is ONLY for a single packet, otherwise FIRST, MIDDLE and LAST. The first packet takes the PSN stored in the QP context, each further packet the next PSN modulo 2\ :sup:`24`, and the PSN after the last packet is written back to the context when the message's last header is formed.
+A message of length L with the QP's MTU (256, 512, 1024, 2048 or 4096 bytes) is sent as ceil(L / MTU) packets, or one packet when L is 0. Each packet carries MTU bytes except the last, which carries the rest. The opcode is ONLY for a single packet, otherwise FIRST, MIDDLE and LAST. The first packet takes the PSN stored in the QP context, each further packet the next PSN modulo 2\ :sup:`24`, and the PSN after the last packet is written back to the context when the message's slot is released.
 
 Header fields
 ~~~~~~~~~~~~~
@@ -389,7 +391,7 @@ Ordering and shared resources
    * - Where requests meet
      - Outcome
    * - Two messages of one QP
-     - All packets of the first leave before any of the second. The second starts only when the first's slot is released.
+     - All packets of the first leave before any of the second. The second starts only when the first's slot is released, as defined in section West: work requests.
    * - Messages of different QPs on one VL
      - Packets leave in the order of their descriptors, and descriptors of messages in different slots interleave round-robin.
    * - Packets on different VLs

@@ -46,7 +46,7 @@ A packet moves through the engine as follows.
 2. The scheduler serves the slots round-robin. For each packet it writes a descriptor (slot, PSN, first and last flags, payload length, byte offset within the message, pad count) into the queue of the message's VL, and writes the packet's block count into flops so that the arbiter sees the next head of a VL in the cycle after a grant.
 3. The arbiter grants one VL whose head packet has credit, and the grant debits FCTBS. The granted descriptor is read once.
 4. The fetch unit advances the slot's gather cursor (entry and offset), reserves staging space and issues one DMA read for each piece of the packet that lies in one gather entry. This is correct because the packets of one slot are granted in PSN order from one VL queue. The length of every read is passed to the aligner through a small FIFO, so the aligner knows the valid bytes of each beat.
-5. The header builder forms the header from the descriptor and the slot's cached fields and reports it with ``header_done``. After the header of the message's last packet, the scheduler writes the next PSN back to the QP context and releases the slot.
+5. The header builder forms the header from the descriptor and the slot's cached fields and reports it with ``header_done``. The fetch unit reports the message's last read once the DMA port has accepted it. When both have been seen, in either order, the scheduler writes the next PSN back to the QP context and releases the slot.
 6. The payload passes through the staging FIFO, the aligner and the CRC unit to the east port.
 
 Payload is fetched only after its packet is granted, so the staging FIFO holds only packets that already have credit. A VL without credit therefore never fills the staging FIFO and never blocks the other VLs. Staging space is reserved when a DMA read is issued, so ``dma_rsp_ready`` never drops for lack of space.
@@ -101,11 +101,12 @@ The arbiter starts at most one packet every two cycles (see the credit loop belo
 Scheduler and slots
 -------------------
 
-A slot holds one message from its start to the release after its last header, with about 400 flops of message state and cached header fields. ``SLOTS`` may be set from 4 to 16, and throughput holds across that range. The plan gave 8. The first synthesis of the full RTL gave 90,121 cells at 8 slots and 73,225 at 4 (the records in runs/), so ``SLOTS`` is set to 4, which comes nearest the planned 48,000 placed cells. Most of the excess is flops with a load enable (about 14,500 flops), not slots.
+A slot holds one message from its start to its release, with about 400 flops of message state and cached header fields. ``SLOTS`` may be set from 4 to 16, and throughput holds across that range. The plan gave 8. The first synthesis of the full RTL gave 90,121 cells at 8 slots and 73,225 at 4 (the records in runs/), so ``SLOTS`` is set to 4, which comes nearest the planned 48,000 placed cells. Most of the excess is flops with a load enable (about 14,500 flops), not slots.
 
 The slot rules below keep every packet in PSN order on the wire and build every header from its own message's fields. The Murphi model of the pipeline (see Model checking) found each of them necessary.
 
-- A slot is released only after the header of its message's last packet has been formed. Releasing it at the last grant, or earlier, lets a new message take the slot while an old packet still waits for its header, and the old packet is then built with the new message's LRH, GRH and BTH fields.
+- A slot is released only after the header of its message's last packet has been formed and the last DMA read of that packet has been accepted at the DMA port (``dma_req_valid`` and ``dma_req_ready`` high at one edge). A message with no payload is released after its last header. When the last packet ends in zeros past a short gather list, the zeros are issued only after every earlier read has left the DMA port, and the release follows them.
+- Releasing at the last grant, or earlier, lets a new message take the slot while an old packet still waits for its header, and the old packet is then built with the new message's LRH, GRH and BTH fields. Releasing at the last header alone builds every header correctly, because the fetch unit hands a packet to the header builder only after it has cut the packet's last read from the working copy of the cursor, and a new message's cursor never reaches that copy. The last read can still wait in the issue register or the DMA request slice at that point, so a release at the last header would free the slot before the engine had finished with the message's gather list and host memory.
 - The PSN write-back and the release happen in the same cycle. When the QP context SRAM is taken by an APB access that has waited 8 cycles, the release waits with the write-back. A release ahead of a delayed write-back lets the QP's next message read the old PSN, and a PSN is sent twice.
 - The next message of a QP starts only when the previous message's slot has been released. None of the previous message's packets then waits in a VL queue, so a change of path or VL between the messages cannot reorder them. Waiting only until the previous message's last descriptor is queued is not enough.
 - A data VL holds at most ``SLOT_CAP`` slots (reset value ``SLOTS``/2), and the data VLs together hold at most ``SLOTS`` − 1, so one slot is always left for VL15.
@@ -545,7 +546,7 @@ Writing the models settled several points that were open until then.
 - The partner is assumed to follow section 7.9 in advertising at most 2048 blocks beyond ABR. The engine does not check it.
 - The link re-initialization after a core reset is defined by three rules (ABR reset in order behind the old packets, no stale update, repeated updates), because the engine ignores updates while ``rst_active`` is high.
 - The slot's cached fields stay in their flops after release, as in the RTL. The data check therefore catches a reused slot, not merely a released one.
-- The slot is released by the PSN write-back, not by the header alone.
+- The slot is released by the PSN write-back, not by the header alone. The model leaves out the DMA, so the wait for the last read at the DMA port is not modelled. It only delays the release, which the model already lets the header builder do in any cycle.
 - The slot cap protects against one VL without credit at its reset value, and the rule for more VLs is stated for software.
 - Deadlock is checked as a bounded drain rather than with the liveness pass of rumur.
 

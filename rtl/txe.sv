@@ -98,17 +98,23 @@ module txe #(
   logic [63:0] dma_request_address;
   logic [12:0] dma_request_length;
 
+  logic                 dma_request_final;
+  logic [SLOT_BITS-1:0] dma_request_slot;
+  logic                 dma_port_final;
+  logic [SLOT_BITS-1:0] dma_port_slot;
+
+  // Carry the slot and the message's last read beside the request, to tell when the port takes it
   txe_slice #(
-    .WIDTH (77)
+    .WIDTH (78 + SLOT_BITS)
   ) u_dma_req_slice (
     .clk       (clk),
     .reset     (reset_early),
     .in_valid  (dma_request_valid),
     .in_ready  (dma_request_ready),
-    .in_data   ({dma_request_address, dma_request_length}),
+    .in_data   ({dma_request_final, dma_request_slot, dma_request_address, dma_request_length}),
     .out_valid (dma_req_valid),
     .out_ready (dma_req_ready),
-    .out_data  ({dma_req_addr, dma_req_len})
+    .out_data  ({dma_port_final, dma_port_slot, dma_req_addr, dma_req_len})
   );
 
   // Payload port, always ready because staging space is reserved ahead
@@ -296,6 +302,8 @@ module txe #(
   logic                  header_done;
   logic [SLOT_BITS-1:0]  header_done_slot;
   logic                  header_done_last;
+  logic                  message_read_done;
+  logic [SLOT_BITS-1:0]  message_read_slot;
   logic [8:0]            queue_space;
   logic                  write_next;
   logic                  enqueue_valid;
@@ -360,7 +368,9 @@ module txe #(
     .slot_context             (slot_context),
     .header_done              (header_done),
     .header_done_slot         (header_done_slot),
-    .header_done_last         (header_done_last)
+    .header_done_last         (header_done_last),
+    .message_read_done        (message_read_done),
+    .message_read_slot        (message_read_slot)
   );
 
   // VL descriptor queues
@@ -422,6 +432,14 @@ module txe #(
     .dma_request_ready        (dma_request_ready),
     .dma_request_address      (dma_request_address),
     .dma_request_length       (dma_request_length),
+    .dma_request_final        (dma_request_final),
+    .dma_request_slot         (dma_request_slot),
+    .dma_port_valid           (dma_req_valid),
+    .dma_port_ready           (dma_req_ready),
+    .dma_port_final           (dma_port_final),
+    .dma_port_slot            (dma_port_slot),
+    .message_read_done        (message_read_done),
+    .message_read_slot        (message_read_slot),
     .packet_valid             (packet_valid),
     .packet                   (packet),
     .packet_ready             (packet_ready),

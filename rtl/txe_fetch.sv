@@ -30,6 +30,14 @@ module txe_fetch
   input  logic                 dma_request_ready,
   output logic [63:0]          dma_request_address,
   output logic [12:0]          dma_request_length,
+  output logic                 dma_request_final,
+  output logic [SLOT_BITS-1:0] dma_request_slot,
+  input  logic                 dma_port_valid,
+  input  logic                 dma_port_ready,
+  input  logic                 dma_port_final,
+  input  logic [SLOT_BITS-1:0] dma_port_slot,
+  output logic                 message_read_done,
+  output logic [SLOT_BITS-1:0] message_read_slot,
 
   output logic                 packet_valid,
   output packet_t              packet,
@@ -699,14 +707,21 @@ module txe_fetch
   logic        issue_zero;
   logic        issue_last;
   logic [6:0]  issue_blocks;
+  logic        issue_final;
+  logic [INDEX_BITS-1:0] issue_slot;
   logic        issue_go;
+  logic        request_idle;
   logic        fragment_full;
   logic [7:0]  stage_free;
   logic        stage_ok;
   logic        issue_clk;
 
   assign stage_ok = stage_free >= {1'b0, issue_blocks};
-  assign issue_go = issue_valid & ~fragment_full & (issue_zero | (dma_request_ready & stage_ok));
+  assign request_idle = dma_request_ready & ~dma_port_valid;
+
+  // Hold zeros that end a message until every earlier read has left the DMA port
+  assign issue_go = issue_valid & ~fragment_full
+                  & (issue_zero ? (~issue_final | request_idle) : (dma_request_ready & stage_ok));
   assign fragment_free = ~issue_valid | issue_go;
 
   always_ff @(posedge clk) begin
@@ -732,11 +747,29 @@ module txe_fetch
     issue_zero <= work_exhausted;
     issue_last <= covers;
     issue_blocks <= work_exhausted ? 7'd0 : take_blocks;
+    issue_final <= covers & packet_last;
+    issue_slot <= packet_slot;
   end
 
   assign dma_request_valid = issue_valid & ~issue_zero & ~fragment_full & stage_ok;
   assign dma_request_address = issue_address;
   assign dma_request_length = issue_length;
+  assign dma_request_final = issue_final;
+  assign dma_request_slot = SLOT_BITS'(issue_slot);
+
+  // Report the message's last read once the DMA port has taken it. The two
+  // cases never meet, because the zeros wait for an empty port.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      message_read_done <= 1'b0;
+    end else begin
+      message_read_done <= (dma_port_valid & dma_port_ready & dma_port_final) | (issue_go & issue_zero & issue_final);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    message_read_slot <= dma_port_valid ? dma_port_slot : SLOT_BITS'(issue_slot);
+  end
 
   // Queue fragments for the aligner, which takes them only as their data arrives.
   // Each entry holds the length modulo 4096, because a fragment is 1 to 4096 bytes.

@@ -53,7 +53,9 @@ module txe_sched
   output slot_context_t        slot_context [SLOTS],
   input  logic                 header_done,
   input  logic [SLOT_BITS-1:0] header_done_slot,
-  input  logic                 header_done_last
+  input  logic                 header_done_last,
+  input  logic                 message_read_done,
+  input  logic [SLOT_BITS-1:0] message_read_slot
 );
 
   localparam logic [3:0] KIND_GATHER = 4'd1;
@@ -71,6 +73,8 @@ module txe_sched
   // Slot state
   logic                 slot_active [SLOTS];
   logic                 slot_releasing [SLOTS];
+  logic                 slot_header_seen [SLOTS];
+  logic                 slot_read_seen [SLOTS];
   logic                 slot_segmenting [SLOTS];
   logic                 slot_first [SLOTS];
   logic [7:0]           slot_qp [SLOTS];
@@ -666,6 +670,36 @@ module txe_sched
     enqueue_descriptor.packet.payload_length = build_payload;
   end
 
+  // Release a slot once its last header is formed and its last read has left the DMA port, in either order
+  logic header_event [SLOTS];
+  logic read_event [SLOTS];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      header_event[s] = header_done & header_done_last & (header_done_slot == SLOT_BITS'(s));
+      read_event[s] = message_read_done & (message_read_slot == SLOT_BITS'(s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset) begin
+        slot_header_seen[s] <= 1'b0;
+        slot_read_seen[s] <= 1'b0;
+      end else if (head_accept && head_target == INDEX_BITS'(s)) begin
+        slot_header_seen[s] <= 1'b0;
+        slot_read_seen[s] <= word_length == 32'd0;
+      end else begin
+        if (header_event[s]) begin
+          slot_header_seen[s] <= 1'b1;
+        end
+        if (read_event[s]) begin
+          slot_read_seen[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // Update the slots
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -684,7 +718,7 @@ module txe_sched
           slot_first[s] <= 1'b0;
           slot_segmenting[s] <= ~build_last;
         end
-        if (header_done && header_done_last && header_done_slot == SLOT_BITS'(s)) begin
+        if (header_event[s] & (read_event[s] | slot_read_seen[s]) | read_event[s] & slot_header_seen[s]) begin
           slot_releasing[s] <= 1'b1;
         end
         if (writeback_write_now && writeback_slot == INDEX_BITS'(s)) begin
