@@ -84,5 +84,10 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - high
      - The fetch unit carries the slot and a last-read flag through the DMA request slice and reports, with a registered pulse, the edge at which the port accepts the message's last read. The slot is released when both that report and the last header have been seen, in either order. A message with no payload is released after its last header, and zeros that end a short message wait until the DMA port is empty.
      - ``gather_release`` (``dma_req_ready`` held low across the last header, gather entries rewritten right after the completion)
+   * - 15
+     - The host has no way to tell when a message is finished with, so it cannot know when a gather entry or a buffer may be reused, or when a slot is free again.
+     - medium
+     - Registered outputs ``wqe_done_valid``, ``wqe_done_qp`` and ``wqe_done_vl`` report every release, one per cycle at most, and a refused send reports none. The interface forbids a rewrite of a message's gather entries before its completion, and states that the engine reads none of them after it.
+     - ``done`` (one completion per accepted send with its QP and VL, none for a refused send, outputs zero in reset)
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

@@ -103,7 +103,7 @@ The pins are placed on the sides that their neighbours face.
      - Pins
      - Layer
    * - West
-     - 851 (``wqe`` 258, ``dma_req`` 79, ``dma_rsp`` 514)
+     - 864 (``wqe`` 271, ``dma_req`` 79, ``dma_rsp`` 514)
      - M4
    * - East
      - 597 (``tx`` 580, ``fc`` 17 at the north end)

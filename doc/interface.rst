@@ -107,6 +107,15 @@ West: work requests
    * - ``wqe_data[255:0]``
      - in
      - The word, one of the kinds below
+   * - ``wqe_done_valid``
+     - out
+     - A message has completed. High for exactly one cycle when its slot is released, with no ready. At most one completion is reported per cycle, and a refused send reports none
+   * - ``wqe_done_qp[7:0]``
+     - out
+     - QP number of the completed message, valid with ``wqe_done_valid``
+   * - ``wqe_done_vl[3:0]``
+     - out
+     - VL of the completed message (from the address vector read at its start), valid with ``wqe_done_valid``
 
 Bits 3 to 0 of every word give its kind. A word of another kind is consumed, counted in ``ERRORS`` with error code 1, and has no other effect.
 
@@ -151,6 +160,8 @@ Send (kind 2) starts one SEND message:
 Other bits are ignored. The message takes its gather entries from consecutive indices, modulo 1024, starting at the first. An entry of length zero is skipped.
 
 The words form one in-order stream. A gather write lands in the gather list before any later word is acted on, so a send always sees the gather entries written ahead of it.
+
+The three completion outputs come straight from flops, are zero while the core is in reset, and report every accepted send exactly once, in the order of the releases. Completions of one QP come in the order of its sends. A completion means that the engine has formed the message's last header, that the DMA read request port has accepted its last read, and that the engine will read none of its gather entries again. The gather entries of a message must not be rewritten, by a gather write on this port or through ``MEM_COMMAND``, between its send and its completion. The outcome of such a rewrite is given in section Ordering and shared resources.
 
 An accepted send holds a slot until it is released. The slot is released when the header of the message's last packet has been formed and the last DMA read of that packet has been accepted on the DMA read request port (``dma_req_valid`` and ``dma_req_ready`` high at one edge), in either order. A message with no payload is released after its last header. When the last packet ends in zeros past a short gather list, the zeros follow every earlier read of the message through the DMA port, and the release follows them. The release writes the next PSN back to the QP context.
 
@@ -404,8 +415,10 @@ Ordering and shared resources
      - The scheduler goes first, but an APB access waits no more than 8 ``clk`` cycles for the SRAM.
    * - APB write to the QP context of a QP that holds a slot
      - Completes with ``pslverr`` and changes nothing.
-   * - APB write to an address vector or gather entry in use
-     - Takes effect. A message in progress keeps the header fields that it read at its start, and reads gather entries as it goes. A slot's next gather entry can be read as soon as its previous entry is used up, ahead of the packet that needs it, so a rewrite of that entry after that point may not be seen by the message.
+   * - APB write to an address vector in use
+     - Takes effect. A message in progress keeps the header fields that it read at its start.
+   * - Gather write or APB write to a gather entry of a message before its completion
+     - Not allowed (section West: work requests). The entry is written, and the message reads gather entries as it goes. A slot's next gather entry can be read as soon as its previous entry is used up, ahead of the packet that needs it, so the message may send either the old or the new entry's bytes.
    * - Message longer than its gather entries
      - The bytes past the last entry are sent as zeros, and ``ERRORS`` counts the message once with code 5. No port is held.
 

@@ -46,7 +46,7 @@ A packet moves through the engine as follows.
 2. The scheduler serves the slots round-robin. For each packet it writes a descriptor (slot, PSN, first and last flags, payload length, byte offset within the message, pad count) into the queue of the message's VL, and writes the packet's block count into flops so that the arbiter sees the next head of a VL in the cycle after a grant.
 3. The arbiter grants one VL whose head packet has credit, and the grant debits FCTBS. The granted descriptor is read once.
 4. The fetch unit advances the slot's gather cursor (entry and offset), reserves staging space and issues one DMA read for each piece of the packet that lies in one gather entry. This is correct because the packets of one slot are granted in PSN order from one VL queue. The length of every read is passed to the aligner through a small FIFO, so the aligner knows the valid bytes of each beat.
-5. The header builder forms the header from the descriptor and the slot's cached fields and reports it with ``header_done``. The fetch unit reports the message's last read once the DMA port has accepted it. When both have been seen, in either order, the scheduler writes the next PSN back to the QP context and releases the slot.
+5. The header builder forms the header from the descriptor and the slot's cached fields and reports it with ``header_done``. The fetch unit reports the message's last read once the DMA port has accepted it. When both have been seen, in either order, the scheduler writes the next PSN back to the QP context and releases the slot, and the release is reported to the host on ``wqe_done_valid`` with the message's QP and VL.
 6. The payload passes through the staging FIFO, the aligner and the CRC unit to the east port.
 
 Payload is fetched only after its packet is granted, so the staging FIFO holds only packets that already have credit. A VL without credit therefore never fills the staging FIFO and never blocks the other VLs. Staging space is reserved when a DMA read is issued, so ``dma_rsp_ready`` never drops for lack of space.
@@ -320,10 +320,10 @@ The 84 um macros leave a band 64 um tall along the south edge, except at the sta
      - Layer
      - Tracks used
    * - West
-     - 851 (``wqe`` 258, ``dma_req`` 79, ``dma_rsp`` 514)
+     - 864 (``wqe`` 271, ``dma_req`` 79, ``dma_rsp`` 514)
      - 148
      - M4 (48 nm pitch)
-     - 851 of 3,083
+     - 864 of 3,083
    * - East
      - 597 (``tx`` 580, ``fc`` 17)
      - 148

@@ -15,6 +15,9 @@ module txe #(
   input  logic         wqe_valid,
   output logic         wqe_ready,
   input  logic [255:0] wqe_data,
+  output logic         wqe_done_valid,
+  output logic [7:0]   wqe_done_qp,
+  output logic [3:0]   wqe_done_vl,
 
   output logic         dma_req_valid,
   input  logic         dma_req_ready,
@@ -304,6 +307,9 @@ module txe #(
   logic                  header_done_last;
   logic                  message_read_done;
   logic [SLOT_BITS-1:0]  message_read_slot;
+  logic                  done_valid;
+  logic [7:0]            done_qp;
+  logic [3:0]            done_vl;
   logic [8:0]            queue_space;
   logic                  write_next;
   logic                  enqueue_valid;
@@ -370,8 +376,26 @@ module txe #(
     .header_done_slot         (header_done_slot),
     .header_done_last         (header_done_last),
     .message_read_done        (message_read_done),
-    .message_read_slot        (message_read_slot)
+    .message_read_slot        (message_read_slot),
+    .done_valid               (done_valid),
+    .done_qp                  (done_qp),
+    .done_vl                  (done_vl)
   );
+
+  // Message completion edge registers
+  always_ff @(posedge clk) begin
+    if (reset_early) begin
+      wqe_done_valid <= 1'b0;
+      wqe_done_qp <= '0;
+      wqe_done_vl <= '0;
+    end else begin
+      wqe_done_valid <= done_valid;
+      if (done_valid) begin
+        wqe_done_qp <= done_qp;
+        wqe_done_vl <= done_vl;
+      end
+    end
+  end
 
   // VL descriptor queues
   logic        descriptor_valid;

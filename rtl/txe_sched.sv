@@ -55,7 +55,11 @@ module txe_sched
   input  logic [SLOT_BITS-1:0] header_done_slot,
   input  logic                 header_done_last,
   input  logic                 message_read_done,
-  input  logic [SLOT_BITS-1:0] message_read_slot
+  input  logic [SLOT_BITS-1:0] message_read_slot,
+
+  output logic                 done_valid,
+  output logic [7:0]           done_qp,
+  output logic [3:0]           done_vl
 );
 
   localparam logic [3:0] KIND_GATHER = 4'd1;
@@ -886,6 +890,11 @@ module txe_sched
       end
     end
   end
+
+  // Report each release with its message's QP and VL
+  assign done_valid = writeback_write_now;
+  assign done_qp = writeback_qp;
+  assign done_vl = slot_vl[writeback_slot];
 
   // Cached header fields for the header builder
   always_comb begin
