@@ -52,7 +52,7 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 8
      - VL0 has no credit and eight messages on VL0 take all eight slots, so a following request for VL1 never gets a slot.
      - high
-     - A data VL holds at most ``SLOT_CAP`` slots (reset value ``SLOTS``/2) and one slot is kept for VL15. The in-order port still holds requests behind one that waits at its cap, which is stated as a limit of the interface with a stall counter for each VL. The cap covers one VL without credit at its reset value, and the interface states the rule for more.
+     - A data VL holds at most ``SLOT_CAP`` slots (reset value ``SLOTS``/2) and one slot is kept for VL15. The in-order port still holds requests behind one that waits at its cap, which the slot credits of row 16 keep from happening, and a stall counter for each VL counts a host that breaks that rule. The cap covers one VL without credit at its reset value, and the interface states the rule for more.
      - ``slots`` (VL0 starved up to its cap and beyond, data VLs fill all but the VL15 slot), model ``slots_no_cap``, ``slots_no_vl15_slot``, ``slots_two_starved``
    * - 9
      - ``rst_n`` alone clears FCTBS and FCCL while the link partner keeps its ABR, so the credit check either never passes again or overruns the partner's buffer.
@@ -89,5 +89,10 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - medium
      - Registered outputs ``wqe_done_valid``, ``wqe_done_qp`` and ``wqe_done_vl`` report every release, one per cycle at most, and a refused send reports none. The interface forbids a rewrite of a message's gather entries before its completion, and states that the engine reads none of them after it.
      - ``done`` (one completion per accepted send with its QP and VL, none for a refused send, outputs zero in reset)
+   * - 16
+     - VL0 has no flow-control credit and holds ``SLOT_CAP`` slots. The next send on VL0 waits at the in-order work-request port, and every send behind it, for VL1 or VL15, waits too until VL0 gets credit.
+     - high
+     - A host rule in the interface (section Slot credits): one credit for VL15 and ``SLOTS`` − 1 shared by the data VLs, at most ``SLOT_CAP`` messages outstanding on each data VL, a credit spent on each send and returned with each completion. A host that keeps it never presents a send that waits. The engine keeps its cap check and ``CAP_STALLS`` for a host that breaks it.
+     - ``credits_slots`` (VL0 starved, the host model sends on VL1 and VL15 within its credits, ``wqe_ready`` never held by a send and ``CAP_STALLS`` zero)
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

@@ -174,9 +174,31 @@ A send that is accepted waits at the port (``wqe_ready`` low, and every later wo
 - Its VL is a data VL and holds ``SLOT_CAP`` slots already. Each such cycle increments ``CAP_STALLS`` of that VL.
 - No slot is free for it. One slot is kept for VL15, so data VLs together hold at most ``SLOTS`` minus 1 slots.
 
-Gather writes also wait behind a waiting send, because the stream is in order. This is a limit of the interface: a VL without credit that reaches its cap holds the port until its packets leave.
+Gather writes also wait behind a waiting send, because the stream is in order.
 
-The cap keeps slots free for the other data VLs while k VLs have no credit only when k times ``SLOT_CAP`` is at most ``SLOTS`` minus 2. With 4 slots and the reset value of 2 this holds for one VL. Two VLs without credit can hold 2 slots and 1 slot, every data slot, and a send for a third VL then waits for a free slot. Set ``SLOT_CAP`` to 1 to cover two such VLs.
+Slot credits
+~~~~~~~~~~~~
+
+The host keeps count of the slots, so that a send never waits at the port for a slot or for the cap, and a VL without flow-control credit never holds the port for the other VLs or for VL15. The host follows these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Credits after a core reset
+     - Other limit
+   * - VL15
+     - 1
+     -
+   * - Data VLs 0 to 7, shared
+     - ``SLOTS`` minus 1 (3)
+     - at most ``SLOT_CAP`` messages outstanding on each data VL
+
+A message is outstanding from its send to its completion. Posting a send spends one credit of its VL's class, and each ``wqe_done_valid`` returns one credit to the class of ``wqe_done_vl``. A send that the engine refuses (``ERRORS`` codes 2 to 4) gets no completion, so the host must take its credit back itself. Gather writes and words of other kinds need no credit. A core reset ends every outstanding message without a completion, and the host then starts again from the credits above. Change ``SLOT_CAP`` only while no message is outstanding.
+
+A host that keeps these rules never sees a send wait for a slot or the cap. A host that breaks them sees the waits listed above, and ``CAP_STALLS`` counts the cycles of the cap wait for each VL.
+
+A data VL without flow-control credit keeps its messages outstanding until credit comes, so it can hold at most ``SLOT_CAP`` of the shared credits. The other data VLs keep ``SLOTS`` minus 1 minus k times ``SLOT_CAP`` credits while k VLs have no flow-control credit, and VL15 always keeps its own. With 4 slots and the reset value of 2, one such VL leaves one credit for the other data VLs. Two such VLs can take all three, and the host then holds sends for the other data VLs until a completion. Set ``SLOT_CAP`` to 1 to keep a credit for the other data VLs while two VLs have no credit.
 
 West: DMA read requests
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -111,9 +111,9 @@ The slot rules below keep every packet in PSN order on the wire and build every 
 - The next message of a QP starts only when the previous message's slot has been released. None of the previous message's packets then waits in a VL queue, so a change of path or VL between the messages cannot reorder them. Waiting only until the previous message's last descriptor is queued is not enough.
 - A data VL holds at most ``SLOT_CAP`` slots (reset value ``SLOTS``/2), and the data VLs together hold at most ``SLOTS`` − 1, so one slot is always left for VL15.
 
-At its reset value the cap protects the other VLs against one VL without credit, but not against two. With ``SLOTS`` at 4 the cap is 2, and two VLs without credit hold 2 + 1 slots, all three data slots, after which only VL15 messages start. The rule that software follows to cover more such VLs is given in *TXE interface*, section West: work requests.
+At its reset value the cap protects the other VLs against one VL without credit, but not against two. With ``SLOTS`` at 4 the cap is 2, and two VLs without credit hold 2 + 1 slots, all three data slots, after which only VL15 messages start.
 
-The work-request port is one in-order stream, so a send that waits for its cap or for a free slot holds the words behind it. This is a stated limit of the interface, and ``CAP_STALLS`` counts the cycles for each VL.
+The work-request port is one in-order stream, so a send that waits for its cap or for a free slot would hold the words behind it, and a VL without credit could then hold up every other VL. The host avoids this by counting slot credits (*TXE interface*, section Slot credits). It holds one credit for VL15 and ``SLOTS`` − 1 shared by the data VLs, keeps at most ``SLOT_CAP`` messages outstanding on each data VL, spends a credit on each send and gets one back with each ``wqe_done_valid``. Because the completion is reported only after the slot counts have been updated, a host that keeps the rule never presents a send that waits for a slot or the cap. The engine keeps its own cap and slot checks for a host that breaks the rule, and ``CAP_STALLS`` counts the cycles for each VL.
 
 Credit loop
 -----------
