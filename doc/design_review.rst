@@ -94,5 +94,10 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - high
      - A host rule in the interface (section Slot credits): one credit for VL15 and ``SLOTS`` − 1 shared by the data VLs, at most ``SLOT_CAP`` messages outstanding on each data VL, a credit spent on each send and returned with each completion. A host that keeps it never presents a send that waits. The engine keeps its cap check and ``CAP_STALLS`` for a host that breaks it.
      - ``credits_slots`` (VL0 starved, the host model sends on VL1 and VL15 within its credits, ``wqe_ready`` never held by a send and ``CAP_STALLS`` zero)
+   * - 17
+     - A packet with a GRH crosses a router, which writes a new LRH (DLID, SLID, SL and VL). The ICRC covered the LRH with only LRH.VL set to ones, so the receiver finds an ICRC error on every routed packet.
+     - high
+     - With a GRH all eight LRH bytes are set to ones in the ICRC (InfiniBand Architecture Specification, Volume 1, section 7.8.1), in ``txe_crc`` and in the reference model. Packets without a GRH keep the LRH.VL mask. The typed model cases were regenerated.
+     - ``icrc_grh`` (packets with and without GRH that differ only in LRH fields, checked against ICRCs typed from the model), model self-test ``grh icrc``
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

@@ -391,7 +391,19 @@ Reserved bits are zero.
 CRCs
 ~~~~
 
-The ICRC is the CRC-32 of Ethernet (polynomial 0x04C11DB7, bits reflected, initial value all ones, final inversion, as computed by zlib's ``crc32``). It covers the packet from the first byte of LRH through the pad, with the variant fields set to ones: LRH.VL (the high four bits of byte 0), GRH.TClass, GRH.FlowLabel and GRH.HopLmt (GRH bytes 0 to 3 except the IPVer nibble, and byte 7), and BTH.Resv8a (BTH byte 4). The four ICRC bytes are sent least significant byte first.
+The ICRC is the CRC-32 of Ethernet (polynomial 0x04C11DB7, bits reflected, initial value all ones, final inversion, as computed by zlib's ``crc32``). It covers the packet from the first byte of LRH through the pad, with the variant fields set to ones (section 7.8.1). The fields set to ones are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Bytes set to ones
+   * - without GRH
+     - LRH.VL (the high four bits of LRH byte 0) and BTH.Resv8a (BTH byte 4)
+   * - with GRH
+     - all eight LRH bytes (bits 63:0 of the first beat), GRH.TClass, GRH.FlowLabel and GRH.HopLmt (GRH bytes 0 to 3 except the IPVer nibble, and byte 7), and BTH.Resv8a (BTH byte 4)
+
+The LRH of a packet with a GRH is replaced by ones because a router rewrites it. The four ICRC bytes are sent least significant byte first.
 
 The VCRC is a CRC-16 with polynomial 0x100B, bits reflected, initial value 0xFFFF and final inversion. It covers the packet from the first byte of LRH through the ICRC, with no field masked. The two VCRC bytes are sent least significant byte first.
 

@@ -97,6 +97,7 @@ def icrc_input(packet, grh):
     masked[0] |= 0xF0
     bth = 8
     if grh:
+        masked[0:8] = b"\xff" * 8
         masked[8] |= 0x0F
         masked[9] = 0xFF
         masked[10] = 0xFF
@@ -400,6 +401,21 @@ def self_test():
     check("hand vcrc", packet["vcrc"], crc16_msb_first(packet["bytes"][:28]))
     check("hand length", len(packet["bytes"]), 30)
     check("hand next psn", engine.qp_context[7].psn, 0x11)
+
+    # Check the ICRC of a packet with GRH, with the whole LRH set to ones
+    engine = Engine(memory=lambda address: (address & 0xFF))
+    engine.qp_context[8] = QpContext.build(dest_qp=0x000102, mtu_code=1)
+    engine.address_vector[8] = AddressVector.build(dlid=0x0C0D, vl=4, grh=1, traffic_class=0x5A,
+                                                   flow_label=0xABCDE, hop_limit=0x11)
+    engine.word(gather_word(6, 0x80, 8))
+    packet = engine.word(send_word(8, 8, 6, 1))[0]
+    masked = bytearray(packet["bytes"][:68])
+    masked[0:8] = b"\xff" * 8
+    masked[8:12] = bytes([masked[8] | 0x0F, 0xFF, 0xFF, 0xFF])
+    masked[15] = 0xFF
+    masked[52] = 0xFF
+    check("grh icrc", packet["icrc"], zlib.crc32(bytes(masked)))
+    check("grh vcrc", packet["vcrc"], crc16_msb_first(packet["bytes"][:72]))
 
     # Check segmentation of the gather example 1000, 5000, 2192
     engine = Engine()

@@ -167,12 +167,13 @@ module txe_crc (
   // Stall every stage together when the tx slice is full
   assign advance = beat_ready | ~beat_valid;
 
-  // Set the variant fields to ones for the ICRC
+  // Set the variant fields to ones for the ICRC, the whole LRH when a GRH follows
   always_comb begin
     masked_data = aligned_data;
     if (aligned_sop) begin
       masked_data[7:4] = 4'hF;
       if (aligned_grh) begin
+        masked_data[63:0] = 64'hFFFFFFFFFFFFFFFF;
         masked_data[67:64] = 4'hF;
         masked_data[95:72] = 24'hFFFFFF;
         masked_data[127:120] = 8'hFF;
