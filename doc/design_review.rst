@@ -99,5 +99,10 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - high
      - With a GRH all eight LRH bytes are set to ones in the ICRC (InfiniBand Architecture Specification, Volume 1, section 7.8.1), in ``txe_crc`` and in the reference model. Packets without a GRH keep the LRH.VL mask. The typed model cases were regenerated.
      - ``icrc_grh`` (packets with and without GRH that differ only in LRH fields, checked against ICRCs typed from the model), model self-test ``grh icrc``
+   * - 18
+     - QP 5 has a message on VL2 without credit. Its next send waits at the in-order port until the first is released, and every send of another QP behind it waits too, although slots are free.
+     - high
+     - The send is accepted into a free slot. Its slot keeps a mask of the slots that hold earlier messages of its QP, cleared as they release, and is not segmented until the mask is zero. The last release hands over its PSN. Packet order and PSN continuity of one QP hold as before.
+     - ``slots`` (a path change between two messages of one QP, with every PSN checked), ``credits_slots`` (a send of another QP passes a waiting second message of a starved QP)
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

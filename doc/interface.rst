@@ -170,11 +170,12 @@ A send is refused, consumed and counted in ``ERRORS`` when its QP context is not
 A send that is accepted waits at the port (``wqe_ready`` low, and every later word waits behind it) while any of these holds:
 
 - ``CONTROL.ENABLE`` is 0.
-- A slot still holds an earlier message of the same QP.
 - Its VL is a data VL and holds ``SLOT_CAP`` slots already. Each such cycle increments ``CAP_STALLS`` of that VL.
 - No slot is free for it. One slot is kept for VL15, so data VLs together hold at most ``SLOTS`` minus 1 slots.
 
 Gather writes also wait behind a waiting send, because the stream is in order.
+
+A send whose QP already has a message in a slot does not wait at the port. It is accepted into a free slot under the rules above, and none of its packets is formed until every earlier message of its QP has been released. Its first PSN is then the PSN that follows the earlier message's last packet, so the PSNs of one QP run on across messages and its packets leave in the order of its sends. The message takes its header fields from the address vector at its acceptance.
 
 Slot credits
 ~~~~~~~~~~~~
@@ -436,7 +437,7 @@ Ordering and shared resources
    * - Where requests meet
      - Outcome
    * - Two messages of one QP
-     - All packets of the first leave before any of the second. The second starts only when the first's slot is released, as defined in section West: work requests.
+     - All packets of the first leave before any of the second, and the PSNs run on from the first to the second. The second is accepted into its own slot without waiting, and its packets are formed only after the first's slot is released, as defined in section West: work requests.
    * - Messages of different QPs on one VL
      - Packets leave in the order of their descriptors, and descriptors of messages in different slots interleave round-robin.
    * - Packets on different VLs

@@ -42,7 +42,7 @@ Units and data flow
 
 A packet moves through the engine as follows.
 
-1. A send at the head of the work-request port starts a message in the lowest free slot. The slot reads the QP context and the address vector once and caches the header fields (``slot_context_t``) and the first PSN.
+1. A send at the head of the work-request port starts a message in the lowest free slot. The slot reads the QP context and the address vector once and caches the header fields (``slot_context_t``) and the first PSN. When an earlier message of the same QP still holds a slot, the new message waits in its own slot and takes its first PSN from the earlier message's release.
 2. The scheduler serves the slots round-robin. For each packet it writes a descriptor (slot, PSN, first and last flags, payload length, byte offset within the message, pad count) into the queue of the message's VL, and writes the packet's block count into flops so that the arbiter sees the next head of a VL in the cycle after a grant.
 3. The arbiter grants one VL whose head packet has credit, and the grant debits FCTBS. The granted descriptor is read once.
 4. The fetch unit advances the slot's gather cursor (entry and offset), reserves staging space and issues one DMA read for each piece of the packet that lies in one gather entry. This is correct because the packets of one slot are granted in PSN order from one VL queue. The length of every read is passed to the aligner through a small FIFO, so the aligner knows the valid bytes of each beat.
@@ -108,7 +108,8 @@ The slot rules below keep every packet in PSN order on the wire and build every 
 - A slot is released only after the header of its message's last packet has been formed and the last DMA read of that packet has been accepted at the DMA port (``dma_req_valid`` and ``dma_req_ready`` high at one edge). A message with no payload is released after its last header. When the last packet ends in zeros past a short gather list, the zeros are issued only after every earlier read has left the DMA port, and the release follows them.
 - Releasing at the last grant, or earlier, lets a new message take the slot while an old packet still waits for its header, and the old packet is then built with the new message's LRH, GRH and BTH fields. Releasing at the last header alone builds every header correctly, because the fetch unit hands a packet to the header builder only after it has cut the packet's last read from the working copy of the cursor, and a new message's cursor never reaches that copy. The last read can still wait in the issue register or the DMA request slice at that point, so a release at the last header would free the slot before the engine had finished with the message's gather list and host memory.
 - The PSN write-back and the release happen in the same cycle. When the QP context SRAM is taken by an APB access that has waited 8 cycles, the release waits with the write-back. A release ahead of a delayed write-back lets the QP's next message read the old PSN, and a PSN is sent twice.
-- The next message of a QP starts only when the previous message's slot has been released. None of the previous message's packets then waits in a VL queue, so a change of path or VL between the messages cannot reorder them. Waiting only until the previous message's last descriptor is queued is not enough.
+- The next message of a QP is segmented only when the previous message's slot has been released. None of the previous message's packets then waits in a VL queue, so a change of path or VL between the messages cannot reorder them. Waiting only until the previous message's last descriptor is queued is not enough.
+- A send whose QP already holds a slot is accepted into a free slot at once, so it never holds the work-request port. At acceptance the slot records, as a mask, the slots that hold earlier messages of its QP, and each release clears its bit in every mask. The slot is not segmented while its mask is not zero. The release that clears the last bit loads the slot's PSN with the PSN that the release writes back, because the context read at acceptance holds an older PSN. A send is never accepted in the cycle of a release of its own QP, and a release between the context read and the acceptance makes the read stale, so it is read again.
 - A data VL holds at most ``SLOT_CAP`` slots (reset value ``SLOTS``/2), and the data VLs together hold at most ``SLOTS`` − 1, so one slot is always left for VL15.
 
 At its reset value the cap protects the other VLs against one VL without credit, but not against two. With ``SLOTS`` at 4 the cap is 2, and two VLs without credit hold 2 + 1 slots, all three data slots, after which only VL15 messages start.
@@ -524,7 +525,7 @@ Every counterexample below is also a testbench scenario at full size.
      - Messages of QP A are granted while ``tx_ready`` stalls hold back the header builder, A's address vector is rewritten to another VL, and sends of other QPs wait for a slot. Every header is checked against the reference model.
    * - ``order_next_message_early``
      - The observed QP's message waits on VL1 without credit. Its next message starts on another VL once the first one's last descriptor is queued, and its first packet leaves ahead of the first message's PSNs.
-     - QP A sends on VL1 without credit, its address vector is rewritten to VL0, and A's next send follows. The send waits at the port until the first message has left, and the PSNs leave in order.
+     - QP A sends on VL1 without credit, its address vector is rewritten to VL0, and A's next send follows. The send takes a slot but none of its packets leaves until the first message has left, and the PSNs leave in order.
    * - ``order_late_writeback``
      - The slot is released while the PSN write-back is still pending. The QP's next message reads the old PSN from the QP context, and that PSN is sent twice.
      - Back-to-back one-packet messages on one QP while APB reads of that QP's context keep the SRAM contended, so an APB access that has waited 8 cycles meets the write-back. The PSNs run on with no repeat.
@@ -546,6 +547,7 @@ Writing the models settled several points that were open until then.
 - The partner is assumed to follow section 7.9 in advertising at most 2048 blocks beyond ABR. The engine does not check it.
 - The link re-initialization after a core reset is defined by three rules (ABR reset in order behind the old packets, no stale update, repeated updates), because the engine ignores updates while ``rst_active`` is high.
 - The slot's cached fields stay in their flops after release, as in the RTL. The data check therefore catches a reused slot, not merely a released one.
+- A message that waits in its slot behind an earlier message of its QP is not modelled. In the model the next message of a QP takes its slot only at the earlier one's release, and in the RTL it takes the slot earlier but starts segmenting at that release, with the same PSN. The packet order that the model checks is therefore the same, but the slot runs do not cover a waiting message holding a slot, and the model has not been run again.
 - The slot is released by the PSN write-back, not by the header alone. The model leaves out the DMA, so the wait for the last read at the DMA port is not modelled. It only delays the release, which the model already lets the header builder do in any cycle.
 - The slot cap protects against one VL without credit at its reset value, and the rule for more VLs is stated for software.
 - Deadlock is checked as a bounded drain rather than with the liveness pass of rumur.

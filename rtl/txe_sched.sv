@@ -79,6 +79,8 @@ module txe_sched
   logic                 slot_releasing [SLOTS];
   logic                 slot_header_seen [SLOTS];
   logic                 slot_read_seen [SLOTS];
+  logic [SLOTS-1:0]     slot_behind [SLOTS];
+  logic                 slot_chain_load [SLOTS];
   logic                 slot_segmenting [SLOTS];
   logic                 slot_first [SLOTS];
   logic [7:0]           slot_qp [SLOTS];
@@ -379,7 +381,7 @@ module txe_sched
   logic       head_refuse;
   logic [3:0] head_refuse_code;
   logic       head_data_vl;
-  logic       head_qp_busy;
+  logic [SLOTS-1:0] head_qp_slots;
   logic       head_at_cap;
   logic       head_no_slot;
   logic       head_accept;
@@ -389,11 +391,8 @@ module txe_sched
   assign head_data_vl = ~head_vl[3];
 
   always_comb begin
-    head_qp_busy = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot_active[s] && slot_qp[s] == word_qp) begin
-        head_qp_busy = 1'b1;
-      end
+      head_qp_slots[s] = slot_active[s] & (slot_qp[s] == word_qp);
     end
   end
 
@@ -415,7 +414,6 @@ module txe_sched
 
   // Register the slot checks, and decide only on checks made after the load
   logic head_settled;
-  logic head_qp_busy_seen;
   logic head_at_cap_seen;
   logic head_no_slot_seen;
   logic head_write_pending;
@@ -429,7 +427,6 @@ module txe_sched
   end
 
   always_ff @(posedge clk) begin
-    head_qp_busy_seen <= head_qp_busy;
     head_at_cap_seen <= head_at_cap;
     head_no_slot_seen <= head_no_slot;
   end
@@ -437,7 +434,7 @@ module txe_sched
   // Never start a send in a cycle in which an APB write to its context may land
   assign head_write_pending = access_pending & mem_write & (mem_index[7:0] == word_qp);
 
-  assign head_accept = word_is_send & head_loaded & head_settled & (head_refuse_code == 4'd0) & enable & ~head_qp_busy_seen & ~head_at_cap_seen & ~head_no_slot_seen & ~head_write_pending & ~writeback_hits_head;
+  assign head_accept = word_is_send & head_loaded & head_settled & (head_refuse_code == 4'd0) & enable & ~head_at_cap_seen & ~head_no_slot_seen & ~head_write_pending & ~writeback_hits_head;
 
   // Take error reports from the fetch unit first, and hold a refused word for a cycle
   assign head_error = ~short_error_valid & (head_refuse | (request_word_valid & ~word_is_send & ~word_is_gather));
@@ -590,7 +587,7 @@ module txe_sched
       logic       space;
       vl = slot_vl[s];
       space = (vl == 4'd15) ? queue_space[8] : queue_space[{1'b0, vl[2:0]}];
-      segment_eligible[s] = slot_segmenting[s] & space;
+      segment_eligible[s] = slot_segmenting[s] & space & (slot_behind[s] == '0);
     end
   end
 
@@ -704,6 +701,27 @@ module txe_sched
     end
   end
 
+  // Hold a message behind the earlier messages of its QP until they are released. The
+  // last of them to go hands over its next PSN, which the context does not yet hold.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_chain_load[s] = writeback_write_now & slot_behind[s][writeback_slot]
+                         & ((slot_behind[s] & ~(SLOTS'(1) << writeback_slot)) == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset) begin
+        slot_behind[s] <= '0;
+      end else if (head_accept && head_target == INDEX_BITS'(s)) begin
+        slot_behind[s] <= head_qp_slots;
+      end else if (writeback_write_now) begin
+        slot_behind[s][writeback_slot] <= 1'b0;
+      end
+    end
+  end
+
   // Update the slots
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -785,6 +803,7 @@ module txe_sched
     logic        start_clk;
     logic        count_clk;
     logic        psn_load;
+    logic        psn_chain;
     logic        start;
     logic        segment;
     logic [23:0] psn;
@@ -798,19 +817,26 @@ module txe_sched
     logic        final_packet;
 
     assign psn_load = head_reading & head_target_valid & (head_target == INDEX_BITS'(s));
+    assign psn_chain = slot_chain_load[s];
     assign start = head_accept & (head_target == INDEX_BITS'(s));
     assign segment = segment_valid & (segment_slot == INDEX_BITS'(s));
 
     // Keep the next PSN, loaded with the context and advanced per packet
     txe_clock_gate u_psn_gate (
       .clk         (clk),
-      .enable      (psn_load | segment),
+      .enable      (psn_load | psn_chain | segment),
       .test_enable (scan_en),
       .gated_clk   (psn_clk)
     );
 
     always_ff @(posedge psn_clk) begin
-      psn <= psn_load ? qpc0_read_data[87:64] : segment_next_psn;
+      if (psn_chain) begin
+        psn <= writeback_psn;
+      end else if (psn_load) begin
+        psn <= qpc0_read_data[87:64];
+      end else begin
+        psn <= segment_next_psn;
+      end
     end
 
     txe_clock_gate u_start_gate (
