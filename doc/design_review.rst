@@ -104,5 +104,15 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - high
      - The send is accepted into a free slot. Its slot keeps a mask of the slots that hold earlier messages of its QP, cleared as they release, and is not segmented until the mask is zero. The last release hands over its PSN. Packet order and PSN continuity of one QP hold as before.
      - ``slots`` (a path change between two messages of one QP, with every PSN checked), ``credits_slots`` (a send of another QP passes a waiting second message of a starved QP)
+   * - 19
+     - ``rst_n`` falls for its minimum length while the host DMA still owes a 4 KB read with a latency of 200 cycles. The response arrives after ``rst_active`` has fallen and is taken, by order, as the payload of the first packet after the reset, with valid CRCs.
+     - high
+     - No reset length can cover the DMA latency. The interface requires the host DMA to discard the response to every read accepted before ``rst_active`` falls, however late, and never to present it after the reset. The engine keeps no tag to check it.
+     - ``reset_late_dma`` (core reset with reads outstanding, the DMA model returning them after ``rst_active`` falls and discarding them, every later packet checked), ``reset_core``
+   * - 20
+     - ``tx_ready`` or ``dma_req_ready`` toggles in every cycle. If the ready only reached the output register a cycle later, a beat would be lost or sent twice.
+     - high
+     - None needed. In ``txe_slice`` the output register loads when ``~out_valid | out_ready``, so the port's ready controls the output register in the same cycle, and the registered input ready is covered by the skid entry.
+     - ``ready_toggle`` (both readies toggled every cycle and at random, every byte and read checked), random stalls in the existing runs
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

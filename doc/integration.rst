@@ -34,7 +34,7 @@ Resets
 
 A core reset alone is a link-level event, and the neighbours must treat it as one. ``rst_active`` is a registered output on ``clk`` that is high in exactly the cycles in which the core is in reset. While it is high:
 
-- the host DMA discards every read response that it still owes the engine,
+- the host DMA discards the response to every read request that the engine made before ``rst_active`` fell, however late it returns, and presents none of them to the engine after the reset, because responses carry no tag and are matched by order,
 - the link layer drops a packet that has started without ``tx_eop``,
 - the link layer re-initializes flow control for every VL, with the partner's ABR set to zero behind the packets already on the wire, no credit update from before that point passed to ``fc_*``, and updates repeated after ``rst_active`` falls.
 

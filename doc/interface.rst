@@ -61,6 +61,8 @@ Minimum reset lengths
      - 40 ns (4 ``pclk`` cycles)
      - the APB slave, and the core side of the APB handshake, which sees the APB reset within 4 ``clk`` cycles
 
+The minimum length of ``rst_n`` does not cover the host DMA latency, and no reset length can. Responses on ``dma_rsp`` carry no tag and are matched to reads by order, so the host DMA must discard the response to every read request that was accepted before ``rst_active`` fell, however late it returns, and must never present such a response to the engine after the reset. The first beat on ``dma_rsp`` after a core reset must belong to the first read requested after it.
+
 The two resets can be applied alone or together, in any order and overlap.
 
 Behavior in reset
@@ -72,7 +74,7 @@ While ``rst_active`` is high:
 - ``fc_valid`` is ignored.
 - Every register, queue, slot and credit counter returns to its reset value. SRAM contents are kept but are not read or written.
 
-A core reset alone is a link-level event. The host DMA must discard every response that it still owes, and the link layer must drop a packet that has started without ``tx_eop`` and re-initialize flow control for every VL, because FCTBS and FCCL restart at zero. The first transfer on any port can be accepted in the first cycle after ``rst_active`` falls.
+A core reset alone is a link-level event. The host DMA must discard every response that it still owes, under the rule of section Minimum reset lengths, and the link layer must drop a packet that has started without ``tx_eop`` and re-initialize flow control for every VL, because FCTBS and FCCL restart at zero. The first transfer on any port can be accepted in the first cycle after ``rst_active`` falls.
 
 The re-initialization must meet three rules, or the partner's buffer can overrun or a VL can stall:
 
