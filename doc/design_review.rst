@@ -67,7 +67,7 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 11
      - QP 5 has packets waiting on VL2 without credit. Its address vector is rewritten to VL4, and its next message on VL4 leaves first, out of PSN order.
      - medium
-     - The next message of a QP starts only when the previous message's slot has been released, so none of its packets still waits in a queue.
+     - The next message of a QP is segmented only when the previous message's slot has been released, so none of its packets still waits in a queue. Since row 18 the next message takes its own slot at once and waits there.
      - ``slots`` (a path change between two messages of one QP), model ``order_next_message_early``
    * - 12
      - An APB access starts in the first ``pclk`` cycle after ``presetn`` rises.

@@ -197,7 +197,7 @@ The host keeps count of the slots, so that a send never waits at the port for a 
      - ``SLOTS`` minus 1 (3)
      - at most ``SLOT_CAP`` messages outstanding on each data VL
 
-A message is outstanding from its send to its completion. Posting a send spends one credit of its VL's class, and each ``wqe_done_valid`` returns one credit to the class of ``wqe_done_vl``. A send that the engine refuses (``ERRORS`` codes 2 to 4) gets no completion, so the host must take its credit back itself. Gather writes and words of other kinds need no credit. A core reset ends every outstanding message without a completion, and the host then starts again from the credits above. Change ``SLOT_CAP`` only while no message is outstanding.
+A message is outstanding from its send to its completion. Posting a send spends one credit of its VL's class, and each ``wqe_done_valid`` returns one credit to the class of ``wqe_done_vl``. A send that the engine refuses (``ERRORS`` codes 2 to 4) takes no slot and gets no completion, so its credit stays spent until software, which sees the refusal in ``ERRORS`` and ``ERROR_INFO``, returns it. Gather writes and words of other kinds need no credit. A core reset ends every outstanding message without a completion, and the host then starts again from the credits above. Change ``SLOT_CAP`` only while no message is outstanding.
 
 A host that keeps these rules never sees a send wait for a slot or the cap. A host that breaks them sees the waits listed above, and ``CAP_STALLS`` counts the cycles of the cap wait for each VL.
 
