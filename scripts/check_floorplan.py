@@ -73,11 +73,13 @@ check("routing layers", layer_number(top_signal) <= layer_number(TOP_SIGNAL_LAYE
       f"signals {config['SIGNAL_LAYERS']}, clocks {config['CLOCK_LAYERS']}, supply pins {config['SUPPLY_PIN_LAYER']}")
 
 # Outline: a 2:1 rectangle with the long axis west to east
+die = block.getDieArea()
 core = block.getCoreArea()
-aspect = core.dx() / core.dy()
-check("outline", abs(aspect - TARGET_ASPECT) < 0.01 and core.dx() > core.dy()
-      and [start.getDieArea().dx(), start.getDieArea().dy()] == [block.getDieArea().dx(), block.getDieArea().dy()],
-      f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, aspect {aspect:.3f}")
+aspect = die.dx() / die.dy()
+check("outline", abs(aspect - TARGET_ASPECT) < 0.01 and die.dx() > die.dy()
+      and [start.getDieArea().dx(), start.getDieArea().dy()] == [die.dx(), die.dy()],
+      f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, aspect {aspect:.3f}, "
+      f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um")
 
 # Utilization at the floorplan, taps left out
 cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in start.getInsts()
