@@ -1,6 +1,7 @@
 # Send engine build
 
 include flow/config.mk
+-include scripts/checks.mk
 
 OUT := build/$(DESIGN)
 LOGS := $(OUT)/logs
@@ -52,6 +53,53 @@ place: global_place
 	@$(STAGE) picture --log $(LOGS)/3_4_picture.log --in flow/picture.py $(OUT)/3_place.odb \
 	  --out $(REPORTS)/3_place.png -- $(OPENROAD_PY) flow/picture.py $(OUT)/3_place.odb $(REPORTS)/3_place.png
 	@scripts/slvt_count $(OUT)/3_place.odb
+
+# Scan chains stitched by location, and the scan netlist
+scan: place
+	@$(STAGE) scan_stitch --log $(LOGS)/3_5_scan_stitch.log --in $(TECH) flow/util.tcl flow/scan_stitch.py \
+	  $(OUT)/3_place.odb --out $(OUT)/3_5_scan.odb $(OUT)/scan_chains.json \
+	  -- $(OPENROAD_PY) flow/scan_stitch.py $(OUT)/3_place.odb $(OUT)/3_5_scan.odb $(OUT)/scan_chains.json
+	@$(STAGE) scan_netlist --log $(LOGS)/3_6_scan_netlist.log --in $(OUT)/3_5_scan.odb --out $(OUT)/3_5_scan.v \
+	  -- $(OPENROAD_PY) flow/write_netlist.py $(OUT)/3_5_scan.odb $(OUT)/3_5_scan.v
+	@scripts/slvt_count $(OUT)/3_5_scan.odb
+
+cts: scan
+	@$(STAGE) cts --log $(LOGS)/4_cts.log --in $(TECH) flow/util.tcl $(FLOW_SDC) flow/cts.tcl $(OUT)/3_5_scan.odb \
+	  --key "$(CLOCK_LAYERS)" --out $(OUT)/4_cts.odb -- $(OPENROAD) flow/cts.tcl
+	@scripts/slvt_count $(OUT)/4_cts.odb
+
+global_route: cts
+	@$(STAGE) global_route --log $(LOGS)/5_1_global_route.log --in $(TECH) flow/util.tcl $(FLOW_SDC) \
+	  flow/global_route.tcl $(OUT)/4_cts.odb --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS)" \
+	  --out $(OUT)/5_1_grt.odb -- $(OPENROAD) flow/global_route.tcl
+
+route: global_route
+	@$(STAGE) detail_route --log $(LOGS)/5_2_detail_route.log --in $(TECH) flow/util.tcl $(FLOW_SDC) \
+	  flow/detail_route.tcl $(OUT)/5_1_grt.odb --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS)" \
+	  --out $(OUT)/5_2_route.odb -- $(OPENROAD) flow/detail_route.tcl
+	@scripts/slvt_count $(OUT)/5_2_route.odb
+
+final: route
+	@$(STAGE) final --log $(LOGS)/6_final.log --in $(TECH) flow/util.tcl $(FLOW_SDC) flow/final.tcl \
+	  $(OUT)/5_2_route.odb --out $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef \
+	  -- $(OPENROAD) flow/final.tcl
+	@$(STAGE) gds --log $(LOGS)/6_gds.log --in flow/gds.sh $(OUT)/6_final.def --out $(OUT)/6_final.gds \
+	  -- bash flow/gds.sh $(OUT)
+	@$(STAGE) final_picture --log $(LOGS)/6_picture.log --in flow/picture.py $(OUT)/6_final.odb \
+	  --out $(REPORTS)/6_final.png -- $(OPENROAD_PY) flow/picture.py $(OUT)/6_final.odb $(REPORTS)/6_final.png
+	@scripts/slvt_count $(OUT)/6_final.odb $(OUT)/6_final.gds
+
+# Abstract and timing views, one corner a session
+views: final
+	@$(STAGE) views --log $(LOGS)/7_views.log --in $(TECH) flow/util.tcl flow/views.tcl constraints/txe_func.sdc \
+	  $(OUT)/6_final.odb $(OUT)/6_final.spef --out $(OUT)/txe.lef $(OUT)/txe_slow.lib $(OUT)/txe_fast.lib \
+	  -- bash -c 'for corner in slow fast; do CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
+
+# Whole sign-off from a clean checkout to GDS, with the project's own checks
+.PHONY: scan cts global_route route final views signoff
+signoff: views
+	-@signoff run signoff/txe.toml
+	@$(MAKE) --no-print-directory own-checks
 
 # Flow through global placement, with the floorplan, SLVT and early sign-off checks
 ci-flow: global_place

@@ -27,6 +27,27 @@ Running the flow
    * - ``make place``
      - repair, detailed placement, reports and a picture
      - ``3_2_place_resized.odb``, ``3_place.odb``, ``reports/3_place.png``
+   * - ``make scan``
+     - scan chains stitched by location, and the scan netlist
+     - ``3_5_scan.odb``, ``scan_chains.json``, ``3_5_scan.v``
+   * - ``make cts``
+     - clock tree, SRAM clock taps, clock gate delays, repair at both corners
+     - ``4_cts.odb``
+   * - ``make global_route``
+     - global routing, repair on routing estimates
+     - ``5_1_grt.odb``
+   * - ``make route``
+     - filler cells, detailed routing
+     - ``5_2_route.odb``
+   * - ``make final``
+     - final database, DEF, netlists, SPEF, GDS and pictures
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``, ``6_final.gds``
+   * - ``make views``
+     - abstract LEF and Liberty at the slow and fast corners
+     - ``txe.lef``, ``txe_slow.lib``, ``txe_fast.lib``
+   * - ``make signoff``
+     - everything above, then ``signoff run signoff/txe.toml`` and the project's own checks
+     - ``build/signoff/txe/report.json``, ``build/txe/reports/own/``
    * - ``make ci-flow``
      - the flow through global placement, then ``scripts/check_floorplan.py``, ``scripts/slvt_count`` and ``signoff run --early``
      - a pass or a failure

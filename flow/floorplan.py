@@ -45,11 +45,15 @@ print(f"floorplan: {len(insts) - len(macros)} cells of {cell_area:.0f} um2, {len
 # Keep the height on whole groups of eight rows and the width on whole groups of eight sites
 row_grid = 8 * 0.27
 site_grid = 8 * 0.054
-height = snap_up(math.sqrt(core_area / aspect), row_grid)
-width = snap_up(aspect * height, site_grid)
+# Hold the die, not the core, to the aspect ratio: the width w and height h of the core then satisfy
+# w = aspect * (h + 2 * margin) - 2 * margin and w * h = core_area
+linear = 2 * margin * (aspect - 1)
+height = round((-linear + math.sqrt(linear**2 + 4 * aspect * core_area)) / (2 * aspect) / row_grid) * row_grid
+width = snap(aspect * (height + 2 * margin) - 2 * margin, site_grid)
 die = (0, 0, width + 2 * margin, height + 2 * margin)
 core = (margin, margin, margin + width, margin + height)
 print(f"floorplan: core {width:.2f} x {height:.2f} um, {100 * (cell_area + macro_area) / (width * height):.1f}% utilization")
+print(f"floorplan: die {die[2]:.2f} x {die[3]:.2f} um, {die[2] * die[3]:.1f} um2, aspect {die[2] / die[3]:.4f}")
 design.evalTclString(f"initialize_floorplan -die_area {{{' '.join(map(str, die))}}} "
                      f"-core_area {{{' '.join(map(str, core))}}} -site $place_site")
 design.evalTclString("source $tracks_script")
