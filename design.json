@@ -31,23 +31,23 @@
   "bench": {
     "top": "txe_tb",
     "files": ["tb/txe_tb_pkg.sv", "tb/txe_tb.sv"],
-    "inc": [],
+    "inc": ["tests/cases"],
     "data": [],
     "timescale": "1ns/1ps",
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=mixed +seed=1",
-      "+test=mixed +seed=2",
-      "+test=fragments",
-      "+test=credits",
-      "+test=slots",
-      "+test=arbitration +seed=1",
-      "+test=arbitration +seed=2",
-      "+test=apb",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both"
+      "+test=mixed,arbitration +seed=1",
+      "+test=mixed,arbitration +seed=2",
+      "+test=fragments,credits,slots",
+      "+test=apb,reset_core",
+      "+test=reset_apb,reset_both",
+      "+test=gather_release",
+      "+test=done",
+      "+test=credits_slots",
+      "+test=icrc_grh",
+      "+test=ready_toggle",
+      "+test=reset_late_dma"
     ]
   },
   "spec": "doc/spec.rst",
