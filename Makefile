@@ -59,10 +59,10 @@ ci-flow: global_place
 	@scripts/slvt_count $(OUT)/1_synth.v $(OUT)/3_1_place_gp.odb
 	@signoff run signoff/txe.toml --early $(OUT)/3_1_place_gp.odb
 
-# Lock, design, bench and mutants of the sign-off command
+# Lock, design, bench, mutants and coverage of the sign-off command
 .PHONY: function ci model
 function:
-	@signoff run signoff/txe.toml --only lock,design,bench,mutants --out build/signoff/function
+	@signoff run signoff/txe.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Test command of the project, as CI runs it
 ci: function ci-flow

@@ -68,3 +68,8 @@ names = [
   "wqe_data[127]"
 ]
 reason = "work-request bits that neither a gather write nor a send uses, which the engine ignores"
+
+[[coverage.exclude]]
+module = "txe_fetch"
+text = ["if (~access_force) begin"]
+reason = "the gather-list grant serves a forced APB access first and in the same cycle, so a forced access never waits and its wait count is never held at the force value"
