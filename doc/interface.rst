@@ -169,7 +169,7 @@ An accepted send holds a slot until it is released. The slot is released when th
 
 A send is refused, consumed and counted in ``ERRORS`` when its QP context is not valid (code 2), when its address vector names VL 8 to 14 (code 3), or when it names more than 16 gather entries (code 4). A refused send sends nothing.
 
-A send that is accepted waits at the port (``wqe_ready`` low, and every later word waits behind it) while any of these holds:
+A send that is accepted waits at the port while any of these holds. Every later word waits behind it, and ``wqe_ready`` falls once the port's register slice and its skid entry hold the waiting send and the word after it:
 
 - ``CONTROL.ENABLE`` is 0.
 - Its VL is a data VL and holds ``SLOT_CAP`` slots already. Each such cycle increments ``CAP_STALLS`` of that VL.

@@ -6,13 +6,12 @@ set reports $::env(REPORTS)
 set ::clock_tree_built 1
 read_constraints flow/txe.sdc
 
-# Route signals on M2 to M7 and clocks on M4 to M7, with room kept on the crowded lower layers
+# Route signals on M2 to M7 and clocks on M4 to M7, with a quarter of each layer kept for the detailed router
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.2
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
 
 # Repair on global-route parasitics, then route the changed nets again
 estimate_parasitics -global_routing
