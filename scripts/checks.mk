@@ -1,0 +1,84 @@
+# Own physical and gate-level checks
+
+# Keep the including Makefile's default goal
+checks_default_goal := $(.DEFAULT_GOAL)
+
+OUT ?= build/txe
+THREADS ?= 4
+
+# Hold the checks to four threads, whatever the flow uses
+CHECK_THREADS := $(if $(filter 1 2 3 4,$(THREADS)),$(THREADS),4)
+OWN := $(OUT)/reports/own
+SELFTEST := build/selftest
+SELFTEST_ODB ?= $(OUT)/2_floorplan.odb
+ROUTE_ODB ?= $(OUT)/5_2_route.odb
+EXPECT_FAIL := scripts/tests/expect_fail
+
+# Run one check with its output kept in $(OWN), and record its status in the summary
+define own_check
+	@echo "own-checks: $(1)"
+	@{ $(2) 2>&1; echo $$? > $(OWN)/$(1).status; } | tee $(OWN)/$(1).log
+	@echo "$(1) $$(test "$$(cat $(OWN)/$(1).status)" = 0 && echo PASS || echo FAIL)" >> $(OWN)/summary.txt
+endef
+
+.PHONY: own-checks selftest selftest-layout selftest-xprop selftest-scan
+
+# Check commands on the final outputs
+SLVT_CHECK := scripts/slvt_count $(OUT)/1_synth.v $(OUT)/3_place.odb $(OUT)/4_cts.odb $(ROUTE_ODB) \
+  $(OUT)/6_final.odb $(OUT)/6_final.gds
+LAYOUT_PLACE_CHECK := scripts/check_layout.py $(OUT)/3_place.odb --threads $(CHECK_THREADS) --out $(OWN)/layout_place.json
+LAYOUT_CTS_CHECK := scripts/check_layout.py $(OUT)/4_cts.odb --clock-tree yes --threads $(CHECK_THREADS) \
+  --out $(OWN)/layout_cts.json
+LAYOUT_FINAL_CHECK := scripts/check_layout.py $(OUT)/6_final.odb --clock-tree yes --spef $(OUT)/6_final.spef \
+  --threads $(CHECK_THREADS) --out $(OWN)/layout_final.json
+XPROP_CHECK := scripts/xprop_reset --netlist $(OUT)/6_final.v --work build/own/xprop
+SCAN_CHECK := scripts/scan_shift $(OUT)/6_final.v --chains $(OUT)/scan_chains.json --work build/own/scan_shift \
+  --out $(OWN)/scan_shift.json
+
+own-checks:
+	@mkdir -p $(OWN)
+	@rm -f $(OWN)/summary.txt $(OWN)/*.status
+	$(call own_check,slvt_count,$(SLVT_CHECK))
+	$(call own_check,layout_place,$(LAYOUT_PLACE_CHECK))
+	$(call own_check,layout_cts,$(LAYOUT_CTS_CHECK))
+	$(call own_check,layout_final,$(LAYOUT_FINAL_CHECK))
+	$(call own_check,xprop_reset,$(XPROP_CHECK))
+	$(call own_check,scan_shift,$(SCAN_CHECK))
+	@echo "own-checks: summary in $(OWN)/summary.txt"
+	@cat $(OWN)/summary.txt
+	@! grep -q FAIL $(OWN)/summary.txt
+
+# Bad inputs, each of which its check must refuse
+selftest: selftest-layout selftest-xprop selftest-scan
+	@echo "selftest: PASS"
+
+selftest-layout:
+	@mkdir -p $(SELFTEST)
+	@openroad -python -no_splash -exit scripts/tests/bad_layout.py $(SELFTEST_ODB) \
+	  $(SELFTEST)/square.odb $(SELFTEST)/banned.odb
+	@$(EXPECT_FAIL) layout_square "FAIL outline" -- \
+	  scripts/check_layout.py $(SELFTEST)/square.odb --threads $(CHECK_THREADS) --out $(SELFTEST)/square.json
+	@$(EXPECT_FAIL) layout_banned "FAIL cell set" -- \
+	  scripts/check_layout.py $(SELFTEST)/banned.odb --threads $(CHECK_THREADS) --out $(SELFTEST)/banned.json
+	@$(EXPECT_FAIL) layout_missing "missing input" -- \
+	  scripts/check_layout.py $(SELFTEST)/absent.odb --out $(SELFTEST)/absent.json
+
+selftest-xprop:
+	@mkdir -p $(SELFTEST)
+	@scripts/xprop_reset --work $(SELFTEST)/xprop_good
+	@python3 scripts/tests/drop_reset.py rtl $(SELFTEST)/rtl_no_reset
+	@$(EXPECT_FAIL) xprop_no_reset "UNKNOWN tx_valid" -- \
+	  scripts/xprop_reset --rtl-dir $(SELFTEST)/rtl_no_reset --work $(SELFTEST)/xprop_no_reset
+
+selftest-scan:
+	@python3 scripts/tests/small_chains.py $(SELFTEST)/scan
+	@scripts/scan_shift $(SELFTEST)/scan/small.v --chains $(SELFTEST)/scan/small_chains.json \
+	  --work $(SELFTEST)/scan/good
+	@$(EXPECT_FAIL) scan_swapped "chain_3 .*FAIL" -- scripts/scan_shift $(SELFTEST)/scan/small.v \
+	  --chains $(SELFTEST)/scan/small_chains_swapped.json --work $(SELFTEST)/scan/swapped
+	@$(EXPECT_FAIL) scan_si_moved "chain_5 .*FAIL" -- scripts/scan_shift $(SELFTEST)/scan/small_si_moved.v \
+	  --chains $(SELFTEST)/scan/small_chains.json --work $(SELFTEST)/scan/si_moved
+	@$(EXPECT_FAIL) scan_missing "missing input" -- scripts/scan_shift $(SELFTEST)/scan/small.v \
+	  --chains $(SELFTEST)/scan/absent.json --work $(SELFTEST)/scan/missing
+
+.DEFAULT_GOAL := $(checks_default_goal)
