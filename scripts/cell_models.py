@@ -7,13 +7,11 @@ STORAGE_OUTPUT = re.compile(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", re.M)
 PRIMITIVE = re.compile(r"^\s*primitive\b.*?^\s*endprimitive\b", re.S | re.M)
 
 
+# Copy the kit's RVT models into work, and return the files to compile.
+# Every flop and latch output gets a small delay, because the kit's models have none and a flop behind a
+# deeper clock buffer chain would otherwise take its neighbour's new value in the same time step.
+# The kit has no LVT models, so the RVT ones are copied again under the _L names, without the primitives.
 def prepare(cells, work, clock_to_q_ns=0.05):
-    """Copy the kit's RVT models into work and return the files to compile.
-
-    Every flop and latch output gets a small delay. The kit's models have none, so a flop behind a deeper
-    clock buffer chain would otherwise take its neighbour's new value in the same time step. The kit has
-    no LVT models, so the RVT ones are copied again under the _L names, without the shared primitives.
-    """
     cells = Path(cells)
     work = Path(work)
     sources = sorted(cells.glob("asap7sc7p5t_*_RVT_*.v"))
