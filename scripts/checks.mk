@@ -11,6 +11,7 @@ CHECK_THREADS := $(if $(filter 1 2 3 4,$(THREADS)),$(THREADS),4)
 OWN := $(OUT)/reports/own
 SELFTEST := build/selftest
 SELFTEST_ODB ?= $(OUT)/2_floorplan.odb
+SELFTEST_NETLIST ?= $(OUT)/1_synth.v
 ROUTE_ODB ?= $(OUT)/5_2_route.odb
 EXPECT_FAIL := scripts/tests/expect_fail
 
@@ -69,6 +70,9 @@ selftest-xprop:
 	@python3 scripts/tests/drop_reset.py rtl $(SELFTEST)/rtl_no_reset
 	@$(EXPECT_FAIL) xprop_no_reset "UNKNOWN tx_valid" -- \
 	  scripts/xprop_reset --rtl-dir $(SELFTEST)/rtl_no_reset --work $(SELFTEST)/xprop_no_reset
+	@python3 scripts/tests/hold_flop.py $(SELFTEST_NETLIST) $(SELFTEST)/tx_valid_held.v tx_valid
+	@$(EXPECT_FAIL) xprop_held "differ on tx_valid" -- \
+	  scripts/xprop_reset --netlist $(SELFTEST)/tx_valid_held.v --work $(SELFTEST)/xprop_held
 
 selftest-scan:
 	@python3 scripts/tests/small_chains.py $(SELFTEST)/scan
