@@ -12,6 +12,7 @@ OWN := $(OUT)/reports/own
 SELFTEST := build/selftest
 SELFTEST_ODB ?= $(OUT)/2_floorplan.odb
 SELFTEST_NETLIST ?= $(OUT)/1_synth.v
+SELFTEST_CTS_ODB ?= $(OUT)/4_cts.odb
 ROUTE_ODB ?= $(OUT)/5_2_route.odb
 EXPECT_FAIL := scripts/tests/expect_fail
 
@@ -22,7 +23,7 @@ define own_check
 	@echo "$(1) $$(test "$$(cat $(OWN)/$(1).status)" = 0 && echo PASS || echo FAIL)" >> $(OWN)/summary.txt
 endef
 
-.PHONY: own-checks selftest selftest-layout selftest-xprop selftest-scan
+.PHONY: own-checks selftest selftest-layout selftest-skew selftest-xprop selftest-scan
 
 # Check commands on the final outputs
 SLVT_CHECK := scripts/slvt_count $(OUT)/1_synth.v $(OUT)/3_place.odb $(OUT)/4_cts.odb $(ROUTE_ODB) \
@@ -50,19 +51,28 @@ own-checks:
 	@! grep -q FAIL $(OWN)/summary.txt
 
 # Bad inputs, each of which its check must refuse
-selftest: selftest-layout selftest-xprop selftest-scan
+selftest: selftest-layout selftest-skew selftest-xprop selftest-scan
 	@echo "selftest: PASS"
 
 selftest-layout:
 	@mkdir -p $(SELFTEST)
 	@openroad -python -no_splash -exit scripts/tests/bad_layout.py $(SELFTEST_ODB) \
-	  $(SELFTEST)/square.odb $(SELFTEST)/banned.odb
+	  $(SELFTEST)/square.odb $(SELFTEST)/banned.odb $(SELFTEST)/slvt.odb
+	@scripts/check_layout.py $(SELFTEST_ODB) --threads $(CHECK_THREADS) --out $(SELFTEST)/layout_good.json
 	@$(EXPECT_FAIL) layout_square "FAIL outline" -- \
 	  scripts/check_layout.py $(SELFTEST)/square.odb --threads $(CHECK_THREADS) --out $(SELFTEST)/square.json
 	@$(EXPECT_FAIL) layout_banned "FAIL cell set" -- \
 	  scripts/check_layout.py $(SELFTEST)/banned.odb --threads $(CHECK_THREADS) --out $(SELFTEST)/banned.json
+	@$(EXPECT_FAIL) layout_slvt "FAIL cell set.* 1 SLVT" -- \
+	  scripts/check_layout.py $(SELFTEST)/slvt.odb --threads $(CHECK_THREADS) --out $(SELFTEST)/slvt.json
 	@$(EXPECT_FAIL) layout_missing "missing input" -- \
 	  scripts/check_layout.py $(SELFTEST)/absent.odb --out $(SELFTEST)/absent.json
+
+selftest-skew:
+	@mkdir -p $(SELFTEST)
+	@openroad -python -no_splash -exit scripts/tests/late_clock.py $(SELFTEST_CTS_ODB) $(SELFTEST)/late_clock.odb
+	@$(EXPECT_FAIL) layout_late_clock "FAIL skew: worst tx_valid" -- scripts/check_layout.py $(SELFTEST)/late_clock.odb \
+	  --clock-tree yes --threads $(CHECK_THREADS) --out $(SELFTEST)/late_clock.json
 
 selftest-xprop:
 	@mkdir -p $(SELFTEST)

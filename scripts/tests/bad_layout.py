@@ -4,7 +4,7 @@ import sys
 
 import odb
 
-source, square_path, banned_path = sys.argv[1:4]
+source, square_path, banned_path, slvt_path = sys.argv[1:5]
 
 
 def read():
@@ -28,3 +28,16 @@ inverter = next(inst for inst in block.getInsts() if inst.getMaster().getName() 
 inverter.swapMaster(banned)
 odb.write_db(db, banned_path)
 print(f"bad_layout: wrote {banned_path} with {inverter.getName()} as {banned.getName()}")
+
+# One extra instance of an SLVT master, which the technology set-up never loads
+db, block = read()
+library = db.getLibs()[0]
+regular = db.findMaster("INVx1_ASAP7_75t_R")
+slvt = odb.dbMaster_create(library, "INVx1_ASAP7_75t_SL")
+slvt.setWidth(regular.getWidth())
+slvt.setHeight(regular.getHeight())
+slvt.setType("CORE")
+slvt.setFrozen()
+odb.dbInst_create(block, slvt, "slvt_probe")
+odb.write_db(db, slvt_path)
+print(f"bad_layout: wrote {slvt_path} with one INVx1_ASAP7_75t_SL instance")
