@@ -251,6 +251,9 @@ def main():
     for term in block.getBTerms():
         if term.getSigType() in ("POWER", "GROUND", "CLOCK") or term.getName() == args.clock:
             continue
+        # Leave out the scan outputs, whose drivers are the chain ends that stitching picks inside the core
+        if term.getName().startswith("scan_"):
+            continue
         if term.getIoType() == "INPUT":
             for inst in input_registers(term.getNet(), set()):
                 registers.setdefault(plain_name(inst), set()).add(term.getName())
@@ -263,7 +266,8 @@ def main():
     unregistered = {}
     for term in block.getBTerms():
         name = term.getName()
-        if term.getSigType() in ("POWER", "GROUND") or any(name in ports for ports in registers.values()):
+        if term.getSigType() in ("POWER", "GROUND") or name.startswith("scan_") \
+                or any(name in ports for ports in registers.values()):
             continue
         bus = re.sub(r"\[\d+\]$", "", name)
         unregistered[bus] = unregistered.get(bus, 0) + 1
