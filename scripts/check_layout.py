@@ -222,12 +222,14 @@ def main():
             cell_area += area
     utilization = 100 * cell_area / (core_area - macro_area) if core_area > macro_area else float("inf")
     with_macros = 100 * (cell_area + macro_area) / core_area if core_area else float("inf")
-    figures.update(utilization_with_macros_pct=round(with_macros, 2), core_area_um2=round(core_area, 2), macro_area_um2=round(macro_area, 2),
+    figures.update(utilization_with_macros_pct=round(with_macros, 2), core_area_um2=round(core_area, 2),
+                   macro_area_um2=round(macro_area, 2),
                    cell_area_um2=round(cell_area, 2), physical_cell_area_um2=round(physical_area, 2),
                    utilization_pct=round(utilization, 2))
     check("utilization", 0 < utilization < 100,
           f"{utilization:.2f}% ({cell_area:.1f} um2 of cells in {core_area - macro_area:.1f} um2 of core "
-          f"outside {macro_area:.1f} um2 of macros, {with_macros:.2f}% with the macros; taps, fill and decaps {physical_area:.1f} um2 left out)")
+          f"outside {macro_area:.1f} um2 of macros, {with_macros:.2f}% with the macros; "
+          f"taps, fill and decaps {physical_area:.1f} um2 left out)")
 
     # Outline: 2:1, long axis west to east
     die_aspect = die.dx() / die.dy() if die.dy() else 0.0
