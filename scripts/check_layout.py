@@ -32,6 +32,8 @@ def parse_arguments():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--clock-tree", choices=["auto", "yes", "no"], default="auto",
                         help="measure skew: auto when the clock net is buffered, yes to require a tree")
+    parser.add_argument("--allow", action="append", default=[], metavar="PATTERN",
+                        help="a master pattern that the flow frees from the don't-use list on purpose")
     parser.add_argument("--threads", type=int, default=4)
     return parser.parse_args()
 
@@ -185,6 +187,7 @@ def main():
         masters[name] = masters.get(name, 0) + 1
     slvt = {name: count for name, count in masters.items() if name.endswith("_ASAP7_75t_SL")}
     banned = {}
+    allowed = {}
     macros = {}
     for name, count in masters.items():
         master = block.getDb().findMaster(name)
@@ -193,16 +196,21 @@ def main():
             if name not in ALLOWED_MACROS:
                 banned[name] = count
         elif name not in physical and any(fnmatch.fnmatchcase(name, pattern) for pattern in dont_use):
-            banned[name] = count
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.allow) and name not in slvt:
+                allowed[name] = count
+            else:
+                banned[name] = count
         elif not re.search(r"_ASAP7_75t_[RL]$", name) and name not in physical:
             banned[name] = count
     figures["instances"] = sum(masters.values())
     figures["slvt_instances"] = sum(slvt.values())
     figures["macros"] = macros
     figures["cells_outside_set"] = banned
+    figures["dont_use_allowed"] = allowed
     check("cell set", not banned and not slvt,
           f"{figures['instances']} instances of {len(masters)} masters, {figures['slvt_instances']} SLVT, "
-          f"macros {macros}" + (f", not allowed {dict(sorted(banned.items())[:8])}" if banned else ""))
+          f"macros {macros}" + (f", not allowed {dict(sorted(banned.items())[:8])}" if banned else "")
+          + (f", freed from the don't-use list {allowed}" if allowed else ""))
 
     # Utilization: standard cells over the core less the macros
     core = block.getCoreArea()

@@ -16,6 +16,10 @@ SELFTEST_CTS_ODB ?= $(OUT)/4_cts.odb
 ROUTE_ODB ?= $(OUT)/5_2_route.odb
 EXPECT_FAIL := scripts/tests/expect_fail
 
+# Masters that the flow frees from the don't-use list, each with its reason where it is set
+LAYOUT_ALLOW ?=
+ALLOW := $(foreach pattern,$(LAYOUT_ALLOW),--allow '$(pattern)')
+
 # Run one check with its output kept in $(OWN), and record its status in the summary
 define own_check
 	@echo "own-checks: $(1)"
@@ -28,11 +32,12 @@ endef
 # Check commands on the final outputs
 SLVT_CHECK := scripts/slvt_count $(OUT)/1_synth.v $(OUT)/3_place.odb $(OUT)/4_cts.odb $(ROUTE_ODB) \
   $(OUT)/6_final.odb $(OUT)/6_final.gds
-LAYOUT_PLACE_CHECK := scripts/check_layout.py $(OUT)/3_place.odb --threads $(CHECK_THREADS) --out $(OWN)/layout_place.json
-LAYOUT_CTS_CHECK := scripts/check_layout.py $(OUT)/4_cts.odb --clock-tree yes --threads $(CHECK_THREADS) \
+LAYOUT_PLACE_CHECK := scripts/check_layout.py $(OUT)/3_place.odb $(ALLOW) --threads $(CHECK_THREADS) \
+  --out $(OWN)/layout_place.json
+LAYOUT_CTS_CHECK := scripts/check_layout.py $(OUT)/4_cts.odb $(ALLOW) --clock-tree yes --threads $(CHECK_THREADS) \
   --out $(OWN)/layout_cts.json
-LAYOUT_FINAL_CHECK := scripts/check_layout.py $(OUT)/6_final.odb --clock-tree yes --spef $(OUT)/6_final.spef \
-  --threads $(CHECK_THREADS) --out $(OWN)/layout_final.json
+LAYOUT_FINAL_CHECK := scripts/check_layout.py $(OUT)/6_final.odb $(ALLOW) --clock-tree yes \
+  --spef $(OUT)/6_final.spef --threads $(CHECK_THREADS) --out $(OWN)/layout_final.json
 XPROP_CHECK := scripts/xprop_reset --netlist $(OUT)/6_final.v --work build/own/xprop
 SCAN_CHECK := scripts/scan_shift $(OUT)/6_final.v --chains $(OUT)/scan_chains.json --work build/own/scan_shift \
   --out $(OWN)/scan_shift.json
