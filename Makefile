@@ -1,6 +1,8 @@
 # Send engine build
 
 include flow/config.mk
+# The hold delay cells, which the platform's don't-use list bars, are freed for hold repair in flow/cts.tcl
+LAYOUT_ALLOW := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 -include scripts/checks.mk
 
 OUT := build/$(DESIGN)
@@ -71,7 +73,10 @@ cts: scan
 global_route: cts
 	@$(STAGE) global_route --log $(LOGS)/5_1_global_route.log --in $(TECH) flow/util.tcl $(FLOW_SDC) \
 	  flow/global_route.tcl $(OUT)/4_cts.odb --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS)" \
-	  --out $(OUT)/5_1_grt.odb -- $(OPENROAD) flow/global_route.tcl
+	  --out $(OUT)/5_1_grt_route.odb -- $(OPENROAD) flow/global_route.tcl
+	@$(STAGE) global_route_repair --log $(LOGS)/5_1_global_route_repair.log --in $(TECH) flow/util.tcl $(FLOW_SDC) \
+	  flow/global_route_repair.tcl $(OUT)/5_1_grt_route.odb --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS)" \
+	  --out $(OUT)/5_1_grt.odb -- $(OPENROAD) flow/global_route_repair.tcl
 
 route: global_route
 	@$(STAGE) detail_route --log $(LOGS)/5_2_detail_route.log --in $(TECH) flow/util.tcl $(FLOW_SDC) \

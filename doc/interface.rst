@@ -39,7 +39,7 @@ Two clocks drive the engine. Every port except the APB port is synchronous to th
      - Scan chain inputs (chains 0 to 14 on ``clk``, chain 15 on ``pclk``)
    * - ``scan_out[15:0]``
      - out
-     - Scan chain outputs
+     - Scan chain outputs. Each is the last flop of its chain, so it is defined in scan shift and follows that flop's state, which reset does not set, in functional operation
 
 ``rst_n`` is synchronized by two flip-flops in the core domain and then registered once more. The output of that register is the core reset, and ``rst_active`` is that register. The core is therefore in reset in exactly the cycles in which ``rst_active`` is high. ``rst_active`` rises at the third rising edge of ``clk`` at which ``rst_n`` has been low, and falls at the third edge at which it has been high.
 

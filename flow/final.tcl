@@ -13,6 +13,17 @@ if {![design_is_routed]} {
   utl::error FLW 5 "the design has unrouted nets"
 }
 
+# Rename the nets that carry a port's name without reaching that port. Stitching moved the scan outputs off
+# the tie nets that synthesis named after them, and two nets of one name would merge in the DEF and netlists.
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  set port [[ord::get_db_block] findBTerm $name]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    $net rename "${name}_old"
+    puts "final: renamed net $name, which does not reach the port of that name"
+  }
+}
+
 # Write the database, the DEF and the netlists ahead of extraction, which drops the router's patches
 write_db $::env(OUT)/6_final.odb
 write_def $::env(OUT)/6_final.def

@@ -1,4 +1,4 @@
-# Global routing and repair on routing estimates
+# Global routing
 
 source flow/util.tcl
 load_design $::env(OUT)/4_cts.odb
@@ -6,45 +6,19 @@ set reports $::env(REPORTS)
 set ::clock_tree_built 1
 read_constraints flow/txe.sdc
 
-# Route signals on M2 to M7 and clocks on M4 to M7, with a quarter of each layer kept for the detailed router
+# Route signals on M2 to M7 and clocks on M4 to M7, with a quarter of each layer kept for the detailed router.
+# The overflow left after ten rounds is small enough for the detailed router, and more rounds cost a minute each.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/5_1_congestion.rpt -verbose
-
-
-# Repair on global-route parasitics, then route the changed nets again
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
-
-check_placement -verbose
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 > $reports/5_1_grt_timing.txt
-report_tns -digits 1 >> $reports/5_1_grt_timing.txt
-report_worst_slack -min -digits 1 >> $reports/5_1_grt_timing.txt
-report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -format end -digits 1 > $reports/5_1_grt_worst.txt
-report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -format end -digits 1 >> $reports/5_1_grt_worst.txt
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
-report_design_area
-
-global_connect
-check_supplies
-write_guides $::env(OUT)/5_1_grt.guide
-write_db $::env(OUT)/5_1_grt.odb
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports/5_1_grt_paths.txt
+report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -format end -digits 1 > $reports/5_1_grt_worst.txt
+write_db $::env(OUT)/5_1_grt_route.odb

@@ -1,0 +1,36 @@
+# Repair on global-route parasitics
+
+source flow/util.tcl
+load_design $::env(OUT)/5_1_grt_route.odb
+set reports $::env(REPORTS)
+set ::clock_tree_built 1
+read_constraints flow/txe.sdc
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+
+# Repair setup, then hold with the delay cells freed as in the clock tree stage, and route the changed nets again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/5_1_grt_timing.txt
+report_tns -digits 1 >> $reports/5_1_grt_timing.txt
+report_worst_slack -min -digits 1 >> $reports/5_1_grt_timing.txt
+report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format end -digits 1 > $reports/5_1_grt_worst.txt
+report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format end -digits 1 >> $reports/5_1_grt_worst.txt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+global_connect
+check_supplies
+write_db $::env(OUT)/5_1_grt.odb
