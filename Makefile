@@ -119,6 +119,7 @@ function:
 
 # Test command of the project, as CI runs it
 ci: function ci-flow
+	@$(MAKE) --no-print-directory selftest-layout selftest-xprop selftest-scan
 
 # Murphi models of credit flow control and packet order, outside CI
 model:

@@ -277,6 +277,32 @@ Placement
 
 Global placement is timing and routability driven at a target density of 0.62, after synthesis buffers are removed and every port gets a buffer. The stage ends with a legalization, because the last timing-driven pass leaves its buffers where it inserted them, some of them over the macros. Repair then fixes slew and capacitance (20% margin) and setup at the slow corner (10 ps margin). Detailed placement legalizes the cells. The reports are in ``build/txe/reports/``: ``3_place_timing.txt`` (worst slack and total negative slack), ``3_place_paths.txt`` (the ten worst paths at the slow corner) and ``3_place.png``. In the picture, flops are blue, buffers and inverters orange, other logic green, macros lilac with their pin edge in red, and the channel blockages beige.
 
+Scan chains
+-----------
+
+Stitching follows detailed placement (``flow/scan_stitch.py``). Each scan flop is traced back through its clock gates and buffers to ``clk`` or ``pclk``. The ``clk`` flops are cut by x into 15 stripes of equal count, one chain each, and the ``pclk`` flops form chain 15. Within a stripe the chain climbs the west half in bands of 5.4 um (two rows), with alternate bands run in opposite directions, and comes back down the east half, so that it starts and ends at the south edge where its ports are. Each link joins one flop's ``QN`` to the next flop's ``SI``, so the chains invert at every stage. The last flop of each chain drives the output buffer of its ``scan_out`` port in place of the tie cell that synthesis left there. The synchronizer first stages are plain flops and are on no chain. ``build/txe/scan_chains.json`` lists every chain from ``scan_in`` to ``scan_out``, and ``make scan`` writes the scan netlist ``3_5_scan.v``.
+
+Clock tree
+----------
+
+The tree is built by ``clock_tree_synthesis`` with LVT buffers (``BUFx16f`` at the root, ``BUFx4`` to ``BUFx12`` below), and its wires are estimated on M5, the layer that they mostly use, in every stage from the tree on. The stage then does three things of its own before repair:
+
+- The SRAM clock pins are taken off ``clk`` before the tree is built, so that the tree builder does not give them a macro tree of their own. Afterwards each SRAM gets one ``BUFx4`` beside its clock pins, fed from the tap of the ungated register tree whose arrival, with the buffer and wire delay, comes nearest the mean arrival at the ungated flops. The delay is guessed in a first pass and taken from that pass's arrivals in a second.
+- A clock gate whose branch arrives ahead of the ungated flops gets a chain of ``BUFx4`` at its clock input, one buffer for each 18 ps of the difference. Without these chains the gated branches arrived up to 90 ps early, and hold repair then delayed paths that had no setup slack (run 9, ``runs/09_first_pass.rst``).
+- The constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the tree's mean arrival.
+
+Repair then fixes slew and capacitance, setup at the slow corner, and hold at both corners with a 5 ps margin. For hold it may use the ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform's don't-use list bars by its ``*xp*`` pattern. Most hold repairs are on scan links between neighbouring flops, where one delay cell serves in place of several buffers.
+
+Routing
+-------
+
+Global routing runs on M2 to M7 for signals and M4 to M7 for the clock, with a quarter of each layer kept back, and at most ten rounds to remove overflow (``5_1_grt_route.odb``). A second stage repairs setup and hold on the global-route parasitics and routes the changed nets again (``5_1_grt.odb``). Filler and decap cells fill every row before detailed routing, so that the router sees their metal. Detailed routing uses the same layers. The technology LEF of ASAP7 has no antenna rules, so no diodes are inserted.
+
+Final stage
+-----------
+
+``make final`` writes the final database, the DEF, the netlist without and with supply pins (``6_final.v``, ``6_final_pg.v``), extracts parasitics with OpenRCX and the platform's rules (``6_final.spef``), and times both corners on them. It streams the GDS with KLayout from the DEF and the cells' GDS, through the platform's technology file and its layer map, with the cells kept as instances (``flow/gds.sh``). The SRAMs have abstracts only, so their cells stay empty in the stream. ``make views`` writes the abstract LEF and one Liberty view for each corner, each corner in an OpenROAD session of its own, from the SDC without its driving cells.
+
 Checks
 ------
 
