@@ -8,12 +8,13 @@ read_constraints flow/txe.sdc
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Fill every row before routing, so that the router sees the decap cells' metal
-filler_placement $::fill_cells
+# Fill with both flavours, since the placer needs a filler of each cell's threshold voltage beside it
+filler_placement [concat $::fill_cells [string map {_75t_R _75t_L} $::fill_cells]]
 global_connect
 check_placement -verbose
 
 detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $::env(OUT)/5_2_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 -or_seed 1 -verbose 1 -drc_report_iter_step 10
+  -or_seed 1 -verbose 1 -drc_report_iter_step 10
 
 # The technology LEF of ASAP7 has no antenna rules, so this report stays empty
 check_antennas -report_file $reports/5_2_antennas.txt
