@@ -18,7 +18,7 @@ FLOW_SDC := flow/txe.sdc constraints/txe_func.sdc
 export OUT REPORTS RTL_FILES CLOCK_PERIOD THREADS
 export SYNTH_ABC_SCRIPT SYNTH_NOABC
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY
-export SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_PIN_LAYER
+export SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_PIN_LAYER ROUTE_ITERATIONS
 
 .PHONY: tech synth floorplan global_place place ci-flow
 
@@ -80,8 +80,8 @@ global_route: cts
 
 route: global_route
 	@$(STAGE) detail_route --log $(LOGS)/5_2_detail_route.log --in $(TECH) flow/util.tcl $(FLOW_SDC) \
-	  flow/detail_route.tcl $(OUT)/5_1_grt.odb --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS)" \
-	  --out $(OUT)/5_2_route.odb -- $(OPENROAD) flow/detail_route.tcl
+	  flow/detail_route.tcl $(OUT)/5_1_grt.odb --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ITERATIONS)" \
+	  --out $(OUT)/5_2_route.odb -- openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl
 	@scripts/slvt_count $(OUT)/5_2_route.odb
 
 final: route
@@ -92,6 +92,9 @@ final: route
 	  -- bash flow/gds.sh $(OUT)
 	@$(STAGE) final_picture --log $(LOGS)/6_picture.log --in flow/picture.py $(OUT)/6_final.odb \
 	  --out $(REPORTS)/6_final.png -- $(OPENROAD_PY) flow/picture.py $(OUT)/6_final.odb $(REPORTS)/6_final.png
+	@$(STAGE) gds_picture --log $(LOGS)/6_gds_picture.log --in flow/gds_picture.py $(OUT)/6_final.gds \
+	  --out $(REPORTS)/6_final_routed.png -- klayout -zz -rd gds=$(OUT)/6_final.gds -rd png=$(REPORTS)/6_final_routed.png \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r flow/gds_picture.py
 	@scripts/slvt_count $(OUT)/6_final.odb $(OUT)/6_final.gds
 
 # Abstract and timing views, one corner a session

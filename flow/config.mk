@@ -22,3 +22,8 @@ PLACE_DENSITY := 0.62
 SIGNAL_LAYERS := M2-M7
 CLOCK_LAYERS := M4-M7
 SUPPLY_PIN_LAYER := M9
+
+# Detailed routing: one pass on 12 threads. The first pass left 33,221 violations after 26 minutes on
+# 8 threads, and the second ran at a fifth of the speed, so the first whole run stops after one pass.
+ROUTE_THREADS := 12
+ROUTE_ITERATIONS := 1

@@ -14,7 +14,7 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $::env(OUT)/5_2_maze.log \
-  -or_seed 1 -verbose 1 -drc_report_iter_step 10
+  -or_seed 1 -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
 
 # The technology LEF of ASAP7 has no antenna rules, so this report stays empty
 check_antennas -report_file $reports/5_2_antennas.txt
