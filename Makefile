@@ -105,9 +105,9 @@ views: final
 
 # Whole sign-off from a clean checkout to GDS, with the project's own checks
 .PHONY: scan cts global_route route final views signoff
-signoff: views
-	-@signoff run signoff/txe.toml
-	@$(MAKE) --no-print-directory own-checks
+signoff: final
+	-@signoff run signoff/txe.toml --record
+	@$(MAKE) --no-print-directory views own-checks
 
 # Flow through global placement, with the floorplan, SLVT and early sign-off checks
 ci-flow: global_place

@@ -1,5 +1,7 @@
 include = "signoff/txe.limits.toml"
 design = "design.json"
+# The flat block holds about 90,000 cells and 130,000 fillers, so every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/txe/1_synth.v"
