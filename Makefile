@@ -3,6 +3,8 @@
 include flow/config.mk
 # The hold delay cells, which the platform's don't-use list bars, are freed for hold repair in flow/cts.tcl
 LAYOUT_ALLOW := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+# The LVT twin of the smallest filler fills gaps beside LVT cells, as flow/detail_route.tcl places it
+LAYOUT_ALLOW += FILLERxp5_ASAP7_75t_L
 -include scripts/checks.mk
 
 OUT := build/$(DESIGN)

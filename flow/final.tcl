@@ -28,7 +28,7 @@ foreach net [[ord::get_db_block] getNets] {
 # Write the database, the DEF and the netlists ahead of extraction, which drops the router's patches
 write_db $::env(OUT)/6_final.odb
 write_def $::env(OUT)/6_final.def
-write_verilog $::env(OUT)/6_final.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(OUT)/6_final.v
 write_verilog -include_pwr_gnd $::env(OUT)/6_final_pg.v
 
 # Extract and time both corners on the extracted parasitics

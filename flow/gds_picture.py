@@ -12,7 +12,7 @@ view.max_hier()
 view.load_layer_props(lyp)
 
 # Show the signal metals and the macros' outlines, and leave the cells' inner layers out
-colours = {20: 0x3060d0, 30: 0xd03030, 40: 0x30a030, 50: 0xe08020, 60: 0x8040c0, 70: 0x806040, 100: 0x404040}
+colours = {20: 0x3060d0, 30: 0xd03030, 40: 0x30a030, 50: 0xe08020, 60: 0x8040c0, 70: 0x806040}
 layout = view.cellview(index).layout()
 node = view.begin_layers()
 while not node.at_end():
