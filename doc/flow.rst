@@ -311,4 +311,4 @@ Checks
 Results
 -------
 
-``runs/table.rst`` lists every run with its figures, and ``runs/08_slots4_placement.rst`` describes the latest one. With the RTL at ``SLOTS`` = 4, synthesis gave 73,225 cells, and the placed design holds 74,930 standard cells and 18 macros in a core of 306.72 x 153.36 um. The worst setup slack after placement is +30.4 ps at the slow corner, on placement parasitics and ideal clocks. The SRAM timing rests on typical-only views, so these figures are estimates.
+``runs/table.rst`` lists every run with its figures, and ``runs/09_first_pass.rst`` describes the latest one, the first pass to GDS. The die is 311.04 x 155.52 um with a core of 306.72 x 151.20 um, 53.4% full at the floorplan, and the routed design holds 84,918 cells and 18 macros. The whole sign-off run failed on slack (setup -62.0 ps at SS, hold -18.5 ps), the port-register skew and clock slew, slew at 340 pins, and the routing (3,885 router markers, 112 deck markers, 229 shorts), and the final netlist differs from the RTL in the sign-off ``rtl`` check. ``signoff/pending`` lists each of these with its figure. The SRAM timing rests on typical-only views.

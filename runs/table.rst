@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run used the full RTL. Slack is at the slow corner on placement parasitics with ideal clocks, and hold at the fast corner, also with ideal clocks. Overflow is the global placer's final density overflow, with the share of routing tiles that its congestion estimate found overflowed. DRC counts ``check_placement`` violations. Area is the cell and macro area that OpenROAD reports, with the utilization of the core.
+Every run used the full RTL. Up to run 8, slack is at the slow corner on placement parasitics with ideal clocks, and hold at the fast corner, also with ideal clocks. Run 9 gives the sign-off figures: setup at SS and the worst hold over the corners, on extracted parasitics with the built tree, and TNS from the flow's final report. Overflow is the global placer's final density overflow, with the share of routing tiles that its congestion estimate found overflowed. DRC counts ``check_placement`` violations. Area is the cell and macro area that OpenROAD reports, with the utilization of the core.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,15 @@ Every run used the full RTL. Slack is at the slow corner on placement parasitics
      - 0
      - 25,365 (54%)
      - ``08_slots4_placement.rst``
+   * - 9
+     - whole sign-off run (``make signoff``), SIGNOFF FAIL
+     - -62.0
+     - -1,123
+     - -18.5
+     - 496 global-route overflows
+     - 112 deck markers, 3,885 router markers
+     - 12,205 cells and 14,205 macros (57.6%)
+     - ``09_first_pass.rst``
 
 The figures of run 6 were not kept, because the next synthesis overwrote its logs.
 
@@ -119,3 +128,12 @@ Each check that the project writes was run once on a bad input:
    * - macro legality in ``flow/floorplan.py``
      - the scan database of run 7 sized at 66% utilization, where the staging columns are taller than the core
      - ``floorplan: u_stage.u_stage_mem3.u_macro lies outside the core``, exit 1
+   * - ``scripts/check_layout.py``
+     - a square die, one ``INVxp33`` cell, one added SLVT inverter, 12 buffers ahead of the ``tx_valid`` register's clock, a missing database (``make -f scripts/checks.mk selftest``)
+     - ``FAIL outline``, ``FAIL cell set``, ``FAIL cell set ... 1 SLVT``, ``FAIL skew: worst tx_valid``, ``missing input``, exit 1
+   * - ``scripts/xprop_reset``
+     - an RTL copy with the ``txe_slice`` output-valid reset removed, and a synthesized netlist with the ``tx_valid`` flop made to hold its value
+     - ``UNKNOWN tx_valid``, ``differ on tx_valid``, exit 1
+   * - ``scripts/scan_shift``
+     - two cells of chain 3 swapped in the chain file, one ``SI`` moved to skip a cell of chain 5, a missing chain file
+     - ``chain_3 ... FAIL``, ``chain_5 ... FAIL``, ``missing input``, exit 1
