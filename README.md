@@ -12,7 +12,7 @@ The RTL is frozen at commit `9db40dd`: nothing under `rtl/` has changed since. F
 
 ## Targets and results
 
-Figures of the whole sign-off run are from run 9 (`runs/09_first_pass.rst`, `runs/signoff_report.txt`, `runs/signoff.csv`), made by `make signoff` at commit `bed6389` on the frozen RTL. The own checks ran on the same outputs, with the final netlist written without fill as the final stage of commit `36f0695` does.
+Figures of the whole sign-off run are from run 9 (`runs/09_first_pass.rst`, `runs/signoff_report.txt`, `runs/signoff.csv`, `runs/own_checks.txt`), made by `make signoff` at commit `bed6389` on the frozen RTL. The own checks ran on the same outputs, with the final netlist written without fill as the final stage of commit `36f0695` does.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
