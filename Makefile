@@ -42,6 +42,8 @@ floorplan: synth
 	  --out $(OUT)/2_2_macros.odb -- $(OPENROAD_PY) flow/floorplan.py $(OUT)/2_1_scan.odb $(OUT)/2_2_macros.odb
 	@$(STAGE) pdn --log $(LOGS)/2_3_pdn.log --in $(TECH) flow/util.tcl flow/pdn.tcl $(OUT)/2_2_macros.odb \
 	  --key "$(MACRO_HALO) $(SUPPLY_PIN_LAYER)" --out $(OUT)/2_floorplan.odb -- $(OPENROAD) flow/pdn.tcl
+	@$(STAGE) floorplan_picture --log $(LOGS)/2_4_picture.log --in flow/picture.py $(OUT)/2_floorplan.odb \
+	  --out $(REPORTS)/2_floorplan.png -- $(OPENROAD_PY) flow/picture.py $(OUT)/2_floorplan.odb $(REPORTS)/2_floorplan.png
 
 global_place: floorplan
 	@$(STAGE) global_place --log $(LOGS)/3_1_global_place.log --in $(TECH) flow/util.tcl $(FLOW_SDC) \

@@ -257,9 +257,17 @@ The outline is a rectangle of aspect ratio 2:1 with its long axis from west to e
      - about 48,000
      - about 9,000
 
-At 53%, the 23,205 um2 of macros and cells need 43,784 um2 of core, which at 2:1 is about 296 um by 148 um.
+At 53%, the 23,205 um2 of macros and cells need 43,784 um2 of core, which at 2:1 is about 296 um by 148 um. At freeze the synthesized cells took 10,578 um2, so the die is 311.04 x 155.52 um (48,373 um2) and the core 306.72 x 151.20 um.
 
-The macros block M1 to M4 and have every pin on one long edge. Buses pass over them on M5 to M7, and a channel of at least 10 um lies on every pin edge. Every macro stands upright in its R0 orientation, hanging from the north edge, with its pins on its west edge facing the logic to its west. The groups follow each other from west to east in the order of the data flow, as follows.
+.. figure:: floorplan.png
+   :width: 100%
+
+   Macros, halos and pin channels of the floorplan, with the pins on the die edge (``make floorplan`` draws it as ``build/txe/reports/2_floorplan.png`` with ``flow/picture.py``).
+
+Macros
+~~~~~~
+
+The macros block M1 to M4 and have every pin on one long edge. Every macro stands upright in its R0 orientation with its pins on its west edge, and a channel of 10 um lies on every pin edge. The groups follow each other from west to east and hang from the north edge of the core.
 
 .. list-table::
    :header-rows: 1
@@ -267,26 +275,39 @@ The macros block M1 to M4 and have every pin on one long edge. Buses pass over t
    * - Group
      - Arrangement
      - Width with channels (um)
+     - Height with keep-outs (um)
    * - Gather lists
      - four side by side (16.72 + 10 each)
      - 106.9
-   * - Packet descriptors
-     - one column of two
-     - 26.7
-   * - Payload staging
-     - two columns of four (8.36 + 10 each)
-     - 36.7
+     - 86.0
+   * - Packet descriptors and payload staging
+     - the two descriptor SRAMs side by side, and the eight staging SRAMs below them in four columns of two (8.36 + 10 each)
+     - 73.4
+     - 98.9
    * - QP contexts and address vectors
      - four side by side
      - 106.9
+     - 86.0
    * - Macros and channels
      -
-     - 277.2
+     - 287.2
+     -
    * - Left for the west and east port strips
      -
-     - 18.8
+     - 19.5
+     -
 
-The 84 um macros leave a band 64 um tall along the south edge, except at the staging columns, which with the keep-out gaps between their macros run nearly the full height. Logic on the two sides of the staging columns connects over them on M5 to M7. The port registers need more than the 9.4 um strip at each end beside the macros. About 1,700 flops at the west edge and 1,170 at the east edge, at 0.29 um2 each and as much again for the slice multiplexers, would take 13 um and 9 um of width at 53% over the full 148 um (estimate). They therefore also spread into the south band, next to the pins in its height.
+No group spans the core height. The staging SRAMs stand in columns of two, so the center group reaches 98.9 um down from the north edge, and the core keeps a band 52.3 um tall along its south edge that no macro crosses (65.2 um under the gather and QP context rows). Each macro faces its pins west. The gather lists face the fetch logic and the work-request registers, which lie west and south of them. The QP context and address vector SRAMs face the scheduler's slot caches in the band below and to their west. The staging SRAMs take their write data from the west and give their read data to the aligner in the band below them, so both orientations serve equally well, and R0 keeps every channel on the west.
+
+West-east band
+~~~~~~~~~~~~~~
+
+Two 512-bit buses cross the block: the host payload from the west edge into the staging SRAMs, and the staging read data through the aligner and the CRC unit to the east edge. Over the macros only M6 runs west to east among the signal layers, so these buses must run in the band, on M2 and M4 with M6 above them. M2 has a pitch of 36 nm and M4 of 48 nm, which gives 27.8 + 20.8 = 48.6 horizontal tracks per um of band height. The cells of the band use about half of M2 and M4 for their own connections, and a column of the band carries at most both buses (1,024 wires, where the buses meet under the staging SRAMs), so the band needs at least 1,024 / (0.5 x 48.6) = 42 um. The floorplan leaves 52.3 um, which also holds the other west-east traffic of the scheduler and header builder.
+
+The band also holds most of the logic. The pin channels take 12 x 10 x 84 um beside the large macros, and the rest of the standard-cell area lies in the band and the port strips.
+
+Regions and pins
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -294,23 +315,25 @@ The 84 um macros leave a band 64 um tall along the south edge, except at the sta
    * - Region
      - Contents
    * - West edge
-     - ``wqe_*``, ``dma_req_*`` and ``dma_rsp_*`` pins with their input and output registers
+     - ``wqe_*`` and ``dma_req_*`` pins beside the gather SRAMs, ``dma_rsp_*`` pins in the band, with their input and output registers
    * - North-west
      - the four gather-list SRAMs, pins facing the fetch logic
-   * - West-center
+   * - West band
      - scheduler and fetch
    * - North-center
-     - the two descriptor SRAMs, west of the staging columns, with ``txe_vlq`` and the arbiter
+     - the two descriptor SRAMs above the staging SRAMs, with ``txe_vlq`` and the arbiter in the band below
    * - Center
-     - the eight staging SRAMs in two columns of four
+     - the eight staging SRAMs in four columns of two
    * - North-east
      - the two QP context and two address vector SRAMs, next to the slots' header caches
-   * - Center-east
+   * - East band
      - header builder, aligner and CRC
    * - East edge
-     - ``tx_*`` pins with their output registers, ``fc_*`` pins at the north end
+     - ``fc_*`` pins beside the QP context SRAMs, ``tx_*`` pins in the band, with their output registers
    * - South edge
-     - APB pins, ``clk``, ``rst_n``, ``rst_active`` and the scan pins, with the APB slave and registers south-center, on either side of the staging columns
+     - APB pins, ``clk``, ``rst_n``, ``rst_active`` and the scan pins, with the APB slave and registers south-center
+
+The payload ports enter and leave the block in the band, so the buses go straight from the pins along the band. The other pins of the west and east edges are spread over the part of the edge beside the macros.
 
 .. list-table::
    :header-rows: 1
@@ -319,24 +342,34 @@ The 84 um macros leave a band 64 um tall along the south edge, except at the sta
      - Pins
      - Edge (um)
      - Layer
-     - Tracks used
-   * - West
-     - 864 (``wqe`` 271, ``dma_req`` 79, ``dma_rsp`` 514)
-     - 148
-     - M4 (48 nm pitch)
-     - 864 of 3,083
-   * - East
-     - 597 (``tx`` 580, ``fc`` 17)
-     - 148
+     - Pitch (um)
+   * - West, beside the macros
+     - 350 (``wqe`` 271, ``dma_req`` 79)
+     - 98.9
+     - M4 (48 nm tracks)
+     - 0.28
+   * - West, band
+     - 514 (``dma_rsp``)
+     - 52.3
      - M4
-     - 597 of 3,083
+     - 0.10
+   * - East, beside the macros
+     - 17 (``fc``)
+     - 98.9
+     - M4
+     - 5.8
+   * - East, band
+     - 580 (``tx``)
+     - 52.3
+     - M4
+     - 0.09
    * - South
      - 126 (APB 90, clock and reset 3, scan 33)
-     - 296
-     - M5 (48 nm pitch)
-     - 126 of 6,166
+     - 120.0
+     - M5 (48 nm tracks)
+     - 0.96
 
-The two 512-bit buses run from the west edge to the staging columns and from there to the east edge. The clock enters at the middle of the south edge, and the tree is balanced across the full width so that the port registers on both edges arrive within 5% of the period of the mean.
+The clock enters at the middle of the south edge, and the tree is balanced across the full width so that the port registers on both edges arrive within 5% of the period of the mean.
 
 The power grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, with the supply pins on M9. Each macro's M4 supply pins are joined by M5 straps. Signals route on M1 to M7.
 

@@ -59,14 +59,15 @@ design.evalTclString(f"initialize_floorplan -die_area {{{' '.join(map(str, die))
 design.evalTclString("source $tracks_script")
 
 # Floorplan table, from west to east along the north edge.
-# A row puts each macro beside the last, and a column stacks them from the north edge down.
+# A row puts its macros side by side, hanging from the north edge. The center group puts the descriptor
+# SRAMs side by side at the north edge and stacks the staging SRAMs below them in columns of two, so that
+# no group reaches the band along the south edge that carries the west-east buses.
 TABLE = [
     ("gather lists", "row", [r"u_gather_mem\d"]),
-    ("packet descriptors", "column", [r"u_desc_mem\d"]),
-    ("payload staging, west column", "column", [r"u_stage_mem[0-3]"]),
-    ("payload staging, east column", "column", [r"u_stage_mem[4-7]"]),
+    ("packet descriptors and payload staging", "center", [r"u_desc_mem\d", r"u_stage_mem\d"]),
     ("QP contexts and address vectors", "row", [r"u_qpc_mem\d", r"u_av_mem\d"]),
 ]
+STAGING_STACK = 2
 channel = float(os.environ["MACRO_CHANNEL"])
 halo = float(os.environ["MACRO_HALO"])
 # Macros sit on whole groups of sites, and on the M4 tracks so that their pins do too
@@ -89,10 +90,24 @@ unplanned = [inst.getName() for inst in macros if inst.getName() not in placed]
 if unplanned:
     sys.exit(f"floorplan: macros missing from the table: {unplanned}")
 
+
+def size(inst):
+    return inst.getMaster().getWidth() / dbu, inst.getMaster().getHeight() / dbu
+
+
+def split(members):
+    descriptors = [inst for inst in members if "desc_mem" in inst.getName()]
+    return descriptors, [inst for inst in members if inst not in descriptors]
+
+
 # Share the width that the macros and their pin channels leave between the west and east port strips
 def span(shape, members):
-    widths = [inst.getMaster().getWidth() / dbu for inst in members]
-    return sum(width + channel for width in widths) if shape == "row" else max(widths) + channel
+    if shape == "row":
+        return sum(size(inst)[0] + channel for inst in members)
+    descriptors, staging = split(members)
+    columns = math.ceil(len(staging) / STAGING_STACK)
+    return max(sum(size(inst)[0] + channel for inst in descriptors),
+               columns * (max(size(inst)[0] for inst in staging) + channel))
 
 
 spare = width - sum(span(shape, members) for _, shape, members in groups)
@@ -101,37 +116,53 @@ if spare < channel:
 cursor = core[0] + spare / 2
 top = core[3]
 
+
+def put(inst, x, y):
+    inst.setOrient("R0")
+    inst.setLocation(to_dbu(x), to_dbu(y))
+    inst.setPlacementStatus("FIRM")
+    odb.dbBox_create(inst, *[to_dbu(halo)] * 4)
+
+    # Block the halo outright, since global placement does not read halos
+    box = inst.getBBox()
+    odb.dbBlockage_create(block, box.xMin() - to_dbu(halo), box.yMin() - to_dbu(halo), box.xMax() + to_dbu(halo), box.yMax() + to_dbu(halo))
+
+    # Keep cells out of the pin channel in global placement, but let buffers in later
+    blockage = odb.dbBlockage_create(block, box.xMin() - to_dbu(channel), box.yMin(), box.xMin() - to_dbu(halo), box.yMax())
+    blockage.setSoft()
+
+
 # Place each macro with its pins (the west edge in R0) facing the logic to its west
 for title, shape, members in groups:
-    column_width = max(inst.getMaster().getWidth() for inst in members) / dbu
-    column_left = snap_up(cursor + channel, macro_grid)
-    next_top = top
-    for inst in members:
-        macro_width = inst.getMaster().getWidth() / dbu
-        macro_height = inst.getMaster().getHeight() / dbu
-        if shape == "row":
+    if shape == "row":
+        for inst in members:
             x = snap_up(cursor + channel, macro_grid)
-            cursor = x + macro_width
-        else:
-            x = column_left
-        y = snap(next_top - macro_height, stack_grid) if shape == "column" else snap(top - macro_height, stack_grid)
-        if shape == "column":
-            next_top = y - 2 * halo
-        inst.setOrient("R0")
-        inst.setLocation(to_dbu(x), to_dbu(y))
-        inst.setPlacementStatus("FIRM")
-        odb.dbBox_create(inst, *[to_dbu(halo)] * 4)
-
-        # Block the halo outright, since global placement does not read halos
-        box = inst.getBBox()
-        odb.dbBlockage_create(block, box.xMin() - to_dbu(halo), box.yMin() - to_dbu(halo), box.xMax() + to_dbu(halo), box.yMax() + to_dbu(halo))
-
-        # Keep cells out of the pin channel in global placement, but let buffers in later
-        blockage = odb.dbBlockage_create(block, box.xMin() - to_dbu(channel), box.yMin(), box.xMin() - to_dbu(halo), box.yMax())
-        blockage.setSoft()
-    if shape == "column":
-        cursor = column_left + column_width
+            put(inst, x, snap(top - size(inst)[1], stack_grid))
+            cursor = x + size(inst)[0]
+    else:
+        descriptors, staging = split(members)
+        group_left = cursor
+        for inst in descriptors:
+            x = snap_up(cursor + channel, macro_grid)
+            put(inst, x, snap(top - size(inst)[1], stack_grid))
+            cursor = x + size(inst)[0]
+        stack_top = top - max(size(inst)[1] for inst in descriptors) - 2 * halo
+        column_width = max(size(inst)[0] for inst in staging)
+        cursor = group_left
+        for first in range(0, len(staging), STAGING_STACK):
+            x = snap_up(cursor + channel, macro_grid)
+            next_top = stack_top
+            for inst in staging[first:first + STAGING_STACK]:
+                y = snap(next_top - size(inst)[1], stack_grid)
+                put(inst, x, y)
+                next_top = y - 2 * halo
+            cursor = x + column_width
+        cursor = max(cursor, group_left + span(shape, members))
     print(f"floorplan: {title}: {len(members)} macros, east edge at {cursor:.2f} um")
+
+# Keep the band under the lowest macro free of macros
+band_top = min(inst.getBBox().yMin() for inst in macros) / dbu - halo
+print(f"floorplan: west-east band {core[1]:.2f} to {band_top:.2f} um, {band_top - core[1]:.2f} um tall")
 
 # Check that every macro lies inside the core, on the site and track grid, and clear of the others' keep-outs
 def keepout(inst):
@@ -158,6 +189,8 @@ SIDES = {
     "south": ["scan_in", "scan_en", "pclk", "presetn", "psel", "penable", "pwrite", "paddr", "pwdata", "pstrb",
               "pprot", "prdata", "pready", "pslverr", "clk", "rst_n", "rst_active", "scan_out"],
 }
+# The payload buses enter and leave in the band, and the rest of each edge lies beside the macros
+BAND_PORTS = ("dma_rsp_", "tx_")
 
 
 def pin_order(name, prefixes):
@@ -190,11 +223,15 @@ def place(port, layer, x, y, size):
                          f"-pin_size {{{size[0]} {size[1]}}} -force_to_die_boundary")
 
 
-# Spread the west and east pins over the core height, from the north end down
+# Spread the band pins of the west and east edges over the band, and the others over the rest, from the north down
 for side, x in (("west", die[0]), ("east", die[2])):
-    step = height / len(sides[side])
-    for index, port in enumerate(sides[side]):
-        place(port, "M4", x, core[3] - step * (index + 0.5), (0.096, 0.024))
+    upper = [port for port in sides[side] if not port.startswith(BAND_PORTS)]
+    lower = [port for port in sides[side] if port.startswith(BAND_PORTS)]
+    for group, high, low in ((upper, core[3], band_top), (lower, band_top, core[1])):
+        step = (high - low) / len(group)
+        for index, port in enumerate(group):
+            place(port, "M4", x, high - step * (index + 0.5), (0.096, 0.024))
+    print(f"floorplan: {side} edge, {len(upper)} pins beside the macros, {len(lower)} in the band")
 
 # Put clk at the middle of the south edge, with the pins before it to its west and the rest to its east
 south = sides["south"]
