@@ -34,6 +34,21 @@ synth: tech
 	  --key "$(CLOCK_PERIOD) $(SYNTH_NOABC)" --out $(OUT)/1_synth.v -- yosys -c flow/synth.tcl
 	@scripts/slvt_count $(OUT)/1_synth.v
 
+# Cells and flops by unit, from a synthesis that keeps every module instance apart.
+# SIZE_SLOTS overrides SLOTS, and SIZE_FLATTEN names instances to flatten into their parents.
+SIZE_SLOTS ?=
+SIZE_FLATTEN ?=
+SIZE_OUT := build/size
+export SIZE_SLOTS SIZE_FLATTEN SIZE_OUT
+
+.PHONY: size
+size: synth
+	@mkdir -p $(SIZE_OUT)
+	@$(STAGE) size --log $(SIZE_OUT)/logs/synth_units.log --in $(TECH) flow/synth_units.tcl $(SYNTH_ABC_SCRIPT) \
+	  $(RTL_FILES) --key "$(CLOCK_PERIOD) $(SYNTH_NOABC) $(SIZE_SLOTS) $(SIZE_FLATTEN)" --out $(SIZE_OUT)/stat.json \
+	  -- yosys -c flow/synth_units.tcl
+	@python3 flow/size_table.py $(SIZE_OUT)/stat.json $(if $(SIZE_SLOTS),,$(OUT)/1_synth.v)
+
 floorplan: synth
 	@$(STAGE) scan --log $(LOGS)/2_1_scan.log --in $(TECH) flow/util.tcl flow/scan_replace.py $(OUT)/1_synth.v \
 	  --out $(OUT)/2_1_scan.odb -- $(OPENROAD_PY) flow/scan_replace.py $(OUT)/1_synth.v $(OUT)/2_1_scan.odb
