@@ -1,7 +1,7 @@
 TXE design review
 =================
 
-The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. A run that the testbench does not have yet is named as planned.
+The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. Rows 21 to 26 come from a review by reading of the requirements, the specification and the floorplan after RTL freeze. The RTL is frozen, so they are fixed in the documents alone. A run that the testbench does not have yet is named as planned, or as a bench case to add.
 
 The budgets that were recomputed and held are the core of about 296 x 148 um at 53%, the macro width with 10 um pin channels, the pin counts per side, the CRC tree depth, the byte rotator in one cycle, and the staging FIFO against DMA latency. They are derived in *TXE design specification*, sections Floorplan and Sizes and margins.
 
@@ -114,5 +114,15 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - high
      - None needed. In ``txe_slice`` the output register loads when ``~out_valid | out_ready``, so the port's ready controls the output register in the same cycle, and the registered input ready is covered by the skid entry.
      - ``ready_toggle`` (both readies toggled every cycle and at random, every byte and read checked), random stalls in the existing runs
+   * - 21
+     - The ``fc_*`` edge register is reset from the third reset synchronizer flop's input (``reset_early``) and the arbiter from its output. An update presented in the last cycle in which ``rst_active`` is high is therefore registered at the edge at which ``rst_active`` falls and loaded into FCCL one cycle later, while the interface said that every update presented during the reset is lost. A stale update in that cycle gives the engine credit for space that old packets have taken.
+     - medium
+     - The interface (section Behavior in reset) states that the update of the last cycle of ``rst_active`` is taken and every earlier one of the reset is ignored, and that the link layer presents no update from before its flow-control re-initialization in any cycle in which ``rst_active`` is high. The RTL is frozen and stays as it is.
+     - bench case to add: a credit update in exactly the last cycle of ``rst_active``, which must set FCCL in ``CREDIT[v]`` and let a packet go, and updates in the earlier cycles of the reset, which must have no effect
+   * - 22
+     - A core reset alone falls after a message's ``wqe_done_valid`` but before its last packet's VCRC beat is accepted on ``tx``. The packets still in staging, the aligner, the CRC unit and the ``tx`` slice are lost, although the host has taken the message as finished, and the QP context already holds the PSN after them. A message in progress can also have a prefix on the wire while its context keeps the PSN of the QP's last release, so an RC responder sees a PSN gap that nothing repairs.
+     - high
+     - The interface (section Behavior in reset) states that a completion does not mean the packets have left. Before ``CONTROL.ENABLE`` is set again, software rewrites the next PSN of each RC QP from the responder's last acknowledged PSN and posts the unacknowledged messages again, or moves the QP to the error state.
+     - bench case to add: a core reset between a completion and the acceptance of its last packet's VCRC beat, with the host model rewriting the PSN and posting again, and every later PSN checked
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

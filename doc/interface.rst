@@ -71,7 +71,7 @@ Behavior in reset
 While ``rst_active`` is high:
 
 - ``wqe_ready``, ``dma_rsp_ready``, ``dma_req_valid`` and ``tx_valid`` are low, so no port accepts or offers a transfer.
-- ``fc_valid`` is ignored.
+- ``fc_valid`` is ignored, except in the last cycle in which ``rst_active`` is high (see the credit rules below).
 - Every register, queue, slot and credit counter returns to its reset value. SRAM contents are kept but are not read or written.
 
 A core reset alone is a link-level event. The host DMA must discard every response that it still owes, under the rule of section Minimum reset lengths, and the link layer must drop a packet that has started without ``tx_eop`` and re-initialize flow control for every VL, because FCTBS and FCCL restart at zero. The first transfer on any port can be accepted in the first cycle after ``rst_active`` falls.
@@ -79,8 +79,17 @@ A core reset alone is a link-level event. The host DMA must discard every respon
 The re-initialization must meet three rules, or the partner's buffer can overrun or a VL can stall:
 
 - The partner sets its count of received blocks (ABR) of every VL to zero, in order behind every packet that was on the wire before the reset.
-- No credit update that the partner computed before that point reaches ``fc_*`` after the reset.
-- Updates are repeated, as the periodic flow control packets are, because an update presented while ``rst_active`` is high is lost. After ``rst_active`` falls, FCCL of every VL stays zero until the next update.
+- The link layer presents no credit update that the partner computed before that point, neither in any cycle in which ``rst_active`` is high nor after it falls.
+- Updates are repeated, as the periodic flow control packets are, because an update presented in any other cycle of the reset is lost. After ``rst_active`` falls, FCCL of every VL stays zero until an update is taken.
+
+The engine takes credit updates around a core reset as follows. An update presented in a cycle in which ``rst_active`` is high is ignored, except in the last such cycle, the one that ends at the edge at which ``rst_active`` falls. An update in that last cycle is taken like any later one. It is registered at the edge at which ``rst_active`` falls and reaches FCCL at the next edge. The link layer cannot tell in advance which cycle of the reset is the last, which is why the second rule covers every cycle in which ``rst_active`` is high. An update presented before ``rst_active`` rises is cleared with FCCL by the reset.
+
+A completion does not mean that a message's packets have left the engine. ``wqe_done_valid`` follows the message's last header and its last DMA read, and the packets can still be in the staging buffer, the aligner, the CRC unit or the ``tx`` register slice. A core reset alone therefore loses every packet, or part of one, that has not been accepted on ``tx``, even for a message that has completed. A message in progress may also have a prefix on the wire, while the next PSN in its QP context is still the one written at the last release of its QP. Before you set ``CONTROL.ENABLE`` again after a core reset alone, do one of the following for each RC QP with a message that the responder has not acknowledged:
+
+- Rewrite the next PSN in its QP context (a read and a write through ``MEM_COMMAND``) to the PSN after the last one that the responder has acknowledged, and post again every message that the responder has not acknowledged, in their first order.
+- Move the QP to the error state, clear the valid bit of its QP context and post no more sends for it.
+
+A UC QP has no acknowledgements to rebuild from. Any of its messages posted before the reset may be lost in whole or in part, as on any UC path.
 
 An APB reset alone leaves the core running. The APB slave holds ``pready``, ``pslverr`` and ``prdata`` low while ``presetn`` is low. An APB transfer that was in progress is abandoned. A write that was in progress may or may not take effect. An access whose setup phase is in the first ``pclk`` cycle after ``presetn`` rises is served normally.
 
@@ -297,7 +306,7 @@ East: credit updates
      - in
      - The new flow-control credit limit (FCCL) of that VL
 
-An update sets FCCL of VL 0 to 7 to ``fc_fccl``. Updates for VL 8 to 15 are ignored, and so are updates while the core is in reset. A grant of the same VL in the same cycle sees the old FCCL.
+An update sets FCCL of VL 0 to 7 to ``fc_fccl``. Updates for VL 8 to 15 are ignored, and so are updates in every cycle in which ``rst_active`` is high except the last (section Behavior in reset). A grant of the same VL in the same cycle sees the old FCCL.
 
 The partner must advertise at most 2048 blocks beyond its ABR (section 7.9.4). The credit check below is exact only under that bound.
 

@@ -130,8 +130,8 @@ The modular check is exact because of two bounds. The partner advertises at most
 After a core reset FCTBS and FCCL are zero on every data VL, so nothing is sent on a data VL until its first credit update. The link layer re-initializes flow control while ``rst_active`` is high. The credit model showed what that re-initialization must guarantee.
 
 - The partner must set its count of received blocks (ABR) to the engine's FCTBS of zero, in order behind every packet that is already on the wire.
-- A credit update that the partner computed before that point must never reach ``fc_*`` after the reset, because it counts space that the old packets have since taken.
-- An update presented while ``rst_active`` is high is lost, so the link layer must repeat updates, as the periodic flow control packets of section 7.9 do.
+- A credit update that the partner computed before that point must never be presented on ``fc_*`` while ``rst_active`` is high or after it falls, because it counts space that the old packets have since taken. The ``fc_*`` edge register is reset from the third synchronizer flop's input and the arbiter from its output, so an update in the last cycle of the reset is registered at the edge at which ``rst_active`` falls and loaded into FCCL one edge later.
+- Every other update presented while ``rst_active`` is high is lost, so the link layer must repeat updates, as the periodic flow control packets of section 7.9 do.
 
 VL arbitration
 --------------
