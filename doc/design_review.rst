@@ -124,5 +124,15 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - high
      - The interface (section Behavior in reset) states that a completion does not mean the packets have left. Before ``CONTROL.ENABLE`` is set again, software rewrites the next PSN of each RC QP from the responder's last acknowledged PSN and posts the unacknowledged messages again, or moves the QP to the error state.
      - bench case to add: a core reset between a completion and the acceptance of its last packet's VCRC beat, with the host model rewriting the PSN and posting again, and every later PSN checked
+   * - 23
+     - QP 5 has a send posted for VL2 that the engine has not yet accepted when software rewrites its address vector to VL4. The engine reads the VL at acceptance, counts the slot against VL4 and reports ``wqe_done_vl`` 4, while the host spent a VL2 credit. The host's count for VL2 then stays one high and its count for VL4 one low, and the error grows with each such rewrite.
+     - medium
+     - A host rule in the interface (section Slot credits): change a QP's VL only while the QP has no posted send that has not completed, or charge such a send to both VLs until its completion. The ordering table points to the rule.
+     - stated host rule; no bench case, because the testbench host follows the rule
+   * - 24
+     - Two sends are refused between two reads of ``ERROR_INFO``, one with code 2 for QP 3 and then one with code 4 for QP 9. ``ERROR_INFO`` holds only the last error, so software cannot tell which send the first refusal was, or which slot credit to return for it.
+     - medium
+     - The interface (section Slot credits) states that codes 2 to 4 come only from software's own settings (the context valid bit, a VL of 8 to 14, more than 16 gather entries), that software checks them before posting, and that a refusal is a driver fault recovered by a core reset.
+     - stated software rule; ``done`` checks that a refused send gets no completion
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

@@ -206,7 +206,17 @@ The host keeps count of the slots, so that a send never waits at the port for a 
      - ``SLOTS`` minus 1 (3)
      - at most ``SLOT_CAP`` messages outstanding on each data VL
 
-A message is outstanding from its send to its completion. Posting a send spends one credit of its VL's class, and each ``wqe_done_valid`` returns one credit to the class of ``wqe_done_vl``. A send that the engine refuses (``ERRORS`` codes 2 to 4) takes no slot and gets no completion, so its credit stays spent until software, which sees the refusal in ``ERRORS`` and ``ERROR_INFO``, returns it. Gather writes and words of other kinds need no credit. A core reset ends every outstanding message without a completion, and the host then starts again from the credits above. Change ``SLOT_CAP`` only while no message is outstanding.
+A message is outstanding from its send to its completion. Posting a send spends one credit of its VL's class, and each ``wqe_done_valid`` returns one credit to the class of ``wqe_done_vl``. Gather writes and words of other kinds need no credit. A core reset ends every outstanding message without a completion, and the host then starts again from the credits above. Change ``SLOT_CAP`` only while no message is outstanding.
+
+A send that the engine refuses (``ERRORS`` codes 2 to 4) takes no slot and gets no completion, so its credit stays spent. ``ERROR_INFO`` holds only the last error, and after two errors between reads you cannot tell which send was refused. The three codes come only from settings that software makes itself:
+
+- code 2, the valid bit of the QP context,
+- code 3, a VL of 8 to 14 in the address vector,
+- code 4, more than 16 gather entries in the send.
+
+Check all three before you post a send. A refused send is then a driver fault, and you recover from it with a core reset (section Behavior in reset), which returns every credit.
+
+The engine charges a send to the VL that it reads from the address vector when it accepts the send, and that can be some time after you post it. Change the VL of a QP's address vector only while the QP has no send that is posted and not yet completed. If the VL must change earlier, charge each such send to both the old and the new VL, in their classes and against their caps, until its completion, and then return both credits. Otherwise the engine counts the send against the new VL while the host counted it against the old one, and the host's credit counts drift.
 
 A host that keeps these rules never sees a send wait for a slot or the cap. A host that breaks them sees the waits listed above, and ``CAP_STALLS`` counts the cycles of the cap wait for each VL.
 
@@ -462,7 +472,7 @@ Ordering and shared resources
    * - APB write to the QP context of a QP that holds a slot
      - Completes with ``pslverr`` and changes nothing.
    * - APB write to an address vector in use
-     - Takes effect. A message in progress keeps the header fields that it read at its start.
+     - Takes effect. A message in progress keeps the header fields that it read at its start. A send that is posted but not yet accepted takes the new fields, its VL among them (section Slot credits).
    * - Gather write or APB write to a gather entry of a message before its completion
      - Not allowed (section West: work requests). The entry is written, and the message reads gather entries as it goes. A slot's next gather entry can be read as soon as its previous entry is used up, ahead of the packet that needs it, so the message may send either the old or the new entry's bytes.
    * - Message longer than its gather entries
