@@ -42,7 +42,7 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 6
      - Latency was counted to the first byte and with one register too few, so the VCRC beat of a 4 KB packet with GRH left 13 to 14 cycles after the last payload beat.
      - high
-     - Latency is measured to the beat that carries a payload beat's last byte, which for the last payload beat is the VCRC. Two stages were removed and the pipeline gives exactly 12 cycles. Merging the two CRC finish stages is to give one cycle of margin.
+     - Latency is measured to the beat that carries a payload beat's last byte, which for the last payload beat is the VCRC. Two stages were removed and the pipeline gives exactly 12 cycles. Merging the two CRC finish stages is to give one cycle of margin. The frozen pipeline gives 10 cycles (row 25).
      - ``workload`` (``FIGURE latency_cycles``, limit 12)
    * - 7
      - ``tx_ready`` drops for one cycle in mid-packet. With ready registered at the edge, the output register loads the next beat and the refused one is lost. ``dma_req`` fails the same way.
@@ -134,5 +134,10 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - medium
      - The interface (section Slot credits) states that codes 2 to 4 come only from software's own settings (the context valid bit, a VL of 8 to 14, more than 16 gather entries), that software checks them before posting, and that a refusal is a driver fault recovered by a core reset.
      - stated software rule; ``done`` checks that a refused send gets no completion
+   * - 25
+     - The latency section of the specification derived exactly 12 cycles with two CRC finish stages that were to be merged before freeze. The frozen RTL rotates and merges in one aligner stage and finishes both CRCs in one stage, and the workload run measures ``latency_cycles`` 10, so the table and the derivation no longer described the engine.
+     - low
+     - The pipeline table and the derivation in the specification follow the frozen RTL's stages in ``txe_slice``, ``txe_stage``, ``txe_align`` and ``txe_crc``: 10 cycles with a GRH and 9 without. The sentence about merging is removed.
+     - ``workload`` (``FIGURE latency_cycles`` 10, limit 12, and 9 cycles from the last payload beat to its own last byte)
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

@@ -62,34 +62,32 @@ Every payload beat passes through the same stages, so the last beat of a packet 
    * - Edge
      - Stage
    * - 0
-     - payload beat accepted into the port register at the west edge
+     - payload beat accepted into the port register at the west edge (``dma_rsp`` slice)
    * - 1
      - staging write (center)
    * - 2
-     - staging read of the same entry
+     - staging read of the same entry, with the aligner's step register (rotate amount and byte selects)
    * - 3
-     - aligner rotate, taking the SRAM output directly
+     - aligner rotate, taking the SRAM output directly, and merge with the header or the bytes held from the previous beat
    * - 4
-     - aligner merge with the header or the residue of the previous beat
+     - CRC data terms, with the variant fields set to ones for the ICRC
    * - 5
-     - CRC data term
+     - ICRC and VCRC state. On the last beat the state is also stepped back over the first 0 to 3 of the zero words past its covered bytes
    * - 6
-     - ICRC and VCRC state
+     - last beat: the rest of the step back (0, 4, 8 or 12 words), the VCRC continued over the ICRC, and both CRCs inserted. A beat that carries only CRC bytes takes them from hold registers
    * - 7
-     - last beat: partial-length finish and ICRC insert
-   * - 8
-     - last beat: VCRC over the ICRC and VCRC insert
-   * - 9
-     - output register at the east edge, accepted by the link layer at edge 10
+     - output register at the east edge (``tx`` slice), accepted by the link layer at edge 8
 
 Latency
 ~~~~~~~
 
 The latency of a payload beat runs from the edge at which it is accepted on ``dma_rsp`` to the edge at which the last packet beat that carries any of its bytes is accepted on ``tx``. For the last payload beat of a packet that is the beat that carries the VCRC. It is measured with no other traffic and ``tx_ready`` high, and the limit is 12 cycles.
 
-The worst case is a 4 KB-MTU packet with GRH. Payload beat k (0 to 63) holds packet bytes 60 + 64k to 123 + 64k, so its bytes leave in packet beats k and k + 1. The last payload beat leaves in beats 63 and 64, the ICRC (bytes 4156 to 4159) in beat 64, and the VCRC (bytes 4160 and 4161) alone in beat 65. Packet beat 63 is accepted at edge 10 of that payload beat, and beat 65 two cycles later at edge 12. Every other payload beat reaches its last packet beat at edge 11. Without a GRH the VCRC fits into beat 64, which gives 11 cycles.
+A packet beat leaves the aligner at edge 3 of the payload beat whose read formed it and is accepted on ``tx`` five edges later. A packet beat that the aligner forms from held bytes alone, or from the CRCs alone, follows one cycle behind the beat before it.
 
-The pipeline therefore meets the limit with no margin. The two finish stages at edges 7 and 8 are to be merged before the RTL is frozen, which gives 11 cycles. Whether the merged stage closes at 850 MHz on RVT and LVT is known only after synthesis.
+The worst case is a 4 KB-MTU packet with GRH, whose 64 payload beats arrive in consecutive cycles as one DMA read. Payload beat k (0 to 63) holds packet bytes 60 + 64k to 123 + 64k, so its bytes leave in packet beats k and k + 1. Packet beat k + 1 is formed with the first bytes of payload beat k + 1, one cycle after packet beat k, so every payload beat but the last reaches its last packet beat at edge 9. The last payload beat leaves in beats 63 and 64. Beat 64 is formed from its held bytes alone and carries the ICRC (bytes 4156 to 4159) in its last word, so the VCRC (bytes 4160 and 4161) follows alone in beat 65, one cycle later again. Beat 65 is accepted at edge 10, which is the worst case. Without a GRH the ICRC and VCRC both fit into beat 64, which gives 9 cycles.
+
+The pipeline therefore meets the limit with two cycles of margin. The workload run measures ``FIGURE latency_cycles 10``, and 9 cycles from the last payload beat to the packet beat with its own last byte. When the host DMA leaves a gap between two beats of a read, the held bytes of the earlier beat wait for the later one, and the latency of the earlier beat grows by the gap.
 
 Packet time
 ~~~~~~~~~~~
@@ -467,7 +465,7 @@ A 4 KB packet read from one gather entry is one DMA read of 64 beats, and its re
 CRC depth
 ~~~~~~~~~
 
-Each ICRC output bit is the XOR of roughly half of the 512 data bits and 32 state bits of a beat, which is a tree of about 9 XOR2 levels, about 420 ps at the slow corner on RVT (estimate). The data term and the state update sit in separate stages (edges 5 and 6), so each stage has most of the 1141 ps left after uncertainty. The 64-position byte rotator is six levels of 2:1 multiplexers over 512 bits and fits one stage.
+Each ICRC output bit is the XOR of roughly half of the 512 data bits and 32 state bits of a beat, which is a tree of about 9 XOR2 levels, about 420 ps at the slow corner on RVT (estimate). The data term and the state update sit in separate stages (edges 4 and 5), so each stage has most of the 1141 ps left after uncertainty. The 64-position byte rotator is six levels of 2:1 multiplexers over 512 bits and fits one stage.
 
 Port budgets
 ~~~~~~~~~~~~
