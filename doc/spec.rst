@@ -300,9 +300,9 @@ No group spans the core height. The staging SRAMs stand in columns of two, so th
 West-east band
 ~~~~~~~~~~~~~~
 
-Two 512-bit buses cross the block: the host payload from the west edge into the staging SRAMs, and the staging read data through the aligner and the CRC unit to the east edge. Over the macros only M6 runs west to east among the signal layers, so these buses must run in the band, on M2 and M4 with M6 above them. M2 has a pitch of 36 nm and M4 of 48 nm, which gives 27.8 + 20.8 = 48.6 horizontal tracks per um of band height. The cells of the band use about half of M2 and M4 for their own connections, and a column of the band carries at most both buses (1,024 wires, where the buses meet under the staging SRAMs), so the band needs at least 1,024 / (0.5 x 48.6) = 42 um. The floorplan leaves 52.3 um, which also holds the other west-east traffic of the scheduler and header builder.
+Two 512-bit buses cross the block: the host payload from the west edge into the staging SRAMs, and the staging read data through the aligner and the CRC unit to the east edge. Over the macros only M6 runs west to east among the signal layers, so these buses must run in the band, on M2 and M4 with M6 above them. M2 has 7 tracks in each 0.27 um row, and the one on the row boundary lies under the M2 follow-pin rail, which leaves 6 / 0.27 = 22.2 usable tracks per um. M4 has a pitch of 48 nm, or 20.8 tracks per um, so the band has 43.0 horizontal tracks per um of height. The cells of the band use about half of M2 and M4 for their own connections, and a column of the band carries at most both buses (1,024 wires, where the buses meet under the staging SRAMs), so the band needs at least 1,024 / (0.5 x 43.0) = 47.6 um. The floorplan leaves 52.3 um. The remaining 4.7 um, about 100 free tracks, carry the other west-east traffic of the scheduler and header builder.
 
-The band also holds most of the logic. The pin channels take 12 x 10 x 84 um beside the large macros, and the rest of the standard-cell area lies in the band and the port strips.
+The band also holds most of the logic. The pin channels take 8 x 10 x 84 um beside the large macros, and the rest of the standard-cell area lies in the band and the port strips.
 
 Regions and pins
 ~~~~~~~~~~~~~~~~
@@ -321,11 +321,11 @@ Regions and pins
    * - North-center
      - the two descriptor SRAMs above the staging SRAMs, with ``txe_vlq`` and the arbiter in the band below
    * - Center
-     - the eight staging SRAMs in four columns of two
+     - the eight staging SRAMs in four columns of two, with the aligner in the band under them and to their east
    * - North-east
      - the two QP context and two address vector SRAMs, next to the slots' header caches
    * - East band
-     - header builder, aligner and CRC
+     - header builder and CRC
    * - East edge
      - ``fc_*`` pins beside the QP context SRAMs, ``tx_*`` pins in the band, with their output registers
    * - South edge
