@@ -14,6 +14,7 @@ TECH := build/tech/tech.tcl build/tech/dont_use.txt
 STAGE := python3 flow/stage.py
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PY := openroad -python -no_splash -exit -threads $(THREADS)
+OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit -threads $(THREADS)
 RTL_FILES := $(shell python3 flow/rtl_files.py)
 FLOW_SDC := flow/txe.sdc constraints/txe_func.sdc
 
@@ -92,7 +93,10 @@ cts: scan
 global_route: cts
 	@$(STAGE) global_route --log $(LOGS)/5_1_global_route.log --in $(TECH) flow/util.tcl $(FLOW_SDC) \
 	  flow/global_route.tcl $(OUT)/4_cts.odb --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS)" \
-	  --out $(OUT)/5_1_grt_route.odb -- $(OPENROAD) flow/global_route.tcl
+	  --out $(OUT)/5_1_grt_route.odb $(REPORTS)/5_1_congestion.csv -- $(OPENROAD_GUI) flow/global_route.tcl
+	@$(STAGE) congestion_picture --log $(LOGS)/5_1_picture.log --in flow/picture.py $(OUT)/5_1_grt_route.odb \
+	  $(REPORTS)/5_1_congestion.csv --out $(REPORTS)/5_1_congestion.png -- $(OPENROAD_PY) flow/picture.py \
+	  $(OUT)/5_1_grt_route.odb $(REPORTS)/5_1_congestion.png --congestion $(REPORTS)/5_1_congestion.csv
 	@$(STAGE) global_route_repair --log $(LOGS)/5_1_global_route_repair.log --in $(TECH) flow/util.tcl $(FLOW_SDC) \
 	  flow/global_route_repair.tcl $(OUT)/5_1_grt_route.odb --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS)" \
 	  --out $(OUT)/5_1_grt.odb -- $(OPENROAD) flow/global_route_repair.tcl
@@ -110,7 +114,7 @@ final: route
 	@$(STAGE) gds --log $(LOGS)/6_gds.log --in flow/gds.sh $(OUT)/6_final.def --out $(OUT)/6_final.gds \
 	  -- bash flow/gds.sh $(OUT)
 	@$(STAGE) final_picture --log $(LOGS)/6_picture.log --in flow/picture.py $(OUT)/6_final.odb \
-	  --out $(REPORTS)/6_final.png -- $(OPENROAD_PY) flow/picture.py $(OUT)/6_final.odb $(REPORTS)/6_final.png
+	  --out $(REPORTS)/6_final.png -- $(OPENROAD_PY) flow/picture.py $(OUT)/6_final.odb $(REPORTS)/6_final.png --clock
 	@$(STAGE) gds_picture --log $(LOGS)/6_gds_picture.log --in flow/gds_picture.py $(OUT)/6_final.gds \
 	  --out $(REPORTS)/6_final_routed.png -- klayout -zz -rd gds=$(OUT)/6_final.gds -rd png=$(REPORTS)/6_final_routed.png \
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r flow/gds_picture.py

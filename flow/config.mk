@@ -23,7 +23,6 @@ SIGNAL_LAYERS := M2-M7
 CLOCK_LAYERS := M4-M7
 SUPPLY_PIN_LAYER := M9
 
-# Detailed routing: one pass on 12 threads. The first pass left 33,221 violations after 26 minutes on
-# 8 threads, and the second ran at a fifth of the speed, so the first whole run stops after one pass.
+# Detailed routing on 12 threads, to the router's own end of 64 passes or no violation
 ROUTE_THREADS := 12
-ROUTE_ITERATIONS := 1
+ROUTE_ITERATIONS := 64

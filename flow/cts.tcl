@@ -29,9 +29,7 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# Hang each SRAM on the register tree through a buffer of its own beside its clock pins. Take the tap whose
-# arrival, with the buffer and the wire to it, comes nearest the flops' mean, so that the SRAMs are neither
-# clocked ahead of the flops nor behind them.
+# Measure the mean clock arrival at the ungated flops, which the SRAMs, clock gates and port registers follow
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -51,44 +49,77 @@ proc pin_center {term} {
   set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set dbu [$block getDbUnitsPerMicron]
-set taps {}
-foreach net [$block getNets] {
-  if {![string match "clknet_*clk_regs" [$net getName]]} {
-    continue
-  }
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set arrival [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] arrival_max_rise]
-      lappend taps [list $net $arrival {*}[pin_center $term]]
-    }
-  }
+proc pin_arrival {term} {
+  return [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] arrival_max_rise]
 }
-puts "cts: [llength $taps] taps on the ungated register tree"
+set dbu [$block getDbUnitsPerMicron]
 
-# Pick the tap whose arrival plus the buffer and wire delay comes nearest the mean, with a small charge for
-# distance. The first pass guesses that delay, and the second takes it from the first pass's arrivals.
-proc pick_tap {x y delay} {
-  global taps target dbu
-  set best ""
-  set best_cost 1e12
-  foreach tap $taps {
-    lassign $tap net arrival tx ty
-    set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
-    set miss [expr {abs($arrival + $delay + 0.6 * $distance - $target)}]
-    set cost [expr {$miss + 0.2 * $distance}]
-    if {$cost < $best_cost} {
-      set best [list $net $arrival $distance $miss]
-      set best_cost $cost
+# List the nets of the ungated register tree with the arrival at their driver and the points of their pins
+proc register_taps {} {
+  global block
+  set taps {}
+  foreach net [$block getNets] {
+    if {![string match "clknet_*clk_regs" [$net getName]]} {
+      continue
     }
+    set arrival ""
+    set points {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set arrival [pin_arrival $term]
+      }
+      lappend points [pin_center $term]
+    }
+    if {$arrival ne ""} {
+      lappend taps [list $net $arrival $points]
+    }
+  }
+  return $taps
+}
+
+# Pick the tap within reach whose arrival, with the delay behind it as a function of distance, comes
+# nearest the target. Without a tap in reach, take the nearest.
+proc pick_tap {taps x y delay target reach} {
+  global dbu
+  set best ""
+  set best_miss 1e12
+  set nearest ""
+  set nearest_distance 1e12
+  foreach tap $taps {
+    lassign $tap net arrival points
+    set distance 1e12
+    set closest ""
+    foreach point $points {
+      lassign $point px py
+      set here [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+      if {$here < $distance} {
+        set distance $here
+        set closest $point
+      }
+    }
+    if {$distance < $nearest_distance} {
+      set nearest [list $net $arrival $distance $closest]
+      set nearest_distance $distance
+    }
+    if {$distance > $reach} {
+      continue
+    }
+    set miss [expr {abs($arrival + [apply $delay $distance] - $target) + 0.1 * $distance}]
+    if {$miss < $best_miss} {
+      set best [list $net $arrival $distance $closest]
+      set best_miss $miss
+    }
+  }
+  if {$best eq ""} {
+    return $nearest
   }
   return $best
 }
 
-proc sram_arrival {name terms} {
-  return [get_property [get_pins "$name/[[[lindex $terms 0] getMTerm] getName]"] arrival_max_rise]
-}
-
+# Hang each SRAM on the register tree through a buffer of its own, placed at the tap and driving the wire to
+# the SRAM's clock pins. Take the tap within 80 um whose arrival, with the buffer and the wire, comes nearest
+# the flops' mean. The first choice models the buffer and wire as 25 ps and 0.5 ps/um; the second takes the
+# buffer's delay from the first choice's arrival.
 set srams [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -100,44 +131,53 @@ foreach inst [$block getInsts] {
     }
   }
 }
-
-# First pass, with a buffer of its own beside each SRAM's clock pins
+set taps [register_taps]
+puts "cts: [llength $taps] nets on the ungated register tree"
+set sram_reach 80
+proc hang_sram {buffer pick} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $pick 0]
+  lassign [lindex $pick 3] x y
+  $buffer setLocation $x $y
+}
 set number 0
 set chosen [dict create]
 dict for {name terms} $srams {
   lassign [pin_center [lindex $terms 0]] x y
-  set pick [pick_tap $x $y 60]
-  set buffer [odb::dbInst_create $block [[$block getDb] findMaster BUFx4_ASAP7_75t_L] sram_clkbuf_$number]
-  $buffer setLocation [expr {$x - 3 * $dbu}] $y
+  set pick [pick_tap $taps $x $y {{distance} {expr {25 + 0.5 * $distance}}} $target $sram_reach]
+  set buffer [odb::dbInst_create $block [[$block getDb] findMaster BUFx12_ASAP7_75t_L] sram_clkbuf_$number]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block sram_clk_$number]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $pick 0]
   [$buffer findITerm Y] connect $net
   foreach term $terms {
     $term connect $net
   }
+  hang_sram $buffer $pick
   dict set chosen $name [list $buffer $pick $x $y]
   incr number
 }
 estimate_parasitics -placement
 
-# Second pass, with each SRAM's own buffer and wire delay
 dict for {name terms} $srams {
   lassign [dict get $chosen $name] buffer pick x y
-  lassign $pick net arrival distance
-  set delay [expr {[sram_arrival $name $terms] - $arrival - 0.6 * $distance}]
-  set pick [pick_tap $x $y $delay]
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [lindex $pick 0]
+  set measured [expr {[pin_arrival [lindex $terms 0]] - [lindex $pick 1] - 0.5 * [lindex $pick 2]}]
+  set pick [pick_tap $taps $x $y [list {distance} [list expr "$measured + 0.5 * \$distance"]] $target $sram_reach]
+  hang_sram $buffer $pick
   dict set chosen $name [list $buffer $pick $x $y]
 }
 estimate_parasitics -placement
+set sram_arrivals {}
 dict for {name terms} $srams {
   lassign [dict get $chosen $name] buffer pick
+  set arrival [pin_arrival [lindex $terms 0]]
+  lappend sram_arrivals $arrival
   puts [format "cts: %s on %s, %.1f um away, clocked at %.1f ps" $name [[lindex $pick 0] getName] \
-    [lindex $pick 2] [sram_arrival $name $terms]]
+    [lindex $pick 2] $arrival]
 }
+set sram_arrivals [lsort -real $sram_arrivals]
+puts [format "cts: SRAM clock pins at %.1f to %.1f ps against the flops' mean of %.1f ps" \
+  [lindex $sram_arrivals 0] [lindex $sram_arrivals end] $target]
 
 # Delay each clock gate whose branch arrives ahead of the ungated flops, with a chain of buffers at its
 # clock input. The tree builder balances gated branches only coarsely, and an early branch that captures
@@ -216,6 +256,145 @@ set spread [lsort -real $spread]
 puts [format "cts: %d clock gates delayed by %d buffers, branch means now %.1f to %.1f ps from the ungated mean" \
   $delayed $added [lindex $spread 0] [lindex $spread end]]
 
+# Port registers: the flops that a port drives through buffers and inverters, and the flops that drive a port
+proc pass_through {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+proc input_registers {net} {
+  set found {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[[$inst getMaster] isSequential] && [[$term getMTerm] getName] eq "D"} {
+        lappend found $inst
+      } elseif {[pass_through $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc output_register {net} {
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    if {![pass_through $inst]} {
+      return ""
+    }
+    set net "NULL"
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        set net [$term getNet]
+      }
+    }
+  }
+  return ""
+}
+set port_flops [dict create]
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND CLOCK} || $name in {clk pclk} || [string match "scan_*" $name]} {
+    continue
+  }
+  if {[$term getIoType] eq "INPUT"} {
+    foreach inst [input_registers [$term getNet]] {
+      dict set port_flops [$inst getName] $inst
+    }
+  } elseif {[set inst [output_register [$term getNet]]] ne ""} {
+    dict set port_flops [$inst getName] $inst
+  }
+}
+
+# Move each port register that the tree clocks far from the port registers' mean onto the tap within
+# 20 um that brings it nearest the mean. The tree builder balances the whole register tree, and the
+# registers at the west and east ends, farthest from the root, come out late or early.
+proc port_arrivals {flops} {
+  set arrivals [dict create]
+  dict for {name inst} $flops {
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL" && [string match "clknet_*clk_regs" [[$clock_pin getNet] getName]]} {
+      dict set arrivals $name [pin_arrival $clock_pin]
+    }
+  }
+  return $arrivals
+}
+proc arrival_spread {arrivals} {
+  set values [lsort -real [dict values $arrivals]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list $mean [lindex $values 0] [lindex $values end]]
+}
+set port_tolerance 25.0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set arrivals [port_arrivals $port_flops]
+  lassign [arrival_spread $arrivals] port_mean early late
+  puts [format "cts: %d port registers on the register tree, mean %.1f ps, %.1f to %.1f ps" \
+    [dict size $arrivals] $port_mean $early $late]
+  set taps [register_taps]
+  set moved 0
+  dict for {name arrival} $arrivals {
+    if {abs($arrival - $port_mean) <= $port_tolerance} {
+      continue
+    }
+    set clock_pin [[dict get $port_flops $name] findITerm CLK]
+    set net [$clock_pin getNet]
+    if {[llength [$net getITerms]] <= 2} {
+      continue
+    }
+    set driver_arrival ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver_arrival [pin_arrival $term]
+      }
+    }
+    lassign [pin_center $clock_pin] x y
+    set pick [pick_tap $taps $x $y [list {distance} [list expr [expr {$arrival - $driver_arrival}]]] $port_mean 20]
+    if {$pick eq "" || [lindex $pick 0] eq $net || [lindex $pick 2] > 20} {
+      continue
+    }
+    set predicted [expr {[lindex $pick 1] + $arrival - $driver_arrival}]
+    if {abs($predicted - $port_mean) > abs($arrival - $port_mean) - 5} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [lindex $pick 0]
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "cts: pass $pass moved $moved port registers"
+  if {!$moved} {
+    break
+  }
+}
+lassign [arrival_spread [port_arrivals $port_flops]] port_mean early late
+puts [format "cts: port registers now %.1f to %.1f ps from their mean of %.1f ps" \
+  [expr {$early - $port_mean}] [expr {$late - $port_mean}] $port_mean]
+
 # Read the constraints again with the tree built, so that port budgets count from the real mean arrival
 set ::clock_tree_built 1
 read_constraints flow/txe.sdc
@@ -237,7 +416,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 # Free the hold delay cells, which the platform's *xp* pattern bars, so that one cell serves where
 # several buffers would. Most hold repairs are on the scan links between neighbouring flops.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

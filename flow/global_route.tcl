@@ -7,11 +7,14 @@ set ::clock_tree_built 1
 read_constraints flow/txe.sdc
 
 # Route signals on M2 to M7 and clocks on M4 to M7, with a quarter of each layer kept for the detailed router.
-# The overflow left after ten rounds is small enough for the detailed router, and more rounds cost a minute each.
+# Any overflow left after the congestion rounds stops the flow here.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 pin_access
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# Write the router's congestion map, which only a session with the GUI loaded can give
+gui::dump_heatmap Routing $reports/5_1_congestion.csv
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -15,7 +15,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing

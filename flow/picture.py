@@ -7,6 +7,9 @@ import zlib
 import odb
 
 source, picture = sys.argv[1:3]
+options = sys.argv[3:]
+congestion = options[options.index("--congestion") + 1] if "--congestion" in options else None
+clock_tree = "--clock" in options
 WIDTH = 1600
 
 db = odb.dbDatabase.create()
@@ -42,7 +45,7 @@ for inst in block.getInsts():
     if master.isBlock() or not inst.isPlaced():
         continue
     name = master.getName()
-    if name.startswith("TAPCELL"):
+    if name.startswith(("TAPCELL", "FILLER", "DECAP")):
         colour = b"\xc8\xc8\xc8"
     elif master.isSequential() or name.startswith(("SDF", "DFF", "ICG")):
         colour = b"\x2a\x6f\xb8"
@@ -51,6 +54,50 @@ for inst in block.getInsts():
     else:
         colour = b"\x6f\xa8\x5a"
     fill(corners(inst.getBBox()), colour)
+# Shade each routing cell of the global router's congestion map, from green at half use to red at full
+if congestion:
+    units = block.getDbUnitsPerMicron()
+    for line in open(congestion):
+        try:
+            x1, y1, x2, y2, value = (float(field) for field in line.split(",")[:5])
+        except ValueError:
+            continue
+        if value < 50.0:
+            continue
+        level = min(1.0, (value - 50.0) / 50.0)
+        colour = bytes((int(80 + 175 * level), int(200 - 170 * level), 40)) if value <= 100.0 else b"\x70\x00\x00"
+        fill((int(x1 * units), int(y1 * units), int(x2 * units), int(y2 * units)), colour)
+
+
+# Draw each clock net as lines from its driver to the buffers, gates and macros that it feeds
+def line(start, end, colour):
+    steps = int(max(abs(end[0] - start[0]), abs(end[1] - start[1])) * scale) + 1
+    for step in range(steps + 1):
+        x = start[0] + (end[0] - start[0]) * step // steps
+        y = start[1] + (end[1] - start[1]) * step // steps
+        fill((x, y, x, y), colour)
+
+
+if clock_tree:
+    for net in block.getNets():
+        if net.getSigType() != "CLOCK":
+            continue
+        terms = list(net.getITerms())
+        drivers = [term for term in terms if term.isOutputSignal()]
+        if not drivers:
+            continue
+        found, dx, dy = drivers[0].getAvgXY()
+        if not found:
+            continue
+        # Leave out the lines to the flops, which would hide the tree
+        for term in terms:
+            if term.isOutputSignal() or term.getInst().getMaster().isSequential():
+                continue
+            found, x, y = term.getAvgXY()
+            if found:
+                line((dx, dy), (x, y), b"\xc0\x10\xc0")
+        fill(corners(drivers[0].getInst().getBBox()), b"\x80\x00\x80")
+
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         fill(corners(inst.getBBox()), b"\xb8\xb0\xd8", b"\x40\x30\x80")

@@ -125,6 +125,7 @@ def scan_output_pin(port):
 
 
 removed_ties = 0
+added_buffers = 0
 lengths = []
 description = []
 for clock, index, cells in chains:
@@ -146,7 +147,19 @@ for clock, index, cells in chains:
     if pin is not None:
         pin.connect(previous)
     else:
-        block.findBTerm(port).connect(previous)
+        # Give the port a buffer of its own beside its pin, as every other output has
+        term = block.findBTerm(port)
+        if old is not None:
+            term.disconnect()
+        buffer = odb.dbInst_create(block, block.getDb().findMaster("BUFx2_ASAP7_75t_R"), f"{port.replace('[', '_').rstrip(']')}_buffer")
+        box = term.getBBox()
+        buffer.setLocation(box.xMin(), box.yMax() + round(1.0 * units))
+        buffer.setPlacementStatus("PLACED")
+        buffer.findITerm("A").connect(previous)
+        port_net = odb.dbNet_create(block, f"{port}_port")
+        buffer.findITerm("Y").connect(port_net)
+        term.connect(port_net)
+        added_buffers += 1
     if tie is not None and tie.getInst().getMaster().getName().startswith("TIE"):
         tie_inst = tie.getInst()
         loads = [term for term in old.getITerms() if term.isInputSignal()] + list(old.getBTerms())
@@ -170,7 +183,7 @@ for chain in description:
     points = [location(block.findInst(name)) for name in chain["cells"]]
     wire += sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:]))
 print(f"scan: {len(description)} chains, lengths {lengths}")
-print(f"scan: {sum(lengths)} flops stitched, {removed_ties} tie cells removed, {dropped} empty nets dropped")
+print(f"scan: {sum(lengths)} flops stitched, {removed_ties} tie cells removed, {added_buffers} port buffers added, {dropped} empty nets dropped")
 print(f"scan: {wire:.0f} um of flop-to-flop distance, {wire / max(1, sum(lengths)):.2f} um a link")
 
 counts = Counter(len(chain["cells"]) for chain in description)
