@@ -14,7 +14,7 @@ TECH := build/tech/tech.tcl build/tech/dont_use.txt
 STAGE := python3 flow/stage.py
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PY := openroad -python -no_splash -exit -threads $(THREADS)
-OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_GUI := env QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit -threads $(THREADS)
 RTL_FILES := $(shell python3 flow/rtl_files.py)
 FLOW_SDC := flow/txe.sdc constraints/txe_func.sdc
 

@@ -182,7 +182,7 @@ The core is a 2:1 rectangle with its long axis west to east. Its area is the sta
      - 2
      - 722.3
 
-Every macro has its pins on its west edge (orientation R0), on M4, and faces the logic to its west. Each one gets a 10 um pin channel on that edge and a 2 um halo on the others. The halo is blocked outright, and the channel carries a soft blockage, which keeps logic out in global placement but lets the later buffers in. Macros are placed by name from this table, from west to east along the north edge:
+Every macro has its pins on its west edge (orientation R0), on M4, and faces the logic to its west. Each one gets a 10 um pin channel on that edge and a 2 um halo on the others. The halo is blocked outright, and the channel carries a soft blockage, which keeps logic out in global placement but lets the later buffers in. Macros are placed by name from this table, from west to east along the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -193,17 +193,14 @@ Every macro has its pins on its west edge (orientation R0), on M4, and faces the
    * - Gather lists
      - ``u_gather_mem0`` to ``3``
      - a row, north-west
-   * - Packet descriptors
-     - ``u_desc_mem0``, ``u_desc_mem1``
-     - a column, north-centre
-   * - Payload staging
-     - ``u_stage_mem0`` to ``3``, ``u_stage_mem4`` to ``7``
-     - two columns of four, centre
+   * - Packet descriptors and payload staging
+     - ``u_desc_mem0``, ``u_desc_mem1``, ``u_stage_mem0`` to ``7``
+     - the descriptor SRAMs side by side at the north edge, the staging SRAMs below them in four columns of two, centre
    * - QP contexts and address vectors
      - ``u_qpc_mem0``, ``u_qpc_mem1``, ``u_av_mem0``, ``u_av_mem1``
      - a row, north-east
 
-Rows and columns are flush with the north edge of the core. Macros lie on whole groups of eight sites in x and on the M4 track pitch (0.048 um) in y, so that their pins are on track. The macros and their channels take 8 x 16.72 + 2 x 8.36 + 16.72 + 11 x 10 = 277.2 um of the width. The floorplan stops when less than one channel width is left, and otherwise splits the rest evenly between the west and east port strips.
+The groups hang from the north edge of the core. Macros lie on whole groups of eight sites in x and on the M4 track pitch (0.048 um) in y, so that their pins are on track. The macros and their channels take 8 x (16.72 + 10) + 4 x (8.36 + 10) = 287.2 um of the width. The floorplan stops when less than one channel width is left, and otherwise splits the rest evenly between the west and east port strips. No group reaches the band along the south edge, which is 52.3 um tall under the staging SRAMs and 65.2 um under the rows, and which carries the west-east buses on M2 and M4.
 
 .. list-table::
    :header-rows: 1
@@ -212,10 +209,10 @@ Rows and columns are flush with the north edge of the core. Macros lie on whole 
      - Pins, in order along the edge
      - Layer
    * - West
-     - ``wqe_*``, ``dma_req_*``, ``dma_rsp_*``, from north to south, spread over the core height
+     - ``wqe_*`` and ``dma_req_*`` from the north end down beside the macros, ``dma_rsp_*`` spread over the band
      - M4
    * - East
-     - ``fc_*`` at the north end, then ``tx_*``
+     - ``fc_*`` beside the macros, ``tx_*`` spread over the band
      - M4
    * - South
      - ``scan_in``, ``scan_en``, ``pclk``, ``presetn``, the APB ports, then ``clk`` at the middle, then ``rst_n``, ``rst_active``, ``scan_out``, at a 0.96 um pitch
@@ -285,18 +282,19 @@ Stitching follows detailed placement (``flow/scan_stitch.py``). Each scan flop i
 Clock tree
 ----------
 
-The tree is built by ``clock_tree_synthesis`` with LVT buffers (``BUFx16f`` at the root, ``BUFx4`` to ``BUFx12`` below), and its wires are estimated on M5, the layer that they mostly use, in every stage from the tree on. The stage then does three things of its own before repair:
+The tree is built by ``clock_tree_synthesis`` with LVT buffers (``BUFx16f`` at the root, ``BUFx4`` to ``BUFx12`` below), and its wires are estimated on M5, the layer that they mostly use, in every stage from the tree on. ``flow/cts.tcl`` then measures the mean arrival at the ungated flops and does four things of its own before repair, each finding its objects by query:
 
-- The SRAM clock pins are taken off ``clk`` before the tree is built, so that the tree builder does not give them a macro tree of their own. Afterwards each SRAM gets one ``BUFx4`` beside its clock pins, fed from the tap of the ungated register tree whose arrival, with the buffer and wire delay, comes nearest the mean arrival at the ungated flops. The delay is guessed in a first pass and taken from that pass's arrivals in a second.
+- The SRAM clock pins are taken off ``clk`` before the tree is built, so that the tree builder does not give them a macro tree of their own. Afterwards each SRAM gets one ``BUFx12``, placed at a net of the ungated register tree within 80 um and driving the wire to the SRAM's clock pins. The net is the one whose arrival, with the buffer and wire, comes nearest the flops' mean. The first choice models the buffer and wire as 25 ps and 0.5 ps/um, and the second takes the buffer's delay from the first choice's arrival. A long wire behind a small buffer would break the clock slew limit, which is why the buffer sits at the tap.
 - A clock gate whose branch arrives ahead of the ungated flops gets a chain of ``BUFx4`` at its clock input, one buffer for each 18 ps of the difference. Without these chains the gated branches arrived up to 90 ps early, and hold repair then delayed paths that had no setup slack (run 9, ``runs/09_first_pass.rst``).
+- The port registers are found by connectivity, as the flops that a port drives through buffers and inverters and the flops that drive a port. Each one that arrives more than 25 ps from the port registers' mean moves to the register-tree net within 20 um that brings it nearest the mean, in up to three passes. The registers at the west and east ends lie farthest from the root, and the tree builder balances them only with the whole register tree.
 - The constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the tree's mean arrival.
 
-Repair then fixes slew and capacitance, setup at the slow corner, and hold at both corners with a 5 ps margin. For hold it may use the ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform's don't-use list bars by its ``*xp*`` pattern. Most hold repairs are on scan links between neighbouring flops, where one delay cell serves in place of several buffers.
+Repair then fixes slew and capacitance, setup at the slow corner, and hold at both corners with a 10 ps margin. For hold it may use the ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform's don't-use list bars by its ``*xp*`` pattern. Most hold repairs are on scan links between neighbouring flops, where one delay cell serves in place of several buffers.
 
 Routing
 -------
 
-Global routing runs on M2 to M7 for signals and M4 to M7 for the clock, with a quarter of each layer kept back, and at most ten rounds to remove overflow (``5_1_grt_route.odb``). A second stage repairs setup and hold on the global-route parasitics and routes the changed nets again (``5_1_grt.odb``). Filler and decap cells fill every row before detailed routing, so that the router sees their metal. Detailed routing uses the same layers. The technology LEF of ASAP7 has no antenna rules, so no diodes are inserted.
+Global routing runs on M2 to M7 for signals and M4 to M7 for the clock, with a quarter of each layer kept back, and at most 30 rounds to remove overflow (``5_1_grt_route.odb``). Any overflow left stops the flow there, because the router runs without ``-allow_congestion``. The stage runs in an OpenROAD session with the GUI loaded offscreen (``QT_QPA_PLATFORM=offscreen``), because only such a session can write the router's congestion map (``reports/5_1_congestion.csv``), which ``flow/picture.py`` draws over the placement (``reports/5_1_congestion.png``). A second stage repairs setup and hold on the global-route parasitics and routes the changed nets again, again without overflow (``5_1_grt.odb``). Filler and decap cells fill every row before detailed routing, so that the router sees their metal. Detailed routing uses the same layers on 12 threads and runs until no violation is left or the router's 64 passes end. The technology LEF of ASAP7 has no antenna rules, so no diodes are inserted.
 
 Final stage
 -----------
