@@ -21,14 +21,50 @@ read_slang -D SYNTHESIS --top txe --ignore-assertions {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top txe
 
-# Elaborate and flatten
-synth -top txe -flatten -run :fine
-set fine_args {}
-if {$::env(SYNTH_NOABC)} {
-  lappend fine_args -noabc
+# Map register arrays to flops word by word. A widened array packs several
+# words into one row, and the row's flops then carry the names of other words.
+yosys proc
+memory -nowiden
+
+# Elaborate and flatten, with the steps of synth less its FSM recoding. A
+# register without reset, such as u_sched.head_target, would start in a code
+# that no RTL value has.
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+
+# Drop flops whose input is constant, such as the skid entry of an always-ready slice
+opt_dff
+opt_clean
+
+# Optimize arithmetic and memories. With -keepdc, twin flops without reset stay
+# apart, because each starts from its own unknown value.
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+
+# Map to generic gates
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+if {!$::env(SYNTH_NOABC)} {
+  abc
+  opt -fast -keepdc
 }
-synth -top txe -run fine:check {*}$fine_args
-opt -purge
+hierarchy -check
+check
+opt_dff
+opt -purge -keepdc
 
 # Name each register after the signal that it drives
 splitnets

@@ -96,6 +96,15 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      - 112 deck markers, 3,885 router markers
      - 12,205 cells and 14,205 macros (57.6%)
      - ``09_first_pass.rst``
+   * - 10
+     - synthesis, sign-off ``rtl`` on the synthesized netlist: PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``10_rtl_check.rst``
 
 The figures of run 6 were not kept, because the next synthesis overwrote its logs.
 

@@ -73,7 +73,7 @@ Every sign-off item that is not met is listed in `signoff/pending` with its figu
 - Clock tree: the port registers on the west edge arrive up to 85 ps after the mean, and 32 clock pins exceed 60 ps of slew. The SRAM clock taps did not balance (386.8 to 611.7 ps against a mean of 441.6 ps).
 - Routing: detailed routing stopped after one repair pass, leaving 3,885 router markers, 112 deck markers and 229 shorts. Global routing overflows on M6, the only horizontal layer over the SRAM columns, which reach the south edge of the core. A channel through the columns is the next floorplan change.
 - Electrical: 340 pins over the slew limit at SS, and the 8 `scan_out` ports driven straight from their chain's last flop need port buffers.
-- The final netlist differs from the RTL in the sign-off `rtl` check, while `equiv` finds it equal to the synthesized netlist. The cause is not traced.
+- The final netlist of run 9 differs from the RTL in the sign-off `rtl` check. The cause was in synthesis: widened register arrays, the FSM recoding of a register without reset, and merged twin flops without reset (`runs/10_rtl_check.rst`). With `flow/synth.tcl` changed, the check passes on the synthesized netlist, but no final netlist has been built from it yet.
 - Placed cells are 77% over the planned 48,000, mostly flops with load enables (12,630 registers), within the 96,000 ceiling.
 - One mutant survives, `txe_vlq.sv:192` (one VL 6 queue entry's write enable). The testbench author holds it equivalent, with a reason, but it is not proved.
 - Coverage leaves two lines unreached and not excluded: `txe_regs.sv:209` and `:223`, in the APB reset handling.
