@@ -20,7 +20,7 @@ FLOW_SDC := flow/txe.sdc constraints/txe_func.sdc
 
 export OUT REPORTS RTL_FILES CLOCK_PERIOD THREADS
 export SYNTH_ABC_SCRIPT SYNTH_NOABC
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY
+export CORE_UTILIZATION CORE_ASPECT DIE_SIZE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY
 export SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_PIN_LAYER ROUTE_ITERATIONS
 
 .PHONY: tech synth floorplan global_place place ci-flow
@@ -54,7 +54,7 @@ floorplan: synth
 	@$(STAGE) scan --log $(LOGS)/2_1_scan.log --in $(TECH) flow/util.tcl flow/scan_replace.py $(OUT)/1_synth.v \
 	  --out $(OUT)/2_1_scan.odb -- $(OPENROAD_PY) flow/scan_replace.py $(OUT)/1_synth.v $(OUT)/2_1_scan.odb
 	@$(STAGE) macros --log $(LOGS)/2_2_macros.log --in $(TECH) flow/util.tcl flow/floorplan.py $(OUT)/2_1_scan.odb \
-	  --key "$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO)" \
+	  --key "$(DIE_SIZE) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO)" \
 	  --out $(OUT)/2_2_macros.odb -- $(OPENROAD_PY) flow/floorplan.py $(OUT)/2_1_scan.odb $(OUT)/2_2_macros.odb
 	@$(STAGE) pdn --log $(LOGS)/2_3_pdn.log --in $(TECH) flow/util.tcl flow/pdn.tcl $(OUT)/2_2_macros.odb \
 	  --key "$(MACRO_HALO) $(SUPPLY_PIN_LAYER)" --out $(OUT)/2_floorplan.odb -- $(OPENROAD) flow/pdn.tcl

@@ -9,8 +9,12 @@ SYNTH_ABC_SCRIPT := flow/abc_delay.script
 SYNTH_NOABC := 1
 
 # Floorplan
+# The outline was fixed at RTL freeze: the synthesized cells then took 10,578 um2, which with the macros
+# at 53% and a 2:1 die gave a core of 306.72 x 151.20 um on whole groups of eight rows and sites.
+# scripts/check_floorplan.py holds the floorplan to the utilization and aspect targets.
 CORE_UTILIZATION := 53
 CORE_ASPECT := 2.0
+DIE_SIZE := 311.04 155.52
 CORE_MARGIN := 2.16
 MACRO_CHANNEL := 10
 MACRO_HALO := 2

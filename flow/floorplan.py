@@ -30,28 +30,19 @@ def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
 
-# Size the core from the cell and macro area
+# Take the outline fixed at RTL freeze, and report the utilization that the cells give it
 insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
                 if not inst.getMaster().isBlock()) / dbu**2
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / dbu**2
-utilization = float(os.environ["CORE_UTILIZATION"]) / 100
-aspect = float(os.environ["CORE_ASPECT"])
-margin = float(os.environ["CORE_MARGIN"])
-core_area = (cell_area + macro_area) / utilization
 print(f"floorplan: {len(insts) - len(macros)} cells of {cell_area:.0f} um2, {len(macros)} macros of {macro_area:.0f} um2")
-
-# Keep the height on whole groups of eight rows and the width on whole groups of eight sites
-row_grid = 8 * 0.27
-site_grid = 8 * 0.054
-# Hold the die, not the core, to the aspect ratio: the width w and height h of the core then satisfy
-# w = aspect * (h + 2 * margin) - 2 * margin and w * h = core_area
-linear = 2 * margin * (aspect - 1)
-height = round((-linear + math.sqrt(linear**2 + 4 * aspect * core_area)) / (2 * aspect) / row_grid) * row_grid
-width = snap(aspect * (height + 2 * margin) - 2 * margin, site_grid)
-die = (0, 0, width + 2 * margin, height + 2 * margin)
-core = (margin, margin, margin + width, margin + height)
+margin = float(os.environ["CORE_MARGIN"])
+die_width, die_height = (float(value) for value in os.environ["DIE_SIZE"].split())
+die = (0, 0, die_width, die_height)
+core = (margin, margin, die_width - margin, die_height - margin)
+width = core[2] - core[0]
+height = core[3] - core[1]
 print(f"floorplan: core {width:.2f} x {height:.2f} um, {100 * (cell_area + macro_area) / (width * height):.1f}% utilization")
 print(f"floorplan: die {die[2]:.2f} x {die[3]:.2f} um, {die[2] * die[3]:.1f} um2, aspect {die[2] / die[3]:.4f}")
 design.evalTclString(f"initialize_floorplan -die_area {{{' '.join(map(str, die))}}} "
