@@ -1,7 +1,7 @@
 TXE design specification
 ========================
 
-The TXE is the send engine of one 400 Gb/s 4x NDR port of a host channel adapter. It takes work requests for 256 queue pairs (QPs) from the host, reads their payload over a DMA read port, and sends InfiniBand SEND packets of the RC and UC transports (FIRST, MIDDLE, LAST and ONLY) to the link layer at one 64-byte beat per cycle. The adapter carries two engines, one for each port. Each is one flat block, the level ``txe`` with the top module ``txe``, built in ASAP7 with RVT and LVT cells only. It runs at 850 MHz (1176 ps) and holds about 48,000 placed cells and 18 SRAM macros.
+The TXE is the send engine of one 400 Gb/s 4x NDR port of a host channel adapter. It takes work requests for 256 queue pairs (QPs) from the host, reads their payload over a DMA read port, and sends InfiniBand SEND packets of the RC and UC transports (FIRST, MIDDLE, LAST and ONLY) to the link layer at one 64-byte beat per cycle. The adapter carries two engines, one for each port. Each is one flat block, the level ``txe`` with the top module ``txe``, built in ASAP7 with RVT and LVT cells only. It runs at 850 MHz (1176 ps) and holds about 85,000 placed cells and 18 SRAM macros. The plan gave about 48,000 cells, and section Sizes and margins gives the measured count by unit.
 
 Every packet carries LRH and BTH (20 bytes), or LRH, GRH and BTH (60 bytes), then the payload, a pad to a 4-byte boundary, the ICRC and the VCRC. No extended transport header is sent. The header formats are those of the InfiniBand Architecture Specification, Volume 1, sections 7.7 (LRH), 8.3 (GRH) and 9.2 (BTH), and the CRCs are those of sections 7.8.1 (ICRC) and 7.8.2 (VCRC). What you see at the ports and in the registers, with every value that a testbench checks, is given in *TXE interface*. This document explains how the engine produces it and derives the sizes, margins and floorplan.
 
@@ -99,7 +99,7 @@ The arbiter starts at most one packet every two cycles (see the credit loop belo
 Scheduler and slots
 -------------------
 
-A slot holds one message from its start to its release, with about 400 flops of message state and cached header fields. ``SLOTS`` may be set from 4 to 16, and throughput holds across that range. The plan gave 8. The first synthesis of the full RTL gave 90,121 cells at 8 slots and 73,225 at 4 (the records in runs/), so ``SLOTS`` is set to 4, which comes nearest the planned 48,000 placed cells. Most of the excess is flops with a load enable (about 14,500 flops), not slots.
+A slot holds one message from its start to its release, with about 400 flops of message state and cached header fields. ``SLOTS`` may be set from 4 to 16, and throughput holds across that range. The plan gave 8. The first synthesis of the full RTL gave about 90,000 cells at 8 slots and 73,000 at 4, so ``SLOTS`` is set to 4, the value nearest the planned 48,000 placed cells. One slot costs about 1,850 cells and 470 flops, and most of the block's size does not depend on ``SLOTS`` (section Sizes and margins).
 
 The slot rules below keep every packet in PSN order on the wire and build every header from its own message's fields. The Murphi model of the pipeline (see Model checking) found each of them necessary.
 
@@ -250,12 +250,12 @@ The outline is a rectangle of aspect ratio 2:1 with its long axis from west to e
      -
      - 18
      - 14,205.3
-   * - Standard cells (estimate)
+   * - Standard cells at freeze (synthesized)
      -
-     - about 48,000
-     - about 9,000
+     - 73,445
+     - 10,578
 
-At 53%, the 23,205 um2 of macros and cells need 43,784 um2 of core, which at 2:1 is about 296 um by 148 um. At freeze the synthesized cells took 10,578 um2, so the die is 311.04 x 155.52 um (48,373 um2) and the core 306.72 x 151.20 um.
+At RTL freeze the synthesized cells took 10,578 um2, and at 53% with the macros they need a core of 46,000 um2, so the die is 311.04 x 155.52 um (48,373 um2) and the core 306.72 x 151.20 um. The outline stays fixed from there on. The synthesis that keeps twin flops apart (section Sizes and margins) gives 74,496 cells of 10,736 um2, which fill the same core to 53.8% at the floorplan.
 
 .. figure:: floorplan.png
    :width: 100%
