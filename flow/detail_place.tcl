@@ -2,6 +2,11 @@
 
 source flow/util.tcl
 load_design $::env(OUT)/3_2_place_resized.odb
+
+# Keep a site free on each side of every cell in legalization, so that the router can reach the M2 pins
+# of neighbouring cells (most detailed-route violations were M2 end-of-line keep-outs between abutted cells)
+set_placement_padding -global -left 1 -right 1
+
 set reports $::env(REPORTS)
 
 detailed_placement
