@@ -105,6 +105,15 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      -
      -
      - ``10_rtl_check.rst``
+   * - 11
+     - detailed routing, stopped in its second pass
+     - -0.1
+     - -0.1
+     - +4.6
+     - 0 global-route overflows
+     - 31,964 router markers after the first pass
+     - 26,744 (58%)
+     - ``11_band_floorplan.rst``
 
 The figures of run 6 were not kept, because the next synthesis overwrote its logs.
 
