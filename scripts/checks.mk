@@ -39,6 +39,8 @@ LAYOUT_CTS_CHECK := scripts/check_layout.py $(OUT)/4_cts.odb $(ALLOW) --clock-tr
 LAYOUT_FINAL_CHECK := scripts/check_layout.py $(OUT)/6_final.odb $(ALLOW) --clock-tree yes \
   --spef $(OUT)/6_final.spef --threads $(CHECK_THREADS) --out $(OWN)/layout_final.json
 XPROP_CHECK := scripts/xprop_reset --netlist $(OUT)/6_final.v --work build/own/xprop
+PARASITICS ?= build/signoff/txe/parasitics
+PORT_SLACK := scripts/port_slack $(OUT)/6_final.odb $(PARASITICS) build/own/port_slack $(CHECK_THREADS)
 SCAN_CHECK := scripts/scan_shift $(OUT)/6_final.v --chains $(OUT)/scan_chains.json --work build/own/scan_shift \
   --out $(OWN)/scan_shift.json
 
@@ -51,6 +53,7 @@ own-checks:
 	$(call own_check,layout_final,$(LAYOUT_FINAL_CHECK))
 	$(call own_check,xprop_reset,$(XPROP_CHECK))
 	$(call own_check,scan_shift,$(SCAN_CHECK))
+	$(call own_check,port_slack,$(PORT_SLACK))
 	@echo "own-checks: summary in $(OWN)/summary.txt"
 	@cat $(OWN)/summary.txt
 	@! grep -q FAIL $(OWN)/summary.txt
