@@ -150,3 +150,8 @@ ci: function ci-flow
 # Murphi models of credit flow control and packet order, outside CI
 model:
 	@$(MAKE) -f model/Makefile
+
+# Equivalence of the surviving descriptor queue mutant, outside CI
+.PHONY: formal
+formal:
+	@tests/formal/vlq_equivalence

@@ -666,6 +666,52 @@ Writing the models settled several points that were open until then.
 - The slot cap protects against one VL without credit at its reset value, and the rule for more VLs is stated for software.
 - Deadlock is checked as a bounded drain rather than with the liveness pass of rumur.
 
+Verification
+------------
+
+Mutants
+~~~~~~~
+
+The sign-off draw of 30 mutants leaves one survivor, at ``rtl/txe_vlq.sv`` line 192. Bit 2 of ``push_queue`` is stuck at 1 in the write enable of block count entry 4 of the VL 6 queue, so a push to VL 2 also writes that entry whenever the VL 6 tail points at it. The entry is free at that moment and the next push to VL 6 writes it before anything reads it, so no test can tell the mutant from the design. The sign-off check keeps it as a survivor because its own proof runs on the whole engine and gives up after about a minute.
+
+``make formal`` runs ``tests/formal/vlq_equivalence``, which proves the mutant equivalent at the level of ``txe_vlq``. It builds a miter of ``txe_vlq`` and the mutant with shared inputs and shared descriptor SRAM read data, and asserts in every cycle, from a start of zeros, that every output and every SRAM input pin of the two match. The clock gates keep their latch function (the miter steps both clock edges). yosys-abc merges the registers that match (``&lcorr``) and proves the rest with property-directed reachability (``pdr``). ``scan_en`` is held low, and two rules of the engine are assumed at the inputs:
+
+- A push into a data VL queue comes only while ``queue_space`` shows room for it. The scheduler picks a slot only when its VL queue has room (``segment_eligible`` in ``txe_sched``), and the push follows in the next cycle, in which no earlier push is still held.
+- A grant of a data VL comes only while ``head_valid`` shows a head packet. The arbiter grants only such a VL, and it does not arbitrate in a cycle in which a grant is registered, so the head cannot leave between its choice and its grant.
+
+Each rule is seen to be needed, and a change that is not equivalent is seen to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Rules
+     - Result
+     - Time (s)
+   * - ``survivor``
+     - ``push_queue[2]`` stuck at 1 in the gate of VL 6 entry 4
+     - both
+     - proved, invariant of 1,161 clauses
+     - 59
+   * - ``control``
+     - ``push_queue[1]`` stuck at 0 in the gate of VL 2 entry 1, which is then never written
+     - both
+     - outputs differ in frame 9
+     - 2
+   * - ``survivor_without_space_rule``
+     - the survivor
+     - grant rule only
+     - outputs differ in frame 195, after the VL 6 queue overflows
+     - 34
+   * - ``survivor_without_head_rule``
+     - the survivor
+     - push rule only
+     - outputs differ in frame 19, after a grant of an empty queue
+     - 5
+
+A frame is one clock edge, so two frames make a core cycle. The proof covers ``txe_vlq`` alone. That the scheduler and the arbiter keep the two rules is read from their RTL above and is not proved.
+
 References
 ----------
 
