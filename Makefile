@@ -155,3 +155,8 @@ model:
 .PHONY: formal
 formal:
 	@tests/formal/vlq_equivalence
+
+# Both resets with presetn released first, a listed miss
+.PHONY: reset-overlap
+reset-overlap:
+	@tests/bench_run +test=reset_overlap

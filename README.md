@@ -76,5 +76,6 @@ Every sign-off item that is not met is listed in `signoff/pending` with its figu
 - The final netlist of run 9 differs from the RTL in the sign-off `rtl` check. The cause was in synthesis: widened register arrays, the FSM recoding of a register without reset, and merged twin flops without reset (`runs/10_rtl_check.rst`). With `flow/synth.tcl` changed, the check passes on the synthesized netlist, but no final netlist has been built from it yet.
 - Placed cells are 77% over the planned 48,000, mostly flops with load enables (12,630 registers), within the 96,000 ceiling.
 - One mutant survives the sign-off draw, `txe_vlq.sv:192` (one VL 6 queue entry's write enable). `make formal` proves it equivalent at the level of `txe_vlq`, under two stated rules of the scheduler and the arbiter (`doc/spec.rst`, section Verification).
-- Coverage leaves two lines unreached and not excluded: `txe_regs.sv:209` and `:223`, in the APB reset handling.
+- Coverage leaves one line unreached and not excluded: `txe_fetch.sv:350` (a gather write meeting a fetch read of the same entry).
+- A `MEM_DATA` write that waits while `presetn` is released before `rst_n` completes with `pslverr` but takes effect when `rst_n` follows within about two `pclk` cycles (`make reset-overlap`, 9 of 12 trials), against the interface's rule that such an access changes nothing.
 - The Murphi models check one data VL for credits and two-entry VL queues for order, and do not model a message waiting in its slot; `doc/spec.rst` states what they leave out.
