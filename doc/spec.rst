@@ -484,9 +484,9 @@ The credit loop and the order of one QP's packets through slots, VL queues and t
 
 The credit model (``model/credit.m``) runs one data VL with its FCTBS and FCCL, the two-cycle grant and debit, FCCL updates through the edge register, the link to the partner in order, a partner with a buffer of 6 blocks that advertises at most the window, and one core reset at any time with the link re-initialization. The counters run modulo 8 with a window of 4, in place of 4096 and 2048, and a packet takes 1 to 3 blocks in place of 66. The check stays exact because a packet is shorter than the window, as at full size. A second VL only takes grant cycles from the first, and the model lets the arbiter pass over the VL in any cycle for that reason. With two VLs the model did not finish within 15 minutes at these sizes, nor within 10 minutes with 2-block packets (37.7 million states by then), so it was cut to one.
 
-The order model (``model/order.m``) runs the work-request port, the slots with their cached fields, segmentation, the VL queues, VL15 first, the grant every two cycles, a header builder that may stall in any cycle, the release after the last header and the PSN write-back, with credit given and withdrawn at any time and the address vector of the observed QP rewritten at any time. One QP is observed with PSNs. The messages of all other QPs take slots and queue entries and are checked for their header fields only. It leaves out the payload path, the DMA, the descriptor SRAM alternation (the scheduler may idle in any cycle, which covers it) and the APB stalls of the QP context, except for the delayed write-back of one must-fail run. Sizes are cut to 3 slots, 2 data VLs and VL15, queues of 2 entries (16 in the engine), messages of 1 or 2 packets (1 for other QPs) and PSNs modulo 3. The slot runs use 4 slots, 3 data VLs and VL15 without the observed QP, with queues of 1 entry.
+The order model (``model/order.m``) runs the work-request port, the slots with their cached fields, segmentation, the VL queues, VL15 first, the grant every two cycles, a header builder that may stall in any cycle, the release after the last header and the PSN write-back, with credit given and withdrawn at any time and the address vector of the observed QP rewritten at any time. One QP is observed with PSNs. A send of the observed QP reads the QP context at least one cycle before its acceptance, takes any free slot under the cap and the VL15 reservation while the QP's earlier messages hold slots, and waits there behind them, with the PSN handed over at the last release. The messages of all other QPs take slots and queue entries and are checked for their header fields only. Sizes are cut to 3 slots, 2 data VLs and VL15, queues of 2 entries (16 in the engine), messages of 1 or 2 packets (1 for other QPs) and PSNs modulo 3. The slot runs use 4 slots, 3 data VLs and VL15 without the observed QP, with queues of 1 entry. The slots are a scalarset, so states that differ only in the numbering of the slots are counted once.
 
-Deadlock is checked as a bounded drain. From every reachable state a rule may stop the requests, return credit to every VL that is not starved and let the header builder keep up, and then every VL with credit must be empty, and no request for such a VL may wait at the port, within 24 cycles. In the ``order`` run 20 cycles also hold and 16 do not. The liveness pass of rumur was tried first and had not finished after 5 minutes on a smaller order configuration.
+Deadlock is checked as a bounded drain. From every reachable state a rule may stop the requests, return credit to every VL that is not starved and let the header builder keep up, and then every VL with credit must be empty, every slot must be free, on a starved VL or waiting behind its QP, and no request for such a VL may wait at the port, within 26 cycles. The messages of one QP drain one after another, so the ``order`` run needs 24 cycles (23 fail) and ``order_vl0_starved`` 26 (25 fail). The liveness pass of rumur was tried first and had not finished after 5 minutes on a smaller order configuration.
 
 .. list-table::
    :header-rows: 1
@@ -502,30 +502,30 @@ Deadlock is checked as a bounded drain. From every reachable state a rule may st
      - no error
      - 238,824
      - 2,700,178
-     - 3
+     - 4
    * - ``credit_grant_every_cycle``
      - grants in consecutive cycles, must fail
      - credit within partner space
-     - 485
-     - 1,624
+     - 263
+     - 946
      - 0
    * - ``credit_debit_three_cycles``
      - debit three cycles after the grant, must fail
      - credit within partner space
-     - 287
-     - 1,517
+     - 232
+     - 1,189
      - 0
    * - ``credit_no_link_reinit``
      - partner keeps its ABR after a core reset, must fail
      - FCTBS matches ABR when idle
-     - 215
-     - 1,400
+     - 438
+     - 2,331
      - 0
    * - ``credit_stale_update``
      - an update from before the reset is delivered after it, must fail
      - credit within partner space
-     - 1,600
-     - 9,698
+     - 1,616
+     - 10,505
      - 0
    * - ``credit_no_clamp``
      - partner advertises its whole buffer, must fail
@@ -536,77 +536,107 @@ Deadlock is checked as a bounded drain. From every reachable state a rule may st
    * - ``order``
      - as designed
      - no error
-     - 6,498,083
-     - 59,244,376
-     - 162
+     - 6,661,619
+     - 57,295,503
+     - 132
    * - ``order_vl0_starved``
-     - VL0 never gets credit, ``SLOT_CAP`` 1
+     - VL0 never gets credit, ``SLOT_CAP`` 1, the observed QP on VL1 and VL15 only
      - no error
-     - 1,703,145
-     - 10,256,364
-     - 39
+     - 962,452
+     - 6,048,972
+     - 17
+   * - ``order_vl0_starved_behind``
+     - as ``order_vl0_starved`` with the observed QP on VL0 too, a stated limit
+     - work not drained in time
+     - 854,268
+     - 4,872,278
+     - 12
    * - ``slots``
      - 4 slots, credit given and withdrawn
      - no error
-     - 3,218,588
-     - 37,231,582
-     - 151
+     - 211,411
+     - 2,216,485
+     - 9
    * - ``slots_vl0_starved``
      - VL0 never gets credit
      - no error
-     - 1,200,668
-     - 10,527,454
-     - 53
+     - 80,414
+     - 709,548
+     - 3
    * - ``slots_all_starved``
      - no data VL gets credit, VL15 must flow
      - no error
-     - 196,936
-     - 681,505
-     - 8
+     - 12,508
+     - 76,526
+     - 0
    * - ``slots_two_starved_cap1``
      - VL0 and VL1 never get credit, ``SLOT_CAP`` 1
      - no error
-     - 300,146
-     - 1,599,161
-     - 12
+     - 23,549
+     - 167,148
+     - 1
    * - ``slots_two_starved``
      - VL0 and VL1 never get credit, ``SLOT_CAP`` 2, a stated limit
      - work not drained in time
-     - 89,010
-     - 305,802
-     - 2
+     - 25,152
+     - 178,013
+     - 1
    * - ``order_release_at_grant``
      - slot released at its last grant, must fail
-     - header built with another VL
-     - 8,199
-     - 19,262
+     - header built with another QP's fields
+     - 38,499
+     - 131,868
      - 0
    * - ``order_next_message_early``
-     - next message starts after the last descriptor is queued, must fail
+     - a waiting message starts once the earlier one's last descriptor is queued, must fail
      - observed QP out of PSN order
-     - 54,982
-     - 147,476
-     - 0
+     - 89,383
+     - 308,619
+     - 1
    * - ``order_late_writeback``
      - PSN write-back lands after the release, must fail
      - observed QP out of PSN order
-     - 1,263,683
-     - 5,689,391
-     - 14
+     - 1,217,922
+     - 6,816,416
+     - 15
+   * - ``order_no_wait_in_slot``
+     - a message behind an earlier one of its QP is segmented at once, must fail
+     - observed QP out of PSN order
+     - 122,222
+     - 437,443
+     - 1
+   * - ``order_no_psn_hand_over``
+     - a waiting message keeps the PSN read at its acceptance, must fail
+     - observed QP out of PSN order
+     - 621,955
+     - 3,701,793
+     - 8
+   * - ``order_no_reread``
+     - a context read is kept across a release of its QP, must fail
+     - observed QP out of PSN order
+     - 904,977
+     - 5,094,865
+     - 11
+   * - ``order_accept_at_release``
+     - a send is accepted in the cycle of its QP's release, must fail
+     - waiting slots wait on busy slots of their QP
+     - 34,013
+     - 113,648
+     - 0
    * - ``slots_no_cap``
      - ``SLOT_CAP`` 3 of 3 data slots, VL0 starved, must fail
      - work not drained in time
-     - 156,361
-     - 566,220
+     - 74,423
+     - 650,488
      - 3
    * - ``slots_no_vl15_slot``
      - no slot kept for VL15, no data VL has credit, must fail
      - work not drained in time
-     - 35,265
-     - 83,971
-     - 1
+     - 6,938
+     - 33,097
+     - 0
 
-The whole ``make model`` took 8 minutes of wall time. With 4 threads the verifier stops at the first error that any thread finds, so the state count and the trace of a must-fail run change from run to run. The counts above are from one run of the final models, and the traces below were seen in these runs.
+The whole ``make model`` took 4 minutes 54 seconds of wall time, and the longest run, ``order``, 132 seconds. With 4 threads the verifier stops at the first error that any thread finds, so the state count and the trace of a must-fail run change from run to run. The counts above are from one run of the final models. The traces of the last five rows below were seen in these runs, and the others in the runs of the model before it held waiting messages, whose failures these runs repeat.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -652,6 +682,21 @@ Every counterexample below is also a testbench scenario at full size.
    * - ``slots_two_starved``
      - VL0 takes 2 slots and VL1 takes 1, all 3 data slots, and a send for VL2 waits although VL2 has credit.
      - VL0 and VL1 without credit. At the reset ``SLOT_CAP`` four VL0 sends and three VL1 sends hold every data slot and a VL2 send waits at the port. With ``SLOT_CAP`` 3, three VL0 sends and three VL1 sends leave a data slot and the VL2 send starts.
+   * - ``order_no_wait_in_slot``
+     - A two-packet message of the observed QP is in a slot on VL1, and the QP's next message is accepted into a slot of its own on VL0. It is segmented at once with the PSN that the context still holds, so its packet leaves with the first message's first PSN.
+     - QP 110 waits on VL 5 without credit, its address vector is rewritten to VL 1, and its next send takes a slot. No packet of the second message leaves until VL 5 gets credit, and the PSNs then run on (``credits_slots``).
+   * - ``order_no_psn_hand_over``
+     - Two one-packet messages of the observed QP on VL15. The second waits behind the first, and at the release it starts from the PSN read at its acceptance, so that PSN is sent twice.
+     - The same scenario, in which the second message starts only after the release of the first (``credits_slots``).
+   * - ``order_no_reread``
+     - A send of the observed QP is read at the port while every slot is taken. The QP's previous message is released and writes its PSN back before a slot frees, and the send starts from the old read, so a PSN is sent twice.
+     - Without the host rule, one QP's short message and two long ones of other QPs fill the three data slots, and the QP's next send waits at the port. Sixteen such rounds with random lengths (``credits_slots``).
+   * - ``order_accept_at_release``
+     - A send of the observed QP is accepted in the cycle in which the QP's previous message is released. Its slot records the releasing slot as an earlier message, and no later release clears that record.
+     - One QP's empty message, then its next send presented in each of 48 cycles after the first is taken, across the release (``credits_slots``).
+   * - ``order_vl0_starved_behind``
+     - The observed QP's message waits on VL0 without credit. The QP's next message on VL1 takes a slot and waits behind it, which holds the VL1 cap of 1 and both data slots, and the QP's third send for VL1 waits at the port.
+     - QP 110 on VL 5 without credit sends its next message on VL 1. The host's last data credit goes to that message, and only VL15 sends until VL 5 gets credit (``credits_slots``).
 
 Decisions
 ~~~~~~~~~
@@ -661,10 +706,36 @@ Writing the models settled several points that were open until then.
 - The partner is assumed to follow section 7.9 in advertising at most 2048 blocks beyond ABR. The engine does not check it.
 - The link re-initialization after a core reset is defined by three rules (ABR reset in order behind the old packets, no stale update, repeated updates), because the engine ignores updates while ``rst_active`` is high.
 - The slot's cached fields stay in their flops after release, as in the RTL. The data check therefore catches a reused slot, not merely a released one.
-- A message that waits in its slot behind an earlier message of its QP is not modelled. In the model the next message of a QP takes its slot only at the earlier one's release, and in the RTL it takes the slot earlier but starts segmenting at that release, with the same PSN. The packet order that the model checks is therefore the same, but the slot runs do not cover a waiting message holding a slot, and the model has not been run again.
+- A message that waits in its slot behind its QP's earlier messages needs four rules, and each is seen to be needed: it is not segmented until every earlier message is released, it takes its first PSN from the release of the last of them, a release of its QP between its context read and its acceptance makes the read stale, and it is never accepted in the cycle of such a release.
+- A waiting message holds its slot and the cap of its own VL for as long as the earlier message waits, so a VL without credit can hold slots on other VLs through a QP that changes VL (``order_vl0_starved_behind``). The host's slot credits count that message on its own VL, so the port is not held, but the other data VLs lose that credit until the starved VL gets credit. This adds to the stated limit of the slot cap.
 - The slot is released by the PSN write-back, not by the header alone. The model leaves out the DMA, so the wait for the last read at the DMA port is not modelled. It only delays the release, which the model already lets the header builder do in any cycle.
 - The slot cap protects against one VL without credit at its reset value, and the rule for more VLs is stated for software.
 - Deadlock is checked as a bounded drain rather than with the liveness pass of rumur.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The credit model leaves out:
+
+- every data VL but one, whose competitors only take grant cycles, and the arbitration tables and the limit of high priority,
+- the full counter width and packet size (counters modulo 8 with a window of 4, packets of 1 to 3 blocks, a partner buffer of 6 blocks),
+- more than one core reset in a run, more than 5 packets granted or on the wire, and more than 2 credit updates in flight,
+- VL15, which has no credit check, and the packet order, which the order model checks.
+
+The order model leaves out:
+
+- the payload path, the DMA and the staging FIFO, and so the wait of the release for the last read at the DMA port,
+- the descriptor SRAM alternation, covered by a scheduler that may idle in any cycle,
+- APB accesses to the QP context and address vector tables, except the delayed write-back of one must-fail run and the rewrite of the observed QP's address vector, which the model reads at acceptance where the engine reads it a cycle or more earlier and reads it again after an APB write to it,
+- the head read pipeline of the scheduler, cut to one context read at least one cycle before the acceptance,
+- core resets and ``CONTROL.ENABLE``, and changes of ``SLOT_CAP`` at run time,
+- waiting messages of any QP but the observed one (the others send one-packet messages of distinct QPs), and more than three messages of the observed QP at once (one slot each),
+- gather lists, message lengths beyond two packets, and PSNs beyond modulo 3,
+- the lowest-free-slot rule, replaced by any free slot so that the slots are symmetric, which allows every choice that the engine makes,
+- the round-robin order of segmentation, replaced by any slot with work, and the arbitration tables and the limit of high priority, replaced by any data VL with a packet and credit,
+- the slot runs' observed QP, so at 4 slots and 3 data VLs no message waits behind another.
+
+Deadlock is checked only as the bounded drain above. Messages that take longer than 26 cycles to drain at these sizes, or that need more slots than the model has, are not covered.
 
 Verification
 ------------

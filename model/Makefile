@@ -43,9 +43,12 @@ $(eval $(call run,credit_no_link_reinit,credit,$(call set,LINK_REINIT,false),FCT
 $(eval $(call run,credit_stale_update,credit,$(call set,DROP_STALE_UPDATES,false),credit within partner space))
 $(eval $(call run,credit_no_clamp,credit,$(call set,PARTNER_CLAMP,false),check matches partner space when idle))
 
-# Packet order as designed
+# Packet order as designed, the observed QP off the starved VL in the second run
 $(eval $(call run,order,order,,$(PASS)))
-$(eval $(call run,order_vl0_starved,order,$(call set,STARVED,1) $(call set,CAP,1),$(PASS)))
+$(eval $(call run,order_vl0_starved,order,$(call set,STARVED,1) $(call set,CAP,1) $(call set,OBSERVED_ON_STARVED,false),$(PASS)))
+
+# A QP whose message waits on a starved VL holds a slot on its next VL, a stated limit
+$(eval $(call run,order_vl0_starved_behind,order,$(call set,STARVED,1) $(call set,CAP,1),work not drained in time))
 
 # Slot caps with three data VLs, the observed QP left out
 $(eval $(call run,slots,order,$(slot_run),$(PASS)))
@@ -60,6 +63,10 @@ $(eval $(call run,slots_two_starved,order,$(slot_run) $(call set,STARVED,3),work
 $(eval $(call run,order_release_at_grant,order,$(call set,RELEASE_AT_HEADER,false),header built with another))
 $(eval $(call run,order_next_message_early,order,$(call set,NEXT_MESSAGE_AFTER_RELEASE,false),observed QP out of PSN order))
 $(eval $(call run,order_late_writeback,order,$(call set,WRITEBACK_WITH_RELEASE,false),observed QP out of PSN order))
+$(eval $(call run,order_no_wait_in_slot,order,$(call set,WAIT_IN_SLOT,false),observed QP out of PSN order))
+$(eval $(call run,order_no_psn_hand_over,order,$(call set,HAND_OVER_PSN,false),observed QP out of PSN order))
+$(eval $(call run,order_no_reread,order,$(call set,REREAD_AFTER_RELEASE,false),observed QP out of PSN order))
+$(eval $(call run,order_accept_at_release,order,$(call set,ACCEPT_AT_RELEASE,true),waiting slots wait on busy slots of their QP))
 $(eval $(call run,slots_no_cap,order,$(slot_run) $(call set,STARVED,1) $(call set,CAP,3),work not drained in time))
 $(eval $(call run,slots_no_vl15_slot,order,$(slot_run) $(call set,STARVED,7) $(call set,RESERVE_VL15,false),work not drained in time))
 

@@ -3,7 +3,8 @@
 -- One QP is observed and carries PSNs. Every other message belongs to some
 -- other QP, has one packet, and only takes slots and queue entries. VL index
 -- DATA_VLS stands for VL15. The engine's 16-entry VL queues are cut to
--- QUEUE_DEPTH.
+-- QUEUE_DEPTH. A send of the observed QP takes a free slot even while
+-- earlier messages of the QP hold slots, and waits there behind them.
 const
   SLOTS : 3;
   CAP : 2;
@@ -15,22 +16,26 @@ const
   MAX_PACKETS : 2;
   VL15 : DATA_VLS;
   OBSERVED_WORDS : 2 * (DATA_VLS + 1);
-  DRAIN_LIMIT : 24;
+  DRAIN_LIMIT : 26;
 
   -- design choices, each set to the value that the engine uses
   RELEASE_AT_HEADER : true;
   NEXT_MESSAGE_AFTER_RELEASE : true;
   WRITEBACK_WITH_RELEASE : true;
   RESERVE_VL15 : true;
+  WAIT_IN_SLOT : true;
+  HAND_OVER_PSN : true;
+  REREAD_AFTER_RELEASE : true;
+  ACCEPT_AT_RELEASE : false;
 
-  -- run set-up: data VLs that never get credit (bit 0 for VL0), and
-  -- whether the observed QP sends at all
+  -- run set-up: data VLs that never get credit (bit 0 for VL0), whether
+  -- the observed QP sends at all, and whether it may use those VLs
   STARVED : 0;
   OBSERVED_QP : true;
+  OBSERVED_ON_STARVED : true;
 
 type
-  slot_t : 0..SLOTS-1;
-  serve_t : 0..SLOTS;
+  slot_t : scalarset(SLOTS);
   vl_t : 0..DATA_VLS;
   data_vl_t : 0..DATA_VLS-1;
   owner_t : enum { observed, other };
@@ -39,6 +44,8 @@ type
   emitted_t : 0..MAX_PACKETS;
   word_t : 0..OBSERVED_WORDS+DATA_VLS+1;
 
+  -- behind names the slots that held earlier messages of the QP at
+  -- acceptance and have not been released since
   slot_state_t : record
     busy : boolean;
     owner : owner_t;
@@ -46,6 +53,7 @@ type
     packets : packets_t;
     emitted : emitted_t;
     psn : psn_t;
+    behind : array [slot_t] of boolean;
   end;
 
   -- The owner is not held by the engine. It follows the packet to check the
@@ -68,6 +76,11 @@ var
   port_owner : owner_t;
   port_vl : vl_t;
   port_packets : packets_t;
+
+  -- context read for the observed send at the port, made a cycle before
+  -- it can be accepted
+  port_read : boolean;
+  port_psn : psn_t;
 
   -- observed QP in the QP context and address vector tables. The address
   -- vector VL is kept only while a send of the observed QP waits at the
@@ -149,9 +162,17 @@ begin
   return count;
 end;
 
+function waiting (s : slot_t) : boolean;
+begin
+  return exists t : slot_t do slots[s].behind[t] end;
+end;
+
 function can_emit (s : slot_t) : boolean;
 begin
   if !slots[s].busy then
+    return false;
+  end;
+  if WAIT_IN_SLOT & waiting(s) then
     return false;
   end;
   return slots[s].emitted < slots[s].packets
@@ -171,22 +192,23 @@ begin
   return port_vl;
 end;
 
--- A second message of the observed QP waits for the first one's slot
-function observed_waits () : boolean;
+-- The header formed at this edge releases a slot of the observed QP
+function observed_release (form : boolean) : boolean;
 begin
-  for s : slot_t do
-    if slots[s].busy then
-      if slots[s].owner = observed then
-        if NEXT_MESSAGE_AFTER_RELEASE | slots[s].emitted < slots[s].packets then
-          return true;
-        end;
-      end;
+  if RELEASE_AT_HEADER then
+    if form & granted_count > 0 then
+      return granted[0].packet.last & granted[0].packet.owner = observed;
     end;
+  elsif grant_valid then
+    if grant_vl = VL15 then
+      return vl15_queue[0].last & vl15_queue[0].owner = observed;
+    end;
+    return queue[grant_vl][0].last & queue[grant_vl][0].owner = observed;
   end;
   return false;
 end;
 
-function can_accept () : boolean;
+function can_accept (form : boolean) : boolean;
 var vl : vl_t;
 begin
   if !port_valid then
@@ -195,8 +217,13 @@ begin
   if !(exists s : slot_t do !slots[s].busy end) then
     return false;
   end;
-  if port_owner = observed & observed_waits() then
-    return false;
+  if port_owner = observed then
+    if !port_read then
+      return false;
+    end;
+    if !ACCEPT_AT_RELEASE & observed_release(form) then
+      return false;
+    end;
   end;
   vl := request_vl();
   if vl != VL15 then
@@ -258,29 +285,53 @@ begin
   end;
   for s : slot_t do
     if slots[s].busy then
-      if !starved(slots[s].vl) then
+      if !starved(slots[s].vl) & !waiting(s) then
         return false;
       end;
     end;
   end;
   if port_valid then
-    if port_owner = other & !starved(port_vl) then
-      return false;
-    end;
-    if port_owner = observed & !starved(av_vl) & !observed_waits() then
+    if !starved(request_vl()) then
       return false;
     end;
   end;
   return true;
 end;
 
+-- A context read not yet used by an acceptance is stale once the
+-- context changes, and is made again
+procedure context_written ();
+begin
+  if REREAD_AFTER_RELEASE then
+    port_read := false;
+    undefine port_psn;
+  end;
+end;
+
 procedure write_back (psn : psn_t);
 begin
   if WRITEBACK_WITH_RELEASE then
     qpc_psn := psn;
+    context_written();
   else
     writeback_pending := true;
     writeback_psn := psn;
+  end;
+end;
+
+-- Let the messages behind slot s go on. The last earlier message to go
+-- hands over its next PSN, which the context read at acceptance lacks.
+procedure hand_over (s : slot_t);
+begin
+  for t : slot_t do
+    if slots[t].busy then
+      if slots[t].behind[s] then
+        slots[t].behind[s] := false;
+        if HAND_OVER_PSN & !waiting(t) then
+          slots[t].psn := slots[s].psn;
+        end;
+      end;
+    end;
   end;
 end;
 
@@ -290,11 +341,13 @@ procedure release (s : slot_t);
 begin
   if slots[s].owner = observed & NEXT_MESSAGE_AFTER_RELEASE then
     write_back(slots[s].psn);
+    hand_over(s);
   end;
   slots[s].busy := false;
   undefine slots[s].packets;
   undefine slots[s].emitted;
   undefine slots[s].psn;
+  undefine slots[s].behind;
 end;
 
 procedure pop_granted ();
@@ -348,6 +401,8 @@ begin
   undefine port_vl;
   undefine port_packets;
   undefine av_vl;
+  port_read := false;
+  undefine port_psn;
   port_valid := word != 0;
   if word >= 1 & word <= OBSERVED_WORDS then
     port_owner := observed;
@@ -366,6 +421,8 @@ begin
   undefine port_owner;
   undefine port_vl;
   undefine port_packets;
+  port_read := false;
+  undefine port_psn;
   qpc_psn := 0;
   undefine av_vl;
   writeback_pending := false;
@@ -396,17 +453,18 @@ end;
 -- edge, so nothing freed at this edge is seen before the next cycle. The
 -- header builder may be busy, the arbitration tables may pick any data
 -- VL with a packet and credit, and the scheduler may serve any slot with
--- work or none.
-ruleset form : boolean; pick : data_vl_t; serve : serve_t; word : word_t do
+-- work or none. A send takes any free slot, where the engine takes the
+-- lowest, so that the slots are symmetric.
+ruleset form : boolean; pick : data_vl_t; segment : boolean; serve : slot_t; target : slot_t do
   rule "clock edge"
     (form | granted_count > 0)
     & (eligible(pick) | (pick = 0 & !(exists v : data_vl_t do eligible(v) end)))
-    & (serve = SLOTS | can_emit(serve))
-    & (word = 0
-       | ((OBSERVED_QP | word > OBSERVED_WORDS) & (!port_valid | can_accept())))
+    & (segment -> can_emit(serve))
+    & (!segment -> serve = target)
+    & (can_accept(form) -> !slots[target].busy)
     & (!draining
-       | (form & word = 0 & !settled()
-          & (serve != SLOTS | !(exists s : slot_t do can_emit(s) end))))
+       | (form & !settled()
+          & (segment | !(exists s : slot_t do can_emit(s) end))))
   ==>
   var
     take_header : boolean;
@@ -418,8 +476,10 @@ ruleset form : boolean; pick : data_vl_t; serve : serve_t; word : word_t do
     emit_vl : vl_t;
     accept : boolean;
     accept_vl : vl_t;
-    target : slot_t;
-    found : boolean;
+    read_context : boolean;
+    read_psn : psn_t;
+    accept_psn : psn_t;
+    accept_behind : array [slot_t] of boolean;
     entry : descriptor_t;
   begin
     -- sample the header builder
@@ -444,22 +504,43 @@ ruleset form : boolean; pick : data_vl_t; serve : serve_t; word : word_t do
     end;
 
     -- sample segmentation of one slot
-    emit := serve != SLOTS;
+    emit := segment;
     if emit then
       emit_vl := slots[serve].vl;
     end;
 
-    -- sample slot start, lowest free slot first
-    accept := can_accept();
+    -- sample the context read of an observed send at the port
+    read_context := port_valid & !port_read;
+    if read_context then
+      read_context := port_owner = observed;
+    end;
+    if read_context then
+      read_psn := qpc_psn;
+    end;
+
+    -- sample slot start, behind the slots that the QP holds
+    accept := can_accept(form);
     if accept then
       accept_vl := request_vl();
-      found := false;
-      for s : slot_t do
-        if !found & !slots[s].busy then
-          found := true;
-          target := s;
+      for t : slot_t do
+        accept_behind[t] := false;
+        if port_owner = observed & slots[t].busy then
+          if slots[t].owner = observed then
+            accept_behind[t] := NEXT_MESSAGE_AFTER_RELEASE
+              | slots[t].emitted + 1 < slots[t].packets
+              | (slots[t].emitted + 1 = slots[t].packets & !(emit & serve = t));
+          end;
         end;
       end;
+      if port_owner = observed then
+        accept_psn := port_psn;
+      end;
+    end;
+
+    -- take the context read, which a write-back at this edge makes stale
+    if read_context then
+      port_read := true;
+      port_psn := read_psn;
     end;
 
     -- form a header from the slot's cached fields
@@ -518,24 +599,26 @@ ruleset form : boolean; pick : data_vl_t; serve : serve_t; word : word_t do
       slots[serve].emitted := slots[serve].emitted + 1;
       if entry.last & entry.owner = observed & !NEXT_MESSAGE_AFTER_RELEASE then
         write_back(slots[serve].psn);
+        hand_over(serve);
       end;
     end;
 
-    -- start a message, reading the QP context and address vector once
+    -- start a message, reading the address vector once
     if accept then
       slots[target].busy := true;
       slots[target].owner := port_owner;
       slots[target].vl := accept_vl;
       slots[target].packets := port_packets;
       slots[target].emitted := 0;
+      slots[target].behind := accept_behind;
       if port_owner = observed then
-        slots[target].psn := qpc_psn;
+        slots[target].psn := accept_psn;
       end;
     end;
 
-    -- present the next word
-    if accept | !port_valid then
-      load_port(word);
+    -- take the accepted word off the port
+    if accept then
+      load_port(0);
     end;
 
     -- count drain cycles
@@ -543,6 +626,18 @@ ruleset form : boolean; pick : data_vl_t; serve : serve_t; word : word_t do
       assert drain_cycles < DRAIN_LIMIT "work not drained in time";
       drain_cycles := drain_cycles + 1;
     end;
+  end;
+end;
+
+-- The host presents the next word, seen at the next clock edge
+ruleset word : word_t do
+  rule "word arrives"
+    !draining & !port_valid & word != 0
+    & (word > OBSERVED_WORDS
+       | (OBSERVED_QP & (OBSERVED_ON_STARVED | !starved((word - 1) % (DATA_VLS + 1)))))
+  ==>
+  begin
+    load_port(word);
   end;
 end;
 
@@ -560,6 +655,7 @@ end;
 ruleset v : vl_t do
   rule "path change"
     !draining & port_valid & port_owner = observed & av_vl != v
+    & (OBSERVED_ON_STARVED | !starved(v))
   ==>
   begin
     av_vl := v;
@@ -574,6 +670,7 @@ begin
   qpc_psn := writeback_psn;
   writeback_pending := false;
   undefine writeback_psn;
+  context_written();
 end;
 
 -- Requests stop and every VL with credit gets it back
@@ -599,5 +696,15 @@ invariant "queued packets keep their slot"
       ->
       (slots[queue[v][i].slot].busy
        & slots[queue[v][i].slot].owner = queue[v][i].owner)
+    end
+  end;
+
+-- A waiting slot names only busy slots of its own QP
+invariant "waiting slots wait on busy slots of their QP"
+  forall s : slot_t do
+    slots[s].busy
+    ->
+    forall t : slot_t do
+      slots[s].behind[t] -> (slots[t].busy & slots[t].owner = slots[s].owner & t != s)
     end
   end;

@@ -78,4 +78,4 @@ Every sign-off item that is not met is listed in `signoff/pending` with its figu
 - One mutant survives the sign-off draw, `txe_vlq.sv:192` (one VL 6 queue entry's write enable). `make formal` proves it equivalent at the level of `txe_vlq`, under two stated rules of the scheduler and the arbiter (`doc/spec.rst`, section Verification).
 - Coverage leaves one line unreached and not excluded: `txe_fetch.sv:350` (a gather write meeting a fetch read of the same entry).
 - A `MEM_DATA` write that waits while `presetn` is released before `rst_n` completes with `pslverr` but takes effect when `rst_n` follows within about two `pclk` cycles (`make reset-overlap`, 9 of 12 trials), against the interface's rule that such an access changes nothing.
-- The Murphi models check one data VL for credits and two-entry VL queues for order, and do not model a message waiting in its slot; `doc/spec.rst` states what they leave out.
+- The Murphi models check one data VL for credits and two-entry VL queues for order, with messages of one observed QP waiting in their slots behind each other; `doc/spec.rst` states what they leave out. A message waiting behind its QP's message on a VL without credit holds a slot on its own VL (`order_vl0_starved_behind`), a limit added to that of the slot cap.
