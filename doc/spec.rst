@@ -743,7 +743,7 @@ Verification
 Coverage
 ~~~~~~~~
 
-The twelve runs reach every line and branch of ``txe_regs``. Two branches there needed runs of their own, both in the APB reset handling of the register state machine:
+The twelve runs reach 1,426 of 1,428 lines (99.86%) and 623 of 624 branches (99.84%), against the specification's 90%, and every line and branch of ``txe_regs``. Two branches there needed scenarios of their own, both in the APB reset handling of the register state machine:
 
 - Line 223, an APB reset seen while an indirect SRAM access is still waiting. The ``reset_apb`` run starts gather-list ``MEM_COMMAND`` reads and writes while sends of 16 one-byte entries keep the fetch unit reading in every cycle, so the access waits out its 8-cycle bound. ``presetn`` falls in the setup phase, and the master, which synchronizes its own reset, drives the access phase for two more ``pclk`` edges. The transfer is abandoned, the next access is served, a write lands whole or not at all, and ``MEM_DATA`` holds either the entry read or its old words.
 - Line 209, an APB reset seen in the cycle after the request. Both signals change on ``pclk`` edges, which are more than eight core cycles apart, so they reach the core in the same cycle or many cycles apart, except when a core reset ends while a request is pending. The ``reset_both`` run holds both resets, releases ``presetn`` first with a ``MEM_DATA`` write waiting, so that the APB side raises the request before its synchronizer sees the core reset again, pulls ``presetn`` low again in the next ``pclk`` cycle, and releases ``rst_n`` at twelve points 22 to 28 ns after the first APB reset ends. The write is abandoned each time and lands whole or not at all.
@@ -755,7 +755,7 @@ The same sequence without the second ``presetn`` is a miss of the engine against
 Mutants
 ~~~~~~~
 
-The sign-off draw of 30 mutants leaves one survivor, at ``rtl/txe_vlq.sv`` line 192. Bit 2 of ``push_queue`` is stuck at 1 in the write enable of block count entry 4 of the VL 6 queue, so a push to VL 2 also writes that entry whenever the VL 6 tail points at it. The entry is free at that moment and the next push to VL 6 writes it before anything reads it, so no test can tell the mutant from the design. The sign-off check keeps it as a survivor because its own proof runs on the whole engine and gives up after about a minute.
+The sign-off draw of 30 mutants leaves one survivor, at ``rtl/txe_vlq.sv`` line 192. Bit 2 of ``push_queue`` is stuck at 1 in the write enable of block count entry 4 of the VL 6 queue, so a push to VL 2 also writes that entry whenever the VL 6 tail points at it. The entry is free at that moment and the next push to VL 6 writes it before anything reads it, so no test can tell the mutant from the design. The sign-off check keeps it as a survivor because its own proof runs on the whole engine and gives up after about a minute, so it counts 29 of 30 caught, and 20 of 20 in control logic.
 
 ``make formal`` runs ``tests/formal/vlq_equivalence``, which proves the mutant equivalent at the level of ``txe_vlq``. It builds a miter of ``txe_vlq`` and the mutant with shared inputs and shared descriptor SRAM read data, and asserts in every cycle, from a start of zeros, that every output and every SRAM input pin of the two match. The clock gates keep their latch function (the miter steps both clock edges). yosys-abc merges the registers that match (``&lcorr``) and proves the rest with property-directed reachability (``pdr``). ``scan_en`` is held low, and two rules of the engine are assumed at the inputs:
 

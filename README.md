@@ -27,7 +27,7 @@ Figures of the whole sign-off run are from run 9 (`runs/09_first_pass.rst`, `run
 | Power | | 125.7 mW, 105.0 mW of it the SRAMs' stated power | sign-off `power` |
 | 4 KB-MTU packet with GRH (`bench_mtu_packet_cycles`) | 66 cycles | 66 | sign-off `bench`, `goals` |
 | Payload beat in to packet beat out (`bench_latency_cycles`) | 12 cycles | 10 | sign-off `bench`, `goals` |
-| Coverage | 90% of lines and branches | 99.6% and 99.5% | sign-off `coverage` |
+| Coverage | 90% of lines and branches | 99.9% and 99.8% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off `mutants` |
 | Outline | 2:1, west-east, 53% | die 311.04 x 155.52 um (48,373 um2), core 306.72 x 151.20 um, 53.4% at the floorplan | floorplan, `scripts/check_floorplan.py` |
 | Placed cells | about 48,000 (ceiling 96,000) | 84,918 (12,205 um2), 57.6% utilization with the macros; 73,445 synthesized | sign-off `size`, `placement` |
