@@ -121,10 +121,11 @@ proc pick_tap {taps x y delay target reach} {
   return $best
 }
 
-# Hang each SRAM on the register tree through a buffer of its own, placed at the tap and driving the wire to
-# the SRAM's clock pins. Take the tap within 80 um whose arrival, with the buffer and the wire, comes nearest
-# the flops' mean. The first choice models the buffer and wire as 25 ps and 0.5 ps/um; the second takes the
-# buffer's delay from the first choice's arrival.
+# Hang each SRAM on the register tree through a chain of BUFx12 from a net of the ungated tree to its clock
+# pins, with one buffer for every 50 um of the way, so that no wire is long enough to break the clock slew
+# limit. The chain runs west or east from the net, then north or south along the SRAM's pin channel. Take
+# the net whose arrival with the chain comes nearest the flops' mean. The first choice models a chain as
+# 20 ps a buffer and 0.25 ps/um, and each later choice adds the SRAM's error from the last one.
 set srams [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -138,47 +139,88 @@ foreach inst [$block getInsts] {
 }
 set taps [register_taps]
 puts "cts: [llength $taps] nets on the ungated register tree"
-set sram_reach 80
-proc hang_sram {buffer pick} {
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [lindex $pick 0]
-  lassign [lindex $pick 3] x y
-  $buffer setLocation $x $y
+set sram_reach 160
+proc chain_length {distance} {
+  return [expr {max(1, int(ceil($distance / 50.0)))}]
 }
-set number 0
-set chosen [dict create]
-dict for {name terms} $srams {
-  lassign [pin_center [lindex $terms 0]] x y
-  set pick [pick_tap $taps $x $y {{distance} {expr {25 + 0.5 * $distance}}} $target $sram_reach]
-  set buffer [odb::dbInst_create $block [[$block getDb] findMaster BUFx12_ASAP7_75t_L] sram_clkbuf_$number]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clk_$number]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
+proc chain_delay {distance} {
+  return [expr {20 * [chain_length $distance] + 0.25 * $distance}]
+}
+proc build_chain {number terms pick x y} {
+  global block
+  lassign $pick tap arrival distance closest
+  lassign $closest start_x start_y
+  set count [chain_length $distance]
+  set path [expr {abs($x - $start_x) + abs($y - $start_y)}]
+  set net $tap
+  set chain {}
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$path * $index / double($count)}]
+    set run [expr {abs($x - $start_x)}]
+    if {$along <= $run} {
+      set bx [expr {int($start_x + ($x > $start_x ? 1 : -1) * $along)}]
+      set by $start_y
+    } else {
+      set bx $x
+      set by [expr {int($start_y + ($y > $start_y ? 1 : -1) * ($along - $run))}]
+    }
+    set buffer [odb::dbInst_create $block [[$block getDb] findMaster BUFx12_ASAP7_75t_L] sram_clkbuf_${number}_$index]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block sram_clk_${number}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend chain $buffer $net
+  }
   foreach term $terms {
     $term connect $net
   }
-  hang_sram $buffer $pick
-  dict set chosen $name [list $buffer $pick $x $y]
-  incr number
+  return $chain
 }
-estimate_parasitics -placement
+proc remove_chain {chain terms} {
+  foreach term $terms {
+    $term disconnect
+  }
+  foreach {buffer net} $chain {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
 
-dict for {name terms} $srams {
-  lassign [dict get $chosen $name] buffer pick x y
-  set measured [expr {[pin_arrival [lindex $terms 0]] - [lindex $pick 1] - 0.5 * [lindex $pick 2]}]
-  set pick [pick_tap $taps $x $y [list {distance} [list expr "$measured + 0.5 * \$distance"]] $target $sram_reach]
-  hang_sram $buffer $pick
-  dict set chosen $name [list $buffer $pick $x $y]
+set errors [dict create]
+set chains [dict create]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set number 0
+  dict for {name terms} $srams {
+    if {[dict exists $chains $name]} {
+      remove_chain [lindex [dict get $chains $name] 0] $terms
+    }
+    set error [expr {[dict exists $errors $name] ? [dict get $errors $name] : 0.0}]
+    lassign [pin_center [lindex $terms 0]] x y
+    set pick [pick_tap $taps $x $y [list {distance} "expr {\[chain_delay \$distance\] + $error}"] $target $sram_reach]
+    dict set chains $name [list [build_chain $number $terms $pick $x $y] $pick]
+    incr number
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  dict for {name terms} $srams {
+    lassign [dict get $chains $name] chain pick
+    set error [expr {[dict exists $errors $name] ? [dict get $errors $name] : 0.0}]
+    set arrival [pin_arrival [lindex $terms 0]]
+    set predicted [expr {[lindex $pick 1] + [chain_delay [lindex $pick 2]] + $error}]
+    dict set errors $name [expr {$error + $arrival - $predicted}]
+    set worst [expr {max($worst, abs($arrival - $target))}]
+  }
+  puts [format "cts: SRAM pass %d, worst SRAM %.1f ps from the flops' mean" $pass $worst]
 }
-estimate_parasitics -placement
 set sram_arrivals {}
 dict for {name terms} $srams {
-  lassign [dict get $chosen $name] buffer pick
+  lassign [dict get $chains $name] chain pick
   set arrival [pin_arrival [lindex $terms 0]]
   lappend sram_arrivals $arrival
-  puts [format "cts: %s on %s, %.1f um away, clocked at %.1f ps" $name [[lindex $pick 0] getName] \
-    [lindex $pick 2] $arrival]
+  puts [format "cts: %s on %s, %.1f um away through %d buffers, clocked at %.1f ps" $name \
+    [[lindex $pick 0] getName] [lindex $pick 2] [expr {[llength $chain] / 2}] $arrival]
 }
 set sram_arrivals [lsort -real $sram_arrivals]
 puts [format "cts: SRAM clock pins at %.1f to %.1f ps against the flops' mean of %.1f ps" \
