@@ -120,17 +120,59 @@ final: route
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r flow/gds_picture.py
 	@scripts/slvt_count $(OUT)/6_final.odb $(OUT)/6_final.gds
 
-# Abstract and timing views, one corner a session
-views: final
-	@$(STAGE) views --log $(LOGS)/7_views.log --in $(TECH) flow/util.tcl flow/views.tcl constraints/txe_func.sdc \
-	  $(OUT)/6_final.odb $(OUT)/6_final.spef --out $(OUT)/txe.lef $(OUT)/txe_slow.lib $(OUT)/txe_fast.lib \
-	  -- bash -c 'for corner in slow fast; do CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
+# Hand-off views of the final block, in one folder
+HANDOFF := $(OUT)/handoff
+HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+HANDOFF_PYTHON := openroad -python -no_splash -exit -threads $(CHECK_THREADS)
+export HANDOFF
 
-# Whole sign-off from a clean checkout to GDS, with the project's own checks
-.PHONY: scan cts global_route route final views signoff
+handoff: final
+	@mkdir -p $(HANDOFF)/reports $(HANDOFF)/work
+	@$(STAGE) handoff_gds --log $(LOGS)/7_1_handoff_gds.log --in scripts/check_gds $(OUT)/6_final.gds $(OUT)/6_final.def \
+	  --out $(HANDOFF)/txe.gds $(HANDOFF)/txe_gds_cells.txt -- bash -c 'cp $(OUT)/6_final.gds $(HANDOFF)/txe.gds \
+	  && scripts/check_gds $(HANDOFF)/txe.gds --def $(OUT)/6_final.def --allow-empty "fake.*" \
+	  --empty-list $(HANDOFF)/txe_gds_cells.txt && scripts/slvt_count $(HANDOFF)/txe.gds'
+	@$(STAGE) handoff_lef --log $(LOGS)/7_2_handoff_lef.log --in $(TECH) flow/util.tcl flow/abstract.py \
+	  $(OUT)/6_final.odb --out $(HANDOFF)/txe.lef $(HANDOFF)/txe_pins.txt \
+	  -- $(HANDOFF_PYTHON) flow/abstract.py $(OUT)/6_final.odb $(HANDOFF)/txe.lef $(HANDOFF)/txe_pins.txt
+	@$(STAGE) handoff_sdc --log $(LOGS)/7_3_handoff_sdc.log --in $(TECH) flow/util.tcl flow/handoff_sdc.tcl \
+	  scripts/check_sdc constraints/txe_func.sdc constraints/txe_shift.sdc $(OUT)/6_final.odb $(OUT)/6_final.spef \
+	  $(OUT)/6_final.v --out $(HANDOFF)/txe_func.sdc $(HANDOFF)/txe_shift.sdc \
+	  -- bash -c 'for mode in func shift; do MODE=$$mode $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl || exit 1; done \
+	  && scripts/check_sdc $(HANDOFF)/txe_func.sdc $(HANDOFF)/txe_shift.sdc --spef $(OUT)/6_final.spef \
+	  --threads $(CHECK_THREADS)'
+	@$(STAGE) handoff_lib --log $(LOGS)/7_4_handoff_lib.log --in $(TECH) flow/util.tcl flow/views.tcl \
+	  $(HANDOFF)/txe_func.sdc $(OUT)/6_final.odb $(OUT)/6_final.spef \
+	  --out $(HANDOFF)/txe_ss.lib $(HANDOFF)/txe_tt.lib $(HANDOFF)/txe_ff.lib \
+	  -- bash -c 'for corner in slow typical fast; do CORNER=$$corner $(HANDOFF_OPENROAD) flow/views.tcl || exit 1; done'
+	@$(STAGE) handoff_compare --log $(LOGS)/7_5_handoff_compare.log --in scripts/compare_model scripts/liberty_arcs.py \
+	  $(HANDOFF)/txe_ss.lib $(HANDOFF)/txe_tt.lib $(HANDOFF)/txe_ff.lib $(HANDOFF)/txe_func.sdc $(OUT)/6_final.odb \
+	  $(OUT)/6_final.spef \
+	  --out $(HANDOFF)/reports/model_ss.json $(HANDOFF)/reports/model_tt.json $(HANDOFF)/reports/model_ff.json \
+	  -- bash -c 'for corner in ss:slow tt:typical ff:fast; do scripts/compare_model $(HANDOFF)/txe_$${corner%%:*}.lib \
+	  --corner $${corner##*:} --sdc $(HANDOFF)/txe_func.sdc --work $(HANDOFF)/work \
+	  --out $(HANDOFF)/reports/model_$${corner%%:*}.json --threads $(CHECK_THREADS) || exit 1; done'
+	@$(STAGE) handoff_clocks --log $(LOGS)/7_6_handoff_clocks.log --in scripts/clock_report scripts/check_layout.py \
+	  $(HANDOFF)/txe_func.sdc $(OUT)/6_final.odb $(OUT)/6_final.spef \
+	  --out $(HANDOFF)/reports/clock_report.json $(HANDOFF)/reports/clock_report.txt \
+	  -- scripts/clock_report --sdc $(HANDOFF)/txe_func.sdc --out $(HANDOFF)/reports/clock_report.json \
+	  --threads $(CHECK_THREADS)
+	@$(STAGE) handoff_scan --log $(LOGS)/7_7_handoff_scan.log --in flow/scan_views.py $(OUT)/6_final.v \
+	  $(OUT)/scan_chains.json --out $(HANDOFF)/txe.v $(HANDOFF)/txe_scan.stil $(HANDOFF)/txe_scan_chains.txt \
+	  -- bash -c 'python3 flow/scan_views.py $(OUT)/6_final.v $(OUT)/scan_chains.json --stil $(HANDOFF)/txe_scan.stil \
+	  --table $(HANDOFF)/txe_scan_chains.txt && cp $(OUT)/6_final.v $(HANDOFF)/txe.v'
+	@$(STAGE) handoff_netlists --log $(LOGS)/7_8_handoff_netlists.log --in $(OUT)/6_final_pg.v $(OUT)/6_final.spef \
+	  --out $(HANDOFF)/txe_pg.v $(HANDOFF)/txe.spef \
+	  -- bash -c 'cp $(OUT)/6_final_pg.v $(HANDOFF)/txe_pg.v && cp $(OUT)/6_final.spef $(HANDOFF)/txe.spef'
+	@cd $(HANDOFF) && sha256sum txe.gds txe_gds_cells.txt txe.lef txe_pins.txt txe_ss.lib txe_tt.lib txe_ff.lib \
+	  txe_func.sdc txe_shift.sdc txe.v txe_pg.v txe_scan.stil txe_scan_chains.txt txe.spef > manifest.txt
+	@echo "handoff: views in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"
+
+# Whole sign-off from a clean checkout to GDS, with the hand-off views and the project's own checks
+.PHONY: scan cts global_route route final handoff signoff
 signoff: final
 	-@signoff run signoff/txe.toml --record
-	@$(MAKE) --no-print-directory views own-checks
+	@$(MAKE) --no-print-directory handoff own-checks
 
 # Flow through global placement, with the floorplan, SLVT and early sign-off checks
 ci-flow: global_place

@@ -27,7 +27,7 @@ define own_check
 	@echo "$(1) $$(test "$$(cat $(OWN)/$(1).status)" = 0 && echo PASS || echo FAIL)" >> $(OWN)/summary.txt
 endef
 
-.PHONY: own-checks selftest selftest-layout selftest-skew selftest-xprop selftest-scan
+.PHONY: own-checks selftest selftest-layout selftest-skew selftest-xprop selftest-scan selftest-handoff
 
 # Check commands on the final outputs
 SLVT_CHECK := scripts/slvt_count $(OUT)/1_synth.v $(OUT)/3_place.odb $(OUT)/4_cts.odb $(ROUTE_ODB) \
@@ -102,5 +102,39 @@ selftest-scan:
 	  --chains $(SELFTEST)/scan/small_chains.json --work $(SELFTEST)/scan/si_moved
 	@$(EXPECT_FAIL) scan_missing "missing input" -- scripts/scan_shift $(SELFTEST)/scan/small.v \
 	  --chains $(SELFTEST)/scan/absent.json --work $(SELFTEST)/scan/missing
+
+# Bad inputs of the hand-off checks, on the final database and the views that make handoff wrote
+HANDOFF_DIR ?= $(OUT)/handoff
+HANDOFF_TEST := $(SELFTEST)/handoff
+
+selftest-handoff:
+	@mkdir -p $(HANDOFF_TEST)
+	@python3 scripts/tests/bad_gds.py $(HANDOFF_TEST)/gds
+	@scripts/check_gds $(HANDOFF_TEST)/gds/good.gds --def $(HANDOFF_TEST)/gds/good.def --allow-empty "fake.*" \
+	  --empty-list $(HANDOFF_TEST)/gds/good_cells.txt
+	@$(EXPECT_FAIL) gds_cells "NAND2x1_ASAP7_75t_R: 1 in the DEF, 0 in the GDS" -- scripts/check_gds \
+	  $(HANDOFF_TEST)/gds/bad.gds --def $(HANDOFF_TEST)/gds/bad.def --allow-empty "fake.*" \
+	  --empty-list $(HANDOFF_TEST)/gds/bad_cells.txt
+	@sed '/^source /d' constraints/txe_func.sdc > $(HANDOFF_TEST)/helper_missing.sdc
+	@$(EXPECT_FAIL) sdc_helper_missing "invalid command name" -- scripts/check_sdc $(HANDOFF_TEST)/helper_missing.sdc \
+	  --threads $(CHECK_THREADS)
+	@$(EXPECT_FAIL) sdc_helper_sourced "txe_func.sdc:[0-9]+: source" -- scripts/check_sdc constraints/txe_func.sdc \
+	  --threads $(CHECK_THREADS)
+	@python3 scripts/tests/small_chains.py $(HANDOFF_TEST)/scan
+	@python3 flow/scan_views.py $(HANDOFF_TEST)/scan/small.v $(HANDOFF_TEST)/scan/small_chains.json \
+	  --stil $(HANDOFF_TEST)/scan/good.stil --table $(HANDOFF_TEST)/scan/good.txt
+	@$(EXPECT_FAIL) scan_views_swapped "chain_3: " -- python3 flow/scan_views.py $(HANDOFF_TEST)/scan/small.v \
+	  $(HANDOFF_TEST)/scan/small_chains_swapped.json --stil $(HANDOFF_TEST)/scan/swapped.stil \
+	  --table $(HANDOFF_TEST)/scan/swapped.txt
+	@$(EXPECT_FAIL) scan_views_si_moved "chain_5: " -- python3 flow/scan_views.py $(HANDOFF_TEST)/scan/small_si_moved.v \
+	  $(HANDOFF_TEST)/scan/small_chains.json --stil $(HANDOFF_TEST)/scan/moved.stil --table $(HANDOFF_TEST)/scan/moved.txt
+	@openroad -python -no_splash -exit scripts/tests/move_pin.py $(OUT)/6_final.odb $(HANDOFF_TEST)/moved_pin.odb
+	@$(EXPECT_FAIL) lef_moved_pin "fc_valid is on M4 at the north edge" -- openroad -python -no_splash -exit \
+	  -threads $(CHECK_THREADS) flow/abstract.py $(HANDOFF_TEST)/moved_pin.odb $(HANDOFF_TEST)/moved.lef \
+	  $(HANDOFF_TEST)/moved_pins.txt
+	@python3 scripts/tests/shift_arc.py $(HANDOFF_DIR)/txe_ss.lib $(HANDOFF_TEST)/txe_ss_shifted.lib
+	@$(EXPECT_FAIL) model_shifted "tx_valid output on clk: model" -- scripts/compare_model \
+	  $(HANDOFF_TEST)/txe_ss_shifted.lib --corner slow --sdc $(HANDOFF_DIR)/txe_func.sdc --work $(HANDOFF_TEST)/work \
+	  --out $(HANDOFF_TEST)/model_shifted.json --threads $(CHECK_THREADS)
 
 .DEFAULT_GOAL := $(checks_default_goal)
