@@ -42,12 +42,12 @@ Running the flow
    * - ``make final``
      - final database, DEF, netlists, SPEF, GDS and pictures
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``, ``6_final.gds``
-   * - ``make views``
-     - abstract LEF and Liberty at the slow and fast corners
-     - ``txe.lef``, ``txe_slow.lib``, ``txe_fast.lib``
+   * - ``make handoff``
+     - the hand-off views of the final block, each checked as it is written
+     - ``handoff/``
    * - ``make signoff``
-     - everything above, then ``signoff run signoff/txe.toml`` and the project's own checks
-     - ``build/signoff/txe/report.json``, ``build/txe/reports/own/``
+     - everything above, then ``signoff run signoff/txe.toml``, the hand-off views and the project's own checks
+     - ``build/signoff/txe/report.json``, ``build/txe/handoff/``, ``build/txe/reports/own/``
    * - ``make ci-flow``
      - the flow through global placement, then ``scripts/check_floorplan.py``, ``scripts/slvt_count`` and ``signoff run --early``
      - a pass or a failure
@@ -299,7 +299,45 @@ Global routing runs on M2 to M7 for signals and M4 to M7 for the clock, with a q
 Final stage
 -----------
 
-``make final`` writes the final database, the DEF, the netlist without and with supply pins (``6_final.v``, ``6_final_pg.v``), extracts parasitics with OpenRCX and the platform's rules (``6_final.spef``), and times both corners on them. It streams the GDS with KLayout from the DEF and the cells' GDS, through the platform's technology file and its layer map, with the cells kept as instances (``flow/gds.sh``). The SRAMs have abstracts only, so their cells stay empty in the stream. ``make views`` writes the abstract LEF and one Liberty view for each corner, each corner in an OpenROAD session of its own, from the SDC without its driving cells.
+``make final`` writes the final database, the DEF, the netlist without and with supply pins (``6_final.v``, ``6_final_pg.v``), extracts parasitics with OpenRCX and the platform's rules (``6_final.spef``), and times both corners on them. It streams the GDS with KLayout from the DEF and the cells' GDS, through the platform's technology file and its layer map, with the cells kept as instances (``flow/gds.sh``). The SRAMs have abstracts only, so their cells stay empty in the stream.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final block into ``build/txe/handoff/``, one stage each, with its log under ``build/txe/logs/7_*``. *TXE integration notes* describes the views for the chip top, and ``runs/09_views.rst`` records how they compare with the routed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Writes
+     - Checks
+   * - ``handoff_gds``
+     - ``txe.gds``, a copy of ``6_final.gds``, and ``txe_gds_cells.txt``
+     - ``scripts/check_gds``: every cell that the GDS references is defined and drawn, but for the SRAMs that ``GDS_ALLOW_EMPTY`` lets through, which it lists, and every component of the DEF is an instance of its master; ``scripts/slvt_count``
+   * - ``handoff_lef``
+     - ``txe.lef`` and ``txe_pins.txt`` (``flow/abstract.py``)
+     - every pin on its side and layer: M4 on the west and east edges, M5 on the south edge
+   * - ``handoff_sdc``
+     - ``txe_func.sdc``, ``txe_shift.sdc`` (``flow/handoff_sdc.tcl``), read at the slow corner and written out by ``write_sdc``
+     - ``scripts/check_sdc``: each file reads in a fresh ``sta`` session with the final netlist, with no error or warning and no Tcl of its own
+   * - ``handoff_lib``
+     - ``txe_ss.lib``, ``txe_tt.lib``, ``txe_ff.lib`` (``flow/views.tcl``), one OpenROAD session for each corner
+     -
+   * - ``handoff_compare``
+     - ``reports/model_ss.json`` and the others
+     - ``scripts/compare_model``: every setup, hold and clock-to-output arc of each model equals the routed block's static timing at that corner within 2 ps, under the conditions that the model is written in
+   * - ``handoff_clocks``
+     - ``reports/clock_report.txt`` and ``.json`` (``scripts/clock_report``)
+     -
+   * - ``handoff_scan``
+     - ``txe.v``, ``txe_scan.stil``, ``txe_scan_chains.txt`` (``flow/scan_views.py``)
+     - every chain traced through the final netlist from its scan input to its scan output, in the order of ``scan_chains.json``, with each cell's scan enable and clock
+   * - ``handoff_netlists``
+     - ``txe_pg.v``, ``txe.spef``
+     -
+
+The timing models are written from ``txe_func.sdc`` without its drivers, port delays and case analysis. ``write_timing_model`` would otherwise count the clock pin's driver into every arc, and ``scan_en`` stays free so that one model carries the arcs of both modes. The model leaves the derates and the external loads aside. ``scripts/compare_model`` times the routed block three times at each corner: under those conditions, which it holds the model to, with 10 fF on every output, and with sign-off's drivers and derates, which it reports. ``make -f scripts/checks.mk selftest-handoff`` runs each check of this section on a bad input, after ``make handoff``.
 
 Checks
 ------

@@ -1,7 +1,163 @@
 TXE integration notes
 =====================
 
-The TXE is a hard block, the level ``txe``, placed once for each NDR port of the adapter. Its west edge faces the work-request source and the host DMA, its east edge faces the link layer, and its south edge carries APB, the clocks and resets, and scan. It contains 18 SRAM macros and no SLVT cells, so the chip needs no SLVT mask for it. The ports and registers are specified in *TXE interface* and the design in *TXE design specification*. These notes give what you need to place and connect the block at the chip top.
+The TXE is the InfiniBand send engine of one 400 Gb/s 4x NDR port, hardened as one flat block, ``txe``, on ASAP7 with RVT and LVT cells only. The adapter places one instance for each port. The block takes work requests and payload from the host DMA on its west edge, sends packets to the link layer on its east edge, and carries APB, the clocks and resets and scan on its south edge. It holds 18 SRAM macros, which are not seen at the top. The ports and registers are specified in *TXE interface*, and the design in *TXE design specification*. These notes give what you need to place, power, time and test the block at the chip top.
+
+Every figure below comes from run 9, the first pass to GDS (``runs/09_first_pass.rst``), and from the views that ``make handoff`` wrote from its routed database (``runs/09_views.rst``). Run 9 is not signed off, so the figures will change with the closing run (see Open items).
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/txe/handoff/``, and ``make signoff`` runs it after the sign-off run. ``manifest.txt`` in that folder gives the SHA-256 of each file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``txe.gds``
+     - routed block, streamed with the platform's layer map, cells kept as instances
+   * - ``txe_gds_cells.txt``
+     - cells that the GDS references without content: ``fakeram_256x128`` (8), ``fakeregfile_128x64`` (8) and ``fakeram7_128x64`` (2), which have abstracts only
+   * - ``txe.lef``
+     - abstract: outline, signal pins, supply pins on M8 and M9, obstructions on M1 to M7
+   * - ``txe_pins.txt``
+     - every pin with its side, layer and centre, each interface's span and pitch, and the supply straps
+   * - ``txe_ss.lib``, ``txe_tt.lib``, ``txe_ff.lib``
+     - timing model at SS, TT and FF, each written in an OpenROAD session with that corner alone
+   * - ``txe_func.sdc``, ``txe_shift.sdc``
+     - constraints of the two modes with every value resolved, readable without the sign-off helper
+   * - ``txe.v``
+     - scan netlist: the final netlist with the 16 chains stitched, without taps and fill
+   * - ``txe_pg.v``
+     - the final netlist with supply connections, for LVS at the top
+   * - ``txe_scan.stil``, ``txe_scan_chains.txt``
+     - chain description for test pattern generation, and the same as a plain table
+   * - ``txe.spef``
+     - parasitics of the routed block
+   * - ``reports/``
+     - clock arrival report, and the comparison of each timing model with the routed block
+
+The kit's extraction rules hold a single process corner, so ``txe.spef`` serves SS, TT and FF alike. For run 9 it equals, apart from its date line, each of the three files that sign-off extracted for its own corners.
+
+Outline and pins
+----------------
+
+The die is 311.04 x 155.52 um, the long axis west to east, with the core 2.16 um inside it on every side. Every signal pin sits on the die edge, 0.096 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the south edge. Positions run from the lower left corner of the die (run 9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Layer
+     - From (um)
+     - To (um)
+     - Pitch (um)
+   * - West: ``dma_rsp_*``
+     - 514
+     - M4
+     - y 2.268
+     - y 92.028
+     - 0.144 to 0.192
+   * - West: ``dma_req_*``
+     - 79
+     - M4
+     - y 92.220
+     - y 105.852
+     - 0.144 to 0.192
+   * - West: ``wqe_done_vl``, ``wqe_done_qp``
+     - 12
+     - M4
+     - y 106.044
+     - y 107.964
+     - 0.144 to 0.192
+   * - West: ``wqe_data``, ``wqe_valid``, ``wqe_ready``, ``wqe_done_valid``
+     - 259
+     - M4
+     - y 108.108
+     - y 153.276
+     - 0.144 to 0.192
+   * - East: ``tx_*``
+     - 580
+     - M4
+     - y 2.268
+     - y 148.908
+     - 0.240 to 0.288
+   * - East: ``fc_*``
+     - 17
+     - M4
+     - y 149.196
+     - y 153.228
+     - 0.240 to 0.288
+   * - South: ``scan_in[15:0]``, ``scan_en``, ``pclk``, ``presetn``
+     - 19
+     - M5
+     - x 52.812
+     - x 70.092
+     - 0.960
+   * - South: APB (``psel`` to ``pslverr``)
+     - 88
+     - M5
+     - x 71.052
+     - x 154.572
+     - 0.960
+   * - South: ``clk``, ``rst_n``, ``rst_active``, ``scan_out[15:0]``
+     - 19
+     - M5
+     - x 155.532
+     - x 172.812
+     - 0.960
+
+The abstract obstructs M1 to M7 over the whole outline, except a strip 0.192 um deep along each pin edge on that edge's pin layer. Route to a pin from outside the outline, along its layer. The block's own wiring inside a strip belongs to the pin whose net it is, and the abstract includes it in that pin's shape. Keep top-level signals off M8 and M9 over the block, which carry its supply straps.
+
+Power
+-----
+
+The block's supply pins are its straps on M9 and M8 (run 9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - First centre (um)
+     - Pitch (um)
+     - Extent (um)
+   * - ``VDD``
+     - M9, vertical
+     - 28
+     - 1.6
+     - x 7.760
+     - 10.8
+     - y 2.151 to 153.369
+   * - ``VSS``
+     - M9, vertical
+     - 29
+     - 1.6
+     - x 4.160
+     - 10.8
+     - y 2.151 to 153.369
+   * - ``VDD``
+     - M8, horizontal
+     - 14
+     - 1.6
+     - y 7.760
+     - 10.8
+     - x 5.072 to 308.016
+   * - ``VSS``
+     - M8, horizontal
+     - 14
+     - 1.6
+     - y 4.160
+     - 10.8
+     - x 3.36 to 307.36
+
+Connect the chip grid on M9. Run the chip's M9 straps across the block on exactly the block's strap positions and width, so that they overlap the pins, or drop the bump and pad vias onto the block's M9 straps. You can also join the M8 straps by extending the chip's M8 straps at the same heights into the outline to the ends given above. No other top-level shape may cross the block on M8 or M9.
+
+Sign-off analyses the static drop with ideal supplies on every M9 pin shape, at the workload power of 125.7 mW (105.0 mW of it in the SRAMs) and the typical corner. It found 1.85% (12.9 mV) on ``VDD`` and 1.90% (13.3 mV) on ``VSS``, both at ``u_stage.u_stage_mem0`` (run 9). The specification allows 2.5% per rail for the whole path from the supply, and the drops of the levels add. The chip grid down to the block's M9 pins therefore has 0.65% on ``VDD`` and 0.60% on ``VSS``, 4.5 mV and 4.2 mV at 0.70 V. The block draws about 180 mA at that power, which is 125.7 mW over 0.70 V.
 
 Clocks
 ------
@@ -10,149 +166,261 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Port
+     - Pin
      - Functional
      - Scan shift
-     - Relation
+     - Serves
    * - core
      - ``clk``
      - 1176 ps (850.3 MHz)
      - 10 ns
-     - serves every port except APB
+     - every port except APB and ``scan_in[15]``, ``scan_out[15]``
    * - APB
      - ``pclk``
+     - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 10 ns
-     - asynchronous to ``clk``
+     - APB, ``scan_in[15]``, ``scan_out[15]``
 
-Declare ``clk`` and ``pclk`` as asynchronous clock groups. The block crosses between them internally through synchronizers, and no port of one domain is timed against the other. ``clk`` enters at the middle of the south edge, and ``pclk`` sits with the APB pins on the same edge. The block balances its own tree so that the port registers on the west and east edges arrive within 5% of the period of the mean, and every port budget below counts from that mean arrival. The insertion delay that the top must match is given in the Liberty model once the clock tree is built.
+Declare ``clk`` and ``pclk`` asynchronous at the top. The block crosses between them through its own synchronizers, and no port of one domain is timed against the other. ``clk`` enters at the middle of the south edge (x 155.532 um) and ``pclk`` at x 69.132 um.
+
+The clock arrivals below are measured by ``scripts/clock_report`` on the routed database with its parasitics, one corner a session, with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin. Each arrival is taken midway between the early and late arrival, as sign-off measures them, and counts from the ideal edge at the pin. The port registers are the flops that a port reaches through buffers and inverters alone (the scan ports left out), 1,155 on ``clk`` and 35 on ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Port registers: mean, min, max (ps)
+     - Farthest from the mean of all flops (ps)
+     - SRAM clock pins: mean, min, max (ps)
+     - All flops: mean (ps)
+     - Driver to the first cell (ps)
+   * - ``clk`` SS
+     - 440.8, 407.5, 524.0
+     - +85.4
+     - 475.7, 346.8, 625.4
+     - 438.6
+     - 27.2
+   * - ``clk`` TT
+     - 332.0, 302.6, 403.1
+     - +74.2
+     - 358.0, 261.4, 476.8
+     - 328.9
+     - 17.0
+   * - ``clk`` FF
+     - 271.7, 244.3, 335.9
+     - +67.7
+     - 291.9, 213.2, 392.7
+     - 268.2
+     - 12.1
+   * - ``pclk`` SS
+     - 79.0, 76.4, 81.5
+     - +2.7
+     -
+     - 78.8
+     - 15.6
+   * - ``pclk`` TT
+     - 58.1, 55.8, 60.4
+     - +2.4
+     -
+     - 58.0
+     - 10.9
+   * - ``pclk`` FF
+     - 47.1, 44.9, 49.3
+     - +2.3
+     -
+     - 47.0
+     - 8.8
+
+The 26 SRAM clock pins are those of the 18 macros (the staging register files have a read and a write clock). The specification asks for the port registers within 5% of the period (58.8 ps) of the mean. Run 9 misses that at every corner, by up to 85.4 ps at SS, and sign-off lists it as open.
+
+The timing models count their arcs from the ideal edge at the block's clock pin, without a driver, so their clock latency is lower than the figures above by about the driver column. Balance the chip tree to the block's latency as the model gives it. Every setup, hold and clock-to-output arc includes the latency of its own register, and ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin give the earliest and latest arrival over all its sinks, the SRAMs included (rising edge, run 9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - ``clk`` earliest, latest (ps)
+     - ``pclk`` earliest, latest (ps)
+   * - ``txe_ss.lib``
+     - 305.3, 592.5
+     - 54.0, 63.3
+   * - ``txe_tt.lib``
+     - 237.1, 459.5
+     - 42.3, 50.1
+   * - ``txe_ff.lib``
+     - 197.6, 385.7
+     - 35.8, 42.7
 
 Resets
 ------
 
-``rst_n`` resets the core and ``presetn`` resets the APB slave. Both are active low and asynchronous at the pin, and each is synchronized inside the block. You may assert them alone or together, in any order. Their minimum low times are given in *TXE interface*, section Minimum reset lengths.
+``rst_n`` resets the core and ``presetn`` the APB slave. Both are active low and asynchronous at the pin, and each is synchronized in its own domain by two flops and registered once more. You may assert them alone or together, in any order and overlap.
 
-A core reset alone is a link-level event, and the neighbours must treat it as one. ``rst_active`` is a registered output on ``clk`` that is high in exactly the cycles in which the core is in reset. While it is high:
+.. list-table::
+   :header-rows: 1
 
-- the host DMA discards the response to every read request that the engine made before ``rst_active`` fell, however late it returns, and presents none of them to the engine after the reset, because responses carry no tag and are matched by order,
-- the link layer drops a packet that has started without ``tx_eop``,
-- the link layer re-initializes flow control for every VL, with the partner's ABR set to zero behind the packets already on the wire, no credit update from before that point passed to ``fc_*``, and updates repeated after ``rst_active`` falls.
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_n``
+     - 80 ns (69 ``clk`` cycles, 8 ``pclk`` cycles)
+     - the core's pipelines and queues, and the APB handshake, whose ``pclk`` side sees the core reset through its synchronizer
+   * - ``presetn``
+     - 40 ns (4 ``pclk`` cycles)
+     - the APB slave, and the core side of the APB handshake
 
-No port accepts or offers a transfer while ``rst_active`` is high, and ``fc_*`` is ignored. The first transfer on any port can be accepted in the first cycle after it falls. An APB reset alone leaves the core and its traffic running.
+``rst_active`` is a registered output on ``clk``, high in exactly the cycles in which the core is in reset. It rises at the third rising edge of ``clk`` at which ``rst_n`` has been low, and falls at the third at which it has been high. While it is high, ``wqe_ready``, ``dma_rsp_ready``, ``dma_req_valid`` and ``tx_valid`` are low and ``fc_valid`` is ignored. Any port can take its first transfer in the first cycle after it falls.
+
+The block's SDC times each reset from its pin to the first synchronizer stage by a 1176 ps bound alone, without a hold check. Time them the same way at the top. The timing models carry setup arcs for ``rst_n`` and ``presetn`` that leave that bound out, so do not use those arcs to time the resets.
 
 Port budgets
 ------------
 
-Every port is registered at the block edge, with no logic between the pin and its flop. The budgets below are the external delays allowed at the pin in functional mode, counted from the mean clock arrival at the block's port registers. Minimum delays are 0 ps. Every input is specified as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF, and the top must not exceed these.
+Every port is registered at the block edge with no logic between the pin and its flop. The budgets are the external delays allowed at the pin in functional mode. They count from the mean clock arrival at the block's registers, and every minimum delay is 0 ps. Inputs are specified as driven by ``BUFx4_ASAP7_75t_R`` and outputs as loaded with 10 fF.
 
 .. list-table::
    :header-rows: 1
 
-   * - Side
-     - Ports
+   * - Ports
      - Clock
-     - Input delay
-     - Output delay
-   * - West
-     - ``wqe_*``
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``wqe_*``, ``dma_req_*``, ``dma_rsp_*``
      - ``clk``
-     - 530 ps
-     - 530 ps
-   * - West
-     - ``dma_req_*``, ``dma_rsp_*``
+     - 530
+     - 530
+   * - ``tx_*``
      - ``clk``
-     - 530 ps
-     - 530 ps
-   * - East
-     - ``tx_*``
+     - 590
+     - 590
+   * - ``fc_*``
      - ``clk``
-     - 590 ps
-     - 590 ps
-   * - East
-     - ``fc_*``
-     - ``clk``
-     - 470 ps
+     - 470
      -
-   * - South
-     - APB4 (``psel`` to ``pslverr``)
+   * - APB
      - ``pclk``
-     - 4 ns
-     - 4 ns
-   * - South
-     - ``rst_active``
+     - 4000
+     - 4000
+   * - ``rst_active``
      - ``clk``
      -
-     - 530 ps
-   * - South
-     - ``scan_en``, ``scan_in``, ``scan_out`` in functional mode
+     - 530
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
-     - 530 ps
-     - 530 ps
-   * - All
-     - every port in scan shift
-     - 100 MHz
-     - 4 ns
-     - 4 ns
+     - 530
+     - 530
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 530
+     - 530
+   * - every port in scan shift
+     - as above
+     - 4000
+     - 4000
 
-The pins are placed on the sides that their neighbours face.
+``txe_func.sdc`` and ``txe_shift.sdc`` state these budgets against the register that sign-off's helper picks as nearest the mean arrival at SS (``-reference_pin``), so they need the block's netlist. A top that reads the timing model instead counts from the ideal edge at the block's clock pin, and adds to each budget the mean arrival of all flops from the clock table less the driver column.
+
+In the timing model, a setup arc of S ps means that the pin's data must arrive S ps before the capturing edge at the clock pin, a hold arc of H ps that it must stay H ps after it, and clock to output counts from the launching edge. The worst arcs of each group at SS, under the model's own conditions, are as follows (run 9, ``reports/model_ss.json``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Side
-     - Pins
-     - Layer
-   * - West
-     - 864 (``wqe`` 271, ``dma_req`` 79, ``dma_rsp`` 514)
-     - M4
-   * - East
-     - 597 (``tx`` 580, ``fc`` 17 at the north end)
-     - M4
-   * - South
-     - 126 (APB 90, ``clk``, ``rst_n`` and ``rst_active``, scan 33)
-     - M5
+   * - Ports
+     - Setup (ps)
+     - Hold (ps)
+     - Clock to output at 10 fF (ps)
+   * - West, ``clk``
+     - 103.0
+     - 307.1
+     - 774.7
+   * - East, ``clk``
+     - 79.5
+     - 286.1
+     - 656.4
+   * - South, ``clk`` (``rst_active``, scan ports)
+     - -70.0
+     - 373.6
+     - 976.0
+   * - South, ``pclk`` (APB, chain 15)
+     - 514.9
+     - 14.6
+     - 271.2
+   * - ``scan_en``
+     - 4413.8
+     - 226.0
+     -
 
-Scan
-----
+The models reproduce the routed block within 0.01 ps at the block's own load, but they leave three things out, and you must allow for them:
 
-The block has full scan in 16 chains. Chains 0 to 14 shift on ``clk`` and chain 15 shifts on ``pclk``, so each chain stays in one clock. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. To shift, hold ``scan_en`` high and run both clocks at 100 MHz. Hold ``scan_en`` low in functional operation. The SRAM macros are not on the chains. The scan netlist of the hand-off gives the order and length of every chain.
+- They have no on-chip variation. With sign-off's 5% derates and its drivers, the routed block at SS needs up to 31.4 ps more setup and 75.7 ps more hold at a pin than the model states, and its clock to output is up to 96.4 ps later.
+- A clock-to-output arc adds an external load at the driving cell alone, not along the wire to the pin. At 10 fF the routed block is up to 24.7 ps later than the model (``scan_out[3]`` at FF), most of all on the ``scan_out`` ports, eight of which the chains' last flops drive without a port buffer, and up to 16.3 ps later on the west outputs (``wqe_done_qp[0]``).
+- Each clock-to-output arc gives the latest arrival alone, which a top then uses for hold as well. At 10 fF the earliest arrival at a west output is up to 60.7 ps before its latest at SS (45.5 ps on the east), so a top that reads hold from the model sees that much more margin than the block gives.
 
-Macros and supplies
--------------------
+What the neighbours must guarantee
+----------------------------------
 
-The 18 macros are inside the outline and are not seen at the top. The abstract blocks M1 to M7 over the whole outline, so top-level signals do not cross the block, and M8 and M9 carry power. The block's supply pins (``VDD`` and ``VSS``) are straps on M9. Connect the chip grid to them along their length, on M9 or above.
+The host DMA, the work-request source and the link layer must keep these rules, which *TXE interface* gives in full.
 
-IR budget
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Rule
+   * - every valid/ready port
+     - A transfer takes place at a rising edge of ``clk`` with valid and ready both high. Once an output valid is high, it and its data hold until the transfer. Ready may change in any cycle, and the block's ready outputs may fall in any cycle.
+   * - host DMA, ``dma_rsp``
+     - Return the data of every read in request order, in ceil(length / 64) beats, each read starting in a new beat at bits 7:0. ``dma_rsp_ready`` is high whenever the core is out of reset.
+   * - host DMA, core reset
+     - Discard the response to every read that the block requested before ``rst_active`` fell, however late it returns, and never present it after the reset. The first beat after a core reset must belong to the first read requested after it.
+   * - host, slot credits
+     - Keep one credit for VL15 and ``SLOTS`` minus 1 (3) shared by the data VLs, with at most ``SLOT_CAP`` messages outstanding on each data VL. A send spends one credit of its class, each ``wqe_done_valid`` returns one to the class of ``wqe_done_vl``, and a refused send keeps its credit spent until software returns it. A core reset ends every outstanding message without a completion, and the host starts again from these credits.
+   * - host, gather entries
+     - Do not rewrite a message's gather entries, on the work-request port or through ``MEM_COMMAND``, between its send and its ``wqe_done_valid``. After the completion the block reads none of them again, so they may be reused.
+   * - link layer, ``tx``
+     - Drop a packet that has started without ``tx_eop`` when ``rst_active`` rises.
+   * - link layer, ``fc``
+     - ``fc_*`` has no ready, and updates while ``rst_active`` is high are lost. After a core reset, set the partner's ABR of every VL to zero behind the packets already on the wire, pass no update computed before that point, and repeat updates as the periodic flow control packets do. Advertise at most 2048 blocks beyond ABR.
+
+Scan and test mode
+------------------
+
+The block has full scan in 16 chains and no test-mode pin. Hold ``scan_en`` high to shift and low in functional operation. It is active high, also at every clock gate's test enable, so every gated flop shifts. Shift both clocks at 100 MHz. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, and chain n runs from ``scan_in[n]`` to ``scan_out[n]`` (run 9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - ScanInversion
+   * - 0, 3, 7, 11
+     - ``clk``
+     - 835
+     - 1
+   * - 1, 2, 4 to 6, 8 to 10, 12 to 14
+     - ``clk``
+     - 836
+     - 0
+   * - 15
+     - ``pclk``
+     - 88
+     - 0
+
+The scan flops (``SDFHx*``) have only a ``QN`` output and each drives the next cell's scan input from it, so every link inverts and a chain inverts from end to end when its length is odd. ``txe_scan.stil`` gives each chain's cells in shift order, with ``!`` before every cell whose input is inverted, and its load and unload procedure. That procedure's waveform pulses both clocks at 0 ns for 5 ns, applies inputs at 2 ns and strobes outputs at 8 ns of the 10 ns cycle, inside the shift mode's 4 ns port budgets at every corner. ``flow/scan_views.py`` writes both files only after it has traced every chain through ``txe.v`` from port to port and found each cell's scan enable on ``scan_en`` and its clock on the chain's clock, neither inverted.
+
+The SRAMs are not on the chains, and the flops around them are. The first stage of every synchronizer is a plain flop on no chain.
+
+Estimates
 ---------
 
-The block is signed off at a static IR drop of 2.5% of 0.63 V, 15.75 mV, on each rail, measured from its M9 supply pins with the pins held at the ideal supply. The drop of the chip grid down to those pins adds to that figure. The chip budget for each rail must therefore hold the block's 2.5% plus the top grid's own drop to the block pins, and the top grid has to be sized for its share alone. For that sizing, the SRAMs draw 43 mW (68 mA) for the IR analysis. The logic current comes from the workload power run and is given with the hand-off.
+The SRAM macros have typical-corner timing views only, and the SDC derates them by 10% for that. Every figure that passes through an SRAM is therefore an estimate. That covers the internal setup and hold slack of sign-off, since the staging SRAMs lie on the payload path. It does not cover the timing models' arcs, because every port is registered at the edge and no arc passes through an SRAM. The SRAM clock arrivals above come from the clock tree alone and are not estimates. The power and static drop figures rest on the same typical views and on the SRAM power that the specification states, so they are estimates as well.
 
-Hand-off views
---------------
+Open items
+----------
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-     - Use at the top
-   * - GDS
-     - routed block with its macros and cells
-     - chip assembly, DRC and LVS
-   * - Abstract LEF
-     - outline, pins with their layers, obstructions of M1 to M7, supply straps on M9
-     - placement and routing
-   * - Liberty
-     - timing model of the ports in ``func`` and ``shift`` at the slow and fast corners, with the clock insertion delay
-     - chip timing
-   * - Scan netlist
-     - gate-level Verilog with the 16 chains stitched
-     - test pattern generation and gate-level simulation
-   * - SPEF
-     - parasitics of the routed block
-     - flat timing of the top through the block
-   * - SDC
-     - clocks, clock groups and port budgets for each mode
-     - consistency with the top constraints
-
-Every port is registered at the edge, so no arc of the Liberty model passes through an SRAM. The macro views hold typical timing only, so internal timing through the SRAMs is an estimate until slow-corner views exist.
+- Run 9 is not signed off. Setup misses by 62.0 ps at SS and hold by 18.5 ps, the port registers lie up to 85.4 ps from the mean against 58.8 ps, 32 clock pins exceed 60 ps of slew, and 340 pins exceed the slew limit. The routing is unfinished (3,885 router markers, 112 DRC markers, 229 shorts), and the final netlist differs from the RTL in sign-off's ``rtl`` check. The views of these notes come from that database and will be written again from the closing run.
+- The GDS leaves the three SRAM masters undefined. The top's stream-out must supply their layouts.
+- The timing models carry no on-chip variation and lump the external load at the driving cell (see Port budgets). They time ``rst_n`` and ``presetn`` without the block's bound.
+- The eight ``scan_out`` ports that have no port buffer are listed as an electrical failure by sign-off and give the largest model error at 10 fF.
+- ``txe_scan.stil`` has not been read by a test pattern generator, since none is installed here, and ``txe.lef`` has been read by OpenROAD but not used in a top-level route.
+- The specification states the 2.5% drop as 15.75 mV of the 0.63 V slow-corner supply, while sign-off measures the percentage at the typical corner's 0.70 V.

@@ -155,3 +155,18 @@ Each check that the project writes was run once on a bad input:
    * - ``scripts/scan_shift``
      - two cells of chain 3 swapped in the chain file, one ``SI`` moved to skip a cell of chain 5, a missing chain file
      - ``chain_3 ... FAIL``, ``chain_5 ... FAIL``, ``missing input``, exit 1
+   * - ``scripts/check_gds``
+     - a GDS with an undefined buffer and an empty flop, against a DEF that also places a cell the GDS lacks (``make -f scripts/checks.mk selftest-handoff``)
+     - ``referenced cells are undefined``, ``empty``, ``1 in the DEF, 0 in the GDS``, exit 1
+   * - ``scripts/check_sdc``
+     - the functional constraints without the line that sources the sign-off helper, and as they stand
+     - ``invalid command name "at_mean_arrival"``, ``source /opt/signoff/sdc.tcl``, exit 1
+   * - ``flow/scan_views.py``
+     - the scan check's swapped chain description and moved ``SI``
+     - ``chain_3``, ``chain_5``, exit 1
+   * - ``flow/abstract.py``
+     - a copy of the final database with ``fc_valid`` on the north edge
+     - ``fc_valid is on M4 at the north edge``, exit 1
+   * - ``scripts/compare_model``
+     - the SS model with ``tx_valid`` 20 ps later and one setup arc removed, and the model of run 9's views stage
+     - ``tx_valid output on clk``, ``the model no arc``, 2,299 problems, exit 1

@@ -44,8 +44,8 @@ Figures of the whole sign-off run are from run 9 (`runs/09_first_pass.rst`, `run
 | `tests/cases/` | packet cases from the reference model, and ICRC vectors built independently of it |
 | `doc/` | specification, interface, design review, integration notes, flow |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | technology set-up, synthesis, scan, floorplan, power grid, placement, clock tree, routing, final and GDS stages |
-| `scripts/` | the project's own checks (SLVT count, floorplan, layout and port-register skew, four-state reset, scan shift) and their bad-input tests |
+| `flow/` | technology set-up, synthesis, scan, floorplan, power grid, placement, clock tree, routing, final and GDS stages, and the hand-off views |
+| `scripts/` | the project's own checks (SLVT count, floorplan, layout and port-register skew, four-state reset, scan shift), the checks of the hand-off views, the clock arrival report, and their bad-input tests |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and records, layout pictures, sign-off report excerpts, `signoff.csv` |
 
@@ -58,9 +58,11 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: `signoff run signoff/txe.toml --only lock,design,bench,mutants,coverage`, then the flow through global placement with `check_setup`, the floorplan check, the SLVT count and `signoff run --early`, then the bad-input tests of the layout, four-state and scan shift checks |
-| `make signoff` | the whole flow from a clean checkout to GDS and the views, then `signoff run signoff/txe.toml --record` and the project's own checks (`make own-checks`) |
-| `make scan`, `make cts`, `make route`, `make final`, `make views` | the flow up to that stage, with a database under `build/txe/` after each stage; `make scan` writes the scan netlist |
+| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run signoff/txe.toml --record`, the hand-off views (`make handoff`) and the project's own checks (`make own-checks`) |
+| `make scan`, `make cts`, `make route`, `make final` | the flow up to that stage, with a database under `build/txe/` after each stage; `make scan` writes the scan netlist |
+| `make handoff` | the hand-off views of the final block in `build/txe/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, SDC for each mode, scan netlist and STIL chain description, SPEF (`doc/integration.rst`) |
 | `make -f scripts/checks.mk selftest` | every bad-input test of the project's own checks, the port-register skew test included |
+| `make -f scripts/checks.mk selftest-handoff` | the bad-input tests of the hand-off checks, after `make handoff` |
 | `make model` | the Murphi models, outside CI |
 
 `.ci/run` installs what it uses and runs `make ci`.
