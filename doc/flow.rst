@@ -284,7 +284,7 @@ Clock tree
 
 The tree is built by ``clock_tree_synthesis`` with LVT buffers (``BUFx16f`` at the root, ``BUFx4`` to ``BUFx12`` below), and its wires are estimated on M5, the layer that they mostly use, in every stage from the tree on. ``flow/cts.tcl`` then measures the mean arrival at the ungated flops and does four things of its own before repair, each finding its objects by query:
 
-- The SRAM clock pins are taken off ``clk`` before the tree is built, so that the tree builder does not give them a macro tree of their own. Afterwards each SRAM gets one ``BUFx12``, placed at a net of the ungated register tree within 80 um and driving the wire to the SRAM's clock pins. The net is the one whose arrival, with the buffer and wire, comes nearest the flops' mean. The first choice models the buffer and wire as 25 ps and 0.5 ps/um, and the second takes the buffer's delay from the first choice's arrival. A long wire behind a small buffer would break the clock slew limit, which is why the buffer sits at the tap.
+- The SRAM clock pins are taken off ``clk`` before the tree is built, so that the tree builder does not give them a macro tree of their own. Afterwards each SRAM is fed through a chain of ``BUFx12`` from a net of the ungated register tree within 160 um, with one buffer for every 50 um of the way, so that no clock wire is long enough to break the slew limit. The chain runs west or east from the net and then north or south along the SRAM's pin channel. The net is the one whose arrival, with the chain, comes nearest the mean arrival at the ungated flops. The first choice models a chain as 20 ps a buffer and 0.25 ps/um, and two more choices each add the SRAM's error from the one before. Single buffers on the nearest nets left the SRAMs up to 130 ps after the flops, and repair could not clear the hold misses at their write data (runs 11 and 12).
 - A clock gate whose branch arrives ahead of the ungated flops gets a chain of ``BUFx4`` at its clock input, one buffer for each 18 ps of the difference. Without these chains the gated branches arrived up to 90 ps early, and hold repair then delayed paths that had no setup slack (run 9, ``runs/09_first_pass.rst``).
 - The port registers are found by connectivity, as the flops that a port drives through buffers and inverters and the flops that drive a port. Each one that arrives more than 25 ps from the port registers' mean moves to the register-tree net within 20 um that brings it nearest the mean, in up to three passes. The registers at the west and east ends lie farthest from the root, and the tree builder balances them only with the whole register tree.
 - The constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the tree's mean arrival.
