@@ -1,7 +1,7 @@
 TXE design review
 =================
 
-The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. Rows 21 to 26 come from a review by reading of the requirements, the specification and the floorplan after RTL freeze. The RTL is frozen, so they are fixed in the documents alone. A run that the testbench does not have yet is named as planned, or as a bench case to add.
+The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. Rows 21 to 26 come from a review by reading of the requirements, the specification and the floorplan after RTL freeze. The RTL is frozen, so they are fixed in the documents alone. A run that the testbench does not have yet is named as planned.
 
 The budgets that were recomputed and held are the core of about 296 x 148 um at 53%, the macro width with 10 um pin channels, the pin counts per side, the CRC tree depth, the byte rotator in one cycle, and the staging FIFO against DMA latency. They are derived in *TXE design specification*, sections Floorplan and Sizes and margins.
 
@@ -118,12 +118,12 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - The ``fc_*`` edge register is reset from the third reset synchronizer flop's input (``reset_early``) and the arbiter from its output. An update presented in the last cycle in which ``rst_active`` is high is therefore registered at the edge at which ``rst_active`` falls and loaded into FCCL one cycle later, while the interface said that every update presented during the reset is lost. A stale update in that cycle gives the engine credit for space that old packets have taken.
      - medium
      - The interface (section Behavior in reset) states that the update of the last cycle of ``rst_active`` is taken and every earlier one of the reset is ignored, and that the link layer presents no update from before its flow-control re-initialization in any cycle in which ``rst_active`` is high. The RTL is frozen and stays as it is.
-     - bench case to add: a credit update in exactly the last cycle of ``rst_active``, which must set FCCL in ``CREDIT[v]`` and let a packet go, and updates in the earlier cycles of the reset, which must have no effect
+     - ``reset_core`` (four core resets with a fresh update for one VL in exactly the last cycle of ``rst_active`` and for another VL in every cycle of the reset before it, ``CREDIT[v]`` read for both, a packet sent on the first VL with no later update, and none on the second until the link's next update), and the same updates with their ``CREDIT`` reads at every other core reset of ``reset_core``, ``reset_both`` and ``reset_late_dma``
    * - 22
      - A core reset alone falls after a message's ``wqe_done_valid`` but before its last packet's VCRC beat is accepted on ``tx``. The packets still in staging, the aligner, the CRC unit and the ``tx`` slice are lost, although the host has taken the message as finished, and the QP context already holds the PSN after them. A message in progress can also have a prefix on the wire while its context keeps the PSN of the QP's last release, so an RC responder sees a PSN gap that nothing repairs.
      - high
      - The interface (section Behavior in reset) states that a completion does not mean the packets have left. Before ``CONTROL.ENABLE`` is set again, software rewrites the next PSN of each RC QP from the responder's last acknowledged PSN and posts the unacknowledged messages again, or moves the QP to the error state.
-     - bench case to add: a core reset between a completion and the acceptance of its last packet's VCRC beat, with the host model rewriting the PSN and posting again, and every later PSN checked
+     - ``reset_late_dma`` (an RC message completes with ``tx_ready`` low while the next message of its QP is in progress, and a core reset follows with none of its beats, its first packet, or every beat but the last packet's VCRC accepted on ``tx``. No beat leaves before ``CONTROL.ENABLE``, and the context holds the PSN of the completed message's release. The host model then rewrites the next PSN from its responder's last acknowledgement and posts both messages again, with every PSN checked by the responder for gaps, or in the last trial moves the QP to the error state, whose next send is refused)
    * - 23
      - QP 5 has a send posted for VL2 that the engine has not yet accepted when software rewrites its address vector to VL4. The engine reads the VL at acceptance, counts the slot against VL4 and reports ``wqe_done_vl`` 4, while the host spent a VL2 credit. The host's count for VL2 then stays one high and its count for VL4 one low, and the error grows with each such rewrite.
      - medium
