@@ -222,6 +222,8 @@ A host that keeps these rules never sees a send wait for a slot or the cap. A ho
 
 A data VL without flow-control credit keeps its messages outstanding until credit comes, so it can hold at most ``SLOT_CAP`` of the shared credits. The other data VLs keep ``SLOTS`` minus 1 minus k times ``SLOT_CAP`` credits while k VLs have no flow-control credit, and VL15 always keeps its own. With 4 slots and the reset value of 2, one such VL leaves one credit for the other data VLs. Two such VLs can take all three, and the host then holds sends for the other data VLs until a completion. Set ``SLOT_CAP`` to 1 to keep a credit for the other data VLs while two VLs have no credit.
 
+A send that waits in its slot behind an earlier message of its QP (section West: work requests) holds that slot and counts against the cap of its own VL for as long as it waits. When the earlier message is on another VL that has no flow-control credit (the QP's VL was changed between the two sends), the later send keeps a shared credit and a place under its own VL's cap until the starved VL gets credit, although its own VL has credit. The credit rules above already count the send on its own VL, so the port is not held, but the other data VLs have one credit fewer for that time.
+
 West: DMA read requests
 ~~~~~~~~~~~~~~~~~~~~~~~
 
