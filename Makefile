@@ -107,9 +107,26 @@ route: global_route
 	  --out $(OUT)/5_2_route.odb -- openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl
 	@scripts/slvt_count $(OUT)/5_2_route.odb
 
-final: route
-	@$(STAGE) final --log $(LOGS)/6_final.log --in $(TECH) flow/util.tcl $(FLOW_SDC) flow/final.tcl \
-	  $(OUT)/5_2_route.odb --out $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef \
+# Timing ECO on the routed database, on parasitics of its own extraction or from ECO_PARASITICS, a folder
+# with SS.spef and FF.spef that sign-off extracted from this same routed database
+ECO_PARASITICS ?=
+ECO_SPEF_SLOW := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef,$(OUT)/5_2_route.spef)
+ECO_SPEF_FAST := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/FF.spef,$(OUT)/5_2_route.spef)
+export ECO_SPEF_SLOW ECO_SPEF_FAST ECO_ROUTE_ITERATIONS
+
+eco: route
+ifeq ($(ECO_PARASITICS),)
+	@$(STAGE) eco_parasitics --log $(LOGS)/5_3_eco_parasitics.log --in $(TECH) flow/util.tcl flow/nets.tcl flow/eco_parasitics.tcl \
+	  $(OUT)/5_2_route.odb --out $(OUT)/5_2_route.spef -- $(OPENROAD) flow/eco_parasitics.tcl
+endif
+	@$(STAGE) eco --log $(LOGS)/5_3_eco.log --in $(TECH) flow/util.tcl flow/nets.tcl $(FLOW_SDC) flow/eco.tcl $(OUT)/5_2_route.odb \
+	  $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_ROUTE_ITERATIONS)" \
+	  --out $(OUT)/5_3_eco.odb $(OUT)/5_3_eco.spef -- $(OPENROAD) flow/eco.tcl
+	@scripts/slvt_count $(OUT)/5_3_eco.odb
+
+final: eco
+	@$(STAGE) final --log $(LOGS)/6_final.log --in $(TECH) flow/util.tcl flow/nets.tcl $(FLOW_SDC) flow/final.tcl \
+	  $(OUT)/5_3_eco.odb --out $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef \
 	  -- $(OPENROAD) flow/final.tcl
 	@$(STAGE) gds --log $(LOGS)/6_gds.log --in flow/gds.sh $(OUT)/6_final.def --out $(OUT)/6_final.gds \
 	  -- bash flow/gds.sh $(OUT)
@@ -169,7 +186,7 @@ handoff: final
 	@echo "handoff: views in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"
 
 # Whole sign-off from a clean checkout to GDS, with the hand-off views and the project's own checks
-.PHONY: scan cts global_route route final handoff signoff
+.PHONY: scan cts global_route route eco final handoff signoff
 signoff: final
 	-@signoff run signoff/txe.toml --record
 	@$(MAKE) --no-print-directory handoff own-checks

@@ -39,6 +39,9 @@ Running the flow
    * - ``make route``
      - filler cells, detailed routing
      - ``5_2_route.odb``
+   * - ``make eco``
+     - extraction, repair of the last violations, incremental routing of the changed nets
+     - ``5_2_route.spef``, ``5_3_eco.odb``, ``5_3_eco.spef``
    * - ``make final``
      - final database, DEF, netlists, SPEF, GDS and pictures
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``, ``6_final.gds``
@@ -296,6 +299,25 @@ Routing
 
 Global routing runs on M2 to M7 for signals and M4 to M7 for the clock, with a quarter of each layer kept back, and at most 30 rounds to remove overflow (``5_1_grt_route.odb``). Any overflow left stops the flow there, because the router runs without ``-allow_congestion``. The stage runs in an OpenROAD session with the GUI loaded offscreen (``QT_QPA_PLATFORM=offscreen``), because only such a session can write the router's congestion map (``reports/5_1_congestion.csv``), which ``flow/picture.py`` draws over the placement (``reports/5_1_congestion.png``). A second stage repairs setup and hold on the global-route parasitics and routes the changed nets again, again without overflow (``5_1_grt.odb``). Filler and decap cells fill every row before detailed routing, so that the router sees their metal. Detailed routing uses the same layers on 12 threads and runs until no violation is left or the router's 64 passes end. The technology LEF of ASAP7 has no antenna rules, so no diodes are inserted.
 
+ECO stage
+---------
+
+``make eco`` repairs the violations that are left on the routed database and writes ``5_3_eco.odb``, which the final stage reads. It works on extracted parasitics, because the estimates of the earlier stages are tens of picoseconds off the routed design (run 9: setup -105.6 ps on global-route estimates, -62.0 ps extracted). By default a session of its own extracts ``5_2_route.odb`` with OpenRCX and the platform's rules into ``5_2_route.spef``, which serves both corners, since ASAP7 has one set of rules. This is the extraction that sign-off runs, and on run 9 both gave the same SPEF. You can give the stage the sign-off run's parasitics instead, with ``make eco ECO_PARASITICS=build/signoff/txe/parasitics``, but only when that run judged a final database made from the same routed database without an ECO.
+
+The stage runs these steps in one OpenROAD session:
+
+#. It removes the fillers, estimates the nets that repair will change from placement, and reads the extracted parasitics over every other net at both corners.
+#. Between ``global_route -start_incremental`` and ``-end_incremental``, it repairs slew and capacitance with a 10% margin, splits each net that still breaks the slew limit with a buffer halfway to its late loads, repairs setup at the slow corner with a 5 ps margin in up to three rounds while the slack is negative, repairs hold at both corners with a 5 ps margin and the ``HB*xp67`` delay cells freed, and repairs slew once more.
+#. It legalizes the new and resized cells with every other cell ``LOCKED``, and destroys the wires of every net whose pins changed or belong to a new or resized cell.
+#. It fills the rows again and routes the nets without wires in detail, for at most nine passes (``ECO_ROUTE_ITERATIONS``). Every other signal and clock net is held as a special net meanwhile, so the router takes its wires as fixed shapes.
+#. It writes ``5_3_eco.odb``, extracts it into ``5_3_eco.spef``, and times both corners on the new parasitics.
+
+Holding the untouched nets keeps their wires as they were and made the router's first pass at least four times faster. Their guides are dropped, because the router checks them and stops on one that misses a pin (``DRT-0218``). The first pass still needs about 21 GB on this block, because the router keeps the data of its routing windows until a batch of them ends (``runs/09_eco.rst``), so give the stage the memory of the route stage.
+
+The split is needed because ``repair_design`` judges a net on its own estimate of the wire, which can be far shorter than the routed one. A cell swapped to the other threshold voltage keeps its outline and pins, so it stays where it is and its nets keep their wires. Buffer removal is skipped, because it merges two nets, and global routing cannot merge the guides that it loads from a routed database (``GRT-0703``). The stage stops with an error before any routing when the repairs touch more than a tenth of the nets, since a full reroute takes hours here, and after routing when a held net has lost its wires.
+
+The stage's record is every line of ``logs/5_3_eco.log`` that starts with ``eco:``, and the same lines are written to ``reports/5_3_eco.txt`` as the stage runs. They give the time of each step, the slack and electrical violations before repair, after repair (with the changed nets estimated) and after routing (extracted), the number of cells added, resized, swapped and removed, nets split, touched and rerouted, wires destroyed, and the router's markers, which are listed in ``reports/5_3_eco_drc.rpt``.
+
 Final stage
 -----------
 
@@ -347,4 +369,4 @@ Checks
 Results
 -------
 
-``runs/table.rst`` lists every run with its figures, and ``runs/09_first_pass.rst`` describes the latest one, the first pass to GDS. The die is 311.04 x 155.52 um with a core of 306.72 x 151.20 um, 53.4% full at the floorplan, and the routed design holds 84,918 cells and 18 macros. The whole sign-off run failed on slack (setup -62.0 ps at SS, hold -18.5 ps), the port-register skew and clock slew, slew at 340 pins, and the routing (3,885 router markers, 112 deck markers, 229 shorts), and the final netlist differs from the RTL in the sign-off ``rtl`` check. ``signoff/pending`` lists each of these with its figure. The SRAM timing rests on typical-only views.
+``runs/table.rst`` lists every run with its figures, and ``runs/09_first_pass.rst`` describes the latest one, the first pass to GDS. The die is 311.04 x 155.52 um with a core of 306.72 x 151.20 um, 53.4% full at the floorplan, and the routed design holds 84,918 cells and 18 macros. The whole sign-off run failed on slack (setup -62.0 ps at SS, hold -18.5 ps), the port-register skew and clock slew, slew at 340 pins, and the routing (3,885 router markers, 112 deck markers, 229 shorts), and the final netlist differs from the RTL in the sign-off ``rtl`` check. ``signoff/pending`` lists each of these with its figure. The SRAM timing rests on typical-only views. ``runs/09_eco.rst`` describes the ECO stage on the routed database of run 9, which repaired setup, hold and slew with the changed nets estimated, and whose detailed routing did not fit in the 12 GB it was given.

@@ -30,3 +30,6 @@ SUPPLY_PIN_LAYER := M9
 # Detailed routing on 12 threads, to the router's own end of 64 passes or no violation
 ROUTE_THREADS := 12
 ROUTE_ITERATIONS := 64
+
+# ECO: routing passes on the changed nets, with every other net held as it is
+ECO_ROUTE_ITERATIONS := 8

@@ -1,7 +1,8 @@
 # Final database, parasitics and reports
 
 source flow/util.tcl
-load_design $::env(OUT)/5_2_route.odb
+source flow/nets.tcl
+load_design $::env(OUT)/5_3_eco.odb
 set reports $::env(REPORTS)
 set ::clock_tree_built 1
 read_constraints flow/txe.sdc
@@ -14,16 +15,7 @@ if {![design_is_routed]} {
   utl::warn FLW 5 "the design has unrouted nets"
 }
 
-# Rename the nets that carry a port's name without reaching that port. Stitching moved the scan outputs off
-# the tie nets that synthesis named after them, and two nets of one name would merge in the DEF and netlists.
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  set port [[ord::get_db_block] findBTerm $name]
-  if {$port ne "NULL" && [$port getNet] ne $net} {
-    $net rename "${name}_old"
-    puts "final: renamed net $name, which does not reach the port of that name"
-  }
-}
+rename_port_nets
 
 # Write the database, the DEF and the netlists ahead of extraction, which drops the router's patches
 write_db $::env(OUT)/6_final.odb

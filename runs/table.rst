@@ -114,6 +114,15 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      - 31,964 router markers after the first pass
      - 26,744 (58%)
      - ``11_band_floorplan.rst``
+   * - 9, ECO
+     - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
+     - +5.1, changed nets estimated
+     - 0
+     - +5.0, changed nets estimated
+     -
+     -
+     - 582 cells added
+     - ``09_eco.rst``
 
 The figures of run 6 were not kept, because the next synthesis overwrote its logs.
 
@@ -170,3 +179,9 @@ Each check that the project writes was run once on a bad input:
    * - ``scripts/compare_model``
      - the SS model with ``tx_valid`` 20 ps later and one setup arc removed, and the model of run 9's views stage
      - ``tx_valid output on clk``, ``the model no arc``, 2,299 problems, exit 1
+   * - ECO stop on a runaway repair (``flow/eco.tcl``)
+     - a copy of the stage with the snapshot of every net's pins emptied, on run 9's routed database
+     - ``[ERROR FLW-0006] the ECO touches 86847 of 86849 nets``, exit 1
+   * - ECO check of the held nets' wires (``flow/eco.tcl``)
+     - a copy of the stage in which one held net's wires are destroyed in place of detailed routing
+     - ``[ERROR FLW-0007] 1 held nets lost their wires in routing``, exit 1

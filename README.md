@@ -71,7 +71,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 Every sign-off item that is not met is listed in `signoff/pending` with its figure. In short:
 
-- Timing: setup misses by 62 ps at SS and hold by 18.5 ps, on a routing that is not clean. No ECO stage on the routed database exists yet.
+- Timing: setup misses by 62 ps at SS and hold by 18.5 ps, on a routing that is not clean. The ECO stage (`make eco`) repairs them to +5.1 ps and +5.0 ps on run 9's routed database, with the changed nets estimated, but its detailed routing needs about 21 GB and has not been run to the end (`runs/09_eco.rst`).
 - Clock tree: the port registers on the west edge arrive up to 85 ps after the mean, and 32 clock pins exceed 60 ps of slew. The SRAM clock taps did not balance (386.8 to 611.7 ps against a mean of 441.6 ps).
 - Routing: detailed routing stopped after one repair pass, leaving 3,885 router markers, 112 deck markers and 229 shorts. Global routing overflows on M6, the only horizontal layer over the SRAM columns, which reach the south edge of the core. A channel through the columns is the next floorplan change.
 - Electrical: 340 pins over the slew limit at SS, and the 8 `scan_out` ports driven straight from their chain's last flop need port buffers.
