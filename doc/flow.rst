@@ -307,7 +307,7 @@ ECO stage
 The stage runs these steps in one OpenROAD session:
 
 #. It removes the fillers, estimates the nets that repair will change from placement, and reads the extracted parasitics over every other net at both corners.
-#. Between ``global_route -start_incremental`` and ``-end_incremental``, it repairs slew and capacitance with a 10% margin, splits each net that still breaks the slew limit with a buffer halfway to its late loads, repairs setup at the slow corner with a 5 ps margin in up to three rounds while the slack is negative, repairs hold at both corners with a 5 ps margin and the ``HB*xp67`` delay cells freed, and repairs slew once more.
+#. Between ``global_route -start_incremental`` and ``-end_incremental``, it repairs slew and capacitance with a 10% margin, splits each net that still breaks the slew limit with a buffer halfway to its late loads (or, on a constant net, with a tie cell of their own beside them), repairs setup at the slow corner with a 5 ps margin in up to three rounds while the slack is negative, repairs hold at both corners with a 5 ps margin and the ``HB*xp67`` delay cells freed, and repairs slew once more.
 #. It legalizes the new and resized cells with every other cell ``LOCKED``, and destroys the wires of every net whose pins changed or belong to a new or resized cell.
 #. It fills the rows again and routes the nets without wires in detail, for at most nine passes (``ECO_ROUTE_ITERATIONS``). Every other signal and clock net is held as a special net meanwhile, so the router takes its wires as fixed shapes.
 #. It writes ``5_3_eco.odb``, extracts it into ``5_3_eco.spef``, and times both corners on the new parasitics.

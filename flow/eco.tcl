@@ -120,9 +120,25 @@ dict for {name loads} $late {
     set load_x [expr {$load_x + $pin_x / double([llength $loads])}]
     set load_y [expr {$load_y + $pin_y / double([llength $loads])}]
   }
-  insert_buffer -net [get_nets $name] -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_R \
-    -location [list [expr {($x + $load_x) / 2 / $dbu}] [expr {($y + $load_y) / 2 / $dbu}]] \
-    -buffer_name eco_slew -net_name eco_slew
+  set master [[$driver getInst] getMaster]
+  if {[$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+    # Give the late loads of a constant net a tie cell of their own, since a buffer would only move the slew
+    # to its own input
+    set tie [odb::dbInst_create $block $master eco_tie_$split]
+    $tie setLocation [expr {int($load_x)}] [expr {int($load_y)}]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block eco_tie_net_$split]
+    [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+    foreach pin $loads {
+      set term [sta::sta_to_db_pin $pin]
+      $term disconnect
+      $term connect $tie_net
+    }
+  } else {
+    insert_buffer -net [get_nets $name] -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_R \
+      -location [list [expr {($x + $load_x) / 2 / $dbu}] [expr {($y + $load_y) / 2 / $dbu}]] \
+      -buffer_name eco_slew -net_name eco_slew
+  }
   incr split
 }
 note "nets split for slew $split"

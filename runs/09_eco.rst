@@ -16,7 +16,7 @@ The repairs and the placement of the new cells worked on the first database. The
    eco: nets split for slew 4
    eco: slack repair slow setup     5.1 ps, tns       0.0 ps, hold    23.5 ps, tns       0.0 ps
    eco: slack repair fast setup   226.3 ps, tns       0.0 ps, hold     5.0 ps, tns       0.0 ps
-   eco: electrical repair slew 1, capacitance 0, fanout 0
+   eco: electrical repair slew 0, capacitance 0, fanout 0
    eco: cells added 582, resized 52, swapped to the other threshold voltage 76, removed 0
    eco: nets touched 1353, wires destroyed 771
 
@@ -42,15 +42,18 @@ The repairs and the placement of the new cells worked on the first database. The
      - +5.0
      - not reached
 
-Three faults of the first versions were fixed on the way:
+Four faults of the first versions were fixed on the way:
 
 - ``repair_timing`` stopped with ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position`` when it removed a buffer, because global routing cannot merge the two nets' guides that it reloads from a routed database. Buffer removal is now skipped.
 - One round of setup repair ended at -5.1 ps, and a round with 50 passes in place of 10 at -21.5 ps, on ``u_sched.g_slot_message[*].final_packet``, whose launch clock arrives 260 ps after the capture clock. Rounds of 10 passes are now repeated while the slack is negative, and the third ended at +5.1 ps.
 - Seven pins on two nets stayed at 353 to 357 ps of slew after ``repair_design``, which found nothing to repair on its own estimate of their wires (40 fF extracted for about 120 um each). Such nets now get a buffer halfway to their late loads.
+- One of the four nets split so is a constant, a ``TIELOx1`` with 64 SRAM write-data inputs and 354 fF. The buffer put on it moved the slew to its own input (589 ps), so the late loads of a constant net now get a tie cell of their own instead.
 
 A variable of the slew split once overwrote the snapshot of the nets' pins, and every net (86,846) was then taken as touched. The stage now stops when more than a tenth of the nets are touched.
 
 The 771 destroyed wires and the 582 new nets make 1,353 nets to route. About 200 more nets had no wires after run 9's routing, and the router would route those too.
+
+The steps took these times in the fourth routing try below, on 4 threads and at most 4.4 GB:
 
 .. list-table::
    :header-rows: 1
