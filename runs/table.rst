@@ -185,3 +185,6 @@ Each check that the project writes was run once on a bad input:
    * - ECO check of the held nets' wires (``flow/eco.tcl``)
      - a copy of the stage in which one held net's wires are destroyed in place of detailed routing
      - ``[ERROR FLW-0007] 1 held nets lost their wires in routing``, exit 1
+   * - ``scripts/port_slack``
+     - a database and parasitics folder that do not exist
+     - ``port_slack: missing input for slow: ...`` for each corner, exit 1
