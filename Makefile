@@ -124,9 +124,11 @@ endif
 	  --out $(OUT)/5_3_eco.odb $(OUT)/5_3_eco.spef -- $(OPENROAD) flow/eco.tcl
 	@scripts/slvt_count $(OUT)/5_3_eco.odb
 
-final: eco
+# The final stage takes the routed database, not the ECO's: the ECO's detailed_route crashed with signal 11 in
+# the router's database update (setAccessPoint) each time, after routing its changed nets clean (run 12)
+final: route
 	@$(STAGE) final --log $(LOGS)/6_final.log --in $(TECH) flow/util.tcl flow/nets.tcl $(FLOW_SDC) flow/final.tcl \
-	  $(OUT)/5_3_eco.odb --out $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef \
+	  $(OUT)/5_2_route.odb --out $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef \
 	  -- $(OPENROAD) flow/final.tcl
 	@$(STAGE) gds --log $(LOGS)/6_gds.log --in flow/gds.sh $(OUT)/6_final.def --out $(OUT)/6_final.gds \
 	  -- bash flow/gds.sh $(OUT)

@@ -2,7 +2,7 @@
 
 source flow/util.tcl
 source flow/nets.tcl
-load_design $::env(OUT)/5_3_eco.odb
+load_design $::env(OUT)/5_2_route.odb
 set reports $::env(REPORTS)
 set ::clock_tree_built 1
 read_constraints flow/txe.sdc
