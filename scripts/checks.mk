@@ -31,7 +31,7 @@ endef
 
 # Check commands on the final outputs
 SLVT_CHECK := scripts/slvt_count $(OUT)/1_synth.v $(OUT)/3_place.odb $(OUT)/4_cts.odb $(ROUTE_ODB) \
-  $(OUT)/5_3_eco.odb $(OUT)/6_final.odb $(OUT)/6_final.gds
+  $(OUT)/6_final.odb $(OUT)/6_final.gds
 LAYOUT_PLACE_CHECK := scripts/check_layout.py $(OUT)/3_place.odb $(ALLOW) --threads $(CHECK_THREADS) \
   --out $(OWN)/layout_place.json
 LAYOUT_CTS_CHECK := scripts/check_layout.py $(OUT)/4_cts.odb $(ALLOW) --clock-tree yes --threads $(CHECK_THREADS) \

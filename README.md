@@ -2,37 +2,46 @@
 
 The TXE block is the InfiniBand send engine of an NDR host channel adapter, for one 400 Gb/s 4x port. It takes work requests for 256 queue pairs, reads the payload from host memory, and sends RC and UC SEND packets with LRH, GRH, BTH, ICRC and VCRC at one 64-byte beat per cycle. It is one flat level, `txe`, on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with 18 SRAM macros.
 
-![Routed layout, run 9](runs/txe_routed.png)
+![Routed layout of run 12: SRAM macros (purple, pins red), standard cells in the band and strips, clock tree (magenta)](runs/txe_layout.png)
 
-The design is not signed off. Run 9 took the frozen RTL through every stage to GDS and a whole sign-off run, whose verdict is SIGNOFF FAIL (see Targets and results, and Open items).
+The design is not signed off. Run 12 (`runs/12_closure.rst`) took the frozen RTL from synthesis to GDS and a whole sign-off run with `make signoff`: the flow stages at commit `6b9e8b1`, the final stage, sign-off, hand-off views and own checks at commit `b009b59` plus the commit that records them. The verdict is SIGNOFF FAIL, only on items that stand in `signoff/pending` (setup at SS, clock-pin slew, data slew) and on pending rows of run 9 that now pass (rtl, routing, drc, lvs), which this commit removes.
 
 ## RTL freeze
 
-The RTL is frozen at commit `9db40dd`: nothing under `rtl/` has changed since. From here on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit `9db40dd`: nothing under `rtl/` has changed since. From here on an RTL change needs a reason from a report, a review or a failing test. Synthesis changed after freeze (`runs/10_rtl_check.rst`), so the sign-off `rtl` check passes.
 
 ## Targets and results
 
-Figures of the whole sign-off run are from run 9 (`runs/09_first_pass.rst`, `runs/signoff_report.txt`, `runs/signoff.csv`, `runs/own_checks.txt`), made by `make signoff` at commit `bed6389` on the frozen RTL. The own checks ran on the same outputs, with the final netlist written without fill as the final stage of commit `36f0695` does.
+Figures are from run 12 (`runs/signoff_report.txt`, `runs/signoff.csv`, `runs/own_checks.txt`, `runs/12_port_slack_ss.txt`) unless the row says otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, slow corner (SS) | no violation | -62.0 ps, 74 endpoints (TT +137 ps, FF +213 ps; shift +573 ps) | sign-off `slack` |
-| Hold, every corner | no violation | -18.5 ps at SS, -12.8 ps at TT, -14.5 ps at FF (106 endpoints) | sign-off `slack` |
-| Port registers within 5% of the period (58.8 ps) of the mean arrival | every corner | up to 85.4 ps at SS, 10 of 1,573 over; `scripts/check_layout.py` 88.6 ps | sign-off `clocks`, own check |
-| Clock-pin slew at TT | 60 ps | up to 159.7 ps, 32 of 12,630 pins over | sign-off `clocks` |
-| Routing, DRC, LVS | no marker, no short | 3,885 router markers, 112 deck markers, 229 shorts | sign-off `routing`, `drc`, `lvs` |
-| Final netlist against the RTL | equal | 47 of 707 outputs and 2,783 registers differ; equal to the synthesized netlist (`equiv` passes) | sign-off `rtl`, `equiv` |
-| SLVT instances | 0 | 0 at every stage from synthesis to GDS | `scripts/slvt_count` |
-| Static IR drop | 2.5% per rail | 1.90% (13.3 mV) | sign-off `ir` |
-| Power | | 125.7 mW, 105.0 mW of it the SRAMs' stated power | sign-off `power` |
-| 4 KB-MTU packet with GRH (`bench_mtu_packet_cycles`) | 66 cycles | 66 | sign-off `bench`, `goals` |
-| Payload beat in to packet beat out (`bench_latency_cycles`) | 12 cycles | 10 | sign-off `bench`, `goals` |
-| Coverage | 90% of lines and branches | 99.9% and 99.8% | sign-off `coverage` |
+| Setup, SS, func | no violation | -30.2 ps, 40 endpoints (TT +159 ps, FF +241 ps; shift +595 ps) | sign-off `slack` |
+| Hold, SS, TT, FF, both modes | no violation | +15.1 ps, +10.4 ps, +0.8 ps | sign-off `slack` |
+| West inputs, 530 ps budget | no violation | setup +69.5 ps (dma_req_ready), hold +47.7 ps at SS | `scripts/port_slack` |
+| West outputs, 530 ps | no violation | setup +280.5 ps, hold +132.3 ps at SS | `scripts/port_slack` |
+| East packets out, 590 ps | no violation | setup +272.1 ps, hold +134.3 ps at SS | `scripts/port_slack` |
+| East `tx_ready` in, 590 ps | no violation | setup -7.4 ps at SS | `scripts/port_slack` |
+| East credit updates in, 470 ps | no violation | setup +233.5 ps, hold +56.3 ps at SS | `scripts/port_slack` |
+| South APB, 4 ns in and out | no violation | +5,359 ps in, +5,742 ps out at SS | `scripts/port_slack` |
+| Port registers within 58.8 ps of the mean arrival | every corner | 30.6 ps (sign-off); -22.6 ps worst in `scripts/check_layout.py` | sign-off `clocks`, own check |
+| Clock-pin slew at TT | 60 ps | 124.6 ps, 100 of 12,826 pins over | sign-off `clocks` |
+| Slew, capacitance, fanout | no violation | 97 pins over the slew limit at SS | sign-off `electrical` |
+| Routing, DRC, LVS | no marker, no short | 0 router violations, 0 deck violations, LVS clean | sign-off `routing`, `drc`, `lvs` |
+| Final netlist against the RTL | equal | equal (`rtl` and `equiv`) | sign-off |
+| SLVT instances | 0 | 0 from synthesis to GDS | `scripts/slvt_count` |
+| Static IR drop | 2.5% per rail | 1.66% (11.6 mV) | sign-off `ir` |
+| Power | | 125.6 mW, 104.9 mW of it the SRAMs' stated power | sign-off `power` |
+| 4 KB-MTU packet with GRH | 66 cycles | 66 | sign-off `bench` |
+| Payload beat in to packet beat out | 12 cycles | 10 | sign-off `bench` |
+| VL grant to credit debit | two cycles | two-beat packets of one VL start every 2 cycles, and credit for two one-block packets sends exactly two (run `fragments,credits,slots`) | sign-off `bench` |
+| Coverage | 90% of lines and branches | 99.86% and 99.84% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off `mutants` |
-| Outline | 2:1, west-east, 53% | die 311.04 x 155.52 um (48,373 um2), core 306.72 x 151.20 um, 53.4% at the floorplan | floorplan, `scripts/check_floorplan.py` |
-| Placed cells | about 48,000 (ceiling 96,000) | 84,918 (12,205 um2), 57.6% utilization with the macros; 73,445 synthesized | sign-off `size`, `placement` |
-| Scan | 16 chains, 15 on `clk`, 1 on `pclk` | 15 chains of 835 or 836 flops and one of 88; all 16 shift through on the final netlist | `scripts/scan_shift` |
-| Four-state reset | no unknown control output | none, on the RTL and the final netlist | `scripts/xprop_reset` |
+| Outline | 2:1, west-east, 53%, fixed at freeze | die 311.04 x 155.52 um (48,373 um2), 53.8% at the floorplan | sign-off `goals`, `scripts/check_floorplan.py` |
+| Layers | signals M1-M7, M8-M9 power | signals M2-M7, supply pins on M9 | `scripts/check_floorplan.py` |
+| Placed cells | about 48,000 (ceiling 96,000) | 85,012 (12,269 um2), 57.7%; 74,496 synthesized | sign-off `size`, `placement` |
+| Scan | 16 chains | 15 of 848 or 849 flops on `clk`, one of 88 on `pclk`; all shift through | `scripts/scan_shift` |
+| Four-state reset | no unknown control output | none | `scripts/xprop_reset` |
 
 ## Layout of the repository
 
@@ -69,15 +78,13 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 ## Open items
 
-Every sign-off item that is not met is listed in `signoff/pending` with its figure. In short:
+Every sign-off item that is not met stands in `signoff/pending` with its figure:
 
-- Timing: setup misses by 62 ps at SS and hold by 18.5 ps, on a routing that is not clean. The ECO stage (`make eco`) repairs them to +5.1 ps and +5.0 ps on run 9's routed database, with the changed nets estimated, but its detailed routing needs about 21 GB and has not been run to the end (`runs/09_eco.rst`).
-- Clock tree: the port registers on the west edge arrive up to 85 ps after the mean, and 32 clock pins exceed 60 ps of slew. The SRAM clock taps did not balance (386.8 to 611.7 ps against a mean of 441.6 ps).
-- Routing: detailed routing stopped after one repair pass, leaving 3,885 router markers, 112 deck markers and 229 shorts. Global routing overflows on M6, the only horizontal layer over the SRAM columns, which reach the south edge of the core. A channel through the columns is the next floorplan change.
-- Electrical: 340 pins over the slew limit at SS, and the 8 `scan_out` ports driven straight from their chain's last flop need port buffers.
-- The final netlist of run 9 differs from the RTL in the sign-off `rtl` check. The cause was in synthesis: widened register arrays, the FSM recoding of a register without reset, and merged twin flops without reset (`runs/10_rtl_check.rst`). With `flow/synth.tcl` changed, the check passes on the synthesized netlist, but no final netlist has been built from it yet.
-- Placed cells are 77% over the planned 48,000, mostly flops with load enables (12,630 registers), within the 96,000 ceiling.
-- One mutant survives the sign-off draw, `txe_vlq.sv:192` (one VL 6 queue entry's write enable). `make formal` proves it equivalent at the level of `txe_vlq`, under two stated rules of the scheduler and the arbiter (`doc/spec.rst`, section Verification).
-- Coverage leaves one line unreached and not excluded: `txe_fetch.sv:350` (a gather write meeting a fetch read of the same entry).
-- A `MEM_DATA` write that waits while `presetn` is released before `rst_n` completes with `pslverr` but takes effect when `rst_n` follows within about two `pclk` cycles (`make reset-overlap`, 9 of 12 trials), against the interface's rule that such an access changes nothing.
-- The Murphi models check one data VL for credits and two-entry VL queues for order, with messages of one observed QP waiting in their slots behind each other; `doc/spec.rst` states what they leave out. A message waiting behind its QP's message on a VL without credit holds a slot on its own VL (`order_vl0_starved_behind`), a limit added to that of the slot cap.
+- Setup misses by 30.2 ps at SS (40 endpoints). The ECO stage (`make eco`, `flow/eco.tcl`) repairs it, and the 97 slew misses, on estimated nets, but OpenROAD's detailed_route crashed with signal 11 in its database update after routing the changed nets clean, in three tries, so the final stage takes the routed database (`runs/12_closure.rst`).
+- Clock-pin slew reaches 124.6 ps at TT on nets behind clock gates, which the tree builder leaves unbuffered.
+- `tx_ready` misses its 590 ps input budget by 7.4 ps at SS (part of the setup miss).
+- A `MEM_DATA` write during overlapping resets takes effect although it completes with `pslverr` (`make reset-overlap`, 9 of 12 trials), against the interface.
+- One mutant survives the sign-off draw, `txe_vlq.sv:192`; `make formal` proves it equivalent at module level under two stated neighbour rules.
+- Coverage leaves `txe_fetch.sv:350` unreached.
+- Placed cells are 77% over the planned 48,000 (`doc/spec.rst`, Sizes and margins).
+- Release 1.0 is not made: no clean-checkout `make signoff` at a release commit has run. `make handoff` ran in run 12 on the final database.
