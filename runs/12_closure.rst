@@ -103,3 +103,43 @@ The detailed routing of the changed nets, with every other net held as a special
    stage eco: FAILED after 10.5 min (exit -11)
 
 Two more tries, made with uncommitted copies of ``flow/eco.tcl``, tested the guess that cells whose master changed keep the pin access of their old master. The first left out the threshold-voltage swaps (16 resized, none swapped) and the second also created each resized cell again under its own name. Both routed clean (0 violations) and crashed at the same place, so the guess was wrong and the cause is not found. The final stage therefore takes the routed database, and the ECO's repairs are not in the final block.
+
+Whole sign-off run
+------------------
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed   fail setup/func/SS: -0.030165 ns, 40 of 27708 endpoints
+   OPEN  clocks       14 of 16 items passed   fail slew/func/TT: 124.62 ps (at most 60); 100 of 12826 pins over
+   OPEN  electrical   7 of 13 items passed    fail slew/func/SS: 97 pins over
+   PASS  rtl, equiv, routing (0 violations), drc (0), lvs, ir (1.66%), power (125.6 mW), gatesim, bench, coverage, mutants
+
+rtl, routing, drc and lvs failed only on the pending rows left from run 9, which were then removed. Port registers lie within 30.6 ps of their mean (limit 58.8 ps). The own checks pass except the SLVT count, which listed the missing ECO database; every database and the GDS that exist have 0 SLVT. ``make handoff`` wrote the views of this final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9
+     - Run 12
+   * - Setup at SS (ps)
+     - -62.0
+     - -30.2
+   * - Hold, worst corner (ps)
+     - -18.5
+     - +0.8
+   * - Port registers from the mean (ps)
+     - 85.4
+     - 30.6
+   * - Clock-pin slew at TT (ps)
+     - 159.7
+     - 124.6
+   * - Slew pins over at SS
+     - 340
+     - 97
+   * - Router violations, deck markers, LVS shorts
+     - 3,885, 112, 229
+     - 0, 0, 0
+   * - rtl check
+     - 47 outputs, 2,783 registers differ
+     - pass

@@ -114,6 +114,15 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      - 31,964 router markers after the first pass
      - 26,744 (58%)
      - ``11_band_floorplan.rst``
+   * - 12
+     - whole sign-off run (``make signoff``), SIGNOFF FAIL on pending items only
+     - -30.2
+     - -376
+     - +0.8
+     - 0 global-route overflows
+     - 0 deck markers, 0 router markers
+     - 12,269 cells and 14,205 macros (57.7%)
+     - ``12_closure.rst``
    * - 9, ECO
      - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
      - +5.1, changed nets estimated
