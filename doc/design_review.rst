@@ -143,6 +143,6 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - The band derivation of the floorplan counted 27.8 tracks per um on M2, but the kit's M2 has 7 tracks in each 0.27 um row, one of them under the M2 follow-pin rail, which leaves 22.2 usable tracks per um. With 20.8 on M4 the two buses need 1,024 / (0.5 x 43.0) = 47.6 um of band, not 42 um, against the 52.3 um that the floorplan leaves. The pin channels were given as 12 x 10 x 84 um for the eight large macros, and the regions table put the aligner in the east band.
      - low
      - The specification (section Floorplan) gives the usable M2 and M4 tracks, the band height of 47.6 um with about 100 free tracks left in the 52.3 um band, pin channels of 8 x 10 x 84 um, and the aligner in the band under and east of the staging SRAMs.
-     - the derivation, with the track pitches of the kit's track script and technology LEF. No routed run with this floorplan has been made yet, and the first one checks the band by its global-route overflow
+     - the derivation, with the track pitches of the kit's track script and technology LEF, and run 12 (the first routed run with this floorplan): global routing with 0 overflow without ``-allow_congestion``, and detailed routing with 0 violations (``runs/12_closure.rst``)
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

@@ -34,6 +34,79 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
+# Buffer the far sinks of the nets behind clock gates. The tree builder gives a gated net of a few dozen
+# sinks two levels without leaf buffers, so a buffer drove sinks up to 90 um away (94.5 um of average sink
+# wire on u_sched.g_slot_message[3].start_clk), and in run 12 100 clock pins behind gates broke the 60 ps
+# clock slew limit at TT. Each group of sinks within a 30 um grid square whose centre lies more than 20 um
+# from the driver gets a BUFx4 at its centre. The ungated tree, the SRAM chains and the gate delays are not
+# touched; the gate delays that follow measure the branches with these buffers in place.
+set split_nets 0
+set split_buffers 0
+set dbu_cts [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match "*clk_regs*" $name] || $name in {clk pclk}} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set other 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    } elseif {[string match "clkload*" [[$term getInst] getName]]} {
+      continue
+    } elseif {[[$term getMTerm] getName] eq "CLK"} {
+      lappend sinks $term
+    } else {
+      incr other
+    }
+  }
+  # Only nets that end on clock pins alone, driven by a tree buffer or a clock gate
+  if {$driver eq "" || $other || [llength $sinks] < 2 || [llength [$net getBTerms]] ||
+      !([string match "clkbuf*" [[$driver getInst] getName]] || [[$driver getMTerm] getName] eq "GCLK")} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set groups [dict create]
+  foreach term $sinks {
+    lassign [[$term getInst] getLocation] x y
+    set key [list [expr {int($x / (30.0 * $dbu_cts))}] [expr {int($y / (30.0 * $dbu_cts))}]]
+    dict lappend groups $key $term
+  }
+  set touched 0
+  dict for {key terms} $groups {
+    set sx 0
+    set sy 0
+    foreach term $terms {
+      lassign [[$term getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $terms]}]
+    set cy [expr {$sy / [llength $terms]}]
+    if {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu_cts) <= 20.0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[$block getDb] findMaster BUFx4_ASAP7_75t_L] clksplit_buf_$split_buffers]
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clksplit_${split_buffers}_$name]
+    $leaf setSigType CLOCK
+    foreach term $terms {
+      $term disconnect
+      $term connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    incr split_buffers
+    set touched 1
+  }
+  incr split_nets $touched
+}
+puts "cts: $split_buffers buffers on the far sinks of $split_nets nets behind clock gates"
+detailed_placement
+
 # Measure the mean clock arrival at the ungated flops, which the SRAMs, clock gates and port registers follow
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
@@ -459,7 +532,8 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+# The margin of 30 ps covers most of the 47 ps that run 12 lost from the placement estimate to the global route
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
 # Free the hold delay cells, which the platform's *xp* pattern bars, so that one cell serves where
 # several buffers would. Most hold repairs are on the scan links between neighbouring flops.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]

@@ -13,10 +13,14 @@ read_constraints flow/txe.sdc
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 
-# Repair setup, then hold with the delay cells freed as in the clock tree stage, and route the changed nets again
+# Repair slew and capacitance on the routed wire lengths, then setup, then hold with the delay cells freed as
+# in the clock tree stage, and route the changed nets again. In run 12 the extracted block was 30 ps slower
+# than the global route after its repair (-0.3 to -30.2 ps at SS), and 94 pins were over the slew limit on
+# nets that the placement estimate had passed, so setup is repaired here with a margin of 40 ps.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 detailed_placement

@@ -7,6 +7,11 @@ load_design $::env(OUT)/3_1_place_gp.odb
 # of neighbouring cells (most detailed-route violations were M2 end-of-line keep-outs between abutted cells)
 set_placement_padding -global -left 1 -right 1
 
+# Give every load of a constant its own tie cell beside it. Synthesis maps each constant to one cell
+# (hilomap -singleton), and in run 12 one TIELOx1 drove 69 pins across the die at a slew of 1.91 ns.
+foreach port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+  repair_tie_fanout -separation 1 $port
+}
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup at the slow corner
