@@ -1,16 +1,16 @@
 name,figure,value
 txe,bench_latency_cycles,10
 txe,bench_mtu_packet_cycles,66
-txe,cell_area_um2,12269.1
+txe,cell_area_um2,12308
 txe,core_area_um2,46376.1
 txe,die_area_um2,48372.9
 txe,excepted_endpoints,560
 txe,exceptions,14
-txe,hold_slack_ns,0.000766
+txe,hold_slack_ns,-0.00308
 txe,max_delays_ns,1.176
 txe,period_ns,1.176
-txe,power_mw,125.602
-txe,setup_slack_ns,-0.030165
+txe,power_mw,125.572
+txe,setup_slack_ns,-0.001356
 txe,synth_cells,74496
 txe,timed_endpoints,56862
-txe,wire_length_um,881882
+txe,wire_length_um,882744
