@@ -3,7 +3,7 @@ TXE integration notes
 
 The TXE is the InfiniBand send engine of one 400 Gb/s 4x NDR port, hardened as one flat block, ``txe``, on ASAP7 with RVT and LVT cells only. The adapter places one instance for each port. The block takes work requests and payload from the host DMA on its west edge, sends packets to the link layer on its east edge, and carries APB, the clocks and resets and scan on its south edge. It holds 18 SRAM macros, which are not seen at the top. The ports and registers are specified in *TXE interface*, and the design in *TXE design specification*. These notes give what you need to place, power, time and test the block at the chip top.
 
-Every figure below comes from run 9, the first pass to GDS (``runs/09_first_pass.rst``), and from the views that ``make handoff`` wrote from its routed database (``runs/09_views.rst``). Run 9 is not signed off, so the figures will change with the closing run (see Open items).
+Every figure below comes from run 12, which routed with no violation (``runs/12_closure.rst``), from its sign-off run, and from the views that ``make handoff`` wrote from its final database. Run 12 is not signed off, so the figures will change with the closing run (see Open items).
 
 Hand-off views
 --------------
@@ -38,12 +38,12 @@ Hand-off views
    * - ``reports/``
      - clock arrival report, and the comparison of each timing model with the routed block
 
-The kit's extraction rules hold a single process corner, so ``txe.spef`` serves SS, TT and FF alike. For run 9 it equals, apart from its date line, each of the three files that sign-off extracted for its own corners.
+The kit's extraction rules hold a single process corner, so ``txe.spef`` serves SS, TT and FF alike. For run 12 it equals, apart from its date line, each of the three files that sign-off extracted for its own corners.
 
 Outline and pins
 ----------------
 
-The die is 311.04 x 155.52 um, the long axis west to east, with the core 2.16 um inside it on every side. Every signal pin sits on the die edge, 0.096 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the south edge. Positions run from the lower left corner of the die (run 9).
+The die is 311.04 x 155.52 um, the long axis west to east, with the core 2.16 um inside it on every side. Every signal pin sits on the die edge, 0.096 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the south edge. Positions run from the lower left corner of the die (run 12).
 
 .. list-table::
    :header-rows: 1
@@ -57,39 +57,39 @@ The die is 311.04 x 155.52 um, the long axis west to east, with the core 2.16 um
    * - West: ``dma_rsp_*``
      - 514
      - M4
-     - y 2.268
-     - y 92.028
-     - 0.144 to 0.192
+     - y 2.220
+     - y 54.444
+     - 0.096 to 0.144
    * - West: ``dma_req_*``
      - 79
      - M4
-     - y 92.220
-     - y 105.852
-     - 0.144 to 0.192
+     - y 54.636
+     - y 76.668
+     - 0.240 to 0.288
    * - West: ``wqe_done_vl``, ``wqe_done_qp``
      - 12
      - M4
-     - y 106.044
-     - y 107.964
-     - 0.144 to 0.192
+     - y 76.956
+     - y 80.076
+     - 0.240 to 0.288
    * - West: ``wqe_data``, ``wqe_valid``, ``wqe_ready``, ``wqe_done_valid``
      - 259
      - M4
-     - y 108.108
-     - y 153.276
-     - 0.144 to 0.192
+     - y 80.364
+     - y 153.228
+     - 0.240 to 0.288
    * - East: ``tx_*``
      - 580
      - M4
-     - y 2.268
-     - y 148.908
-     - 0.240 to 0.288
+     - y 2.220
+     - y 54.444
+     - 0.048 to 0.096
    * - East: ``fc_*``
      - 17
      - M4
-     - y 149.196
-     - y 153.228
-     - 0.240 to 0.288
+     - y 57.420
+     - y 150.444
+     - 5.808 to 5.856
    * - South: ``scan_in[15:0]``, ``scan_en``, ``pclk``, ``presetn``
      - 19
      - M5
@@ -114,7 +114,7 @@ The abstract obstructs M1 to M7 over the whole outline, except a strip 0.192 um 
 Power
 -----
 
-The block's supply pins are its straps on M9 and M8 (run 9).
+The block's supply pins are its straps on M9 and M8 (run 12).
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,7 @@ The block's supply pins are its straps on M9 and M8 (run 9).
 
 Connect the chip grid on M9. Run the chip's M9 straps across the block on exactly the block's strap positions and width, so that they overlap the pins, or drop the bump and pad vias onto the block's M9 straps. You can also join the M8 straps by extending the chip's M8 straps at the same heights into the outline to the ends given above. No other top-level shape may cross the block on M8 or M9.
 
-Sign-off analyses the static drop with ideal supplies on every M9 pin shape, at the workload power of 125.7 mW (105.0 mW of it in the SRAMs) and the typical corner. It found 1.85% (12.9 mV) on ``VDD`` and 1.90% (13.3 mV) on ``VSS``, both at ``u_stage.u_stage_mem0`` (run 9). The specification allows 2.5% per rail for the whole path from the supply, and the drops of the levels add. The chip grid down to the block's M9 pins therefore has 0.65% on ``VDD`` and 0.60% on ``VSS``, 4.5 mV and 4.2 mV at 0.70 V. The block draws about 180 mA at that power, which is 125.7 mW over 0.70 V.
+Sign-off analyses the static drop with ideal supplies on every M9 pin shape, at the workload power of 125.6 mW (104.9 mW of it in the SRAMs) and the typical corner. It found 1.66% (11.6 mV) on ``VDD`` and 1.62% (11.3 mV) on ``VSS``, both at ``u_stage.u_stage_mem6`` (run 12). The specification allows 2.5% per rail for the whole path from the supply, and the drops of the levels add. The chip grid down to the block's M9 pins therefore has 0.84% on ``VDD`` and 0.88% on ``VSS``, 5.9 mV and 6.2 mV at 0.70 V. The block draws about 179 mA at that power, which is 125.6 mW over 0.70 V.
 
 Clocks
 ------
@@ -183,7 +183,7 @@ Clocks
 
 Declare ``clk`` and ``pclk`` asynchronous at the top. The block crosses between them through its own synchronizers, and no port of one domain is timed against the other. ``clk`` enters at the middle of the south edge (x 155.532 um) and ``pclk`` at x 69.132 um.
 
-The clock arrivals below are measured by ``scripts/clock_report`` on the routed database with its parasitics, one corner a session, with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin. Each arrival is taken midway between the early and late arrival, as sign-off measures them, and counts from the ideal edge at the pin. The port registers are the flops that a port reaches through buffers and inverters alone (the scan ports left out), 1,155 on ``clk`` and 35 on ``pclk``.
+The clock arrivals below are measured by ``scripts/clock_report`` on the routed database with its parasitics, one corner a session, with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin. Each arrival is taken midway between the early and late arrival, as sign-off measures them, and counts from the ideal edge at the pin. The port registers are the flops that a port reaches through buffers and inverters alone (the scan ports left out), 1,202 on ``clk`` and 35 on ``pclk`` (run 12).
 
 .. list-table::
    :header-rows: 1
@@ -195,45 +195,45 @@ The clock arrivals below are measured by ``scripts/clock_report`` on the routed 
      - All flops: mean (ps)
      - Driver to the first cell (ps)
    * - ``clk`` SS
-     - 440.8, 407.5, 524.0
-     - +85.4
-     - 475.7, 346.8, 625.4
-     - 438.6
-     - 27.2
+     - 398.6, 378.1, 417.8
+     - -28.4
+     - 388.5, 364.1, 414.3
+     - 406.5
+     - 26.0
    * - ``clk`` TT
-     - 332.0, 302.6, 403.1
-     - +74.2
-     - 358.0, 261.4, 476.8
-     - 328.9
-     - 17.0
+     - 299.4, 282.7, 317.1
+     - -20.0
+     - 297.2, 277.7, 316.3
+     - 302.7
+     - 16.1
    * - ``clk`` FF
-     - 271.7, 244.3, 335.9
-     - +67.7
-     - 291.9, 213.2, 392.7
-     - 268.2
-     - 12.1
+     - 244.4, 229.4, 261.4
+     - +16.0
+     - 246.7, 230.2, 262.1
+     - 245.4
+     - 11.5
    * - ``pclk`` SS
-     - 79.0, 76.4, 81.5
-     - +2.7
-     -
-     - 78.8
-     - 15.6
-   * - ``pclk`` TT
-     - 58.1, 55.8, 60.4
-     - +2.4
-     -
-     - 58.0
-     - 10.9
-   * - ``pclk`` FF
-     - 47.1, 44.9, 49.3
+     - 82.6, 80.3, 84.4
      - +2.3
      -
-     - 47.0
-     - 8.8
+     - 82.1
+     - 17.1
+   * - ``pclk`` TT
+     - 60.7, 58.5, 62.3
+     - +2.2
+     -
+     - 60.1
+     - 11.9
+   * - ``pclk`` FF
+     - 49.2, 47.0, 50.7
+     - +2.2
+     -
+     - 48.6
+     - 9.4
 
-The 26 SRAM clock pins are those of the 18 macros (the staging register files have a read and a write clock). The specification asks for the port registers within 5% of the period (58.8 ps) of the mean. Run 9 misses that at every corner, by up to 85.4 ps at SS, and sign-off lists it as open.
+The 26 SRAM clock pins are those of the 18 macros (the staging register files have a read and a write clock). The specification asks for the port registers within 5% of the period (58.8 ps) of the mean. Run 12 meets that at every corner, with at most 28.4 ps at SS in the table above. Sign-off, which counts 1,621 port registers of its own choosing, measures at most 30.6 ps at SS.
 
-The timing models count their arcs from the ideal edge at the block's clock pin, without a driver, so their clock latency is lower than the figures above by about the driver column. Balance the chip tree to the block's latency as the model gives it. Every setup, hold and clock-to-output arc includes the latency of its own register, and ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin give the earliest and latest arrival over all its sinks, the SRAMs included (rising edge, run 9):
+The timing models count their arcs from the ideal edge at the block's clock pin, without a driver, so their clock latency is lower than the figures above by about the driver column. Balance the chip tree to the block's latency as the model gives it. Every setup, hold and clock-to-output arc includes the latency of its own register, and ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin give the earliest and latest arrival over all its sinks, the SRAMs included (rising edge, run 12):
 
 .. list-table::
    :header-rows: 1
@@ -242,19 +242,19 @@ The timing models count their arcs from the ideal edge at the block's clock pin,
      - ``clk`` earliest, latest (ps)
      - ``pclk`` earliest, latest (ps)
    * - ``txe_ss.lib``
-     - 305.3, 592.5
-     - 54.0, 63.3
+     - 323.0, 456.2
+     - 55.2, 64.9
    * - ``txe_tt.lib``
-     - 237.1, 459.5
-     - 42.3, 50.1
+     - 248.5, 350.5
+     - 43.5, 51.5
    * - ``txe_ff.lib``
-     - 197.6, 385.7
-     - 35.8, 42.7
+     - 201.9, 290.0
+     - 36.9, 44.1
 
 Resets
 ------
 
-``rst_n`` resets the core and ``presetn`` the APB slave. Both are active low and asynchronous at the pin, and each is synchronized in its own domain by two flops and registered once more. You may assert them alone or together, in any order and overlap.
+``rst_n`` resets the core and ``presetn`` the APB slave. Both are active low and asynchronous at the pin, and each is synchronized in its own domain by two flops and registered once more. You may assert them alone or together, in any order and overlap, apart from one overlap that Open items describes.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +320,65 @@ Every port is registered at the block edge with no logic between the pin and its
 
 ``txe_func.sdc`` and ``txe_shift.sdc`` state these budgets against the register that sign-off's helper picks as nearest the mean arrival at SS (``-reference_pin``), so they need the block's netlist. A top that reads the timing model instead counts from the ideal edge at the block's clock pin, and adds to each budget the mean arrival of all flops from the clock table less the driver column.
 
-In the timing model, a setup arc of S ps means that the pin's data must arrive S ps before the capturing edge at the clock pin, a hold arc of H ps that it must stay H ps after it, and clock to output counts from the launching edge. The worst arcs of each group at SS, under the model's own conditions, are as follows (run 9, ``reports/model_ss.json``).
+Against these budgets, with the functional constraints' drivers, loads, derates and uncertainty, run 12 leaves the following worst slack at SS on each interface (``scripts/port_slack``, ``runs/12_port_slack_ss.txt``). Every interface meets its budget except ``tx_ready``, which misses by 7.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget (ps)
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - ``wqe_valid``, ``wqe_data`` in
+     - 530
+     - 112.2
+     - 69.9
+   * - ``wqe_ready``, ``wqe_done_*`` out
+     - 530
+     - 302.9
+     - 177.4
+   * - ``dma_req_*`` out
+     - 530
+     - 280.5
+     - 132.3
+   * - ``dma_req_ready`` in
+     - 530
+     - 69.5
+     - 56.7
+   * - ``dma_rsp_valid``, ``dma_rsp_data`` in
+     - 530
+     - 174.5
+     - 47.7
+   * - ``dma_rsp_ready`` out
+     - 530
+     - 407.0
+     - 153.6
+   * - ``tx_*`` out
+     - 590
+     - 272.1
+     - 134.3
+   * - ``tx_ready`` in
+     - 590
+     - -7.4
+     - 76.4
+   * - ``fc_*`` in
+     - 470
+     - 233.5
+     - 56.3
+   * - APB in
+     - 4000
+     - 5359.1
+     - 29.7
+   * - APB out
+     - 4000
+     - 5742.4
+     - 138.1
+   * - ``rst_active`` out
+     - 530
+     - 272.3
+     - 275.5
+
+In the timing model, a setup arc of S ps means that the pin's data must arrive S ps before the capturing edge at the clock pin, a hold arc of H ps that it must stay H ps after it, and clock to output counts from the launching edge. The worst arcs of each group at SS, under the model's own conditions, are as follows (run 12, ``reports/model_ss.json``).
 
 .. list-table::
    :header-rows: 1
@@ -330,31 +388,31 @@ In the timing model, a setup arc of S ps means that the pin's data must arrive S
      - Hold (ps)
      - Clock to output at 10 fF (ps)
    * - West, ``clk``
-     - 103.0
-     - 307.1
-     - 774.7
+     - 99.6
+     - 261.3
+     - 685.8
    * - East, ``clk``
-     - 79.5
-     - 286.1
-     - 656.4
+     - 115.1
+     - 250.3
+     - 633.4
    * - South, ``clk`` (``rst_active``, scan ports)
-     - -70.0
-     - 373.6
-     - 976.0
+     - -76.0
+     - 289.2
+     - 693.6
    * - South, ``pclk`` (APB, chain 15)
-     - 514.9
-     - 14.6
-     - 271.2
+     - 503.2
+     - 14.1
+     - 283.9
    * - ``scan_en``
-     - 4413.8
-     - 226.0
+     - 4913.1
+     - 197.6
      -
 
 The models reproduce the routed block within 0.01 ps at the block's own load, but they leave three things out, and you must allow for them:
 
-- They have no on-chip variation. With sign-off's 5% derates and its drivers, the routed block at SS needs up to 31.4 ps more setup and 75.7 ps more hold at a pin than the model states, and its clock to output is up to 96.4 ps later.
-- A clock-to-output arc adds an external load at the driving cell alone, not along the wire to the pin. At 10 fF the routed block is up to 24.7 ps later than the model (``scan_out[3]`` at FF), most of all on the ``scan_out`` ports, eight of which the chains' last flops drive without a port buffer, and up to 16.3 ps later on the west outputs (``wqe_done_qp[0]``).
-- Each clock-to-output arc gives the latest arrival alone, which a top then uses for hold as well. At 10 fF the earliest arrival at a west output is up to 60.7 ps before its latest at SS (45.5 ps on the east), so a top that reads hold from the model sees that much more margin than the block gives.
+- They have no on-chip variation. With sign-off's 5% derates and its drivers, the routed block at SS needs up to 31.8 ps more setup and 67.1 ps more hold at a pin than the model states (both on ``dma_rsp_data``), and at 10 fF its clock to output is up to 83.7 ps later (``tx_byte_valid[28]``). The setup arc of ``scan_en``, which reaches every flop, grows by 250.2 ps.
+- A clock-to-output arc adds an external load at the driving cell alone, not along the wire to the pin. At 10 fF the routed block is up to 18.1 ps later than the model (``tx_byte_valid[28]`` at FF), most of all on the east outputs, and up to 6.2 ps later on the west outputs (``wqe_done_qp[7]`` at FF). Every ``scan_out`` port has a port buffer beside its pin, and the south outputs stay within 1.9 ps.
+- Each clock-to-output arc gives the latest arrival alone, which a top then uses for hold as well. At 10 fF the earliest arrival at a west output is up to 52.5 ps before its latest at SS (50.8 ps on the east), so a top that reads hold from the model sees that much more margin than the block gives.
 
 What the neighbours must guarantee
 ----------------------------------
@@ -384,7 +442,7 @@ The host DMA, the work-request source and the link layer must keep these rules, 
 Scan and test mode
 ------------------
 
-The block has full scan in 16 chains and no test-mode pin. Hold ``scan_en`` high to shift and low in functional operation. It is active high, also at every clock gate's test enable, so every gated flop shifts. Shift both clocks at 100 MHz. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, and chain n runs from ``scan_in[n]`` to ``scan_out[n]`` (run 9).
+The block has full scan in 16 chains and no test-mode pin. Hold ``scan_en`` high to shift and low in functional operation. It is active high, also at every clock gate's test enable, so every gated flop shifts. Shift both clocks at 100 MHz. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, and chain n runs from ``scan_in[n]`` to ``scan_out[n]`` (run 12).
 
 .. list-table::
    :header-rows: 1
@@ -393,14 +451,14 @@ The block has full scan in 16 chains and no test-mode pin. Hold ``scan_en`` high
      - Clock
      - Length
      - ScanInversion
-   * - 0, 3, 7, 11
+   * - 0, 5, 10
      - ``clk``
-     - 835
-     - 1
-   * - 1, 2, 4 to 6, 8 to 10, 12 to 14
-     - ``clk``
-     - 836
+     - 848
      - 0
+   * - 1 to 4, 6 to 9, 11 to 14
+     - ``clk``
+     - 849
+     - 1
    * - 15
      - ``pclk``
      - 88
@@ -418,9 +476,38 @@ The SRAM macros have typical-corner timing views only, and the SDC derates them 
 Open items
 ----------
 
-- Run 9 is not signed off. Setup misses by 62.0 ps at SS and hold by 18.5 ps, the port registers lie up to 85.4 ps from the mean against 58.8 ps, 32 clock pins exceed 60 ps of slew, and 340 pins exceed the slew limit. The routing is unfinished (3,885 router markers, 112 DRC markers, 229 shorts), and the final netlist differs from the RTL in sign-off's ``rtl`` check. The views of these notes come from that database and will be written again from the closing run.
+- Run 12 is not signed off, and every view of these notes comes from its final database. Three sign-off checks stay open, and the views will be written again from the closing run.
+- Setup misses by 30.2 ps at SS on 40 of 27,708 endpoints (``u_sched.access_done_vector`` to ``gather_access_write_data[120]``), and ``tx_ready`` misses its budget by 7.4 ps (see Port budgets). Hold is met at every corner, by 0.8 ps at FF. The ECO stage repairs setup to +5.2 ps on estimated parasitics, but its router crashed while it wrote the changed nets back, so the final block carries none of the ECO's repairs.
+- Clock-pin slew reaches 124.6 ps at TT against 60 ps, on 100 of 12,826 clock pins. They lie behind clock gates whose gated nets the tree builder left unbuffered. The port registers are within their limit (30.6 ps from the mean against 58.8 ps).
+- 97 pins exceed the 320 ps slew limit at SS. The worst six are loads of one ``TIELOx1`` cell that drives 69 pins (up to 1.91 ns at ``u_fetch.access_wait[3]``). Another 90 lie on nets driven by placement buffers, and one on a ``NOR2x1`` output.
+- When both resets are held and ``presetn`` is released before ``rst_n``, an APB write to ``MEM_DATA`` whose setup phase starts while ``rst_active`` is high completes with ``pslverr`` but still takes effect if ``rst_n`` is released within about two ``pclk`` cycles after ``presetn``. *TXE interface* says that such a write changes nothing. The testbench run ``reset_overlap`` fails 9 of its 12 trials. To avoid the case at the top, start no APB write while ``rst_active`` is high.
 - The GDS leaves the three SRAM masters undefined. The top's stream-out must supply their layouts.
 - The timing models carry no on-chip variation and lump the external load at the driving cell (see Port budgets). They time ``rst_n`` and ``presetn`` without the block's bound.
-- The eight ``scan_out`` ports that have no port buffer are listed as an electrical failure by sign-off and give the largest model error at 10 fF.
 - ``txe_scan.stil`` has not been read by a test pattern generator, since none is installed here, and ``txe.lef`` has been read by OpenROAD but not used in a top-level route.
 - The specification states the 2.5% drop as 15.75 mV of the 0.63 V slow-corner supply, while sign-off measures the percentage at the typical corner's 0.70 V.
+
+..
+   Sources of the figures, to bring these notes to the views of a later run.
+   Views are in build/txe/handoff, logs in build/txe/logs, the sign-off run in build/signoff/txe.
+
+   Die, core and pin depth: txe.lef (SIZE, pin RECTs) and the sign-off report.json figures die_* and core_*.
+   Pin table: the group summary at the end of txe_pins.txt, split where two groups interleave, pitch from the pin list.
+   Supply straps: the strap lines at the end of txe_pins.txt.
+   SRAM cells without content: txe_gds_cells.txt and logs/7_1_handoff_gds.log.
+   SPEF equality: txe.spef against signoff/txe/parasitics/{SS,TT,FF}.spef, date line left out.
+   Power and SRAM power: report.json figures power_mw and macro_power_mw (check power).
+   Static drop, its place and the supply voltage: report.json check ir, items drop/VDD and drop/VSS, and ir/VDD.log.
+   Chip share: 2.5% less each rail's drop, times 0.70 V. Current: power over 0.70 V.
+   Clock table and port register count: reports/clock_report.txt (worst column for the port registers, first cell for the driver).
+   Port registers against 58.8 ps in sign-off: report.json check clocks, items port_skew/func/*.
+   Model clock latency: min_clock_tree_path and max_clock_tree_path of pins clk and pclk in txe_{ss,tt,ff}.lib, rising values.
+   Port slack: runs/NN_port_slack_ss.txt (scripts/port_slack at SS).
+   Model arcs at SS: logs/7_5_handoff_compare.log, slow lines, model column for setup and hold, "at 10 fF model" for outputs.
+   Model within 0.01 ps: the largest difference of every line in logs/7_5_handoff_compare.log.
+   Model against sign-off conditions: reports/model_ss.json arcs, largest signoff less model for setup and hold
+   (scan_en apart), and signoff less model_loaded for outputs.
+   Load error at 10 fF: reports/model_{ss,tt,ff}.json arcs, largest routed_loaded less model_loaded, by side.
+   Earliest against latest output: reports/model_ss.json arcs, largest routed_loaded less routed_min, by side.
+   Scan chain lengths and inversion: txe_scan_chains.txt or logs/7_7_handoff_scan.log.
+   Open items: runs/signoff_report.txt, signoff/pending, report.json checks slack, clocks and electrical,
+   and timing/func/SS/max_slew.rpt with txe.v for the drivers of the worst slew pins.
