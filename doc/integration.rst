@@ -3,7 +3,7 @@ TXE integration notes
 
 The TXE is the InfiniBand send engine of one 400 Gb/s 4x NDR port, hardened as one flat block, ``txe``, on ASAP7 with RVT and LVT cells only. The adapter places one instance for each port. The block takes work requests and payload from the host DMA on its west edge, sends packets to the link layer on its east edge, and carries APB, the clocks and resets and scan on its south edge. It holds 18 SRAM macros, which are not seen at the top. The ports and registers are specified in *TXE interface*, and the design in *TXE design specification*. These notes give what you need to place, power, time and test the block at the chip top.
 
-Every figure below comes from run 12, which routed with no violation (``runs/12_closure.rst``), from its sign-off run, and from the views that ``make handoff`` wrote from its final database. Run 12 is not signed off, so the figures will change with the closing run (see Open items).
+Every figure below comes from run 13, the release run (``runs/13_release.rst``), which built the block with ``make signoff`` from a clean checkout. It routed with no violation, and ``make handoff`` wrote the views from its final database after the sign-off run. Run 13 is not signed off, because setup, hold and slew each miss by at most 5.6 ps (see Open items).
 
 Hand-off views
 --------------
@@ -38,12 +38,12 @@ Hand-off views
    * - ``reports/``
      - clock arrival report, and the comparison of each timing model with the routed block
 
-The kit's extraction rules hold a single process corner, so ``txe.spef`` serves SS, TT and FF alike. For run 12 it equals, apart from its date line, each of the three files that sign-off extracted for its own corners.
+The kit's extraction rules hold a single process corner, so ``txe.spef`` serves SS, TT and FF alike. For run 13 it equals, apart from its date line, each of the three files that sign-off extracted for its own corners.
 
 Outline and pins
 ----------------
 
-The die is 311.04 x 155.52 um, the long axis west to east, with the core 2.16 um inside it on every side. Every signal pin sits on the die edge, 0.096 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the south edge. Positions run from the lower left corner of the die (run 12).
+The die is 311.04 x 155.52 um, the long axis west to east, with the core 2.16 um inside it on every side. Every signal pin sits on the die edge, 0.096 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the south edge. Positions run from the lower left corner of the die (run 13).
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ The abstract obstructs M1 to M7 over the whole outline, except a strip 0.192 um 
 Power
 -----
 
-The block's supply pins are its straps on M9 and M8 (run 12).
+The block's supply pins are its straps on M9 and M8 (run 13).
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,7 @@ The block's supply pins are its straps on M9 and M8 (run 12).
 
 Connect the chip grid on M9. Run the chip's M9 straps across the block on exactly the block's strap positions and width, so that they overlap the pins, or drop the bump and pad vias onto the block's M9 straps. You can also join the M8 straps by extending the chip's M8 straps at the same heights into the outline to the ends given above. No other top-level shape may cross the block on M8 or M9.
 
-Sign-off analyses the static drop with ideal supplies on every M9 pin shape, at the workload power of 125.6 mW (104.9 mW of it in the SRAMs) and the typical corner. It found 1.66% (11.6 mV) on ``VDD`` and 1.62% (11.3 mV) on ``VSS``, both at ``u_stage.u_stage_mem6`` (run 12). The specification allows 2.5% per rail for the whole path from the supply, and the drops of the levels add. The chip grid down to the block's M9 pins therefore has 0.84% on ``VDD`` and 0.88% on ``VSS``, 5.9 mV and 6.2 mV at 0.70 V. The block draws about 179 mA at that power, which is 125.6 mW over 0.70 V.
+Sign-off analyses the static drop with ideal supplies on every M9 pin shape, at the workload power of 125.6 mW (104.9 mW of it in the SRAMs) and the typical corner. It found 1.66% (11.6 mV) on ``VDD`` and 1.62% (11.3 mV) on ``VSS``, at ``u_stage.u_stage_mem7`` and ``u_stage.u_stage_mem6`` (run 13). The specification allows 2.5% per rail for the whole path from the supply, and the drops of the levels add. The chip grid down to the block's M9 pins therefore has 0.84% on ``VDD`` and 0.88% on ``VSS``, 5.9 mV and 6.2 mV at 0.70 V. The block draws about 179 mA at that power, which is 125.6 mW over 0.70 V.
 
 Clocks
 ------
@@ -183,7 +183,7 @@ Clocks
 
 Declare ``clk`` and ``pclk`` asynchronous at the top. The block crosses between them through its own synchronizers, and no port of one domain is timed against the other. ``clk`` enters at the middle of the south edge (x 155.532 um) and ``pclk`` at x 69.132 um.
 
-The clock arrivals below are measured by ``scripts/clock_report`` on the routed database with its parasitics, one corner a session, with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin. Each arrival is taken midway between the early and late arrival, as sign-off measures them, and counts from the ideal edge at the pin. The port registers are the flops that a port reaches through buffers and inverters alone (the scan ports left out), 1,202 on ``clk`` and 35 on ``pclk`` (run 12).
+The clock arrivals below are measured by ``scripts/clock_report`` on the routed database with its parasitics, one corner a session, with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin. Each arrival is taken midway between the early and late arrival, as sign-off measures them, and counts from the ideal edge at the pin. The port registers are the flops that a port reaches through buffers and inverters alone (the scan ports left out), 1,202 on ``clk`` and 35 on ``pclk`` (run 13).
 
 .. list-table::
    :header-rows: 1
@@ -195,45 +195,45 @@ The clock arrivals below are measured by ``scripts/clock_report`` on the routed 
      - All flops: mean (ps)
      - Driver to the first cell (ps)
    * - ``clk`` SS
-     - 398.6, 378.1, 417.8
-     - -28.4
-     - 388.5, 364.1, 414.3
-     - 406.5
-     - 26.0
+     - 396.4, 372.7, 423.8
+     - -34.8
+     - 393.8, 362.6, 450.7
+     - 407.5
+     - 25.8
    * - ``clk`` TT
-     - 299.4, 282.7, 317.1
-     - -20.0
-     - 297.2, 277.7, 316.3
-     - 302.7
-     - 16.1
+     - 297.7, 278.4, 322.1
+     - -25.1
+     - 301.7, 276.4, 343.0
+     - 303.4
+     - 16.0
    * - ``clk`` FF
-     - 244.4, 229.4, 261.4
-     - +16.0
-     - 246.7, 230.2, 262.1
-     - 245.4
-     - 11.5
+     - 243.0, 225.8, 265.9
+     - -20.2
+     - 250.8, 229.0, 282.8
+     - 246.0
+     - 11.4
    * - ``pclk`` SS
-     - 82.6, 80.3, 84.4
-     - +2.3
+     - 80.9, 78.7, 82.9
+     - -7.9
      -
-     - 82.1
-     - 17.1
+     - 86.6
+     - 16.1
    * - ``pclk`` TT
-     - 60.7, 58.5, 62.3
-     - +2.2
+     - 59.6, 57.6, 61.4
+     - -5.9
      -
-     - 60.1
-     - 11.9
+     - 63.5
+     - 11.2
    * - ``pclk`` FF
-     - 49.2, 47.0, 50.7
-     - +2.2
+     - 48.5, 46.3, 50.4
+     - -4.9
      -
-     - 48.6
-     - 9.4
+     - 51.3
+     - 8.9
 
-The 26 SRAM clock pins are those of the 18 macros (the staging register files have a read and a write clock). The specification asks for the port registers within 5% of the period (58.8 ps) of the mean. Run 12 meets that at every corner, with at most 28.4 ps at SS in the table above. Sign-off, which counts 1,621 port registers of its own choosing, measures at most 30.6 ps at SS.
+The 26 SRAM clock pins are those of the 18 macros (the staging register files have a read and a write clock). The specification asks for the port registers within 5% of the period (58.8 ps) of the mean. Run 13 meets that at every corner, with at most 34.8 ps at SS in the table above. Sign-off, which counts 1,621 port registers of its own choosing, also measures at most 34.8 ps at SS.
 
-The timing models count their arcs from the ideal edge at the block's clock pin, without a driver, so their clock latency is lower than the figures above by about the driver column. Balance the chip tree to the block's latency as the model gives it. Every setup, hold and clock-to-output arc includes the latency of its own register, and ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin give the earliest and latest arrival over all its sinks, the SRAMs included (rising edge, run 12):
+The timing models count their arcs from the ideal edge at the block's clock pin, without a driver, so their clock latency is lower than the figures above by about the driver column. Balance the chip tree to the block's latency as the model gives it. Every setup, hold and clock-to-output arc includes the latency of its own register, and ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin give the earliest and latest arrival over all its sinks, the SRAMs included (rising edge, run 13):
 
 .. list-table::
    :header-rows: 1
@@ -242,14 +242,14 @@ The timing models count their arcs from the ideal edge at the block's clock pin,
      - ``clk`` earliest, latest (ps)
      - ``pclk`` earliest, latest (ps)
    * - ``txe_ss.lib``
-     - 323.0, 456.2
-     - 55.2, 64.9
+     - 321.8, 460.2
+     - 53.4, 93.8
    * - ``txe_tt.lib``
-     - 248.5, 350.5
-     - 43.5, 51.5
+     - 246.7, 352.5
+     - 41.8, 71.6
    * - ``txe_ff.lib``
-     - 201.9, 290.0
-     - 36.9, 44.1
+     - 199.0, 290.3
+     - 35.4, 59.2
 
 Resets
 ------
@@ -320,7 +320,7 @@ Every port is registered at the block edge with no logic between the pin and its
 
 ``txe_func.sdc`` and ``txe_shift.sdc`` state these budgets against the register that sign-off's helper picks as nearest the mean arrival at SS (``-reference_pin``), so they need the block's netlist. A top that reads the timing model instead counts from the ideal edge at the block's clock pin, and adds to each budget the mean arrival of all flops from the clock table less the driver column.
 
-Against these budgets, with the functional constraints' drivers, loads, derates and uncertainty, run 12 leaves the following worst slack at SS on each interface (``scripts/port_slack``, ``runs/12_port_slack_ss.txt``). Every interface meets its budget except ``tx_ready``, which misses by 7.4 ps.
+Against these budgets, with the functional constraints' drivers, loads, derates and uncertainty, run 13 leaves the following worst slack at SS on each interface (``scripts/port_slack``, run by ``make signoff``). Every interface meets its budget. Hold is tightest at FF, where the ``dma_rsp_valid`` and ``dma_rsp_data`` inputs keep 0.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -331,54 +331,54 @@ Against these budgets, with the functional constraints' drivers, loads, derates 
      - Hold slack (ps)
    * - ``wqe_valid``, ``wqe_data`` in
      - 530
-     - 112.2
-     - 69.9
+     - 130.9
+     - 53.9
    * - ``wqe_ready``, ``wqe_done_*`` out
      - 530
-     - 302.9
-     - 177.4
+     - 255.6
+     - 194.9
    * - ``dma_req_*`` out
      - 530
-     - 280.5
-     - 132.3
+     - 276.3
+     - 147.9
    * - ``dma_req_ready`` in
      - 530
-     - 69.5
-     - 56.7
+     - 90.4
+     - 40.9
    * - ``dma_rsp_valid``, ``dma_rsp_data`` in
      - 530
-     - 174.5
-     - 47.7
+     - 201.7
+     - 12.1
    * - ``dma_rsp_ready`` out
      - 530
-     - 407.0
-     - 153.6
+     - 392.9
+     - 167.2
    * - ``tx_*`` out
      - 590
-     - 272.1
-     - 134.3
+     - 248.7
+     - 148.1
    * - ``tx_ready`` in
      - 590
-     - -7.4
-     - 76.4
+     - 68.1
+     - 60.5
    * - ``fc_*`` in
      - 470
-     - 233.5
-     - 56.3
+     - 205.4
+     - 52.8
    * - APB in
      - 4000
-     - 5359.1
-     - 29.7
+     - 5387.8
+     - 32.9
    * - APB out
      - 4000
-     - 5742.4
-     - 138.1
+     - 5749.2
+     - 135.3
    * - ``rst_active`` out
      - 530
-     - 272.3
-     - 275.5
+     - 251.4
+     - 293.6
 
-In the timing model, a setup arc of S ps means that the pin's data must arrive S ps before the capturing edge at the clock pin, a hold arc of H ps that it must stay H ps after it, and clock to output counts from the launching edge. The worst arcs of each group at SS, under the model's own conditions, are as follows (run 12, ``reports/model_ss.json``).
+In the timing model, a setup arc of S ps means that the pin's data must arrive S ps before the capturing edge at the clock pin, a hold arc of H ps that it must stay H ps after it, and clock to output counts from the launching edge. The worst arcs of each group at SS, under the model's own conditions, are as follows (run 13, ``reports/model_ss.json``).
 
 .. list-table::
    :header-rows: 1
@@ -388,31 +388,31 @@ In the timing model, a setup arc of S ps means that the pin's data must arrive S
      - Hold (ps)
      - Clock to output at 10 fF (ps)
    * - West, ``clk``
-     - 99.6
-     - 261.3
-     - 685.8
+     - 96.7
+     - 305.6
+     - 692.3
    * - East, ``clk``
-     - 115.1
-     - 250.3
-     - 633.4
+     - 61.6
+     - 237.6
+     - 639.0
    * - South, ``clk`` (``rst_active``, scan ports)
-     - -76.0
-     - 289.2
-     - 693.6
+     - -79.1
+     - 313.9
+     - 696.3
    * - South, ``pclk`` (APB, chain 15)
-     - 503.2
-     - 14.1
-     - 283.9
+     - 472.9
+     - 12.6
+     - 306.0
    * - ``scan_en``
-     - 4913.1
-     - 197.6
+     - 4854.6
+     - 198.0
      -
 
 The models reproduce the routed block within 0.01 ps at the block's own load, but they leave three things out, and you must allow for them:
 
-- They have no on-chip variation. With sign-off's 5% derates and its drivers, the routed block at SS needs up to 31.8 ps more setup and 67.1 ps more hold at a pin than the model states (both on ``dma_rsp_data``), and at 10 fF its clock to output is up to 83.7 ps later (``tx_byte_valid[28]``). The setup arc of ``scan_en``, which reaches every flop, grows by 250.2 ps.
-- A clock-to-output arc adds an external load at the driving cell alone, not along the wire to the pin. At 10 fF the routed block is up to 18.1 ps later than the model (``tx_byte_valid[28]`` at FF), most of all on the east outputs, and up to 6.2 ps later on the west outputs (``wqe_done_qp[7]`` at FF). Every ``scan_out`` port has a port buffer beside its pin, and the south outputs stay within 1.9 ps.
-- Each clock-to-output arc gives the latest arrival alone, which a top then uses for hold as well. At 10 fF the earliest arrival at a west output is up to 52.5 ps before its latest at SS (50.8 ps on the east), so a top that reads hold from the model sees that much more margin than the block gives.
+- They have no on-chip variation. With sign-off's 5% derates and its drivers, the routed block at SS needs up to 39.2 ps more setup (``scan_in[9]``) and 69.2 ps more hold (``wqe_data[15]``) at a pin than the model states, and at 10 fF its clock to output is up to 79.6 ps later (``tx_byte_valid[15]``). The setup arc of ``scan_en``, which reaches every flop, grows by 247.2 ps.
+- A clock-to-output arc adds an external load at the driving cell alone, not along the wire to the pin. At 10 fF the routed block is up to 14.6 ps later than the model (``tx_byte_valid[15]`` at FF), most of all on the east outputs, and up to 6.1 ps later on the west outputs (``wqe_done_qp[6]`` at FF). Every ``scan_out`` port has a port buffer beside its pin, and the south outputs stay within 1.9 ps.
+- Each clock-to-output arc gives the latest arrival alone, which a top then uses for hold as well. At 10 fF the earliest arrival at a west output is up to 53.1 ps before its latest at SS (52.9 ps on the east), so a top that reads hold from the model sees that much more margin than the block gives.
 
 What the neighbours must guarantee
 ----------------------------------
@@ -442,7 +442,7 @@ The host DMA, the work-request source and the link layer must keep these rules, 
 Scan and test mode
 ------------------
 
-The block has full scan in 16 chains and no test-mode pin. Hold ``scan_en`` high to shift and low in functional operation. It is active high, also at every clock gate's test enable, so every gated flop shifts. Shift both clocks at 100 MHz. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, and chain n runs from ``scan_in[n]`` to ``scan_out[n]`` (run 12).
+The block has full scan in 16 chains and no test-mode pin. Hold ``scan_en`` high to shift and low in functional operation. It is active high, also at every clock gate's test enable, so every gated flop shifts. Shift both clocks at 100 MHz. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, and chain n runs from ``scan_in[n]`` to ``scan_out[n]`` (run 13).
 
 .. list-table::
    :header-rows: 1
@@ -476,10 +476,10 @@ The SRAM macros have typical-corner timing views only, and the SDC derates them 
 Open items
 ----------
 
-- Run 12 is not signed off, and every view of these notes comes from its final database. Three sign-off checks stay open, and the views will be written again from the closing run.
-- Setup misses by 30.2 ps at SS on 40 of 27,708 endpoints (``u_sched.access_done_vector`` to ``gather_access_write_data[120]``), and ``tx_ready`` misses its budget by 7.4 ps (see Port budgets). Hold is met at every corner, by 0.8 ps at FF. The ECO stage repairs setup to +5.2 ps on estimated parasitics, but its router crashed while it wrote the changed nets back, so the final block carries none of the ECO's repairs.
-- Clock-pin slew reaches 124.6 ps at TT against 60 ps, on 100 of 12,826 clock pins. They lie behind clock gates whose gated nets the tree builder left unbuffered. The port registers are within their limit (30.6 ps from the mean against 58.8 ps).
-- 97 pins exceed the 320 ps slew limit at SS. The worst six are loads of one ``TIELOx1`` cell that drives 69 pins (up to 1.91 ns at ``u_fetch.access_wait[3]``). Another 90 lie on nets driven by placement buffers, and one on a ``NOR2x1`` output.
+- Run 13 is not signed off, and every view of these notes comes from its routed database. Sign-off leaves two checks open (slack and electrical), each by a few picoseconds. The ECO stage is left out of ``make signoff`` because its router crashes (signal 11 in ``setAccessPoint``) while it writes the changed nets back, so no repair follows routing.
+- Setup misses by 1.4 ps at SS on one of 27,708 endpoints, from ``u_fetch.read_macro[0]`` to ``gather_access_write_data[119]``. TT and FF meet setup.
+- Hold misses by 1.2 ps at SS and 1.3 ps at TT on one endpoint, and by 3.1 ps at FF on 10 of 27,706 endpoints (10.5 ps in all), in both modes. The worst is the scan link from ``u_crc.icrc_partial[9]`` to the scan input of ``u_crc.term_data[218]``. Both timing misses lie between registers inside the block, and every port meets its budget (see Port budgets).
+- One pin exceeds the 320 ps slew limit at SS: ``_129065_/B2`` reaches 325.6 ps, 5.6 ps over. Its net has one ``OA21x2`` driver and no other load. TT and FF, the clock pins (53.4 ps at TT against 60 ps) and capacitance are within their limits.
 - When both resets are held and ``presetn`` is released before ``rst_n``, an APB write to ``MEM_DATA`` whose setup phase starts while ``rst_active`` is high completes with ``pslverr`` but still takes effect if ``rst_n`` is released within about two ``pclk`` cycles after ``presetn``. *TXE interface* says that such a write changes nothing. The testbench run ``reset_overlap`` fails 9 of its 12 trials. To avoid the case at the top, start no APB write while ``rst_active`` is high.
 - The GDS leaves the three SRAM masters undefined. The top's stream-out must supply their layouts.
 - The timing models carry no on-chip variation and lump the external load at the driving cell (see Port budgets). They time ``rst_n`` and ``presetn`` without the block's bound.
@@ -501,7 +501,7 @@ Open items
    Clock table and port register count: reports/clock_report.txt (worst column for the port registers, first cell for the driver).
    Port registers against 58.8 ps in sign-off: report.json check clocks, items port_skew/func/*.
    Model clock latency: min_clock_tree_path and max_clock_tree_path of pins clk and pclk in txe_{ss,tt,ff}.lib, rising values.
-   Port slack: runs/NN_port_slack_ss.txt (scripts/port_slack at SS).
+   Port slack: build/txe/reports/own/port_slack.log (scripts/port_slack, SS table, FF for the tightest hold).
    Model arcs at SS: logs/7_5_handoff_compare.log, slow lines, model column for setup and hold, "at 10 fF model" for outputs.
    Model within 0.01 ps: the largest difference of every line in logs/7_5_handoff_compare.log.
    Model against sign-off conditions: reports/model_ss.json arcs, largest signoff less model for setup and hold
@@ -510,4 +510,5 @@ Open items
    Earliest against latest output: reports/model_ss.json arcs, largest routed_loaded less routed_min, by side.
    Scan chain lengths and inversion: txe_scan_chains.txt or logs/7_7_handoff_scan.log.
    Open items: runs/signoff_report.txt, signoff/pending, report.json checks slack, clocks and electrical,
-   and timing/func/SS/max_slew.rpt with txe.v for the drivers of the worst slew pins.
+   timing/func/{SS,FF}/setup.rpt and hold.rpt, and timing/func/SS/max_slew.rpt with txe.v
+   for the drivers of the worst slew pins.
