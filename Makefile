@@ -126,9 +126,18 @@ endif
 
 # The final stage takes the routed database, not the ECO's: the ECO's detailed_route crashed with signal 11 in
 # the router's database update (setAccessPoint) each time, after routing its changed nets clean (run 12)
-final: route
+# Threshold-voltage swaps on the routed database, timed on its extracted wires
+.PHONY: eco_vt
+eco_vt: route
+	@$(STAGE) eco_parasitics --log $(LOGS)/5_3_eco_parasitics.log --in $(TECH) flow/util.tcl flow/nets.tcl flow/eco_parasitics.tcl \
+	  $(OUT)/5_2_route.odb --out $(OUT)/5_2_route.spef -- $(OPENROAD) flow/eco_parasitics.tcl
+	@$(STAGE) eco_vt --log $(LOGS)/5_4_eco_vt.log --in $(TECH) flow/util.tcl flow/nets.tcl $(FLOW_SDC) flow/eco_vt.tcl \
+	  $(OUT)/5_2_route.odb $(OUT)/5_2_route.spef --out $(OUT)/5_4_vt.odb -- $(OPENROAD) flow/eco_vt.tcl
+	@scripts/slvt_count $(OUT)/5_4_vt.odb
+
+final: eco_vt
 	@$(STAGE) final --log $(LOGS)/6_final.log --in $(TECH) flow/util.tcl flow/nets.tcl $(FLOW_SDC) flow/final.tcl \
-	  $(OUT)/5_2_route.odb --out $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef \
+	  $(OUT)/5_4_vt.odb --out $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef \
 	  -- $(OPENROAD) flow/final.tcl
 	@$(STAGE) gds --log $(LOGS)/6_gds.log --in flow/gds.sh $(OUT)/6_final.def --out $(OUT)/6_final.gds \
 	  -- bash flow/gds.sh $(OUT)

@@ -2,7 +2,7 @@
 
 source flow/util.tcl
 source flow/nets.tcl
-load_design $::env(OUT)/5_2_route.odb
+load_design $::env(OUT)/5_4_vt.odb
 set reports $::env(REPORTS)
 set ::clock_tree_built 1
 read_constraints flow/txe.sdc

@@ -30,7 +30,7 @@ endef
 .PHONY: own-checks selftest selftest-layout selftest-skew selftest-xprop selftest-scan selftest-handoff
 
 # Check commands on the final outputs
-SLVT_CHECK := scripts/slvt_count $(OUT)/1_synth.v $(OUT)/3_place.odb $(OUT)/4_cts.odb $(ROUTE_ODB) \
+SLVT_CHECK := scripts/slvt_count $(OUT)/1_synth.v $(OUT)/3_place.odb $(OUT)/4_cts.odb $(ROUTE_ODB) $(OUT)/5_4_vt.odb \
   $(OUT)/6_final.odb $(OUT)/6_final.gds
 LAYOUT_PLACE_CHECK := scripts/check_layout.py $(OUT)/3_place.odb $(ALLOW) --threads $(CHECK_THREADS) \
   --out $(OWN)/layout_place.json
