@@ -25,23 +25,26 @@ Running the flow
      - constraint check, port buffers, timing-driven global placement, legalization
      - ``3_1_place_gp.odb``
    * - ``make place``
-     - repair, detailed placement, reports and a picture
+     - tie cells, repair, detailed placement, reports and a picture
      - ``3_2_place_resized.odb``, ``3_place.odb``, ``reports/3_place.png``
    * - ``make scan``
      - scan chains stitched by location, and the scan netlist
      - ``3_5_scan.odb``, ``scan_chains.json``, ``3_5_scan.v``
    * - ``make cts``
-     - clock tree, SRAM clock taps, clock gate delays, repair at both corners
+     - clock tree, buffers for far gated sinks, SRAM clock taps, clock gate delays, repair at both corners
      - ``4_cts.odb``
    * - ``make global_route``
-     - global routing, repair on routing estimates
+     - global routing, repair of slew, setup and hold on routing estimates
      - ``5_1_grt.odb``
    * - ``make route``
      - filler cells, detailed routing
      - ``5_2_route.odb``
    * - ``make eco``
-     - extraction, repair of the last violations, incremental routing of the changed nets
+     - extraction, resizing repair, incremental routing of the changed nets, outside ``make final``
      - ``5_2_route.spef``, ``5_3_eco.odb``, ``5_3_eco.spef``
+   * - ``make eco_vt``
+     - extraction, threshold-voltage swaps for the last setup, hold and slew misses
+     - ``5_2_route.spef``, ``5_4_vt.odb``, ``reports/5_4_vt.txt``
    * - ``make final``
      - final database, DEF, netlists, SPEF, GDS and pictures
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``, ``6_final.gds``
@@ -49,7 +52,7 @@ Running the flow
      - the hand-off views of the final block, each checked as it is written
      - ``handoff/``
    * - ``make signoff``
-     - everything above, then ``signoff run signoff/txe.toml``, the hand-off views and the project's own checks
+     - everything above but ``make eco``, then ``signoff run signoff/txe.toml``, the hand-off views and the project's own checks
      - ``build/signoff/txe/report.json``, ``build/txe/handoff/``, ``build/txe/reports/own/``
    * - ``make ci-flow``
      - the flow through global placement, then ``scripts/check_floorplan.py``, ``scripts/slvt_count`` and ``signoff run --early``
@@ -275,7 +278,7 @@ M6 and M8 both run west to east, so sparse M7 straps join them. The M6 to M7 via
 Placement
 ---------
 
-Global placement is timing and routability driven at a target density of 0.62, after synthesis buffers are removed and every port gets a buffer. The stage ends with a legalization, because the last timing-driven pass leaves its buffers where it inserted them, some of them over the macros. Repair then fixes slew and capacitance (20% margin) and setup at the slow corner (10 ps margin). Detailed placement legalizes the cells. The reports are in ``build/txe/reports/``: ``3_place_timing.txt`` (worst slack and total negative slack), ``3_place_paths.txt`` (the ten worst paths at the slow corner) and ``3_place.png``. In the picture, flops are blue, buffers and inverters orange, other logic green, macros lilac with their pin edge in red, and the channel blockages beige.
+Global placement is timing and routability driven at a target density of 0.62, after synthesis buffers are removed and every port gets a buffer. The stage ends with a legalization, because the last timing-driven pass leaves its buffers where it inserted them, some of them over the macros. Synthesis maps each constant to a single tie cell, which would drive loads all over the die with a slew far beyond the limit, so ``repair_tie_fanout`` first gives every load of a constant a ``TIELOx1`` or ``TIEHIx1`` of its own beside it. Repair then fixes slew and capacitance (20% margin) and setup at the slow corner (10 ps margin). Detailed placement legalizes the cells. The reports are in ``build/txe/reports/``: ``3_place_timing.txt`` (worst slack and total negative slack), ``3_place_paths.txt`` (the ten worst paths at the slow corner) and ``3_place.png``. In the picture, flops are blue, buffers and inverters orange, other logic green, macros lilac with their pin edge in red, and the channel blockages beige.
 
 Scan chains
 -----------
@@ -285,24 +288,43 @@ Stitching follows detailed placement (``flow/scan_stitch.py``). Each scan flop i
 Clock tree
 ----------
 
-The tree is built by ``clock_tree_synthesis`` with LVT buffers (``BUFx16f`` at the root, ``BUFx4`` to ``BUFx12`` below), and its wires are estimated on M5, the layer that they mostly use, in every stage from the tree on. ``flow/cts.tcl`` then measures the mean arrival at the ungated flops and does four things of its own before repair, each finding its objects by query:
+The tree is built by ``clock_tree_synthesis`` with LVT buffers (``BUFx16f`` at the root, ``BUFx4`` to ``BUFx12`` below), and its wires are estimated on M5, the layer that they mostly use, in every stage from the tree on.
+
+The tree builder gives a gated net of a few dozen sinks two levels without leaf buffers, so one buffer can be left driving flops up to 90 um away, past the clock slew limit. Right after the tree is built, ``flow/cts.tcl`` therefore groups the sinks of every net that a tree buffer or a clock gate drives, and that ends on clock pins alone, by the 30 um grid square that they lie in. Each group whose centre lies more than 20 um from the driver gets a ``BUFx4`` (LVT) at that centre (``clksplit_buf_*``). The ungated register tree and the SRAM clocks are not touched, and the clock gate delays below are measured with these buffers in place.
+
+``flow/cts.tcl`` then measures the mean arrival at the ungated flops and does four things of its own before repair, each finding its objects by query:
 
 - The SRAM clock pins are taken off ``clk`` before the tree is built, so that the tree builder does not give them a macro tree of their own. Afterwards each SRAM is fed through a chain of ``BUFx12`` from a net of the ungated register tree within 160 um, with one buffer for every 50 um of the way, so that no clock wire is long enough to break the slew limit. The chain runs west or east from the net and then north or south along the SRAM's pin channel. The net is the one whose arrival, with the chain, comes nearest the mean arrival at the ungated flops. The first choice models a chain as 20 ps a buffer and 0.25 ps/um, and two more choices each add the SRAM's error from the one before. Single buffers on the nearest nets left the SRAMs up to 130 ps after the flops, and repair could not clear the hold misses at their write data (runs 11 and 12).
 - A clock gate whose branch arrives ahead of the ungated flops gets a chain of ``BUFx4`` at its clock input, one buffer for each 18 ps of the difference. Without these chains the gated branches arrived up to 90 ps early, and hold repair then delayed paths that had no setup slack (run 9, ``runs/09_first_pass.rst``).
 - The port registers are found by connectivity, as the flops that a port drives through buffers and inverters and the flops that drive a port. Each one that arrives more than 25 ps from the port registers' mean moves to the register-tree net within 20 um that brings it nearest the mean, in up to three passes. The registers at the west and east ends lie farthest from the root, and the tree builder balances them only with the whole register tree.
 - The constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the tree's mean arrival.
 
-Repair then fixes slew and capacitance, setup at the slow corner, and hold at both corners with a 10 ps margin. For hold it may use the ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform's don't-use list bars by its ``*xp*`` pattern. Most hold repairs are on scan links between neighbouring flops, where one delay cell serves in place of several buffers.
+Repair then fixes slew and capacitance (20% margin), setup at the slow corner with a 30 ps margin, and hold at both corners with a 10 ps margin. The setup margin covers most of the slack that is lost from the placement estimate to the global route. For hold it may use the ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform's don't-use list bars by its ``*xp*`` pattern. Most hold repairs are on scan links between neighbouring flops, where one delay cell serves in place of several buffers.
 
 Routing
 -------
 
-Global routing runs on M2 to M7 for signals and M4 to M7 for the clock, with a quarter of each layer kept back, and at most 30 rounds to remove overflow (``5_1_grt_route.odb``). Any overflow left stops the flow there, because the router runs without ``-allow_congestion``. The stage runs in an OpenROAD session with the GUI loaded offscreen (``QT_QPA_PLATFORM=offscreen``), because only such a session can write the router's congestion map (``reports/5_1_congestion.csv``), which ``flow/picture.py`` draws over the placement (``reports/5_1_congestion.png``). A second stage repairs setup and hold on the global-route parasitics and routes the changed nets again, again without overflow (``5_1_grt.odb``). Filler and decap cells fill every row before detailed routing, so that the router sees their metal. Detailed routing uses the same layers on 12 threads and runs until no violation is left or the router's 64 passes end. The technology LEF of ASAP7 has no antenna rules, so no diodes are inserted.
+Global routing runs on M2 to M7 for signals and M4 to M7 for the clock, with a quarter of each layer kept back, and at most 30 rounds to remove overflow (``5_1_grt_route.odb``). Any overflow left stops the flow there, because the router runs without ``-allow_congestion``. The stage runs in an OpenROAD session with the GUI loaded offscreen (``QT_QPA_PLATFORM=offscreen``), because only such a session can write the router's congestion map (``reports/5_1_congestion.csv``), which ``flow/picture.py`` draws over the placement (``reports/5_1_congestion.png``). A second stage works on the global-route parasitics. It repairs slew and capacitance (20% margin), which catches the nets whose routed length is longer than the placement estimate that passed them, then setup with a 40 ps margin and hold with a 5 ps margin, and routes the changed nets again, again without overflow (``5_1_grt.odb``). The setup margin is wider than in the clock tree stage, because the slack after extraction can still fall tens of picoseconds below that of the repaired global route. Filler and decap cells fill every row before detailed routing, so that the router sees their metal. Detailed routing uses the same layers on 12 threads and runs until no violation is left or the router's 64 passes end. The technology LEF of ASAP7 has no antenna rules, so no diodes are inserted.
 
-ECO stage
----------
+Threshold-voltage ECO
+---------------------
 
-``make eco`` repairs the violations that are left on the routed database and writes ``5_3_eco.odb``, which the final stage reads. It works on extracted parasitics, because the estimates of the earlier stages are tens of picoseconds off the routed design (run 9: setup -105.6 ps on global-route estimates, -62.0 ps extracted). By default a session of its own extracts ``5_2_route.odb`` with OpenRCX and the platform's rules into ``5_2_route.spef``, which serves both corners, since ASAP7 has one set of rules. This is the extraction that sign-off runs, and on run 9 both gave the same SPEF. You can give the stage the sign-off run's parasitics instead, with ``make eco ECO_PARASITICS=build/signoff/txe/parasitics``, but only when that run judged a final database made from the same routed database without an ECO.
+``make eco_vt`` closes the last setup, hold and slew misses of the routed database by swapping cells between their RVT and LVT twins, and writes ``5_4_vt.odb``, which the final stage reads. The twins share their outline, pins and metal and differ only in the implant, so no cell moves, no wire changes and the routing of ``5_2_route.odb`` stands as it is. The stage first extracts ``5_2_route.odb`` into ``5_2_route.spef`` in a session of its own (the ``eco_parasitics`` step of the resizing ECO below). ``flow/eco_vt.tcl`` then times both corners on those parasitics, which stay valid through every swap because the wires do not change.
+
+The swaps aim at a margin of 2 ps and run in this order:
+
+#. Setup, in up to three rounds while the worst slack at the slow corner is under the margin. For each endpoint under the margin, up to 50 in each path group, the RVT cells of its worst path are tried as LVT from the endpoint backwards, until the endpoint meets the margin.
+#. Hold, in up to three rounds while the worst slack at the fast corner is under the margin. For each endpoint under the margin, up to 50 in each path group, the LVT cells of the data path and of the launching clock branch are tried as RVT, and the RVT cells of the capturing clock branch as LVT.
+#. Slew. Every RVT driver of a net with a pin over the slew limit is tried as LVT.
+
+A swap is kept only when it improves what it aims at (the slack at its endpoint, or the count of slew pins over the limit), while the worst setup and hold slack each end no lower than the margin or than where they stood, whichever is lower, and no slew pin is added. Otherwise the cell is swapped back at once. The data path leaves out the clock tree, the SRAM clock chains, the clock gate delays and the far-sink buffers, so the setup swaps never touch a clock cell. A twin is always RVT or LVT, and one that is missing from the cell set or on the don't-use list is skipped. ``scripts/slvt_count`` reads ``5_4_vt.odb`` after the stage.
+
+The stage's record is every line of ``logs/5_4_eco_vt.log`` that starts with ``vt:``, and the same lines are written to ``reports/5_4_vt.txt``. They give the worst setup and hold slack and the count of slew pins over the limit before and after the swaps, each swap that was kept, and the number of swaps. ``reports/5_4_vt_worst.txt`` lists the five worst setup and hold endpoints after the swaps. These figures rest on the extraction of the routed database, and the final stage extracts the swapped database again.
+
+Resizing ECO
+------------
+
+``make eco`` repairs the violations that are left on the routed database with new and resized cells, and writes ``5_3_eco.odb``. It is a target of its own, and neither ``make final`` nor ``make signoff`` runs it, because its detailed routing stops with signal 11 in the router's database update (``setAccessPoint``) after it has routed the changed nets clean. It works on extracted parasitics, because the estimates of the earlier stages are tens of picoseconds off the routed design (run 9: setup -105.6 ps on global-route estimates, -62.0 ps extracted). By default a session of its own extracts ``5_2_route.odb`` with OpenRCX and the platform's rules into ``5_2_route.spef``, which serves both corners, since ASAP7 has one set of rules. This is the extraction that sign-off runs, and on run 9 both gave the same SPEF. You can give the stage the sign-off run's parasitics instead, with ``make eco ECO_PARASITICS=build/signoff/txe/parasitics``, but only when that run judged a final database made from the same routed database with at most the threshold-voltage swaps, which change no wire.
 
 The stage runs these steps in one OpenROAD session:
 
@@ -321,7 +343,7 @@ The stage's record is every line of ``logs/5_3_eco.log`` that starts with ``eco:
 Final stage
 -----------
 
-``make final`` writes the final database, the DEF, the netlist without and with supply pins (``6_final.v``, ``6_final_pg.v``), extracts parasitics with OpenRCX and the platform's rules (``6_final.spef``), and times both corners on them. It streams the GDS with KLayout from the DEF and the cells' GDS, through the platform's technology file and its layer map, with the cells kept as instances (``flow/gds.sh``). The SRAMs have abstracts only, so their cells stay empty in the stream.
+``make final`` reads ``5_4_vt.odb`` and writes the final database, the DEF, the netlist without and with supply pins (``6_final.v``, ``6_final_pg.v``), extracts parasitics with OpenRCX and the platform's rules (``6_final.spef``), and times both corners on them. It streams the GDS with KLayout from the DEF and the cells' GDS, through the platform's technology file and its layer map, with the cells kept as instances (``flow/gds.sh``). The SRAMs have abstracts only, so their cells stay empty in the stream.
 
 Hand-off views
 --------------
@@ -364,9 +386,11 @@ The timing models are written from ``txe_func.sdc`` without its drivers, port de
 Checks
 ------
 
+The project's own checks, which ``make signoff`` runs after the hand-off views, count SLVT cells once more in ``1_synth.v``, ``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb``, ``5_4_vt.odb``, ``6_final.odb`` and ``6_final.gds``.
+
 ``scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb`` holds the databases and ``flow/config.mk`` to the floorplan and scan targets: the utilization at the floorplan (53% within 1.5 points), the 2:1 outline, the macro grid, halos and channels, cells clear of the halos, no macro with the cells of its data and address nets behind its back edge, the pin side of every port, supply pins on M9 and no signal wiring above M7, the scan ports, and a scan flop with its enable from ``scan_en`` in place of every flop but the synchronizer first stages. It prints one line for each check and exits with 1 when any fails.
 
 Results
 -------
 
-``runs/table.rst`` lists every run with its figures, and ``runs/09_first_pass.rst`` describes the latest one, the first pass to GDS. The die is 311.04 x 155.52 um with a core of 306.72 x 151.20 um, 53.4% full at the floorplan, and the routed design holds 84,918 cells and 18 macros. The whole sign-off run failed on slack (setup -62.0 ps at SS, hold -18.5 ps), the port-register skew and clock slew, slew at 340 pins, and the routing (3,885 router markers, 112 deck markers, 229 shorts), and the final netlist differs from the RTL in the sign-off ``rtl`` check. ``signoff/pending`` lists each of these with its figure. The SRAM timing rests on typical-only views. ``runs/09_eco.rst`` describes the ECO stage on the routed database of run 9, which repaired setup, hold and slew with the changed nets estimated, and whose detailed routing did not fit in the 12 GB it was given.
+``runs/table.rst`` lists every run with its figures, and ``runs/09_first_pass.rst`` describes the latest one, the first pass to GDS. The die is 311.04 x 155.52 um with a core of 306.72 x 151.20 um, 53.4% full at the floorplan, and the routed design holds 84,918 cells and 18 macros. The whole sign-off run failed on slack (setup -62.0 ps at SS, hold -18.5 ps), the port-register skew and clock slew, slew at 340 pins, and the routing (3,885 router markers, 112 deck markers, 229 shorts), and the final netlist differs from the RTL in the sign-off ``rtl`` check. ``signoff/pending`` lists each of these with its figure. The SRAM timing rests on typical-only views. ``runs/09_eco.rst`` describes the resizing ECO on the routed database of run 9, which repaired setup, hold and slew with the changed nets estimated, and whose detailed routing did not fit in the 12 GB it was given.
