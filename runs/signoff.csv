@@ -6,11 +6,11 @@ txe,core_area_um2,46376.1
 txe,die_area_um2,48372.9
 txe,excepted_endpoints,560
 txe,exceptions,14
-txe,hold_slack_ns,-0.00308
+txe,hold_slack_ns,0.002046
 txe,max_delays_ns,1.176
 txe,period_ns,1.176
-txe,power_mw,125.572
-txe,setup_slack_ns,-0.001356
+txe,power_mw,125.568
+txe,setup_slack_ns,0.005533
 txe,synth_cells,74496
 txe,timed_endpoints,56862
 txe,wire_length_um,882744

@@ -123,6 +123,24 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      - 0 deck markers, 0 router markers
      - 12,269 cells and 14,205 macros (57.7%)
      - ``12_closure.rst``
+   * - 13
+     - whole sign-off run from an empty build (``make signoff``), SIGNOFF OPEN
+     - -1.4
+     - -1.4
+     - -3.1
+     - 0 global-route overflows
+     - 0 deck markers, 0 router markers
+     - 12,308 cells and 14,205 macros (57.8%)
+     - ``13_release.rst``
+   * - 14
+     - threshold-voltage ECO on run 13's routed database, final stage and whole sign-off run, SIGNOFF PASS
+     - +5.5
+     - 0
+     - +2.0
+     - (run 13's routing)
+     - 0 deck markers, 0 router markers
+     - 12,308 cells and 14,205 macros (57.8%)
+     - ``14_vt_eco.rst``
    * - 9, ECO
      - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
      - +5.1, changed nets estimated
