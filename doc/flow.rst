@@ -393,4 +393,4 @@ The project's own checks, which ``make signoff`` runs after the hand-off views, 
 Results
 -------
 
-``runs/table.rst`` lists every run with its figures, and ``runs/09_first_pass.rst`` describes the latest one, the first pass to GDS. The die is 311.04 x 155.52 um with a core of 306.72 x 151.20 um, 53.4% full at the floorplan, and the routed design holds 84,918 cells and 18 macros. The whole sign-off run failed on slack (setup -62.0 ps at SS, hold -18.5 ps), the port-register skew and clock slew, slew at 340 pins, and the routing (3,885 router markers, 112 deck markers, 229 shorts), and the final netlist differs from the RTL in the sign-off ``rtl`` check. ``signoff/pending`` lists each of these with its figure. The SRAM timing rests on typical-only views. ``runs/09_eco.rst`` describes the resizing ECO on the routed database of run 9, which repaired setup, hold and slew with the changed nets estimated, and whose detailed routing did not fit in the 12 GB it was given.
+``runs/table.rst`` lists every run with its figures. ``runs/13_release.rst`` describes the latest run from an empty build, and ``runs/14_vt_eco.rst`` the threshold-voltage ECO on its routed database, which the release carries. The die is 311.04 x 155.52 um with a core of 306.72 x 151.20 um, 53.8% full at the floorplan, and the routed design holds 85,670 cells and 18 macros at 57.8%. Run 14 passes sign-off with 5.5 ps of setup at SS and 2.0 ps of hold at FF. The SRAM timing rests on typical-only views. ``runs/09_eco.rst`` and ``runs/12_closure.rst`` describe the resizing ECO, whose detailed routing crashes.
