@@ -3,7 +3,7 @@ TXE integration notes
 
 The TXE is the InfiniBand send engine of one 400 Gb/s 4x NDR port, hardened as one flat block, ``txe``, on ASAP7 with RVT and LVT cells only. The adapter places one instance for each port. The block takes work requests and payload from the host DMA on its west edge, sends packets to the link layer on its east edge, and carries APB, the clocks and resets and scan on its south edge. It holds 18 SRAM macros, which are not seen at the top. The ports and registers are specified in *TXE interface*, and the design in *TXE design specification*. These notes give what you need to place, power, time and test the block at the chip top.
 
-Every figure below comes from run 13, the release run (``runs/13_release.rst``), which built the block with ``make signoff`` from a clean checkout. It routed with no violation, and ``make handoff`` wrote the views from its final database after the sign-off run. Run 13 is not signed off, because setup, hold and slew each miss by at most 5.6 ps (see Open items).
+Every figure below comes from run 14 (``runs/14_vt_eco.rst``), the signed-off release, which passes sign-off with the verdict SIGNOFF PASS. Run 13 (``runs/13_release.rst``) built the block with ``make signoff`` from a clean checkout and routed it with no violation. Run 14 is ``make signoff`` on that routed database, and its final database carries the threshold-voltage swaps of ``flow/eco_vt.tcl``. That stage exchanged 21 cells for their RVT or LVT twins, which share outline, pins and metal, so no cell moved and no wire changed. ``make handoff`` wrote the views from the final database after the sign-off run.
 
 Hand-off views
 --------------
@@ -38,12 +38,12 @@ Hand-off views
    * - ``reports/``
      - clock arrival report, and the comparison of each timing model with the routed block
 
-The kit's extraction rules hold a single process corner, so ``txe.spef`` serves SS, TT and FF alike. For run 13 it equals, apart from its date line, each of the three files that sign-off extracted for its own corners.
+The kit's extraction rules hold a single process corner, so ``txe.spef`` serves SS, TT and FF alike. For run 14 it equals, apart from its date line, each of the three files that sign-off extracted for its own corners.
 
 Outline and pins
 ----------------
 
-The die is 311.04 x 155.52 um, the long axis west to east, with the core 2.16 um inside it on every side. Every signal pin sits on the die edge, 0.096 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the south edge. Positions run from the lower left corner of the die (run 13).
+The die is 311.04 x 155.52 um, the long axis west to east, with the core 2.16 um inside it on every side. Every signal pin sits on the die edge, 0.096 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the south edge. Positions run from the lower left corner of the die (run 14).
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ The abstract obstructs M1 to M7 over the whole outline, except a strip 0.192 um 
 Power
 -----
 
-The block's supply pins are its straps on M9 and M8 (run 13).
+The block's supply pins are its straps on M9 and M8 (run 14).
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,7 @@ The block's supply pins are its straps on M9 and M8 (run 13).
 
 Connect the chip grid on M9. Run the chip's M9 straps across the block on exactly the block's strap positions and width, so that they overlap the pins, or drop the bump and pad vias onto the block's M9 straps. You can also join the M8 straps by extending the chip's M8 straps at the same heights into the outline to the ends given above. No other top-level shape may cross the block on M8 or M9.
 
-Sign-off analyses the static drop with ideal supplies on every M9 pin shape, at the workload power of 125.6 mW (104.9 mW of it in the SRAMs) and the typical corner. It found 1.66% (11.6 mV) on ``VDD`` and 1.62% (11.3 mV) on ``VSS``, at ``u_stage.u_stage_mem7`` and ``u_stage.u_stage_mem6`` (run 13). The specification allows 2.5% per rail for the whole path from the supply, and the drops of the levels add. The chip grid down to the block's M9 pins therefore has 0.84% on ``VDD`` and 0.88% on ``VSS``, 5.9 mV and 6.2 mV at 0.70 V. The block draws about 179 mA at that power, which is 125.6 mW over 0.70 V.
+Sign-off analyses the static drop with ideal supplies on every M9 pin shape, at the workload power of 125.6 mW (104.9 mW of it in the SRAMs) and the typical corner. It found 1.66% (11.6 mV) on ``VDD`` and 1.62% (11.3 mV) on ``VSS``, at ``u_stage.u_stage_mem7`` and ``u_stage.u_stage_mem6`` (run 14). The specification allows 2.5% per rail for the whole path from the supply, and the drops of the levels add. The chip grid down to the block's M9 pins therefore has 0.84% on ``VDD`` and 0.88% on ``VSS``, 5.9 mV and 6.2 mV at 0.70 V. The block draws about 179 mA at that power, which is 125.6 mW over 0.70 V.
 
 Clocks
 ------
@@ -183,7 +183,7 @@ Clocks
 
 Declare ``clk`` and ``pclk`` asynchronous at the top. The block crosses between them through its own synchronizers, and no port of one domain is timed against the other. ``clk`` enters at the middle of the south edge (x 155.532 um) and ``pclk`` at x 69.132 um.
 
-The clock arrivals below are measured by ``scripts/clock_report`` on the routed database with its parasitics, one corner a session, with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin. Each arrival is taken midway between the early and late arrival, as sign-off measures them, and counts from the ideal edge at the pin. The port registers are the flops that a port reaches through buffers and inverters alone (the scan ports left out), 1,202 on ``clk`` and 35 on ``pclk`` (run 13).
+The clock arrivals below are measured by ``scripts/clock_report`` on the routed database with its parasitics, one corner a session, with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin. Each arrival is taken midway between the early and late arrival, as sign-off measures them, and counts from the ideal edge at the pin. The port registers are the flops that a port reaches through buffers and inverters alone (the scan ports left out), 1,202 on ``clk`` and 35 on ``pclk`` (run 14).
 
 .. list-table::
    :header-rows: 1
@@ -195,19 +195,19 @@ The clock arrivals below are measured by ``scripts/clock_report`` on the routed 
      - All flops: mean (ps)
      - Driver to the first cell (ps)
    * - ``clk`` SS
-     - 396.4, 372.7, 423.8
-     - -34.8
+     - 396.8, 372.7, 423.8
+     - -34.9
      - 393.8, 362.6, 450.7
-     - 407.5
+     - 407.7
      - 25.8
    * - ``clk`` TT
-     - 297.7, 278.4, 322.1
-     - -25.1
+     - 297.9, 278.4, 322.1
+     - -25.2
      - 301.7, 276.4, 343.0
-     - 303.4
+     - 303.5
      - 16.0
    * - ``clk`` FF
-     - 243.0, 225.8, 265.9
+     - 243.1, 225.8, 265.9
      - -20.2
      - 250.8, 229.0, 282.8
      - 246.0
@@ -231,9 +231,9 @@ The clock arrivals below are measured by ``scripts/clock_report`` on the routed 
      - 51.3
      - 8.9
 
-The 26 SRAM clock pins are those of the 18 macros (the staging register files have a read and a write clock). The specification asks for the port registers within 5% of the period (58.8 ps) of the mean. Run 13 meets that at every corner, with at most 34.8 ps at SS in the table above. Sign-off, which counts 1,621 port registers of its own choosing, also measures at most 34.8 ps at SS.
+The 26 SRAM clock pins are those of the 18 macros (the staging register files have a read and a write clock). The specification asks for the port registers within 5% of the period (58.8 ps) of the mean. Run 14 meets that at every corner, with at most 34.9 ps at SS in the table above. Sign-off, which counts 1,621 port registers of its own choosing, also measures at most 34.9 ps at SS.
 
-The timing models count their arcs from the ideal edge at the block's clock pin, without a driver, so their clock latency is lower than the figures above by about the driver column. Balance the chip tree to the block's latency as the model gives it. Every setup, hold and clock-to-output arc includes the latency of its own register, and ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin give the earliest and latest arrival over all its sinks, the SRAMs included (rising edge, run 13):
+The timing models count their arcs from the ideal edge at the block's clock pin, without a driver, so their clock latency is lower than the figures above by about the driver column. Balance the chip tree to the block's latency as the model gives it. Every setup, hold and clock-to-output arc includes the latency of its own register, and ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin give the earliest and latest arrival over all its sinks, the SRAMs included (rising edge, run 14):
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +320,7 @@ Every port is registered at the block edge with no logic between the pin and its
 
 ``txe_func.sdc`` and ``txe_shift.sdc`` state these budgets against the register that sign-off's helper picks as nearest the mean arrival at SS (``-reference_pin``), so they need the block's netlist. A top that reads the timing model instead counts from the ideal edge at the block's clock pin, and adds to each budget the mean arrival of all flops from the clock table less the driver column.
 
-Against these budgets, with the functional constraints' drivers, loads, derates and uncertainty, run 13 leaves the following worst slack at SS on each interface (``scripts/port_slack``, run by ``make signoff``). Every interface meets its budget. Hold is tightest at FF, where the ``dma_rsp_valid`` and ``dma_rsp_data`` inputs keep 0.5 ps.
+Against these budgets, with the functional constraints' drivers, loads, derates and uncertainty, run 14 leaves the following worst slack at SS on each interface (``scripts/port_slack``, run by ``make signoff``). Every interface meets its budget. Hold is tightest at FF, where the ``dma_rsp_valid`` and ``dma_rsp_data`` inputs keep 0.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -331,40 +331,40 @@ Against these budgets, with the functional constraints' drivers, loads, derates 
      - Hold slack (ps)
    * - ``wqe_valid``, ``wqe_data`` in
      - 530
-     - 130.9
-     - 53.9
+     - 127.1
+     - 57.2
    * - ``wqe_ready``, ``wqe_done_*`` out
      - 530
-     - 255.6
-     - 194.9
+     - 259.5
+     - 191.6
    * - ``dma_req_*`` out
      - 530
-     - 276.3
-     - 147.9
+     - 280.2
+     - 144.6
    * - ``dma_req_ready`` in
      - 530
-     - 90.4
-     - 40.9
+     - 86.5
+     - 44.2
    * - ``dma_rsp_valid``, ``dma_rsp_data`` in
      - 530
-     - 201.7
-     - 12.1
+     - 197.9
+     - 15.4
    * - ``dma_rsp_ready`` out
      - 530
-     - 392.9
-     - 167.2
+     - 396.7
+     - 163.9
    * - ``tx_*`` out
      - 590
-     - 248.7
-     - 148.1
+     - 252.6
+     - 144.8
    * - ``tx_ready`` in
      - 590
-     - 68.1
-     - 60.5
+     - 64.2
+     - 63.8
    * - ``fc_*`` in
      - 470
-     - 205.4
-     - 52.8
+     - 201.6
+     - 56.1
    * - APB in
      - 4000
      - 5387.8
@@ -375,10 +375,10 @@ Against these budgets, with the functional constraints' drivers, loads, derates 
      - 135.3
    * - ``rst_active`` out
      - 530
-     - 251.4
-     - 293.6
+     - 255.2
+     - 290.3
 
-In the timing model, a setup arc of S ps means that the pin's data must arrive S ps before the capturing edge at the clock pin, a hold arc of H ps that it must stay H ps after it, and clock to output counts from the launching edge. The worst arcs of each group at SS, under the model's own conditions, are as follows (run 13, ``reports/model_ss.json``).
+In the timing model, a setup arc of S ps means that the pin's data must arrive S ps before the capturing edge at the clock pin, a hold arc of H ps that it must stay H ps after it, and clock to output counts from the launching edge. The worst arcs of each group at SS, under the model's own conditions, are as follows (run 14, ``reports/model_ss.json``).
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +396,7 @@ In the timing model, a setup arc of S ps means that the pin's data must arrive S
      - 237.6
      - 639.0
    * - South, ``clk`` (``rst_active``, scan ports)
-     - -79.1
+     - -87.2
      - 313.9
      - 696.3
    * - South, ``pclk`` (APB, chain 15)
@@ -442,7 +442,7 @@ The host DMA, the work-request source and the link layer must keep these rules, 
 Scan and test mode
 ------------------
 
-The block has full scan in 16 chains and no test-mode pin. Hold ``scan_en`` high to shift and low in functional operation. It is active high, also at every clock gate's test enable, so every gated flop shifts. Shift both clocks at 100 MHz. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, and chain n runs from ``scan_in[n]`` to ``scan_out[n]`` (run 13).
+The block has full scan in 16 chains and no test-mode pin. Hold ``scan_en`` high to shift and low in functional operation. It is active high, also at every clock gate's test enable, so every gated flop shifts. Shift both clocks at 100 MHz. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, and chain n runs from ``scan_in[n]`` to ``scan_out[n]`` (run 14).
 
 .. list-table::
    :header-rows: 1
@@ -476,10 +476,8 @@ The SRAM macros have typical-corner timing views only, and the SDC derates them 
 Open items
 ----------
 
-- Run 13 is not signed off, and every view of these notes comes from its routed database. Sign-off leaves two checks open (slack and electrical), each by a few picoseconds. The ECO stage is left out of ``make signoff`` because its router crashes (signal 11 in ``setAccessPoint``) while it writes the changed nets back, so no repair follows routing.
-- Setup misses by 1.4 ps at SS on one of 27,708 endpoints, from ``u_fetch.read_macro[0]`` to ``gather_access_write_data[119]``. TT and FF meet setup.
-- Hold misses by 1.2 ps at SS and 1.3 ps at TT on one endpoint, and by 3.1 ps at FF on 10 of 27,706 endpoints (10.5 ps in all), in both modes. The worst is the scan link from ``u_crc.icrc_partial[9]`` to the scan input of ``u_crc.term_data[218]``. Both timing misses lie between registers inside the block, and every port meets its budget (see Port budgets).
-- One pin exceeds the 320 ps slew limit at SS: ``_129065_/B2`` reaches 325.6 ps, 5.6 ps over. Its net has one ``OA21x2`` driver and no other load. TT and FF, the clock pins (53.4 ps at TT against 60 ps) and capacitance are within their limits.
+- Run 14 is signed off (SIGNOFF PASS), but its margins are small: 5.5 ps of setup at SS, from ``u_fetch.read_macro[0]`` to ``gather_access_write_data[119]``, and 2.0 ps of hold at FF, from ``slot_context[37]`` to ``u_hdr.bth[77]``. The worst slew is 312.9 ps at SS against the 320 ps limit. Both timing margins lie between registers inside the block.
+- The resizing ECO (``make eco``) is left out of ``make signoff``, because its router crashes (signal 11 in ``setAccessPoint``) while it writes the changed nets back. Any repair after routing is therefore limited to threshold-voltage swaps.
 - When both resets are held and ``presetn`` is released before ``rst_n``, an APB write to ``MEM_DATA`` whose setup phase starts while ``rst_active`` is high completes with ``pslverr`` but still takes effect if ``rst_n`` is released within about two ``pclk`` cycles after ``presetn``. *TXE interface* says that such a write changes nothing. The testbench run ``reset_overlap`` fails 9 of its 12 trials. To avoid the case at the top, start no APB write while ``rst_active`` is high.
 - The GDS leaves the three SRAM masters undefined. The top's stream-out must supply their layouts.
 - The timing models carry no on-chip variation and lump the external load at the driving cell (see Port budgets). They time ``rst_n`` and ``presetn`` without the block's bound.
