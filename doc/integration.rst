@@ -3,7 +3,7 @@ TXE integration notes
 
 The TXE is the InfiniBand send engine of one 400 Gb/s 4x NDR port, hardened as one flat block, ``txe``, on ASAP7 with RVT and LVT cells only. The adapter places one instance for each port. The block takes work requests and payload from the host DMA on its west edge, sends packets to the link layer on its east edge, and carries APB, the clocks and resets and scan on its south edge. It holds 18 SRAM macros, which are not seen at the top. The ports and registers are specified in *TXE interface*, and the design in *TXE design specification*. These notes give what you need to place, power, time and test the block at the chip top.
 
-Every figure below comes from run 14 (``runs/14_vt_eco.rst``), the signed-off release, which passes sign-off with the verdict SIGNOFF PASS. Run 13 (``runs/13_release.rst``) built the block with ``make signoff`` from a clean checkout and routed it with no violation. Run 14 is ``make signoff`` on that routed database, and its final database carries the threshold-voltage swaps of ``flow/eco_vt.tcl``. That stage exchanged 21 cells for their RVT or LVT twins, which share outline, pins and metal, so no cell moved and no wire changed. ``make handoff`` wrote the views from the final database after the sign-off run.
+Every figure below comes from run 14 (``runs/14_vt_eco.rst``), the run behind release 1.0, whose sign-off verdict is SIGNOFF PASS. Run 13 (``runs/13_release.rst``) built the block with ``make signoff`` from an empty build folder and routed it with no violation. Run 14 is ``make signoff`` on that routed database, and its final database carries the threshold-voltage swaps of ``flow/eco_vt.tcl``. That stage exchanged 21 cells for their RVT or LVT twins, which share outline, pins and metal, so no cell moved and no wire changed. ``make handoff`` wrote the views from the final database after the sign-off run.
 
 Hand-off views
 --------------
@@ -476,7 +476,7 @@ The SRAM macros have typical-corner timing views only, and the SDC derates them 
 Open items
 ----------
 
-- Run 14 is signed off (SIGNOFF PASS), but its margins are small: 5.5 ps of setup at SS, from ``u_fetch.read_macro[0]`` to ``gather_access_write_data[119]``, and 2.0 ps of hold at FF, from ``slot_context[37]`` to ``u_hdr.bth[77]``. The worst slew is 312.9 ps at SS against the 320 ps limit. Both timing margins lie between registers inside the block.
+- Run 14 passes sign-off (SIGNOFF PASS), but its margins are small: 5.5 ps of setup at SS, from ``u_fetch.read_macro[0]`` to ``gather_access_write_data[119]``, and 2.0 ps of hold at FF, from ``slot_context[37]`` to ``u_hdr.bth[77]``. The worst slew is 312.9 ps at SS against the 320 ps limit. Both timing margins lie between registers inside the block.
 - The resizing ECO (``make eco``) is left out of ``make signoff``, because its router crashes (signal 11 in ``setAccessPoint``) while it writes the changed nets back. Any repair after routing is therefore limited to threshold-voltage swaps.
 - When both resets are held and ``presetn`` is released before ``rst_n``, an APB write to ``MEM_DATA`` whose setup phase starts while ``rst_active`` is high completes with ``pslverr`` but still takes effect if ``rst_n`` is released within about two ``pclk`` cycles after ``presetn``. *TXE interface* says that such a write changes nothing. The testbench run ``reset_overlap`` fails 9 of its 12 trials. To avoid the case at the top, start no APB write while ``rst_active`` is high.
 - The GDS leaves the three SRAM masters undefined. The top's stream-out must supply their layouts.

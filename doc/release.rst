@@ -1,0 +1,83 @@
+Release 1.0
+===========
+
+Release 1.0 hands the ``txe`` block to chip integration: the frozen RTL, the flow that builds the block from it, and the views that the top needs. Its figures come from run 14 (``runs/14_vt_eco.rst``), whose sign-off verdict is SIGNOFF PASS. The README names the release commit. Run 14 reused run 13's stages up to detailed routing by their content stamps, so no single run from an empty build covers the release commit, and ``signoff run --release`` would not pass while ``signoff/pending`` holds the ``reset_overlap`` row.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, frozen at commit ``9db40dd``
+     - ``rtl/``
+   * - Specification, interface, design review, integration notes, flow notes
+     - ``doc/``
+   * - Constraints for the ``func`` and ``shift`` modes
+     - ``constraints/``
+   * - Flow from synthesis to GDS and the hand-off views
+     - ``flow/``, ``Makefile``
+   * - Testbench, reference model and Murphi models
+     - ``tb/``, ``model/``, ``tests/``
+   * - Sign-off configuration, locked limits and open items
+     - ``signoff/``
+   * - Run records, sign-off report, layout pictures
+     - ``runs/``
+
+The views are built, not committed. ``make signoff`` builds them from a clean checkout into ``build/txe/handoff/`` (``make handoff`` after a finished flow), with ``manifest.txt`` holding the SHA-256 of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``txe.gds``
+     - routed layout, streamed with the platform's layer map; ``txe_gds_cells.txt`` lists the SRAM cells that it references and does not hold
+   * - ``txe.lef``, ``txe_pins.txt``
+     - abstract with pins, obstructions on M1 to M7 and supply pins on M9, and the pin list
+   * - ``txe_ss.lib``, ``txe_tt.lib``, ``txe_ff.lib``
+     - timing models, each written in a session with its corner alone
+   * - ``txe_func.sdc``, ``txe_shift.sdc``
+     - constraints for each mode with every value resolved
+   * - ``txe.v``, ``txe_pg.v``
+     - scan netlist, and the netlist with supply connections
+   * - ``txe_scan.stil``, ``txe_scan_chains.txt``
+     - scan chains: ports, clock, length, order and ``scan_en`` polarity
+   * - ``txe.spef``
+     - extracted parasitics (the kit has one set of extraction rules for every corner)
+   * - ``reports/``
+     - comparison of the models with the routed block, clock arrival report
+
+``doc/integration.rst`` tells the top's owner how to use them.
+
+Building
+--------
+
+``make signoff`` runs the flow from synthesis to GDS, ``signoff run signoff/txe.toml --record``, ``make handoff`` and the project's own checks. From an empty build it takes about two and a half hours on 8 threads (detailed routing on 12, up to 38 GB). A stage runs again only when the content of its inputs changes. The tools are listed in the README.
+
+What was run
+------------
+
+- Run 13 (``runs/13_release.rst``): ``make signoff`` in a fresh clone with an empty build folder, through every stage to GDS, sign-off, the views and the own checks. SIGNOFF OPEN: setup 1.4 ps short at SS, hold 3.1 ps short at FF, one pin 6 ps over the slew limit.
+- Run 14 (``runs/14_vt_eco.rst``): ``make signoff`` at commit ``731eaf9`` in the same clone and build. The content stamps kept every stage up to detailed routing, so it ran the extraction of the routed database, the threshold-voltage ECO (21 swaps between RVT and LVT twins), the final stage, the whole sign-off run, ``make handoff`` and the own checks. SIGNOFF PASS, with every group of checks run: function (bench, coverage, mutants, gate-level simulation), equivalence to the RTL and to the synthesized netlist, layout (placement, grid, routing, DRC, LVS), timing at SS, TT and FF in both modes on extracted parasitics, power and IR drop. ``runs/signoff_report.txt`` has one line for each.
+- The own checks passed on run 14: SLVT count at every stage and in the GDS, layout at placement, tree and final (port-register skew among them), four-state reset, scan shift on all 16 chains, and the port budgets at SS, TT and FF (``runs/own_checks.txt``).
+- CI (``.ci/run``, ``make ci``) passed in a fresh clone with an empty home folder at commit ``731eaf9``.
+
+What was not run
+----------------
+
+- No test pattern generator has read ``txe_scan.stil``, since none is installed. The chains are checked by shifting them in simulation on the final netlist (``scripts/scan_shift``).
+- ``txe.lef`` has been read by OpenROAD, not used in a top-level route.
+- The SRAM macros have typical-corner timing views only, so every path through an SRAM is an estimate at SS and FF, and the GDS names the SRAM cells without their layout.
+- The ``reset_overlap`` bench run and ``make model`` are outside ``make signoff`` (``make reset-overlap``, ``make model``).
+
+Open items
+----------
+
+- A ``MEM_DATA`` write during overlapping resets takes effect although it completes with ``pslverr``, against the interface (``make reset-overlap``, 9 of 12 trials). The RTL is frozen, and the item stands in ``signoff/pending``.
+- The timing margins are 5.5 ps of setup at SS and 2.0 ps of hold at FF.
+- The resizing ECO (``make eco``) crashes in OpenROAD's detailed routing and is not part of ``make signoff``.
+- The block has about 78% more cells than the 48,000 planned (``doc/spec.rst``, Sizes and margins).
+- One mutant survives the sign-off draw (``txe_vlq.sv:192``), proved equivalent at module level by ``make formal``, and coverage leaves ``txe_fetch.sv:350`` unreached.
