@@ -4,7 +4,7 @@ The TXE block is the InfiniBand send engine of an NDR host channel adapter, for 
 
 ![Routed layout of run 14: SRAM macros (purple, pins red), standard cells in the band and strips, clock tree (magenta)](runs/txe_layout.png)
 
-**Release 1.0: sign-off gives SIGNOFF PASS, and the project's own checks pass.** The release is commit `RELEASE_COMMIT`. Its figures and views come from run 14 (`runs/14_vt_eco.rst`): `make signoff` at commit `731eaf9`, whose flow scripts are the release's (the release adds records and documents and rewords one Makefile comment), on the routed database of run 13 (`runs/13_release.rst`). Run 13 was `make signoff` in a fresh clone with an empty build folder, at flow files identical to the release's up to detailed routing, and ended SIGNOFF OPEN, 1.4 ps short of setup, 3.1 ps short of hold and one pin 6 ps over the slew limit. Run 14 added a threshold-voltage ECO stage between detailed routing and the final stage, and its content stamps kept every earlier stage of run 13. The block counts as signed off only after one uninterrupted `make signoff` from an empty build at the release commit gives SIGNOFF PASS, and that run has not been made. `signoff/pending` still holds the project's `reset_overlap` row, so `signoff run --release`, which allows nothing open, would not pass. Release notes: `doc/release.rst`.
+**Release 1.0: sign-off gives SIGNOFF PASS, and the project's own checks pass.** The release is commit `ffd3c07`. Its figures and views come from run 14 (`runs/14_vt_eco.rst`): `make signoff` at commit `731eaf9`, whose flow scripts are the release's (the release adds records and documents and rewords one Makefile comment), on the routed database of run 13 (`runs/13_release.rst`). Run 13 was `make signoff` in a fresh clone with an empty build folder, at flow files identical to the release's up to detailed routing, and ended SIGNOFF OPEN, 1.4 ps short of setup, 3.1 ps short of hold and one pin 6 ps over the slew limit. Run 14 added a threshold-voltage ECO stage between detailed routing and the final stage, and its content stamps kept every earlier stage of run 13. The block counts as signed off only after one uninterrupted `make signoff` from an empty build at the release commit gives SIGNOFF PASS, and that run has not been made. `signoff/pending` still holds the project's `reset_overlap` row, so `signoff run --release`, which allows nothing open, would not pass. Release notes: `doc/release.rst`.
 
 ## RTL freeze
 
