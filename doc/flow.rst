@@ -393,4 +393,4 @@ The project's own checks, which ``make signoff`` runs after the hand-off views, 
 Results
 -------
 
-``runs/table.rst`` lists every run with its figures. ``runs/13_release.rst`` describes the latest run from an empty build, and ``runs/14_vt_eco.rst`` the threshold-voltage ECO on its routed database, which the release carries. The die is 311.04 x 155.52 um with a core of 306.72 x 151.20 um, 53.8% full at the floorplan, and the routed design holds 85,670 cells and 18 macros at 57.8%. Run 14 passes sign-off with 5.5 ps of setup at SS and 2.0 ps of hold at FF. The SRAM timing rests on typical-only views. ``runs/09_eco.rst`` and ``runs/12_closure.rst`` describe the resizing ECO, whose detailed routing crashes.
+``runs/table.rst`` lists every run with its figures. ``runs/15_release.rst`` describes the release run, ``make signoff`` from an empty build with the threshold-voltage ECO (``runs/14_vt_eco.rst`` introduced that stage). The die is 311.04 x 155.52 um with a core of 306.72 x 151.20 um, 53.8% full at the floorplan, and the routed design holds 85,663 cells and 18 macros at 57.8%. Run 15 passes sign-off with 3.8 ps of setup at SS and 2.0 ps of hold at FF. From the clock tree on, runs of the same inputs differ slightly, because the tree stage's mirroring step does not repeat bit for bit. The SRAM timing rests on typical-only views. ``runs/09_eco.rst`` and ``runs/12_closure.rst`` describe the resizing ECO, whose detailed routing crashes.

@@ -3,7 +3,7 @@ TXE integration notes
 
 The TXE is the InfiniBand send engine of one 400 Gb/s 4x NDR port, hardened as one flat block, ``txe``, on ASAP7 with RVT and LVT cells only. The adapter places one instance for each port. The block takes work requests and payload from the host DMA on its west edge, sends packets to the link layer on its east edge, and carries APB, the clocks and resets and scan on its south edge. It holds 18 SRAM macros, which are not seen at the top. The ports and registers are specified in *TXE interface*, and the design in *TXE design specification*. These notes give what you need to place, power, time and test the block at the chip top.
 
-Every figure below comes from run 15, the release run, whose sign-off verdict is SIGNOFF PASS. Run 15 built the block with ``make signoff`` from an empty build folder at the release commit, every stage from scratch and without interruption. Its threshold-voltage stage (``flow/eco_vt.tcl``) exchanged 16 cells of the routed database for their RVT or LVT twins, which share outline, pins and metal, so no cell moved and no wire changed. ``make handoff`` then wrote the views from the final database. The clock-tree stage's final mirroring step does not repeat bit for bit, so a rebuild of the same commit can route slightly differently and move these figures by a few ps.
+Every figure below comes from run 15 (``runs/15_release.rst``), the release run, whose sign-off verdict is SIGNOFF PASS. Run 15 built the block with ``make signoff`` from an empty build folder at the release commit ``84e65d1``, every stage from scratch and without interruption. Its threshold-voltage stage (``flow/eco_vt.tcl``) exchanged 16 cells of the routed database for their RVT or LVT twins, which share outline, pins and metal, so no cell moved and no wire changed. ``make handoff`` then wrote the views from the final database. The clock-tree stage's final mirroring step does not repeat bit for bit, so a rebuild of the same commit can route slightly differently and move these figures by a few ps.
 
 Hand-off views
 --------------
@@ -477,7 +477,7 @@ Open items
 ----------
 
 - Run 15 passes sign-off (SIGNOFF PASS), but its margins are small: 3.8 ps of setup at SS, from ``u_sched.access_done_vector`` to ``gather_access_write_data[120]``, and 2.0 ps of hold at FF, from ``slot_context[794]`` to ``u_hdr.context_held[101]``. The worst slew is 299.7 ps at SS against the 320 ps limit. Both timing margins lie between registers inside the block.
-- A flat timing of the chip that reads both netlists may find the block's internal hold a few ps worse than the block timed alone, because the clock then reaches the block's pin through the chip's tree and not through the SDC's driver. Time the block's hold flat at the top at FF, and leave margin for that difference.
+- A flat timing of the chip that reads both netlists can find the block's internal hold a few ps worse than the block timed alone, and the block keeps only 2.0 ps. Time the block's hold flat at the top at FF, with margin for that difference.
 - The resizing ECO (``make eco``) is left out of ``make signoff``, because its router crashes (signal 11 in ``setAccessPoint``) while it writes the changed nets back. Any repair after routing is therefore limited to threshold-voltage swaps.
 - When both resets are held and ``presetn`` is released before ``rst_n``, an APB write to ``MEM_DATA`` whose setup phase starts while ``rst_active`` is high completes with ``pslverr`` but still takes effect if ``rst_n`` is released within about two ``pclk`` cycles after ``presetn``. *TXE interface* says that such a write changes nothing. The testbench run ``reset_overlap`` fails 9 of its 12 trials. To avoid the case at the top, start no APB write while ``rst_active`` is high.
 - The GDS leaves the three SRAM masters undefined. The top's stream-out must supply their layouts.

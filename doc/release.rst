@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 hands the ``txe`` block to chip integration: the frozen RTL, the flow that builds the block from it, and the views that the top needs. Its figures come from run 14 (``runs/14_vt_eco.rst``), whose sign-off verdict is SIGNOFF PASS. The README names the release commit. Run 14 reused run 13's stages up to detailed routing by their content stamps, so no single run from an empty build covers the release commit, and ``signoff run --release`` would not pass while ``signoff/pending`` holds the ``reset_overlap`` row.
+Release 1.0 hands the ``txe`` block to chip integration: the frozen RTL, the flow that builds the block from it, and the views that the top needs. The release commit is ``84e65d1``. Its figures and views come from run 15 (``runs/15_release.rst``), ``make signoff`` at that commit from an empty build folder, whose sign-off verdict is SIGNOFF PASS. ``signoff run --release`` would not pass while ``signoff/pending`` holds the ``reset_overlap`` row, and it was not run.
 
 Contents
 --------
@@ -55,15 +55,15 @@ The views are built, not committed. ``make signoff`` builds them from a clean ch
 Building
 --------
 
-``make signoff`` runs the flow from synthesis to GDS, ``signoff run signoff/txe.toml --record``, ``make handoff`` and the project's own checks. From an empty build it takes about two and a half hours on 8 threads (detailed routing on 12, up to 38 GB). A stage runs again only when the content of its inputs changes. The tools are listed in the README.
+``make signoff`` runs the flow from synthesis to GDS, ``signoff run signoff/txe.toml --record``, ``make handoff`` and the project's own checks. From an empty build it took 2 h 44 min in run 15 on 8 threads (detailed routing on 12, 80 minutes at up to 36.9 GB). A stage runs again only when the content of its inputs changes. The tools are listed in the README.
 
 What was run
 ------------
 
-- Run 13 (``runs/13_release.rst``): ``make signoff`` in a fresh clone with an empty build folder, through every stage to GDS, sign-off, the views and the own checks. SIGNOFF OPEN: setup 1.4 ps short at SS, hold 3.1 ps short at FF, one pin 6 ps over the slew limit.
-- Run 14 (``runs/14_vt_eco.rst``): ``make signoff`` at commit ``731eaf9`` in the same clone and build. The content stamps kept every stage up to detailed routing, so it ran the extraction of the routed database, the threshold-voltage ECO (21 swaps between RVT and LVT twins), the final stage, the whole sign-off run, ``make handoff`` and the own checks. SIGNOFF PASS, with every group of checks run: function (bench, coverage, mutants, gate-level simulation), equivalence to the RTL and to the synthesized netlist, layout (placement, grid, routing, DRC, LVS), timing at SS, TT and FF in both modes on extracted parasitics, power and IR drop. ``runs/signoff_report.txt`` has one line for each.
-- The own checks passed on run 14: SLVT count at every stage and in the GDS, layout at placement, tree and final (port-register skew among them), four-state reset, scan shift on all 16 chains, and the port budgets at SS, TT and FF (``runs/own_checks.txt``).
-- CI (``.ci/run``, ``make ci``) passed in a fresh clone with an empty home folder at commit ``731eaf9``.
+- Run 15 (``runs/15_release.rst``): ``make signoff`` at commit ``84e65d1`` in a fresh clone with an empty build folder, every stage from scratch in one run: synthesis, scan, floorplan, placement, clock tree, routing, the threshold-voltage ECO (16 swaps between RVT and LVT twins), the final stage, the whole sign-off run, ``make handoff`` and the own checks. SIGNOFF PASS, with every group of checks run: function (bench, coverage, mutants, gate-level simulation), equivalence to the RTL and to the synthesized netlist, layout (placement, grid, routing, DRC, LVS), timing at SS, TT and FF in both modes on extracted parasitics, power and IR drop. ``runs/signoff_report.txt`` has one line for each.
+- The own checks passed on run 15: SLVT count at every stage and in the GDS, layout at placement, tree and final (port-register skew among them), four-state reset, scan shift on all 16 chains, and the port budgets at SS, TT and FF (``runs/own_checks.txt``).
+- Runs 13 and 14 (``runs/13_release.rst``, ``runs/14_vt_eco.rst``) came before: run 13 from an empty build ended SIGNOFF OPEN by a few ps, and run 14 added the threshold-voltage ECO on its routed database and passed.
+- CI (``.ci/run``, ``make ci``) passed in a fresh clone with an empty home folder at commit ``84e65d1``.
 
 What was not run
 ----------------
@@ -77,7 +77,8 @@ Open items
 ----------
 
 - A ``MEM_DATA`` write during overlapping resets takes effect although it completes with ``pslverr``, against the interface (``make reset-overlap``, 9 of 12 trials). The RTL is frozen, and the item stands in ``signoff/pending``.
-- The timing margins are 5.5 ps of setup at SS and 2.0 ps of hold at FF.
+- The timing margins are 3.8 ps of setup at SS and 2.0 ps of hold at FF.
+- The clock-tree stage's mirroring step does not repeat bit for bit, so a rebuild of the release commit routes slightly differently and moves the figures by a few ps.
 - The resizing ECO (``make eco``) crashes in OpenROAD's detailed routing and is not part of ``make signoff``.
 - The block has about 78% more cells than the 48,000 planned (``doc/spec.rst``, Sizes and margins).
 - One mutant survives the sign-off draw (``txe_vlq.sv:192``), proved equivalent at module level by ``make formal``, and coverage leaves ``txe_fetch.sv:350`` unreached.

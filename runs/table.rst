@@ -141,6 +141,15 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      - 0 deck markers, 0 router markers
      - 12,308 cells and 14,205 macros (57.8%)
      - ``14_vt_eco.rst``
+   * - 15
+     - release run from an empty build (``make signoff`` at ``84e65d1``, ECO stage included), SIGNOFF PASS
+     - +3.8
+     - 0
+     - +2.0
+     - 0 global-route overflows
+     - 0 deck markers, 0 router markers
+     - 12,307 cells and 14,205 macros (57.8%)
+     - ``15_release.rst``
    * - 9, ECO
      - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
      - +5.1, changed nets estimated

@@ -2,9 +2,9 @@
 
 The TXE block is the InfiniBand send engine of an NDR host channel adapter, for one 400 Gb/s 4x port. It takes work requests for 256 queue pairs, reads the payload from host memory, and sends RC and UC SEND packets with LRH, GRH, BTH, ICRC and VCRC at one 64-byte beat per cycle. It is one flat level, `txe`, on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with 18 SRAM macros.
 
-![Routed layout of run 14: SRAM macros (purple, pins red), standard cells in the band and strips, clock tree (magenta)](runs/txe_layout.png)
+![Routed layout of run 15: SRAM macros (purple, pins red), standard cells in the band and strips, clock tree (magenta)](runs/txe_layout.png)
 
-**Release 1.0: sign-off gives SIGNOFF PASS, and the project's own checks pass.** The release is commit `ffd3c07`. Its figures and views come from run 14 (`runs/14_vt_eco.rst`): `make signoff` at commit `731eaf9`, whose flow scripts are the release's (the release adds records and documents and rewords one Makefile comment), on the routed database of run 13 (`runs/13_release.rst`). Run 13 was `make signoff` in a fresh clone with an empty build folder, at flow files identical to the release's up to detailed routing, and ended SIGNOFF OPEN, 1.4 ps short of setup, 3.1 ps short of hold and one pin 6 ps over the slew limit. Run 14 added a threshold-voltage ECO stage between detailed routing and the final stage, and its content stamps kept every earlier stage of run 13. The block counts as signed off only after one uninterrupted `make signoff` from an empty build at the release commit gives SIGNOFF PASS, and that run has not been made. `signoff/pending` still holds the project's `reset_overlap` row, so `signoff run --release`, which allows nothing open, would not pass. Release notes: `doc/release.rst`.
+**Release 1.0 is signed off: sign-off gives SIGNOFF PASS, and the project's own checks pass.** The release commit is `84e65d1` (tag `release-1.0`). Run 15 (`runs/15_release.rst`) is `make signoff` at that commit in a fresh clone with an empty build folder, every stage from scratch in one uninterrupted run, and the figures, the layout picture and the hand-off views below come from it. Later commits add only the run's records and documents. `signoff/pending` still holds the project's `reset_overlap` row, so `signoff run --release`, which allows nothing open, would not pass and was not run. Release notes: `doc/release.rst`.
 
 ## RTL freeze
 
@@ -12,21 +12,21 @@ The RTL is frozen at commit `9db40dd`: nothing under `rtl/` has changed since. F
 
 ## Targets and results
 
-Figures are from run 14 (`runs/signoff_report.txt`, `runs/signoff.csv`, `runs/own_checks.txt`, `runs/14_port_slack_ss.txt`), made at commit `731eaf9`, unless the row says otherwise.
+Figures are from run 15 (`runs/signoff_report.txt`, `runs/signoff.csv`, `runs/own_checks.txt`, `runs/15_port_slack_ss.txt`), made at commit `84e65d1`, unless the row says otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, SS, func | no violation | +5.5 ps (TT +183.1 ps, FF +254.7 ps; shift +615.5 ps) | sign-off `slack` |
-| Hold, SS, TT, FF, both modes | no violation | +9.8 ps, +6.2 ps, +2.0 ps | sign-off `slack` |
-| West inputs, 530 ps budget | no violation | setup +86.5 ps (DMA requests in), hold +15.4 ps (payload in) at SS | `scripts/port_slack` |
-| West outputs, 530 ps | no violation | setup +259.5 ps, hold +144.6 ps at SS | `scripts/port_slack` |
-| East packets out, 590 ps | no violation | setup +252.6 ps, hold +144.8 ps at SS | `scripts/port_slack` |
-| East `tx_ready` in, 590 ps | no violation | setup +64.2 ps, hold +63.8 ps at SS | `scripts/port_slack` |
-| East credit updates in, 470 ps | no violation | setup +201.6 ps, hold +56.1 ps at SS | `scripts/port_slack` |
-| South APB, 4 ns in and out | no violation | +5,388 ps in, +5,749 ps out at SS | `scripts/port_slack` |
-| Port registers within 58.8 ps of the mean arrival | every corner | 34.9 ps (sign-off); +29.1 ps worst in `scripts/check_layout.py` | sign-off `clocks`, own check |
-| Clock-pin slew at TT | 60 ps | 53.4 ps, no pin over | sign-off `clocks` |
-| Slew, capacitance, fanout | no violation | none (worst slew 312.9 ps at SS, limit 320 ps) | sign-off `electrical` |
+| Setup, SS, func | no violation | +3.8 ps (TT +176.5 ps, FF +247.0 ps; shift +631.1 ps) | sign-off `slack` |
+| Hold, SS, TT, FF, both modes | no violation | +11.3 ps, +7.7 ps, +2.0 ps | sign-off `slack` |
+| West inputs, 530 ps budget | no violation | setup +80.9 ps (DMA requests in), hold +8.4 ps (payload in) at SS | `scripts/port_slack` |
+| West outputs, 530 ps | no violation | setup +262.1 ps, hold +143.1 ps at SS | `scripts/port_slack` |
+| East packets out, 590 ps | no violation | setup +260.2 ps, hold +141.9 ps at SS | `scripts/port_slack` |
+| East `tx_ready` in, 590 ps | no violation | setup +58.9 ps, hold +67.2 ps at SS | `scripts/port_slack` |
+| East credit updates in, 470 ps | no violation | setup +223.5 ps, hold +49.5 ps at SS | `scripts/port_slack` |
+| South APB, 4 ns in and out | no violation | +5,383 ps in, +5,749 ps out at SS | `scripts/port_slack` |
+| Port registers within 58.8 ps of the mean arrival | every corner | 30.9 ps (sign-off); +26.6 ps worst in `scripts/check_layout.py` | sign-off `clocks`, own check |
+| Clock-pin slew at TT | 60 ps | 43.5 ps, no pin over | sign-off `clocks` |
+| Slew, capacitance, fanout | no violation | none (worst slew 299.7 ps at SS, limit 320 ps) | sign-off `electrical` |
 | Routing, DRC, LVS | no marker, no short | 0 router violations, 0 deck violations, LVS clean | sign-off `routing`, `drc`, `lvs` |
 | Final netlist against the RTL | equal | equal (`rtl` and `equiv`) | sign-off |
 | SLVT instances | 0 | 0 from synthesis to GDS | `scripts/slvt_count` |
@@ -39,7 +39,7 @@ Figures are from run 14 (`runs/signoff_report.txt`, `runs/signoff.csv`, `runs/ow
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off `mutants` |
 | Outline | 2:1, west-east, 53%, fixed at freeze | die 311.04 x 155.52 um (48,373 um2), 53.8% at the floorplan | sign-off `goals`, `scripts/check_floorplan.py` |
 | Layers | signals M1-M7, M8-M9 power | signals M2-M7, supply pins on M9 | `scripts/check_floorplan.py` |
-| Placed cells | about 48,000 (ceiling 96,000) | 85,670 (12,308 um2), 57.8%; 74,496 synthesized | sign-off `size`, `placement` |
+| Placed cells | about 48,000 (ceiling 96,000) | 85,663 (12,307 um2), 57.8%; 74,496 synthesized | sign-off `size`, `placement` |
 | Scan | 16 chains | 15 of 848 or 849 flops on `clk`, one of 88 on `pclk`; all shift through | `scripts/scan_shift` |
 | Four-state reset | no unknown control output | none | `scripts/xprop_reset` |
 
@@ -80,14 +80,14 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 ## Open items
 
-Sign-off passes on run 14. What stays open:
+Sign-off passes on run 15. What stays open:
 
-- No uninterrupted `make signoff` from an empty build has run at the release commit: run 13 built everything up to detailed routing from empty, and run 14 added the threshold-voltage ECO on its routed database.
 - A `MEM_DATA` write during overlapping resets takes effect although it completes with `pslverr` (`make reset-overlap`, 9 of 12 trials), against the interface. It stands in `signoff/pending` as a project row, and the RTL is frozen.
-- The timing margins are small: 5.5 ps of setup at SS and 2.0 ps of hold at FF after the threshold-voltage ECO.
+- The timing margins are small: 3.8 ps of setup at SS and 2.0 ps of hold at FF after the threshold-voltage ECO. A flat timing of the chip can read hold a few ps worse than the block alone (`doc/integration.rst`).
+- The clock-tree stage's last step (`optimize_mirroring`) does not repeat bit for bit at a fixed thread count: run 15 mirrored one cell fewer than run 13 from identical inputs, so a rebuild routes slightly differently and its figures move by a few ps.
 - The resizing ECO stage (`make eco`) crashes in OpenROAD's detailed routing (signal 11 in `setAccessPoint`) and is not part of `make signoff`.
 - One mutant survives the sign-off draw, `txe_vlq.sv:192`; `make formal` proves it equivalent at module level under two stated neighbour rules.
 - Coverage leaves `txe_fetch.sv:350` unreached.
 - Placed cells are 78% over the planned 48,000 (`doc/spec.rst`, Sizes and margins).
 - The SRAM macros have typical-corner views only, so their paths at SS and FF are estimates, and the GDS names their cells without layout.
-- One SRAM clock pin (`u_vlq.u_desc_mem1`) is 90.6 ps after the flops' mean in the clock tree stage, where the other 17 macros lie within 31.2 ps; sign-off does not judge SRAM clock pins against the mean (`runs/13_release.rst`).
+- One SRAM clock pin (`u_vlq.u_desc_mem1`) is 90.7 ps after the flops' mean in the clock tree stage; sign-off does not judge SRAM clock pins against the mean (`runs/15_release.rst`).
