@@ -539,7 +539,9 @@ repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
-optimize_mirroring
+# Leave out optimize_mirroring: it orders its candidates through a hash table keyed by net addresses, so
+# after the threaded steps above it mirrors a different set of cells from identical inputs in each run
+# (29,219 to 29,221 of them in runs 13 and 15), for 1% of wire length
 check_placement -verbose
 estimate_parasitics -placement
 

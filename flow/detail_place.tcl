@@ -10,7 +10,7 @@ set_placement_padding -global -left 1 -right 1
 set reports $::env(REPORTS)
 
 detailed_placement
-optimize_mirroring
+# Leave out optimize_mirroring, which gives a different result from identical inputs (flow/cts.tcl)
 check_placement -verbose
 puts "place: check_placement is clean"
 estimate_parasitics -placement
