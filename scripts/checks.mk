@@ -27,7 +27,7 @@ define own_check
 	@echo "$(1) $$(test "$$(cat $(OWN)/$(1).status)" = 0 && echo PASS || echo FAIL)" >> $(OWN)/summary.txt
 endef
 
-.PHONY: own-checks selftest selftest-layout selftest-skew selftest-xprop selftest-scan selftest-handoff
+.PHONY: own-checks selftest selftest-layout selftest-skew selftest-xprop selftest-scan selftest-handoff selftest-eco-vt
 
 # Check commands on the final outputs
 SLVT_CHECK := scripts/slvt_count $(OUT)/1_synth.v $(OUT)/3_place.odb $(OUT)/4_cts.odb $(ROUTE_ODB) $(OUT)/5_4_vt.odb \
@@ -102,6 +102,19 @@ selftest-scan:
 	  --chains $(SELFTEST)/scan/small_chains.json --work $(SELFTEST)/scan/si_moved
 	@$(EXPECT_FAIL) scan_missing "missing input" -- scripts/scan_shift $(SELFTEST)/scan/small.v \
 	  --chains $(SELFTEST)/scan/absent.json --work $(SELFTEST)/scan/missing
+
+# Bad input of the threshold-voltage ECO stage, on the routed database and its parasitics: a hold path to an
+# output port and one to a register pin, neither of which a swap can mend, must stop the stage with both named
+VT_TEST := $(SELFTEST)/eco_vt
+
+selftest-eco-vt:
+	@mkdir -p $(VT_TEST)/reports
+	@ln -sf $(abspath $(OUT)/5_2_route.odb) $(VT_TEST)/5_2_route.odb
+	@ln -sf $(abspath $(OUT)/5_2_route.spef) $(VT_TEST)/5_2_route.spef
+	@$(EXPECT_FAIL) eco_vt_unfixable \
+	  "\A(?=[\s\S]*unfixed hold: \S+ ps from \S+ to tx_sop)(?=[\s\S]*unfixed hold: [^\n]* to u_hdr.bth)[\s\S]*ERROR FLW-0008" \
+	  -- env OUT=$(VT_TEST) REPORTS=$(VT_TEST)/reports ECO_VT_SDC=tests/cases/eco_vt_unfixable.sdc \
+	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) flow/eco_vt.tcl
 
 # Bad inputs of the hand-off checks, on the final database and the views that make handoff wrote
 HANDOFF_DIR ?= $(OUT)/handoff
