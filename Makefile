@@ -199,9 +199,14 @@ handoff: final
 
 # Whole sign-off from a clean checkout to GDS, with the hand-off views and the project's own checks
 .PHONY: scan cts global_route route eco final handoff signoff
+# The views and the own checks are built after a failing verdict too, and the target then fails
 signoff: final
-	-@signoff run signoff/txe.toml --record
-	@$(MAKE) --no-print-directory handoff own-checks
+	@status=0; \
+	signoff run signoff/txe.toml --record || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the verdict and own-checks above"; fi; \
+	exit $$status
 
 # Flow through global placement, with the floorplan, SLVT and early sign-off checks
 ci-flow: global_place
