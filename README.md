@@ -4,7 +4,7 @@ The TXE block is the InfiniBand send engine of an NDR host channel adapter, for 
 
 ![Routed layout of run 15: SRAM macros (purple, pins red), standard cells in the band and strips, clock tree (magenta)](runs/txe_layout.png)
 
-**Release 1.0 is signed off: sign-off gives SIGNOFF PASS, and the project's own checks pass.** The release commit is `84e65d1` (tag `release-1.0`). Run 15 (`runs/15_release.rst`) is `make signoff` at that commit in a fresh clone with an empty build folder, every stage from scratch in one uninterrupted run, and the figures, the layout picture and the hand-off views below come from it. Later commits add only the run's records and documents. `signoff/pending` still holds the project's `reset_overlap` row, so `signoff run --release`, which allows nothing open, would not pass and was not run. Release notes: `doc/release.rst`.
+**Release 1.0 passed sign-off in run 15, but it does not rebuild reliably from its checkout.** The release commit is `84e65d1` (tag `release-1.0`), and run 15 (`runs/15_release.rst`), `make signoff` at that commit from an empty build folder, gave SIGNOFF PASS with the project's own checks passing. A later clean build of the same commit stopped in the threshold-voltage ECO stage (`runs/16_rebuild.rst`). The clock-tree stage's `optimize_mirroring` mirrors a slightly different set of cells in each run from identical inputs, so every stage from the tree onwards differs between builds, and with 3.8 ps of setup and 2.0 ps of hold the verdict of a rebuild was left to chance. The flow is being changed to repeat exactly and to keep real margins, for release 1.0.1. Release notes: `doc/release.rst`.
 
 ## RTL freeze
 
