@@ -260,11 +260,36 @@ foreach net [$block getNets] {
   }
 }
 note "nets held as fixed during routing [llength $held]"
+
+# Clear the access points of every held pin. The router skips pins on special nets when it recomputes pin
+# access, and without this its write-back follows the stale access points that it read for them from the
+# database and crashes in setAccessPoint with signal 11.
+foreach net $held {
+  foreach term [$net getITerms] {
+    $term clearPrefAccessPoints
+  }
+}
+
+# Copy every held wire, because the router's write-back destroys the wires of all the nets that it did not
+# route, special nets included
+set copies {}
+foreach net $held {
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  lappend copies $copy
+}
+
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -or_seed 1 -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+
+# Put the held wires back
 set lost 0
-foreach net $held {
+foreach net $held copy $copies {
   $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $copy attach $net
   if {[$net getWire] eq "NULL"} {
     incr lost
   }
