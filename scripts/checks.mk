@@ -27,7 +27,7 @@ define own_check
 	@echo "$(1) $$(test "$$(cat $(OWN)/$(1).status)" = 0 && echo PASS || echo FAIL)" >> $(OWN)/summary.txt
 endef
 
-.PHONY: own-checks selftest selftest-layout selftest-skew selftest-xprop selftest-scan selftest-handoff selftest-eco-vt
+.PHONY: own-checks selftest selftest-layout selftest-skew selftest-xprop selftest-scan selftest-handoff selftest-eco-vt compare-builds
 
 # Check commands on the final outputs
 SLVT_CHECK := scripts/slvt_count $(OUT)/1_synth.v $(OUT)/3_place.odb $(OUT)/4_cts.odb $(ROUTE_ODB) $(OUT)/5_4_vt.odb \
@@ -115,6 +115,12 @@ selftest-eco-vt:
 	  "\A(?=[\s\S]*unfixed hold: \S+ ps from \S+ to tx_sop)(?=[\s\S]*unfixed hold: [^\n]* to u_hdr.bth)[\s\S]*ERROR FLW-0008" \
 	  -- env OUT=$(VT_TEST) REPORTS=$(VT_TEST)/reports ECO_VT_SDC=tests/cases/eco_vt_unfixable.sdc \
 	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) flow/eco_vt.tcl
+
+# Two builds of one commit, stage database by stage database through detailed routing (SECOND is the other
+# build's design folder)
+SECOND ?=
+compare-builds:
+	@openroad -python -no_splash -exit -threads $(CHECK_THREADS) scripts/compare_builds.py $(OUT) $(SECOND)
 
 # Bad inputs of the hand-off checks, on the final database and the views that make handoff wrote
 HANDOFF_DIR ?= $(OUT)/handoff
