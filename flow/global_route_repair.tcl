@@ -28,6 +28,16 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 repair_timing -hold -hold_margin 18 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+# Repair setup and hold once more, on the legalized placement and its new routes. Legalizing the first
+# round's hold buffers moved their neighbours, and in the first build of release 1.0.1 the routes that
+# followed left setup at -5.3 ps and hold at 8.2 ps; a second round left 13.0 ps and 17.9 ps.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 18 -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair2.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
