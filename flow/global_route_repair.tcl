@@ -22,20 +22,21 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-# Repair hold to 18 ps. Run 15's routed block read hold up to 13.9 ps worse than its global route at FF, 100 of
+# Repair hold to 22 ps. Run 15's routed block read hold up to 13.9 ps worse than its global route at FF, 100 of
 # 7,000 endpoints more than 10.5 ps worse, because the routed clock branches come out faster than estimated and
-# not by the same amount on each branch. The routed block must keep 6 ps of hold at FF.
-repair_timing -hold -hold_margin 18 -max_buffer_percent 10
+# not by the same amount on each branch. The routed block must keep 6 ps of hold at FF, and the threshold-voltage
+# ECO can give only a few picoseconds more.
+repair_timing -hold -hold_margin 22 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 # Repair setup and hold once more, on the legalized placement and its new routes. Legalizing the first
-# round's hold buffers moved their neighbours, and in the first build of release 1.0.1 the routes that
-# followed left setup at -5.3 ps and hold at 8.2 ps; a second round left 13.0 ps and 17.9 ps.
+# round's hold buffers moved their neighbours, and in a trial build the routes that followed left setup at
+# -5.3 ps and hold at 8.2 ps, where a second round left 13.0 ps and 17.9 ps (both rounds at 18 ps of hold).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 18 -max_buffer_percent 10
+repair_timing -hold -hold_margin 22 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair2.rpt
 check_placement -verbose
