@@ -278,7 +278,7 @@ M6 and M8 both run west to east, so sparse M7 straps join them. The M6 to M7 via
 Placement
 ---------
 
-Global placement is timing and routability driven at a target density of 0.62, after synthesis buffers are removed and every port gets a buffer. The stage ends with a legalization, because the last timing-driven pass leaves its buffers where it inserted them, some of them over the macros. Synthesis maps each constant to a single tie cell, which would drive loads all over the die with a slew far beyond the limit, so ``repair_tie_fanout`` first gives every load of a constant a ``TIELOx1`` or ``TIEHIx1`` of its own beside it. Repair then fixes slew and capacitance (20% margin) and setup at the slow corner (10 ps margin). Detailed placement legalizes the cells. The reports are in ``build/txe/reports/``: ``3_place_timing.txt`` (worst slack and total negative slack), ``3_place_paths.txt`` (the ten worst paths at the slow corner) and ``3_place.png``. In the picture, flops are blue, buffers and inverters orange, other logic green, macros lilac with their pin edge in red, and the channel blockages beige.
+Global placement is timing and routability driven at a target density of 0.62, after synthesis buffers are removed and every port gets a buffer. The stage ends with a legalization, because the last timing-driven pass leaves its buffers where it inserted them, some of them over the macros. Synthesis maps each constant to a single tie cell, which would drive loads all over the die with a slew far beyond the limit, so ``repair_tie_fanout`` first gives every load of a constant a ``TIELOx1`` or ``TIEHIx1`` of its own beside it. Repair then fixes slew and capacitance (20% margin) and setup at the slow corner (10 ps margin). Detailed placement legalizes the cells. OpenROAD's ``optimize_mirroring`` is not run here or in the clock tree stage: it orders its candidate cells through a hash table keyed by the nets' addresses, so it can mirror a different set of cells from identical inputs, and in the clock tree stage it did (29,219 to 29,221 cells in three builds, ``runs/17_repeatability.rst``). It shortened the wires by about 1%. Every other step of the flow gives the same database from the same inputs at the same thread count. The reports are in ``build/txe/reports/``: ``3_place_timing.txt`` (worst slack and total negative slack), ``3_place_paths.txt`` (the ten worst paths at the slow corner) and ``3_place.png``. In the picture, flops are blue, buffers and inverters orange, other logic green, macros lilac with their pin edge in red, and the channel blockages beige.
 
 Scan chains
 -----------
@@ -304,22 +304,24 @@ Repair then fixes slew and capacitance (20% margin), setup at the slow corner wi
 Routing
 -------
 
-Global routing runs on M2 to M7 for signals and M4 to M7 for the clock, with a quarter of each layer kept back, and at most 30 rounds to remove overflow (``5_1_grt_route.odb``). Any overflow left stops the flow there, because the router runs without ``-allow_congestion``. The stage runs in an OpenROAD session with the GUI loaded offscreen (``QT_QPA_PLATFORM=offscreen``), because only such a session can write the router's congestion map (``reports/5_1_congestion.csv``), which ``flow/picture.py`` draws over the placement (``reports/5_1_congestion.png``). A second stage works on the global-route parasitics. It repairs slew and capacitance (20% margin), which catches the nets whose routed length is longer than the placement estimate that passed them, then setup with a 40 ps margin and hold with a 5 ps margin, and routes the changed nets again, again without overflow (``5_1_grt.odb``). The setup margin is wider than in the clock tree stage, because the slack after extraction can still fall tens of picoseconds below that of the repaired global route. Filler and decap cells fill every row before detailed routing, so that the router sees their metal. Detailed routing uses the same layers on 12 threads and runs until no violation is left or the router's 64 passes end. The technology LEF of ASAP7 has no antenna rules, so no diodes are inserted.
+Global routing runs on M2 to M7 for signals and M4 to M7 for the clock, with a quarter of each layer kept back, and at most 30 rounds to remove overflow (``5_1_grt_route.odb``). Any overflow left stops the flow there, because the router runs without ``-allow_congestion``. The stage runs in an OpenROAD session with the GUI loaded offscreen (``QT_QPA_PLATFORM=offscreen``), because only such a session can write the router's congestion map (``reports/5_1_congestion.csv``), which ``flow/picture.py`` draws over the placement (``reports/5_1_congestion.png``). A second stage works on the global-route parasitics. It repairs slew and capacitance (20% margin), which catches the nets whose routed length is longer than the placement estimate that passed them, then setup with a 40 ps margin and hold with a 22 ps margin, and routes the changed nets again, again without overflow. It then repeats the setup and hold repair once on the legalized placement and its new routes, because legalizing the first round's hold buffers moves their neighbours, and routes the changed nets once more (``5_1_grt.odb``). On a trial build the first round alone left setup at -5.3 ps and hold at 8.2 ps on the new routes, where the second round left +13.0 ps and +17.9 ps (both rounds at 18 ps of hold). The setup margin is wider than in the clock tree stage, because the slack after extraction can still fall tens of picoseconds below that of the repaired global route. The hold margin covers the loss of hold from the global route to the routed block, which was up to 13.9 ps at FF in run 15 and more than 10.5 ps at 100 of 7,000 endpoints there, and leaves a few picoseconds for the threshold-voltage ECO. The routed clock branches come out faster than their global-route estimate, by 14 to 32 ps, and not by the same amount on each branch, so the skew between two registers moves. The block must keep 6 ps of hold at FF, because flat timing at the top reads hold up to 6 ps worse than the block alone. Filler and decap cells fill every row before detailed routing, so that the router sees their metal. Detailed routing uses the same layers on 12 threads and runs until no violation is left or the router's 64 passes end. The technology LEF of ASAP7 has no antenna rules, so no diodes are inserted.
 
 Threshold-voltage ECO
 ---------------------
 
 ``make eco_vt`` closes the last setup, hold and slew misses of the routed database by swapping cells between their RVT and LVT twins, and writes ``5_4_vt.odb``, which the final stage reads. The twins share their outline, pins and metal and differ only in the implant, so no cell moves, no wire changes and the routing of ``5_2_route.odb`` stands as it is. The stage first extracts ``5_2_route.odb`` into ``5_2_route.spef`` in a session of its own (the ``eco_parasitics`` step of the resizing ECO below). ``flow/eco_vt.tcl`` then times both corners on those parasitics, which stay valid through every swap because the wires do not change.
 
-The swaps aim at a margin of 2 ps and run in this order:
+The stage is meant as a small final touch: the earlier stages leave margins that the routed block should keep. It repairs setup to a goal of 5 ps at the slow corner and hold to 8 ps at the fast corner, and it fails when a path stays under its floor, 0.5 ps of setup or 6 ps of hold. The flow's extraction gave sign-off's setup and hold to 0.1 ps in runs 14 and 15, and a repeatable flow has no spread between builds, so setup needs no floor beyond that. The hold floor is the block's margin for flat timing at the top. The swaps run in this order:
 
-#. Setup, in up to three rounds while the worst slack at the slow corner is under the margin. For each endpoint under the margin, up to 50 in each path group, the RVT cells of its worst path are tried as LVT from the endpoint backwards, until the endpoint meets the margin.
-#. Hold, in up to three rounds while the worst slack at the fast corner is under the margin. For each endpoint under the margin, up to 50 in each path group, the LVT cells of the data path and of the launching clock branch are tried as RVT, and the RVT cells of the capturing clock branch as LVT.
+#. Setup, in up to three rounds while the worst slack at the slow corner is under its goal. For each endpoint under the goal, up to 50 in each path group, the RVT cells of its worst path are tried as LVT from the endpoint backwards, until the endpoint meets the goal.
+#. Hold, in up to three rounds while the worst slack at the fast corner is under its goal. For each endpoint under the goal, up to 50 in each path group, the LVT cells of the data path and of the launching clock branch are tried as RVT, and the RVT cells of the capturing clock branch as LVT. A clock branch is the two cells nearest the register's or macro's clock pin, found by the clock net that feeds each. A path that starts at an input port has no launching branch, and one that ends at an output port no capturing branch.
 #. Slew. Every RVT driver of a net with a pin over the slew limit is tried as LVT.
 
-A swap is kept only when it improves what it aims at (the slack at its endpoint, or the count of slew pins over the limit), while the worst setup and hold slack each end no lower than the margin or than where they stood, whichever is lower, and no slew pin is added. Otherwise the cell is swapped back at once. The data path leaves out the clock tree, the SRAM clock chains, the clock gate delays and the far-sink buffers, so the setup swaps never touch a clock cell. A twin is always RVT or LVT, and one that is missing from the cell set or on the don't-use list is skipped. ``scripts/slvt_count`` reads ``5_4_vt.odb`` after the stage.
+A swap is kept only when it improves what it aims at (the slack at its endpoint, or the count of slew pins over the limit), while the worst setup and hold slack each end no lower than their goal or than where they stood, whichever is lower, no slew pin is added, and a swapped clock cell leaves every load of its net at 60 ps of slew or less at the slow corner, which keeps sign-off's 60 ps clock-pin limit at the typical corner. Otherwise the cell is swapped back at once. The data path leaves out the clock tree, the SRAM clock chains, the clock gate delays and the far-sink buffers, so the setup swaps never touch a clock cell. A twin is always RVT or LVT, and one that is missing from the cell set or on the don't-use list is skipped. ``scripts/slvt_count`` reads ``5_4_vt.odb`` after the stage.
 
-The stage's record is every line of ``logs/5_4_eco_vt.log`` that starts with ``vt:``, and the same lines are written to ``reports/5_4_vt.txt``. They give the worst setup and hold slack and the count of slew pins over the limit before and after the swaps, each swap that was kept, and the number of swaps. ``reports/5_4_vt_worst.txt`` lists the five worst setup and hold endpoints after the swaps. These figures rest on the extraction of the routed database, and the final stage extracts the swapped database again.
+After the swaps, each path of the 50 worst in each group that is still under a floor is written to the record with its slack, its start and end, the number of swaps tried on it and kept, and the reasons for which the others were refused, and the stage stops with ``[ERROR FLW-0008]``. ``make -f scripts/checks.mk selftest-eco-vt`` runs the stage on the routed database with ``tests/cases/eco_vt_unfixable.sdc``, which asks 400 ps of minimum delay to the output port ``tx_sop`` and to one register's data pin, and expects both to be named and the stage to stop.
+
+The stage's record is every line of ``logs/5_4_eco_vt.log`` that starts with ``vt:``, and the same lines are written to ``reports/5_4_vt.txt``. They give the worst setup and hold slack and the count of slew pins over the limit before and after the swaps, each swap that was kept, the number of swaps, and any path left under a floor. ``reports/5_4_vt_worst.txt`` lists the five worst setup and hold endpoints after the swaps. These figures rest on the extraction of the routed database, and the final stage extracts the swapped database again.
 
 Resizing ECO
 ------------
