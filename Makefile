@@ -6,6 +6,7 @@ LAYOUT_ALLOW := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # The LVT twin of the smallest filler fills gaps beside LVT cells, as flow/detail_route.tcl places it
 LAYOUT_ALLOW += FILLERxp5_ASAP7_75t_L
 -include scripts/checks.mk
+-include eco/eco1.mk
 
 OUT := build/$(DESIGN)
 LOGS := $(OUT)/logs

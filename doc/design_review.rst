@@ -1,7 +1,7 @@
 TXE design review
 =================
 
-The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. Rows 21 to 26 come from a review by reading of the requirements, the specification and the floorplan after RTL freeze. The RTL is frozen, so they are fixed in the documents alone. A run that the testbench does not have yet is named as planned.
+The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. Rows 21 to 26 come from a review by reading of the requirements, the specification and the floorplan after RTL freeze. The RTL is frozen, so they are fixed in the documents alone. Rows 27 to 29 come from a review by reading of functional ECO 1 (``eco/txe_eco1.patch``, ``eco/README.rst``) against the requirements and *TXE interface*, section Behavior in reset, through each reset alone, both resets in each order and an access in the first cycle after each reset ends. It found no fault that the patch brings in. Rows 27 and 28 hold in the released RTL as well. A run that the testbench does not have yet is named as planned.
 
 The budgets that were recomputed and held are the core of about 296 x 148 um at 53%, the macro width with 10 um pin channels, the pin counts per side, the CRC tree depth, the byte rotator in one cycle, and the staging FIFO against DMA latency. They are derived in *TXE design specification*, sections Floorplan and Sizes and margins.
 
@@ -144,5 +144,20 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - low
      - The specification (section Floorplan) gives the usable M2 and M4 tracks, the band height of 47.6 um with about 100 free tracks left in the 52.3 um band, pin channels of 8 x 10 x 84 um, and the aligner in the band under and east of the staging SRAMs.
      - the derivation, with the track pitches of the kit's track script and technology LEF, and run 12 (the first routed run with this floorplan): global routing with 0 overflow without ``-allow_congestion``, and detailed routing with 0 violations (``runs/12_closure.rst``)
+   * - 27
+     - A read of ``IDENTIFICATION`` is in progress and ``presetn`` falls just before a ``pclk`` edge. The acknowledge is seen at the next edge, and the slave raises ``pready`` with ``prdata`` non-zero, because ``preset`` reaches it only at the third edge after ``presetn`` falls. The interface said that the slave holds ``pready``, ``pslverr`` and ``prdata`` low while ``presetn`` is low.
+     - medium
+     - The interface (section Behavior in reset) states that the outputs are low from the fourth ``pclk`` edge after ``presetn`` falls, and that a transfer in progress can still complete or be abandoned before it. Gating the outputs with the raw ``presetn`` would break the synchronous-reset rule.
+     - ``scripts/xprop_reset`` checks the outputs from the fourth edge of the reset on; no bench run drives an access into the first three cycles of an APB reset
+   * - 28
+     - A ``MEM_COMMAND`` write is in progress when ``rst_n`` falls. The core writes the SRAM entry and raises its acknowledgement one or two ``clk`` cycles before ``rst_active`` rises, the core reset clears it before the ``pclk`` synchronizer samples it, and the slave completes the access with ``pslverr``. The entry has been written, and SRAM contents survive a core reset.
+     - medium
+     - The interface (section Behavior in reset) states the exception and asks software to rewrite such an entry after the reset. Keeping the acknowledgement through the reset would need more RTL than the ECO carries.
+     - stated rule; no bench run places a core reset within two ``clk`` cycles of a ``MEM_COMMAND`` write's SRAM access
+   * - 29
+     - ECO 1 adds two ``pclk`` flops and takes the reset off the two flops of ``u_core_reset_sync``. Resynthesized alone, the patched RTL would put the new flops on no scan chain that the released chain description lists, and nothing would bring them into the released layout.
+     - medium
+     - ``flow/eco1_netlist.py`` copies the changed cones into the release 1.0.1 database, adds both flops as scan flops and stitches them into chain 15, and ``signoff/txe_eco1.toml`` judges the result with its own ``[frozen]`` table.
+     - planned: the ECO 1 run (scan shift of all 16 chains, four-state reset, ``signoff run signoff/txe_eco1.toml``)
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

@@ -91,9 +91,9 @@ A completion does not mean that a message's packets have left the engine. ``wqe_
 
 A UC QP has no acknowledgements to rebuild from. Any of its messages posted before the reset may be lost in whole or in part, as on any UC path.
 
-An APB reset alone leaves the core running. The APB slave holds ``pready``, ``pslverr`` and ``prdata`` low while ``presetn`` is low. An APB transfer that was in progress is abandoned. A write that was in progress may or may not take effect. An access whose setup phase is in the first ``pclk`` cycle after ``presetn`` rises is served normally.
+An APB reset alone leaves the core running. ``presetn`` reaches the APB slave through its synchronizer and one more register, so the slave holds ``pready``, ``pslverr`` and ``prdata`` low from the fourth ``pclk`` edge after ``presetn`` falls until ``presetn`` rises. Before that edge an APB transfer that was in progress can still complete, with ``pready`` high for one cycle, or be abandoned. A write that was in progress may or may not take effect. An access whose setup phase is in the first ``pclk`` cycle after ``presetn`` rises is served normally.
 
-APB accesses while the core is in reset complete with ``pslverr`` high and ``prdata`` zero, and change nothing. This holds for every access whose setup phase starts while ``rst_active`` is high and at least 3 ``pclk`` cycles after it rose. An access that starts at least 3 ``pclk`` cycles after ``rst_active`` falls is served normally. An access that starts inside either 3-cycle window, or that is in progress when ``rst_n`` falls, completes within 8 ``pclk`` cycles of the window with one of the two outcomes.
+APB accesses while the core is in reset complete with ``pslverr`` high and ``prdata`` zero, and change nothing. This holds for every access whose setup phase starts while ``rst_active`` is high and at least 3 ``pclk`` cycles after it rose. An access that starts at least 3 ``pclk`` cycles after ``rst_active`` falls is served normally. An access that starts inside either 3-cycle window, or that is in progress when ``rst_n`` falls, completes within 8 ``pclk`` cycles of the window with one of the two outcomes. One exception: a ``MEM_COMMAND`` write that is in progress when ``rst_n`` falls can have written its SRAM entry and still complete with ``pslverr``, because the core can finish the SRAM access just before the reset clears its acknowledgement, which the APB side then never sees. SRAM contents survive a core reset, so rewrite such an entry after the reset.
 
 Ports
 -----

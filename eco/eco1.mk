@@ -1,0 +1,86 @@
+# Functional ECO 1
+
+eco1_default_goal := $(.DEFAULT_GOAL)
+
+ECO1 := build/eco1
+ECO1_SOURCE := $(ECO1)/src
+ECO1_FROZEN := $(ECO1)/frozen_rtl
+ECO1_PATCH := eco/txe_eco1.patch
+ECO1_INPUTS := $(ECO1_PATCH) design.json tests/bench_run $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/* tests/cases/*))
+
+# Relative to the repository root, as sign-off reads it
+ECO1_PATHS := (.files, .inc, .bench.files, .bench.inc, .bench.data) |= map("$(ECO1_SOURCE)/" + .)
+
+.PHONY: eco1-source eco1-reset-overlap eco1-reset-overlap-frozen eco1-checksum
+
+# Redo the copies whenever the patch or a copied file changes in content, not only in time
+$(ECO1)/inputs.sha256: eco1-checksum
+	@true
+
+eco1-checksum:
+	@mkdir -p $(ECO1)
+	@sha256sum $(ECO1_INPUTS) > $(ECO1)/inputs.new
+	@cmp -s $(ECO1)/inputs.new $(ECO1)/inputs.sha256 || mv $(ECO1)/inputs.new $(ECO1)/inputs.sha256
+	@rm -f $(ECO1)/inputs.new
+
+# Copy the frozen sources, patch them, and point a design.json at the copies
+$(ECO1)/design.json: $(ECO1)/inputs.sha256
+	@echo "eco1: patching a copy of the sources in $(ECO1_SOURCE)"
+	@rm -rf $(ECO1_SOURCE)
+	@mkdir -p $(ECO1_SOURCE)/tests
+	@cp -r rtl tb design.json $(ECO1_SOURCE)/
+	@cp -r tests/cases tests/bench_run $(ECO1_SOURCE)/tests/
+	@patch -p1 -s -d $(ECO1_SOURCE) < $(ECO1_PATCH)
+	@jq '$(ECO1_PATHS)' $(ECO1_SOURCE)/design.json > $@.new
+	@mv $@.new $@
+	@echo "eco1: design in $@"
+
+eco1-source: $(ECO1)/design.json
+
+# The copied runner takes its own folder as the root, so it reads the patched design.json
+eco1-reset-overlap: eco1-source
+	@$(ECO1_SOURCE)/tests/bench_run --build ../bench +test=reset_overlap
+
+# The patched bench on the frozen RTL, which shows the miss that the ECO removes
+$(ECO1)/frozen_rtl.stamp: $(ECO1)/design.json
+	@echo "eco1: patched bench with the frozen RTL in $(ECO1_FROZEN)"
+	@rm -rf $(ECO1_FROZEN)
+	@cp -r $(ECO1_SOURCE) $(ECO1_FROZEN)
+	@rm -rf $(ECO1_FROZEN)/rtl
+	@cp -r rtl $(ECO1_FROZEN)/
+	@touch $@
+
+eco1-reset-overlap-frozen: $(ECO1)/frozen_rtl.stamp
+	@$(ECO1_FROZEN)/tests/bench_run --build ../bench_frozen_rtl +test=reset_overlap
+
+# Synthesis and netlist edit, with the flow's settings when run on its own
+ifndef CLOCK_PERIOD
+include flow/config.mk
+endif
+
+ECO1_BASE ?= build/txe
+ECO1_TECH := build/tech/tech.tcl build/tech/dont_use.txt
+ECO1_FILES = $$(jq -r '.files | join(" ")' $(ECO1)/design.json)
+ECO1_THREADS := 4
+
+.PHONY: eco1-synth eco1-netlist
+
+# Synthesize the patched copy with the released script and settings, again only when an input changes in content
+eco1-synth: eco1-source
+	@mkdir -p $(ECO1)/reports
+	@files="$(ECO1_FILES)" && OUT=$(ECO1) REPORTS=$(ECO1)/reports RTL_FILES="$$files" CLOCK_PERIOD=$(CLOCK_PERIOD) \
+	  SYNTH_ABC_SCRIPT=$(SYNTH_ABC_SCRIPT) SYNTH_NOABC=$(SYNTH_NOABC) \
+	  python3 flow/stage.py eco1_synth --log $(ECO1)/logs/1_synth.log --in $(ECO1_TECH) flow/synth.tcl \
+	  $(SYNTH_ABC_SCRIPT) $$files --key "$(CLOCK_PERIOD) $(SYNTH_NOABC)" --out $(ECO1)/1_synth.v -- yosys -c flow/synth.tcl
+
+# Copy the changed registers' cones into the released final database
+eco1-netlist: eco1-synth
+	@python3 flow/stage.py eco1_netlist --log $(ECO1)/logs/2_netlist.log --in $(ECO1_TECH) flow/util.tcl \
+	  flow/eco1_netlist.py $(ECO1_BASE)/6_final.odb $(ECO1_BASE)/1_synth.v $(ECO1)/1_synth.v $(ECO1_BASE)/scan_chains.json \
+	  --out $(ECO1)/2_netlist.odb $(ECO1)/scan_chains.json $(ECO1)/netlist_changes.json \
+	  -- openroad -python -no_splash -exit -threads $(ECO1_THREADS) flow/eco1_netlist.py \
+	  $(ECO1_BASE)/6_final.odb $(ECO1_BASE)/1_synth.v $(ECO1)/1_synth.v $(ECO1_BASE)/scan_chains.json \
+	  $(ECO1)/2_netlist.odb $(ECO1)/scan_chains.json $(ECO1)/netlist_changes.json
+	@tail -n 12 $(ECO1)/logs/2_netlist.log
+
+.DEFAULT_GOAL := $(eco1_default_goal)
