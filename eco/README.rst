@@ -1,7 +1,7 @@
 ECO 1: APB access across overlapping resets
 ===========================================
 
-ECO 1 changes how the APB slave (``txe_apb``) judges an access that meets a core reset while both resets overlap. The released RTL, testbench and ``design.json`` stay as they are. ``eco/txe_eco1.patch`` holds the RTL fix, the testbench changes and the new bench entry, and make applies it to a copy of the sources.
+ECO 1 changes how the APB slave (``txe_apb``) judges an access that meets a core reset while both resets overlap. The released RTL, testbench and ``design.json`` stay as they are. ``eco/txe_eco1.patch`` holds the RTL fix, the testbench changes and the changed bench entries, and make applies it to a copy of the sources.
 
 Building the patched sources
 ----------------------------
@@ -65,12 +65,16 @@ Testbench
 
 Each trial reads the register back 3 ``pclk`` cycles after ``rst_active`` falls and checks the outcome. A refused access must return ``prdata`` zero and leave the register at its reset value. A served write must leave the written value, and a served read must return the reset value, although a different value is written before the resets. The 3-cycle rules of *TXE interface* are checked as well, and every access kind must see both outcomes. Four of the released run's trials in mid-traffic follow the sweep, in place of twelve, to keep the run short.
 
-``design.json`` adds ``reset_overlap`` to the entry ``+test=reset_apb,reset_both,reset_overlap``, so sign-off's bench, gate and mutant runs include it and the bench keeps twelve runs.
+``gather_rewrite`` reaches the one branch that release 1.0 never reached, a gather write that meets a fetch read of the same entry in one cycle (``txe_fetch`` line 350). *TXE interface* (section Ordering and shared resources) lets a message send either the old or the new bytes of a gather entry that is rewritten between its send and its completion, and *TXE design specification* (section Memories) adds that a gather write that meets a fetch read of the same entry lands first, in port order. The test sends one 200-byte message at a time and offers a gather write of the same length to one of its entries 4 to 24 cycles after the send is taken. One sweep of 21 trials rewrites the message's only entry, which a cursor load reads, and another rewrites the second of two entries, which is read ahead while the first is cut. Each trial starts on an even cycle, because the descriptor queue reads only on alternate cycles, so the trials differ only in the rewrite.
+
+The scoreboard follows a rewrite of an entry of an outstanding message. When the entry's first DMA read names the new address, it moves the entry's reads there and rebuilds the payload, ICRC and VCRC of the packets that carry them, and every packet is then checked byte for byte as usual. The switch is taken only at the entry's first read, so a message that mixes old and new bytes of one entry fails as an unexpected DMA read. Each sweep must send the new entry up to some delay and the old one after it. A rewrite that meets the read takes the SRAM first and delays the read by one cycle, which nothing else in these trials does, so a delayed read must return the new entry, and each sweep must have one. After each sweep the entry is read back through ``MEM_COMMAND``, and a further send must read the last rewrite. On the patched RTL the rewrite at 12 cycles meets the load and the one at 14 cycles meets the read-ahead, and both send the new entry. With the write's priority removed in a scratch copy of ``txe_fetch``, both sweeps fail.
+
+``design.json`` adds ``reset_overlap`` to the entry ``+test=reset_apb,reset_both,reset_overlap`` and ``gather_rewrite`` to ``+test=gather_release,gather_rewrite``, so sign-off's bench, gate and mutant runs include both and the bench keeps twelve runs.
 
 Results
 -------
 
-The runs were made in the work tree with the patch, while the tree moved from commit ``e46c44d`` to ``0a59866``. Both hold the same RTL, testbench, ``design.json`` and ``tests/bench_run``. The machine was shared with place-and-route runs, so the times vary by several seconds.
+The runs were made in the work tree with the patch, while the tree moved from commit ``e46c44d`` to ``0a59866``. Both hold the same RTL, testbench, ``design.json`` and ``tests/bench_run``. The runs that include ``gather_rewrite`` were made later, on a clone of commit ``282b070`` with the current patch. The machine was shared with place-and-route runs, so the times vary by several seconds.
 
 .. list-table::
    :header-rows: 1
@@ -90,9 +94,12 @@ The runs were made in the work tree with the patch, while the tree moved from co
    * - ``make -f eco/eco1.mk eco1-reset-overlap``
      - ECO 1
      - BENCH PASS, 0 of 584 trials failed, 2.9 s for the run
+   * - ``gather_rewrite`` alone
+     - ECO 1
+     - BENCH PASS, 42 trials, the new entry sent for rewrites at 4 to 12 cycles (load) and 4 to 14 cycles (read-ahead), 0.1 s for the run
    * - the twelve bench runs of ``build/eco1/design.json``, one after another
      - ECO 1
-     - all BENCH PASS, 25.3 s (the twelve released runs took 24.1 s at the same time)
+     - all BENCH PASS, 27.9 to 29.6 s in four passes with ``gather_rewrite``, and 26.5 to 32.3 s in three passes without it at the same time (25.3 s earlier, when the twelve released runs took 24.1 s)
    * - ``signoff run --only design,bench,mutants,coverage -j 4`` on the function part of the ECO's configuration
      - ECO 1
      - SIGNOFF PARTIAL with design, bench, coverage and mutants passing, figures below
@@ -105,7 +112,7 @@ The runs were made in the work tree with the patch, while the tree moved from co
      - ECO 1
    * - bench runs together (``rtl_simulation_s``)
      - 28.6 s (run 15)
-     - 38.3 s (28.6 and 30.9 s in two earlier runs of the same bench)
+     - 33.9 s (38.3, 28.6 and 30.9 s before ``gather_rewrite``)
    * - mutants caught, all
      - 29 of 30
      - 29 of 30
@@ -114,15 +121,15 @@ The runs were made in the work tree with the patch, while the tree moved from co
      - 20 of 20
    * - lines covered
      - 1,426 of 1,428 (99.86%)
-     - 1,426 of 1,430 (99.72%)
+     - 1,428 of 1,430 (99.86%), 1,426 (99.72%) before ``gather_rewrite``
    * - branches covered
      - 623 of 624 (99.84%)
-     - 622 of 624 (99.68%)
+     - 623 of 624 (99.84%), 622 (99.68%) before ``gather_rewrite``
 
 Open items
 ----------
 
-Coverage is below that of release 1.0.
+Line and branch coverage are at the percentages of release 1.0, but the branch that is missed differs. Release 1.0 missed only ``txe_fetch`` line 350, which ``gather_rewrite`` now reaches.
 
 - Coverage misses ``txe_regs`` lines 209 and 210, an APB reset seen in the cycle after the core takes a request. ``reset_both`` reached them through the miss itself, with a request left raised while the core was in reset. With the ECO the slave raises no request while the core is in reset, and a request that is pending when a core reset starts is dropped within about three ``pclk`` cycles, well inside the minimum length of ``rst_n``. The request and ``preset`` change on ``pclk`` edges, so in simulation they reach the core in the same cycle or at least eight cycles apart, and the branch can no longer be reached. It stays for silicon, where the two synchronizers can resolve one cycle apart. A coverage exclusion is not used, because its text also matches the covered branch at line 223.
 - The mutant draw differs from the release's only in ``txe_apb``, where two mutants of ``core_reset_delayed`` take the place of two others, and both are caught. The only survivor is the descriptor queue mutant that ``make formal`` proves equivalent. Mutant 21 (``txe_fetch`` line 527) is set aside as in the release, which needs the ``[[inserted]]`` table that holds ``scan_en`` low. Without that table it survived.
