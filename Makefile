@@ -157,6 +157,10 @@ HANDOFF_PYTHON := openroad -python -no_splash -exit -threads $(CHECK_THREADS)
 export HANDOFF
 
 handoff: final
+	@$(MAKE) --no-print-directory handoff-views
+
+# The views alone, from the final files of $(OUT), also for an ECO's database
+handoff-views:
 	@mkdir -p $(HANDOFF)/reports $(HANDOFF)/work
 	@$(STAGE) handoff_gds --log $(LOGS)/7_1_handoff_gds.log --in scripts/check_gds $(OUT)/6_final.gds $(OUT)/6_final.def \
 	  --out $(HANDOFF)/txe.gds $(HANDOFF)/txe_gds_cells.txt -- bash -c 'cp $(OUT)/6_final.gds $(HANDOFF)/txe.gds \
@@ -199,7 +203,7 @@ handoff: final
 	@echo "handoff: views in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"
 
 # Whole sign-off from a clean checkout to GDS, with the hand-off views and the project's own checks
-.PHONY: scan cts global_route route eco final handoff signoff
+.PHONY: scan cts global_route route eco final handoff handoff-views signoff
 # The views and the own checks are built after a failing verdict too, and the target then fails
 signoff: final
 	@status=0; \

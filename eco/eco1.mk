@@ -83,4 +83,51 @@ eco1-netlist: eco1-synth
 	  $(ECO1)/2_netlist.odb $(ECO1)/scan_chains.json $(ECO1)/netlist_changes.json
 	@tail -n 12 $(ECO1)/logs/2_netlist.log
 
+# Legalize, repair and route the edit with every released cell and wire held, then write the final views
+.PHONY: eco1 eco1-views eco1-own-checks eco1-signoff
+eco1: eco1-netlist
+	@python3 flow/stage.py eco1 --log $(ECO1)/logs/3_eco1.log --in $(ECO1_TECH) flow/util.tcl flow/nets.tcl \
+	  flow/txe.sdc constraints/txe_func.sdc flow/eco1.tcl $(ECO1)/2_netlist.odb $(ECO1)/netlist_changes.json \
+	  $(ECO1_BASE)/6_final.spef --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_ROUTE_ITERATIONS)" \
+	  --out $(ECO1)/6_final.odb $(ECO1)/6_final.def $(ECO1)/6_final.v $(ECO1)/6_final_pg.v $(ECO1)/6_final.spef \
+	  -- env ECO1=$(ECO1) ECO1_SPEF=$(ECO1_BASE)/6_final.spef \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/eco1.tcl
+	@grep "^eco1: " $(ECO1)/logs/3_eco1.log | tail -n 12
+	@python3 flow/stage.py eco1_gds --log $(ECO1)/logs/4_gds.log --in flow/gds.sh $(ECO1)/6_final.def \
+	  --out $(ECO1)/6_final.gds -- bash flow/gds.sh $(ECO1)
+	@scripts/slvt_count $(ECO1)/6_final.odb $(ECO1)/6_final.gds
+
+# Hand-off views of the ECO database, written as for the block
+eco1-views: eco1
+	@$(MAKE) --no-print-directory handoff-views OUT=$(ECO1)
+
+# The project's own checks on the ECO database: SLVT count, scan shift of all 16 chains, four-state reset and
+# port slack at SS, TT and FF on the ECO sign-off run's parasitics
+ECO1_OWN := $(ECO1)/reports/own
+eco1-own-checks:
+	@mkdir -p $(ECO1_OWN)
+	@rm -f $(ECO1_OWN)/summary.txt $(ECO1_OWN)/*.status
+	$(call eco1_check,slvt_count,scripts/slvt_count $(ECO1)/6_final.odb $(ECO1)/6_final.gds)
+	$(call eco1_check,scan_shift,scripts/scan_shift $(ECO1)/6_final.v --chains $(ECO1)/scan_chains.json \
+	  --work build/own/eco1_scan_shift --out $(ECO1_OWN)/scan_shift.json)
+	$(call eco1_check,xprop_reset,scripts/xprop_reset --netlist $(ECO1)/6_final.v --work build/own/eco1_xprop)
+	$(call eco1_check,port_slack,scripts/port_slack $(ECO1)/6_final.odb build/signoff/txe_eco1/parasitics \
+	  build/own/eco1_port_slack $(CHECK_THREADS))
+	@cat $(ECO1_OWN)/summary.txt
+	@! grep -q FAIL $(ECO1_OWN)/summary.txt
+
+define eco1_check
+	@echo "eco1-own-checks: $(1)"
+	@{ $(2) 2>&1; echo $$? > $(ECO1_OWN)/$(1).status; } | tee $(ECO1_OWN)/$(1).log
+	@echo "$(1) $$(test "$$(cat $(ECO1_OWN)/$(1).status)" = 0 && echo PASS || echo FAIL)" >> $(ECO1_OWN)/summary.txt
+endef
+
+# Sign-off of ECO 1 on the block's database, with its views and own checks; fails on SIGNOFF FAIL or a failed check
+eco1-signoff: eco1
+	@status=0; \
+	signoff run signoff/txe_eco1.toml --record || status=1; \
+	$(MAKE) --no-print-directory eco1-views || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	exit $$status
+
 .DEFAULT_GOAL := $(eco1_default_goal)
