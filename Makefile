@@ -125,8 +125,8 @@ endif
 	  --out $(OUT)/5_3_eco.odb $(OUT)/5_3_eco.spef -- $(OPENROAD) flow/eco.tcl
 	@scripts/slvt_count $(OUT)/5_3_eco.odb
 
-# The resizing ECO above stays out of the final stage's path: its detailed_route crashed with signal 11 in the
-# router's database update (setAccessPoint) each time, after routing its changed nets clean (run 12)
+# The resizing ECO above stays out of the final stage's path. Its detailed_route crashed with signal 11 in the
+# router's database update (setAccessPoint) in run 12, and the fix of run 19 has not been run on the full block.
 
 # Threshold-voltage swaps on the routed database, timed on its extracted wires
 .PHONY: eco_vt

@@ -326,7 +326,7 @@ The stage's record is every line of ``logs/5_4_eco_vt.log`` that starts with ``v
 Resizing ECO
 ------------
 
-``make eco`` repairs the violations that are left on the routed database with new and resized cells, and writes ``5_3_eco.odb``. It is a target of its own, and neither ``make final`` nor ``make signoff`` runs it, because its detailed routing stops with signal 11 in the router's database update (``setAccessPoint``) after it has routed the changed nets clean. It works on extracted parasitics, because the estimates of the earlier stages are tens of picoseconds off the routed design (run 9: setup -105.6 ps on global-route estimates, -62.0 ps extracted). By default a session of its own extracts ``5_2_route.odb`` with OpenRCX and the platform's rules into ``5_2_route.spef``, which serves both corners, since ASAP7 has one set of rules. This is the extraction that sign-off runs, and on run 9 both gave the same SPEF. You can give the stage the sign-off run's parasitics instead, with ``make eco ECO_PARASITICS=build/signoff/txe/parasitics``, but only when that run judged a final database made from the same routed database with at most the threshold-voltage swaps, which change no wire.
+``make eco`` repairs the violations that are left on the routed database with new and resized cells, and writes ``5_3_eco.odb``. It is a target of its own, and neither ``make final`` nor ``make signoff`` runs it. Its detailed routing stopped with signal 11 in the router's database update (``setAccessPoint``) after it had routed the changed nets clean, because the router's pin access freed the access points of the held nets' pins and the write-back then followed them. The stage now clears those access points and keeps a copy of each held wire, which the write-back would destroy (``runs/19_eco_route_crash.rst``). The fix was shown on a small routed database, and the stage has not been run on the full block since. It works on extracted parasitics, because the estimates of the earlier stages are tens of picoseconds off the routed design (run 9: setup -105.6 ps on global-route estimates, -62.0 ps extracted). By default a session of its own extracts ``5_2_route.odb`` with OpenRCX and the platform's rules into ``5_2_route.spef``, which serves both corners, since ASAP7 has one set of rules. This is the extraction that sign-off runs, and on run 9 both gave the same SPEF. You can give the stage the sign-off run's parasitics instead, with ``make eco ECO_PARASITICS=build/signoff/txe/parasitics``, but only when that run judged a final database made from the same routed database with at most the threshold-voltage swaps, which change no wire.
 
 The stage runs these steps in one OpenROAD session:
 
@@ -395,4 +395,4 @@ The project's own checks, which ``make signoff`` runs after the hand-off views, 
 Results
 -------
 
-``runs/table.rst`` lists every run with its figures. ``runs/15_release.rst`` describes the release run, ``make signoff`` from an empty build with the threshold-voltage ECO (``runs/14_vt_eco.rst`` introduced that stage). The die is 311.04 x 155.52 um with a core of 306.72 x 151.20 um, 53.8% full at the floorplan, and the routed design holds 85,663 cells and 18 macros at 57.8%. Run 15 passes sign-off with 3.8 ps of setup at SS and 2.0 ps of hold at FF. From the clock tree on, runs of the same inputs differ slightly, because the tree stage's mirroring step does not repeat bit for bit. The SRAM timing rests on typical-only views. ``runs/09_eco.rst`` and ``runs/12_closure.rst`` describe the resizing ECO, whose detailed routing crashes.
+``runs/table.rst`` lists every run with its figures. ``runs/18_release.rst`` describes the run of release 1.0.1, two clean builds of one commit, the first of them ``make signoff`` from an empty build. The die is 311.04 x 155.52 um with a core of 306.72 x 151.20 um, 53.8% full at the floorplan, and the routed design holds 90,926 cells and 18 macros at 59%. Run 18 leaves 6.0 ps of setup at SS and 11.2 ps of hold at FF, and its threshold-voltage ECO made only four swaps, all for slew. Two builds of the same commit give the same database at every stage that was compared. The SRAM timing rests on typical-only views. ``runs/16_rebuild.rst`` and ``runs/17_repeatability.rst`` describe the rebuild of release 1.0 that failed and the cause of its differences. ``runs/09_eco.rst`` and ``runs/12_closure.rst`` describe the resizing ECO, and ``runs/19_eco_route_crash.rst`` the cause of its router crash and the fix, shown on a small routed database.

@@ -3,7 +3,9 @@ TXE integration notes
 
 The TXE is the InfiniBand send engine of one 400 Gb/s 4x NDR port, hardened as one flat block, ``txe``, on ASAP7 with RVT and LVT cells only. The adapter places one instance for each port. The block takes work requests and payload from the host DMA on its west edge, sends packets to the link layer on its east edge, and carries APB, the clocks and resets and scan on its south edge. It holds 18 SRAM macros, which are not seen at the top. The ports and registers are specified in *TXE interface*, and the design in *TXE design specification*. These notes give what you need to place, power, time and test the block at the chip top.
 
-Every figure below comes from run 15 (``runs/15_release.rst``), the release run, whose sign-off verdict is SIGNOFF PASS. Run 15 built the block with ``make signoff`` from an empty build folder at the release commit ``84e65d1``, every stage from scratch and without interruption. Its threshold-voltage stage (``flow/eco_vt.tcl``) exchanged 16 cells of the routed database for their RVT or LVT twins, which share outline, pins and metal, so no cell moved and no wire changed. ``make handoff`` then wrote the views from the final database. The clock-tree stage's final mirroring step does not repeat bit for bit, so a rebuild of the same commit can route slightly differently and move these figures by a few ps.
+Every figure below comes from run 18 (``runs/18_release.rst``), the run of release 1.0.1. Run 18 built the block at the release commit ``6cc37ca`` from an empty build folder, with ``make global_route`` followed at once by ``make signoff``. Its threshold-voltage stage (``flow/eco_vt.tcl``) exchanged 4 cells of the routed database for their LVT twins, all of them ``BUFx2`` swapped for slew. The twins share outline, pins and metal, so no cell moved and no wire changed. ``make handoff`` then wrote the views from the final database. The clock-tree stage's mirroring step is no longer run, so the flow repeats exactly. Two clean builds of the commit gave identical databases through global-route repair, and ``runs/18_release.rst`` records the comparison of their detailed routing.
+
+The sign-off verdict of run 18 is SIGNOFF FAIL, on the ``rtl`` check alone. That check, with its SAT solver limited to 100 conflicts, reported 704 registers and 553 SRAM inputs of the final netlist as different from the RTL. Repeated alone on the same final database with a limit of 3,000 conflicts, it passed all seven of its items. The other 26 checks of the run passed.
 
 Hand-off views
 --------------
@@ -38,12 +40,12 @@ Hand-off views
    * - ``reports/``
      - clock arrival report, and the comparison of each timing model with the routed block
 
-The kit's extraction rules hold a single process corner, so ``txe.spef`` serves SS, TT and FF alike. For run 15 it equals, apart from its date line, each of the three files that sign-off extracted for its own corners.
+The kit's extraction rules hold a single process corner, so ``txe.spef`` serves SS, TT and FF alike. For run 18 it equals, apart from its date line, each of the three files that sign-off extracted for its own corners.
 
 Outline and pins
 ----------------
 
-The die is 311.04 x 155.52 um, the long axis west to east, with the core 2.16 um inside it on every side. Every signal pin sits on the die edge, 0.096 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the south edge. Positions run from the lower left corner of the die (run 15).
+The die is 311.04 x 155.52 um, the long axis west to east, with the core 2.16 um inside it on every side. Every signal pin sits on the die edge, 0.096 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the south edge. Positions run from the lower left corner of the die (run 18).
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +116,7 @@ The abstract obstructs M1 to M7 over the whole outline, except a strip 0.192 um 
 Power
 -----
 
-The block's supply pins are its straps on M9 and M8 (run 15).
+The block's supply pins are its straps on M9 and M8 (run 18).
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +159,7 @@ The block's supply pins are its straps on M9 and M8 (run 15).
 
 Connect the chip grid on M9. Run the chip's M9 straps across the block on exactly the block's strap positions and width, so that they overlap the pins, or drop the bump and pad vias onto the block's M9 straps. You can also join the M8 straps by extending the chip's M8 straps at the same heights into the outline to the ends given above. No other top-level shape may cross the block on M8 or M9.
 
-Sign-off analyses the static drop with ideal supplies on every M9 pin shape, at the workload power of 125.6 mW (104.9 mW of it in the SRAMs) and the typical corner. It found 1.66% (11.6 mV) on ``VDD`` and 1.62% (11.3 mV) on ``VSS``, at ``u_stage.u_stage_mem7`` and ``u_stage.u_stage_mem6`` (run 15). The specification allows 2.5% per rail for the whole path from the supply, and the drops of the levels add. The chip grid down to the block's M9 pins therefore has 0.84% on ``VDD`` and 0.88% on ``VSS``, 5.9 mV and 6.2 mV at 0.70 V. The block draws about 179 mA at that power, which is 125.6 mW over 0.70 V.
+Sign-off analyses the static drop with ideal supplies on every M9 pin shape, at the workload power of 125.8 mW (104.9 mW of it in the SRAMs) and the typical corner. It found 1.66% (11.6 mV) on ``VDD`` and 1.62% (11.3 mV) on ``VSS``, at ``u_stage.u_stage_mem7`` and ``u_stage.u_stage_mem6`` (run 18). The specification allows 2.5% per rail for the whole path from the supply, and the drops of the levels add. The chip grid down to the block's M9 pins therefore has 0.84% on ``VDD`` and 0.88% on ``VSS``, 5.9 mV and 6.2 mV at 0.70 V. The block draws about 180 mA at that power, which is 125.8 mW over 0.70 V.
 
 Clocks
 ------
@@ -183,7 +185,7 @@ Clocks
 
 Declare ``clk`` and ``pclk`` asynchronous at the top. The block crosses between them through its own synchronizers, and no port of one domain is timed against the other. ``clk`` enters at the middle of the south edge (x 155.532 um) and ``pclk`` at x 69.132 um.
 
-The clock arrivals below are measured by ``scripts/clock_report`` on the routed database with its parasitics, one corner a session, with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin. Each arrival is taken midway between the early and late arrival, as sign-off measures them, and counts from the ideal edge at the pin. The port registers are the flops that a port reaches through buffers and inverters alone (the scan ports left out), 1,202 on ``clk`` and 35 on ``pclk`` (run 15).
+The clock arrivals below are measured by ``scripts/clock_report`` on the routed database with its parasitics, one corner a session, with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin. Each arrival is taken midway between the early and late arrival, as sign-off measures them, and counts from the ideal edge at the pin. The port registers are the flops that a port reaches through buffers and inverters alone (the scan ports left out), 1,202 on ``clk`` and 35 on ``pclk`` (run 18).
 
 .. list-table::
    :header-rows: 1
@@ -195,45 +197,45 @@ The clock arrivals below are measured by ``scripts/clock_report`` on the routed 
      - All flops: mean (ps)
      - Driver to the first cell (ps)
    * - ``clk`` SS
-     - 397.5, 377.0, 422.2
-     - -30.9
-     - 393.1, 365.0, 459.0
-     - 408.0
-     - 25.8
+     - 395.3, 373.9, 424.9
+     - -34.9
+     - 392.8, 361.5, 467.0
+     - 408.8
+     - 26.0
    * - ``clk`` TT
-     - 298.5, 281.9, 320.5
-     - -22.0
-     - 301.2, 279.2, 350.1
-     - 303.9
-     - 16.1
+     - 296.6, 279.0, 322.9
+     - -25.3
+     - 301.2, 275.5, 361.8
+     - 304.4
+     - 16.2
    * - ``clk`` FF
-     - 243.7, 228.8, 264.2
-     - +17.9
-     - 250.3, 232.0, 289.3
-     - 246.4
-     - 11.5
+     - 241.9, 226.1, 266.2
+     - -20.6
+     - 250.6, 228.3, 303.9
+     - 246.7
+     - 11.6
    * - ``pclk`` SS
-     - 80.7, 78.6, 82.9
+     - 82.0, 80.0, 84.0
      - -7.9
      -
-     - 86.5
-     - 16.1
+     - 88.0
+     - 16.7
    * - ``pclk`` TT
-     - 59.5, 57.5, 61.4
+     - 60.4, 58.6, 62.2
      - -5.9
      -
-     - 63.4
-     - 11.2
+     - 64.5
+     - 11.6
    * - ``pclk`` FF
-     - 48.3, 46.3, 50.3
-     - -4.9
+     - 49.1, 47.2, 50.9
+     - -4.8
      -
-     - 51.2
-     - 8.9
+     - 52.0
+     - 9.2
 
-The 26 SRAM clock pins are those of the 18 macros (the staging register files have a read and a write clock). The specification asks for the port registers within 5% of the period (58.8 ps) of the mean. Run 15 meets that at every corner, with at most 30.9 ps at SS in the table above. Sign-off, which counts 1,621 port registers of its own choosing, also measures at most 30.9 ps at SS.
+The 26 SRAM clock pins are those of the 18 macros (the staging register files have a read and a write clock). The specification asks for the port registers within 5% of the period (58.8 ps) of the mean. Run 18 meets that at every corner, with at most 34.9 ps at SS in the table above. Sign-off, which counts 1,621 port registers of its own choosing, measures at most 38.4 ps at SS and 40.8 ps at FF.
 
-The timing models count their arcs from the ideal edge at the block's clock pin, without a driver, so their clock latency is lower than the figures above by about the driver column. Balance the chip tree to the block's latency as the model gives it. Every setup, hold and clock-to-output arc includes the latency of its own register, and ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin give the earliest and latest arrival over all its sinks, the SRAMs included (rising edge, run 15):
+The timing models count their arcs from the ideal edge at the block's clock pin, without a driver, so their clock latency is lower than the figures above by about the driver column. Balance the chip tree to the block's latency as the model gives it. Every setup, hold and clock-to-output arc includes the latency of its own register, and ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin give the earliest and latest arrival over all its sinks, the SRAMs included (rising edge, run 18):
 
 .. list-table::
    :header-rows: 1
@@ -242,14 +244,14 @@ The timing models count their arcs from the ideal edge at the block's clock pin,
      - ``clk`` earliest, latest (ps)
      - ``pclk`` earliest, latest (ps)
    * - ``txe_ss.lib``
-     - 324.5, 461.2
-     - 53.2, 93.5
+     - 320.6, 452.0
+     - 54.3, 95.4
    * - ``txe_tt.lib``
-     - 244.1, 353.1
-     - 41.7, 71.8
+     - 250.6, 347.1
+     - 42.4, 72.8
    * - ``txe_ff.lib``
-     - 197.0, 290.8
-     - 35.3, 59.4
+     - 202.6, 296.2
+     - 35.7, 60.3
 
 Resets
 ------
@@ -320,7 +322,7 @@ Every port is registered at the block edge with no logic between the pin and its
 
 ``txe_func.sdc`` and ``txe_shift.sdc`` state these budgets against the register that sign-off's helper picks as nearest the mean arrival at SS (``-reference_pin``), so they need the block's netlist. A top that reads the timing model instead counts from the ideal edge at the block's clock pin, and adds to each budget the mean arrival of all flops from the clock table less the driver column.
 
-Against these budgets, with the functional constraints' drivers, loads, derates and uncertainty, run 15 leaves the following worst slack at SS on each interface (``scripts/port_slack``, run by ``make signoff``). Every interface meets its budget. Hold is tightest at FF, where the ``dma_rsp_valid`` and ``dma_rsp_data`` inputs keep 1.9 ps.
+Against these budgets, with the functional constraints' drivers, loads, derates and uncertainty, run 18 leaves the following worst slack at SS on each interface (``scripts/port_slack``, run by ``make signoff``). Every interface meets its budget. Hold is tightest at FF, where the ``tx_*`` outputs keep 23.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -331,54 +333,54 @@ Against these budgets, with the functional constraints' drivers, loads, derates 
      - Hold slack (ps)
    * - ``wqe_valid``, ``wqe_data`` in
      - 530
-     - 117.9
-     - 54.6
+     - 23.7
+     - 105.2
    * - ``wqe_ready``, ``wqe_done_*`` out
      - 530
-     - 262.1
-     - 196.1
+     - 238.1
+     - 178.7
    * - ``dma_req_*`` out
      - 530
-     - 271.7
-     - 143.1
+     - 275.6
+     - 129.1
    * - ``dma_req_ready`` in
      - 530
-     - 80.9
-     - 46.2
+     - 61.3
+     - 93.5
    * - ``dma_rsp_valid``, ``dma_rsp_data`` in
      - 530
-     - 194.6
-     - 8.4
+     - 76.5
+     - 72.8
    * - ``dma_rsp_ready`` out
      - 530
-     - 398.9
-     - 162.3
+     - 406.6
+     - 153.1
    * - ``tx_*`` out
      - 590
-     - 260.2
-     - 141.9
+     - 277.3
+     - 128.6
    * - ``tx_ready`` in
      - 590
-     - 58.9
-     - 67.2
+     - 42.2
+     - 101.5
    * - ``fc_*`` in
      - 470
-     - 223.5
-     - 49.5
+     - 172.4
+     - 107.6
    * - APB in
      - 4000
-     - 5382.9
-     - 32.4
+     - 5353.8
+     - 69.1
    * - APB out
      - 4000
-     - 5748.6
-     - 134.7
+     - 5746.3
+     - 133.8
    * - ``rst_active`` out
      - 530
-     - 255.1
-     - 290.7
+     - 273.2
+     - 274.9
 
-In the timing model, a setup arc of S ps means that the pin's data must arrive S ps before the capturing edge at the clock pin, a hold arc of H ps that it must stay H ps after it, and clock to output counts from the launching edge. The worst arcs of each group at SS, under the model's own conditions, are as follows (run 15, ``reports/model_ss.json``).
+In the timing model, a setup arc of S ps means that the pin's data must arrive S ps before the capturing edge at the clock pin, a hold arc of H ps that it must stay H ps after it, and clock to output counts from the launching edge. The worst arcs of each group at SS, under the model's own conditions, are as follows (run 18, ``reports/model_ss.json``).
 
 .. list-table::
    :header-rows: 1
@@ -388,31 +390,31 @@ In the timing model, a setup arc of S ps means that the pin's data must arrive S
      - Hold (ps)
      - Clock to output at 10 fF (ps)
    * - West, ``clk``
-     - 100.6
-     - 314.9
-     - 691.4
+     - 141.4
+     - 245.8
+     - 723.9
    * - East, ``clk``
-     - 64.3
-     - 245.4
-     - 631.7
+     - 69.4
+     - 201.1
+     - 629.6
    * - South, ``clk`` (``rst_active``, scan ports)
-     - -82.9
-     - 315.1
-     - 698.1
+     - -10.5
+     - 247.4
+     - 697.2
    * - South, ``pclk`` (APB, chain 15)
-     - 477.7
-     - 12.5
-     - 303.8
+     - 504.6
+     - -24.9
+     - 320.9
    * - ``scan_en``
-     - 4893.0
-     - 200.0
+     - 4915.8
+     - 198.1
      -
 
 The models reproduce the routed block within 0.01 ps at the block's own load, but they leave three things out, and you must allow for them:
 
-- They have no on-chip variation. With sign-off's 5% derates and its drivers, the routed block at SS needs up to 38.9 ps more setup (``scan_in[9]``) and 69.5 ps more hold (``wqe_data[15]``) at a pin than the model states, and at 10 fF its clock to output is up to 81.8 ps later (``tx_byte_valid[11]``). The setup arc of ``scan_en``, which reaches every flop, grows by 249.8 ps.
-- A clock-to-output arc adds an external load at the driving cell alone, not along the wire to the pin. At 10 fF the routed block is up to 15.7 ps later than the model (``tx_byte_valid[11]`` at FF), most of all on the east outputs, and up to 10.2 ps later on the west outputs (``wqe_done_qp[6]`` at FF). Every ``scan_out`` port has a port buffer beside its pin, and the south outputs stay within 1.9 ps.
-- Each clock-to-output arc gives the latest arrival alone, which a top then uses for hold as well. At 10 fF the earliest arrival at a west output is up to 50.7 ps before its latest at SS (46.8 ps on the east), so a top that reads hold from the model sees that much more margin than the block gives.
+- They have no on-chip variation. With sign-off's 5% derates and its drivers, the routed block at SS needs up to 33.1 ps more setup (``dma_rsp_data[280]``) and 72.6 ps more hold (``wqe_data[46]``) at a pin than the model states, and at 10 fF its clock to output is up to 80.6 ps later (``tx_byte_valid[38]``). The setup arc of ``scan_en``, which reaches every flop, grows by 249.8 ps.
+- A clock-to-output arc adds an external load at the driving cell alone, not along the wire to the pin. At 10 fF the routed block is up to 16.3 ps later than the model (``tx_byte_valid[38]`` at FF), most of all on the east outputs, and up to 8.8 ps later on the west outputs (``wqe_done_qp[6]`` at FF). Every ``scan_out`` port has a port buffer beside its pin, and the south outputs stay within 1.9 ps.
+- Each clock-to-output arc gives the latest arrival alone, which a top then uses for hold as well. At 10 fF the earliest arrival at a west output is up to 54.6 ps before its latest at SS (50.2 ps on the east), so a top that reads hold from the model sees that much more margin than the block gives.
 
 What the neighbours must guarantee
 ----------------------------------
@@ -442,7 +444,7 @@ The host DMA, the work-request source and the link layer must keep these rules, 
 Scan and test mode
 ------------------
 
-The block has full scan in 16 chains and no test-mode pin. Hold ``scan_en`` high to shift and low in functional operation. It is active high, also at every clock gate's test enable, so every gated flop shifts. Shift both clocks at 100 MHz. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, and chain n runs from ``scan_in[n]`` to ``scan_out[n]`` (run 15).
+The block has full scan in 16 chains and no test-mode pin. Hold ``scan_en`` high to shift and low in functional operation. It is active high, also at every clock gate's test enable, so every gated flop shifts. Shift both clocks at 100 MHz. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, and chain n runs from ``scan_in[n]`` to ``scan_out[n]`` (run 18).
 
 .. list-table::
    :header-rows: 1
@@ -476,9 +478,9 @@ The SRAM macros have typical-corner timing views only, and the SDC derates them 
 Open items
 ----------
 
-- Run 15 passes sign-off (SIGNOFF PASS), but its margins are small: 3.8 ps of setup at SS, from ``u_sched.access_done_vector`` to ``gather_access_write_data[120]``, and 2.0 ps of hold at FF, from ``slot_context[794]`` to ``u_hdr.context_held[101]``. The worst slew is 299.7 ps at SS against the 320 ps limit. Both timing margins lie between registers inside the block.
-- A flat timing of the chip that reads both netlists can find the block's internal hold a few ps worse than the block timed alone, and the block keeps only 2.0 ps. Time the block's hold flat at the top at FF, with margin for that difference.
-- The resizing ECO (``make eco``) is left out of ``make signoff``, because its router crashes (signal 11 in ``setAccessPoint``) while it writes the changed nets back. Any repair after routing is therefore limited to threshold-voltage swaps.
+- Run 18 is not signed off, because its sign-off run failed the ``rtl`` check at the solver's lower limit (see the start of these notes). Its margins are +6.0 ps of setup at SS, from ``enqueue_descriptor[40]`` to ``u_vlq.u_desc_mem0.u_macro/wd_in[6]``, and +11.2 ps of hold at FF, from ``u_sched.g_slot_message[1].last_payload[0]`` to ``u_sched.g_slot_message[3].gather_index[9]/SI``. The worst slew is 313.3 ps at SS against the 320 ps limit. Both timing margins lie inside the block, and the setup margin ends at an SRAM data input.
+- A flat timing of the chip that reads both netlists can find the block's internal hold 4 to 6 ps worse than the block timed alone. The block keeps 11.2 ps, which covers that difference. Time the block's hold flat at the top at FF all the same.
+- The resizing ECO (``make eco``) is left out of ``make signoff``. Its router crashed (signal 11 in ``setAccessPoint``) while it wrote the changed nets back. The cause is understood and ``flow/eco.tcl`` now avoids it (``runs/19_eco_route_crash.rst``), but that stage has not been run on the full block. Any repair after routing is therefore limited to threshold-voltage swaps.
 - When both resets are held and ``presetn`` is released before ``rst_n``, an APB write to ``MEM_DATA`` whose setup phase starts while ``rst_active`` is high completes with ``pslverr`` but still takes effect if ``rst_n`` is released within about two ``pclk`` cycles after ``presetn``. *TXE interface* says that such a write changes nothing. The testbench run ``reset_overlap`` fails 9 of its 12 trials. To avoid the case at the top, start no APB write while ``rst_active`` is high.
 - The GDS leaves the three SRAM masters undefined. The top's stream-out must supply their layouts.
 - The timing models carry no on-chip variation and lump the external load at the driving cell (see Port budgets). They time ``rst_n`` and ``presetn`` without the block's bound.

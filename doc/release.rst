@@ -1,3 +1,30 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 rebuilds release 1.0's frozen RTL with a flow that repeats exactly and keeps real timing margins. A clean rebuild of release 1.0 stopped in its threshold-voltage ECO stage (``runs/16_rebuild.rst``), and the clock-tree stage had given a slightly different database in each build, so a rebuild's verdict was left to chance. The RTL, the constraints and the floorplan are unchanged. The release commit is ``6cc37ca`` (tag ``release-1.0.1``), and its figures and views come from run 18 (``runs/18_release.rst``).
+
+Changes
+-------
+
+- ``optimize_mirroring`` is no longer run in placement or in the clock-tree stage, because it orders cells through a hash table keyed by net addresses and mirrored a different set of cells from identical inputs (``runs/17_repeatability.rst``).
+- Global-route repair runs twice, at 40 ps of setup and 22 ps of hold, the second time on the legalized placement and its new routes.
+- The threshold-voltage ECO stage handles paths to and from ports, macro pins and paths without a data-path cell, repairs setup to 5 ps and hold to 8 ps, and stops with a message that names every path left under 0.5 ps of setup or 6 ps of hold.
+- ``make signoff`` fails when the verdict is SIGNOFF FAIL or an own check fails, after it has built the views and run the checks.
+
+What was run
+------------
+
+- Run 18, build A: ``make global_route`` followed at once by ``make signoff`` at ``6cc37ca`` in a fresh clone with an empty build folder. SIGNOFF FAIL on the ``rtl`` check alone, which passes 7 of 7 items when repeated alone on the same final database (a ``tool:`` row in ``signoff/pending``); the other 26 checks and every own check passed. Setup +6.0 ps at SS, hold +11.2 ps at FF, 4 threshold-voltage swaps (all for slew).
+- Run 18, build B: the same commit in a second fresh clone, through detailed routing, compared stage by stage with build A by ``scripts/compare_builds.py``. Every stage database through detailed routing equals build A's byte for byte (8 of 8).
+- CI (``.ci/run``) passed in a fresh clone with an empty home folder at ``99a09b7``, a later commit with the same flow.
+
+Open items
+----------
+
+- ``signoff/pending`` keeps the ``reset_overlap`` row, which functional ECO 1 fixes (``eco/README.rst``). ECO 1's patch, tests and scripts are in the repository, and its flow has not been run.
+- The SRAM macros have typical-corner views only, so their paths at SS and FF are estimates.
+- The block has about 89% more placed cells than the 48,000 planned (90,926, fillers and taps aside).
+
 Release 1.0
 ===========
 

@@ -150,6 +150,42 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      - 0 deck markers, 0 router markers
      - 12,307 cells and 14,205 macros (57.8%)
      - ``15_release.rst``
+   * - 16
+     - clean rebuild of release 1.0 (``e46c44d``), stopped by a Tcl error in the threshold-voltage ECO stage
+     - +3.9 (routed)
+     -
+     - -3.4 (routed, FF)
+     - 0 global-route overflows
+     - 0 router markers
+     -
+     - ``16_rebuild.rst``
+   * - 17
+     - four copies of the clock-tree stage from one database, to find the step that does not repeat
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``17_repeatability.rst``
+   * - 18
+     - release 1.0.1, two clean builds of ``6cc37ca``: ``make signoff`` (build A) and a second build through detailed routing (build B)
+     - +6.0
+     - 0
+     - +11.2
+     - 0 global-route overflows
+     - 0 deck markers, 0 router markers
+     - 12,846 cells and 14,205 macros (59%)
+     - ``18_release.rst``
+   * - 19
+     - the resizing ECO's router crash, reproduced and avoided on a small routed database
+     -
+     -
+     -
+     -
+     - 0 router markers on the small case
+     -
+     - ``19_eco_route_crash.rst``
    * - 9, ECO
      - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
      - +5.1, changed nets estimated
@@ -224,3 +260,9 @@ Each check that the project writes was run once on a bad input:
    * - ``scripts/port_slack``
      - a database and parasitics folder that do not exist
      - ``port_slack: missing input for slow: ...`` for each corner, exit 1
+   * - threshold-voltage ECO stop on an unfixable path (``flow/eco_vt.tcl``)
+     - run 15's routed database with a 400 ps minimum hold at the output port ``tx_sop`` and a 400 ps minimum delay to ``u_hdr.bth[18]$_DFF_P_/D`` (``tests/cases/eco_vt_unfixable.sdc``, ``make -f scripts/checks.mk selftest-eco-vt``)
+     - ``unfixed hold: -311.7 ps from tx_sop$_SDFFE_PN0P_/QN to tx_sop``, ``unfixed hold: -395.2 ps ... to u_hdr.bth[18]$_DFF_P_/D``, ``[ERROR FLW-0008]``, exit 1
+   * - ``scripts/compare_builds.py``
+     - the build folders of runs 13 and 15, which share their inputs but differ from the clock tree on
+     - ``4_cts.odb ... FAIL`` and the three stages after it, ``compare_builds: FAIL, 4 of 8 stages equal``, exit 1
