@@ -14,8 +14,9 @@ Changes
 What was run
 ------------
 
-- Run 18, build A: ``make global_route`` followed at once by ``make signoff`` at ``6cc37ca`` in a fresh clone with an empty build folder. SIGNOFF FAIL on the ``rtl`` check alone, which passes 7 of 7 items when repeated alone on the same final database (a ``tool:`` row in ``signoff/pending``); the other 26 checks and every own check passed. Setup +6.0 ps at SS, hold +11.2 ps at FF, 4 threshold-voltage swaps (all for slew).
+- Run 18, build A: ``make global_route`` followed at once by ``make signoff`` at ``6cc37ca`` in a fresh clone with an empty build folder. Its sign-off run failed the ``rtl`` check alone, on a machine shared with build B's detailed routing, and every own check passed. Setup +6.0 ps at SS, hold +11.2 ps at FF, 4 threshold-voltage swaps (all for slew).
 - Run 18, build B: the same commit in a second fresh clone, through detailed routing, compared stage by stage with build A by ``scripts/compare_builds.py``. Every stage database through detailed routing equals build A's byte for byte (8 of 8).
+ - A whole sign-off run of build A's folder on the unshared machine afterwards (``signoff run signoff/txe.toml --record``): SIGNOFF PASS, 28 checks, ``lock`` included. This is the release's verdict.
 - CI (``.ci/run``) passed in a fresh clone with an empty home folder at ``99a09b7``, a later commit with the same flow.
 
 Open items

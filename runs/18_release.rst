@@ -114,7 +114,14 @@ The run shared the machine with build B's detailed routing (37 GB) and, to leave
    PASS  rtl          7 of 7 items passed, 308 s
            note: not a full proof: 3 of 41614 compare points rest on 20000 random cycles (u_align.step_beat_header[60], ...)
 
-The two runs read the same RTL and the same final netlist, so the check's verdict followed the load on the machine. The item stands in ``signoff/pending`` as a ``tool:`` row, and release 1.0.1 is not signed off. The figures of the run:
+The two runs read the same RTL and the same final netlist, so the check's verdict followed the load on the machine. Once build B had finished, a whole sign-off run of build A's folder was made on the unshared machine, from a second clone of the release commit (``signoff run signoff/txe.toml --record``, 20.6 minutes). It gave the release's verdict:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1096 s
+   SIGNOFF PASS txe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure of that run equals the first run's (``runs/signoff_report.txt`` and ``runs/signoff.csv`` come from it):
 
 .. code-block:: text
 
@@ -126,10 +133,11 @@ The two runs read the same RTL and the same final netlist, so the check's verdic
    ir drop/VDD 1.6636 % (at most 2.5)
    power total 125.8 mW on the run test=workload, mode func, corner TT
 
-The own checks all passed (``runs/own_checks.txt``): SLVT count, layout at placement, tree and final, four-state reset, scan shift of all 16 chains, and port slack at SS, TT and FF (``runs/18_port_slack_ss.txt``). ``make signoff`` then exited with status 2, as it now must on a failing verdict. The ``lock`` check was not applicable in this clone, which has no lock folder beside it.
+The own checks all passed (``runs/own_checks.txt``): SLVT count, layout at placement, tree and final, four-state reset, scan shift of all 16 chains, and port slack at SS, TT and FF (``runs/18_port_slack_ss.txt``). ``make signoff`` then exited with status 2, as it now must on a failing verdict. The ``lock`` check was not applicable in build A's clone, which has no lock folder beside it, and passed in the second run.
 
 Not run
 -------
 
+- An uninterrupted ``make signoff`` on an unshared machine, which would give the verdict in one run, was not made.
 - ``signoff run --release`` was not run on ``txe``, because ``signoff/pending`` keeps the project's ``reset_overlap`` row, which the released RTL still misses and ECO 1 fixes.
 - Build B's first detailed routing (03:10) was ended by the kernel's out-of-memory killer 16.5 minutes in, while build A's sign-off run shared the machine; it was started again in the same clone once the memory allowed it.

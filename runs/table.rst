@@ -169,7 +169,7 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      -
      - ``17_repeatability.rst``
    * - 18
-     - release 1.0.1, two clean builds of ``6cc37ca``: ``make signoff`` (build A) and a second build through detailed routing (build B)
+     - release 1.0.1, two clean builds of ``6cc37ca``, equal through detailed routing: ``make signoff`` (build A, its sign-off run failed ``rtl`` on a shared machine) and build B; a second sign-off run of build A gives SIGNOFF PASS
      - +6.0
      - 0
      - +11.2

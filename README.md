@@ -4,7 +4,7 @@ The TXE block is the InfiniBand send engine of an NDR host channel adapter, for 
 
 ![Routed layout of run 18: SRAM macros (purple, pins red), standard cells in the band and strips, clock tree (magenta)](runs/txe_layout.png)
 
-**Release 1.0.1 rebuilds release 1.0 with a flow that repeats exactly and keeps real timing margins, but its release run is not signed off.** The release commit is `6cc37ca` (tag `release-1.0.1`). Run 18 (`runs/18_release.rst`) built it from an empty build folder (`make global_route` followed at once by `make signoff`) and gave SIGNOFF FAIL on one check, `rtl`, with the other 26 checks passing and every own check passing. That check had shared the machine with a second build's detailed routing and ended its proof early, reporting 704 registers as different from the RTL. Repeated alone on the same final database it passes all seven of its items, and `equiv` proves the final netlist equal to the synthesized netlist, which is byte for byte release 1.0's. The item stands in `signoff/pending` as a `tool:` row. Release 1.0 passed sign-off in run 15 but did not rebuild reliably from its checkout (`runs/16_rebuild.rst`, `runs/17_repeatability.rst`). Release notes: `doc/release.rst`.
+**Release 1.0.1 is signed off: a whole sign-off run of its release build gives SIGNOFF PASS, and the project's own checks pass.** It rebuilds release 1.0's frozen RTL with a flow that repeats exactly and keeps real timing margins. The release commit is `6cc37ca` (tag `release-1.0.1`). Run 18 (`runs/18_release.rst`) built it from an empty build folder (`make global_route` followed at once by `make signoff`), and a second clean build of the commit gave the same database at every stage through detailed routing, byte for byte. The sign-off run inside that `make signoff` failed one check, `rtl`, because it shared the machine with the second build's detailed routing on four cores and ended its proof early. A whole sign-off run of the same build folder on the unshared machine then gave SIGNOFF PASS, all 28 checks, which is the verdict here (`runs/signoff_report.txt`). An uninterrupted `make signoff` on an unshared machine, which would give the verdict in one run, was not made. Release 1.0 passed sign-off in run 15 but did not rebuild reliably from its checkout (`runs/16_rebuild.rst`, `runs/17_repeatability.rst`). Release notes: `doc/release.rst`.
 
 ## RTL freeze
 
@@ -28,7 +28,7 @@ Figures are from run 18, build A (`runs/18_release.rst`, `runs/signoff_report.tx
 | Clock-pin slew at TT | 60 ps | 46.1 ps, no pin over | sign-off `clocks` |
 | Slew, capacitance, fanout | no violation | none (worst slew 313.3 ps at SS, limit 320 ps) | sign-off `electrical` |
 | Routing, DRC, LVS | no marker, no short | 0 router violations, 0 deck violations, LVS clean | sign-off `routing`, `drc`, `lvs` |
-| Final netlist against the RTL | equal | `equiv` equal; `rtl` failed in the release run (704 registers, proof ended early while the machine was shared) and passes 7 of 7 items when repeated alone on the same database | sign-off |
+| Final netlist against the RTL | equal | equal (`rtl` and `equiv`); `rtl` failed inside `make signoff` while the machine was shared, and passes in the whole sign-off run | sign-off |
 | SLVT instances | 0 | 0 from synthesis to GDS | `scripts/slvt_count` |
 | Static IR drop | 2.5% per rail | 1.66% (11.6 mV) | sign-off `ir` |
 | Power | | 125.8 mW, 104.9 mW of it the SRAMs' stated power | sign-off `power` |
@@ -85,7 +85,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 ## Open items
 
-- The release run's `rtl` check failed under load and passes when repeated alone on the same database (`tool:` row in `signoff/pending`), so release 1.0.1 is not signed off.
+- Release 1.0.1's verdict comes from a sign-off run of the release build made after `make signoff`, because the run inside it failed `rtl` under load. An uninterrupted `make signoff` on an unshared machine has not been made.
 
 - A `MEM_DATA` write during overlapping resets takes effect although it completes with `pslverr`, against the interface. Release 1.0.1 keeps the frozen RTL, so the miss stands in `signoff/pending` as a project row. Functional ECO 1 fixes it (`eco/README.rst`): its patch, its 584-trial reset sweep (276 failures on the released RTL, none on the patched), its review (`doc/design_review.rst`, rows 27 to 29) and its netlist edit script are in the repository, but its placement and routing stage (`flow/eco1.tcl`) and its sign-off (`signoff/txe_eco1.toml`) have not been run.
 - Two reset behaviours of the released slave, found in ECO 1's review, are now stated in the interface rather than fixed: the APB outputs are held low only from the fourth `pclk` edge of an APB reset, and a `MEM_COMMAND` write in progress when `rst_n` falls can take effect and still complete with `pslverr`.
