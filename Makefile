@@ -204,13 +204,24 @@ handoff-views:
 
 # Whole sign-off from a clean checkout to GDS, with the hand-off views and the project's own checks
 .PHONY: scan cts global_route route eco final handoff handoff-views signoff
-# The views and the own checks are built after a failing verdict too, and the target then fails
+# Both levels: the block as released (1.0.1), then functional ECO 1 on its final database (eco/eco1.mk).
+# The views and the own checks are built after a failing verdict too, and the target then fails.
 signoff: final
 	@status=0; \
 	signoff run signoff/txe.toml --record || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the verdict and own-checks above"; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: txe FAIL, see the verdict and own-checks above"; fi; \
+	$(MAKE) --no-print-directory eco1-signoff || { status=1; echo "signoff: txe_eco1 FAIL, see its verdict and own checks above"; }; \
+	exit $$status
+
+# The block alone, as release 1.0.1 signed it off
+.PHONY: signoff-txe
+signoff-txe: final
+	@status=0; \
+	signoff run signoff/txe.toml --record || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # Flow through global placement, with the floorplan, SLVT and early sign-off checks

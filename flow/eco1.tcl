@@ -60,6 +60,7 @@ foreach corner {slow fast} {
 step_done "load and unfill"
 note_slack before
 
+
 # Legalize the new cells with every released cell held where it is
 set locked {}
 foreach inst [$block getInsts] {
@@ -81,7 +82,6 @@ set snapshot [dict create]
 foreach inst [$block getInsts] {
   dict set snapshot [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 # The swept buffer tree of the access start leaves one new net with 99 loads
 repair_design
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
@@ -134,8 +134,6 @@ dict for {name net} $touched {
   }
 }
 note "nets touched [dict size $touched], wires destroyed $destroyed"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco1_congestion.rpt
-step_done "global_route"
 
 # Fill the rows again before routing, so that the router sees the decap cells' metal
 filler_placement [concat $::fill_cells [string map {_75t_R _75t_L} $::fill_cells]]
@@ -156,6 +154,21 @@ foreach net [$block getNets] {
   }
 }
 note "nets held as fixed during routing [llength $held]"
+
+# Global routing of the nets left ordinary, which are the touched ones. Incremental global routing on this
+# database rerouted no net at all (GRT-0009: rerouting 0 nets, even for a net whose pins were connected again
+# in the session), and the detailed router leaves a net without guides unrouted. Global routing skips special
+# nets, so a whole run routes only these, in seconds.
+dict for {name net} $touched {
+  $net clearGuides
+}
+global_route -allow_congestion -congestion_report_file $reports/eco1_congestion.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1 && [llength [$net getGuides]] == 0} {
+    utl::error FLW 11 "global routing left [$net getName] without guides"
+  }
+}
+step_done "global_route"
 set copies {}
 foreach net $held {
   foreach term [$net getITerms] {
@@ -184,11 +197,18 @@ set unrouted 0
 dict for {name net} $touched {
   if {[$block findNet $name] ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
     incr unrouted
+    set pins {}
+    foreach term [$net getITerms] {
+      lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    note "left without wires: $name, pins [join $pins { }]"
   }
 }
 note "nets rerouted [expr {[dict size $touched] - $unrouted}], left without wires $unrouted"
 note "router markers [detailed_route_num_drvs]"
 if {$unrouted || [detailed_route_num_drvs]} {
+  write_db $eco/eco1_failed.odb
+  note "wrote the failed database to $eco/eco1_failed.odb"
   utl::error FLW 10 "the ECO left $unrouted nets unrouted and [detailed_route_num_drvs] router markers"
 }
 step_done "detailed_route"
