@@ -235,9 +235,14 @@ ci-flow: global_place
 function:
 	@signoff run signoff/txe.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
+# Lock, design and bench of ECO 1 on the patched copy of the sources
+.PHONY: eco1-function
+eco1-function: eco1-source
+	@signoff run signoff/txe_eco1.toml --only lock,design,bench --out build/signoff/eco1_function
+
 # Test command of the project, as CI runs it
-ci: function ci-flow
-	@$(MAKE) --no-print-directory selftest-layout selftest-xprop selftest-scan
+ci: function eco1-function ci-flow
+	@$(MAKE) --no-print-directory selftest-layout selftest-xprop selftest-scan selftest-eco1-conflicts
 
 # Murphi models of credit flow control and packet order, outside CI
 model:

@@ -83,15 +83,18 @@ eco1-netlist: eco1-synth
 	  $(ECO1)/2_netlist.odb $(ECO1)/scan_chains.json $(ECO1)/netlist_changes.json
 	@tail -n 12 $(ECO1)/logs/2_netlist.log
 
-# Legalize, repair and route the edit with every released cell and wire held, then write the final views
+# Legalize, repair and route the edit with every released cell and wire held, then write the final views. Each
+# routing round is a session of its own; flow/eco1.tcl exits with 3 when another round is needed.
 .PHONY: eco1 eco1-views eco1-own-checks eco1-signoff
 eco1: eco1-netlist
 	@python3 flow/stage.py eco1 --log $(ECO1)/logs/3_eco1.log --in $(ECO1_TECH) flow/util.tcl flow/nets.tcl \
-	  flow/txe.sdc constraints/txe_func.sdc flow/eco1.tcl $(ECO1)/2_netlist.odb $(ECO1)/netlist_changes.json \
+	  flow/txe.sdc constraints/txe_func.sdc flow/eco1.tcl flow/eco1_conflicts.py flow/eco1_hold.py flow/eco1_spef.py \
+	  $(ECO1)/2_netlist.odb $(ECO1)/netlist_changes.json \
 	  $(ECO1_BASE)/6_final.spef --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_ROUTE_ITERATIONS)" \
 	  --out $(ECO1)/6_final.odb $(ECO1)/6_final.def $(ECO1)/6_final.v $(ECO1)/6_final_pg.v $(ECO1)/6_final.spef \
-	  -- env ECO1=$(ECO1) ECO1_SPEF=$(ECO1_BASE)/6_final.spef \
-	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/eco1.tcl
+	  -- env ECO1=$(ECO1) ECO1_SPEF=$(ECO1_BASE)/6_final.spef bash -c 'for round in 1 2 3; do \
+	  ECO1_ROUND=$$round openroad -no_init -no_splash -exit -threads $(THREADS) flow/eco1.tcl; status=$$?; \
+	  test $$status = 3 || exit $$status; done; exit 1'
 	@grep "^eco1: " $(ECO1)/logs/3_eco1.log | tail -n 12
 	@python3 flow/stage.py eco1_gds --log $(ECO1)/logs/4_gds.log --in flow/gds.sh $(ECO1)/6_final.def \
 	  --out $(ECO1)/6_final.gds -- bash flow/gds.sh $(ECO1)
@@ -129,5 +132,25 @@ eco1-signoff: eco1
 	$(MAKE) --no-print-directory eco1-views || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	exit $$status
+
+
+# The conflict finder of the ECO stage on a small DEF: an M1 wire across a cell, a VIA12 at a cell's edge, an M1
+# patch on a cell and an M2 wire over a cell with signal pins are found; an M1 wire beside a cell, and an M2 wire
+# and a VIA23 over a cell without signal pins, are not. A DEF without nets and a route that it cannot read must fail.
+ECO1_CONFLICTS_TEST := build/selftest/eco1_conflicts
+.PHONY: selftest-eco1-conflicts
+selftest-eco1-conflicts:
+	@mkdir -p $(ECO1_CONFLICTS_TEST)
+	@python3 flow/eco1_conflicts.py tests/cases/eco1_conflicts.def tests/cases/eco1_conflicts_boxes.json \
+	  $(ECO1_CONFLICTS_TEST)/good.txt
+	@diff tests/cases/eco1_conflicts_expected.txt $(ECO1_CONFLICTS_TEST)/good.txt
+	@sed '/^NETS/,/^END NETS/d' tests/cases/eco1_conflicts.def > $(ECO1_CONFLICTS_TEST)/no_nets.def
+	@scripts/tests/expect_fail eco1_conflicts_no_nets "no NETS section" -- python3 flow/eco1_conflicts.py \
+	  $(ECO1_CONFLICTS_TEST)/no_nets.def tests/cases/eco1_conflicts_boxes.json $(ECO1_CONFLICTS_TEST)/no_nets.txt
+	@sed 's/VIA12/( 1 2 3 4 5 )/' tests/cases/eco1_conflicts.def > $(ECO1_CONFLICTS_TEST)/bad_point.def
+	@scripts/tests/expect_fail eco1_conflicts_bad_point "cannot read a point of net via_on_cell" -- \
+	  python3 flow/eco1_conflicts.py $(ECO1_CONFLICTS_TEST)/bad_point.def tests/cases/eco1_conflicts_boxes.json \
+	  $(ECO1_CONFLICTS_TEST)/bad_point.txt
+	@echo "selftest-eco1-conflicts: PASS"
 
 .DEFAULT_GOAL := $(eco1_default_goal)

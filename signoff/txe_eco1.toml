@@ -15,7 +15,36 @@ gds = "build/eco1/6_final.gds"
 [frozen]
 start = "build/txe/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline"]
-reason = "functional ECO 1 on the released block: only the APB slave's changed cones, their placement and their routes may change"
+# The netlist edit sweeps the 14 gates and buffers of the replaced cones in the APB slave (flow/eco1_netlist.py,
+# build/eco1/netlist_changes.json); no other start cell is moved or removed
+except = [
+  "_101046_", "_101047_", "_101048_", "_101157_", "_101158_", "_130149_", "_130161_", "_130165_", "_130166_",
+  "place12888", "place13142", "place13143", "place13821", "place13822"
+]
+reason = "functional ECO 1 on the released block: only the APB slave's changed cones, their placement and their routes may change; the excepted cells are the replaced cones' gates, which the edit removes"
+
+# ECO 1's own targets. Timing no worse than the start's sign-off margins (release 1.0.1, run 18: setup +6.043 ps
+# at SS, hold +11.22 ps at FF, above the 6 ps that flat timing at the top needs).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.006043
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.01122
+
+# Size, from the fix: the edit adds 2 flops and 12 gates, and its rewiring puts 99 and 35 loads on two
+# drivers, which slew repair splits with about one buffer for every 10 loads (14 at most). Twice that, 56.
+[[goal]]
+figure = "cells_added"
+max = 56
+
+# Nets, from the fix: the 18 rewired and 14 new nets, the nets on the pins of the added and repair cells
+# (at most 4 each, 112), and the held nets whose first metal lies on a new cell (at most 2 a cell, 56):
+# 200 in all.
+[[goal]]
+figure = "nets_rerouted"
+max = 200
 
 [[mode]]
 name = "func"
