@@ -180,7 +180,27 @@ if {$round == 1} {
     set name [$inst getName]
     if {![dict exists $placed $name] || [dict get $placed $name] ne [list $master {*}[$inst getLocation] [$inst getOrient]]} {
       set box [$inst getBBox]
-      lappend boxes "\[[$box xMin], [$box yMin], [$box xMax], [$box yMax]\]"
+      # A flop has M2 in its pins and obstructions, so an M2 wire or a VIA23 over it counts too; other cells
+      # have M1 only. Over every new cell the M2 rule gave 99 nets to route and 6 markers left, against 58 and 1.
+      if {![info exists has_m2($master)]} {
+        set has_m2($master) 0
+        set lib_master [$inst getMaster]
+        foreach mterm [$lib_master getMTerms] {
+          foreach mpin [$mterm getMPins] {
+            foreach geometry [$mpin getGeometry] {
+              if {[$geometry getTechLayer] ne "NULL" && [[$geometry getTechLayer] getName] eq "M2"} {
+                set has_m2($master) 1
+              }
+            }
+          }
+        }
+        foreach geometry [$lib_master getObstructions] {
+          if {[$geometry getTechLayer] ne "NULL" && [[$geometry getTechLayer] getName] eq "M2"} {
+            set has_m2($master) 1
+          }
+        }
+      }
+      lappend boxes "\[[$box xMin], [$box yMin], [$box xMax], [$box yMax], $has_m2($master)\]"
     }
   }
   set file [open $eco/eco1_boxes.json w]

@@ -9,7 +9,7 @@ whose box, grown by the spacing, meets one of the cells' boxes.
     eco1_conflicts.py DESIGN.def BOXES.json OUT.txt
 
 BOXES.json is a list of [x1, y1, x2, y2] or [x1, y1, x2, y2, m2] in database units; with m2 = 1 an M2 wire
-over the box counts too, since it can block every access to the cell's pins. OUT.txt gets one net name a line. The script
+or a VIA23 over the box counts too, for a cell with M2 in its pins or obstructions (a flop). OUT.txt gets one net name a line. The script
 fails on a DEF without a NETS section or with a route statement that it cannot read.
 """
 import json
@@ -116,6 +116,11 @@ def route_conflicts(tokens, index, name, index_m2=None):
             x, y = shape[2]
             reach = VIA_REACH + SPACING
             if meets(index, x - reach, y - reach, x + reach, y + reach):
+                return True
+        elif shape[0] == "via" and shape[1].startswith("VIA23") and index_m2:
+            x, y = shape[2]
+            reach = VIA_REACH + SPACING
+            if meets(index_m2, x - reach, y - reach, x + reach, y + reach):
                 return True
     return False
 
