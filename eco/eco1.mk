@@ -84,7 +84,8 @@ eco1-netlist: eco1-synth
 	@tail -n 12 $(ECO1)/logs/2_netlist.log
 
 # Legalize, repair and route the edit with every released cell and wire held, then write the final views. Each
-# routing round is a session of its own; flow/eco1.tcl exits with 3 when another round is needed.
+# routing round is a session of its own, and from the second round on a check session runs the router's
+# checker on the last round first; flow/eco1.tcl exits with 3 when another session is needed.
 .PHONY: eco1 eco1-views eco1-own-checks eco1-signoff
 eco1: eco1-netlist
 	@python3 flow/stage.py eco1 --log $(ECO1)/logs/3_eco1.log --in $(ECO1_TECH) flow/util.tcl flow/nets.tcl \
@@ -92,13 +93,17 @@ eco1: eco1-netlist
 	  $(ECO1)/2_netlist.odb $(ECO1)/netlist_changes.json \
 	  $(ECO1_BASE)/6_final.spef --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_ROUTE_ITERATIONS)" \
 	  --out $(ECO1)/6_final.odb $(ECO1)/6_final.def $(ECO1)/6_final.v $(ECO1)/6_final_pg.v $(ECO1)/6_final.spef \
-	  -- env ECO1=$(ECO1) ECO1_SPEF=$(ECO1_BASE)/6_final.spef bash -c 'for round in 1 2 3; do \
+	  -- env ECO1=$(ECO1) ECO1_SPEF=$(ECO1_BASE)/6_final.spef bash -c 'for round in 1 2 3 4 5; do \
+	  if [ $$round -gt 1 ]; then ECO1_ROUND=$$round ECO1_CHECK=1 openroad -no_init -no_splash -exit \
+	  -threads $(THREADS) flow/eco1.tcl; status=$$?; test $$status = 3 || exit $$status; fi; \
 	  ECO1_ROUND=$$round openroad -no_init -no_splash -exit -threads $(THREADS) flow/eco1.tcl; status=$$?; \
 	  test $$status = 3 || exit $$status; done; exit 1'
 	@grep "^eco1: " $(ECO1)/logs/3_eco1.log | tail -n 12
 	@python3 flow/stage.py eco1_gds --log $(ECO1)/logs/4_gds.log --in flow/gds.sh $(ECO1)/6_final.def \
 	  --out $(ECO1)/6_final.gds -- bash flow/gds.sh $(ECO1)
 	@scripts/slvt_count $(ECO1)/6_final.odb $(ECO1)/6_final.gds
+	@python3 flow/stage.py eco1_picture --log $(ECO1)/logs/5_picture.log --in flow/picture.py $(ECO1)/6_final.odb \
+	  --out $(ECO1)/reports/6_final.png -- $(OPENROAD_PY) flow/picture.py $(ECO1)/6_final.odb $(ECO1)/reports/6_final.png --clock
 
 # Hand-off views of the ECO database, written as for the block
 eco1-views: eco1

@@ -10,7 +10,8 @@ set eco $::env(ECO1)
 # markers released. A second detailed_route in one session stopped with DRT-0053 (updateGCWorker cannot
 # find frNet in DRWorker).
 set round [expr {[info exists ::env(ECO1_ROUND)] ? $::env(ECO1_ROUND) : 1}]
-set last_round 3
+set check_session [expr {[info exists ::env(ECO1_CHECK)] && $round > 1}]
+set last_round 5
 if {$round == 1} {
   load_design $eco/2_netlist.odb
 } else {
@@ -236,20 +237,75 @@ if {$round == 1} {
   note "nets touched [dict size $touched], wires destroyed $destroyed"
   step_done "conflicts"
 } else {
-  # Release the nets of the last round's markers: destroy their wires, and route them with the touched ones
+  # A check session runs the router's own checker on the last round's routing: the router keeps no corner
+  # spacing to the special wires of held nets (7 M2 markers of sign-off's routing check in ECO run 12). The
+  # nets of each marker that a touched net is in, and of the router's last markers, are written for the
+  # round's routing session, which releases them: it destroys their wires and routes them with the touched
+  # ones. The checker runs in a session of its own, since the router then kept its state and routed every
+  # net of the block again (29.7 GB at a fifth of its first pass, stopped).
   set touched [dict create]
   set file [open $eco/eco1_touched_all.txt]
   foreach name [split [string trim [read $file]] "\n"] {
     dict set touched $name [$block findNet $name]
   }
   close $file
-  set file [open $reports/eco1_drc.rpt]
-  set report [read $file]
-  close $file
+  if {$check_session} {
+    set file [open $eco/eco1_windows.json]
+    set text [string map {"\[" " " "\]" " " "," " "} [read $file]]
+    close $file
+    lassign {1e12 1e12 -1e12 -1e12} x1 y1 x2 y2
+    foreach {a b c d} $text {
+      set x1 [expr {min($x1, $a)}]
+      set y1 [expr {min($y1, $b)}]
+      set x2 [expr {max($x2, $c)}]
+      set y2 [expr {max($y2, $d)}]
+    }
+    set die [$block getDieArea]
+    set box [list [expr {max(int($x1), [$die xMin])}] [expr {max(int($y1), [$die yMin])}] \
+      [expr {min(int($x2), [$die xMax])}] [expr {min(int($y2), [$die yMax])}]]
+    drt::check_drc -box $box -output_file $reports/eco1_check_$round.rpt
+    set file [open $reports/eco1_check_$round.rpt]
+    set report [read $file]
+    close $file
+    set markers 0
+    set names {}
+    foreach {match srcs} [regexp -all -inline {srcs: ([^\n]*)} $report] {
+      set nets {}
+      foreach item [regexp -all -inline {net:\S+} $srcs] {
+        lappend nets [string range $item 4 end]
+      }
+      set ours 0
+      foreach name $nets {
+        if {[dict exists $touched $name]} {
+          set ours 1
+        }
+      }
+      if {$ours} {
+        incr markers
+        lappend names {*}$nets
+      }
+    }
+    set file [open $reports/eco1_drc.rpt]
+    set last [read $file]
+    close $file
+    foreach item [regexp -all -inline {net:\S+} $last] {
+      lappend names [string range $item 4 end]
+    }
+    set names [lsort -unique $names]
+    set file [open $eco/eco1_release.txt w]
+    puts $file [join $names "\n"]
+    close $file
+    note "round $round: checker markers on touched nets $markers in [join $box { }], nets to route again [llength $names]"
+    if {[llength $names]} {
+      exit 3
+    }
+  } else {
+    set file [open $eco/eco1_release.txt]
+    set names [split [string trim [read $file]] "\n"]
+    close $file
+  }
   set released 0
-  set names [lsort -unique [regexp -all -inline {net:\S+} $report]]
-  foreach item $names {
-    set name [string range $item 4 end]
+  foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
       continue
@@ -263,7 +319,11 @@ if {$round == 1} {
     }
     $net clearGuides
   }
-  note "round $round: nets of the last round's markers [llength $names], $released of them held until now"
+  note "round $round: nets to route again [llength $names], $released of them held until now"
+}
+set route [expr {$round == 1 || [llength $names] > 0}]
+if {!$route} {
+  note "round $round: the last round's routing is clean"
 }
 
 # Shapes of the held nets as special wires, written by flow/eco1_hold.py
@@ -332,104 +392,106 @@ proc hold_via {name x y} {
   odb::dbSBox_create $::hold_swire $via $x $y NONE
 }
 
-# Guides for the touched nets. Incremental global routing on this database rerouted no net at all (GRT-0009:
-# rerouting 0 nets, even for a net whose pins were connected again in the session), and the detailed router
-# leaves a net without guides unrouted. Global routing skips special nets, so with every other routed net
-# special for the time, a whole run routes only the touched nets, in seconds, and keeps the others' guides.
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    $net setSpecial
-    lappend held $net
+if {$route} {
+  # Guides for the touched nets. Incremental global routing on this database rerouted no net at all (GRT-0009:
+  # rerouting 0 nets, even for a net whose pins were connected again in the session), and the detailed router
+  # leaves a net without guides unrouted. Global routing skips special nets, so with every other routed net
+  # special for the time, a whole run routes only the touched nets, in seconds, and keeps the others' guides.
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net setSpecial
+      lappend held $net
+    }
   }
-}
-global_route -allow_congestion -congestion_report_file $reports/eco1_congestion.rpt
-foreach net $held {
-  $net clearSpecial
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1 && [llength [$net getGuides]] == 0} {
-    utl::error FLW 11 "global routing left [$net getName] without guides"
+  global_route -allow_congestion -congestion_report_file $reports/eco1_congestion.rpt
+  foreach net $held {
+    $net clearSpecial
   }
-}
-step_done "global_route"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1 && [llength [$net getGuides]] == 0} {
+      utl::error FLW 11 "global routing left [$net getName] without guides"
+    }
+  }
+  step_done "global_route"
 
-# Route the touched nets with every other routed net held as a special net, so that the router leaves it as
-# it is. The router reads a special net's special wires and ignores its ordinary ones (drt io::Parser), so the
-# held nets' shapes near the touched nets' guides are copied into special wires for the time
-# (flow/eco1_hold.py); without them the first ECO run's GDS had 7 shorts. A whole detailed route with
-# every net ordinary grew past 36 GB at a fifth of its first pass, and was stopped.
-# The nets to route are the ordinary ones without wires. One round only: a second detailed_route in the same
-# session stopped with DRT-0053 (updateGCWorker cannot find frNet in DRWorker).
-set routing {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] eq "NULL"} {
-    lappend routing [$net getName]
+  # Route the touched nets with every other routed net held as a special net, so that the router leaves it as
+  # it is. The router reads a special net's special wires and ignores its ordinary ones (drt io::Parser), so the
+  # held nets' shapes near the touched nets' guides are copied into special wires for the time
+  # (flow/eco1_hold.py); without them the first ECO run's GDS had 7 shorts. A whole detailed route with
+  # every net ordinary grew past 36 GB at a fifth of its first pass, and was stopped.
+  # The nets to route are the ordinary ones without wires. One round only: a second detailed_route in the same
+  # session stopped with DRT-0053 (updateGCWorker cannot find frNet in DRWorker).
+  set routing {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+      lappend routing [$net getName]
+    }
   }
-}
-set windows {}
-foreach name $routing {
-  set net [$block findNet $name]
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend windows "\[[expr {[$box xMin] - 2000}], [expr {[$box yMin] - 2000}], [expr {[$box xMax] + 2000}], [expr {[$box yMax] + 2000}]\]"
+  set windows {}
+  foreach name $routing {
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend windows "\[[expr {[$box xMin] - 2000}], [expr {[$box yMin] - 2000}], [expr {[$box xMax] + 2000}], [expr {[$box yMax] + 2000}]\]"
+    }
   }
-}
-set file [open $eco/eco1_windows.json w]
-puts $file "\[[join $windows {, }]\]"
-close $file
-set file [open $eco/eco1_touched.txt w]
-puts $file [join $routing "\n"]
-close $file
-write_def $eco/eco1_scratch.def
-exec python3 flow/eco1_hold.py $eco/eco1_scratch.def $eco/eco1_windows.json $eco/eco1_touched.txt \
-  $eco/eco1_hold.tcl >@ stdout
-file delete $eco/eco1_scratch.def
+  set file [open $eco/eco1_windows.json w]
+  puts $file "\[[join $windows {, }]\]"
+  close $file
+  set file [open $eco/eco1_touched.txt w]
+  puts $file [join $routing "\n"]
+  close $file
+  write_def $eco/eco1_scratch.def
+  exec python3 flow/eco1_hold.py $eco/eco1_scratch.def $eco/eco1_windows.json $eco/eco1_touched.txt \
+    $eco/eco1_hold.tcl >@ stdout
+  file delete $eco/eco1_scratch.def
 
-# The held nets' guides go too, since the router checks them (DRT-0218) and nothing reads them later
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    $net setSpecial
-    $net clearGuides
-    lappend held $net
+  # The held nets' guides go too, since the router checks them (DRT-0218) and nothing reads them later
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net setSpecial
+      $net clearGuides
+      lappend held $net
+    }
   }
-}
-set ::hold_swires {}
-set ::hold_swire NULL
-source $eco/eco1_hold.tcl
-note "nets held as fixed during routing [llength $held], [llength $::hold_swires] of them copied into special wires near the touched nets"
+  set ::hold_swires {}
+  set ::hold_swire NULL
+  source $eco/eco1_hold.tcl
+  note "nets held as fixed during routing [llength $held], [llength $::hold_swires] of them copied into special wires near the touched nets"
 
-# Clear the held pins' access points and keep a copy of each held wire, since the router's write-back would
-# follow freed access points for them and destroys the wires of nets that it did not route
-# (runs/19_eco_route_crash.rst).
-set copies {}
-foreach net $held {
-  foreach term [$net getITerms] {
-    $term clearPrefAccessPoints
+  # Clear the held pins' access points and keep a copy of each held wire, since the router's write-back would
+  # follow freed access points for them and destroys the wires of nets that it did not route
+  # (runs/19_eco_route_crash.rst).
+  set copies {}
+  foreach net $held {
+    foreach term [$net getITerms] {
+      $term clearPrefAccessPoints
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    lappend copies $copy
   }
-  set copy [odb::dbWire_create $block]
-  $copy append [$net getWire]
-  lappend copies $copy
-}
-step_done "hold"
-detailed_route -output_drc $reports/eco1_drc.rpt -or_seed 1 -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
-foreach swire $::hold_swires {
-  odb::dbSWire_destroy $swire
-}
-set lost 0
-foreach net $held copy $copies {
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  step_done "hold"
+  detailed_route -output_drc $reports/eco1_drc.rpt -or_seed 1 -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+  foreach swire $::hold_swires {
+    odb::dbSWire_destroy $swire
   }
-  $copy attach $net
-  if {[$net getWire] eq "NULL"} {
-    incr lost
+  set lost 0
+  foreach net $held copy $copies {
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $copy attach $net
+    if {[$net getWire] eq "NULL"} {
+      incr lost
+    }
   }
-}
-if {$lost} {
-  utl::error FLW 7 "$lost held nets lost their wires in routing"
+  if {$lost} {
+    utl::error FLW 7 "$lost held nets lost their wires in routing"
+  }
 }
 set unrouted 0
 dict for {name net} $touched {
@@ -442,20 +504,22 @@ dict for {name net} $touched {
     note "left without wires: $name, pins [join $pins { }]"
   }
 }
+set drvs [expr {$route ? [detailed_route_num_drvs] : 0}]
 note "round $round: nets rerouted [expr {[dict size $touched] - $unrouted}], left without wires $unrouted"
-note "round $round: router markers [detailed_route_num_drvs]"
+note "round $round: router markers $drvs"
 set file [open $eco/eco1_touched_all.txt w]
 puts $file [join [dict keys $touched] "\n"]
 close $file
-if {$unrouted == 0 && [detailed_route_num_drvs] && $round < $last_round} {
+# A routed round is checked by the next session, which routes again or goes on to write the results
+if {$unrouted == 0 && $route && $round < $last_round} {
   write_db $eco/4_route.odb
   note "round $round: wrote $eco/4_route.odb for the next round"
   exit 3
 }
-if {$unrouted || [detailed_route_num_drvs]} {
+if {$unrouted || $drvs || $route} {
   write_db $eco/eco1_failed.odb
   note "wrote the failed database to $eco/eco1_failed.odb"
-  utl::error FLW 10 "the ECO left $unrouted nets unrouted and [detailed_route_num_drvs] router markers"
+  utl::error FLW 10 "the ECO left $unrouted nets unrouted and $drvs router markers, or its last round's routing is unchecked"
 }
 step_done "detailed_route"
 
