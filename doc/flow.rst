@@ -333,7 +333,7 @@ The stage runs these steps in one OpenROAD session:
 #. It removes the fillers, estimates the nets that repair will change from placement, and reads the extracted parasitics over every other net at both corners.
 #. Between ``global_route -start_incremental`` and ``-end_incremental``, it repairs slew and capacitance with a 10% margin, splits each net that still breaks the slew limit with a buffer halfway to its late loads (or, on a constant net, with a tie cell of their own beside them), repairs setup at the slow corner with a 5 ps margin in up to three rounds while the slack is negative, repairs hold at both corners with a 5 ps margin and the ``HB*xp67`` delay cells freed, and repairs slew once more.
 #. It legalizes the new and resized cells with every other cell ``LOCKED``, and destroys the wires of every net whose pins changed or belong to a new or resized cell.
-#. It fills the rows again and routes the nets without wires in detail, for at most nine passes (``ECO_ROUTE_ITERATIONS``). Every other signal and clock net is held as a special net meanwhile, so the router takes its wires as fixed shapes.
+#. It fills the rows again and routes the nets without wires in detail, for at most nine passes (``ECO_ROUTE_ITERATIONS``). Every other signal and clock net is held as a special net meanwhile. The router reads only the special wires of a special net, so the held nets' ordinary wires are no obstacle to it: ECO 1 found the resulting shorts on the full block (``runs/20_eco1.rst``), and this stage has not been brought to ECO 1's method.
 #. It writes ``5_3_eco.odb``, extracts it into ``5_3_eco.spef``, and times both corners on the new parasitics.
 
 Holding the untouched nets keeps their wires as they were and made the router's first pass at least four times faster. Their guides are dropped, because the router checks them and stops on one that misses a pin (``DRT-0218``). The first pass still needs about 21 GB on this block, because the router keeps the data of its routing windows until a batch of them ends (``runs/09_eco.rst``), so give the stage the memory of the route stage.
@@ -341,6 +341,21 @@ Holding the untouched nets keeps their wires as they were and made the router's 
 The split is needed because ``repair_design`` judges a net on its own estimate of the wire, which can be far shorter than the routed one. A cell swapped to the other threshold voltage keeps its outline and pins, so it stays where it is and its nets keep their wires. Buffer removal is skipped, because it merges two nets, and global routing cannot merge the guides that it loads from a routed database (``GRT-0703``). The stage stops with an error before any routing when the repairs touch more than a tenth of the nets, since a full reroute takes hours here, and after routing when a held net has lost its wires.
 
 The stage's record is every line of ``logs/5_3_eco.log`` that starts with ``eco:``, and the same lines are written to ``reports/5_3_eco.txt`` as the stage runs. They give the time of each step, the slack and electrical violations before repair, after repair (with the changed nets estimated) and after routing (extracted), the number of cells added, resized, swapped and removed, nets split, touched and rerouted, wires destroyed, and the router's markers, which are listed in ``reports/5_3_eco_drc.rpt``.
+
+Functional ECO 1
+----------------
+
+``make eco1`` applies functional ECO 1 (``eco/README.rst``) to the block's final database, in ``build/eco1``. ``eco1-synth`` synthesizes the patched copy of the sources with the released script and settings, and ``eco1-netlist`` (``flow/eco1_netlist.py``) proves each compare point of the patched netlist against the released one with a miter, copies the cones of the unequal ones into the released database, sweeps the dead gates and stitches new flops into their scan chain. ``flow/eco1.tcl`` then:
+
+#. removes the fillers and times both corners on the released parasitics, with the rewired nets left out of them (``flow/eco1_spef.py``) and estimated from placement;
+#. legalizes the new cells with every released cell ``LOCKED``, repairs slew, capacitance, setup below 0 ps and hold below 6 ps, and legalizes the repair cells the same way;
+#. fills the rows again, and adds to the touched nets every held net whose M1 or first vias lie on a placed, moved or resized cell or a new decap, or whose M2 or ``VIA23`` lies on a new flop (``flow/eco1_conflicts.py``, on a DEF written in the session);
+#. global-routes the touched nets with every other routed net special, which global routing skips;
+#. routes them in detail with every other net held as special, its shapes near the touched nets' guides copied into special wires (``flow/eco1_hold.py``), since the router ignores a special net's ordinary wires; it clears the held pins' access points and restores each held wire from a copy afterwards;
+#. repeats the routing in further sessions, up to five rounds: a check session runs the router's checker on the last round, and the nets of each marker that a touched net is in are released and routed again;
+#. writes ``6_final.odb``, the DEF and netlists, extracts them, times both corners, and stops if a pin is over the slew or capacitance limit.
+
+``make eco1-signoff`` runs the stage, ``signoff run signoff/txe_eco1.toml --record``, the hand-off views of the ECO database (``build/eco1/handoff``) and its own checks. ``make signoff`` runs it after the block.
 
 Final stage
 -----------

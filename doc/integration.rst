@@ -5,6 +5,38 @@ The TXE is the InfiniBand send engine of one 400 Gb/s 4x NDR port, hardened as o
 
 Every figure below comes from run 18 (``runs/18_release.rst``), the run of release 1.0.1. Run 18 built the block at the release commit ``6cc37ca`` from an empty build folder, with ``make global_route`` followed at once by ``make signoff``. Its threshold-voltage stage (``flow/eco_vt.tcl``) exchanged 4 cells of the routed database for their LVT twins, all of them ``BUFx2`` swapped for slew. The twins share outline, pins and metal, so no cell moved and no wire changed. ``make handoff`` then wrote the views from the final database. The clock-tree stage's mirroring step is no longer run, so the flow repeats exactly. Two clean builds of the commit gave identical databases through global-route repair, and ``runs/18_release.rst`` records the comparison of their detailed routing.
 
+Release 1.1
+-----------
+
+Release 1.1 hands over the database of functional ECO 1 in place of release 1.0.1's (run 20, ``runs/20_eco1.rst``); its views are in ``build/eco1/handoff`` after ``make signoff`` or ``make eco1-signoff``, under the same names. ECO 1 changes the APB slave's handling of overlapping resets (``eco/README.rst``): it adds 25 cells (2 flops, 12 gates of the changed cones and 11 slew buffers), removes 14 and resizes 1, and reroutes 83 nets. Sign-off's ``frozen`` check confirms that no released cell moved and that the outline, the pins and their order are those of release 1.0.1, so the outline, pin, supply and floorplan figures below hold for both releases. The figures that ECO 1 moves, from its sign-off run, are within a few hundredths of a picosecond or a few cells of run 18's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1 (run 18)
+     - Release 1.1 (run 20)
+   * - setup at SS, func
+     - +6.043 ps
+     - +6.064 ps
+   * - hold at FF, both modes
+     - +11.22 ps
+     - +11.22 ps
+   * - port registers from the mean arrival, worst corner
+     - 40.8 ps
+     - 40.8 ps
+   * - placed cells
+     - 90,926
+     - 90,937
+   * - power
+     - 125.8 mW
+     - 125.8 mW
+   * - static drop
+     - 1.66%
+     - 1.66%
+
+The hand-off views of release 1.1 are written by the same scripts as release 1.0.1's, each timing view in a session of its own corner. The other tables below are run 18's. Release 1.1's own port slacks are in ``runs/eco1_own_checks.txt``, and its timing models and clock report in ``build/eco1/handoff``; they were not compared arc by arc with run 18's here.
+
 A whole sign-off run of run 18's build gives SIGNOFF PASS. The sign-off run inside its ``make signoff`` had failed the ``rtl`` check alone, while the machine was shared with a second build, and the figures of both runs are the same.
 
 Hand-off views
@@ -256,7 +288,7 @@ The timing models count their arcs from the ideal edge at the block's clock pin,
 Resets
 ------
 
-``rst_n`` resets the core and ``presetn`` the APB slave. Both are active low and asynchronous at the pin, and each is synchronized in its own domain by two flops and registered once more. You may assert them alone or together, in any order and overlap, apart from one overlap that Open items describes.
+``rst_n`` resets the core and ``presetn`` the APB slave. Both are active low and asynchronous at the pin, and each is synchronized in its own domain by two flops and registered once more. You may assert them alone or together, in any order and overlap. Releases 1.0 and 1.0.1 had one exception, an APB write started while ``rst_active`` was high that could take effect when ``presetn`` was released shortly before ``rst_n``; release 1.1 (functional ECO 1) removes it, and a top built on release 1.0.1 can drop the rule that kept such writes away.
 
 .. list-table::
    :header-rows: 1
@@ -480,8 +512,7 @@ Open items
 
 - Run 18's margins are +6.0 ps of setup at SS, from ``enqueue_descriptor[40]`` to ``u_vlq.u_desc_mem0.u_macro/wd_in[6]``, and +11.2 ps of hold at FF, from ``u_sched.g_slot_message[1].last_payload[0]`` to ``u_sched.g_slot_message[3].gather_index[9]/SI``. The worst slew is 313.3 ps at SS against the 320 ps limit. Both timing margins lie inside the block, and the setup margin ends at an SRAM data input.
 - A flat timing of the chip that reads both netlists can find the block's internal hold 4 to 6 ps worse than the block timed alone. The block keeps 11.2 ps, which covers that difference. Time the block's hold flat at the top at FF all the same.
-- The resizing ECO (``make eco``) is left out of ``make signoff``. Its router crashed (signal 11 in ``setAccessPoint``) while it wrote the changed nets back. The cause is understood and ``flow/eco.tcl`` now avoids it (``runs/19_eco_route_crash.rst``), but that stage has not been run on the full block. Any repair after routing is therefore limited to threshold-voltage swaps.
-- When both resets are held and ``presetn`` is released before ``rst_n``, an APB write to ``MEM_DATA`` whose setup phase starts while ``rst_active`` is high completes with ``pslverr`` but still takes effect if ``rst_n`` is released within about two ``pclk`` cycles after ``presetn``. *TXE interface* says that such a write changes nothing. The testbench run ``reset_overlap`` fails 9 of its 12 trials. To avoid the case at the top, start no APB write while ``rst_active`` is high.
+- The resizing ECO (``make eco``) is left out of ``make signoff``. Its router crashed (signal 11 in ``setAccessPoint``) while it wrote the changed nets back. The cause is understood and ``flow/eco.tcl`` now avoids it (``runs/19_eco_route_crash.rst``), but that stage has not been run on the full block, and it holds the other nets as special nets without special wires, which ECO 1 found the router does not see (``runs/20_eco1.rst``). Any repair after routing of the block is therefore limited to threshold-voltage swaps and to ECO 1's stage.
 - The GDS leaves the three SRAM masters undefined. The top's stream-out must supply their layouts.
 - The timing models carry no on-chip variation and lump the external load at the driving cell (see Port budgets). They time ``rst_n`` and ``presetn`` without the block's bound.
 - ``txe_scan.stil`` has not been read by a test pattern generator, since none is installed here, and ``txe.lef`` has been read by OpenROAD but not used in a top-level route.

@@ -1,3 +1,31 @@
+Release 1.1
+===========
+
+Release 1.1 is release 1.0.1 with functional ECO 1, which fixes the ``reset_overlap`` miss of the APB slave (``eco/README.rst``). It is an ECO on release 1.0.1's final database: the frozen RTL, the block's flow scripts and ``signoff/txe.toml`` are as they were, ``make signoff`` still builds and judges release 1.0.1 first, and then makes ECO 1 on that database and judges it with ``signoff/txe_eco1.toml``. The ECO's commit is ``2f83687`` and its figures come from run 20 (``runs/20_eco1.rst``).
+
+Changes
+-------
+
+- ``eco/txe_eco1.patch``: the APB side's core-reset synchronizer is no longer reset by ``presetn``, and two new flops hold its result two cycles longer, so the slave judges the first access after an APB reset on the core reset as it was when the access began. ``reset_overlap`` now sweeps 584 trials (276 fail on the released RTL, none on the patched), and ``gather_rewrite`` reaches the branch that release 1.0 left uncovered.
+- ``flow/eco1_netlist.py`` copies the changed cones of the resynthesized patched RTL into the released database (88 registers changed, 2 added, 14 cells added and 14 removed, all in the APB slave), and ``flow/eco1.tcl`` places the new cells in free sites with every released cell locked, repairs what the change disturbs, and routes the changed nets with every other wire held.
+- The ECO's routing: the router ignores a special net's ordinary wires, so the held nets' shapes near the changed nets are special wires while it routes; nets whose first metal lies on a new cell, or M2 on a new flop, are rerouted with the changed ones; routing runs in sessions of one round each, a round releasing the nets of the last round's markers (``runs/20_eco1.rst``).
+- ``make signoff`` runs both configurations and fails if either ends in SIGNOFF FAIL or an own check fails; ``make signoff-txe`` runs the block alone. ``make ci`` also runs ECO 1's lock, design and bench checks and the bad-input test of ``flow/eco1_conflicts.py``.
+
+What was run
+------------
+
+- Run 20 (``runs/20_eco1.rst``): ``make eco1`` on a copy of run 18's build A at the ECO's commit, then ``signoff run signoff/txe_eco1.toml --release``: SIGNOFF PASS, 30 checks, with nothing open. Earlier in run 20 a whole ``--record`` run on an ECO database whose routing had 7 corner-spacing markers failed ``routing`` alone and wrote the ``txe_eco1`` rows of ``runs/signoff.csv``; the release run compares its figures with them. ECO 1's views (``make eco1-views``) and own checks (``make eco1-own-checks``): written and passing.
+- Run 21 (``runs/21_block_signoff.rst``): one uninterrupted ``make signoff`` from a fresh clone of ``2b3699e`` with an empty build folder. Its block part gave SIGNOFF PASS for ``txe`` with all own checks passing, every figure equal to run 18's, and stage databases equal to run 18's byte for byte through detailed routing. Its ECO part was stopped at synthesis, since that commit's ECO stage predates the routing fixes of run 20.
+- CI (``.ci/run``) passed in a fresh clone with an empty home folder at ``92c6fb9`` (25 minutes), with ECO 1's lock, design and bench checks and the conflict finder's bad-input test.
+
+Open items
+----------
+
+- ``make signoff`` has not been run from a clean checkout at the ECO's commit: run 21 covers the block at a commit with the same block flow, and run 20 the ECO on a copy of the block's database. A clean run takes about four hours on this machine.
+- The base design's miss stays in releases 1.0 and 1.0.1; ``signoff/pending`` no longer lists it, since release 1.1's sign-off passes ``reset_overlap``.
+- Coverage of the patched bench misses ``txe_regs`` lines 209 and 210, which only the released miss reached (``eco/README.rst``, Open items).
+- The SRAM macros have typical-corner views only, so their paths at SS and FF are estimates.
+
 Release 1.0.1
 =============
 

@@ -54,7 +54,7 @@ Fix
 
 The slave therefore judges the first access after ``presetn`` on the core reset as it was when the setup phase began. For an ordinary access the rise of a core reset is seen as before, and its end two cycles later, which the 3-cycle windows of *TXE interface* (section Behavior in reset) allow. An access that has been requested is still cut off by the undelayed synchronizer. The new flops sit behind the synchronizer in the ``pclk`` domain, so the crossing itself is unchanged.
 
-The fix costs two flops and an OR gate, and the two synchronizer flops lose their reset. A generic Yosys synthesis of ``txe_apb`` alone gives 90 flops and 138 cells against 88 and 131 released. The ECO was not synthesized with the flow.
+The fix costs two flops and an OR gate, and the two synchronizer flops lose their reset. A generic Yosys synthesis of ``txe_apb`` alone gives 90 flops and 138 cells against 88 and 131 released. With the flow's script the whole patched design gives 73,968 cells, and the netlist edit on the released database adds 14 cells and removes 14, all in the APB slave (``runs/20_eco1.rst``).
 
 Smaller fixes were tried against the same sweep, by hand on copies of the patched sources. Running the synchronizer through the APB reset removes every write that took effect after ``pslverr``, but leaves accesses served that started in reset. One delay flop leaves the trials in which ``rst_active`` falls within one ``clk`` period before the setup edge.
 
@@ -134,6 +134,9 @@ Line and branch coverage are at the percentages of release 1.0, but the branch t
 - Coverage misses ``txe_regs`` lines 209 and 210, an APB reset seen in the cycle after the core takes a request. ``reset_both`` reached them through the miss itself, with a request left raised while the core was in reset. With the ECO the slave raises no request while the core is in reset, and a request that is pending when a core reset starts is dropped within about three ``pclk`` cycles, well inside the minimum length of ``rst_n``. The request and ``preset`` change on ``pclk`` edges, so in simulation they reach the core in the same cycle or at least eight cycles apart, and the branch can no longer be reached. It stays for silicon, where the two synchronizers can resolve one cycle apart. A coverage exclusion is not used, because its text also matches the covered branch at line 223.
 - The mutant draw differs from the release's only in ``txe_apb``, where two mutants of ``core_reset_delayed`` take the place of two others, and both are caught. The only survivor is the descriptor queue mutant that ``make formal`` proves equivalent. Mutant 21 (``txe_fetch`` line 527) is set aside as in the release, which needs the ``[[inserted]]`` table that holds ``scan_en`` low. Without that table it survived.
 
-The specification's coverage section, the integration notes and ``signoff/pending`` still describe the released behavior.
+The specification's coverage section still describes the released bench.
 
-Not run: gate-level simulation, synthesis and the flow, clock-domain crossings, equivalence and timing of the ECO.
+Flow and sign-off
+-----------------
+
+``make eco1-signoff`` synthesizes the patched copy, edits the released final database (``flow/eco1_netlist.py``), places, repairs and routes the change (``flow/eco1.tcl``), and signs it off with ``signoff/txe_eco1.toml``, whose ``[frozen]`` table holds the released placement, pins, pin order and outline, and whose goals hold the ECO to release 1.0.1's margins and to a size derived from the fix. Run 20 (``runs/20_eco1.rst``) records the stage's runs, the routing problem and its fix, and the verdict.

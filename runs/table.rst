@@ -186,6 +186,24 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      - 0 router markers on the small case
      -
      - ``19_eco_route_crash.rst``
+   * - 20
+     - functional ECO 1 on run 18's final database (a copy of build A): netlist edit, placement, repair and routing of the changed nets in 4 rounds; ``--release`` SIGNOFF PASS, 30 checks
+     - +6.1
+     - 0
+     - +11.2
+     -
+     - 0 router markers
+     - 12,848 cells and 14,205 macros (59%)
+     - ``20_eco1.rst``
+   * - 21
+     - one uninterrupted ``make signoff`` at ``2b3699e`` (block flow as ``6cc37ca``): SIGNOFF PASS for ``txe``, 7 of 7 own checks, stage databases equal to run 18's through detailed routing; its ECO part stopped at synthesis
+     - +6.0
+     - 0
+     - +11.2
+     - 0 global-route overflows
+     - 0 deck markers, 0 router markers
+     - 12,846 cells and 14,205 macros (59%)
+     - ``21_block_signoff.rst``
    * - 9, ECO
      - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
      - +5.1, changed nets estimated
@@ -266,3 +284,15 @@ Each check that the project writes was run once on a bad input:
    * - ``scripts/compare_builds.py``
      - the build folders of runs 13 and 15, which share their inputs but differ from the clock tree on
      - ``4_cts.odb ... FAIL`` and the three stages after it, ``compare_builds: FAIL, 4 of 8 stages equal``, exit 1
+   * - ``flow/eco1_conflicts.py``
+     - a DEF without a NETS section, and one with a route point of five numbers (``make selftest-eco1-conflicts``, which also checks the nets found on a small DEF)
+     - ``no NETS section with nets``, ``cannot read a point of net via_on_cell``, exit 1
+   * - ``flow/eco1_spef.py``
+     - an edit record that names a rewired net, ``no_such_net``, which the released parasitics lack
+     - ``1 rewired nets not in build/txe/6_final.spef: ['no_such_net']``, exit 1
+   * - ``flow/eco1_hold.py``
+     - an empty list of windows
+     - ``eco1_hold: no windows``, exit 1
+   * - ECO 1 stop on unrouted nets (``flow/eco1.tcl``)
+     - ECO runs 1 and 2 of run 20, whose global routing gave some new nets no guides
+     - ``left without wires: eco1_net_12, pins _130150_/B pready$_SDFF_PP0_/D eco1_11/Y``, ``[ERROR FLW-0010] the ECO left 2 nets unrouted and 0 router markers``, exit 1
