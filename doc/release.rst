@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is release 1.0.1 with functional ECO 1, which fixes the ``reset_overlap`` miss of the APB slave (``eco/README.rst``). It is an ECO on release 1.0.1's final database: the frozen RTL, the block's flow scripts and ``signoff/txe.toml`` are as they were, ``make signoff`` still builds and judges release 1.0.1 first, and then makes ECO 1 on that database and judges it with ``signoff/txe_eco1.toml``. The ECO's commit is ``2f83687`` and its figures come from run 20 (``runs/20_eco1.rst``).
+Release 1.1 is release 1.0.1 with functional ECO 1, which fixes the ``reset_overlap`` miss of the APB slave (``eco/README.rst``). It is an ECO on release 1.0.1's final database: the frozen RTL, the block's flow scripts and ``signoff/txe.toml`` are as they were, ``make signoff`` still builds and judges release 1.0.1 first, and then makes ECO 1 on that database and judges it with ``signoff/txe_eco1.toml``. The ECO's commit is ``2f83687`` (tag ``release-1.1``) and its figures come from run 20 (``runs/20_eco1.rst``).
 
 Changes
 -------

@@ -4,7 +4,7 @@ The TXE block is the InfiniBand send engine of an NDR host channel adapter, for 
 
 ![Routed layout of release 1.1, ECO 1 on run 18's database (run 20): SRAM macros (purple, pins red), standard cells in the band and strips, clock tree (magenta)](runs/txe_eco1_layout.png)
 
-**Release 1.1 is signed off: functional ECO 1 on release 1.0.1's final database gives SIGNOFF PASS with `--release`.** It fixes the `reset_overlap` miss of the APB slave (`eco/README.rst`) without touching the frozen RTL or the block's flow scripts: `make signoff` still builds and signs off release 1.0.1 with `signoff/txe.toml`, then makes ECO 1 on that database and signs it off with `signoff/txe_eco1.toml`. Run 20 (`runs/20_eco1.rst`) made ECO 1 on a copy of run 18's build, whose stage databases equal those of every clean build of release 1.0.1, and `signoff run signoff/txe_eco1.toml --release` on it gives SIGNOFF PASS, 30 checks, `frozen`, `goals` and `record` included, with nothing open; ECO 1's own checks pass (SLVT count, scan shift of 16 chains, four-state reset, port slack at SS, TT and FF). The ECO's commit is `2f83687`. A `make signoff` from a clean checkout at that commit has not been made (open items).
+**Release 1.1 is signed off: functional ECO 1 on release 1.0.1's final database gives SIGNOFF PASS with `--release`.** It fixes the `reset_overlap` miss of the APB slave (`eco/README.rst`) without touching the frozen RTL or the block's flow scripts: `make signoff` still builds and signs off release 1.0.1 with `signoff/txe.toml`, then makes ECO 1 on that database and signs it off with `signoff/txe_eco1.toml`. Run 20 (`runs/20_eco1.rst`) made ECO 1 on a copy of run 18's build, whose stage databases equal those of every clean build of release 1.0.1, and `signoff run signoff/txe_eco1.toml --release` on it gives SIGNOFF PASS, 30 checks, `frozen`, `goals` and `record` included, with nothing open; ECO 1's own checks pass (SLVT count, scan shift of 16 chains, four-state reset, port slack at SS, TT and FF). The ECO's commit is `2f83687` (tag `release-1.1`). A `make signoff` from a clean checkout at that commit has not been made (open items).
 
 **Release 1.0.1 is signed off** (commit `6cc37ca`, tag `release-1.0.1`, run 18, `runs/18_release.rst`): it rebuilds release 1.0's frozen RTL with a flow that repeats exactly and keeps real timing margins. Two clean builds of the commit gave the same database at every stage through detailed routing, byte for byte, and a whole sign-off run of the release build gives SIGNOFF PASS, all 28 checks (`runs/signoff_report.txt`). Run 21 (`runs/21_block_signoff.rst`) then made one uninterrupted `make signoff` from a clean checkout with the same block flow: SIGNOFF PASS for `txe` with all own checks, every stage database equal to run 18's through detailed routing. Release 1.0 passed sign-off in run 15 but did not rebuild reliably from its checkout (`runs/16_rebuild.rst`, `runs/17_repeatability.rst`). Release notes: `doc/release.rst`.
 
