@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is release 1.0.1 with functional ECO 1, which fixes the ``reset_overlap`` miss of the APB slave (``eco/README.rst``). It is an ECO on release 1.0.1's final database: the frozen RTL, the block's flow scripts and ``signoff/txe.toml`` are as they were, ``make signoff`` still builds and judges release 1.0.1 first, and then makes ECO 1 on that database and judges it with ``signoff/txe_eco1.toml``. The ECO's commit is ``2f83687`` (tag ``release-1.1``) and its figures come from run 20 (``runs/20_eco1.rst``).
+Release 1.1 is release 1.0.1 with functional ECO 1, which fixes the ``reset_overlap`` miss of the APB slave (``eco/README.rst``). It is an ECO on release 1.0.1's final database: the frozen RTL, the block's flow scripts and ``signoff/txe.toml`` are as they were, ``make signoff`` still builds and judges release 1.0.1 first, and then makes ECO 1 on that database and judges it with ``signoff/txe_eco1.toml``. The ECO's commit is ``2f83687`` (tag ``release-1.1``) and its figures come from run 20 (``runs/20_eco1.rst``); run 22 (``runs/22_clean_signoff.rst``) made the same databases with one ``make signoff`` from a clean checkout at that tag.
 
 Changes
 -------
@@ -16,12 +16,12 @@ What was run
 
 - Run 20 (``runs/20_eco1.rst``): ``make eco1`` on a copy of run 18's build A at the ECO's commit, then ``signoff run signoff/txe_eco1.toml --release``: SIGNOFF PASS, 30 checks, with nothing open. Earlier in run 20 a whole ``--record`` run on an ECO database whose routing had 7 corner-spacing markers failed ``routing`` alone and wrote the ``txe_eco1`` rows of ``runs/signoff.csv``; the release run compares its figures with them. ECO 1's views (``make eco1-views``) and own checks (``make eco1-own-checks``): written and passing.
 - Run 21 (``runs/21_block_signoff.rst``): one uninterrupted ``make signoff`` from a fresh clone of ``2b3699e`` with an empty build folder. Its block part gave SIGNOFF PASS for ``txe`` with all own checks passing, every figure equal to run 18's, and stage databases equal to run 18's byte for byte through detailed routing. Its ECO part was stopped at synthesis, since that commit's ECO stage predates the routing fixes of run 20.
+- Run 22 (``runs/22_clean_signoff.rst``): one ``make signoff`` from a clean checkout at ``release-1.1`` with an empty build folder, exit 0 in 3 h 46 min: SIGNOFF PASS for ``txe`` (28 checks) and for ``txe_eco1`` (29 checks with ``--record``), and all own checks of both levels. ``signoff run signoff/txe_eco1.toml --release`` on its build gave SIGNOFF PASS, 30 checks. Its ``--record`` run wrote ``txe_eco1`` rows equal to the committed ones, its stage databases equal run 18 build A's, and its ECO files and final database equal run 20's (SHA-256); its hand-off views equal those runs' apart from the dates in the GDS and SPEF headers.
 - CI (``.ci/run``) passed in a fresh clone with an empty home folder at ``92c6fb9`` (25 minutes), with ECO 1's lock, design and bench checks and the conflict finder's bad-input test.
 
 Open items
 ----------
 
-- ``make signoff`` has not been run from a clean checkout at the ECO's commit: run 21 covers the block at a commit with the same block flow, and run 20 the ECO on a copy of the block's database. A clean run takes about four hours on this machine.
 - The base design's miss stays in releases 1.0 and 1.0.1; ``signoff/pending`` no longer lists it, since release 1.1's sign-off passes ``reset_overlap``.
 - Coverage of the patched bench misses ``txe_regs`` lines 209 and 210, which only the released miss reached (``eco/README.rst``, Open items).
 - The SRAM macros have typical-corner views only, so their paths at SS and FF are estimates.

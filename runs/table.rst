@@ -204,6 +204,15 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      - 0 deck markers, 0 router markers
      - 12,846 cells and 14,205 macros (59%)
      - ``21_block_signoff.rst``
+   * - 22
+     - one ``make signoff`` from a clean checkout at ``release-1.1`` (``2f83687``) with an empty build folder: SIGNOFF PASS for ``txe`` (28 checks) and ``txe_eco1`` (29, then 30 with ``--release``), all own checks of both; every stage database and ECO file equal to runs 18 and 20
+     - +6.1
+     - 0
+     - +11.2
+     - 0 global-route overflows
+     - 0 deck markers, 0 router markers
+     - 12,848 cells and 14,205 macros (59%)
+     - ``22_clean_signoff.rst``
    * - 9, ECO
      - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
      - +5.1, changed nets estimated

@@ -4,7 +4,7 @@ The TXE block is the InfiniBand send engine of an NDR host channel adapter, for 
 
 ![Routed layout of release 1.1, ECO 1 on run 18's database (run 20): SRAM macros (purple, pins red), standard cells in the band and strips, clock tree (magenta)](runs/txe_eco1_layout.png)
 
-**Release 1.1 is signed off: functional ECO 1 on release 1.0.1's final database gives SIGNOFF PASS with `--release`.** It fixes the `reset_overlap` miss of the APB slave (`eco/README.rst`) without touching the frozen RTL or the block's flow scripts: `make signoff` still builds and signs off release 1.0.1 with `signoff/txe.toml`, then makes ECO 1 on that database and signs it off with `signoff/txe_eco1.toml`. Run 20 (`runs/20_eco1.rst`) made ECO 1 on a copy of run 18's build, whose stage databases equal those of every clean build of release 1.0.1, and `signoff run signoff/txe_eco1.toml --release` on it gives SIGNOFF PASS, 30 checks, `frozen`, `goals` and `record` included, with nothing open; ECO 1's own checks pass (SLVT count, scan shift of 16 chains, four-state reset, port slack at SS, TT and FF). The ECO's commit is `2f83687` (tag `release-1.1`). A `make signoff` from a clean checkout at that commit has not been made (open items).
+**Release 1.1 is signed off: functional ECO 1 on release 1.0.1's final database gives SIGNOFF PASS with `--release`.** It fixes the `reset_overlap` miss of the APB slave (`eco/README.rst`) without touching the frozen RTL or the block's flow scripts: `make signoff` still builds and signs off release 1.0.1 with `signoff/txe.toml`, then makes ECO 1 on that database and signs it off with `signoff/txe_eco1.toml`. Run 20 (`runs/20_eco1.rst`) made ECO 1 on a copy of run 18's build, whose stage databases equal those of every clean build of release 1.0.1, and `signoff run signoff/txe_eco1.toml --release` on it gives SIGNOFF PASS, 30 checks, `frozen`, `goals` and `record` included, with nothing open; ECO 1's own checks pass (SLVT count, scan shift of 16 chains, four-state reset, port slack at SS, TT and FF). The ECO's commit is `2f83687` (tag `release-1.1`). Run 22 (`runs/22_clean_signoff.rst`, `runs/22_signoff_report.txt`) is one `make signoff` from a clean checkout at that tag with an empty build folder: SIGNOFF PASS for `txe` (28 checks) and for `txe_eco1` (29 checks with `--record`), every own check of both levels passing, exit 0 in 3 h 46 min; `signoff run signoff/txe_eco1.toml --release` on its build then gives SIGNOFF PASS, 30 checks. Its stage databases, ECO files and hand-off views equal run 18's and run 20's (apart from the dates in the GDS and SPEF headers).
 
 **Release 1.0.1 is signed off** (commit `6cc37ca`, tag `release-1.0.1`, run 18, `runs/18_release.rst`): it rebuilds release 1.0's frozen RTL with a flow that repeats exactly and keeps real timing margins. Two clean builds of the commit gave the same database at every stage through detailed routing, byte for byte, and a whole sign-off run of the release build gives SIGNOFF PASS, all 28 checks (`runs/signoff_report.txt`). Run 21 (`runs/21_block_signoff.rst`) then made one uninterrupted `make signoff` from a clean checkout with the same block flow: SIGNOFF PASS for `txe` with all own checks, every stage database equal to run 18's through detailed routing. Release 1.0 passed sign-off in run 15 but did not rebuild reliably from its checkout (`runs/16_rebuild.rst`, `runs/17_repeatability.rst`). Release notes: `doc/release.rst`.
 
@@ -14,7 +14,7 @@ The RTL is frozen at commit `9db40dd`: nothing under `rtl/` has changed since. F
 
 ## Targets and results
 
-Release 1.1's figures are from run 20, the sign-off of ECO 1's database (`runs/20_eco1.rst`, `runs/eco1_signoff_report.txt`, `runs/signoff.csv`, `runs/eco1_own_checks.txt`), made at commit `2f83687`. Release 1.0.1's are from run 18, build A (`runs/18_release.rst`, `runs/signoff_report.txt`, `runs/own_checks.txt`, `runs/18_port_slack_ss.txt`), made at commit `6cc37ca`, unless the row says otherwise.
+Release 1.1's figures are from run 20, the sign-off of ECO 1's database (`runs/20_eco1.rst`, `runs/eco1_signoff_report.txt`, `runs/signoff.csv`, `runs/eco1_own_checks.txt`), made at commit `2f83687`; run 22, the clean `make signoff` at the same commit, gave the same databases and the same sign-off figures (`runs/22_clean_signoff.rst`). Release 1.0.1's are from run 18, build A (`runs/18_release.rst`, `runs/signoff_report.txt`, `runs/own_checks.txt`, `runs/18_port_slack_ss.txt`), made at commit `6cc37ca`, unless the row says otherwise.
 
 | Target | Limit | Release 1.1, ECO 1 (run 20) | Release 1.0.1 (run 18) | Source |
 |---|---|---|---|---|
@@ -30,7 +30,7 @@ Release 1.1's figures are from run 20, the sign-off of ECO 1's database (`runs/2
 | Clock-pin slew at TT | 60 ps | 46.1 ps, no pin over | 46.1 ps, no pin over | sign-off `clocks` |
 | Slew, capacitance, fanout | no violation | none (worst slew 313.3 ps at SS) | none (worst slew 313.3 ps at SS, limit 320 ps) | sign-off `electrical` |
 | Routing, DRC, LVS | no marker, no short | 0 router violations, 0 deck violations, LVS clean | 0 router violations, 0 deck violations, LVS clean | sign-off `routing`, `drc`, `lvs` |
-| Final netlist against the RTL | equal | equal to the patched RTL (`rtl` and `equiv`) | equal (`rtl` and `equiv`); `rtl` failed inside `make signoff` while the machine was shared, and passes in the whole sign-off run | sign-off |
+| Final netlist against the RTL | equal | equal to the patched RTL (`rtl` and `equiv`) | equal (`rtl` and `equiv`); `rtl` failed inside `make signoff` while the machine was shared, and passes in the whole sign-off run and inside the `make signoff` of runs 21 and 22 | sign-off |
 | SLVT instances | 0 | 0 in the ECO database and GDS | 0 from synthesis to GDS | `scripts/slvt_count` |
 | Static IR drop | 2.5% per rail | 1.66% (11.6 mV) | 1.66% (11.6 mV) | sign-off `ir` |
 | Power | | 125.8 mW, 104.9 mW of it the SRAMs' stated power | 125.8 mW | sign-off `power` |
@@ -44,7 +44,7 @@ Release 1.1's figures are from run 20, the sign-off of ECO 1's database (`runs/2
 | Placed cells | about 48,000 (ceiling 96,000) | 90,937 (12,848 um2), 59%; 73,968 synthesized; 25 added, 14 removed, 1 resized, 0 moved | 90,926 (12,846 um2), 59%; 74,496 synthesized | sign-off `size`, `placement` |
 | Scan | 16 chains | 16 chains, chain 15 now 90 flops on `pclk`; all shift through | 15 of 848 or 849 flops on `clk`, one of 88 on `pclk`; all shift through | `scripts/scan_shift` |
 | Four-state reset | no unknown control output | none | none | `scripts/xprop_reset` |
-| Repeatable build | two clean builds equal | the ECO runs on the released database; its stage has run once on its final commit | run 18: build B equals build A byte for byte at every stage database through detailed routing (8 of 8) | `scripts/compare_builds.py` |
+| Repeatable build | two clean builds equal | run 22's clean `make signoff` gives ECO files and a final database equal to run 20's byte for byte (SHA-256), from a block build equal to run 18 A's | run 18: build B equals build A byte for byte at every stage database through detailed routing (8 of 8) | `scripts/compare_builds.py` |
 
 ## Layout of the repository
 
@@ -89,7 +89,6 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 ## Open items
 
-- `make signoff` has not been run from a clean checkout at the ECO's commit. Run 21 (`runs/21_block_signoff.rst`) is one uninterrupted `make signoff` of the block at `2b3699e`, whose block flow equals release 1.0.1's: SIGNOFF PASS for `txe` and all 7 own checks; its ECO part was stopped, because that commit's ECO stage predates run 20's routing fixes. Release 1.1's ECO verdict comes from run 20, on a copy of run 18's build, whose stage databases equal run 21's.
 - The base design (releases 1.0 and 1.0.1) keeps the overlapping-reset miss: a `MEM_DATA` write during overlapping resets takes effect although it completes with `pslverr`. ECO 1 fixes it in release 1.1 (`eco/README.rst`), and `signoff/pending` no longer lists it.
 - Two reset behaviours of the released slave, found in ECO 1's review, are now stated in the interface rather than fixed: the APB outputs are held low only from the fourth `pclk` edge of an APB reset, and a `MEM_COMMAND` write in progress when `rst_n` falls can take effect and still complete with `pslverr`.
 - The resizing ECO (`make eco`) has the router-crash fix of `runs/19_eco_route_crash.rst`, shown on a small routed database only; it is still outside `make signoff`. It holds the other nets as special nets without special wires, which the router ignores (found in ECO 1, `runs/20_eco1.rst`), so its routing would short them as ECO 1's third run did; ECO 1's stage copies the held shapes into special wires, and `flow/eco.tcl` has not been changed to do so.
