@@ -44,7 +44,7 @@ Release 1.1's figures are from run 20, the sign-off of ECO 1's database (`runs/2
 | Placed cells | about 48,000 (ceiling 96,000) | 90,937 (12,848 um2), 59%; 73,968 synthesized; 25 added, 14 removed, 1 resized, 0 moved | 90,926 (12,846 um2), 59%; 74,496 synthesized | sign-off `size`, `placement` |
 | Scan | 16 chains | 16 chains, chain 15 now 90 flops on `pclk`; all shift through | 15 of 848 or 849 flops on `clk`, one of 88 on `pclk`; all shift through | `scripts/scan_shift` |
 | Four-state reset | no unknown control output | none | none | `scripts/xprop_reset` |
-| Repeatable build | two clean builds equal | run 22's clean `make signoff` gives ECO files and a final database equal to run 20's byte for byte (SHA-256), from a block build equal to run 18 A's | run 18: build B equals build A byte for byte at every stage database through detailed routing (8 of 8) | `scripts/compare_builds.py` |
+| Repeatable build | two clean builds equal | run 22's clean `make signoff` gives ECO files and a final database equal to run 20's byte for byte (SHA-256), from a block build equal to run 18 A's | run 18: build B equals build A byte for byte at every stage database through detailed routing (8 of 8) | `scripts/compare_builds.py`; SHA-256 of the files for run 22 |
 
 ## Layout of the repository
 
