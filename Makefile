@@ -6,7 +6,6 @@ LAYOUT_ALLOW := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # The LVT twin of the smallest filler fills gaps beside LVT cells, as flow/detail_route.tcl places it
 LAYOUT_ALLOW += FILLERxp5_ASAP7_75t_L
 -include scripts/checks.mk
--include eco/eco1.mk
 
 OUT := build/$(DESIGN)
 LOGS := $(OUT)/logs
@@ -202,26 +201,15 @@ handoff-views:
 	  txe_func.sdc txe_shift.sdc txe.v txe_pg.v txe_scan.stil txe_scan_chains.txt txe.spef > manifest.txt
 	@echo "handoff: views in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"
 
-# Whole sign-off from a clean checkout to GDS, with the hand-off views and the project's own checks
-.PHONY: scan cts global_route route eco final handoff handoff-views signoff
-# Both levels: the block as released (1.0.1), then functional ECO 1 on its final database (eco/eco1.mk).
+# Whole sign-off from a clean checkout to GDS, with the hand-off views and the project's own checks.
 # The views and the own checks are built after a failing verdict too, and the target then fails.
+.PHONY: scan cts global_route route eco final handoff handoff-views signoff
 signoff: final
 	@status=0; \
 	signoff run signoff/txe.toml --record || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: txe FAIL, see the verdict and own-checks above"; fi; \
-	$(MAKE) --no-print-directory eco1-signoff || { status=1; echo "signoff: txe_eco1 FAIL, see its verdict and own checks above"; }; \
-	exit $$status
-
-# The block alone, as release 1.0.1 signed it off
-.PHONY: signoff-txe
-signoff-txe: final
-	@status=0; \
-	signoff run signoff/txe.toml --record || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # Flow through global placement, with the floorplan, SLVT and early sign-off checks
@@ -235,14 +223,9 @@ ci-flow: global_place
 function:
 	@signoff run signoff/txe.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
-# Lock, design and bench of ECO 1 on the patched copy of the sources
-.PHONY: eco1-function
-eco1-function: eco1-source
-	@signoff run signoff/txe_eco1.toml --only lock,design,bench --out build/signoff/eco1_function
-
 # Test command of the project, as CI runs it
-ci: function eco1-function ci-flow
-	@$(MAKE) --no-print-directory selftest-layout selftest-xprop selftest-scan selftest-eco1-conflicts
+ci: function ci-flow
+	@$(MAKE) --no-print-directory selftest-layout selftest-xprop selftest-scan
 
 # Murphi models of credit flow control and packet order, outside CI
 model:
@@ -252,8 +235,3 @@ model:
 .PHONY: formal
 formal:
 	@tests/formal/vlq_equivalence
-
-# Both resets with presetn released first, a listed miss
-.PHONY: reset-overlap
-reset-overlap:
-	@tests/bench_run +test=reset_overlap

@@ -41,8 +41,8 @@
       "+test=mixed,arbitration +seed=2",
       "+test=fragments,credits,slots",
       "+test=apb,reset_core",
-      "+test=reset_apb,reset_both",
-      "+test=gather_release",
+      "+test=reset_apb,reset_both,reset_overlap",
+      "+test=gather_release,gather_rewrite",
       "+test=done",
       "+test=credits_slots",
       "+test=icrc_grh",

@@ -26,6 +26,8 @@ module txe_apb (
 
   logic acknowledge_seen;
   logic core_reset_seen;
+  logic [1:0] core_reset_delayed;
+  logic core_reset_recent;
   logic access;
   logic start;
 
@@ -37,17 +39,27 @@ module txe_apb (
     .q     (acknowledge_seen)
   );
 
+  // Keep the core reset synchronizer running through an APB reset
   txe_sync u_core_reset_sync (
     .clk   (pclk),
-    .reset (preset),
+    .reset (1'b0),
     .d     (core_reset),
     .q     (core_reset_seen)
   );
 
+  // Hold the core reset for two more cycles. The first access after presetn is
+  // judged two cycles late, once preset falls, and must still be refused if the
+  // core was in reset when its setup phase began.
+  always_ff @(posedge pclk) begin
+    core_reset_delayed <= {core_reset_delayed[0], core_reset_seen};
+  end
+
+  assign core_reset_recent = core_reset_seen | core_reset_delayed[0] | core_reset_delayed[1];
+
   // Serve every transfer from its access phase. The cycle in which pready
   // is high ends the previous transfer, so it never starts a new one.
   assign access = psel & penable & ~pready & ~request;
-  assign start = access & ~core_reset_seen & ~acknowledge_seen;
+  assign start = access & ~core_reset_recent & ~acknowledge_seen;
 
   // Raise a request once the previous acknowledge has gone
   always_ff @(posedge pclk) begin
@@ -82,7 +94,7 @@ module txe_apb (
       pready <= 1'b1;
       pslverr <= response_error;
       prdata <= response_read_data;
-    end else if ((request || access) && core_reset_seen) begin
+    end else if ((request || access) && core_reset_recent) begin
       pready <= 1'b1;
       pslverr <= 1'b1;
       prdata <= 32'd0;
