@@ -15,8 +15,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold scan_en high, so that every scan flop shifts and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that its 4 ns budget is timed to the scan flops and the clock gates' test pins.
+# The functional paths are then timed at the tester rate too, which the functional mode already covers at 1176 ps.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

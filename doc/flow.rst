@@ -103,7 +103,7 @@ Sign-off reads one SDC for each mode. Times are in ps and loads in fF.
      - ``constraints/txe_shift.sdc``
      - 10000 ps
      - 10000 ps
-     - 1
+     - free, timed
 
 Both clocks have 35 ps of setup and 10 ps of hold uncertainty. Cells and nets are derated by 5% early and late, and the SRAMs by 10%, because their Liberty has a typical corner only. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Port delays count from the mean clock arrival at the registers (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``), and every minimum delay is 0.
 
@@ -148,7 +148,9 @@ The exceptions are the same in both modes:
 - Paths between the registers of the two clock domains (the APB request and response and the two reset statuses) are bounded by ``set_max_delay 1176 -ignore_clock_latency`` and have no hold check, because each side samples the other through a two-stage synchronizer. The registers are named rather than the clocks, so that paths from the ports, ``scan_en`` among them, keep their own budgets.
 - ``rst_n`` and ``presetn`` are asynchronous. They are timed by the same 1176 ps bound alone, from an input delay of 0.
 
-The flow reads ``flow/txe.sdc``, which sources the functional constraints with ``scan_en`` left free, so that hold repair also covers the shift paths. It drops the setup check from ``scan_en``, which only the shift mode times (10 ns period, 4 ns budget), and the path from ``scan_en`` to the ``pclk`` registers, which exists only in shift. The stages after the clock tree must set ``clock_tree_built`` to 1 and source ``flow/txe.sdc`` again, so that the port budgets follow the tree.
+The functional mode holds ``scan_en`` low by case analysis. The shift mode leaves it free, so that its 4 ns budget is timed to the scan enable of every scan flop and to the test enable of every clock gate, and the functional paths are then timed at 10 ns as well.
+
+The flow reads ``flow/txe.sdc``, which sources the functional constraints with ``scan_en`` left free, so that hold repair also covers the shift paths. It drops the setup check from ``scan_en``, which the shift mode times (10 ns period, 4 ns budget), and the path from ``scan_en`` to the ``pclk`` registers, which exists only in shift. The stages after the clock tree must set ``clock_tree_built`` to 1 and source ``flow/txe.sdc`` again, so that the port budgets follow the tree.
 
 Synthesis and scan
 ------------------
