@@ -73,6 +73,7 @@ While ``rst_active`` is high:
 - ``wqe_ready``, ``dma_rsp_ready``, ``dma_req_valid`` and ``tx_valid`` are low, so no port accepts or offers a transfer.
 - ``fc_valid`` is ignored, except in the last cycle in which ``rst_active`` is high (see the credit rules below).
 - Every register, queue, slot and credit counter returns to its reset value. SRAM contents are kept but are not read or written.
+- Every word that the work-request port has taken and not yet acted on is dropped, gather writes included. A gather write posted after the last send whose completion you saw before the reset may therefore be lost, so write it again before a send uses it.
 
 A core reset alone is a link-level event. The host DMA must discard every response that it still owes, under the rule of section Minimum reset lengths, and the link layer must drop a packet that has started without ``tx_eop`` and re-initialize flow control for every VL, because FCTBS and FCCL restart at zero. The first transfer on any port can be accepted in the first cycle after ``rst_active`` falls.
 
@@ -114,7 +115,7 @@ West: work requests
      - A work-request word is offered
    * - ``wqe_ready``
      - out
-     - The engine accepts it
+     - The engine accepts it. Outside reset it is low only while the port's register slice and its skid entry both hold a word
    * - ``wqe_data[255:0]``
      - in
      - The word, one of the kinds below
@@ -176,7 +177,7 @@ The three completion outputs come straight from flops, are zero while the core i
 
 An accepted send holds a slot until it is released. The slot is released when the header of the message's last packet has been formed and the last DMA read of that packet has been accepted on the DMA read request port (``dma_req_valid`` and ``dma_req_ready`` high at one edge), in either order. A message with no payload is released after its last header. When the last packet ends in zeros past a short gather list, the zeros follow every earlier read of the message through the DMA port, and the release follows them. The release writes the next PSN back to the QP context.
 
-A send is refused, consumed and counted in ``ERRORS`` when its QP context is not valid (code 2), when its address vector names VL 8 to 14 (code 3), or when it names more than 16 gather entries (code 4). A refused send sends nothing.
+A send is refused, consumed and counted in ``ERRORS`` when its QP context is not valid (code 2), when its address vector names VL 8 to 14 (code 3), or when it names more than 16 gather entries (code 4). A send refused for several reasons reports the lowest of its codes. A send is refused as soon as it reaches the head of the port, whatever the value of ``CONTROL.ENABLE``. A refused send sends nothing.
 
 A send that is accepted waits at the port while any of these holds. Every later word waits behind it, and ``wqe_ready`` falls once the port's register slice and its skid entry hold the waiting send and the word after it:
 
@@ -297,7 +298,7 @@ East: packets
      - out
      - Bit i is high when byte i of the beat belongs to the packet. All ones except on the last beat, where bytes 0 to n-1 are valid
 
-A packet starts with ``tx_sop`` and ends with ``tx_eop``. A packet of one beat has both. Packets follow each other with no gap when the link layer is ready.
+A packet starts with ``tx_sop`` and ends with ``tx_eop``. A packet of one beat has both. A packet starts at most once every two cycles, so a one-beat packet can be followed by an idle cycle.
 
 East: credit updates
 ~~~~~~~~~~~~~~~~~~~~
@@ -380,7 +381,7 @@ Header fields
    * - LRH.PktLen
      - (header + payload + pad + 4) / 4, in words from LRH through ICRC
    * - LRH.SLID
-     - ``PORT_LID``
+     - ``PORT_LID`` as it stands when the packet's header is formed
    * - GRH.IPVer, TClass, FlowLabel
      - 6, address vector traffic class, address vector flow label
    * - GRH.PayLen
@@ -388,7 +389,7 @@ Header fields
    * - GRH.NxtHdr, HopLmt
      - 0x1B, address vector hop limit
    * - GRH.SGID, DGID
-     - ``SGID0`` to ``SGID3``, address vector DGID
+     - ``SGID0`` to ``SGID3`` as they stand when the packet's header is formed, address vector DGID
    * - BTH.OpCode
      - RC: 0x00 FIRST, 0x01 MIDDLE, 0x02 LAST, 0x04 ONLY. UC: 0x20, 0x21, 0x22, 0x24
    * - BTH.SE
@@ -442,12 +443,12 @@ Each data VL 0 to 7 has a 12-bit count of total blocks sent (FCTBS) and a 12-bit
 Arbitration
 ~~~~~~~~~~~
 
-Packets of one VL leave in the order in which they were queued. The arbiter picks the VL of the next packet as in section 7.6.9:
+Packets of one VL leave in the order in which they were queued. A VL has a packet for the arbiter once that packet's descriptor is in its queue. The arbiter picks the VL of the next packet as in section 7.6.9:
 
 1. A queued VL15 packet goes first.
-2. Otherwise a data VL packet that has credit is chosen from the high-priority table or the low-priority table. Each table has 16 entries of a VL and a weight in units of 64 bytes. Entries of weight 0 are skipped.
-3. Within a table, the current entry keeps the grant while its VL has a packet with credit and its remaining weight is above zero. Each grant subtracts the packet's blocks from the remaining weight, down to zero. Otherwise the next entry in table order whose VL has a packet with credit becomes current, with its full weight.
-4. The high-priority table goes first. When a low-priority packet with credit is waiting, the high-priority table may send at most ``HIGH_LIMIT`` times 4096 bytes before one low-priority packet is sent (at least one high-priority packet when ``HIGH_LIMIT`` is 0, and no limit when it is 255).
+2. Otherwise a data VL packet that has credit is chosen from the high-priority table or the low-priority table. Each table has 16 entries of a VL and a weight in units of 64 bytes. Entries of weight 0 and entries that name VL 8 to 15 are skipped.
+3. Within a table, the current entry keeps the grant while its VL has a packet with credit and its remaining weight is above zero. Each grant subtracts the packet's blocks from the remaining weight, down to zero. Otherwise the next entry in table order whose VL has a packet with credit becomes current, with its full weight. After a core reset the search of each table starts at entry 0.
+4. The high-priority table goes first. When a low-priority packet with credit is waiting, a high-priority packet is chosen only while the high-priority packets granted since the last low-priority packet total fewer than ``HIGH_LIMIT`` × 64 blocks, counted as for credit, so the packet that crosses the limit is sent whole. With ``HIGH_LIMIT`` 0 one high-priority packet is sent, and 255 sets no limit. The count also runs while no low-priority packet waits.
 
 A VL that appears in neither table is never sent. The arbiter grants at most one packet every two cycles.
 
@@ -483,7 +484,7 @@ Ordering and shared resources
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. A read of an unmapped address returns zero with ``pslverr``. A write to a read-only or unmapped address changes nothing and completes with ``pslverr``.
+Registers are 32 bits wide at word addresses. An address whose bits 1:0 are not zero is unmapped. A read of an unmapped address returns zero with ``pslverr``. A write to a read-only or unmapped address changes nothing and completes with ``pslverr``. Bits outside a register's listed fields read as zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +563,7 @@ Registers are 32 bits wide at word addresses. A read of an unmapped address retu
      - ``ERROR_INFO``
      - RO
      - 0
-     - bits 3:0 code of the last error, bits 15:8 its QP number
+     - bits 3:0 code of the last error, bits 15:8 its QP number. For code 1, bits 15:8 hold bits 15:8 of the word
    * - 0x200
      - ``MEM_ADDRESS``
      - RW
@@ -572,14 +573,14 @@ Registers are 32 bits wide at word addresses. A read of an unmapped address retu
      - ``MEM_COMMAND``
      - WO
      - 0
-     - write 1 to read the entry into ``MEM_DATA``, 2 to write ``MEM_DATA`` to it
+     - write 1 to read the entry into ``MEM_DATA``, 2 to write ``MEM_DATA`` to it. A read returns zero without ``pslverr``
    * - 0x220 + 4n
      - ``MEM_DATA[n]``, n = 0 to 7
      - RW
      - 0
      - entry bits 32n+31:32n
 
-Counters are 32 bits wide and wrap. A write to ``MEM_COMMAND`` completes when the SRAM access is done. It completes with ``pslverr``, and nothing is written, for table 3, for any other command value, and for a write to the QP context of a QP that holds a slot. QP context and address vector entries use index bits 7:0. Gather entries use ``MEM_DATA0`` to ``MEM_DATA3``.
+Counters are 32 bits wide and wrap. A write to ``MEM_COMMAND`` completes when the SRAM access is done. The command is the value of the bytes that ``pstrb`` selects, with the other bytes taken as zero. The write completes with ``pslverr``, and nothing is written, for table 3, for any other command value, and for a write to the QP context of a QP that holds a slot. QP context and address vector entries use index bits 7:0. Gather entries use ``MEM_DATA0`` to ``MEM_DATA3``, and a gather read leaves ``MEM_DATA4`` to ``MEM_DATA7`` unchanged.
 
 Tables
 ~~~~~~
@@ -647,7 +648,7 @@ Performance
    * - 4 KB-MTU packet with GRH (4162 bytes, 66 beats)
      - one every 66 cycles, back to back
    * - Latency
-     - at most 12 cycles, from the edge at which a payload beat is accepted on ``dma_rsp`` to the edge at which the last packet beat that carries any of its bytes is accepted on ``tx``, with no other traffic and ``tx_ready`` high. For the last payload beat of a packet that beat is the one that carries the VCRC
+     - at most 12 cycles, from the edge at which a payload beat is accepted on ``dma_rsp`` to the edge at which the last packet beat that carries any of its bytes is accepted on ``tx``, with no other traffic and ``tx_ready`` high. For the last payload beat of a packet that beat is the one that carries the VCRC. When that packet beat also carries bytes of later payload beats, of the same read or another, the latency grows by the cycles beyond one between the payload beat and the last of them
    * - Packet start
      - at most one packet every two cycles
    * - DMA latency covered at full rate

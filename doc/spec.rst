@@ -54,7 +54,7 @@ Payload is fetched only after its packet is granted, so the staging FIFO holds o
 Transmit pipeline
 -----------------
 
-Every payload beat passes through the same stages, so the last beat of a packet waits for no CRC result and packets follow each other with no gap.
+Every payload beat passes through the same stages, so the last beat of a packet waits for no CRC result and adds no gap before the next packet.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ A packet beat leaves the aligner at edge 3 of the payload beat whose read formed
 
 The worst case is a 4 KB-MTU packet with GRH, whose 64 payload beats arrive in consecutive cycles as one DMA read. Payload beat k (0 to 63) holds packet bytes 60 + 64k to 123 + 64k, so its bytes leave in packet beats k and k + 1. Packet beat k + 1 is formed with the first bytes of payload beat k + 1, one cycle after packet beat k, so every payload beat but the last reaches its last packet beat at edge 9. The last payload beat leaves in beats 63 and 64. Beat 64 is formed from its held bytes alone and carries the ICRC (bytes 4156 to 4159) in its last word, so the VCRC (bytes 4160 and 4161) follows alone in beat 65, one cycle later again. Beat 65 is accepted at edge 10, which is the worst case. Without a GRH the ICRC and VCRC both fit into beat 64, which gives 9 cycles.
 
-The pipeline therefore meets the limit with two cycles of margin. The workload run measures ``FIGURE latency_cycles 10``, and 9 cycles from the last payload beat to the packet beat with its own last byte. When the host DMA leaves a gap between two beats of a read, the held bytes of the earlier beat wait for the later one, and the latency of the earlier beat grows by the gap.
+The pipeline therefore meets the limit with two cycles of margin. The workload run measures ``FIGURE latency_cycles 10``, and 9 cycles from the last payload beat to the packet beat with its own last byte. When the host DMA leaves a gap between two beats of a read, the held bytes of the earlier beat wait for the later one, and the latency grows as given in *TXE interface*, section Performance.
 
 Packet time
 ~~~~~~~~~~~
@@ -134,9 +134,9 @@ After a core reset FCTBS and FCCL are zero on every data VL, so nothing is sent 
 VL arbitration
 --------------
 
-The arbiter follows section 7.6.9 of the InfiniBand Architecture Specification, Volume 1. A queued VL15 packet goes first. Otherwise the high priority table and then the low priority table are searched for a current entry whose VL has a head packet with credit, and the limit of high priority lets one low priority packet through after ``HIGH_LIMIT`` × 4096 bytes. Each table has 16 entries of a VL and a weight in 64-byte units, and the exact rules are in *TXE interface*, section Arbitration.
+The arbiter follows section 7.6.9 of the InfiniBand Architecture Specification, Volume 1. A queued VL15 packet goes first. Otherwise the high priority table and then the low priority table are searched for a current entry whose VL has a head packet with credit, and the limit of high priority lets a waiting low priority packet through once the high priority packets granted since the last low priority one reach ``HIGH_LIMIT`` × 64 blocks. Each table has 16 entries of a VL and a weight in 64-byte units, and the exact rules are in *TXE interface*, section Arbitration.
 
-A packet counts against its entry's weight with the same block count as its credit, so no extra arithmetic is needed. The arbiter's state is the current entry and remaining weight of each table and the high priority byte count. Arbitration, grant and debit take the two cycles described above.
+A packet counts against its entry's weight with the same block count as its credit, so no extra arithmetic is needed. The arbiter's state is the current entry and remaining weight of each table and the high priority block count. Arbitration, grant and debit take the two cycles described above.
 
 Memories
 --------
