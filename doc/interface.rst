@@ -298,7 +298,7 @@ East: packets
      - out
      - Bit i is high when byte i of the beat belongs to the packet. All ones except on the last beat, where bytes 0 to n-1 are valid
 
-A packet starts with ``tx_sop`` and ends with ``tx_eop``. A packet of one beat has both. A packet starts at most once every two cycles, so a one-beat packet can be followed by an idle cycle.
+A packet starts with ``tx_sop`` and ends with ``tx_eop``. A packet of one beat has both. The arbiter starts a packet at most once every two cycles, so while ``tx_ready`` stays high a one-beat packet can be followed by an idle cycle.
 
 East: credit updates
 ~~~~~~~~~~~~~~~~~~~~
