@@ -80,7 +80,7 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - The bytes past the last entry are sent as zeros and ``ERRORS`` counts the message once with code 5. No port is held.
      - ``mixed`` (short and whole gather lists in several slots, with zero packets past the entries)
    * - 14
-     - ``dma_req_ready`` is held low while the last packet of a message is cut. Its header is formed and the slot is released, although the packet's last DMA read still waits in the request slice. The host can then take the message as finished and rewrite its gather entries or buffers before the engine has read them. The working copy of the cursor is not at fault, because a packet reaches the header builder only after its last read is cut and a new message's cursor never reaches that copy.
+     - ``dma_req_ready`` is held low while the last packet of a message is cut. Its header is formed and the slot is released, although the packet's last DMA read still waits in the request slice. The host can then take the message as finished and rewrite its gather entries or buffers before the engine has read them. The working copy of the cursor is not at fault, because a new message's cursor never reaches that copy.
      - high
      - The fetch unit carries the slot and a last-read flag through the DMA request slice and reports, with a registered pulse, the edge at which the port accepts the message's last read. The slot is released when both that report and the last header have been seen, in either order. A message with no payload is released after its last header, and zeros that end a short message wait until the DMA port is empty.
      - ``gather_release`` (``dma_req_ready`` held low across the last header, gather entries rewritten right after the completion)

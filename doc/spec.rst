@@ -104,7 +104,8 @@ A slot holds one message from its start to its release, with about 400 flops of 
 The slot rules below keep every packet in PSN order on the wire and build every header from its own message's fields. The Murphi model of the pipeline (see Model checking) found each of them necessary.
 
 - A slot is released only after the header of its message's last packet has been formed and the last DMA read of that packet has been accepted at the DMA port (``dma_req_valid`` and ``dma_req_ready`` high at one edge). A message with no payload is released after its last header. When the last packet ends in zeros past a short gather list, the zeros are issued only after every earlier read has left the DMA port, and the release follows them.
-- Releasing at the last grant, or earlier, lets a new message take the slot while an old packet still waits for its header, and the old packet is then built with the new message's LRH, GRH and BTH fields. Releasing at the last header alone builds every header correctly, because the fetch unit hands a packet to the header builder only after it has cut the packet's last read from the working copy of the cursor, and a new message's cursor never reaches that copy. The last read can still wait in the issue register or the DMA request slice at that point, so a release at the last header would free the slot before the engine had finished with the message's gather list and host memory.
+- The fetch unit hands each packet to the header builder when the packet starts, before any of its reads is cut from the gather cursor, because the descriptor and the slot's cached fields hold every header field. The header of a message's last packet can therefore be formed while that packet's reads still wait to be cut, in the issue register or in the DMA request slice. The last read is cut after every other read of the message, so a release that waits for it never frees the slot while the engine still reads the message's gather list or host memory.
+- Releasing at the last grant, or earlier, lets a new message take the slot while an old packet still waits for its header, and the old packet is then built with the new message's LRH, GRH and BTH fields. Releasing at the last header alone frees the slot while the message's last reads may still be waiting to be cut.
 - The PSN write-back and the release happen in the same cycle. When the QP context SRAM is taken by an APB access that has waited 8 cycles, the release waits with the write-back. A release ahead of a delayed write-back lets the QP's next message read the old PSN, and a PSN is sent twice.
 - The next message of a QP is segmented only when the previous message's slot has been released. None of the previous message's packets then waits in a VL queue, so a change of path or VL between the messages cannot reorder them. Waiting only until the previous message's last descriptor is queued is not enough.
 - A send whose QP already holds a slot is accepted into a free slot at once, so it never holds the work-request port. At acceptance the slot records, as a mask, the slots that hold earlier messages of its QP, and each release clears its bit in every mask. The slot is not segmented while its mask is not zero. The release that clears the last bit loads the slot's PSN with the PSN that the release writes back, because the context read at acceptance holds an older PSN. A send is never accepted in the cycle of a release of its own QP, and a release between the context read and the acceptance makes the read stale, so it is read again.
