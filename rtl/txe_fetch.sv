@@ -144,12 +144,9 @@ module txe_fetch
   assign next_ready = next_empty | (next_state == CURSOR_READY) | (next_state == CURSOR_EMPTY);
   assign packet_start = (start_count != '0) & next_ready & ~(packet_active & ((next_slot == packet_slot) | ~packet_done));
 
-  // Count packets to start and records to hand over, which complete in order
-  logic record_complete;
-  logic start_complete;
-
-  assign start_complete = packet_start & next_empty;
-  assign record_complete = packet_done;
+  // Hand each record to the header builder as its packet starts, because the
+  // descriptor holds every header field. The slot stays held until its last
+  // read has left the DMA port, so the header may come before the last cut.
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -169,8 +166,7 @@ module txe_fetch
         queue_record <= queue_record + 1'b1;
       end
       start_count <= start_count + (QUEUE_BITS + 1)'(descriptor_valid) - (QUEUE_BITS + 1)'(packet_start);
-      record_count <= record_count + (QUEUE_BITS + 1)'(record_complete) + (QUEUE_BITS + 1)'(start_complete)
-                    - (QUEUE_BITS + 1)'(record_pop);
+      record_count <= record_count + (QUEUE_BITS + 1)'(packet_start) - (QUEUE_BITS + 1)'(record_pop);
     end
   end
 
