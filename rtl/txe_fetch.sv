@@ -145,9 +145,9 @@ module txe_fetch
   assign packet_start = (start_count != '0) & next_ready & ~(packet_active & ((next_slot == packet_slot) | ~packet_done));
 
   // Hand each record to the header builder as its packet starts, because the
-  // descriptor holds every header field. The slot stays held until its last
-  // read has left the DMA port, so the header may come before the last cut.
-
+  // descriptor holds every header field. The header may then come before the
+  // packet's last cut, which is safe because the slot is released only after
+  // the message's last read has left the DMA port.
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_write <= '0;
