@@ -1,7 +1,7 @@
 TXE design review
 =================
 
-The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. Rows 21 to 26 come from a review by reading of the requirements, the specification and the floorplan after RTL freeze. The RTL is frozen, so they are fixed in the documents alone. Rows 27 to 29 come from a review by reading of functional ECO 1 (``eco/txe_eco1.patch``, ``eco/README.rst``) against the requirements and *TXE interface*, section Behavior in reset, through each reset alone, both resets in each order and an access in the first cycle after each reset ends. It found no fault that the patch brings in. Rows 27 and 28 hold in the released RTL as well. A run that the testbench does not have yet is named as planned.
+The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. Rows 21 to 26 come from a review by reading of the requirements, the specification and the floorplan after RTL freeze. The RTL is frozen, so they are fixed in the documents alone. Rows 27 to 29 come from a review by reading of functional ECO 1 (``eco/txe_eco1.patch``, ``eco/README.rst``) against the requirements and *TXE interface*, section Behavior in reset, through each reset alone, both resets in each order and an access in the first cycle after each reset ends. It found no fault that the patch brings in. Rows 27 and 28 hold in the released RTL as well. Rows 30 to 34 are faults of release 1.1 against the requirements and *TXE interface*, each shown by a failing case, and mended in the RTL, the constraints or the documents of release 1.2, whose RTL includes ECO 1. A run that the testbench does not have yet is named as planned.
 
 The budgets that were recomputed and held are the core of about 296 x 148 um at 53%, the macro width with 10 um pin channels, the pin counts per side, the CRC tree depth, the byte rotator in one cycle, and the staging FIFO against DMA latency. They are derived in *TXE design specification*, sections Floorplan and Sizes and margins.
 
@@ -158,6 +158,26 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - ECO 1 adds two ``pclk`` flops and takes the reset off the two flops of ``u_core_reset_sync``. Resynthesized alone, the patched RTL would put the new flops on no scan chain that the released chain description lists, and nothing would bring them into the released layout.
      - medium
      - ``flow/eco1_netlist.py`` copies the changed cones into the release 1.0.1 database, adds both flops as scan flops and stitches them into chain 15, and ``signoff/txe_eco1.toml`` judges the result with its own ``[frozen]`` table.
-     - planned: the ECO 1 run (scan shift of all 16 chains, four-state reset, ``signoff run signoff/txe_eco1.toml``)
+     - run 20 (scan shift of all 16 chains, four-state reset, ``signoff run signoff/txe_eco1.toml --release``)
+   * - 30
+     - One 1,024-byte packet with GRH from sixteen 64-byte gather entries, with a host DMA that answers each read in the next cycle. The fetch unit handed the packet to the header builder only after it had cut the last of its 16 reads, one a cycle, so payload beat 0 waited 22 cycles for its last packet beat, against the limit of 12.
+     - high
+     - The fetch unit hands each packet to the header builder when the packet starts. The release still waits for the last header and the DMA port's acceptance of the last read (*TXE design specification*, section Scheduler and slots).
+     - ``latency_gather`` (1 to 16 entries at DMA latencies 1 and 4, every payload beat within 12 cycles)
+   * - 31
+     - Two messages on VL 0 in different slots, a third on VL 3, and a full VL 0 queue. One round-robin pointer served every slot and moved with each pick of the VL 3 slot, so each freed VL 0 entry went to the same VL 0 slot and one message sent up to 6 packets in a row while the other waited.
+     - medium
+     - The segment picker keeps a turn for each VL queue besides the turn among the queues, so the slots of one VL take its free entries in turn.
+     - ``vl_interleave`` (three trials on VL 0, 5 and 7, alternation checked from the second message's first packet)
+   * - 33
+     - The shift mode held ``scan_en`` high by case analysis and the functional mode held it low, so no sign-off mode timed ``scan_en`` against its 4 ns budget, and the flow dropped its setup check in every stage.
+     - medium
+     - The shift constraints leave ``scan_en`` free, so sign-off's shift mode times it to every scan enable and clock-gate test enable. The flow still drops its setup check at the functional period.
+     - sign-off ``slack`` and ``sdc`` in mode ``shift``
+   * - 34
+     - The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, and the documents gave its result as the die's.
+     - low
+     - The README and the release notes state the share of the die that the deck covered, and the run record gives the seeds of every draw.
+     - sign-off ``drc`` with its default draw
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

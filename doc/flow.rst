@@ -347,7 +347,7 @@ The stage's record is every line of ``logs/5_3_eco.log`` that starts with ``eco:
 Functional ECO 1
 ----------------
 
-``make eco1`` applies functional ECO 1 (``eco/README.rst``) to the block's final database, in ``build/eco1``. ``eco1-synth`` synthesizes the patched copy of the sources with the released script and settings, and ``eco1-netlist`` (``flow/eco1_netlist.py``) proves each compare point of the patched netlist against the released one with a miter, copies the cones of the unequal ones into the released database, sweeps the dead gates and stitches new flops into their scan chain. ``flow/eco1.tcl`` then:
+Functional ECO 1 made release 1.1 on release 1.0.1's final database. Its fix is now part of the RTL, so the block's flow no longer runs it, and its stage (``eco/eco1.mk``, ``flow/eco1*.tcl``, ``flow/eco1_*.py``, ``signoff/txe_eco1.toml``) stays in the repository to rebuild release 1.1 at its commit ``2f83687`` (tag ``release-1.1``), where the Makefile includes it. There, ``make eco1`` applies functional ECO 1 (``eco/README.rst``) to the block's final database, in ``build/eco1``. ``eco1-synth`` synthesizes the patched copy of the sources with the released script and settings, and ``eco1-netlist`` (``flow/eco1_netlist.py``) proves each compare point of the patched netlist against the released one with a miter, copies the cones of the unequal ones into the released database, sweeps the dead gates and stitches new flops into their scan chain. ``flow/eco1.tcl`` then:
 
 #. removes the fillers and times both corners on the released parasitics, with the rewired nets left out of them (``flow/eco1_spef.py``) and estimated from placement;
 #. legalizes the new cells with every released cell ``LOCKED``, repairs slew, capacitance, setup below 0 ps and hold below 6 ps, and legalizes the repair cells the same way;
@@ -357,7 +357,7 @@ Functional ECO 1
 #. repeats the routing in further sessions, up to five rounds: a check session runs the router's checker on the last round, and the nets of each marker that a touched net is in are released and routed again;
 #. writes ``6_final.odb``, the DEF and netlists, extracts them, times both corners, and stops if a pin is over the slew or capacitance limit.
 
-``make eco1-signoff`` runs the stage, ``signoff run signoff/txe_eco1.toml --record``, the hand-off views of the ECO database (``build/eco1/handoff``) and its own checks. ``make signoff`` runs it after the block.
+``make eco1-signoff`` runs the stage, ``signoff run signoff/txe_eco1.toml --record``, the hand-off views of the ECO database (``build/eco1/handoff``) and its own checks, and release 1.1's ``make signoff`` runs it after the block.
 
 Final stage
 -----------

@@ -1,7 +1,7 @@
 ECO 1: APB access across overlapping resets
 ===========================================
 
-ECO 1 changes how the APB slave (``txe_apb``) judges an access that meets a core reset while both resets overlap. The released RTL, testbench and ``design.json`` stay as they are. ``eco/txe_eco1.patch`` holds the RTL fix, the testbench changes and the changed bench entries, and make applies it to a copy of the sources.
+ECO 1 changes how the APB slave (``txe_apb``) judges an access that meets a core reset while both resets overlap. It made release 1.1 as an ECO on release 1.0.1's database. ``eco/txe_eco1.patch`` holds the RTL fix, the testbench changes and the changed bench entries, and make applies it to a copy of the sources. From release 1.2 on the patch is part of ``rtl/``, ``tb/`` and ``design.json``, and the Makefile no longer includes ``eco/eco1.mk``. The targets below run at commit ``2f83687`` (tag ``release-1.1``).
 
 Building the patched sources
 ----------------------------
