@@ -569,35 +569,57 @@ module txe_sched
   assign head_last_bytes = ((head_last_payload + 13'd3) & ~13'd3) + (head_grh ? 13'd66 : 13'd26);
   assign head_last_blocks = head_last_bytes[12:6] + {6'd0, |head_last_bytes[5:0]};
 
-  // Pick the next slot to segment, round-robin, in each cycle before a queue write cycle
-  logic                 segment_valid;
+  // Pick the next slot to segment in each cycle before a queue write cycle
+  localparam int QUEUES = DATA_VLS + 1;
+
+  logic                  segment_valid;
   logic [INDEX_BITS-1:0] segment_slot;
   logic [INDEX_BITS-1:0] segment_pointer;
-  logic [SLOTS-1:0]     segment_eligible;
-  logic                 pick_found;
+  logic [INDEX_BITS-1:0] queue_pointer [QUEUES];
+  logic [3:0]            slot_queue [SLOTS];
+  logic [SLOTS-1:0]      segment_eligible;
+  logic [SLOTS-1:0]      slot_turn_upper;
+  logic [SLOTS-1:0]      queue_winner;
+  logic                  pick_found;
   logic [INDEX_BITS-1:0] pick_slot;
-  logic                 pick_upper_found;
+  logic                  pick_upper_found;
   logic [INDEX_BITS-1:0] pick_upper_slot;
-  logic                 pick_lower_found;
+  logic                  pick_lower_found;
   logic [INDEX_BITS-1:0] pick_lower_slot;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic [3:0] vl;
-      logic       space;
-      vl = slot_vl[s];
-      space = (vl == 4'd15) ? queue_space[8] : queue_space[{1'b0, vl[2:0]}];
+      logic space;
+      slot_queue[s] = slot_vl[s][3] ? 4'(DATA_VLS) : {1'b0, slot_vl[s][2:0]};
+      space = slot_vl[s][3] ? queue_space[8] : queue_space[{1'b0, slot_vl[s][2:0]}];
       segment_eligible[s] = slot_segmenting[s] & space & (slot_behind[s] == '0);
+      slot_turn_upper[s] = INDEX_BITS'(s) >= queue_pointer[slot_queue[s]];
     end
   end
 
+  // Keep the turn among the slots of each VL queue apart from the other queues, so
+  // that picks for one VL never move the turn of another VL while its queue is full
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      queue_winner[s] = segment_eligible[s];
+      for (int t = 0; t < SLOTS; t++) begin
+        if (t != s && segment_eligible[t] && slot_queue[t] == slot_queue[s]) begin
+          if ((slot_turn_upper[t] & ~slot_turn_upper[s]) | ((slot_turn_upper[t] == slot_turn_upper[s]) & (t < s))) begin
+            queue_winner[s] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Share the queue writes among the queues round-robin
   always_comb begin
     pick_upper_found = 1'b0;
     pick_upper_slot = '0;
     pick_lower_found = 1'b0;
     pick_lower_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (segment_eligible[s]) begin
+      if (queue_winner[s]) begin
         pick_lower_found = 1'b1;
         pick_lower_slot = INDEX_BITS'(s);
         if (INDEX_BITS'(s) >= segment_pointer) begin
@@ -615,10 +637,14 @@ module txe_sched
     if (reset) begin
       segment_valid <= 1'b0;
       segment_pointer <= '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        queue_pointer[q] <= '0;
+      end
     end else begin
       segment_valid <= write_next & pick_found;
       if (write_next & pick_found) begin
         segment_pointer <= (pick_slot == INDEX_BITS'(SLOTS - 1)) ? '0 : pick_slot + 1'b1;
+        queue_pointer[slot_queue[pick_slot]] <= (pick_slot == INDEX_BITS'(SLOTS - 1)) ? '0 : pick_slot + 1'b1;
       end
     end
   end
