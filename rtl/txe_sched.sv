@@ -96,6 +96,9 @@ module txe_sched
   slot_context_t        slot_fields [SLOTS];
   logic [3:0]           slot_vl [SLOTS];
   logic                 slot_grh [SLOTS];
+  logic [39:0]          slot_context_high [SLOTS];
+  logic [15:0]          slot_context_spare [SLOTS];
+  logic [2:0]           slot_context_bits [SLOTS];
 
   logic [4:0]           vl_slots [DATA_VLS];
   logic [4:0]           data_slots;
@@ -222,25 +225,32 @@ module txe_sched
     end
   end
 
-  // Write back the next PSN by a read and a write of context word 0, because the macro has no write mask
-  logic                 writeback_request;
-  logic                 writeback_read_go;
-  logic                 writeback_write_now;
-  logic [INDEX_BITS-1:0] writeback_pick;
+  // Write back the next PSN with the rest of context word 0 from the slot's copy, because
+  // the macro has no write mask. The copy holds, since a context write is refused while
+  // its QP holds a slot.
+  logic                  writeback_request;
+  logic                  writeback_write_now;
   logic [INDEX_BITS-1:0] writeback_slot;
-  logic [7:0]           writeback_qp;
-  logic [23:0]          writeback_psn;
+  logic [SLOTS-1:0]      writeback_select;
+  logic [7:0]            writeback_qp;
+  logic [23:0]           writeback_psn;
+  logic [127:0]          slot_context_word [SLOTS];
 
   always_comb begin
     writeback_request = 1'b0;
-    writeback_pick = '0;
+    writeback_slot = '0;
+    writeback_select = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
       if (slot_releasing[s]) begin
         writeback_request = 1'b1;
-        writeback_pick = INDEX_BITS'(s);
+        writeback_slot = INDEX_BITS'(s);
+        writeback_select = SLOTS'(1) << s;
       end
     end
   end
+
+  assign writeback_qp = slot_qp[writeback_slot];
+  assign writeback_psn = slot_psn[writeback_slot];
 
   // Head read of the context for a send
   logic                 head_loaded;
@@ -261,45 +271,27 @@ module txe_sched
   // Grant the context port
   always_comb begin
     access_go = 1'b0;
-    writeback_read_go = 1'b0;
+    writeback_write_now = 1'b0;
     head_read_go = 1'b0;
-    if (~writeback_write_now) begin
-      if (access_pending & ~access_refuse & (access_force | ~(writeback_request | head_read_request))) begin
-        access_go = 1'b1;
-      end else if (writeback_request) begin
-        writeback_read_go = 1'b1;
-      end else if (head_read_request) begin
-        head_read_go = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      writeback_write_now <= 1'b0;
-    end else begin
-      writeback_write_now <= writeback_read_go;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (writeback_read_go) begin
-      writeback_slot <= writeback_pick;
-      writeback_qp <= slot_qp[writeback_pick];
-      writeback_psn <= slot_psn[writeback_pick];
+    if (access_pending & ~access_refuse & (access_force | ~(writeback_request | head_read_request))) begin
+      access_go = 1'b1;
+    end else if (writeback_request) begin
+      writeback_write_now = 1'b1;
+    end else if (head_read_request) begin
+      head_read_go = 1'b1;
     end
   end
 
   // Drive the context SRAMs, never while the core is in reset
-  assign qpc0_enable = ~reset & (head_read_go | writeback_read_go | writeback_write_now | (access_go & access_context));
+  assign qpc0_enable = ~reset & (head_read_go | writeback_write_now | (access_go & access_context));
   assign qpc0_write = writeback_write_now | (access_go & mem_write);
   assign qpc1_enable = ~reset & access_go & access_context;
   assign av_enable = ~reset & (head_read_go | (access_go & ~access_context));
   assign av_write = access_go & mem_write;
 
   always_comb begin
-    if (writeback_write_now | writeback_read_go) begin
-      qpc0_address = writeback_write_now ? writeback_qp : slot_qp[writeback_pick];
+    if (writeback_write_now) begin
+      qpc0_address = writeback_qp;
     end else if (head_read_go) begin
       qpc0_address = word_qp;
     end else begin
@@ -311,7 +303,7 @@ module txe_sched
 
   always_comb begin
     if (writeback_write_now) begin
-      qpc0_write_data = {qpc0_read_data[127:88], writeback_psn, qpc0_read_data[63:0]};
+      qpc0_write_data = slot_context_word[writeback_slot];
     end else begin
       qpc0_write_data = mem_write_data[127:0];
     end
@@ -370,19 +362,21 @@ module txe_sched
   end
 
   // Mark the loaded context stale when its SRAM words or the free slots change
+  logic [SLOTS-1:0] head_qp_slots;
+
   logic access_hits_head;
   logic writeback_hits_head;
 
   assign access_hits_head = access_go & mem_write & (mem_index[7:0] == word_qp);
-  assign writeback_hits_head = writeback_write_now & (writeback_qp == word_qp);
+  assign writeback_hits_head = writeback_write_now & ((writeback_select & head_qp_slots) != '0);
   assign head_stale = access_hits_head | writeback_hits_head | (~head_target_valid & any_free);
 
   // Decide on a loaded send
   logic       head_refuse;
   logic [3:0] head_refuse_code;
   logic       head_data_vl;
-  logic [SLOTS-1:0] head_qp_slots;
   logic       head_at_cap;
+  logic       head_cap_full;
   logic       head_no_slot;
   logic       head_accept;
   logic       head_error;
@@ -410,31 +404,43 @@ module txe_sched
 
   assign head_refuse = word_is_send & head_loaded & (head_refuse_code != 4'd0);
   assign head_at_cap = head_data_vl & (vl_slots[head_vl[2:0]] >= slot_cap);
-  assign head_no_slot = ~head_target_valid | (head_data_vl & (data_slots >= 5'(SLOTS - 1)));
 
-  // Register the slot checks, and decide only on checks made after the load
-  logic head_settled;
-  logic head_at_cap_seen;
-  logic head_no_slot_seen;
-  logic head_write_pending;
+  // Register the slot checks of every VL, so that a send is decided in its first loaded
+  // cycle. The registered checks miss the send accepted at the last edge, so add it.
+  logic [DATA_VLS-1:0] vl_full;
+  logic [DATA_VLS-1:0] vl_near_full;
+  logic                data_full;
+  logic                data_near_full;
+  logic                accepted_data;
+  logic [2:0]          accepted_vl;
+  logic                head_write_pending;
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < DATA_VLS; v++) begin
+      vl_full[v] <= vl_slots[v] >= slot_cap;
+      vl_near_full[v] <= (vl_slots[v] + 5'd1) >= slot_cap;
+    end
+    data_full <= data_slots >= 5'(SLOTS - 1);
+    data_near_full <= (data_slots + 5'd1) >= 5'(SLOTS - 1);
+    accepted_vl <= head_vl[2:0];
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_settled <= 1'b0;
+      accepted_data <= 1'b0;
     end else begin
-      head_settled <= head_loaded & ~head_consume & ~head_stale;
+      accepted_data <= head_accept & head_data_vl;
     end
   end
 
-  always_ff @(posedge clk) begin
-    head_at_cap_seen <= head_at_cap;
-    head_no_slot_seen <= head_no_slot;
-  end
+  assign head_cap_full = (accepted_data & (accepted_vl == head_vl[2:0])) ? vl_near_full[head_vl[2:0]] : vl_full[head_vl[2:0]];
+  assign head_no_slot = ~head_target_valid | (head_data_vl & (accepted_data ? data_near_full : data_full));
 
   // Never start a send in a cycle in which an APB write to its context may land
   assign head_write_pending = access_pending & mem_write & (mem_index[7:0] == word_qp);
 
-  assign head_accept = word_is_send & head_loaded & head_settled & (head_refuse_code == 4'd0) & enable & ~head_at_cap_seen & ~head_no_slot_seen & ~head_write_pending & ~writeback_hits_head;
+  assign head_accept = word_is_send & head_loaded & (head_refuse_code == 4'd0) & enable & ~(head_data_vl & head_cap_full)
+                     & ~head_no_slot & ~head_write_pending & ~writeback_hits_head;
 
   // Take error reports from the fetch unit first, and hold a refused word for a cycle
   assign head_error = ~short_error_valid & (head_refuse | (request_word_valid & ~word_is_send & ~word_is_gather));
@@ -782,6 +788,9 @@ module txe_sched
     logic          load_clk;
     slot_context_t fields;
     logic [2:0]    mtu;
+    logic [39:0]   context_high;
+    logic [15:0]   context_spare;
+    logic [2:0]    context_bits;
 
     txe_clock_gate u_load_gate (
       .clk         (clk),
@@ -804,9 +813,15 @@ module txe_sched
       fields.pkey <= qpc0_read_data[47:32];
       fields.dest_qp <= qpc0_read_data[31:8];
       mtu <= qpc0_read_data[6:4];
+      context_high <= qpc0_read_data[127:88];
+      context_spare <= qpc0_read_data[63:48];
+      context_bits <= {qpc0_read_data[7], qpc0_read_data[3], qpc0_read_data[0]};
     end
 
     assign slot_fields[s] = fields;
+    assign slot_context_high[s] = context_high;
+    assign slot_context_spare[s] = context_spare;
+    assign slot_context_bits[s] = context_bits;
     assign slot_vl[s] = fields.vl;
     assign slot_grh[s] = fields.grh;
     assign slot_mtu[s] = mtu;
@@ -902,6 +917,15 @@ module txe_sched
     assign slot_last_blocks[s] = last_blocks;
     assign slot_packets_left[s] = packets_left;
     assign slot_final[s] = final_packet;
+  end
+
+  // Rebuild context word 0 of each slot for its write-back
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_context_word[s] = {slot_context_high[s], slot_psn[s], slot_context_spare[s], slot_fields[s].pkey,
+                              slot_fields[s].dest_qp, slot_context_bits[s][2], slot_mtu[s], slot_context_bits[s][1],
+                              slot_fields[s].migrated, slot_fields[s].unreliable, slot_context_bits[s][0]};
+    end
   end
 
   // Count slots per VL and in use
