@@ -81,6 +81,8 @@ module txe #(
   logic         request_word_valid;
   logic         request_word_ready;
   logic [255:0] request_word;
+  logic         request_next_valid;
+  logic [255:0] request_next;
 
   txe_slice #(
     .WIDTH (256)
@@ -90,9 +92,11 @@ module txe #(
     .in_valid  (wqe_valid),
     .in_ready  (wqe_ready),
     .in_data   (wqe_data),
-    .out_valid (request_word_valid),
-    .out_ready (request_word_ready),
-    .out_data  (request_word)
+    .out_valid  (request_word_valid),
+    .out_ready  (request_word_ready),
+    .out_data   (request_word),
+    .peek_valid (request_next_valid),
+    .peek_data  (request_next)
   );
 
   // DMA read request port
@@ -338,6 +342,8 @@ module txe #(
     .request_word_valid       (request_word_valid),
     .request_word_ready       (request_word_ready),
     .request_word             (request_word),
+    .request_next_valid       (request_next_valid),
+    .request_next             (request_next[15:0]),
     .enable                   (enable),
     .slot_cap                 (slot_cap),
     .slots_in_use             (slots_in_use),

@@ -12,6 +12,8 @@ module txe_sched
   input  logic                 request_word_valid,
   output logic                 request_word_ready,
   input  logic [255:0]         request_word,
+  input  logic                 request_next_valid,
+  input  logic [15:0]          request_next,
 
   input  logic                 enable,
   input  logic [4:0]           slot_cap,
@@ -121,6 +123,13 @@ module txe_sched
   assign word_gather_count = request_word[84:80];
   assign word_is_send = request_word_valid & (word_kind == KIND_SEND);
   assign word_is_gather = request_word_valid & (word_kind == KIND_GATHER);
+
+  // Next word, waiting in the port's skid entry behind the head
+  logic       next_is_send;
+  logic [7:0] next_qp;
+
+  assign next_is_send = request_next_valid & (request_next[3:0] == KIND_SEND);
+  assign next_qp = request_next[15:8];
 
   // Context SRAMs
   logic         qpc0_enable;
@@ -268,25 +277,43 @@ module txe_sched
 
   assign head_read_request = word_is_send & ~head_loaded & ~head_reading;
 
+  // Read ahead the context of a send behind the head, while the head is decided
+  logic                  next_loaded;
+  logic                  next_reading;
+  logic                  next_read_request;
+  logic                  next_read_go;
+  logic                  next_stale;
+  logic [INDEX_BITS-1:0] next_target;
+  logic                  next_target_valid;
+  logic                  next_context_valid;
+  logic [3:0]            next_vl;
+  logic [2:0]            next_mtu;
+  logic                  next_grh;
+
+  assign next_read_request = next_is_send & ~next_loaded & ~next_reading;
+
   // Grant the context port
   always_comb begin
     access_go = 1'b0;
     writeback_write_now = 1'b0;
     head_read_go = 1'b0;
-    if (access_pending & ~access_refuse & (access_force | ~(writeback_request | head_read_request))) begin
+    next_read_go = 1'b0;
+    if (access_pending & ~access_refuse & (access_force | ~(writeback_request | head_read_request | next_read_request))) begin
       access_go = 1'b1;
     end else if (writeback_request) begin
       writeback_write_now = 1'b1;
     end else if (head_read_request) begin
       head_read_go = 1'b1;
+    end else if (next_read_request) begin
+      next_read_go = 1'b1;
     end
   end
 
   // Drive the context SRAMs, never while the core is in reset
-  assign qpc0_enable = ~reset & (head_read_go | writeback_write_now | (access_go & access_context));
+  assign qpc0_enable = ~reset & (head_read_go | next_read_go | writeback_write_now | (access_go & access_context));
   assign qpc0_write = writeback_write_now | (access_go & mem_write);
   assign qpc1_enable = ~reset & access_go & access_context;
-  assign av_enable = ~reset & (head_read_go | (access_go & ~access_context));
+  assign av_enable = ~reset & (head_read_go | next_read_go | (access_go & ~access_context));
   assign av_write = access_go & mem_write;
 
   always_comb begin
@@ -294,12 +321,22 @@ module txe_sched
       qpc0_address = writeback_qp;
     end else if (head_read_go) begin
       qpc0_address = word_qp;
+    end else if (next_read_go) begin
+      qpc0_address = next_qp;
     end else begin
       qpc0_address = mem_index[7:0];
     end
   end
 
-  assign av_address = head_read_go ? word_qp : mem_index[7:0];
+  always_comb begin
+    if (head_read_go) begin
+      av_address = word_qp;
+    end else if (next_read_go) begin
+      av_address = next_qp;
+    end else begin
+      av_address = mem_index[7:0];
+    end
+  end
 
   always_comb begin
     if (writeback_write_now) begin
@@ -346,30 +383,57 @@ module txe_sched
   assign gather_access_index = mem_index;
   assign gather_access_write_data = mem_write_data[127:0];
 
-  // Pick the lowest free slot as the target of the next head read
-  logic                 any_free;
-  logic [INDEX_BITS-1:0] free_slot;
+  // Pick the lowest free slot as the target of a read, apart from the other word's target
+  logic                  head_holds_target;
+  logic                  next_holds_target;
+  logic                  head_any_free;
+  logic [INDEX_BITS-1:0] head_free_slot;
+  logic                  next_any_free;
+  logic [INDEX_BITS-1:0] next_free_slot;
+
+  assign head_holds_target = (head_reading | head_loaded) & head_target_valid;
+  assign next_holds_target = (next_reading | next_loaded) & next_target_valid;
 
   always_comb begin
-    any_free = 1'b0;
-    free_slot = '0;
+    head_any_free = 1'b0;
+    head_free_slot = '0;
+    next_any_free = 1'b0;
+    next_free_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!slot_active[s]) begin
-        any_free = 1'b1;
-        free_slot = INDEX_BITS'(s);
+      if (!slot_active[s] && !(next_holds_target && next_target == INDEX_BITS'(s))) begin
+        head_any_free = 1'b1;
+        head_free_slot = INDEX_BITS'(s);
+      end
+      if (!slot_active[s] && !(head_holds_target && head_target == INDEX_BITS'(s))) begin
+        next_any_free = 1'b1;
+        next_free_slot = INDEX_BITS'(s);
       end
     end
   end
 
   // Mark the loaded context stale when its SRAM words or the free slots change
   logic [SLOTS-1:0] head_qp_slots;
+  logic [SLOTS-1:0] next_qp_slots;
 
   logic access_hits_head;
   logic writeback_hits_head;
+  logic access_hits_next;
+  logic writeback_hits_next;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      head_qp_slots[s] = slot_active[s] & (slot_qp[s] == word_qp);
+      next_qp_slots[s] = slot_active[s] & (slot_qp[s] == next_qp);
+    end
+  end
 
   assign access_hits_head = access_go & mem_write & (mem_index[7:0] == word_qp);
   assign writeback_hits_head = writeback_write_now & ((writeback_select & head_qp_slots) != '0);
-  assign head_stale = access_hits_head | writeback_hits_head | (~head_target_valid & any_free);
+  assign head_stale = access_hits_head | writeback_hits_head | (~head_target_valid & head_any_free);
+
+  assign access_hits_next = access_go & mem_write & (mem_index[7:0] == next_qp);
+  assign writeback_hits_next = writeback_write_now & ((writeback_select & next_qp_slots) != '0);
+  assign next_stale = access_hits_next | writeback_hits_next | (~next_target_valid & next_any_free);
 
   // Decide on a loaded send
   logic       head_refuse;
@@ -383,12 +447,6 @@ module txe_sched
   logic       head_consume;
 
   assign head_data_vl = ~head_vl[3];
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      head_qp_slots[s] = slot_active[s] & (slot_qp[s] == word_qp);
-    end
-  end
 
   always_comb begin
     if (!head_context_valid) begin
@@ -452,30 +510,33 @@ module txe_sched
   assign head_consume = head_accept | head_error | (word_is_gather & gather_store_ready);
   assign request_word_ready = head_consume;
 
-  // Track the head read
+  // Track the head read. A consumed head hands over to the next word with its read-ahead.
+  logic next_read_now;
+  logic next_known;
+
+  assign next_read_now = next_reading & ~next_stale;
+  assign next_known = (next_loaded | next_reading) & ~next_stale;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_loaded <= 1'b0;
       head_known <= 1'b0;
       head_reading <= 1'b0;
     end else begin
-      head_reading <= head_read_go;
-      if (head_consume | head_stale) begin
-        head_loaded <= 1'b0;
-      end else if (head_reading) begin
-        head_loaded <= 1'b1;
-      end
+      head_reading <= head_read_go | (head_consume & next_read_go);
       if (head_consume) begin
-        head_known <= 1'b0;
-      end else if (head_reading & ~head_stale) begin
-        head_known <= 1'b1;
+        head_loaded <= next_known;
+        head_known <= next_known;
+      end else begin
+        if (head_stale) begin
+          head_loaded <= 1'b0;
+        end else if (head_reading) begin
+          head_loaded <= 1'b1;
+        end
+        if (head_reading & ~head_stale) begin
+          head_known <= 1'b1;
+        end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_read_go) begin
-      head_target <= free_slot;
     end
   end
 
@@ -483,16 +544,76 @@ module txe_sched
     if (reset) begin
       head_target_valid <= 1'b0;
     end else if (head_read_go) begin
-      head_target_valid <= any_free;
+      head_target_valid <= head_any_free;
+    end else if (head_consume & next_read_go) begin
+      head_target_valid <= next_any_free;
+    end else if (head_consume) begin
+      head_target_valid <= next_target_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_reading) begin
+    if (head_read_go) begin
+      head_target <= head_free_slot;
+    end else if (head_consume & next_read_go) begin
+      head_target <= next_free_slot;
+    end else if (head_consume) begin
+      head_target <= next_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_reading | (head_consume & next_read_now)) begin
       head_context_valid <= qpc0_read_data[0];
       head_vl <= av0_read_data[23:20];
       head_mtu <= qpc0_read_data[6:4];
       head_grh <= av0_read_data[24];
+    end else if (head_consume) begin
+      head_context_valid <= next_context_valid;
+      head_vl <= next_vl;
+      head_mtu <= next_mtu;
+      head_grh <= next_grh;
+    end
+  end
+
+  // Track the read-ahead, which ends when the head is consumed
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_reading <= 1'b0;
+      next_loaded <= 1'b0;
+    end else if (head_consume) begin
+      next_reading <= 1'b0;
+      next_loaded <= 1'b0;
+    end else begin
+      next_reading <= next_read_go;
+      if (next_stale) begin
+        next_loaded <= 1'b0;
+      end else if (next_reading) begin
+        next_loaded <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_target_valid <= 1'b0;
+    end else if (next_read_go) begin
+      next_target_valid <= next_any_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_read_go) begin
+      next_target <= next_free_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_reading) begin
+      next_context_valid <= qpc0_read_data[0];
+      next_vl <= av0_read_data[23:20];
+      next_mtu <= qpc0_read_data[6:4];
+      next_grh <= av0_read_data[24];
     end
   end
 
@@ -639,6 +760,19 @@ module txe_sched
   assign pick_found = pick_lower_found;
   assign pick_slot = pick_upper_found ? pick_upper_slot : pick_lower_slot;
 
+  // Let a message take the write cycle in the cycle of its acceptance when no slot is eligible
+  logic                  start_space;
+  logic                  start_pick;
+  logic                  segment_take;
+  logic [INDEX_BITS-1:0] take_slot;
+  logic [3:0]            take_queue;
+
+  assign start_space = head_vl[3] ? queue_space[8] : queue_space[{1'b0, head_vl[2:0]}];
+  assign start_pick = head_accept & start_space & (head_qp_slots == '0);
+  assign segment_take = write_next & (pick_found | start_pick);
+  assign take_slot = pick_found ? pick_slot : head_target;
+  assign take_queue = pick_found ? slot_queue[pick_slot] : (head_vl[3] ? 4'(DATA_VLS) : {1'b0, head_vl[2:0]});
+
   always_ff @(posedge clk) begin
     if (reset) begin
       segment_valid <= 1'b0;
@@ -647,17 +781,17 @@ module txe_sched
         queue_pointer[q] <= '0;
       end
     end else begin
-      segment_valid <= write_next & pick_found;
-      if (write_next & pick_found) begin
-        segment_pointer <= (pick_slot == INDEX_BITS'(SLOTS - 1)) ? '0 : pick_slot + 1'b1;
-        queue_pointer[slot_queue[pick_slot]] <= (pick_slot == INDEX_BITS'(SLOTS - 1)) ? '0 : pick_slot + 1'b1;
+      segment_valid <= segment_take;
+      if (segment_take) begin
+        segment_pointer <= (take_slot == INDEX_BITS'(SLOTS - 1)) ? '0 : take_slot + 1'b1;
+        queue_pointer[take_queue] <= (take_slot == INDEX_BITS'(SLOTS - 1)) ? '0 : take_slot + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_next & pick_found) begin
-      segment_slot <= pick_slot;
+    if (segment_take) begin
+      segment_slot <= take_slot;
     end
   end
 
@@ -784,6 +918,15 @@ module txe_sched
   end
 
   // Load the target slot from the context SRAMs, through a clock gate per slot
+  logic slot_load [SLOTS];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_load[s] = (head_reading & head_target_valid & (head_target == INDEX_BITS'(s)))
+                   | (next_reading & next_target_valid & (next_target == INDEX_BITS'(s)));
+    end
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_load
     logic          load_clk;
     slot_context_t fields;
@@ -794,7 +937,7 @@ module txe_sched
 
     txe_clock_gate u_load_gate (
       .clk         (clk),
-      .enable      (head_reading & head_target_valid & (head_target == INDEX_BITS'(s))),
+      .enable      (slot_load[s]),
       .test_enable (scan_en),
       .gated_clk   (load_clk)
     );
@@ -857,7 +1000,7 @@ module txe_sched
     logic [23:0] packets_left;
     logic        final_packet;
 
-    assign psn_load = head_reading & head_target_valid & (head_target == INDEX_BITS'(s));
+    assign psn_load = slot_load[s];
     assign psn_chain = slot_chain_load[s];
     assign start = head_accept & (head_target == INDEX_BITS'(s));
     assign segment = segment_valid & (segment_slot == INDEX_BITS'(s));

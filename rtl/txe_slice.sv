@@ -11,7 +11,9 @@ module txe_slice #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             peek_valid,
+  output logic [WIDTH-1:0] peek_data
 );
 
   logic             skid_valid;
@@ -45,6 +47,10 @@ module txe_slice #(
       skid_data <= in_data;
     end
   end
+
+  // Show the skid entry, so that the consumer can look ahead
+  assign peek_valid = skid_valid;
+  assign peek_data = skid_data;
 
   // Load the output from the skid entry first
   always_ff @(posedge clk) begin
