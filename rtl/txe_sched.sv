@@ -245,12 +245,29 @@ module txe_sched
   logic [23:0]           writeback_psn;
   logic [127:0]          slot_context_word [SLOTS];
 
+  // Release a slot once its last header is formed and its last read has left the DMA port,
+  // in either order. Both events come from flops, so a release writes back in its own cycle
+  // unless the port is taken, and waits in slot_releasing otherwise.
+  logic             header_event [SLOTS];
+  logic             read_event [SLOTS];
+  logic [SLOTS-1:0] release_now;
+  logic [SLOTS-1:0] release_pending;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      header_event[s] = header_done & header_done_last & (header_done_slot == SLOT_BITS'(s));
+      read_event[s] = message_read_done & (message_read_slot == SLOT_BITS'(s));
+      release_now[s] = header_event[s] & (read_event[s] | slot_read_seen[s]) | read_event[s] & slot_header_seen[s];
+      release_pending[s] = slot_releasing[s] | release_now[s];
+    end
+  end
+
   always_comb begin
     writeback_request = 1'b0;
     writeback_slot = '0;
     writeback_select = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_releasing[s]) begin
+      if (release_pending[s]) begin
         writeback_request = 1'b1;
         writeback_slot = INDEX_BITS'(s);
         writeback_select = SLOTS'(1) << s;
@@ -417,6 +434,7 @@ module txe_sched
 
   logic access_hits_head;
   logic writeback_hits_head;
+  logic release_hits_head;
   logic access_hits_next;
   logic writeback_hits_next;
 
@@ -430,6 +448,10 @@ module txe_sched
   assign access_hits_head = access_go & mem_write & (mem_index[7:0] == word_qp);
   assign writeback_hits_head = writeback_write_now & ((writeback_select & head_qp_slots) != '0);
   assign head_stale = access_hits_head | writeback_hits_head | (~head_target_valid & head_any_free);
+
+  // Hold a send off while a slot of its QP releases, whether or not the write-back gets the port,
+  // which keeps the port grant out of the decision
+  assign release_hits_head = (release_pending & head_qp_slots) != '0;
 
   assign access_hits_next = access_go & mem_write & (mem_index[7:0] == next_qp);
   assign writeback_hits_next = writeback_write_now & ((writeback_select & next_qp_slots) != '0);
@@ -498,7 +520,7 @@ module txe_sched
   assign head_write_pending = access_pending & mem_write & (mem_index[7:0] == word_qp);
 
   assign head_accept = word_is_send & head_loaded & (head_refuse_code == 4'd0) & enable & ~(head_data_vl & head_cap_full)
-                     & ~head_no_slot & ~head_write_pending & ~writeback_hits_head;
+                     & ~head_no_slot & ~head_write_pending & ~release_hits_head;
 
   // Take error reports from the fetch unit first, and hold a refused word for a cycle
   assign head_error = ~short_error_valid & (head_refuse | (request_word_valid & ~word_is_send & ~word_is_gather));
@@ -837,17 +859,7 @@ module txe_sched
     enqueue_descriptor.packet.payload_length = build_payload;
   end
 
-  // Release a slot once its last header is formed and its last read has left the DMA port, in either order
-  logic header_event [SLOTS];
-  logic read_event [SLOTS];
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      header_event[s] = header_done & header_done_last & (header_done_slot == SLOT_BITS'(s));
-      read_event[s] = message_read_done & (message_read_slot == SLOT_BITS'(s));
-    end
-  end
-
+  // Note each release event of a slot
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (reset) begin
@@ -906,7 +918,7 @@ module txe_sched
           slot_first[s] <= 1'b0;
           slot_segmenting[s] <= ~build_last;
         end
-        if (header_event[s] & (read_event[s] | slot_read_seen[s]) | read_event[s] & slot_header_seen[s]) begin
+        if (release_now[s]) begin
           slot_releasing[s] <= 1'b1;
         end
         if (writeback_write_now && writeback_slot == INDEX_BITS'(s)) begin
