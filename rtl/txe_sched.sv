@@ -12,6 +12,8 @@ module txe_sched
   input  logic                 request_word_valid,
   output logic                 request_word_ready,
   input  logic [255:0]         request_word,
+  input  logic                 request_next_valid,
+  input  logic [15:0]          request_next,
 
   input  logic                 enable,
   input  logic [4:0]           slot_cap,
@@ -96,6 +98,9 @@ module txe_sched
   slot_context_t        slot_fields [SLOTS];
   logic [3:0]           slot_vl [SLOTS];
   logic                 slot_grh [SLOTS];
+  logic [39:0]          slot_context_high [SLOTS];
+  logic [15:0]          slot_context_spare [SLOTS];
+  logic [2:0]           slot_context_bits [SLOTS];
 
   logic [4:0]           vl_slots [DATA_VLS];
   logic [4:0]           data_slots;
@@ -118,6 +123,13 @@ module txe_sched
   assign word_gather_count = request_word[84:80];
   assign word_is_send = request_word_valid & (word_kind == KIND_SEND);
   assign word_is_gather = request_word_valid & (word_kind == KIND_GATHER);
+
+  // Next word, waiting in the port's skid entry behind the head
+  logic       next_is_send;
+  logic [7:0] next_qp;
+
+  assign next_is_send = request_next_valid & (request_next[3:0] == KIND_SEND);
+  assign next_qp = request_next[15:8];
 
   // Context SRAMs
   logic         qpc0_enable;
@@ -222,25 +234,49 @@ module txe_sched
     end
   end
 
-  // Write back the next PSN by a read and a write of context word 0, because the macro has no write mask
-  logic                 writeback_request;
-  logic                 writeback_read_go;
-  logic                 writeback_write_now;
-  logic [INDEX_BITS-1:0] writeback_pick;
+  // Write back the next PSN with the rest of context word 0 from the slot's copy, because
+  // the macro has no write mask. The copy holds, since a context write is refused while
+  // its QP holds a slot.
+  logic                  writeback_request;
+  logic                  writeback_write_now;
   logic [INDEX_BITS-1:0] writeback_slot;
-  logic [7:0]           writeback_qp;
-  logic [23:0]          writeback_psn;
+  logic [SLOTS-1:0]      writeback_select;
+  logic [7:0]            writeback_qp;
+  logic [23:0]           writeback_psn;
+  logic [127:0]          slot_context_word [SLOTS];
+
+  // Release a slot once its last header is formed and its last read has left the DMA port,
+  // in either order. Both events come from flops, so a release writes back in its own cycle
+  // unless the port is taken, and waits in slot_releasing otherwise.
+  logic             header_event [SLOTS];
+  logic             read_event [SLOTS];
+  logic [SLOTS-1:0] release_now;
+  logic [SLOTS-1:0] release_pending;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      header_event[s] = header_done & header_done_last & (header_done_slot == SLOT_BITS'(s));
+      read_event[s] = message_read_done & (message_read_slot == SLOT_BITS'(s));
+      release_now[s] = header_event[s] & (read_event[s] | slot_read_seen[s]) | read_event[s] & slot_header_seen[s];
+      release_pending[s] = slot_releasing[s] | release_now[s];
+    end
+  end
 
   always_comb begin
     writeback_request = 1'b0;
-    writeback_pick = '0;
+    writeback_slot = '0;
+    writeback_select = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_releasing[s]) begin
+      if (release_pending[s]) begin
         writeback_request = 1'b1;
-        writeback_pick = INDEX_BITS'(s);
+        writeback_slot = INDEX_BITS'(s);
+        writeback_select = SLOTS'(1) << s;
       end
     end
   end
+
+  assign writeback_qp = slot_qp[writeback_slot];
+  assign writeback_psn = slot_psn[writeback_slot];
 
   // Head read of the context for a send
   logic                 head_loaded;
@@ -258,60 +294,70 @@ module txe_sched
 
   assign head_read_request = word_is_send & ~head_loaded & ~head_reading;
 
+  // Read ahead the context of a send behind the head, while the head is decided
+  logic                  next_loaded;
+  logic                  next_reading;
+  logic                  next_read_request;
+  logic                  next_read_go;
+  logic                  next_stale;
+  logic [INDEX_BITS-1:0] next_target;
+  logic                  next_target_valid;
+  logic                  next_context_valid;
+  logic [3:0]            next_vl;
+  logic [2:0]            next_mtu;
+  logic                  next_grh;
+
+  assign next_read_request = next_is_send & ~next_loaded & ~next_reading;
+
   // Grant the context port
   always_comb begin
     access_go = 1'b0;
-    writeback_read_go = 1'b0;
+    writeback_write_now = 1'b0;
     head_read_go = 1'b0;
-    if (~writeback_write_now) begin
-      if (access_pending & ~access_refuse & (access_force | ~(writeback_request | head_read_request))) begin
-        access_go = 1'b1;
-      end else if (writeback_request) begin
-        writeback_read_go = 1'b1;
-      end else if (head_read_request) begin
-        head_read_go = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      writeback_write_now <= 1'b0;
-    end else begin
-      writeback_write_now <= writeback_read_go;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (writeback_read_go) begin
-      writeback_slot <= writeback_pick;
-      writeback_qp <= slot_qp[writeback_pick];
-      writeback_psn <= slot_psn[writeback_pick];
+    next_read_go = 1'b0;
+    if (access_pending & ~access_refuse & (access_force | ~(writeback_request | head_read_request | next_read_request))) begin
+      access_go = 1'b1;
+    end else if (writeback_request) begin
+      writeback_write_now = 1'b1;
+    end else if (head_read_request) begin
+      head_read_go = 1'b1;
+    end else if (next_read_request) begin
+      next_read_go = 1'b1;
     end
   end
 
   // Drive the context SRAMs, never while the core is in reset
-  assign qpc0_enable = ~reset & (head_read_go | writeback_read_go | writeback_write_now | (access_go & access_context));
+  assign qpc0_enable = ~reset & (head_read_go | next_read_go | writeback_write_now | (access_go & access_context));
   assign qpc0_write = writeback_write_now | (access_go & mem_write);
   assign qpc1_enable = ~reset & access_go & access_context;
-  assign av_enable = ~reset & (head_read_go | (access_go & ~access_context));
+  assign av_enable = ~reset & (head_read_go | next_read_go | (access_go & ~access_context));
   assign av_write = access_go & mem_write;
 
   always_comb begin
-    if (writeback_write_now | writeback_read_go) begin
-      qpc0_address = writeback_write_now ? writeback_qp : slot_qp[writeback_pick];
+    if (writeback_write_now) begin
+      qpc0_address = writeback_qp;
     end else if (head_read_go) begin
       qpc0_address = word_qp;
+    end else if (next_read_go) begin
+      qpc0_address = next_qp;
     end else begin
       qpc0_address = mem_index[7:0];
     end
   end
 
-  assign av_address = head_read_go ? word_qp : mem_index[7:0];
+  always_comb begin
+    if (head_read_go) begin
+      av_address = word_qp;
+    end else if (next_read_go) begin
+      av_address = next_qp;
+    end else begin
+      av_address = mem_index[7:0];
+    end
+  end
 
   always_comb begin
     if (writeback_write_now) begin
-      qpc0_write_data = {qpc0_read_data[127:88], writeback_psn, qpc0_read_data[63:0]};
+      qpc0_write_data = slot_context_word[writeback_slot];
     end else begin
       qpc0_write_data = mem_write_data[127:0];
     end
@@ -354,47 +400,75 @@ module txe_sched
   assign gather_access_index = mem_index;
   assign gather_access_write_data = mem_write_data[127:0];
 
-  // Pick the lowest free slot as the target of the next head read
-  logic                 any_free;
-  logic [INDEX_BITS-1:0] free_slot;
+  // Pick the lowest free slot as the target of a read, apart from the other word's target
+  logic                  head_holds_target;
+  logic                  next_holds_target;
+  logic                  head_any_free;
+  logic [INDEX_BITS-1:0] head_free_slot;
+  logic                  next_any_free;
+  logic [INDEX_BITS-1:0] next_free_slot;
+
+  assign head_holds_target = (head_reading | head_loaded) & head_target_valid;
+  assign next_holds_target = (next_reading | next_loaded) & next_target_valid;
 
   always_comb begin
-    any_free = 1'b0;
-    free_slot = '0;
+    head_any_free = 1'b0;
+    head_free_slot = '0;
+    next_any_free = 1'b0;
+    next_free_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!slot_active[s]) begin
-        any_free = 1'b1;
-        free_slot = INDEX_BITS'(s);
+      if (!slot_active[s] && !(next_holds_target && next_target == INDEX_BITS'(s))) begin
+        head_any_free = 1'b1;
+        head_free_slot = INDEX_BITS'(s);
+      end
+      if (!slot_active[s] && !(head_holds_target && head_target == INDEX_BITS'(s))) begin
+        next_any_free = 1'b1;
+        next_free_slot = INDEX_BITS'(s);
       end
     end
   end
 
   // Mark the loaded context stale when its SRAM words or the free slots change
+  logic [SLOTS-1:0] head_qp_slots;
+  logic [SLOTS-1:0] next_qp_slots;
+
   logic access_hits_head;
   logic writeback_hits_head;
+  logic release_hits_head;
+  logic access_hits_next;
+  logic writeback_hits_next;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      head_qp_slots[s] = slot_active[s] & (slot_qp[s] == word_qp);
+      next_qp_slots[s] = slot_active[s] & (slot_qp[s] == next_qp);
+    end
+  end
 
   assign access_hits_head = access_go & mem_write & (mem_index[7:0] == word_qp);
-  assign writeback_hits_head = writeback_write_now & (writeback_qp == word_qp);
-  assign head_stale = access_hits_head | writeback_hits_head | (~head_target_valid & any_free);
+  assign writeback_hits_head = writeback_write_now & ((writeback_select & head_qp_slots) != '0);
+  assign head_stale = access_hits_head | writeback_hits_head | (~head_target_valid & head_any_free);
+
+  // Hold a send off while a slot of its QP releases, whether or not the write-back gets the port,
+  // which keeps the port grant out of the decision
+  assign release_hits_head = (release_pending & head_qp_slots) != '0;
+
+  assign access_hits_next = access_go & mem_write & (mem_index[7:0] == next_qp);
+  assign writeback_hits_next = writeback_write_now & ((writeback_select & next_qp_slots) != '0);
+  assign next_stale = access_hits_next | writeback_hits_next | (~next_target_valid & next_any_free);
 
   // Decide on a loaded send
   logic       head_refuse;
   logic [3:0] head_refuse_code;
   logic       head_data_vl;
-  logic [SLOTS-1:0] head_qp_slots;
   logic       head_at_cap;
+  logic       head_cap_full;
   logic       head_no_slot;
   logic       head_accept;
   logic       head_error;
   logic       head_consume;
 
   assign head_data_vl = ~head_vl[3];
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      head_qp_slots[s] = slot_active[s] & (slot_qp[s] == word_qp);
-    end
-  end
 
   always_comb begin
     if (!head_context_valid) begin
@@ -410,31 +484,43 @@ module txe_sched
 
   assign head_refuse = word_is_send & head_loaded & (head_refuse_code != 4'd0);
   assign head_at_cap = head_data_vl & (vl_slots[head_vl[2:0]] >= slot_cap);
-  assign head_no_slot = ~head_target_valid | (head_data_vl & (data_slots >= 5'(SLOTS - 1)));
 
-  // Register the slot checks, and decide only on checks made after the load
-  logic head_settled;
-  logic head_at_cap_seen;
-  logic head_no_slot_seen;
-  logic head_write_pending;
+  // Register the slot checks of every VL, so that a send is decided in its first loaded
+  // cycle. The registered checks miss the send accepted at the last edge, so add it.
+  logic [DATA_VLS-1:0] vl_full;
+  logic [DATA_VLS-1:0] vl_near_full;
+  logic                data_full;
+  logic                data_near_full;
+  logic                accepted_data;
+  logic [2:0]          accepted_vl;
+  logic                head_write_pending;
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < DATA_VLS; v++) begin
+      vl_full[v] <= vl_slots[v] >= slot_cap;
+      vl_near_full[v] <= (vl_slots[v] + 5'd1) >= slot_cap;
+    end
+    data_full <= data_slots >= 5'(SLOTS - 1);
+    data_near_full <= (data_slots + 5'd1) >= 5'(SLOTS - 1);
+    accepted_vl <= head_vl[2:0];
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_settled <= 1'b0;
+      accepted_data <= 1'b0;
     end else begin
-      head_settled <= head_loaded & ~head_consume & ~head_stale;
+      accepted_data <= head_accept & head_data_vl;
     end
   end
 
-  always_ff @(posedge clk) begin
-    head_at_cap_seen <= head_at_cap;
-    head_no_slot_seen <= head_no_slot;
-  end
+  assign head_cap_full = (accepted_data & (accepted_vl == head_vl[2:0])) ? vl_near_full[head_vl[2:0]] : vl_full[head_vl[2:0]];
+  assign head_no_slot = ~head_target_valid | (head_data_vl & (accepted_data ? data_near_full : data_full));
 
   // Never start a send in a cycle in which an APB write to its context may land
   assign head_write_pending = access_pending & mem_write & (mem_index[7:0] == word_qp);
 
-  assign head_accept = word_is_send & head_loaded & head_settled & (head_refuse_code == 4'd0) & enable & ~head_at_cap_seen & ~head_no_slot_seen & ~head_write_pending & ~writeback_hits_head;
+  assign head_accept = word_is_send & head_loaded & (head_refuse_code == 4'd0) & enable & ~(head_data_vl & head_cap_full)
+                     & ~head_no_slot & ~head_write_pending & ~release_hits_head;
 
   // Take error reports from the fetch unit first, and hold a refused word for a cycle
   assign head_error = ~short_error_valid & (head_refuse | (request_word_valid & ~word_is_send & ~word_is_gather));
@@ -446,30 +532,33 @@ module txe_sched
   assign head_consume = head_accept | head_error | (word_is_gather & gather_store_ready);
   assign request_word_ready = head_consume;
 
-  // Track the head read
+  // Track the head read. A consumed head hands over to the next word with its read-ahead.
+  logic next_read_now;
+  logic next_known;
+
+  assign next_read_now = next_reading & ~next_stale;
+  assign next_known = (next_loaded | next_reading) & ~next_stale;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_loaded <= 1'b0;
       head_known <= 1'b0;
       head_reading <= 1'b0;
     end else begin
-      head_reading <= head_read_go;
-      if (head_consume | head_stale) begin
-        head_loaded <= 1'b0;
-      end else if (head_reading) begin
-        head_loaded <= 1'b1;
-      end
+      head_reading <= head_read_go | (head_consume & next_read_go);
       if (head_consume) begin
-        head_known <= 1'b0;
-      end else if (head_reading & ~head_stale) begin
-        head_known <= 1'b1;
+        head_loaded <= next_known;
+        head_known <= next_known;
+      end else begin
+        if (head_stale) begin
+          head_loaded <= 1'b0;
+        end else if (head_reading) begin
+          head_loaded <= 1'b1;
+        end
+        if (head_reading & ~head_stale) begin
+          head_known <= 1'b1;
+        end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_read_go) begin
-      head_target <= free_slot;
     end
   end
 
@@ -477,16 +566,76 @@ module txe_sched
     if (reset) begin
       head_target_valid <= 1'b0;
     end else if (head_read_go) begin
-      head_target_valid <= any_free;
+      head_target_valid <= head_any_free;
+    end else if (head_consume & next_read_go) begin
+      head_target_valid <= next_any_free;
+    end else if (head_consume) begin
+      head_target_valid <= next_target_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_reading) begin
+    if (head_read_go) begin
+      head_target <= head_free_slot;
+    end else if (head_consume & next_read_go) begin
+      head_target <= next_free_slot;
+    end else if (head_consume) begin
+      head_target <= next_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_reading | (head_consume & next_read_now)) begin
       head_context_valid <= qpc0_read_data[0];
       head_vl <= av0_read_data[23:20];
       head_mtu <= qpc0_read_data[6:4];
       head_grh <= av0_read_data[24];
+    end else if (head_consume) begin
+      head_context_valid <= next_context_valid;
+      head_vl <= next_vl;
+      head_mtu <= next_mtu;
+      head_grh <= next_grh;
+    end
+  end
+
+  // Track the read-ahead, which ends when the head is consumed
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_reading <= 1'b0;
+      next_loaded <= 1'b0;
+    end else if (head_consume) begin
+      next_reading <= 1'b0;
+      next_loaded <= 1'b0;
+    end else begin
+      next_reading <= next_read_go;
+      if (next_stale) begin
+        next_loaded <= 1'b0;
+      end else if (next_reading) begin
+        next_loaded <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_target_valid <= 1'b0;
+    end else if (next_read_go) begin
+      next_target_valid <= next_any_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_read_go) begin
+      next_target <= next_free_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_reading) begin
+      next_context_valid <= qpc0_read_data[0];
+      next_vl <= av0_read_data[23:20];
+      next_mtu <= qpc0_read_data[6:4];
+      next_grh <= av0_read_data[24];
     end
   end
 
@@ -569,35 +718,57 @@ module txe_sched
   assign head_last_bytes = ((head_last_payload + 13'd3) & ~13'd3) + (head_grh ? 13'd66 : 13'd26);
   assign head_last_blocks = head_last_bytes[12:6] + {6'd0, |head_last_bytes[5:0]};
 
-  // Pick the next slot to segment, round-robin, in each cycle before a queue write cycle
-  logic                 segment_valid;
+  // Pick the next slot to segment in each cycle before a queue write cycle
+  localparam int QUEUES = DATA_VLS + 1;
+
+  logic                  segment_valid;
   logic [INDEX_BITS-1:0] segment_slot;
   logic [INDEX_BITS-1:0] segment_pointer;
-  logic [SLOTS-1:0]     segment_eligible;
-  logic                 pick_found;
+  logic [INDEX_BITS-1:0] queue_pointer [QUEUES];
+  logic [3:0]            slot_queue [SLOTS];
+  logic [SLOTS-1:0]      segment_eligible;
+  logic [SLOTS-1:0]      slot_turn_upper;
+  logic [SLOTS-1:0]      queue_winner;
+  logic                  pick_found;
   logic [INDEX_BITS-1:0] pick_slot;
-  logic                 pick_upper_found;
+  logic                  pick_upper_found;
   logic [INDEX_BITS-1:0] pick_upper_slot;
-  logic                 pick_lower_found;
+  logic                  pick_lower_found;
   logic [INDEX_BITS-1:0] pick_lower_slot;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic [3:0] vl;
-      logic       space;
-      vl = slot_vl[s];
-      space = (vl == 4'd15) ? queue_space[8] : queue_space[{1'b0, vl[2:0]}];
+      logic space;
+      slot_queue[s] = slot_vl[s][3] ? 4'(DATA_VLS) : {1'b0, slot_vl[s][2:0]};
+      space = slot_vl[s][3] ? queue_space[8] : queue_space[{1'b0, slot_vl[s][2:0]}];
       segment_eligible[s] = slot_segmenting[s] & space & (slot_behind[s] == '0);
+      slot_turn_upper[s] = INDEX_BITS'(s) >= queue_pointer[slot_queue[s]];
     end
   end
 
+  // Keep the turn among the slots of each VL queue apart from the other queues, so
+  // that picks for one VL never move the turn of another VL while its queue is full
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      queue_winner[s] = segment_eligible[s];
+      for (int t = 0; t < SLOTS; t++) begin
+        if (t != s && segment_eligible[t] && slot_queue[t] == slot_queue[s]) begin
+          if ((slot_turn_upper[t] & ~slot_turn_upper[s]) | ((slot_turn_upper[t] == slot_turn_upper[s]) & (t < s))) begin
+            queue_winner[s] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Share the queue writes among the queues round-robin
   always_comb begin
     pick_upper_found = 1'b0;
     pick_upper_slot = '0;
     pick_lower_found = 1'b0;
     pick_lower_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (segment_eligible[s]) begin
+      if (queue_winner[s]) begin
         pick_lower_found = 1'b1;
         pick_lower_slot = INDEX_BITS'(s);
         if (INDEX_BITS'(s) >= segment_pointer) begin
@@ -611,21 +782,38 @@ module txe_sched
   assign pick_found = pick_lower_found;
   assign pick_slot = pick_upper_found ? pick_upper_slot : pick_lower_slot;
 
+  // Let a message take the write cycle in the cycle of its acceptance when no slot is eligible
+  logic                  start_space;
+  logic                  start_pick;
+  logic                  segment_take;
+  logic [INDEX_BITS-1:0] take_slot;
+  logic [3:0]            take_queue;
+
+  assign start_space = head_vl[3] ? queue_space[8] : queue_space[{1'b0, head_vl[2:0]}];
+  assign start_pick = head_accept & start_space & (head_qp_slots == '0);
+  assign segment_take = write_next & (pick_found | start_pick);
+  assign take_slot = pick_found ? pick_slot : head_target;
+  assign take_queue = pick_found ? slot_queue[pick_slot] : (head_vl[3] ? 4'(DATA_VLS) : {1'b0, head_vl[2:0]});
+
   always_ff @(posedge clk) begin
     if (reset) begin
       segment_valid <= 1'b0;
       segment_pointer <= '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        queue_pointer[q] <= '0;
+      end
     end else begin
-      segment_valid <= write_next & pick_found;
-      if (write_next & pick_found) begin
-        segment_pointer <= (pick_slot == INDEX_BITS'(SLOTS - 1)) ? '0 : pick_slot + 1'b1;
+      segment_valid <= segment_take;
+      if (segment_take) begin
+        segment_pointer <= (take_slot == INDEX_BITS'(SLOTS - 1)) ? '0 : take_slot + 1'b1;
+        queue_pointer[take_queue] <= (take_slot == INDEX_BITS'(SLOTS - 1)) ? '0 : take_slot + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_next & pick_found) begin
-      segment_slot <= pick_slot;
+    if (segment_take) begin
+      segment_slot <= take_slot;
     end
   end
 
@@ -671,17 +859,7 @@ module txe_sched
     enqueue_descriptor.packet.payload_length = build_payload;
   end
 
-  // Release a slot once its last header is formed and its last read has left the DMA port, in either order
-  logic header_event [SLOTS];
-  logic read_event [SLOTS];
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      header_event[s] = header_done & header_done_last & (header_done_slot == SLOT_BITS'(s));
-      read_event[s] = message_read_done & (message_read_slot == SLOT_BITS'(s));
-    end
-  end
-
+  // Note each release event of a slot
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (reset) begin
@@ -740,7 +918,7 @@ module txe_sched
           slot_first[s] <= 1'b0;
           slot_segmenting[s] <= ~build_last;
         end
-        if (header_event[s] & (read_event[s] | slot_read_seen[s]) | read_event[s] & slot_header_seen[s]) begin
+        if (release_now[s]) begin
           slot_releasing[s] <= 1'b1;
         end
         if (writeback_write_now && writeback_slot == INDEX_BITS'(s)) begin
@@ -752,14 +930,26 @@ module txe_sched
   end
 
   // Load the target slot from the context SRAMs, through a clock gate per slot
+  logic slot_load [SLOTS];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_load[s] = (head_reading & head_target_valid & (head_target == INDEX_BITS'(s)))
+                   | (next_reading & next_target_valid & (next_target == INDEX_BITS'(s)));
+    end
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_load
     logic          load_clk;
     slot_context_t fields;
     logic [2:0]    mtu;
+    logic [39:0]   context_high;
+    logic [15:0]   context_spare;
+    logic [2:0]    context_bits;
 
     txe_clock_gate u_load_gate (
       .clk         (clk),
-      .enable      (head_reading & head_target_valid & (head_target == INDEX_BITS'(s))),
+      .enable      (slot_load[s]),
       .test_enable (scan_en),
       .gated_clk   (load_clk)
     );
@@ -778,9 +968,15 @@ module txe_sched
       fields.pkey <= qpc0_read_data[47:32];
       fields.dest_qp <= qpc0_read_data[31:8];
       mtu <= qpc0_read_data[6:4];
+      context_high <= qpc0_read_data[127:88];
+      context_spare <= qpc0_read_data[63:48];
+      context_bits <= {qpc0_read_data[7], qpc0_read_data[3], qpc0_read_data[0]};
     end
 
     assign slot_fields[s] = fields;
+    assign slot_context_high[s] = context_high;
+    assign slot_context_spare[s] = context_spare;
+    assign slot_context_bits[s] = context_bits;
     assign slot_vl[s] = fields.vl;
     assign slot_grh[s] = fields.grh;
     assign slot_mtu[s] = mtu;
@@ -816,7 +1012,7 @@ module txe_sched
     logic [23:0] packets_left;
     logic        final_packet;
 
-    assign psn_load = head_reading & head_target_valid & (head_target == INDEX_BITS'(s));
+    assign psn_load = slot_load[s];
     assign psn_chain = slot_chain_load[s];
     assign start = head_accept & (head_target == INDEX_BITS'(s));
     assign segment = segment_valid & (segment_slot == INDEX_BITS'(s));
@@ -876,6 +1072,15 @@ module txe_sched
     assign slot_last_blocks[s] = last_blocks;
     assign slot_packets_left[s] = packets_left;
     assign slot_final[s] = final_packet;
+  end
+
+  // Rebuild context word 0 of each slot for its write-back
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_context_word[s] = {slot_context_high[s], slot_psn[s], slot_context_spare[s], slot_fields[s].pkey,
+                              slot_fields[s].dest_qp, slot_context_bits[s][2], slot_mtu[s], slot_context_bits[s][1],
+                              slot_fields[s].migrated, slot_fields[s].unreliable, slot_context_bits[s][0]};
+    end
   end
 
   // Count slots per VL and in use
