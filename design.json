@@ -43,10 +43,10 @@
       "+test=apb,reset_core",
       "+test=reset_apb,reset_both,reset_overlap",
       "+test=gather_release,gather_rewrite",
-      "+test=done",
-      "+test=credits_slots",
-      "+test=icrc_grh",
-      "+test=ready_toggle",
+      "+test=done,latency_gather",
+      "+test=credits_slots,empty_messages",
+      "+test=icrc_grh,vl_interleave",
+      "+test=ready_toggle,short_messages",
       "+test=reset_late_dma"
     ]
   },
