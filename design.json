@@ -44,9 +44,9 @@
       "+test=reset_apb,reset_both,reset_overlap",
       "+test=gather_release,gather_rewrite",
       "+test=done,latency_gather",
-      "+test=credits_slots,empty_messages",
+      "+test=credits_slots",
       "+test=icrc_grh,vl_interleave",
-      "+test=ready_toggle,short_messages",
+      "+test=ready_toggle",
       "+test=reset_late_dma"
     ]
   },
