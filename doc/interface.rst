@@ -653,5 +653,7 @@ Performance
      - at most one packet every two cycles
    * - DMA latency covered at full rate
      - about 60 cycles, with the 128-beat staging buffer
+   * - Short messages, ``SLOTS`` at 4
+     - a message holds its slot for about 19 cycles from its send to its completion with one 5-beat packet and a DMA latency of 2, and 15 cycles with no payload, so a host that posts on each returned credit gets one 256-byte message every 6.7 cycles and one zero-byte message every 5.4 cycles, against 5 and 2 at the full rate
 
 Each extra partial beat of a gather entry costs one input cycle.

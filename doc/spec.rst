@@ -43,7 +43,7 @@ Units and data flow
 A packet moves through the engine as follows.
 
 1. A send at the head of the work-request port starts a message in the lowest free slot. The slot reads the QP context and the address vector once and caches the header fields (``slot_context_t``) and the first PSN. When an earlier message of the same QP still holds a slot, the new message waits in its own slot and takes its first PSN from the earlier message's release.
-2. The scheduler serves the slots round-robin. For each packet it writes a descriptor (slot, PSN, first and last flags, payload length, byte offset within the message, pad count) into the queue of the message's VL, and writes the packet's block count into flops so that the arbiter sees the next head of a VL in the cycle after a grant.
+2. The scheduler serves the slots round-robin, and the slots of each VL in turn. For each packet it writes a descriptor (slot, PSN, first and last flags, payload length, byte offset within the message, pad count) into the queue of the message's VL, and writes the packet's block count into flops so that the arbiter sees the next head of a VL in the cycle after a grant.
 3. The arbiter grants one VL whose head packet has credit, and the grant debits FCTBS. The granted descriptor is read once.
 4. The fetch unit advances the slot's gather cursor (entry and offset), reserves staging space and issues one DMA read for each piece of the packet that lies in one gather entry. This is correct because the packets of one slot are granted in PSN order from one VL queue. The length of every read is passed to the aligner through a small FIFO, so the aligner knows the valid bytes of each beat.
 5. The header builder forms the header from the descriptor and the slot's cached fields and reports it with ``header_done``. The fetch unit reports the message's last read once the DMA port has accepted it. When both have been seen, in either order, the scheduler writes the next PSN back to the QP context and releases the slot, and the release is reported to the host on ``wqe_done_valid`` with the message's QP and VL.
@@ -99,7 +99,7 @@ The arbiter starts at most one packet every two cycles (see the credit loop belo
 Scheduler and slots
 -------------------
 
-A slot holds one message from its start to its release, with about 400 flops of message state and cached header fields. ``SLOTS`` may be set from 4 to 16, and throughput holds across that range. The plan gave 8. The first synthesis of the full RTL gave about 90,000 cells at 8 slots and 73,000 at 4, so ``SLOTS`` is set to 4, the value nearest the planned 48,000 placed cells. One slot costs about 1,850 cells and 470 flops, and most of the block's size does not depend on ``SLOTS`` (section Sizes and margins).
+A slot holds one message from its start to its release, with about 400 flops of message state and cached header fields. ``SLOTS`` may be set from 4 to 16. Messages long enough to cover the slot hold time below reach the full rate with any ``SLOTS``, and short messages reach it only with more slots (section Slot hold time). The plan gave 8. The first synthesis of the full RTL gave about 90,000 cells at 8 slots and 73,000 at 4, so ``SLOTS`` is set to 4, the value nearest the planned 48,000 placed cells. One slot costs about 1,850 cells and 470 flops, and most of the block's size does not depend on ``SLOTS`` (section Sizes and margins).
 
 The slot rules below keep every packet in PSN order on the wire and build every header from its own message's fields. The Murphi model of the pipeline (see Model checking) found each of them necessary.
 
@@ -114,6 +114,28 @@ The slot rules below keep every packet in PSN order on the wire and build every 
 At its reset value the cap protects the other VLs against one VL without credit, but not against two. With ``SLOTS`` at 4 the cap is 2, and two VLs without credit hold 2 + 1 slots, all three data slots, after which only VL15 messages start.
 
 The work-request port is one in-order stream, so a send that waits for its cap or for a free slot would hold the words behind it, and a VL without credit could then hold up every other VL. The host avoids this by counting slot credits (*TXE interface*, section Slot credits). It holds one credit for VL15 and ``SLOTS`` − 1 shared by the data VLs, keeps at most ``SLOT_CAP`` messages outstanding on each data VL, spends a credit on each send and gets one back with each ``wqe_done_valid``. Because the completion is reported only after the slot counts have been updated, a host that keeps the rule never presents a send that waits for a slot or the cap. The engine keeps its own cap and slot checks for a host that breaks the rule, and ``CAP_STALLS`` counts the cycles for each VL.
+
+Work-request head
+~~~~~~~~~~~~~~~~~
+
+A send is decided from its QP context and address vector. Both are read in the cycle after the send reaches the output register of the work-request slice and are registered at the next edge, and the send is then accepted, refused or held, three cycles after the port took it. The cap of each data VL and the limit of ``SLOTS`` − 1 data slots are registered for every VL in each cycle and selected by the send's VL, with a send accepted at the last edge counted in.
+
+While the head is decided, a send that waits in the slice's skid entry has its context read into a free slot other than the head's. It follows the head's stale rules: an APB write to its QP's entries, a write-back of its QP, or a slot freed while it has no target slot makes it read again. Back-to-back sends are therefore taken one every two cycles, and gather writes one every cycle. A send directly behind a gather write takes three cycles, because it reaches the output register without waiting in the skid entry.
+
+Segmentation
+~~~~~~~~~~~~
+
+A slot is picked for segmentation in each cycle before a descriptor-queue write cycle. Each VL queue (VL 0 to 7 and VL15) keeps its own round-robin turn among its slots, which moves only when one of its slots is picked, and the queues share the writes by a turn among all slots. A message whose queue is full keeps its turn, so messages in different slots of one VL alternate once the queue has room. A message accepted in the cycle before a write cycle takes that write when no other slot is eligible.
+
+Release and write-back
+~~~~~~~~~~~~~~~~~~~~~~
+
+A release writes the next PSN back in the cycle of its last event (the last header or the last read), with the whole of context word 0 taken from the slot's copy. The copy is current because an APB write to a context is refused while its QP holds a slot. When an APB access that has waited 8 cycles holds the port, the release waits with its write-back. A send is never accepted while a slot of its own QP releases.
+
+Slot hold time
+~~~~~~~~~~~~~~
+
+With ``SLOTS`` at 4, a message holds its slot for 15 cycles from the edge at which the port takes its send to its ``wqe_done_valid`` when it has no payload, and for 19 cycles with one packet of 5 beats and a DMA latency of 2. The cycles are the head decision (3), the wait for a descriptor-queue write cycle (1 or 2), the queue push and the registered grant (3), the alternate read cycle of the descriptor SRAM (2 or 3), and the header with its wait for the fetch unit. A host that posts on each returned credit then gets one message every 19 / 3 = 6.7 cycles with 256-byte messages and every 5.4 cycles with zero-byte ones, against 5 and 2 at the full rate. Three data credits would need a hold time of at most 15 and 6 cycles, and the second is out of reach of this pipeline. With ``SLOTS`` at 16 the same messages leave at the full rate (one every 5.00 and 2.00 cycles in a scratch build of the RTL with 16 slots).
 
 Credit loop
 -----------
