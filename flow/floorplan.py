@@ -87,7 +87,11 @@ def size(inst):
 
 
 def split(members):
-    descriptors = [inst for inst in members if "desc_mem" in inst.getName()]
+    # Put u_desc_mem1 west of u_desc_mem0. The descriptor is 67 bits wide, so u_desc_mem0 takes nearly every field
+    # and u_desc_mem1 three bits, and global placement puts the VL15 flop queue, which takes the same words, east
+    # of the pair. With u_desc_mem0 west, its logic came out on average just behind its back edge.
+    descriptors = sorted((inst for inst in members if "desc_mem" in inst.getName()), key=lambda inst: inst.getName(),
+                         reverse=True)
     return descriptors, [inst for inst in members if inst not in descriptors]
 
 
