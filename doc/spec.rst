@@ -766,14 +766,11 @@ Verification
 Coverage
 ~~~~~~~~
 
-The twelve runs reach 1,426 of 1,428 lines (99.86%) and 623 of 624 branches (99.84%), against the specification's 90%, and every line and branch of ``txe_regs``. Two branches there needed scenarios of their own, both in the APB reset handling of the register state machine:
+The twelve runs reach 1,507 of 1,511 lines (99.74%) and 655 of 658 branches (99.54%), against the specification's 90%. The one exclusion in ``signoff/txe.toml`` covers the wait count of a forced gather-list access. Three branches are not reached:
 
-- Line 223, an APB reset seen while an indirect SRAM access is still waiting. The ``reset_apb`` run starts gather-list ``MEM_COMMAND`` reads and writes while sends of 16 one-byte entries keep the fetch unit reading in every cycle, so the access waits out its 8-cycle bound. ``presetn`` falls in the setup phase, and the master, which synchronizes its own reset, drives the access phase for two more ``pclk`` edges. The transfer is abandoned, the next access is served, a write lands whole or not at all, and ``MEM_DATA`` holds either the entry read or its old words.
-- Line 209, an APB reset seen in the cycle after the request. Both signals change on ``pclk`` edges, which are more than eight core cycles apart, so they reach the core in the same cycle or many cycles apart, except when a core reset ends while a request is pending. The ``reset_both`` run holds both resets, releases ``presetn`` first with a ``MEM_DATA`` write waiting, so that the APB side raises the request before its synchronizer sees the core reset again, pulls ``presetn`` low again in the next ``pclk`` cycle, and releases ``rst_n`` at twelve points 22 to 28 ns after the first APB reset ends. The write is abandoned each time and lands whole or not at all.
-
-``txe_fetch`` line 350 (a gather write that meets a fetch read of the same entry in one cycle) is still not reached, and the one exclusion in ``signoff/txe.toml`` covers the wait count of a forced gather-list access.
-
-The same sequence without the second ``presetn`` is a miss of the engine against *TXE interface* (section Behavior in reset). A write whose setup phase starts while ``rst_active`` is high completes with ``pslverr`` but takes effect when ``rst_n`` is released within about two ``pclk`` cycles after ``presetn``, because the APB side serves the access before it has seen the core reset and the core, once out of reset, sees the request. ``tests/bench_run +test=reset_overlap`` (``make reset-overlap``) runs twelve such trials with ``rst_n`` released 8 to 30 ns after the APB reset ends, and 9 of them fail. The run is kept out of the sign-off runs so that coverage and mutants are still judged, and it stands in ``signoff/pending``.
+- ``txe_regs`` line 209, an APB reset seen in the cycle after the request. The request and ``preset`` change on ``pclk`` edges, so in simulation they reach the core in the same cycle or at least eight cycles apart. The APB side raises no request while the core is in reset, and a request that is pending when a core reset starts is dropped within about three ``pclk`` cycles, so no run reaches the branch. It stays for silicon, where the two synchronizers can resolve one cycle apart.
+- ``txe_regs`` line 223, an APB reset seen while an indirect SRAM access is still waiting. The ``reset_apb`` run starts gather-list ``MEM_COMMAND`` reads and writes while sends of 16 one-byte entries keep the fetch unit reading, and pulls ``presetn`` low in the setup phase. With the scheduler and fetch unit of release 1.2 the reset no longer meets a waiting access, and the branch is not reached. Which of the two changes moved the access has not been traced. The run still checks that the transfer is abandoned, the next access is served and a write lands whole or not at all.
+- ``txe_sched`` line 229, the hold of an APB access's wait count at its force value. The PSN write-back takes one port cycle, so an access that has waited long enough always gets the context port at once.
 
 Mutants
 ~~~~~~~
