@@ -1075,12 +1075,14 @@ module txe_sched
   end
 
   // Rebuild context word 0 of each slot for its write-back
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_context_word[s] = {slot_context_high[s], slot_psn[s], slot_context_spare[s], slot_fields[s].pkey,
-                              slot_fields[s].dest_qp, slot_context_bits[s][2], slot_mtu[s], slot_context_bits[s][1],
-                              slot_fields[s].migrated, slot_fields[s].unreliable, slot_context_bits[s][0]};
-    end
+  for (genvar s = 0; s < SLOTS; s++) begin : g_context_word
+    slot_context_t fields;
+    logic [2:0]    bits;
+
+    assign fields = slot_fields[s];
+    assign bits = slot_context_bits[s];
+    assign slot_context_word[s] = {slot_context_high[s], slot_psn[s], slot_context_spare[s], fields.pkey, fields.dest_qp,
+                                   bits[2], slot_mtu[s], bits[1], fields.migrated, fields.unreliable, bits[0]};
   end
 
   // Count slots per VL and in use
