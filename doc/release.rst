@@ -1,3 +1,33 @@
+Release 1.2
+===========
+
+Release 1.2 is a new layout of mended RTL. It mends three defects of release 1.1 against the requirements and *TXE interface*, folds functional ECO 1 into the sources, times ``scan_en`` in the shift mode, and states the share of the die that the sign-off DRC deck covers. The outline, the pins and their order, the limits and the flow's settings are those of release 1.1. ``make signoff`` builds and signs off this block alone. Releases 1.0.1 and 1.1 stay buildable from their tags, ``release-1.0.1`` and ``release-1.1``, where ECO 1's stage (``eco/eco1.mk``, ``flow/eco1*``, ``signoff/txe_eco1.toml``) runs.
+
+Changes
+-------
+
+- ``txe_fetch``: each packet's record goes to the header builder when the packet starts, not after its last read has been cut from the gather cursor, one cut a cycle. A 1,024-byte packet from 16 gather entries of 64 bytes took up to 22 cycles from a payload beat to its last packet beat with a host DMA that answers in one cycle. It now takes 10 for 1 to 16 entries (``latency_gather``).
+- ``txe_sched``: each VL queue keeps its own round-robin turn among its slots, so messages in different slots of one VL alternate when their queue is full (``vl_interleave``).
+- ``txe_sched`` and ``txe_slice``: the work-request head decides a send in its first loaded cycle, reads the context of the send in the skid entry ahead, and writes the PSN back in one cycle, in the cycle of the release's last event. Back-to-back sends are taken one every 2 cycles, against 4, and a message holds its slot 19 cycles instead of 23 with one 5-beat packet. With ``SLOTS`` at 4 short messages still miss the full rate (Open items).
+- ``txe_apb``, testbench and ``design.json``: functional ECO 1's fix and its ``reset_overlap`` and ``gather_rewrite`` tests (``eco/README.rst``).
+- ``constraints/txe_shift.sdc``: ``scan_en`` is left free, so the shift mode times its 4 ns budget to every scan enable and clock-gate test enable.
+- ``flow/floorplan.py``: ``u_desc_mem1`` is placed west of ``u_desc_mem0``, because the logic of ``u_desc_mem0`` came out behind its back edge at global placement and the floorplan check failed.
+- ``make signoff`` and ``make ci`` judge the block alone. ``make short-messages`` runs the two listed rate misses.
+
+What was run
+------------
+
+@@RUN23@@
+
+Open items
+----------
+
+- With ``SLOTS`` at 4, 256-byte single-packet messages leave one every 6.67 cycles (``tx`` busy 75%) and zero-byte ones every 5.38 cycles, against 5 and 2 at the full rate (``make short-messages``, ``signoff/pending``). A message holds its slot for 19 and 15 cycles, and the 3 data credits need at most 15 and 6. With ``SLOTS`` at 16 a scratch build gave 5.00 and 2.00.
+- The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, about a fifth of the die. @@DRC@@
+- Coverage misses three branches (*TXE design specification*, section Coverage).
+- The SRAM macros have typical-corner views only, so their paths at SS and FF are estimates.
+- The block has about 90% more placed cells than the 48,000 planned.
+
 Release 1.1
 ===========
 
