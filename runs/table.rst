@@ -241,7 +241,7 @@ Each check that the project writes was run once on a bad input:
      - ``1 SLVT``, ``3 SLVT, 3 shapes on the SLVT implant layer``, ``cannot read``, exit 1
    * - ``scripts/check_floorplan.py``
      - a copy of the placed database with ``u_qpc_mem0`` mirrored and ``u_gather_mem1`` moved 6 um into its neighbour's channel
-     - ``FAIL macros``, ``FAIL keep-outs``, ``FAIL macro orientation``, exit 1
+     - ``FAIL macros``, ``FAIL keep-outs``, ``FAIL macro orientation``, exit 1; after the orientation test came to look through repair buffers, a copy of run 23's CI placement (commit ``13b8976``) with ``u_qpc_mem0`` mirrored in place: ``FAIL macro orientation: 17 of 18 macros face their logic, not u_sched.u_qpc_mem0.u_macro``, exit 1
    * - constraints that name nothing
      - an SDC with ``get_ports nosuch*``
      - ``[ERROR FLW-0002] ... names 1 objects that do not exist``

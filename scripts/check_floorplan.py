@@ -130,7 +130,33 @@ for inst in block.getInsts():
             break
 check("keep-outs", inside == 0, f"{inside} cells inside a macro or its halo")
 
-# Each macro's pin edge faces the cells that it connects to
+# Each macro's pin edge faces the logic that it connects to
+def logic_cells(net, macro):
+    # Look through the buffers that repair adds, since the placer puts them wherever there is room on the wire
+    cells = []
+    seen_nets = set()
+    seen_cells = set()
+    pending = [net]
+    while pending:
+        net = pending.pop()
+        if net.getId() in seen_nets:
+            continue
+        seen_nets.add(net.getId())
+        for term in net.getITerms():
+            cell = term.getInst()
+            if cell == macro or cell.getMaster().isBlock() or cell.getId() in seen_cells:
+                continue
+            seen_cells.add(cell.getId())
+            if not re.match(r"^(BUF|HB)", cell.getMaster().getName()):
+                cells.append(cell)
+                continue
+            for other in cell.getITerms():
+                if other.getSigType() not in ("POWER", "GROUND") and other.getNet() is not None \
+                        and len(other.getNet().getITerms()) <= 10:
+                    pending.append(other.getNet())
+    return cells
+
+
 turned = []
 for inst in macros:
     box = inst.getBBox()
@@ -143,9 +169,7 @@ for inst in macros:
         found, x, y = term.getAvgXY()
         if found:
             pins.append(x)
-        for other in term.getNet().getITerms():
-            if other.getInst() != inst and not other.getInst().getMaster().isBlock():
-                neighbours.append(other.getInst().getLocation()[0])
+        neighbours += [cell.getLocation()[0] for cell in logic_cells(term.getNet(), inst)]
     pin_x = sum(pins) / len(pins)
     cell_x = sum(neighbours) / len(neighbours) if neighbours else pin_x
     middle = (box.xMin() + box.xMax()) / 2

@@ -1,0 +1,64 @@
+Run 23: release 1.2, a new layout of the mended RTL
+====================================================
+
+Run 23 is one ``make signoff`` from a fresh clone of commit ``13b8976`` with an empty build folder, at the flow's pinned thread counts (8, and 12 for detailed routing). The commit holds the mended RTL and testbench, ECO 1's fix in the sources, the shift-mode constraints that leave ``scan_en`` free, and the floorplan with ``u_desc_mem1`` west of ``u_desc_mem0``. The outline, the pin order, the limits and every flow setting are release 1.1's. During the run the machine also ran one CI dry run at low priority and, at the end, the reads of its reports.
+
+Defects and their runs
+----------------------
+
+Each mended defect has a bench run that fails on release 1.1's RTL and passes on release 1.2's. The two rate runs still fail and stay outside sign-off (``make short-messages``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.1
+     - Release 1.2
+   * - ``latency_gather`` (``+test=done,latency_gather``)
+     - FAIL, 7 of 12 cases over 12 cycles, worst 22 (16 entries of 64 bytes, DMA latency 1)
+     - PASS, worst 10 cycles in all 12 cases
+   * - ``vl_interleave`` (``+test=icrc_grh,vl_interleave``)
+     - FAIL in all three trials, ``VL 0 sends qp 202 packets 1 and 2 in a row while qp 201 has 3 packets left``
+     - PASS, the two messages alternate until one ends
+   * - ``short_messages`` (outside sign-off)
+     - FAIL, one message every 8.03 cycles, ``tx`` busy 62.3%
+     - FAIL, one message every 6.67 cycles, ``tx`` busy 75%, against 5.0
+   * - ``empty_messages`` (outside sign-off)
+     - FAIL, one message every 7.38 cycles
+     - FAIL, one message every 5.38 cycles, against 2.0
+
+The latency cause was the record hand-over in ``txe_fetch``: a packet went to the header builder only after the last of its reads had been cut from the gather cursor, one a cycle, and payload waited in staging for its header. The interleave cause was the single round-robin pointer of the segment picker, which each pick of a slot on another VL moved, so one message of a full VL queue took every freed entry. The rate cause is the time a message holds its slot with ``SLOTS`` at 4: the work-request head took one send every 4 cycles and a message held its slot 23 cycles (21 with no payload). The read-ahead head, the decision in the first loaded cycle and the single-cycle write-back in the release's own cycle bring that to 19 and 15 cycles and take back-to-back sends every 2 cycles. Three data credits would need at most 15 and 6 cycles. The last is out of reach of the queue, arbiter and header pipeline, and the first still lacks 4 cycles (*TXE design specification*, section Slot hold time).
+
+Trials before the run
+---------------------
+
+A scratch integration of the mended RTL with the floorplan of release 1.1 ran through global placement and global-route repair. Its floorplan check failed on macro orientation, first for ``u_desc_mem0`` (the mean of its logic 1.6 um behind its back edge, pulled east by the VL15 flop queue that takes the same words) and, with an earlier state of the scheduler, for ``u_qpc_mem1``. The descriptor is 67 bits wide, so ``u_desc_mem0`` carries nearly every field and ``u_desc_mem1`` three bits. With the two placed the other way round, every macro faces its logic (``u_desc_mem0`` with its logic 14 um in front of its back edge, ``u_qpc_mem1`` with 1.0 um to spare). The same integration's global route read -57.9 ps of setup before repair and +40.0 ps and +22.0 ps after it, against -62.9 ps and +21.1 ps and +20.7 ps in run 18, with no overflow.
+
+A first start of this run at commit ``99aaed5`` was stopped in global-route repair, because the CI dry run of that commit found Icarus Verilog 13 aborting on the scheduler (``rtl/txe_sched.sv:1080: assert: ../elab_expr.cc:2677: failed assertion``), which stopped the four-state reset check. A member select of an unpacked array element inside a loop triggers it. Commit ``13b8976`` builds each slot's context word in a generate block with local copies, with the same logic, and the run was started again from an empty build folder.
+
+Flow
+----
+
+@@FLOW@@
+
+Sign-off
+--------
+
+@@SIGNOFF@@
+
+Own checks
+----------
+
+@@OWN@@
+
+DRC coverage
+------------
+
+@@DRC@@
+
+What was not run
+----------------
+
+- No second clean build of commit ``13b8976`` was made, so release 1.2's flow is not shown to repeat exactly. The flow's steps and thread counts are those of runs 18, 21 and 22, which did.
+- ``signoff run --release`` was not run.
+- The rates with ``SLOTS`` at 16 come from a scratch build of the RTL with the parameter changed, which the sign-off bench cannot do.
