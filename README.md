@@ -63,7 +63,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 - @@DRCOPEN@@
 - Coverage misses three branches: `txe_regs.sv` lines 209 and 223 and `txe_sched.sv` line 229 (*TXE design specification*, section Coverage). Line 223 was reached by release 1.1's bench and no longer is.
 - One mutant survives the sign-off draw, `txe_vlq.sv:192`; `make formal` proves it equivalent at module level under two stated neighbour rules.
-- The floorplan check's macro orientation test judges each macro by the mean position, at global placement, of the logic on its data and address nets. `u_qpc_mem1`, whose write data and read data serve the APB access path and the context read multiplexer east of it, passes by 2.4 um in release 1.2's placement, so a later change of the netlist can turn the verdict (`runs/23_release.rst`).
+- The floorplan check's macro orientation test judges each macro by the mean position, at global placement, of the logic on its data and address nets. `u_qpc_mem1`, whose logic lies on both sides of it, passes by 2.4 um in release 1.2's placement, so a later change of the netlist can turn the verdict (`runs/23_release.rst`).
 - Two reset behaviours of the APB slave are stated in the interface rather than fixed: the APB outputs are held low only from the fourth `pclk` edge of an APB reset, and a `MEM_COMMAND` write in progress when `rst_n` falls can take effect and still complete with `pslverr`.
 - The resizing ECO (`make eco`) holds the other nets as special nets without special wires, which the router ignores, so its routing would short them as ECO 1's third run did; it stays outside `make signoff`.
 - Placed cells are about 90% over the planned 48,000 (*TXE design specification*, section Sizes and margins).
