@@ -5,10 +5,12 @@ The TXE is the InfiniBand send engine of one 400 Gb/s 4x NDR port, hardened as o
 
 Every figure below comes from run 18 (``runs/18_release.rst``), the run of release 1.0.1. Run 18 built the block at the release commit ``6cc37ca`` from an empty build folder, with ``make global_route`` followed at once by ``make signoff``. Its threshold-voltage stage (``flow/eco_vt.tcl``) exchanged 4 cells of the routed database for their LVT twins, all of them ``BUFx2`` swapped for slew. The twins share outline, pins and metal, so no cell moved and no wire changed. ``make handoff`` then wrote the views from the final database. The clock-tree stage's mirroring step is no longer run, so the flow repeats exactly. Two clean builds of the commit gave identical databases through global-route repair, and ``runs/18_release.rst`` records the comparison of their detailed routing.
 
+Release 1.2, at commit ``13b8976``, carries functional ECO 1's fix in its RTL, a mended scheduler and fetch unit, shift constraints that time ``scan_en`` against its 4 ns budget, and ``u_desc_mem1`` placed west of ``u_desc_mem0``. It has no views yet. Its first build from a clean checkout (run 23) stopped in the threshold-voltage stage, which left 1.9 ps of hold at FF to ``u_sched.u_qpc_mem0.u_macro/wd_in[62]``, under the stage's 6 ps floor. At that commit, ``make signoff`` builds release 1.2's block alone, so rebuild the views of releases 1.0.1 and 1.1 with ``make signoff`` from their tags ``release-1.0.1`` and ``release-1.1``.
+
 Release 1.1
 -----------
 
-Release 1.1 hands over the database of functional ECO 1 in place of release 1.0.1's (run 20, ``runs/20_eco1.rst``); its views are in ``build/eco1/handoff`` after ``make signoff`` or ``make eco1-signoff``, under the same names. ECO 1 changes the APB slave's handling of overlapping resets (``eco/README.rst``): it adds 25 cells (2 flops, 12 gates of the changed cones and 11 slew buffers), removes 14 and resizes 1, and reroutes 83 nets. Sign-off's ``frozen`` check confirms that no released cell moved and that the outline, the pins and their order are those of release 1.0.1, so the outline, pin, supply and floorplan figures below hold for both releases. The figures that ECO 1 moves, from its sign-off run, are within a few hundredths of a picosecond or a few cells of run 18's:
+Release 1.1 hands over the database of functional ECO 1 in place of release 1.0.1's (run 20, ``runs/20_eco1.rst``); ``make signoff`` at its tag writes its views into ``build/eco1/handoff``, under the same names. ECO 1 changes the APB slave's handling of overlapping resets (``eco/README.rst``): it adds 25 cells (2 flops, 12 gates of the changed cones and 11 slew buffers), removes 14 and resizes 1, and reroutes 83 nets. Sign-off's ``frozen`` check confirms that no released cell moved and that the outline, the pins and their order are those of release 1.0.1, so the outline, pin, supply and floorplan figures below hold for both releases. The figures that ECO 1 moves, from its sign-off run, are within a few hundredths of a picosecond or a few cells of run 18's:
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +290,7 @@ The timing models count their arcs from the ideal edge at the block's clock pin,
 Resets
 ------
 
-``rst_n`` resets the core and ``presetn`` the APB slave. Both are active low and asynchronous at the pin, and each is synchronized in its own domain by two flops and registered once more. You may assert them alone or together, in any order and overlap. Releases 1.0 and 1.0.1 had one exception, an APB write started while ``rst_active`` was high that could take effect when ``presetn`` was released shortly before ``rst_n``; release 1.1 (functional ECO 1) removes it, and a top built on release 1.0.1 can drop the rule that kept such writes away.
+``rst_n`` resets the core and ``presetn`` the APB slave. Both are active low and asynchronous at the pin, and each is synchronized in its own domain by two flops and registered once more. You may assert them alone or together, in any order and overlap. Releases 1.0 and 1.0.1 had one exception, an APB write started while ``rst_active`` was high that could take effect when ``presetn`` was released shortly before ``rst_n``; release 1.1 (functional ECO 1) removes it, and a top built on release 1.0.1 can drop the rule that kept such writes away. Release 1.2 has the fix in its RTL.
 
 .. list-table::
    :header-rows: 1
