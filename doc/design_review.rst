@@ -169,6 +169,11 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - medium
      - The segment picker keeps a turn for each VL queue besides the turn among the queues, so the slots of one VL take its free entries in turn.
      - ``vl_interleave`` (three trials on VL 0, 5 and 7, alternation checked from the second message's first packet)
+   * - 32
+     - 200 single-packet messages of 256 bytes over 16 QPs, with the host posting each send on the completion that returns its slot credit. The work-request head took one send every 4 cycles and a message held its slot for about 23 cycles, so with ``SLOTS`` at 4 the three data credits carried one message every 8 cycles and ``tx`` was busy 62% of the time. Zero-byte sends left one every 7.4 cycles.
+     - high
+     - The head decides a send in its first loaded cycle and reads the context of the send behind it ahead, and a release writes the PSN back in its own cycle. Back-to-back sends are taken every 2 cycles and the slot hold time is 19 and 15 cycles, which gives one message every 6.67 and 5.38 cycles with ``SLOTS`` at 4. The full rate needs at most 15 and 6 cycles, so the defect is mended only in part (*TXE design specification*, section Slot hold time).
+     - ``short_messages`` and ``empty_messages``, both failing, outside sign-off (``make short-messages``)
    * - 33
      - The shift mode held ``scan_en`` high by case analysis and the functional mode held it low, so no sign-off mode timed ``scan_en`` against its 4 ns budget, and the flow dropped its setup check in every stage.
      - medium
@@ -177,7 +182,7 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 34
      - The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, and the documents gave its result as the die's.
      - low
-     - The README and the release notes state the share of the die that the deck covered, and the run record gives the seeds of every draw.
-     - sign-off ``drc`` with its default draw
+     - The README and the release notes state beside the figure that the deck covered 103 of the 512 windows, about a fifth of the die.
+     - sign-off ``drc`` with its default draw; no further ``--seed`` draw has been run
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

@@ -1,7 +1,7 @@
-Release 1.2
-===========
+Release 1.2, not yet released
+=============================
 
-Release 1.2 is a new layout of mended RTL. It mends three defects of release 1.1 against the requirements and *TXE interface*, folds functional ECO 1 into the sources, times ``scan_en`` in the shift mode, and states the share of the die that the sign-off DRC deck covers. The outline, the pins and their order, the limits and the flow's settings are those of release 1.1. ``make signoff`` builds and signs off this block alone. Releases 1.0.1 and 1.1 stay buildable from their tags, ``release-1.0.1`` and ``release-1.1``, where ECO 1's stage (``eco/eco1.mk``, ``flow/eco1*``, ``signoff/txe_eco1.toml``) runs.
+Release 1.2 is to be a new layout of mended RTL. It is not signed off: its first build stopped in the threshold-voltage ECO (What was run). It mends three defects of release 1.1 against the requirements and *TXE interface*, folds functional ECO 1 into the sources, times ``scan_en`` in the shift mode, and states the share of the die that the sign-off DRC deck covers. The outline, the pins and their order, the limits and the flow's settings are those of release 1.1. ``make signoff`` builds and signs off this block alone. Releases 1.0.1 and 1.1 stay buildable from their tags, ``release-1.0.1`` and ``release-1.1``, where ECO 1's stage (``eco/eco1.mk``, ``flow/eco1*``, ``signoff/txe_eco1.toml``) runs.
 
 Changes
 -------
@@ -17,13 +17,16 @@ Changes
 What was run
 ------------
 
-@@RUN23@@
+- Run 23 (``runs/23_release.rst``): one ``make signoff`` from a clean checkout of ``13b8976`` with an empty build folder. Global route had no overflow and detailed routing ended with 0 violations. The threshold-voltage ECO then left setup at +7.0 ps at SS and hold at +1.9 ps at FF, with two paths from the scheduler's slot context registers to ``u_qpc_mem0``'s write data under its 6 ps hold floor, and stopped. No sign-off run, hand-off view or own check of release 1.2 exists.
+- ``signoff run signoff/txe.toml --only lock,design,bench,mutants,coverage`` on the same sources: PASS, with 99.74% of lines and 99.54% of branches covered and 29 of 30 and 20 of 20 mutants caught.
+- CI (``.ci/run``) passed in a fresh clone with an empty home folder at ``7b9db7b``.
 
 Open items
 ----------
 
 - With ``SLOTS`` at 4, 256-byte single-packet messages leave one every 6.67 cycles (``tx`` busy 75%) and zero-byte ones every 5.38 cycles, against 5 and 2 at the full rate (``make short-messages``, ``signoff/pending``). A message holds its slot for 19 and 15 cycles, and the 3 data credits need at most 15 and 6. With ``SLOTS`` at 16 a scratch build gave 5.00 and 2.00.
-- The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, about a fifth of the die. @@DRC@@
+- The first build stopped in the threshold-voltage ECO with 1.9 ps of hold at FF, under the 6 ps floor (``runs/23_release.rst``). ``make signoff`` stops there until the write data of ``u_qpc_mem0`` gets more hold.
+- The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, about a fifth of the die, and no further draw has been run on any release. The 0 deck violations of releases 1.0.1 and 1.1 hold for those windows.
 - Coverage misses three branches (*TXE design specification*, section Coverage).
 - The SRAM macros have typical-corner views only, so their paths at SS and FF are estimates.
 - The block has about 90% more placed cells than the 48,000 planned.
@@ -74,7 +77,7 @@ What was run
 
 - Run 18, build A: ``make global_route`` followed at once by ``make signoff`` at ``6cc37ca`` in a fresh clone with an empty build folder. Its sign-off run failed the ``rtl`` check alone, on a machine shared with build B's detailed routing, and every own check passed. Setup +6.0 ps at SS, hold +11.2 ps at FF, 4 threshold-voltage swaps (all for slew).
 - Run 18, build B: the same commit in a second fresh clone, through detailed routing, compared stage by stage with build A by ``scripts/compare_builds.py``. Every stage database through detailed routing equals build A's byte for byte (8 of 8).
- - A whole sign-off run of build A's folder on the unshared machine afterwards (``signoff run signoff/txe.toml --record``): SIGNOFF PASS, 28 checks, ``lock`` included. This is the release's verdict.
+- A whole sign-off run of build A's folder on the unshared machine afterwards (``signoff run signoff/txe.toml --record``): SIGNOFF PASS, 28 checks, ``lock`` included. This is the release's verdict.
 - CI (``.ci/run``) passed in a fresh clone with an empty home folder at ``99a09b7``, a later commit with the same flow.
 
 Open items

@@ -41,7 +41,51 @@ A first start of this run at commit ``99aaed5`` was stopped in global-route repa
 Flow
 ----
 
-@@FLOW@@
+The run started at 12:48:42 and stopped at 15:06:33 (exit 2) in the threshold-voltage ECO. Stage times: synthesis 1.3 min, global placement 11.8, the tree 8.2, global route 1.9, global-route repair 11.6, detailed routing 94.5 (0 violations after 8 passes: 38,268, 6,049, 4,603, 279, 33, 16, 16, 0), the ECO's extraction 0.8 and the ECO 2.0 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at slow (ps)
+     - Hold at fast (ps)
+     - Run 18 (ps)
+   * - placement (``3_place``)
+     - +10.0
+     - +1.6
+     - +10.0, +1.6
+   * - clock tree (``4_cts``)
+     - +26.9
+     - +8.9
+     - -22.6, -18.9
+   * - global route before repair, no overflow
+     - -23.9
+     - -10.1
+     - -62.9, -22.6
+   * - global-route repair, two rounds (``5_1_grt``)
+     - +40.2
+     - +21.7
+     - +21.1, +20.7
+   * - detailed route (``5_2_route``), extracted
+     - -2.1
+     - -2.3
+     - +6.0, +11.2
+   * - threshold-voltage ECO, 14 swaps
+     - +7.0
+     - +1.9, two paths under the 6 ps floor
+     - +6.0, +11.2, 4 swaps
+
+From global route to the routed block setup fell by 42 ps and hold by 24 ps, more than the repair's margins of 40 ps and 22 ps. Both worst paths end at the write data of ``u_qpc_mem0``. The scheduler now writes the next PSN back in the cycle of a release's last event, with context word 0 rebuilt from each slot's copy, so that input is driven through a four-slot multiplexer from the ``g_slot_load`` registers. Setup to it is +7.0 ps (``wd_in[77]``) and hold +1.9 ps (``wd_in[62]``) and +5.4 ps (``wd_in[94]``), with the SRAM's hold requirement at FF. The ECO made 8 cells LVT for setup (4 ``mem_write_data`` flops, ``place11314``, two PSN flops of slot 0 and one aligner residue flop) and 6 leaf buffers of the ``g_slot_load`` clocks RVT for hold, and stopped:
+
+.. code-block:: text
+
+   vt: after   setup    7.0 ps at slow, hold    1.9 ps at fast, 0 slew pins over
+   vt: unfixed hold: 1.9 ps from u_sched.g_slot_load[0].context_spare[14]$_DFF_P_/QN to u_sched.u_qpc_mem0.u_macro/wd_in[62], 6 data-path cells; 4 swaps tried and 1 kept, the rest refused for clock slew, hold elsewhere
+   vt: unfixed hold: 5.4 ps from u_sched.g_slot_load[0].context_high[6]$_DFF_P_/QN to u_sched.u_qpc_mem0.u_macro/wd_in[94], 6 data-path cells; 4 swaps tried and 1 kept, the rest refused for hold elsewhere
+   [ERROR FLW-0008] after the swaps 2 of the worst paths stay under the floors of 0.5 ps setup and 6.0 ps hold, and 0 pins are over the slew limit
+
+The 6 ps floor is the project's margin for flat timing at the top, not a sign-off limit. It was not lowered. The next build needs more hold on the context write data, for example a write-back word registered ahead of the SRAM or a larger hold margin at global-route repair, and that change has not been made or run.
+
 
 Sign-off
 --------
@@ -51,12 +95,12 @@ Sign-off
 Own checks
 ----------
 
-@@OWN@@
+The own checks run after the views in ``make signoff`` and were not reached. The four-state reset check and the scan, layout and floorplan checks' bad-input tests ran in the CI dry run of ``7b9db7b`` and passed, and ``make -f scripts/checks.mk selftest-xprop`` passed on the RTL of ``13b8976``.
 
 DRC coverage
 ------------
 
-@@DRC@@
+No GDS of the committed flow exists, so no ``drc`` draw was run on release 1.2. The releases that were signed off ran the deck on sign-off's default draw of 103 of the die's 512 windows of 10 um, about a fifth of the die, and no further ``--seed`` draw has been run on them.
 
 What was not run
 ----------------

@@ -213,6 +213,15 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      - 0 deck markers, 0 router markers
      - 12,848 cells and 14,205 macros (59%)
      - ``22_clean_signoff.rst``
+   * - 23
+     - one ``make signoff`` from a clean checkout of ``13b8976`` (release 1.2's mended RTL), stopped in the threshold-voltage ECO by two hold paths under its 6 ps floor (+1.9 ps at FF, to ``u_qpc_mem0``'s write data)
+     - +7.0
+     - 0
+     - +1.9
+     - 0 global-route overflows
+     - 0 router markers
+     - 264,914 instances with fillers
+     - ``23_release.rst``
    * - 9, ECO
      - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
      - +5.1, changed nets estimated
