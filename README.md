@@ -35,7 +35,7 @@ Release 1.1's figures are from run 20, the sign-off of ECO 1's database (`runs/2
 | Static IR drop | 2.5% per rail | 1.66% (11.6 mV) | 1.66% (11.6 mV) | sign-off `ir` |
 | Power | | 125.8 mW, 104.9 mW of it the SRAMs' stated power | 125.8 mW | sign-off `power` |
 | 4 KB-MTU packet with GRH | 66 cycles | 66 | 66 | sign-off `bench` |
-| Payload beat in to packet beat out | 12 cycles | 10 | 10 | sign-off `bench` |
+| Payload beat in to packet beat out | 12 cycles | 10 in the workload, but up to 22 for a packet of 16 gather reads (`latency_gather` on this RTL) | 10 in the workload, and the same miss | sign-off `bench` |
 | VL grant to credit debit | two cycles | as 1.0.1 (same bench runs on the patched RTL) | two-beat packets of one VL start every 2 cycles, and credit for two one-block packets sends exactly two (run `fragments,credits,slots`) | sign-off `bench` |
 | Coverage | 90% of lines and branches | 99.86% and 99.84% (patched bench) | 99.86% and 99.84% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
