@@ -177,8 +177,8 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 33
      - The shift mode held ``scan_en`` high by case analysis and the functional mode held it low, so no sign-off mode timed ``scan_en`` against its 4 ns budget, and the flow dropped its setup check in every stage.
      - medium
-     - The shift constraints leave ``scan_en`` free, so sign-off's shift mode times it to every scan enable and clock-gate test enable. The flow still drops its setup check at the functional period.
-     - sign-off ``slack`` and ``sdc`` in mode ``shift``
+     - The shift constraints leave ``scan_en`` free, so sign-off's shift mode times it to every scan enable and clock-gate test enable. The flow still drops its setup check, and on run 23's routed database the net, a chain of about 40 buffers, misses the budget by 547 ps at SS. The flow has yet to build it as a tree against the shift budget (``signoff/pending``).
+     - sign-off ``slack`` in mode ``shift`` (``setup/shift/SS``, failing)
    * - 34
      - The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, and the documents gave its result as the die's.
      - low

@@ -90,7 +90,16 @@ The 6 ps floor is the project's margin for flat timing at the top, not a sign-of
 Sign-off
 --------
 
-@@SIGNOFF@@
+The committed flow did not reach sign-off. To see what else the new layout would meet, run 23's build folder was copied, the threshold-voltage ECO was run there with its hold floor set to 0 in a scratch copy of ``flow/eco_vt.tcl`` (it then kept the same 14 swaps, +7.0 ps setup and +1.9 ps hold), and ``make final`` and ``signoff run signoff/txe.toml`` followed. That database is not what the committed flow makes, so its figures release nothing. The verdict is SIGNOFF FAIL on one item:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 235 s
+           fail setup/shift/SS: -0.54699 ns (at least 0), scan_en to beat_byte_valid[41]$_SDFFE_PP0P_/SE; 192 of 41530 endpoints miss, by 64.75 ns in all
+
+Every other check that finished passed: size, placement, structure, design, grid, bench, equiv, crossings, coverage, parasitics, electrical, corners, lvs, macros, power, gatesim, ir, mutants, drc (sign-off's default draw), routing and rtl. @@REST@@
+
+The shift mode now times ``scan_en`` against its 4 ns budget, and the path misses it by 547 ps at SS. The flow drops the setup check from ``scan_en`` (``flow/txe.sdc``), so repair buffers the net for slew and capacitance alone, and it has built a chain of about 40 buffers of fanout 40 to 50 (``input585``, then ``place16154``, ``place16153`` and on), 6.5 ns from the port to the farthest scan enables. The timing model of release 1.1's layout gives ``scan_en`` a setup arc of 4.9 ns at SS, within the budget, from the same flow settings, and nothing in sign-off held it there. The flow must build the ``scan_en`` net as a tree against its shift budget, for example by timing it in the flow against the 6 ns that the shift mode leaves, and that change has not been made or run.
 
 Own checks
 ----------
