@@ -29,6 +29,8 @@ Each mended defect has a bench run that fails on release 1.1's RTL and passes on
 
 The latency cause was the record hand-over in ``txe_fetch``: a packet went to the header builder only after the last of its reads had been cut from the gather cursor, one a cycle, and payload waited in staging for its header. The interleave cause was the single round-robin pointer of the segment picker, which each pick of a slot on another VL moved, so one message of a full VL queue took every freed entry. The rate cause is the time a message holds its slot with ``SLOTS`` at 4: the work-request head took one send every 4 cycles and a message held its slot 23 cycles (21 with no payload). The read-ahead head, the decision in the first loaded cycle and the single-cycle write-back in the release's own cycle bring that to 19 and 15 cycles and take back-to-back sends every 2 cycles. Three data credits would need at most 15 and 6 cycles. The last is out of reach of the queue, arbiter and header pipeline, and the first still lacks 4 cycles (*TXE design specification*, section Slot hold time).
 
+``runs/23_congestion.png`` is run 23's global-route congestion map (no overflow; the busiest tiles lie in the band under the gather-list SRAMs), and ``runs/23_routed.png`` shows its routed layout with the clock tree, drawn from the scratch final database below.
+
 Trials before the run
 ---------------------
 
@@ -90,14 +92,21 @@ The 6 ps floor is the project's margin for flat timing at the top, not a sign-of
 Sign-off
 --------
 
-The committed flow did not reach sign-off. To see what else the new layout would meet, run 23's build folder was copied, the threshold-voltage ECO was run there with its hold floor set to 0 in a scratch copy of ``flow/eco_vt.tcl`` (it then kept the same 14 swaps, +7.0 ps setup and +1.9 ps hold), and ``make final`` and ``signoff run signoff/txe.toml`` followed. That database is not what the committed flow makes, so its figures release nothing. The verdict is SIGNOFF FAIL on one item:
+The committed flow did not reach sign-off. To see what else the new layout would meet, run 23's build folder was copied, the threshold-voltage ECO was run there with its hold floor set to 0 in a scratch copy of ``flow/eco_vt.tcl`` (it then kept the same 14 swaps, +7.0 ps setup and +1.9 ps hold), and ``make final`` and ``signoff run signoff/txe.toml`` followed. That database is not what the committed flow makes, so its figures release nothing. The verdict is SIGNOFF FAIL, on ``slack`` and ``record``:
 
 .. code-block:: text
 
    FAIL  slack        35 of 36 items passed, 235 s
            fail setup/shift/SS: -0.54699 ns (at least 0), scan_en to beat_byte_valid[41]$_SDFFE_PP0P_/SE; 192 of 41530 endpoints miss, by 64.75 ns in all
 
-Every other check that finished passed: size, placement, structure, design, grid, bench, equiv, crossings, coverage, parasitics, electrical, corners, lvs, macros, power, gatesim, ir, mutants, drc (sign-off's default draw), routing and rtl. @@REST@@
+Every other check that finished passed: size, placement, structure, design, grid, bench, equiv, crossings, coverage, parasitics, electrical, corners, lvs, macros, power, gatesim, ir, mutants, drc (sign-off's default draw), routing and rtl, exceptions, constrained, clocks, sdc and goals. ``record`` compares the run's figures with release 1.0.1's rows of ``runs/signoff.csv``, since the run was not made with ``--record``, and fails on the new design's cell area (13,163 against 12,846 um2), exception count (13 against 14, one fewer since the shift mode lost its case analysis), timed endpoints (71,191 against 56,862) and setup. Its figures:
+
+.. code-block:: text
+
+   SIGNOFF FAIL txe (not signed off): 26 passed; failed: slack, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: bench_latency_cycles=10 bench_mtu_packet_cycles=66 synth_cells=75870 die_area_um2=48373 core_area_um2=46376
+     cell_area_um2=13163 wire_length_um=9.1514e+05 power_mw=126.27 period_ns=1.176 setup_slack_ns=-0.54699
+     hold_slack_ns=0.001854 timed_endpoints=71191 exceptions=13 excepted_endpoints=560 max_delays_ns=1.176
 
 The shift mode now times ``scan_en`` against its 4 ns budget, and the path misses it by 547 ps at SS. The flow drops the setup check from ``scan_en`` (``flow/txe.sdc``), so repair buffers the net for slew and capacitance alone, and it has built a chain of about 40 buffers of fanout 40 to 50 (``input585``, then ``place16154``, ``place16153`` and on), 6.5 ns from the port to the farthest scan enables. The timing model of release 1.1's layout gives ``scan_en`` a setup arc of 4.9 ns at SS, within the budget, from the same flow settings, and nothing in sign-off held it there. The flow must build the ``scan_en`` net as a tree against its shift budget, for example by timing it in the flow against the 6 ns that the shift mode leaves, and that change has not been made or run.
 

@@ -4,7 +4,7 @@ The TXE block is the InfiniBand send engine of an NDR host channel adapter, for 
 
 ![Routed layout of release 1.1, ECO 1 on run 18's database (run 20): SRAM macros (purple, pins red), standard cells in the band and strips, clock tree (magenta)](runs/txe_eco1_layout.png)
 
-**Release 1.2 is not signed off.** The sources at this commit mend three defects of release 1.1: the payload latency grew with the number of gather reads of a packet (now 10 cycles for 1 to 16 reads, limit 12), messages of one VL stopped interleaving when their queue was full (now they alternate), and the work-request head took one send every 4 cycles (now every 2, with a shorter slot hold time). Short messages still miss the full rate with `SLOTS` at 4 (Open items). `scan_en` is now timed against its 4 ns budget in the shift mode, and functional ECO 1's fix is part of the RTL. Run 23 (`runs/23_release.rst`), one `make signoff` from a clean checkout of commit `13b8976`, routed the new layout with 0 violations and then stopped in the threshold-voltage ECO: after 14 swaps setup is +7.0 ps at SS and hold +1.9 ps at FF, and two paths from the scheduler's new slot context registers to the write data of `u_qpc_mem0` stay under the stage's 6 ps hold floor, which keeps margin for flat timing at the top. `make signoff` at this commit therefore stops at that stage. A sign-off run of that routed database with the floor set to 0 in a scratch copy (`runs/23_release.rst`) fails one item more: `scan_en`, now timed in the shift mode, misses its 4 ns budget by 547 ps at SS, because the flow drops its setup check and repair has built its net as a chain of about 40 buffers; every other finished check passed, `drc` on sign-off's default draw of 103 of 512 windows.
+**Release 1.2 is not signed off.** The sources at this commit mend three defects of release 1.1: the payload latency grew with the number of gather reads of a packet (now 10 cycles for 1 to 16 reads, limit 12), messages of one VL stopped interleaving when their queue was full (now they alternate), and the work-request head took one send every 4 cycles (now every 2, with a shorter slot hold time). Short messages still miss the full rate with `SLOTS` at 4 (Open items). `scan_en` is now timed against its 4 ns budget in the shift mode, and functional ECO 1's fix is part of the RTL. Run 23 (`runs/23_release.rst`), one `make signoff` from a clean checkout of commit `13b8976`, routed the new layout with 0 violations and then stopped in the threshold-voltage ECO: after 14 swaps setup is +7.0 ps at SS and hold +1.9 ps at FF, and two paths from the scheduler's new slot context registers to the write data of `u_qpc_mem0` stay under the stage's 6 ps hold floor, which keeps margin for flat timing at the top. `make signoff` at this commit therefore stops at that stage. A sign-off run of that routed database with the floor set to 0 in a scratch copy (`runs/23_release.rst`) fails one item more: `scan_en`, now timed in the shift mode, misses its 4 ns budget by 547 ps at SS, because the flow drops its setup check and repair has built its net as a chain of about 40 buffers; every other check passed (`drc` on sign-off's default draw of 103 of 512 windows) but `record`, which compares the new design's figures with release 1.0.1's.
 
 **Releases 1.1 and 1.0.1 stay signed off** and buildable from their tags. Release 1.1 (tag `release-1.1`, commit `2f83687`) is functional ECO 1 on release 1.0.1's database, signed off with `--release` in run 20 and rebuilt by one clean `make signoff` in run 22. Release 1.0.1 (tag `release-1.0.1`, commit `6cc37ca`) is run 18. At those tags `make signoff` builds them as they were released, and their figures below are the hand-over's.
 
@@ -60,7 +60,7 @@ Release 1.2's figures so far, from run 23 at commit `13b8976` (flow reports up t
 | 4 KB-MTU packet with GRH, workload latency | 66 cycles, 12 cycles | 66, 10 | 66, 10 | sign-off `bench` |
 | Coverage | 90% of lines and branches | 99.74% and 99.54% | 99.86% and 99.84% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
-| Synthesized cells | ceiling 96,000 placed | 75,888; 264,914 instances in the routed database with fillers | 73,968; 261,979 | flow reports |
+| Synthesized cells | ceiling 96,000 placed | 75,870 (sign-off `size` in the scratch run); 264,914 instances in the routed database with fillers | 73,968; 261,979 | flow reports, sign-off |
 | SLVT instances | 0 | 0 from synthesis to routing | 0 | `scripts/slvt_count` |
 
 ## Layout of the repository
