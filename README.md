@@ -106,7 +106,8 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 - With `SLOTS` at 4, short messages miss the full rate: 256-byte single-packet messages leave one every 6.67 cycles (`tx` busy 75%) against 5, and zero-byte messages one every 5.38 cycles against 2 (`make short-messages`, `signoff/pending`). A message holds its slot 19 and 15 cycles from its send to its completion, and the three data credits would need at most 15 and 6; the second is out of reach of this pipeline (*TXE design specification*, section Slot hold time). With `SLOTS` at 16 a scratch build sent both at the full rate. This defect is mended only in part.
 - The sign-off `drc` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, about a fifth of the die, and no further `--seed` draw has been run on any release, so the "0 deck violations" of releases 1.0.1 and 1.1 hold for those windows only.
-- Release 1.2's first build stopped in the threshold-voltage ECO with +1.9 ps of hold at FF to `u_qpc_mem0`'s write data, under the 6 ps floor (`runs/23_release.rst`); `make signoff` stops there until that input gets more hold, and no sign-off run, hand-off view or own check of release 1.2 exists.
+- Release 1.2's first build stopped in the threshold-voltage ECO with +1.9 ps of hold at FF to `u_qpc_mem0`'s write data, under the 6 ps floor (`runs/23_release.rst`); `make signoff` stops there until that input gets more hold, so release 1.2 has no sign-off run of the committed flow's database, no hand-off views and no own checks of its layout.
+- `scan_en`, now timed in the shift mode, misses its 4 ns budget by 547 ps at SS on run 23's routed database, because `flow/txe.sdc` drops its setup check and repair builds its net as a chain of about 40 buffers (`signoff/pending`, design review row 33). The flow has yet to build it as a tree against the shift budget.
 - Coverage misses three branches: `txe_regs.sv` lines 209 and 223 and `txe_sched.sv` line 229 (*TXE design specification*, section Coverage). Line 223 was reached by release 1.1's bench and no longer is.
 - One mutant survives the sign-off draw, `txe_vlq.sv:192`; `make formal` proves it equivalent at module level under two stated neighbour rules.
 - The floorplan check's macro orientation test judges each macro by the mean position, at global placement, of the logic on its data and address nets. `u_qpc_mem1`, whose logic lies on both sides of it, passes by 2.4 um in release 1.2's placement, so a later change of the netlist can turn the verdict (`runs/23_release.rst`).
