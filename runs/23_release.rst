@@ -34,9 +34,9 @@ The latency cause was the record hand-over in ``txe_fetch``: a packet went to th
 Trials before the run
 ---------------------
 
-A scratch integration of the mended RTL with the floorplan of release 1.1 ran through global placement and global-route repair. Its floorplan check failed on macro orientation, first for ``u_desc_mem0`` (the mean of its logic 1.6 um behind its back edge, pulled east by the VL15 flop queue that takes the same words) and, with an earlier state of the scheduler, for ``u_qpc_mem1``. The descriptor is 67 bits wide, so ``u_desc_mem0`` carries nearly every field and ``u_desc_mem1`` three bits. With the two placed the other way round, every macro faced its logic at commit ``99aaed5`` (``u_desc_mem0`` with its logic 14 um in front of its back edge, ``u_qpc_mem1`` with 1.0 um to spare).
+A scratch integration of the mended RTL with the floorplan of release 1.1 ran through global placement and global-route repair. Its floorplan check failed on macro orientation, first for ``u_desc_mem0`` (the mean of its logic 1.6 um behind its back edge, pulled east by the VL15 flop queue that takes the same words) and, with an earlier state of the scheduler, for ``u_qpc_mem1``. The descriptor is 67 bits wide, so ``u_desc_mem0`` carries nearly every field and ``u_desc_mem1`` three bits. With the two placed the other way round, every macro faced its logic at commit ``99aaed5`` (``u_desc_mem0`` with its logic 14 um in front of its back edge, ``u_qpc_mem1`` with 1.0 um to spare). The same integration's global route read -57.9 ps of setup before repair and +40.0 ps and +22.0 ps after it, against -62.9 ps and +21.1 ps and +20.7 ps in run 18, with no overflow.
 
-The Icarus fix below changed synthesis slightly, and the CI dry run of commit ``13b8976`` failed the orientation test on ``u_qpc_mem1``: the mean of the cells on its data and address nets lay 19.8 um behind its back edge. Most of those cells were buffers that repair had added to its write-data nets and that the placer had put at the east edge of the die, beside ``u_av_mem1``. The test counted the first cell on each net, so it judged where repair buffers lay rather than where the logic lies. It now follows each net through the buffers to the logic at its far end (commit ``7b9db7b``). On the four global placements of this work every macro then faces its logic, ``u_qpc_mem1`` by 2.4 um at ``13b8976``, and a copy of that placement with ``u_qpc_mem0`` mirrored fails the test. The check is not a flow input, so run 23's build is that of the committed flow. The same integration's global route read -57.9 ps of setup before repair and +40.0 ps and +22.0 ps after it, against -62.9 ps and +21.1 ps and +20.7 ps in run 18, with no overflow.
+The Icarus fix below changed synthesis slightly, and the CI dry run of commit ``13b8976`` failed the orientation test on ``u_qpc_mem1``: the mean of the cells on its data and address nets lay 19.8 um behind its back edge. Most of those cells were buffers that repair had added to its write-data nets and that the placer had put at the east edge of the die, beside ``u_av_mem1``. The test counted the first cell on each net, so it judged where repair buffers lay rather than where the logic lies. It now follows each net through the buffers to the logic at its far end (commit ``7b9db7b``). On the four global placements of this work every macro then faces its logic, ``u_qpc_mem1`` by 2.4 um at ``13b8976``, and a copy of that placement with ``u_qpc_mem0`` mirrored fails the test. The check is not a flow input, so run 23's build is that of the committed flow.
 
 A first start of this run at commit ``99aaed5`` was stopped in global-route repair, because the CI dry run of that commit found Icarus Verilog 13 aborting on the scheduler (``rtl/txe_sched.sv:1080: assert: ../elab_expr.cc:2677: failed assertion``), which stopped the four-state reset check. A member select of an unpacked array element inside a loop triggers it. Commit ``13b8976`` builds each slot's context word in a generate block with local copies, with the same logic, and the run was started again from an empty build folder.
 
