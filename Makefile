@@ -63,7 +63,7 @@ floorplan: synth
 
 global_place: floorplan
 	@$(STAGE) global_place --log $(LOGS)/3_1_global_place.log --in $(TECH) flow/util.tcl $(FLOW_SDC) \
-	  flow/global_place.tcl $(OUT)/2_floorplan.odb --key "$(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)" \
+	  flow/global_place.tcl flow/scan_enable_tree.tcl $(OUT)/2_floorplan.odb --key "$(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)" \
 	  --out $(OUT)/3_1_place_gp.odb -- $(OPENROAD) flow/global_place.tcl
 
 place: global_place

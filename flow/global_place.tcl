@@ -24,9 +24,15 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 remove_buffers
 buffer_ports
 
+# Leave scan_en out of the timing-driven passes, since its tree is built after them
+set_false_path -setup -from [get_ports scan_en]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
 # Legalize, since the timing-driven passes leave their last buffers over the macros
 detailed_placement
+
+# Build the scan enable tree, which later stages time against the flow's bound
+source flow/scan_enable_tree.tcl
 estimate_parasitics -placement
 
 # Connect the port buffers and check the supplies

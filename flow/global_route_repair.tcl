@@ -22,11 +22,11 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-# Repair hold to 22 ps. Run 15's routed block read hold up to 13.9 ps worse than its global route at FF, 100 of
-# 7,000 endpoints more than 10.5 ps worse, because the routed clock branches come out faster than estimated and
-# not by the same amount on each branch. The routed block must keep 6 ps of hold at FF, and the threshold-voltage
-# ECO can give only a few picoseconds more.
-repair_timing -hold -hold_margin 22 -max_buffer_percent 10
+# Repair hold to 34 ps. Routed clock branches come out faster than estimated, and not by the same amount on each
+# branch: run 23's routed block read hold 24 ps worse than its global route at FF on the SRAM write data from
+# the slot registers. The routed block must keep 6 ps of hold at FF, and the threshold-voltage ECO can give only
+# a few picoseconds more.
+repair_timing -hold -hold_margin 34 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
@@ -36,7 +36,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 22 -max_buffer_percent 10
+repair_timing -hold -hold_margin 34 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair2.rpt
 check_placement -verbose
