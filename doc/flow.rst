@@ -22,7 +22,7 @@ Running the flow
      - scan flop replacement, floorplan, macros, pins, taps and power grid
      - ``2_1_scan.odb``, ``2_2_macros.odb``, ``2_floorplan.odb``
    * - ``make global_place``
-     - constraint check, port buffers, timing-driven global placement, legalization
+     - constraint check, port buffers, timing-driven global placement, legalization, scan enable tree
      - ``3_1_place_gp.odb``
    * - ``make place``
      - tie cells, repair, detailed placement, reports and a picture
@@ -150,7 +150,7 @@ The exceptions are the same in both modes:
 
 The functional mode holds ``scan_en`` low by case analysis. The shift mode leaves it free, so that its 4 ns budget is timed to the scan enable of every scan flop and to the test enable of every clock gate, and the functional paths are then timed at 10 ns as well.
 
-The flow reads ``flow/txe.sdc``, which sources the functional constraints with ``scan_en`` left free, so that hold repair also covers the shift paths. It drops the setup check from ``scan_en``, which the shift mode times (10 ns period, 4 ns budget), and the path from ``scan_en`` to the ``pclk`` registers, which exists only in shift. The stages after the clock tree must set ``clock_tree_built`` to 1 and source ``flow/txe.sdc`` again, so that the port budgets follow the tree.
+The flow reads ``flow/txe.sdc``, which sources the functional constraints with ``scan_en`` left free, so that hold repair also covers the shift paths. It bounds the paths from ``scan_en`` at 2 ns rather than the functional period, well inside the shift mode's budget (10 ns period, 4 ns input delay), and drops the path from ``scan_en`` to the ``pclk`` registers, which exists only in shift. The stages after the clock tree must set ``clock_tree_built`` to 1 and source ``flow/txe.sdc`` again, so that the port budgets follow the tree.
 
 Synthesis and scan
 ------------------
@@ -280,7 +280,7 @@ M6 and M8 both run west to east, so sparse M7 straps join them. The M6 to M7 via
 Placement
 ---------
 
-Global placement is timing and routability driven at a target density of 0.62, after synthesis buffers are removed and every port gets a buffer. The stage ends with a legalization, because the last timing-driven pass leaves its buffers where it inserted them, some of them over the macros. Synthesis maps each constant to a single tie cell, which would drive loads all over the die with a slew far beyond the limit, so ``repair_tie_fanout`` first gives every load of a constant a ``TIELOx1`` or ``TIEHIx1`` of its own beside it. Repair then fixes slew and capacitance (20% margin) and setup at the slow corner (10 ps margin). Detailed placement legalizes the cells. OpenROAD's ``optimize_mirroring`` is not run here or in the clock tree stage: it orders its candidate cells through a hash table keyed by the nets' addresses, so it can mirror a different set of cells from identical inputs, and in the clock tree stage it did (29,219 to 29,221 cells in three builds, ``runs/17_repeatability.rst``). It shortened the wires by about 1%. Every other step of the flow gives the same database from the same inputs at the same thread count. The reports are in ``build/txe/reports/``: ``3_place_timing.txt`` (worst slack and total negative slack), ``3_place_paths.txt`` (the ten worst paths at the slow corner) and ``3_place.png``. In the picture, flops are blue, buffers and inverters orange, other logic green, macros lilac with their pin edge in red, and the channel blockages beige.
+Global placement is timing and routability driven at a target density of 0.62, after synthesis buffers are removed and every port gets a buffer. The placer leaves ``scan_en`` untimed. The stage legalizes the cells, because the last timing-driven pass leaves its buffers where it inserted them, some of them over the macros. It then replaces the placer's buffering of ``scan_en`` with a tree of clusters by location (``flow/scan_enable_tree.tcl``): the 13,315 scan enables and clock-gate test enables are split in halves along the longer side until each leaf holds at most 32, each leaf gets a ``BUFx4f`` at its centre, and the leaf buffers are grouped the same way under ``BUFx12f`` buffers, at most 16 to a group, which gives four stages from the port to any load. The placer had buffered the net along one Steiner tree through all its loads, a chain of 40 buffers and 6.5 ns that missed the shift budget by 547 ps (run 23). On run 23's placement the tree takes 651 ps at SS from the port to the last load. Synthesis maps each constant to a single tie cell, which would drive loads all over the die with a slew far beyond the limit, so ``repair_tie_fanout`` first gives every load of a constant a ``TIELOx1`` or ``TIEHIx1`` of its own beside it. Repair then fixes slew and capacitance (20% margin) and setup at the slow corner (10 ps margin). Detailed placement legalizes the cells. OpenROAD's ``optimize_mirroring`` is not run here or in the clock tree stage: it orders its candidate cells through a hash table keyed by the nets' addresses, so it can mirror a different set of cells from identical inputs, and in the clock tree stage it did (29,219 to 29,221 cells in three builds, ``runs/17_repeatability.rst``). It shortened the wires by about 1%. Every other step of the flow gives the same database from the same inputs at the same thread count. The reports are in ``build/txe/reports/``: ``3_place_timing.txt`` (worst slack and total negative slack), ``3_place_paths.txt`` (the ten worst paths at the slow corner) and ``3_place.png``. In the picture, flops are blue, buffers and inverters orange, other logic green, macros lilac with their pin edge in red, and the channel blockages beige.
 
 Scan chains
 -----------
@@ -306,7 +306,7 @@ Repair then fixes slew and capacitance (20% margin), setup at the slow corner wi
 Routing
 -------
 
-Global routing runs on M2 to M7 for signals and M4 to M7 for the clock, with a quarter of each layer kept back, and at most 30 rounds to remove overflow (``5_1_grt_route.odb``). Any overflow left stops the flow there, because the router runs without ``-allow_congestion``. The stage runs in an OpenROAD session with the GUI loaded offscreen (``QT_QPA_PLATFORM=offscreen``), because only such a session can write the router's congestion map (``reports/5_1_congestion.csv``), which ``flow/picture.py`` draws over the placement (``reports/5_1_congestion.png``). A second stage works on the global-route parasitics. It repairs slew and capacitance (20% margin), which catches the nets whose routed length is longer than the placement estimate that passed them, then setup with a 40 ps margin and hold with a 22 ps margin, and routes the changed nets again, again without overflow. It then repeats the setup and hold repair once on the legalized placement and its new routes, because legalizing the first round's hold buffers moves their neighbours, and routes the changed nets once more (``5_1_grt.odb``). On a trial build the first round alone left setup at -5.3 ps and hold at 8.2 ps on the new routes, where the second round left +13.0 ps and +17.9 ps (both rounds at 18 ps of hold). The setup margin is wider than in the clock tree stage, because the slack after extraction can still fall tens of picoseconds below that of the repaired global route. The hold margin covers the loss of hold from the global route to the routed block, which was up to 13.9 ps at FF in run 15 and more than 10.5 ps at 100 of 7,000 endpoints there, and leaves a few picoseconds for the threshold-voltage ECO. The routed clock branches come out faster than their global-route estimate, by 14 to 32 ps, and not by the same amount on each branch, so the skew between two registers moves. The block must keep 6 ps of hold at FF, because flat timing at the top reads hold up to 6 ps worse than the block alone. Filler and decap cells fill every row before detailed routing, so that the router sees their metal. Detailed routing uses the same layers on 12 threads and runs until no violation is left or the router's 64 passes end. The technology LEF of ASAP7 has no antenna rules, so no diodes are inserted.
+Global routing runs on M2 to M7 for signals and M4 to M7 for the clock, with a quarter of each layer kept back, and at most 30 rounds to remove overflow (``5_1_grt_route.odb``). Any overflow left stops the flow there, because the router runs without ``-allow_congestion``. The stage runs in an OpenROAD session with the GUI loaded offscreen (``QT_QPA_PLATFORM=offscreen``), because only such a session can write the router's congestion map (``reports/5_1_congestion.csv``), which ``flow/picture.py`` draws over the placement (``reports/5_1_congestion.png``). A second stage works on the global-route parasitics. It repairs slew and capacitance (20% margin), which catches the nets whose routed length is longer than the placement estimate that passed them, then setup with a 40 ps margin and hold with a 34 ps margin, and routes the changed nets again, again without overflow. It then repeats the setup and hold repair once on the legalized placement and its new routes, because legalizing the first round's hold buffers moves their neighbours, and routes the changed nets once more (``5_1_grt.odb``). On a trial build the first round alone left setup at -5.3 ps and hold at 8.2 ps on the new routes, where the second round left +13.0 ps and +17.9 ps (both rounds at 18 ps of hold). The setup margin is wider than in the clock tree stage, because the slack after extraction can still fall tens of picoseconds below that of the repaired global route. The hold margin covers the loss of hold from the global route to the routed block, which was up to 13.9 ps at FF in run 15 and 24 ps on the write data of ``u_qpc_mem0`` in run 23, and leaves a few picoseconds for the threshold-voltage ECO. The routed clock branches come out faster than their global-route estimate, by 14 to 32 ps, and not by the same amount on each branch, so the skew between two registers moves. The block must keep 6 ps of hold at FF, because flat timing at the top reads hold up to 6 ps worse than the block alone. Filler and decap cells fill every row before detailed routing, so that the router sees their metal. Detailed routing uses the same layers on 12 threads and runs until no violation is left or the router's 64 passes end. The technology LEF of ASAP7 has no antenna rules, so no diodes are inserted.
 
 Threshold-voltage ECO
 ---------------------
