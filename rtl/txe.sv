@@ -311,6 +311,12 @@ module txe #(
   logic                  header_done_last;
   logic                  message_read_done;
   logic [SLOT_BITS-1:0]  message_read_slot;
+  logic                  message_open;
+  logic [SLOT_BITS-1:0]  message_open_slot;
+  logic [7:0]            message_open_qp;
+  logic [9:0]            message_open_gather_index;
+  logic [4:0]            message_open_gather_count;
+  logic                  message_open_empty;
   logic                  done_valid;
   logic [7:0]            done_qp;
   logic [3:0]            done_vl;
@@ -383,6 +389,12 @@ module txe #(
     .header_done_last         (header_done_last),
     .message_read_done        (message_read_done),
     .message_read_slot        (message_read_slot),
+    .message_open             (message_open),
+    .message_open_slot        (message_open_slot),
+    .message_open_qp          (message_open_qp),
+    .message_open_gather_index (message_open_gather_index),
+    .message_open_gather_count (message_open_gather_count),
+    .message_open_empty       (message_open_empty),
     .done_valid               (done_valid),
     .done_qp                  (done_qp),
     .done_vl                  (done_vl)
@@ -470,6 +482,12 @@ module txe #(
     .dma_port_slot            (dma_port_slot),
     .message_read_done        (message_read_done),
     .message_read_slot        (message_read_slot),
+    .message_open             (message_open),
+    .message_open_slot        (message_open_slot),
+    .message_open_qp          (message_open_qp),
+    .message_open_gather_index (message_open_gather_index),
+    .message_open_gather_count (message_open_gather_count),
+    .message_open_empty       (message_open_empty),
     .packet_valid             (packet_valid),
     .packet                   (packet),
     .packet_ready             (packet_ready),

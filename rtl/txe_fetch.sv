@@ -38,6 +38,12 @@ module txe_fetch
   input  logic [SLOT_BITS-1:0] dma_port_slot,
   output logic                 message_read_done,
   output logic [SLOT_BITS-1:0] message_read_slot,
+  input  logic                 message_open,
+  input  logic [SLOT_BITS-1:0] message_open_slot,
+  input  logic [7:0]           message_open_qp,
+  input  logic [9:0]           message_open_gather_index,
+  input  logic [4:0]           message_open_gather_count,
+  input  logic                 message_open_empty,
 
   output logic                 packet_valid,
   output packet_t              packet,
@@ -591,9 +597,11 @@ module txe_fetch
     end
   end
 
-  // Open the cursor at the first packet of a message, once it has been granted
-  assign cursor_start = descriptor_valid & descriptor.packet.first;
-  assign start_slot = descriptor.packet.slot[INDEX_BITS-1:0];
+  // Open the cursor when the scheduler queues the message's first packet. The queue
+  // push, the grant and the descriptor read take at least three cycles, so the packet
+  // never meets the cursor of the slot's previous message.
+  assign cursor_start = message_open;
+  assign start_slot = message_open_slot[INDEX_BITS-1:0];
 
   // Update the cursors. The events below never meet on one slot, because a slot
   // takes a new message only after its last packet is cut, and loads run only
@@ -603,7 +611,7 @@ module txe_fetch
       if (reset) begin
         cursor_state[s] <= CURSOR_EMPTY;
       end else if (cursor_start && start_slot == INDEX_BITS'(s)) begin
-        if (descriptor.gather_count == 5'd0 || descriptor.packet.payload_length == 13'd0) begin
+        if (message_open_gather_count == 5'd0 || message_open_empty) begin
           cursor_state[s] <= CURSOR_EMPTY;
         end else begin
           cursor_state[s] <= CURSOR_WAIT;
@@ -629,8 +637,8 @@ module txe_fetch
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (cursor_start && start_slot == INDEX_BITS'(s)) begin
-        cursor_index[s] <= descriptor.gather_index;
-        cursor_left[s] <= descriptor.gather_count;
+        cursor_index[s] <= message_open_gather_index;
+        cursor_left[s] <= message_open_gather_count;
       end else if (cursor_save && packet_slot == INDEX_BITS'(s)) begin
         cursor_index[s] <= work_index;
         cursor_left[s] <= work_left;
@@ -675,7 +683,7 @@ module txe_fetch
     for (int s = 0; s < SLOTS; s++) begin
       if (cursor_start && start_slot == INDEX_BITS'(s)) begin
         cursor_short[s] <= 1'b0;
-        cursor_qp[s] <= descriptor.qp;
+        cursor_qp[s] <= message_open_qp;
       end else if (cut_zero && packet_slot == INDEX_BITS'(s)) begin
         cursor_short[s] <= 1'b1;
       end

@@ -58,6 +58,12 @@ module txe_sched
   input  logic                 header_done_last,
   input  logic                 message_read_done,
   input  logic [SLOT_BITS-1:0] message_read_slot,
+  output logic                 message_open,
+  output logic [SLOT_BITS-1:0] message_open_slot,
+  output logic [7:0]           message_open_qp,
+  output logic [9:0]           message_open_gather_index,
+  output logic [4:0]           message_open_gather_count,
+  output logic                 message_open_empty,
 
   output logic                 done_valid,
   output logic [7:0]           done_qp,
@@ -857,6 +863,27 @@ module txe_sched
     enqueue_descriptor.packet.solicited = slot_solicited[segment_slot] & build_last;
     enqueue_descriptor.packet.psn = build_psn;
     enqueue_descriptor.packet.payload_length = build_payload;
+  end
+
+  // Open the fetch cursor as the first descriptor is queued, so that the first gather
+  // entry is read while the packet waits for its grant. A message that waits behind an
+  // earlier one of its QP reads nothing until it is segmented.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      message_open <= 1'b0;
+    end else begin
+      message_open <= enqueue_valid & enqueue_descriptor.packet.first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enqueue_valid) begin
+      message_open_slot <= enqueue_descriptor.packet.slot;
+      message_open_qp <= enqueue_descriptor.qp;
+      message_open_gather_index <= enqueue_descriptor.gather_index;
+      message_open_gather_count <= enqueue_descriptor.gather_count;
+      message_open_empty <= enqueue_descriptor.packet.payload_length == 13'd0;
+    end
   end
 
   // Note each release event of a slot

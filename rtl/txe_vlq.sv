@@ -29,20 +29,12 @@ module txe_vlq
   localparam int OUTSTANDING_LIMIT = 16;
   localparam int DESCRIPTOR_BITS = $bits(descriptor_t);
 
-  // Alternate SRAM writes (even cycles) and reads (odd cycles)
-  logic phase;
-  logic read_phase;
+  // Let the SRAM write in any cycle after a cycle without one. A grant reads in its own
+  // cycle unless a write holds the port, and then in the next, which never writes.
+  logic read_free;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      phase <= 1'b0;
-    end else begin
-      phase <= ~phase;
-    end
-  end
-
-  assign read_phase = phase;
-  assign write_next = phase;
+  assign write_next = ~enqueue_valid;
+  assign read_free = ~enqueue_valid;
 
   // Data VL queue state
   logic [3:0] head_index [DATA_VLS];
@@ -57,7 +49,7 @@ module txe_vlq
   logic [1:0]  vl15_count;
 
   // Write descriptors in write cycles only, which the scheduler keeps to by
-  // picking while write_next is high
+  // picking while write_next is high, so never in two cycles in a row
   logic       enqueue_data_vl;
   logic [2:0] enqueue_queue;
 
@@ -119,21 +111,26 @@ module txe_vlq
     end
   end
 
-  // Hold one grant for the next read cycle
+  // Read a grant in its own cycle, or in the next when a write takes the port
   logic       grant_data_vl;
+  logic       read_now;
   logic       read_pending;
+  logic       pending_vl15;
+  logic [6:0] pending_address;
+  logic       pending_vl15_index;
   logic       read_vl15;
   logic [6:0] read_address;
   logic       read_vl15_index;
   logic       read_go;
 
   assign grant_data_vl = grant_valid & ~grant_vl[3];
-  assign read_go = read_pending & read_phase;
+  assign read_now = grant_valid & read_free;
+  assign read_go = read_now | read_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pending <= 1'b0;
-    end else if (grant_valid) begin
+    end else if (grant_valid & ~read_free) begin
       read_pending <= 1'b1;
     end else if (read_go) begin
       read_pending <= 1'b0;
@@ -142,16 +139,29 @@ module txe_vlq
 
   always_ff @(posedge clk) begin
     if (grant_valid) begin
-      read_vl15 <= ~grant_data_vl;
-      read_address <= {grant_vl[2:0], head_index[grant_vl[2:0]]};
-      read_vl15_index <= vl15_head;
+      pending_vl15 <= ~grant_data_vl;
+      pending_address <= {grant_vl[2:0], head_index[grant_vl[2:0]]};
+      pending_vl15_index <= vl15_head;
+    end
+  end
+
+  // Take the address from the grant flops, which is no deeper than the enqueue address
+  always_comb begin
+    if (read_now) begin
+      read_vl15 = ~grant_data_vl;
+      read_address = {grant_vl[2:0], head_index[grant_vl[2:0]]};
+      read_vl15_index = vl15_head;
+    end else begin
+      read_vl15 = pending_vl15;
+      read_address = pending_address;
+      read_vl15_index = pending_vl15_index;
     end
   end
 
   // Hide a VL15 entry from the arbiter once granted, and free it at its read
   logic vl15_granted;
 
-  assign vl15_granted = read_pending & read_vl15;
+  assign vl15_granted = read_pending & pending_vl15;
   assign vl15_head_valid = (vl15_count != {1'b0, vl15_granted}) & ~hold;
 
   // Update the queue pointers and the block counts
