@@ -69,7 +69,7 @@ module txe_fetch
     CURSOR_READY
   } cursor_state_t;
 
-  // Granted packets, kept until the header builder takes the packet record
+  // Granted packets, kept until the packet starts and the header builder takes its record
   packet_t               queue_entry [QUEUE_DEPTH];
   logic [QUEUE_BITS-1:0] queue_write;
   logic [QUEUE_BITS-1:0] queue_start;
@@ -80,6 +80,8 @@ module txe_fetch
   logic                  queue_last [QUEUE_DEPTH];
   logic [12:0]           queue_length [QUEUE_DEPTH];
   logic                  record_pop;
+  logic [QUEUE_BITS+1:0] record_lead;
+  logic                  entry_free;
   logic [INDEX_BITS-1:0] next_slot;
   logic                  next_last;
   logic [12:0]           next_length;
@@ -90,7 +92,6 @@ module txe_fetch
   assign packet_valid = record_count != '0;
   assign packet = queue_entry[queue_record];
   assign record_pop = packet_valid & packet_ready;
-  assign descriptor_pop = record_pop;
 
   // Write each entry through its own clock gate
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
@@ -150,10 +151,10 @@ module txe_fetch
   assign next_ready = next_empty | (next_state == CURSOR_READY) | (next_state == CURSOR_EMPTY);
   assign packet_start = (start_count != '0) & next_ready & ~(packet_active & ((next_slot == packet_slot) | ~packet_done));
 
-  // Hand each record to the header builder as its packet starts, because the
-  // descriptor holds every header field. The header may then come before the
-  // packet's last cut, which is safe because the slot is released only after
-  // the message's last read has left the DMA port.
+  // Hand each record to the header builder as it arrives, because the descriptor
+  // holds every header field. The header may then come before the packet starts,
+  // which is safe because the slot is released only after the message's last read
+  // has left the DMA port.
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_write <= '0;
@@ -172,7 +173,37 @@ module txe_fetch
         queue_record <= queue_record + 1'b1;
       end
       start_count <= start_count + (QUEUE_BITS + 1)'(descriptor_valid) - (QUEUE_BITS + 1)'(packet_start);
-      record_count <= record_count + (QUEUE_BITS + 1)'(packet_start) - (QUEUE_BITS + 1)'(record_pop);
+      record_count <= record_count + (QUEUE_BITS + 1)'(descriptor_valid) - (QUEUE_BITS + 1)'(record_pop);
+    end
+  end
+
+  // Free an entry once both its start and its record have passed. Track how far the
+  // record pointer leads the start pointer, either way.
+  always_comb begin
+    if (record_lead == '0) begin
+      entry_free = packet_start & record_pop;
+    end else if (record_lead[QUEUE_BITS+1]) begin
+      entry_free = record_pop;
+    end else begin
+      entry_free = packet_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_lead <= '0;
+    end else begin
+      record_lead <= record_lead + (QUEUE_BITS + 2)'(record_pop) - (QUEUE_BITS + 2)'(packet_start);
+    end
+  end
+
+  // Register the pop, which reaches the arbiter's hold a cycle late. The hold only
+  // counts an entry for one cycle longer, so the queue still never overflows.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      descriptor_pop <= 1'b0;
+    end else begin
+      descriptor_pop <= entry_free;
     end
   end
 
