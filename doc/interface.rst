@@ -477,7 +477,7 @@ Ordering and shared resources
    * - APB write to an address vector in use
      - Takes effect. A message in progress keeps the header fields that it read at its start. A send that is posted but not yet accepted takes the new fields, its VL among them (section Slot credits).
    * - Gather write or APB write to a gather entry of a message before its completion
-     - Not allowed (section West: work requests). The entry is written, and the message reads gather entries as it goes. A slot's next gather entry can be read as soon as its previous entry is used up, ahead of the packet that needs it, so the message may send either the old or the new entry's bytes.
+     - Not allowed (section West: work requests). The entry is written, and the message reads gather entries as it goes. Its first entry is read when its first packet is queued, before the grant, and each later entry can be read as soon as the previous one is used up, ahead of the packet that needs it, so the message may send either the old or the new entry's bytes.
    * - Message longer than its gather entries
      - The bytes past the last entry are sent as zeros, and ``ERRORS`` counts the message once with code 5. No port is held.
 
@@ -654,6 +654,6 @@ Performance
    * - DMA latency covered at full rate
      - about 60 cycles, with the 128-beat staging buffer
    * - Short messages, ``SLOTS`` at 4
-     - a message holds its slot for about 19 cycles from its send to its completion with one 5-beat packet and a DMA latency of 2, and 15 cycles with no payload, so a host that posts on each returned credit gets one 256-byte message every 6.7 cycles and one zero-byte message every 5.4 cycles, against 5 and 2 at the full rate
+     - a message holds its slot for 14 cycles from its send to its completion with one 5-beat packet and a DMA latency of 2, and 11 cycles with no payload, so a host that posts on each returned credit gets one 256-byte message every 5 cycles, the full rate, and one zero-byte message every 4 cycles, against 2 at the full rate
 
 Each extra partial beat of a gather entry costs one input cycle.

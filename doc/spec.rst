@@ -45,7 +45,7 @@ A packet moves through the engine as follows.
 1. A send at the head of the work-request port starts a message in the lowest free slot. The slot reads the QP context and the address vector once and caches the header fields (``slot_context_t``) and the first PSN. When an earlier message of the same QP still holds a slot, the new message waits in its own slot and takes its first PSN from the earlier message's release.
 2. The scheduler serves the slots round-robin, and the slots of each VL in turn. For each packet it writes a descriptor (slot, PSN, first and last flags, payload length, byte offset within the message, pad count) into the queue of the message's VL, and writes the packet's block count into flops so that the arbiter sees the next head of a VL in the cycle after a grant.
 3. The arbiter grants one VL whose head packet has credit, and the grant debits FCTBS. The granted descriptor is read once.
-4. The fetch unit advances the slot's gather cursor (entry and offset), reserves staging space and issues one DMA read for each piece of the packet that lies in one gather entry. This is correct because the packets of one slot are granted in PSN order from one VL queue. The length of every read is passed to the aligner through a small FIFO, so the aligner knows the valid bytes of each beat.
+4. The fetch unit opens the slot's gather cursor when the message's first descriptor is queued, and reads the first gather entry then. On a grant it advances the cursor (entry and offset), reserves staging space and issues one DMA read for each piece of the packet that lies in one gather entry. This is correct because the packets of one slot are granted in PSN order from one VL queue. The length of every read is passed to the aligner through a small FIFO, so the aligner knows the valid bytes of each beat.
 5. The header builder forms the header from the descriptor and the slot's cached fields and reports it with ``header_done``. The fetch unit reports the message's last read once the DMA port has accepted it. When both have been seen, in either order, the scheduler writes the next PSN back to the QP context and releases the slot, and the release is reported to the host on ``wqe_done_valid`` with the message's QP and VL.
 6. The payload passes through the staging FIFO, the aligner and the CRC unit to the east port.
 
@@ -99,12 +99,12 @@ The arbiter starts at most one packet every two cycles (see the credit loop belo
 Scheduler and slots
 -------------------
 
-A slot holds one message from its start to its release, with about 400 flops of message state and cached header fields. ``SLOTS`` may be set from 4 to 16. Messages long enough to cover the slot hold time below reach the full rate with any ``SLOTS``, and short messages reach it only with more slots (section Slot hold time). The plan gave 8. The first synthesis of the full RTL gave about 90,000 cells at 8 slots and 73,000 at 4, so ``SLOTS`` is set to 4, the value nearest the planned 48,000 placed cells. One slot costs about 1,850 cells and 470 flops, and most of the block's size does not depend on ``SLOTS`` (section Sizes and margins).
+A slot holds one message from its start to its release, with about 400 flops of message state and cached header fields. ``SLOTS`` may be set from 4 to 16. Messages of 256 bytes or more reach the full rate with any ``SLOTS``, and messages of one beat reach it only with more slots (section Slot hold time). The plan gave 8. The first synthesis of the full RTL gave about 90,000 cells at 8 slots and 73,000 at 4, so ``SLOTS`` is set to 4, the value nearest the planned 48,000 placed cells. One slot costs about 1,850 cells and 470 flops, and most of the block's size does not depend on ``SLOTS`` (section Sizes and margins).
 
 The slot rules below keep every packet in PSN order on the wire and build every header from its own message's fields. The Murphi model of the pipeline (see Model checking) found each of them necessary.
 
 - A slot is released only after the header of its message's last packet has been formed and the last DMA read of that packet has been accepted at the DMA port (``dma_req_valid`` and ``dma_req_ready`` high at one edge). A message with no payload is released after its last header. When the last packet ends in zeros past a short gather list, the zeros are issued only after every earlier read has left the DMA port, and the release follows them.
-- The fetch unit hands each packet to the header builder when the packet starts, before any of its reads is cut from the gather cursor, because the descriptor and the slot's cached fields hold every header field. The header of a message's last packet can therefore be formed while that packet's reads still wait to be cut, in the issue register or in the DMA request slice. The last read is cut after every other read of the message, so a release that waits for it never frees the slot while the engine still reads the message's gather list or host memory.
+- The fetch unit hands each packet to the header builder as its descriptor arrives from the VL queue, before the packet starts and before any of its reads is cut from the gather cursor, because the descriptor and the slot's cached fields hold every header field. The header of a message's last packet can therefore be formed while that packet waits for its gather entry or while its reads still wait to be cut, in the issue register or in the DMA request slice. The last read is cut after every other read of the message, so a release that waits for it never frees the slot while the engine still reads the message's gather list or host memory.
 - Releasing at the last grant, or earlier, lets a new message take the slot while an old packet still waits for its header, and the old packet is then built with the new message's LRH, GRH and BTH fields. Releasing at the last header alone frees the slot while the message's last reads may still be waiting to be cut.
 - The PSN write-back and the release happen in the same cycle. When the QP context SRAM is taken by an APB access that has waited 8 cycles, the release waits with the write-back. A release ahead of a delayed write-back lets the QP's next message read the old PSN, and a PSN is sent twice.
 - The next message of a QP is segmented only when the previous message's slot has been released. None of the previous message's packets then waits in a VL queue, so a change of path or VL between the messages cannot reorder them. Waiting only until the previous message's last descriptor is queued is not enough.
@@ -125,7 +125,7 @@ While the head is decided, a send that waits in the slice's skid entry has its c
 Segmentation
 ~~~~~~~~~~~~
 
-A slot is picked for segmentation in each cycle before a descriptor-queue write cycle. Each VL queue (VL 0 to 7 and VL15) keeps its own round-robin turn among its slots, which moves only when one of its slots is picked, and the queues share the writes by a turn among all slots. A message whose queue is full keeps its turn, so messages in different slots of one VL alternate once the queue has room. A message accepted in the cycle before a write cycle takes that write when no other slot is eligible.
+A slot is picked for segmentation in any cycle that does not itself write the descriptor queue, so the writes are at least two cycles apart. Each VL queue (VL 0 to 7 and VL15) keeps its own round-robin turn among its slots, which moves only when one of its slots is picked, and the queues share the writes by a turn among all slots. A message whose queue is full keeps its turn, so messages in different slots of one VL alternate once the queue has room. A message can be picked in the cycle of its acceptance when no other slot is eligible.
 
 Release and write-back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -135,7 +135,35 @@ A release writes the next PSN back in the cycle of its last event (the last head
 Slot hold time
 ~~~~~~~~~~~~~~
 
-With ``SLOTS`` at 4, a message holds its slot for 15 cycles from the edge at which the port takes its send to its ``wqe_done_valid`` when it has no payload, and for 19 cycles with one packet of 5 beats and a DMA latency of 2. The cycles are the head decision (3), the wait for a descriptor-queue write cycle (1 or 2), the queue push and the registered grant (3), the alternate read cycle of the descriptor SRAM (2 or 3), and the header with its wait for the fetch unit. A host that posts on each returned credit then gets one message every 19 / 3 = 6.7 cycles with 256-byte messages and every 5.4 cycles with zero-byte ones, against 5 and 2 at the full rate. Three data credits would need a hold time of at most 15 and 6 cycles, and the second is out of reach of this pipeline. With ``SLOTS`` at 16 the same messages leave at the full rate (one every 5.00 and 2.00 cycles in a scratch build of the RTL with 16 slots).
+With ``SLOTS`` at 4, a message with one packet of 5 beats and a DMA latency of 2 holds its slot for 14 cycles from the edge at which the port takes its send to its ``wqe_done_valid``. The cycles are listed below, counted from the first cycle after that edge. A message with no payload leaves out the gather read and the DMA request and is released by its header, 11 cycles after its send.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0 to 2
+     - head: context read, context registered, send accepted and picked for segmentation
+   * - 3
+     - descriptor written to the VL queue
+   * - 4
+     - registered push of the block count, and the gather cursor opened
+   * - 5
+     - arbitration, and the first gather entry picked for reading
+   * - 6
+     - grant, descriptor SRAM read, gather entry read
+   * - 7
+     - descriptor to the fetch unit and the header builder
+   * - 8 to 10
+     - packet start, read cut, read issued to the DMA request slice
+   * - 11
+     - the DMA port takes the last read
+   * - 12
+     - release and PSN write-back
+   * - 13
+     - ``wqe_done_valid``
+
+With the host posting in the cycle after each completion, a credit comes round every 15 cycles for 256-byte messages and every 12 for zero-byte ones, so the three data credits give one message every 5.00 and 4.03 cycles, against 5 and 2 at the full rate. At 5 cycles a message the header of each packet is formed in cycle 11, as the aligner takes the previous packet's header, so the header and the last read reach the release in the same cycle. The zero-byte rate would need a credit to come round in 6 cycles, which is out of reach of this pipeline, because the head, the queue push, the grant, the descriptor read, the header and the completion are each a registered stage. With ``SLOTS`` at 16 both reach the full rate (5.00 and 2.00 cycles in a scratch build of the RTL with 16 slots).
 
 Credit loop
 -----------
@@ -206,7 +234,7 @@ Memories
 
 VL15 descriptors are held in a two-entry flop queue. Every macro sits behind a wrapper (``txe_sram_sp256x128``, ``txe_sram_tp128x64``, ``txe_sram_sp128x64``) with a behavioral model for simulation. Read data is valid in the cycle after an enabled read, and a read of an address written at the same edge returns the old word.
 
-The single-port SRAMs are shared as follows. The scheduler has priority over APB on the QP context and the address vectors, but an APB access that has waited 8 core cycles takes the next cycle and the scheduler stalls for it. On the gather list the fetch unit goes first, then gather writes, then APB with the same 8-cycle bound. A gather write that meets a fetch read of the same entry lands first, in port order. On the descriptor SRAM, enqueue writes and dequeue reads alternate on even and odd cycles. The staging SRAM reads an entry no earlier than the edge after its write.
+The single-port SRAMs are shared as follows. The scheduler has priority over APB on the QP context and the address vectors, but an APB access that has waited 8 core cycles takes the next cycle and the scheduler stalls for it. On the gather list the fetch unit goes first, then gather writes, then APB with the same 8-cycle bound. A gather write that meets a fetch read of the same entry lands first, in port order. On the descriptor SRAM an enqueue write takes any cycle after a cycle without one, and a grant reads in its own cycle unless that cycle writes, and otherwise in the next. The staging SRAM reads an entry no earlier than the edge after its write.
 
 The macro views hold typical timing only (clock to output 218 ps, setup 50 ps), so every timing figure through an SRAM, such as the staging read that feeds the rotator at edge 3, is an estimate until a slow-corner view exists.
 
@@ -748,7 +776,7 @@ The credit model leaves out:
 The order model leaves out:
 
 - the payload path, the DMA and the staging FIFO, and so the wait of the release for the last read at the DMA port,
-- the descriptor SRAM alternation, covered by a scheduler that may idle in any cycle,
+- the sharing of the descriptor SRAM between writes and reads, covered by a scheduler that may idle in any cycle,
 - APB accesses to the QP context and address vector tables, except the delayed write-back of one must-fail run and the rewrite of the observed QP's address vector, which the model reads at acceptance where the engine reads it a cycle or more earlier and reads it again after an APB write to it,
 - the head read pipeline of the scheduler, cut to one context read at least one cycle before the acceptance,
 - core resets and ``CONTROL.ENABLE``, and changes of ``SLOT_CAP`` at run time,
