@@ -794,16 +794,15 @@ Verification
 Coverage
 ~~~~~~~~
 
-The twelve runs reach 1,507 of 1,511 lines (99.74%) and 655 of 658 branches (99.54%), against the specification's 90%. The one exclusion in ``signoff/txe.toml`` covers the wait count of a forced gather-list access. Three branches are not reached:
+The twelve runs reach 1,537 of 1,539 lines (99.87%) and 667 of 669 branches (99.70%), against the specification's 90%. The one exclusion in ``signoff/txe.toml`` covers the wait count of a forced gather-list access. Two branches are not reached:
 
 - ``txe_regs`` line 209, an APB reset seen in the cycle after the request. The request and ``preset`` change on ``pclk`` edges, so in simulation they reach the core in the same cycle or at least eight cycles apart. The APB side raises no request while the core is in reset, and a request that is pending when a core reset starts is dropped within about three ``pclk`` cycles, so no run reaches the branch. It stays for silicon, where the two synchronizers can resolve one cycle apart.
-- ``txe_regs`` line 223, an APB reset seen while an indirect SRAM access is still waiting. The ``reset_apb`` run starts gather-list ``MEM_COMMAND`` reads and writes while sends of 16 one-byte entries keep the fetch unit reading, and pulls ``presetn`` low in the setup phase. With the scheduler and fetch unit of release 1.2 the reset no longer meets a waiting access, and the branch is not reached. Which of the two changes moved the access has not been traced. The run still checks that the transfer is abandoned, the next access is served and a write lands whole or not at all.
-- ``txe_sched`` line 229, the hold of an APB access's wait count at its force value. The PSN write-back takes one port cycle, so an access that has waited long enough always gets the context port at once.
+- ``txe_sched`` line 235, the hold of an APB access's wait count at its force value. The PSN write-back takes one port cycle, so an access that has waited long enough always gets the context port at once.
 
 Mutants
 ~~~~~~~
 
-The sign-off draw of 30 mutants leaves one survivor, at ``rtl/txe_vlq.sv`` line 192. Bit 2 of ``push_queue`` is stuck at 1 in the write enable of block count entry 4 of the VL 6 queue, so a push to VL 2 also writes that entry whenever the VL 6 tail points at it. The entry is free at that moment and the next push to VL 6 writes it before anything reads it, so no test can tell the mutant from the design. The sign-off check keeps it as a survivor because its own proof runs on the whole engine and gives up after about a minute, so it counts 29 of 30 caught, and 20 of 20 in control logic.
+The sign-off draw of 30 mutants leaves one survivor, at ``rtl/txe_vlq.sv`` line 202. Bit 2 of ``push_queue`` is stuck at 1 in the write enable of block count entry 4 of the VL 6 queue, so a push to VL 2 also writes that entry whenever the VL 6 tail points at it. The entry is free at that moment and the next push to VL 6 writes it before anything reads it, so no test can tell the mutant from the design. The sign-off check keeps it as a survivor because its own proof runs on the whole engine and gives up after about a minute, so it counts 29 of 30 caught, and 20 of 20 in control logic.
 
 ``make formal`` runs ``tests/formal/vlq_equivalence``, which proves the mutant equivalent at the level of ``txe_vlq``. It builds a miter of ``txe_vlq`` and the mutant with shared inputs and shared descriptor SRAM read data, and asserts in every cycle, from a start of zeros, that every output and every SRAM input pin of the two match. The clock gates keep their latch function (the miter steps both clock edges). yosys-abc merges the registers that match (``&lcorr``) and proves the rest with property-directed reachability (``pdr``). ``scan_en`` is held low, and two rules of the engine are assumed at the inputs:
 

@@ -58,7 +58,7 @@ Release 1.2's figures so far, from run 23 at commit `13b8976` (flow reports up t
 | 256-byte messages, `SLOTS` 4 | one every 5 cycles | one every 6.67 cycles, `tx` busy 75% (miss); 5.00 and 100% at this commit | 8.03, 62% | `make short-messages` |
 | Zero-byte messages, `SLOTS` 4 | one every 2 cycles | one every 5.38 cycles (miss); 4.03 at this commit (miss) | 7.38 | `make short-messages` |
 | 4 KB-MTU packet with GRH, workload latency | 66 cycles, 12 cycles | 66, 10 | 66, 10 | sign-off `bench` |
-| Coverage | 90% of lines and branches | 99.74% and 99.54% | 99.86% and 99.84% | sign-off `coverage` |
+| Coverage | 90% of lines and branches | 99.74% and 99.54%; 99.87% and 99.70% at this commit | 99.86% and 99.84% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
 | Synthesized cells | ceiling 96,000 placed | 75,870 (sign-off `size` in the scratch run); 264,914 instances in the routed database with fillers | 73,968; 261,979 | flow reports, sign-off |
 | SLVT instances | 0 | 0 from synthesis to routing | 0 | `scripts/slvt_count` |
@@ -108,8 +108,8 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 - The sign-off `drc` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, about a fifth of the die, and no further `--seed` draw has been run on any release, so the "0 deck violations" of releases 1.0.1 and 1.1 hold for those windows only.
 - Release 1.2's first build stopped in the threshold-voltage ECO with +1.9 ps of hold at FF to `u_qpc_mem0`'s write data, under the 6 ps floor (`runs/23_release.rst`); `make signoff` stops there until that input gets more hold, so release 1.2 has no sign-off run of the committed flow's database, no hand-off views and no own checks of its layout.
 - `scan_en`, now timed in the shift mode, misses its 4 ns budget by 547 ps at SS on run 23's routed database, because `flow/txe.sdc` drops its setup check and repair builds its net as a chain of about 40 buffers (`signoff/pending`, design review row 33). The flow has yet to build it as a tree against the shift budget.
-- Coverage misses three branches: `txe_regs.sv` lines 209 and 223 and `txe_sched.sv` line 229 (*TXE design specification*, section Coverage). Line 223 was reached by release 1.1's bench and no longer is.
-- One mutant survives the sign-off draw, `txe_vlq.sv:192`; `make formal` proves it equivalent at module level under two stated neighbour rules.
+- Coverage misses two branches: `txe_regs.sv` line 209 and `txe_sched.sv` line 235 (*TXE design specification*, section Coverage).
+- One mutant survives the sign-off draw, `txe_vlq.sv:202`; `make formal` proves it equivalent at module level under two stated neighbour rules.
 - The floorplan check's macro orientation test judges each macro by the mean position, at global placement, of the logic on its data and address nets. `u_qpc_mem1`, whose logic lies on both sides of it, passes by 2.4 um in release 1.2's placement, so a later change of the netlist can turn the verdict (`runs/23_release.rst`).
 - Two reset behaviours of the APB slave are stated in the interface rather than fixed: the APB outputs are held low only from the fourth `pclk` edge of an APB reset, and a `MEM_COMMAND` write in progress when `rst_n` falls can take effect and still complete with `pslverr`.
 - The resizing ECO (`make eco`) holds the other nets as special nets without special wires, which the router ignores, so its routing would short them as ECO 1's third run did; it stays outside `make signoff`.
