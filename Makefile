@@ -227,12 +227,10 @@ function:
 ci: function ci-flow
 	@$(MAKE) --no-print-directory selftest-layout selftest-xprop selftest-scan
 
-# Rates of short messages with SLOTS at 4, listed misses in signoff/pending, outside CI and sign-off
-.PHONY: short-messages
-short-messages:
-	@status=0; \
-	for test in short_messages empty_messages; do tests/bench_run --build build/bench_rates +test=$$test || status=1; done; \
-	exit $$status
+# Rate of zero-byte messages with SLOTS at 4, a listed miss in signoff/pending, outside CI and sign-off
+.PHONY: empty-messages
+empty-messages:
+	@tests/bench_run --build build/bench_rates +test=empty_messages
 
 # Murphi models of credit flow control and packet order, outside CI
 model:
