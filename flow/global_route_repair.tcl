@@ -22,11 +22,15 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-# Repair hold to 34 ps. Routed clock branches come out faster than estimated, and not by the same amount on each
-# branch: run 23's routed block read hold 24 ps worse than its global route at FF on the SRAM write data from
-# the slot registers. The routed block must keep 6 ps of hold at FF, and the threshold-voltage ECO can give only
-# a few picoseconds more.
-repair_timing -hold -hold_margin 34 -max_buffer_percent 10
+# Repair hold to 22 ps, and to 16 ps more at the SRAMs, whose clock pins get 26 ps of hold uncertainty in place
+# of the clock's 10 ps. The routed clock branches come out faster than estimated, and not by the same amount on
+# each branch. Run 15's routed block read hold up to 13.9 ps worse than its global route at FF, and run 23's
+# 24 ps worse on the SRAM write data from the slot registers. The routed block must keep 6 ps of hold at FF,
+# and the threshold-voltage ECO can give only a few picoseconds more. A margin of 34 ps on every endpoint
+# would have repaired 12,415 endpoints of run 24's global route, against 5,369 at 22 ps.
+set sram_clocks [get_pins -hierarchical {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
+set_clock_uncertainty -hold 26 $sram_clocks
+repair_timing -hold -hold_margin 22 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
@@ -36,9 +40,10 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 34 -max_buffer_percent 10
+repair_timing -hold -hold_margin 22 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair2.rpt
+unset_clock_uncertainty -hold $sram_clocks
 check_placement -verbose
 
 estimate_parasitics -global_routing
