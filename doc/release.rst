@@ -12,7 +12,7 @@ Changes
 - ``txe_apb``, testbench and ``design.json``: functional ECO 1's fix and its ``reset_overlap`` and ``gather_rewrite`` tests (``eco/README.rst``).
 - ``constraints/txe_shift.sdc``: ``scan_en`` is left free, so the shift mode times its 4 ns budget to every scan enable and clock-gate test enable.
 - ``flow/floorplan.py``: ``u_desc_mem1`` is placed west of ``u_desc_mem0``, because the logic of ``u_desc_mem0`` came out behind its back edge at global placement and the floorplan check failed.
-- ``make signoff`` and ``make ci`` judge the block alone. ``make short-messages`` runs the two listed rate misses.
+- ``make signoff`` and ``make ci`` judge the block alone. ``make empty-messages`` runs the listed zero-byte rate miss.
 
 What was run
 ------------

@@ -55,8 +55,8 @@ Release 1.2's figures so far, from run 23 at commit `13b8976` (flow reports up t
 | Detailed routing | no violation | 0 after 8 passes (94.5 min) | 0 | flow report |
 | Payload beat in to packet beat out, many gather reads | 12 cycles | 10 for 1 to 16 reads at DMA latency 1 and 4 (`latency_gather`) | 22 for 16 reads | sign-off `bench` |
 | Messages of one VL in different slots | round-robin | alternate in three trials (`vl_interleave`) | up to 6 packets of one message in a row | sign-off `bench` |
-| 256-byte messages, `SLOTS` 4 | one every 5 cycles | one every 6.67 cycles, `tx` busy 75% (miss); 5.00 and 100% at this commit | 8.03, 62% | `make short-messages` |
-| Zero-byte messages, `SLOTS` 4 | one every 2 cycles | one every 5.38 cycles (miss); 4.03 at this commit (miss) | 7.38 | `make short-messages` |
+| 256-byte messages, `SLOTS` 4 | one every 5 cycles | one every 6.67 cycles, `tx` busy 75% (miss); 5.00 and 100% at this commit | 8.03, 62% | sign-off `bench` |
+| Zero-byte messages, `SLOTS` 4 | one every 2 cycles | one every 5.38 cycles (miss); 4.03 at this commit (miss) | 7.38 | `make empty-messages` |
 | 4 KB-MTU packet with GRH, workload latency | 66 cycles, 12 cycles | 66, 10 | 66, 10 | sign-off `bench` |
 | Coverage | 90% of lines and branches | 99.74% and 99.54%; 99.87% and 99.70% at this commit | 99.86% and 99.84% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
@@ -92,7 +92,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make eco_vt` | the extraction of the routed database and the threshold-voltage ECO (`flow/eco_vt.tcl`), which `make final` runs first |
 | `make eco` | the resizing ECO on the routed database, outside `make final` and `make signoff`; the router crash of its earlier runs is avoided (`runs/19_eco_route_crash.rst`), but the stage has not been run on the full block since |
 | `make handoff` | the hand-off views of the final block in `build/txe/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, SDC for each mode, scan netlist and STIL chain description, SPEF (`doc/integration.rst`) |
-| `make short-messages` | the two short-message rate runs with `SLOTS` at 4 (`short_messages`, `empty_messages`), outside sign-off; it fails while `empty_messages` misses |
+| `make empty-messages` | the zero-byte message rate run with `SLOTS` at 4 (`empty_messages`), outside sign-off; it fails while the rate misses |
 | `make -f scripts/checks.mk selftest` | every bad-input test of the project's own checks, the port-register skew test included |
 | `make -f scripts/checks.mk selftest-handoff` | the bad-input tests of the hand-off checks, after `make handoff` |
 | `make -f scripts/checks.mk selftest-eco-vt` | the bad-input test of the threshold-voltage ECO stage, after `make route` |
@@ -104,7 +104,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 ## Open items
 
-- With `SLOTS` at 4, zero-byte messages miss the full rate: they leave one every 4.03 cycles against 2 (`make short-messages`, `signoff/pending`). A message without payload holds its slot 11 cycles from its send to its completion, and the three data credits would need 6, which is out of reach of this pipeline (*TXE design specification*, section Slot hold time). 256-byte single-packet messages now leave one every 5.00 cycles with a hold time of 14 cycles, because the descriptor SRAM reads a grant in its own cycle and the gather cursor opens when the first packet is queued. With `SLOTS` at 16 a scratch build sent both at the full rate.
+- With `SLOTS` at 4, zero-byte messages miss the full rate: they leave one every 4.03 cycles against 2 (`make empty-messages`, `signoff/pending`). A message without payload holds its slot 11 cycles from its send to its completion, and the three data credits would need 6, which is out of reach of this pipeline (*TXE design specification*, section Slot hold time). 256-byte single-packet messages now leave one every 5.00 cycles with a hold time of 14 cycles, because the descriptor SRAM reads a grant in its own cycle and the gather cursor opens when the first packet is queued. With `SLOTS` at 16 a scratch build sent both at the full rate.
 - The sign-off `drc` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, about a fifth of the die, and no further `--seed` draw has been run on any release, so the "0 deck violations" of releases 1.0.1 and 1.1 hold for those windows only.
 - Release 1.2's first build stopped in the threshold-voltage ECO with +1.9 ps of hold at FF to `u_qpc_mem0`'s write data, under the 6 ps floor (`runs/23_release.rst`); `make signoff` stops there until that input gets more hold, so release 1.2 has no sign-off run of the committed flow's database, no hand-off views and no own checks of its layout.
 - `scan_en`, now timed in the shift mode, misses its 4 ns budget by 547 ps at SS on run 23's routed database, because `flow/txe.sdc` drops its setup check and repair builds its net as a chain of about 40 buffers (`signoff/pending`, design review row 33). The flow has yet to build it as a tree against the shift budget.
