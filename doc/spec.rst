@@ -99,7 +99,7 @@ The arbiter starts at most one packet every two cycles (see the credit loop belo
 Scheduler and slots
 -------------------
 
-A slot holds one message from its start to its release, with about 400 flops of message state and cached header fields. ``SLOTS`` may be set from 4 to 16. Messages of 256 bytes or more reach the full rate with any ``SLOTS``, and messages of one beat reach it only with more slots (section Slot hold time). The plan gave 8. The first synthesis of the full RTL gave about 90,000 cells at 8 slots and 73,000 at 4, so ``SLOTS`` is set to 4, the value nearest the planned 48,000 placed cells. One slot costs about 1,850 cells and 470 flops, and most of the block's size does not depend on ``SLOTS`` (section Sizes and margins).
+A slot holds one message from its start to its release, with about 400 flops of message state and cached header fields. ``SLOTS`` may be set from 4 to 16. Single-packet messages of 256 bytes reach the full rate with any ``SLOTS``, and messages of one beat reach it only with more slots (section Slot hold time). The plan gave 8. The first synthesis of the full RTL gave about 90,000 cells at 8 slots and 73,000 at 4, so ``SLOTS`` is set to 4, the value nearest the planned 48,000 placed cells. One slot costs about 1,850 cells and 470 flops, and most of the block's size does not depend on ``SLOTS`` (section Sizes and margins).
 
 The slot rules below keep every packet in PSN order on the wire and build every header from its own message's fields. The Murphi model of the pipeline (see Model checking) found each of them necessary.
 
