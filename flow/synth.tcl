@@ -21,6 +21,10 @@ read_slang -D SYNTHESIS --top txe --ignore-assertions {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top txe
 
+# Keep each SRAM instance as well. opt_clean drops an instance whose outputs are all unread despite the keep
+# on its module, as it did to u_vlq.u_desc_mem1.
+setattr -set keep 1 t:fakeram_256x128 t:fakeregfile_128x64 t:fakeram7_128x64
+
 # Map register arrays to flops word by word. A widened array packs several
 # words into one row, and the row's flops then carry the names of other words.
 yosys proc
