@@ -222,6 +222,24 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      - 0 router markers
      - 264,914 instances with fillers
      - ``23_release.rst``
+   * - 24
+     - ``make signoff`` at ``aa7b6f2`` (scan enable tree, 34 ps hold margin at global route), stopped in global-route repair, whose first hold round faced 12,420 endpoints and ran for 20 minutes
+     - +26.9 at the tree
+     -
+     - +8.9 at the tree
+     -
+     -
+     -
+     - ``24_scan_tree.rst``
+   * - 25
+     - ``make signoff`` at ``2cc2f95`` (slot hold time of 14 cycles), stopped in placement: synthesis had dropped ``u_desc_mem1`` and the floorplan check failed on 17 macros and on ``u_gather_mem0``'s orientation
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``24_scan_tree.rst``
    * - 9, ECO
      - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
      - +5.1, changed nets estimated
