@@ -9,6 +9,8 @@ module txe_sram_sp128x64 (
   output logic [63:0] read_data
 );
 
+  // Keep the macro even where its read data is unread, so that the block keeps its floorplan
+  (* keep *)
   fakeram7_128x64 u_macro (
     .clk     (clk),
     .ce_in   (enable),
