@@ -1,7 +1,7 @@
 TXE design review
 =================
 
-The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. Rows 21 to 26 come from a review by reading of the requirements, the specification and the floorplan after RTL freeze. The RTL is frozen, so they are fixed in the documents alone. Rows 27 to 29 come from a review by reading of functional ECO 1 (``eco/txe_eco1.patch``, ``eco/README.rst``) against the requirements and *TXE interface*, section Behavior in reset, through each reset alone, both resets in each order and an access in the first cycle after each reset ends. It found no fault that the patch brings in. Rows 27 and 28 hold in the released RTL as well. Rows 30 to 34 are faults of release 1.1 against the requirements and *TXE interface*, each shown by a failing case, and mended in the RTL, the constraints or the documents of release 1.2, whose RTL includes ECO 1. A run that the testbench does not have yet is named as planned.
+The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. Rows 21 to 26 come from a review by reading of the requirements, the specification and the floorplan after RTL freeze. The RTL is frozen, so they are fixed in the documents alone. Rows 27 to 29 come from a review by reading of functional ECO 1 (``eco/txe_eco1.patch``, ``eco/README.rst``) against the requirements and *TXE interface*, section Behavior in reset, through each reset alone, both resets in each order and an access in the first cycle after each reset ends. It found no fault that the patch brings in. Rows 27 and 28 hold in the released RTL as well. Rows 30 to 34 are faults of release 1.1 against the requirements and *TXE interface*, each shown by a failing case, and mended in the RTL, the constraints or the documents of release 1.2, whose RTL includes ECO 1. Rows 35 and 36 were found in the builds of release 1.2.
 
 The budgets that were recomputed and held are the core of about 296 x 148 um at 53%, the macro width with 10 um pin channels, the pin counts per side, the CRC tree depth, the byte rotator in one cycle, and the staging FIFO against DMA latency. They are derived in *TXE design specification*, sections Floorplan and Sizes and margins.
 
@@ -177,12 +177,22 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 33
      - The shift mode held ``scan_en`` high by case analysis and the functional mode held it low, so no sign-off mode timed ``scan_en`` against its 4 ns budget, and the flow dropped its setup check in every stage.
      - medium
-     - The shift constraints leave ``scan_en`` free, so sign-off's shift mode times it to every scan enable and clock-gate test enable. The flow still drops its setup check, and on run 23's routed database the net, a chain of about 40 buffers, misses the budget by 547 ps at SS. The flow has yet to build it as a tree against the shift budget (``signoff/pending``).
-     - sign-off ``slack`` in mode ``shift`` (``setup/shift/SS``, failing)
+     - The shift constraints leave ``scan_en`` free, so sign-off's shift mode times it to every scan enable and clock-gate test enable. The placer had buffered the net as a chain of 40 buffers (6.5 ns, 547 ps over the budget in run 23), so the flow now rebuilds it after global placement as a tree of clusters by location, four stages deep, and bounds it at 2 ns in every later stage. In run 26 the shift mode passes at SS with +597 ps.
+     - sign-off ``slack`` in mode ``shift`` (``setup/shift/SS``)
    * - 34
      - The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, and the documents gave its result as the die's.
      - low
      - The README and the release notes state beside the figure that the deck covered 103 of the 512 windows, about a fifth of the die.
      - sign-off ``drc`` with its default draw; no further ``--seed`` draw has been run
+   * - 35
+     - With the gather cursor opened at the first enqueue, no unit reads the descriptor's queue pair and gather fields, and synthesis removed ``u_desc_mem1``, which holds their top three bits, despite the keep on the SRAM modules. The floorplan then had 17 macros and ``u_gather_mem0`` failed the orientation check (run 25).
+     - medium
+     - Synthesis sets ``keep`` on every SRAM instance, and the SRAM wrapper carries ``(* keep *)`` on its macro, so every synthesis of the RTL, sign-off's included, keeps the 18 macros. The macro stores bits that no unit reads.
+     - ``scripts/check_floorplan.py`` (18 macros), sign-off ``rtl`` (macros)
+   * - 36
+     - The clock-tree stage hung the clock pin of ``gather_access_write_data[109]`` on a branch net of the register tree, 62 um from its ``BUFx12`` driver, and the pin reads 127.3 ps of slew at TT against 60 ps (run 26).
+     - medium
+     - Open. The tree stage has yet to move such sinks onto a leaf near them, which needs a new layout (``signoff/pending``).
+     - sign-off ``clocks`` (``slew/func/TT``, ``slew/shift/TT``, failing)
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

@@ -155,7 +155,7 @@ The flow reads ``flow/txe.sdc``, which sources the functional constraints with `
 Synthesis and scan
 ------------------
 
-``flow/synth.tcl`` reads the RTL files of ``design.json`` with ``read_slang``, and the cell and SRAM Liberty files as black boxes. The SRAMs are kept even where their outputs are unread, so that every macro of the RTL reaches the floorplan. It maps the register arrays to flops word by word before any optimization, because a widened array gives its flops the names of other words. It then runs the steps of ``synth`` with three changes, each needed for the sign-off ``rtl`` check (``runs/10_rtl_check.rst``). The FSM pass is left out, because it recoded ``u_sched.head_target``, which has no reset. The opt passes run with ``-keepdc``, so that flops without reset that share their inputs are not merged, because each starts from its own unknown value. A plain ``opt_dff`` still removes flops whose input is constant. It flattens the design, maps the flops to ``DFFHQNx*``, and maps the logic with ABC for delay at the slow corner (``flow/abc_delay.script``, ``-D 1176``, RVT and LVT). It uses no adder map and skips the generic ABC pass (``SYNTH_NOABC``). Registers are renamed after the signals that they drive, so that the equivalence check can match them.
+``flow/synth.tcl`` reads the RTL files of ``design.json`` with ``read_slang``, and the cell and SRAM Liberty files as black boxes. Every SRAM instance is kept, also where its outputs are unread, so that every macro of the RTL reaches the floorplan. A keep on the SRAM modules alone did not hold ``u_desc_mem1``, whose read data no unit uses, through ``opt_clean``. It maps the register arrays to flops word by word before any optimization, because a widened array gives its flops the names of other words. It then runs the steps of ``synth`` with three changes, each needed for the sign-off ``rtl`` check (``runs/10_rtl_check.rst``). The FSM pass is left out, because it recoded ``u_sched.head_target``, which has no reset. The opt passes run with ``-keepdc``, so that flops without reset that share their inputs are not merged, because each starts from its own unknown value. A plain ``opt_dff`` still removes flops whose input is constant. It flattens the design, maps the flops to ``DFFHQNx*``, and maps the logic with ABC for delay at the slow corner (``flow/abc_delay.script``, ``-D 1176``, RVT and LVT). It uses no adder map and skips the generic ABC pass (``SYNTH_NOABC``). Registers are renamed after the signals that they drive, so that the equivalence check can match them.
 
 ``flow/scan_replace.py`` replaces every ``DFFHQNx<n>`` with ``SDFHx<n>`` of the same flavour, which has the same ``QN`` function while ``SE`` is low. ``SE`` goes to ``scan_en``. Each ``SI`` is tied to its own flop's ``QN`` until the chains are stitched by location after placement, which models the load of the chain without extra cells. The first stage of every synchronizer stays a plain flop, so that nothing but the second stage reads it. The scan ports are in the RTL, with ``scan_out`` tied low until stitching. The design gets 16 chains, 15 on ``clk`` and one on ``pclk``.
 

@@ -3,9 +3,44 @@ TXE integration notes
 
 The TXE is the InfiniBand send engine of one 400 Gb/s 4x NDR port, hardened as one flat block, ``txe``, on ASAP7 with RVT and LVT cells only. The adapter places one instance for each port. The block takes work requests and payload from the host DMA on its west edge, sends packets to the link layer on its east edge, and carries APB, the clocks and resets and scan on its south edge. It holds 18 SRAM macros, which are not seen at the top. The ports and registers are specified in *TXE interface*, and the design in *TXE design specification*. These notes give what you need to place, power, time and test the block at the chip top.
 
-Every figure below comes from run 18 (``runs/18_release.rst``), the run of release 1.0.1. Run 18 built the block at the release commit ``6cc37ca`` from an empty build folder, with ``make global_route`` followed at once by ``make signoff``. Its threshold-voltage stage (``flow/eco_vt.tcl``) exchanged 4 cells of the routed database for their LVT twins, all of them ``BUFx2`` swapped for slew. The twins share outline, pins and metal, so no cell moved and no wire changed. ``make handoff`` then wrote the views from the final database. The clock-tree stage's mirroring step is no longer run, so the flow repeats exactly. Two clean builds of the commit gave identical databases through global-route repair, and ``runs/18_release.rst`` records the comparison of their detailed routing.
+Unless a section says otherwise, every figure below comes from run 18 (``runs/18_release.rst``), the run of release 1.0.1. Run 18 built the block at the release commit ``6cc37ca`` from an empty build folder, with ``make global_route`` followed at once by ``make signoff``. Its threshold-voltage stage (``flow/eco_vt.tcl``) exchanged 4 cells of the routed database for their LVT twins, all of them ``BUFx2`` swapped for slew. The twins share outline, pins and metal, so no cell moved and no wire changed. ``make handoff`` then wrote the views from the final database. The clock-tree stage's mirroring step is no longer run, so the flow repeats exactly. Two clean builds of the commit gave identical databases through global-route repair, and ``runs/18_release.rst`` records the comparison of their detailed routing.
 
-Release 1.2, at commit ``13b8976``, carries functional ECO 1's fix in its RTL, a mended scheduler and fetch unit, shift constraints that time ``scan_en`` against its 4 ns budget, and ``u_desc_mem1`` placed west of ``u_desc_mem0``. It has no views yet. Its first build from a clean checkout (run 23) stopped in the threshold-voltage stage, which left 1.9 ps of hold at FF to ``u_sched.u_qpc_mem0.u_macro/wd_in[62]``, under the stage's 6 ps floor. At that commit, ``make signoff`` builds release 1.2's block alone, so rebuild the views of releases 1.0.1 and 1.1 with ``make signoff`` from their tags ``release-1.0.1`` and ``release-1.1``.
+At the release commits that follow 1.1, ``make signoff`` builds release 1.2's block alone, so rebuild the views of releases 1.0.1 and 1.1 with ``make signoff`` from their tags ``release-1.0.1`` and ``release-1.1``.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of mended RTL (run 26, ``runs/26_release.rst``), not signed off: one flop's clock pin reads 127.3 ps of slew at TT against 60 ps, and sign-off's ``clocks`` check fails on it. ``make signoff`` writes its views into ``build/txe/handoff`` under the names below, from the same scripts, each timing view in a session of its own corner. Its outline, pins, pin order, supply pins and floorplan are release 1.1's, so those figures below hold for it. Its netlist and layout are new, and the figures that they move are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 20)
+     - Release 1.2 (run 26)
+   * - setup at SS, func
+     - +6.064 ps
+     - +5.278 ps
+   * - hold at FF, both modes
+     - +11.22 ps
+     - +12.20 ps
+   * - setup at SS, shift, with ``scan_en`` timed
+     - not timed from ``scan_en``
+     - +597.1 ps
+   * - port registers from the mean arrival, worst corner
+     - 40.8 ps
+     - 28.1 ps (FF)
+   * - placed cells
+     - 90,937
+     - 93,388
+   * - power
+     - 125.8 mW
+     - 126.3 mW
+   * - static drop
+     - 1.66%
+     - 1.67%
+
+Release 1.2's port slacks at every corner are in ``runs/26_own_checks.txt``. The other tables below are run 18's, and release 1.2's timing models and clock report were not compared with them arc by arc here.
 
 Release 1.1
 -----------

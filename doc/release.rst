@@ -1,35 +1,39 @@
-Release 1.2, not yet released
-=============================
+Release 1.2, laid out, not signed off
+=====================================
 
-Release 1.2 is to be a new layout of mended RTL. It is not signed off: its first build stopped in the threshold-voltage ECO (What was run). It mends three defects of release 1.1 against the requirements and *TXE interface*, folds functional ECO 1 into the sources, times ``scan_en`` in the shift mode, and states the share of the die that the sign-off DRC deck covers. The outline, the pins and their order, the limits and the flow's settings are those of release 1.1. ``make signoff`` builds and signs off this block alone. Releases 1.0.1 and 1.1 stay buildable from their tags, ``release-1.0.1`` and ``release-1.1``, where ECO 1's stage (``eco/eco1.mk``, ``flow/eco1*``, ``signoff/txe_eco1.toml``) runs.
+Release 1.2 is a new layout of mended RTL. It mends three defects of release 1.1 against the requirements and *TXE interface*, folds functional ECO 1 into the sources, times ``scan_en`` in the shift mode, and states the share of the die that the sign-off DRC deck covers. The outline, the pins and their order and the limits are those of release 1.1. ``make signoff`` builds and signs off this block alone. Its layout (run 26) closes timing, and its sign-off fails one check, ``clocks``, on the slew of one flop's clock pin, which stands in ``signoff/pending``. Releases 1.0.1 and 1.1 stay buildable from their tags, ``release-1.0.1`` and ``release-1.1``, where ECO 1's stage (``eco/eco1.mk``, ``flow/eco1*``, ``signoff/txe_eco1.toml``) runs.
 
 Changes
 -------
 
-- ``txe_fetch``: each packet's record goes to the header builder when the packet starts, not after its last read has been cut from the gather cursor, one cut a cycle. A 1,024-byte packet from 16 gather entries of 64 bytes took up to 22 cycles from a payload beat to its last packet beat with a host DMA that answers in one cycle. It now takes 10 for 1 to 16 entries (``latency_gather``).
+- ``txe_fetch``: each packet's record goes to the header builder as its descriptor arrives, not after its last read has been cut from the gather cursor, one cut a cycle. A 1,024-byte packet from 16 gather entries of 64 bytes took up to 22 cycles from a payload beat to its last packet beat with a host DMA that answers in one cycle. It now takes 10 for 1 to 16 entries (``latency_gather``).
 - ``txe_sched``: each VL queue keeps its own round-robin turn among its slots, so messages in different slots of one VL alternate when their queue is full (``vl_interleave``).
-- ``txe_sched`` and ``txe_slice``: the work-request head decides a send in its first loaded cycle, reads the context of the send in the skid entry ahead, and writes the PSN back in one cycle, in the cycle of the release's last event. Back-to-back sends are taken one every 2 cycles, against 4, and a message holds its slot 19 cycles instead of 23 with one 5-beat packet. With ``SLOTS`` at 4 short messages still miss the full rate (Open items).
+- ``txe_sched``, ``txe_slice``, ``txe_vlq`` and ``txe_fetch``: the work-request head decides a send in its first loaded cycle, reads the context of the send in the skid entry ahead, and writes the PSN back in one cycle. The descriptor SRAM reads a grant in its own cycle unless that cycle writes, and the gather cursor opens when a message's first packet is queued. A message holds its slot 14 cycles with one 5-beat packet, against 23, so 256-byte messages leave at the full rate with ``SLOTS`` at 4 (``short_messages``). Zero-byte messages still miss it (Open items).
 - ``txe_apb``, testbench and ``design.json``: functional ECO 1's fix and its ``reset_overlap`` and ``gather_rewrite`` tests (``eco/README.rst``).
 - ``constraints/txe_shift.sdc``: ``scan_en`` is left free, so the shift mode times its 4 ns budget to every scan enable and clock-gate test enable.
-- ``flow/floorplan.py``: ``u_desc_mem1`` is placed west of ``u_desc_mem0``, because the logic of ``u_desc_mem0`` came out behind its back edge at global placement and the floorplan check failed.
+- ``flow/scan_enable_tree.tcl``: after global placement, ``scan_en`` is rebuilt as a tree of clusters by location, four stages from the port to any load, and ``flow/txe.sdc`` bounds it at 2 ns in place of dropping its setup check.
+- ``flow/global_route_repair.tcl``: hold is repaired to 22 ps, and to 38 ps at the SRAM inputs through a hold uncertainty at their clock pins during the repair.
+- ``flow/synth.tcl`` and ``rtl/txe_sram_sp128x64.sv``: every SRAM instance is kept, also ``u_desc_mem1``, whose read data is now unread.
+- ``flow/floorplan.py``: ``u_desc_mem1`` is placed west of ``u_desc_mem0``.
 - ``make signoff`` and ``make ci`` judge the block alone. ``make empty-messages`` runs the listed zero-byte rate miss.
 
 What was run
 ------------
 
-- Run 23 (``runs/23_release.rst``): one ``make signoff`` from a clean checkout of ``13b8976`` with an empty build folder. Global route had no overflow and detailed routing ended with 0 violations. The threshold-voltage ECO then left setup at +7.0 ps at SS and hold at +1.9 ps at FF, with two paths from the scheduler's slot context registers to ``u_qpc_mem0``'s write data under its 6 ps hold floor, and stopped. No sign-off run, hand-off view or own check of release 1.2 exists.
-- ``signoff run signoff/txe.toml --only lock,design,bench,mutants,coverage`` on the same sources: PASS, with 99.74% of lines and 99.54% of branches covered and 29 of 30 and 20 of 20 mutants caught.
-- CI (``.ci/run``) passed in a fresh clone with an empty home folder at ``7b9db7b``.
+- Run 26 (``runs/26_release.rst``): one ``make signoff`` from a clean checkout of ``0c8ce29`` with an empty build folder. Global route had no overflow, detailed routing ended with 0 violations, and the threshold-voltage ECO left setup at +5.3 ps at SS and hold at +12.2 ps at FF after 61 swaps. Its sign-off failed ``slack`` on a pending row that no longer failed, ``rtl`` on ``u_desc_mem1``, which the check's synthesis of the RTL dropped, and ``clocks``. ``make signoff`` was run again in the same checkout at ``5afcb23``, with the row removed and ``keep`` on the SRAM in the RTL. Synthesis wrote the same netlist byte for byte and every later stage was up to date. That run gave SIGNOFF OPEN: 26 checks passed and ``clocks`` failed on two pending items, the slew of one clock pin at TT in each mode (``runs/26_signoff_report.txt``).
+- Runs 24 and 25 (``runs/24_scan_tree.rst``) were stopped early: run 24's hold margin of 34 ps on every endpoint faced 12,420 endpoints, and run 25's synthesis had dropped ``u_desc_mem1``.
+- CI (``.ci/run``) passed in a fresh clone with an empty home folder at ``0c8ce29`` (17 minutes).
 
 Open items
 ----------
 
-- With ``SLOTS`` at 4, 256-byte single-packet messages leave one every 6.67 cycles (``tx`` busy 75%) and zero-byte ones every 5.38 cycles, against 5 and 2 at the full rate (``make short-messages``, ``signoff/pending``). A message holds its slot for 19 and 15 cycles, and the 3 data credits need at most 15 and 6. With ``SLOTS`` at 16 a scratch build gave 5.00 and 2.00.
-- The first build stopped in the threshold-voltage ECO with 1.9 ps of hold at FF, under the 6 ps floor (``runs/23_release.rst``). ``make signoff`` stops there until the write data of ``u_qpc_mem0`` gets more hold.
-- The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, about a fifth of the die, and no further draw has been run on any release. The 0 deck violations of releases 1.0.1 and 1.1 hold for those windows.
-- Coverage misses three branches (*TXE design specification*, section Coverage).
+- The clock pin of ``gather_access_write_data[109]`` hangs on a branch net of the register tree, 62 um from its driver, and reads 127.3 ps of slew at TT against 60 ps. The clock-tree stage put it there, and the fix needs a new layout (``signoff/pending``).
+- With ``SLOTS`` at 4, zero-byte messages leave one every 4.03 cycles against 2 (``make empty-messages``, ``signoff/pending``). A message without payload holds its slot 11 cycles, and the 3 data credits need at most 6. With ``SLOTS`` at 16 a scratch build gave 2.00.
+- The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, about a fifth of the die, and no further draw has been run on any release. The 0 deck violations hold for those windows.
+- ``u_desc_mem1`` holds only descriptor bits that no unit reads.
+- Coverage misses two branches (*TXE design specification*, section Coverage).
 - The SRAM macros have typical-corner views only, so their paths at SS and FF are estimates.
-- The block has about 90% more placed cells than the 48,000 planned.
+- The block has about 95% more placed cells than the 48,000 planned.
 
 Release 1.1
 ===========

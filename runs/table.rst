@@ -240,6 +240,15 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      -
      -
      - ``24_scan_tree.rst``
+   * - 26
+     - one ``make signoff`` from a clean checkout of ``0c8ce29`` (release 1.2), through the threshold-voltage ECO (61 swaps) to GDS and sign-off; sign-off again at ``5afcb23`` in the same checkout with every stage up to date: SIGNOFF OPEN, 26 checks passed, ``clocks`` failed on one clock pin's slew at TT (pending)
+     - +5.3
+     - 0
+     - +12.2
+     - 0 global-route overflows
+     - 0 deck markers, 0 router markers
+     - 93,388 cells, 13,174 um\ :sup:`2`, and 14,205 macros (59.7%)
+     - ``26_release.rst``
    * - 9, ECO
      - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
      - +5.1, changed nets estimated
