@@ -29,7 +29,7 @@ Open items
 
 - The clock pin of ``gather_access_write_data[109]`` hangs on a branch net of the register tree, 62 um from its driver, and reads 127.3 ps of slew at TT against 60 ps. The clock-tree stage put it there, and the fix needs a new layout (``signoff/pending``).
 - With ``SLOTS`` at 4, zero-byte messages leave one every 4.03 cycles against 2 (``make empty-messages``, ``signoff/pending``). A message without payload holds its slot 11 cycles, and the 3 data credits need at most 6. With ``SLOTS`` at 16 a scratch build gave 2.00.
-- The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, about a fifth of the die, and no further draw has been run on any release. The 0 deck violations hold for those windows.
+- The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um. Four draws ran on release 1.2's GDS (sign-off's own and ``--seed`` 1, 2 and 3, ``runs/26_drc_draws.txt``), each with 0 deck violations, which covers at most 412 windows. The overlap between the draws was not computed, and the deck has not run over the whole die.
 - ``u_desc_mem1`` holds only descriptor bits that no unit reads.
 - Coverage misses two branches (*TXE design specification*, section Coverage).
 - The SRAM macros have typical-corner views only, so their paths at SS and FF are estimates.

@@ -148,4 +148,4 @@ All seven own checks passed in the second ``make signoff`` (``runs/26_own_checks
 Not run
 -------
 
-No further ``--seed`` draw of the ``drc`` check was run, so the deck covered 103 of the 512 windows. The hand-off views were written from this database by ``make handoff`` inside the first ``make signoff`` and were up to date in the second, and their own bad-input tests (``selftest-handoff``) were not run. The timing models were not compared arc by arc with release 1.1's.
+Three further draws of the ``drc`` check ran on the final GDS after the sign-off (``signoff run --only drc --seed N`` for N of 1, 2 and 3, ``runs/26_drc_draws.txt``), each on 103 of the 512 windows and each with 0 deck violations. The overlap between the four draws was not computed, so they cover at most 412 windows, and the deck has not run over the whole die. The hand-off views were written from this database by ``make handoff`` inside the first ``make signoff`` and were up to date in the second, and their own bad-input tests (``selftest-handoff``) were not run. The timing models were not compared arc by arc with release 1.1's.

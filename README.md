@@ -30,7 +30,7 @@ Release 1.2's figures are from run 26 (`runs/26_release.rst`, `runs/26_signoff_r
 | Port registers within 58.8 ps of the mean arrival | every corner | 28.1 ps at FF (sign-off); own check passes, +24.5 ps at SS | 40.8 ps at FF | sign-off `clocks`, `scripts/check_layout.py` |
 | Clock-pin slew at TT | 60 ps | 127.3 ps at one pin, `gather_access_write_data[109]` (miss, `signoff/pending`); 1 of 13,067 pins over | 46.1 ps, no pin over | sign-off `clocks` |
 | Slew, capacitance, fanout | no violation | none (worst slew 309.2 ps at SS, limit 320 ps) | none (worst slew 313.3 ps at SS) | sign-off `electrical` |
-| Routing, DRC, LVS | no marker, no short | 0 router violations, 0 deck violations on the 103 of 512 windows of 10 um that sign-off draws (about a fifth of the die; no other draw was run), LVS clean | the same, on the same kind of draw | sign-off `routing`, `drc`, `lvs` |
+| Routing, DRC, LVS | no marker, no short | 0 router violations; 0 deck violations in each of four draws of 103 of the 512 windows of 10 um (sign-off's own and `--seed` 1, 2 and 3, `runs/26_drc_draws.txt`), at most 412 windows, with the overlap between the draws not computed; LVS clean | 0 router violations, 0 deck violations on one draw of 103 of 512 windows, LVS clean | sign-off `routing`, `drc`, `lvs` |
 | Final netlist against the RTL | equal | equal (`rtl` and `equiv`), with `u_desc_mem1` kept in both | equal (`rtl` and `equiv`) | sign-off |
 | SLVT instances | 0 | 0 from synthesis to GDS | 0 in the ECO database and GDS | `scripts/slvt_count` |
 | Static IR drop | 2.5% per rail | 1.67% (11.7 mV) | 1.66% (11.6 mV) | sign-off `ir` |
@@ -92,7 +92,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 - One clock pin misses the clock slew limit in release 1.2: the clock-tree stage hung `gather_access_write_data[109]` on the branch net `clknet_6_54_0_clk_regs`, 62 um from its driver, and the pin reads 127.3 ps at TT against 60 ps (`signoff/pending`, `runs/26_release.rst`). The tree stage has yet to move such sinks onto a leaf near them, and the fix needs a new layout.
 - With `SLOTS` at 4, zero-byte messages miss the full rate: they leave one every 4.03 cycles against 2 (`make empty-messages`, `signoff/pending`). A message without payload holds its slot 11 cycles from its send to its completion, and the three data credits would need 6, which is out of reach of this pipeline (*TXE design specification*, section Slot hold time). With `SLOTS` at 16 a scratch build sent them at the full rate.
-- The sign-off `drc` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, about a fifth of the die, and no further `--seed` draw has been run on any release, so the "0 deck violations" hold for those windows only.
+- The sign-off `drc` check runs the deck on a draw of 103 of the die's 512 windows of 10 um. On release 1.2 four draws ran (sign-off's own and `--seed` 1, 2 and 3), each with 0 deck violations, so at most 412 windows are covered and the deck has not been run over the whole die. Releases 1.0.1 and 1.1 had one draw each.
 - Nothing reads the descriptor's queue pair and gather fields since the gather cursor opens at the first enqueue, so `u_vlq.u_desc_mem1`, which holds their top three bits, stores data that no unit reads. It is kept, with `keep` in the RTL and in synthesis, so that the block keeps its 18 macros and floorplan. Dropping the fields and the macro changes the floorplan.
 - Setup in release 1.2 rests on 61 LVT swaps of the threshold-voltage ECO, most of them on the paths from `message_read_done` through the release decision to the write data of `u_qpc_mem0`, which lost 56 ps from the global route to the routed block (`runs/26_release.rst`).
 - Coverage misses two branches: `txe_regs.sv` line 209 and `txe_sched.sv` line 235 (*TXE design specification*, section Coverage).
