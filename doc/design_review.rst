@@ -183,7 +183,7 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, and the documents gave its result as the die's.
      - low
      - The README and the release notes state beside the figure that the deck covered 103 of the 512 windows, about a fifth of the die.
-     - sign-off ``drc`` with its default draw; no further ``--seed`` draw has been run
+     - sign-off ``drc`` with its default draw, and ``--seed`` 1, 2 and 3 on release 1.2's GDS (``runs/26_drc_draws.txt``)
    * - 35
      - With the gather cursor opened at the first enqueue, no unit reads the descriptor's queue pair and gather fields, and synthesis removed ``u_desc_mem1``, which holds their top three bits, despite the keep on the SRAM modules. The floorplan then had 17 macros and ``u_gather_mem0`` failed the orientation check (run 25).
      - medium
