@@ -86,7 +86,8 @@ module txe_hdr #(
   assign incoming.fields = selected;
 
   for (genvar e = 0; e < RECORD_DEPTH; e++) begin : g_record
-    logic entry_clk;
+    logic    entry_clk;
+    record_t entry;
 
     txe_clock_gate u_entry_gate (
       .clk         (clk),
@@ -96,8 +97,10 @@ module txe_hdr #(
     );
 
     always_ff @(posedge entry_clk) begin
-      queue_entry[e] <= incoming;
+      entry <= incoming;
     end
+
+    assign queue_entry[e] = entry;
   end
 
   // Load the held header from the queue, or straight from the port when the queue is empty. A record
