@@ -294,11 +294,12 @@ The tree is built by ``clock_tree_synthesis`` with LVT buffers (``BUFx16f`` at t
 
 The tree builder gives a gated net of a few dozen sinks two levels without leaf buffers, so one buffer can be left driving flops up to 90 um away, past the clock slew limit. Right after the tree is built, ``flow/cts.tcl`` therefore groups the sinks of every net that a tree buffer or a clock gate drives, and that ends on clock pins alone, by the 30 um grid square that they lie in. Each group whose centre lies more than 20 um from the driver gets a ``BUFx4`` (LVT) at that centre (``clksplit_buf_*``). The ungated register tree and the SRAM clocks are not touched, and the clock gate delays below are measured with these buffers in place.
 
-``flow/cts.tcl`` then measures the mean arrival at the ungated flops and does four things of its own before repair, each finding its objects by query:
+``flow/cts.tcl`` then measures the mean arrival at the ungated flops and does five things of its own before repair, each finding its objects by query:
 
 - The SRAM clock pins are taken off ``clk`` before the tree is built, so that the tree builder does not give them a macro tree of their own. Afterwards each SRAM is fed through a chain of ``BUFx12`` from a net of the ungated register tree within 160 um, with one buffer for every 50 um of the way, so that no clock wire is long enough to break the slew limit. The chain runs west or east from the net and then north or south along the SRAM's pin channel. The net is the one whose arrival, with the chain, comes nearest the mean arrival at the ungated flops. The first choice models a chain as 20 ps a buffer and 0.25 ps/um, and two more choices each add the SRAM's error from the one before. Single buffers on the nearest nets left the SRAMs up to 130 ps after the flops, and repair could not clear the hold misses at their write data (runs 11 and 12).
 - A clock gate whose branch arrives ahead of the ungated flops gets a chain of ``BUFx4`` at its clock input, one buffer for each 18 ps of the difference. Without these chains the gated branches arrived up to 90 ps early, and hold repair then delayed paths that had no setup slack (run 9, ``runs/09_first_pass.rst``).
 - The port registers are found by connectivity, as the flops that a port drives through buffers and inverters and the flops that drive a port. Each one that arrives more than 25 ps from the port registers' mean moves to the register-tree net within 20 um that brings it nearest the mean, in up to three passes. The registers at the west and east ends lie farthest from the root, and the tree builder balances them only with the whole register tree.
+- Every flop clock pin is then checked on the placement estimate at the slow corner. A pin is flagged when its net also drives tree buffers (``clkbuf_*``), when it lies more than 45 um from its driver, or when its slew exceeds 56 ps. A flagged pin moves to the leaf net of its own clock group (the ungated ``clk_regs`` tree, or one clock gate's branch) whose driver lies within 30 um and whose flops arrive nearest the group's mean, and a port register only to a leaf within 25 ps of the port registers' mean. A pin with no such leaf gets a ``BUFx4`` (LVT) beside it (``clkleaf_buf_*``) when it is on a branch net or over the slew limit. The stage stops with ``[ERROR FLW-0017]`` when any flop clock pin is still over 56 ps after the step. The limit is derived from run 26, where sign-off's routed slew at TT was 0.75 times this estimate on leaf nets and 1.06 times it for a flop 62 um down a branch net, so 56 ps keeps even the second case under the 60 ps clock-pin limit. In run 26 the tree builder itself left the flop ``gather_access_write_data[109]`` on the branch net ``clknet_6_54_0_clk_regs``, 77 um (Manhattan) from its ``BUFx12``, with no leaf driver within 30 um, and the pin read 127.3 ps at TT after routing. None of the script's own steps moved it.
 - The constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the tree's mean arrival.
 
 Repair then fixes slew and capacitance (20% margin), setup at the slow corner with a 30 ps margin, and hold at both corners with a 10 ps margin. The setup margin covers most of the slack that is lost from the placement estimate to the global route. For hold it may use the ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform's don't-use list bars by its ``*xp*`` pattern. Most hold repairs are on scan links between neighbouring flops, where one delay cell serves in place of several buffers.

@@ -503,6 +503,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     $clock_pin disconnect
     $clock_pin connect [lindex $pick 0]
+    puts [format "cts: port register %s moved from %s to %s, %.1f um from its nearest pin" \
+      $name [$net getName] [[lindex $pick 0] getName] [lindex $pick 2]]
     incr moved
   }
   estimate_parasitics -placement
@@ -514,6 +516,217 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 lassign [arrival_spread [port_arrivals $port_flops]] port_mean early late
 puts [format "cts: port registers now %.1f to %.1f ps from their mean of %.1f ps" \
   [expr {$early - $port_mean}] [expr {$late - $port_mean}] $port_mean]
+
+# Register clock pins on slow nets
+proc register_clock_pins {} {
+  set terms {}
+  foreach pin [all_registers -clock_pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {[[[$term getInst] getMaster] getType] ne "BLOCK" && [$term getNet] ne "NULL"} {
+      lappend terms $term
+    }
+  }
+  return $terms
+}
+proc pin_slew {term} {
+  return [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] slew_max_rise]
+}
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+proc pin_distance {first second} {
+  global dbu
+  lassign [pin_center $first] x1 y1
+  lassign [pin_center $second] x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($dbu)}]
+}
+proc drives_tree_buffers {net} {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [string match "clkbuf_*" [[$term getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc clock_group {name} {
+  set gate [gate_of $name]
+  if {$gate ne ""} {
+    return $gate
+  }
+  if {[string match "*clk_regs" $name]} {
+    return clk_regs
+  }
+  return ""
+}
+proc worst_clock_slews {count} {
+  set rows {}
+  foreach term [register_clock_pins] {
+    set slew [pin_slew $term]
+    if {$slew ne ""} {
+      lappend rows [list $slew $term]
+    }
+  }
+  return [lrange [lsort -real -decreasing -index 0 $rows] 0 [expr {$count - 1}]]
+}
+
+# The limit applies to the slow-corner slew on placement parasitics. On run 26 sign-off's routed TT slew
+# was 0.75 times this estimate on leaf nets but 1.06 times it for a flop 62 um down a branch net, so
+# 56 ps keeps even that case under the 60 ps clock-pin limit at TT.
+set clock_slew_limit 56.0
+set far_distance 45.0
+set leaf_reach 30.0
+
+# List the leaf nets of every clock group with their driver and the mean arrival at their flops
+set leaves {}
+set group_sums [dict create]
+set pins [register_clock_pins]
+foreach term $pins {
+  set net [$term getNet]
+  set group [clock_group [$net getName]]
+  set arrival [pin_arrival $term]
+  if {$group ne "" && $arrival ne ""} {
+    dict lappend group_sums $group $arrival
+  }
+}
+set group_means [dict create]
+dict for {group values} $group_sums {
+  dict set group_means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set leaf_arrivals [dict create]
+foreach term $pins {
+  set arrival [pin_arrival $term]
+  if {$arrival ne ""} {
+    dict lappend leaf_arrivals [[$term getNet] getName] $arrival
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set group [clock_group $name]
+  set driver [net_driver $net]
+  if {$group eq "" || $driver eq "" || ![dict exists $leaf_arrivals $name] || [drives_tree_buffers $net]} {
+    continue
+  }
+  set values [dict get $leaf_arrivals $name]
+  lappend leaves [list $net $group $driver [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+puts "cts: [llength $leaves] leaf clock nets with flops"
+
+# Flag every pin on a net that feeds tree buffers, far from its driver, or over the slew limit
+set worst_before [lindex [worst_clock_slews 1] 0]
+puts [format "cts: worst register clock-pin slew before the leaf check %.1f ps at %s" \
+  [lindex $worst_before 0] [[[lindex $worst_before 1] getInst] getName]]
+set flagged {}
+foreach term $pins {
+  set net [$term getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || [string match "ICG*" [[[$term getInst] getMaster] getName]]} {
+    continue
+  }
+  set reasons {}
+  if {[drives_tree_buffers $net]} {
+    lappend reasons "branch net"
+  }
+  set distance [pin_distance $term $driver]
+  if {$distance > $far_distance} {
+    lappend reasons [format "%.1f um from driver" $distance]
+  }
+  set slew [pin_slew $term]
+  if {$slew ne "" && $slew > $clock_slew_limit} {
+    lappend reasons [format "%.1f ps slew" $slew]
+  }
+  if {[llength $reasons]} {
+    lappend flagged [list $term $reasons]
+    puts "cts: [[$term getInst] getName] on [$net getName]: [join $reasons {, }]"
+  }
+}
+
+# Move each flagged pin onto the leaf of its group within reach whose flops arrive nearest the mean.
+# Port registers keep within the port tolerance of their own mean. A pin without such a leaf that
+# is on a branch net or over the limit gets a BUFx4 of its own beside it.
+set leaf_moves 0
+set leaf_buffers 0
+set touched_pins {}
+foreach item $flagged {
+  lassign $item term reasons
+  lappend touched_pins $term
+  set net [$term getNet]
+  set inst [$term getInst]
+  set group [clock_group [$net getName]]
+  set port [dict exists $port_flops [$inst getName]]
+  set reference [expr {$port ? $port_mean : ([dict exists $group_means $group] ? [dict get $group_means $group] : 0.0)}]
+  set best ""
+  set best_miss 1e12
+  foreach leaf $leaves {
+    lassign $leaf candidate candidate_group driver arrival
+    if {$candidate_group ne $group || $candidate eq $net} {
+      continue
+    }
+    set distance [pin_distance $term $driver]
+    if {$distance > $leaf_reach || ($port && abs($arrival - $port_mean) > $port_tolerance)} {
+      continue
+    }
+    set miss [expr {abs($arrival - $reference) + 0.5 * $distance}]
+    if {$miss < $best_miss} {
+      set best [list $candidate $distance $arrival]
+      set best_miss $miss
+    }
+  }
+  if {$best ne ""} {
+    lassign $best candidate distance arrival
+    $term disconnect
+    $term connect $candidate
+    puts [format "cts: %s moved from %s to %s, %.1f um from its driver, flops there at %.1f ps" \
+      [$inst getName] [$net getName] [$candidate getName] $distance $arrival]
+    incr leaf_moves
+    continue
+  }
+  if {![drives_tree_buffers $net] && [lsearch -glob $reasons "*slew"] < 0} {
+    puts "cts: [$inst getName] left on [$net getName], no leaf within $leaf_reach um"
+    continue
+  }
+  lassign [pin_center $term] x y
+  set buffer [odb::dbInst_create $block [[$block getDb] findMaster BUFx4_ASAP7_75t_L] clkleaf_buf_$leaf_buffers]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block clknet_leafbuf_${leaf_buffers}_[$net getName]]
+  $leaf setSigType CLOCK
+  $term disconnect
+  $term connect $leaf
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  puts "cts: [$inst getName] given leaf buffer clkleaf_buf_$leaf_buffers on [$net getName]"
+  incr leaf_buffers
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: [llength $flagged] register clock pins flagged, $leaf_moves moved to leaf nets, $leaf_buffers given leaf buffers"
+foreach term $touched_pins {
+  puts [format "cts: %s now clocked at %.1f ps with %.1f ps slew" [[$term getInst] getName] [pin_arrival $term] [pin_slew $term]]
+}
+
+# Stop on any register clock pin still over the limit
+set over 0
+foreach row [worst_clock_slews 20] {
+  lassign $row slew term
+  if {$slew > $clock_slew_limit} {
+    puts [format "cts: %s still at %.1f ps on %s" [[$term getInst] getName] $slew [[$term getNet] getName]]
+    incr over
+  }
+}
+set worst_after [lindex [worst_clock_slews 1] 0]
+puts [format "cts: worst register clock-pin slew after the leaf check %.1f ps at %s" \
+  [lindex $worst_after 0] [[[lindex $worst_after 1] getInst] getName]]
+lassign [arrival_spread [port_arrivals $port_flops]] port_mean early late
+puts [format "cts: port registers now %.1f to %.1f ps from their mean of %.1f ps" \
+  [expr {$early - $port_mean}] [expr {$late - $port_mean}] $port_mean]
+if {$over} {
+  utl::error FLW 17 "$over register clock pins have an estimated slew above $clock_slew_limit ps"
+}
 
 # Read the constraints again with the tree built, so that port budgets count from the real mean arrival
 set ::clock_tree_built 1
@@ -544,6 +757,10 @@ detailed_placement
 # (29,219 to 29,221 of them in runs 13 and 15), for 1% of wire length
 check_placement -verbose
 estimate_parasitics -placement
+
+set worst_final [lindex [worst_clock_slews 1] 0]
+puts [format "cts: worst register clock-pin slew after repair %.1f ps at %s" \
+  [lindex $worst_final 0] [[[lindex $worst_final 1] getInst] getName]]
 
 report_clock_skew -digits 1 > $reports/4_cts_skew.txt
 report_worst_slack -max -digits 1 > $reports/4_cts_timing.txt
