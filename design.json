@@ -43,7 +43,7 @@
       "+test=apb,reset_core",
       "+test=reset_apb,reset_both,reset_overlap",
       "+test=gather_release,gather_rewrite",
-      "+test=done,latency_gather",
+      "+test=done,latency_gather,send_latency",
       "+test=credits_slots,short_messages,latency_rate",
       "+test=icrc_grh,vl_interleave",
       "+test=ready_toggle",
