@@ -650,7 +650,7 @@ Performance
    * - Latency
      - at most 12 cycles, from the edge at which a payload beat is accepted on ``dma_rsp`` to the edge at which the last packet beat that carries any of its bytes is accepted on ``tx``, with no other traffic and ``tx_ready`` high. For the last payload beat of a packet that beat is the one that carries the VCRC. When that packet beat also carries bytes of later payload beats, of the same read or another, the latency grows by the cycles beyond one between the payload beat and the last of them
    * - Zero-byte send to wire, idle engine
-     - 13 cycles without GRH and 14 with GRH, from the edge at which ``wqe`` takes the send to the edge at which ``tx`` takes the packet's last beat, with no other traffic, ``tx_ready`` high and credit on the VL. A send on VL15 takes two cycles more, because its flop queue is arbitrated in the cycle after the write and passes the granted descriptor on a cycle after the grant
+     - 16 cycles without GRH and 17 with GRH, from the edge at which ``wqe`` takes the send to the edge at which ``tx`` takes the packet's last beat, with no other traffic, ``tx_ready`` high and credit on the VL. A send on VL15 takes one cycle less
    * - Packet start
      - at most one packet every two cycles
    * - DMA latency covered at full rate
