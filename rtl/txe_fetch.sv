@@ -628,9 +628,8 @@ module txe_fetch
     end
   end
 
-  // Open the cursor when the scheduler queues the message's first packet. The packet
-  // is granted one cycle after its enqueue at the earliest and reaches this queue at
-  // the edge after its grant, which is the edge that opens the cursor, so the packet
+  // Open the cursor when the scheduler queues the message's first packet. The queue
+  // push, the grant and the descriptor read take at least three cycles, so the packet
   // never meets the cursor of the slot's previous message.
   assign cursor_start = message_open;
   assign start_slot = message_open_slot[INDEX_BITS-1:0];

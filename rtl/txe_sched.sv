@@ -729,8 +729,6 @@ module txe_sched
 
   logic                  segment_valid;
   logic [INDEX_BITS-1:0] segment_slot;
-  logic [3:0]            segment_vl;
-  logic [6:0]            segment_blocks;
   logic [INDEX_BITS-1:0] segment_pointer;
   logic [INDEX_BITS-1:0] queue_pointer [QUEUES];
   logic [3:0]            slot_queue [SLOTS];
@@ -803,18 +801,6 @@ module txe_sched
   assign take_slot = pick_found ? pick_slot : head_target;
   assign take_queue = pick_found ? slot_queue[pick_slot] : (head_vl[3] ? 4'(DATA_VLS) : {1'b0, head_vl[2:0]});
 
-  // Count blocks of each slot's next packet, and of a message picked in its acceptance cycle
-  logic [6:0] slot_next_blocks [SLOTS];
-  logic [6:0] start_blocks;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_next_blocks[s] = slot_final[s] ? slot_last_blocks[s] : txe_mtu_blocks(slot_mtu[s], slot_grh[s]);
-    end
-  end
-
-  assign start_blocks = (head_packets == 24'd1) ? head_last_blocks : txe_mtu_blocks(head_mtu, head_grh);
-
   always_ff @(posedge clk) begin
     if (reset) begin
       segment_valid <= 1'b0;
@@ -831,22 +817,21 @@ module txe_sched
     end
   end
 
-  // Register the VL and block count of the picked packet, so that the queue and the
-  // arbiter take them from flops in the write cycle
   always_ff @(posedge clk) begin
     if (segment_take) begin
       segment_slot <= take_slot;
-      segment_vl <= pick_found ? slot_vl[pick_slot] : head_vl;
-      segment_blocks <= pick_found ? slot_next_blocks[pick_slot] : start_blocks;
     end
   end
 
   // Build the descriptor of the picked slot's next packet
   logic        build_last;
   logic [12:0] build_mtu_bytes;
+  logic [6:0]  build_mtu_blocks;
   logic [12:0] build_payload;
+  logic        build_grh;
   logic [23:0] build_psn;
 
+  assign build_grh = slot_grh[segment_slot];
   assign build_psn = slot_psn[segment_slot];
   assign build_last = slot_final[segment_slot];
 
@@ -860,11 +845,13 @@ module txe_sched
     endcase
   end
 
+  // Add one block for a 26-byte header and trailer, two with GRH
+  assign build_mtu_blocks = build_mtu_bytes[12:6] + (build_grh ? 7'd2 : 7'd1);
   assign build_payload = build_last ? slot_last_payload[segment_slot] : build_mtu_bytes;
 
   assign enqueue_valid = segment_valid;
-  assign enqueue_vl = segment_vl;
-  assign enqueue_blocks = segment_blocks;
+  assign enqueue_vl = slot_vl[segment_slot];
+  assign enqueue_blocks = build_last ? slot_last_blocks[segment_slot] : build_mtu_blocks;
 
   always_comb begin
     enqueue_descriptor.qp = slot_qp[segment_slot];
@@ -1168,19 +1155,6 @@ module txe_sched
   assign done_valid = writeback_write_now;
   assign done_qp = writeback_qp;
   assign done_vl = slot_vl[writeback_slot];
-
-  // Count blocks of a full packet, with one block for a 26-byte header and trailer, two with GRH
-  function automatic logic [6:0] txe_mtu_blocks(input logic [2:0] mtu, input logic grh);
-    logic [6:0] payload_blocks;
-    case (mtu)
-      3'd1: payload_blocks = 7'd4;
-      3'd2: payload_blocks = 7'd8;
-      3'd3: payload_blocks = 7'd16;
-      3'd4: payload_blocks = 7'd32;
-      default: payload_blocks = 7'd64;
-    endcase
-    return payload_blocks + (grh ? 7'd2 : 7'd1);
-  endfunction
 
   // Cached header fields for the header builder
   always_comb begin

@@ -41,7 +41,6 @@ module txe_vlq
   logic [3:0] tail_index [DATA_VLS];
   logic [4:0] count [DATA_VLS];
   logic [6:0] blocks [DATA_VLS][DEPTH];
-  logic [6:0] head_count_blocks [DATA_VLS];
 
   // VL15 queue in flops
   descriptor_t vl15_entry [2];
@@ -50,19 +49,41 @@ module txe_vlq
   logic [1:0]  vl15_count;
 
   // Write descriptors in write cycles only, which the scheduler keeps to by
-  // picking while write_next is high, so never in two cycles in a row. The
-  // tail moves at the write edge.
+  // picking while write_next is high, so never in two cycles in a row
   logic       enqueue_data_vl;
   logic [2:0] enqueue_queue;
 
   assign enqueue_data_vl = enqueue_valid & ~enqueue_vl[3];
   assign enqueue_queue = enqueue_vl[2:0];
 
-  // Space left. The scheduler picks only in a cycle without a write, so the
-  // count already holds its previous descriptor.
+  // Register the push for the flop side of the queue, to keep the scheduler's
+  // enqueue path off the block count gates. Enqueues are two cycles apart, so the
+  // tail has moved before the next descriptor write.
+  logic       push_valid;
+  logic [2:0] push_queue;
+  logic [6:0] push_blocks;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= enqueue_data_vl;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enqueue_data_vl) begin
+      push_queue <= enqueue_queue;
+      push_blocks <= enqueue_blocks;
+    end
+  end
+
+  // Space left, counting the registered push
   always_comb begin
     for (int v = 0; v < DATA_VLS; v++) begin
-      queue_space[v] = count[v] < 5'(DEPTH);
+      logic held;
+      held = push_valid & (push_queue == 3'(v));
+      queue_space[v] = (count[v] + 5'(held)) < 5'(DEPTH);
     end
     queue_space[8] = vl15_count != 2'd2;
   end
@@ -83,15 +104,10 @@ module txe_vlq
     end
   end
 
-  // Show a descriptor to the arbiter in its write cycle when its queue is empty. The
-  // enqueue VL and block count come from the scheduler's flops, and no pop meets an
-  // arbitration, so an empty count means that the written entry is the head.
+  // Heads for the arbiter
   always_comb begin
     for (int v = 0; v < DATA_VLS; v++) begin
-      logic arriving;
-      arriving = enqueue_data_vl & (enqueue_queue == 3'(v));
-      head_valid[v] = ((count[v] != 5'd0) | arriving) & ~hold;
-      head_blocks[v] = (count[v] == 5'd0) ? enqueue_blocks : head_count_blocks[v];
+      head_valid[v] = (count[v] != 5'd0) & ~hold;
     end
   end
 
@@ -107,17 +123,14 @@ module txe_vlq
   logic       read_vl15_index;
   logic       read_go;
 
-  logic       read_valid;
-  logic       forward_now;
-
   assign grant_data_vl = grant_valid & ~grant_vl[3];
-  assign read_now = grant_valid & read_free & ~forward_now;
+  assign read_now = grant_valid & read_free;
   assign read_go = read_now | read_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pending <= 1'b0;
-    end else if (grant_valid & ~read_free & ~forward_now) begin
+    end else if (grant_valid & ~read_free) begin
       read_pending <= 1'b1;
     end else if (read_go) begin
       read_pending <= 1'b0;
@@ -161,7 +174,7 @@ module txe_vlq
       end else begin
         logic push;
         logic pop;
-        push = enqueue_data_vl & (enqueue_queue == 3'(v));
+        push = push_valid & (push_queue == 3'(v));
         pop = grant_data_vl & (grant_vl[2:0] == 3'(v));
         if (push) begin
           tail_index[v] <= tail_index[v] + 4'd1;
@@ -186,13 +199,13 @@ module txe_vlq
 
       txe_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (enqueue_data_vl & (enqueue_queue == 3'(v)) & (tail_index[v] == 4'(i))),
+        .enable      (push_valid & (push_queue == 3'(v)) & (tail_index[v] == 4'(i))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        entry <= enqueue_blocks;
+        entry <= push_blocks;
       end
 
       assign blocks[v][i] = entry;
@@ -204,12 +217,12 @@ module txe_vlq
     for (int v = 0; v < DATA_VLS; v++) begin
       logic push;
       logic pop;
-      push = enqueue_data_vl & (enqueue_queue == 3'(v));
+      push = push_valid & (push_queue == 3'(v));
       pop = grant_data_vl & (grant_vl[2:0] == 3'(v));
       if (pop & (count[v] > 5'd1)) begin
-        head_count_blocks[v] <= blocks[v][head_index[v] + 4'd1];
+        head_blocks[v] <= blocks[v][head_index[v] + 4'd1];
       end else if (push & (count[v] == (pop ? 5'd1 : 5'd0))) begin
-        head_count_blocks[v] <= enqueue_blocks;
+        head_blocks[v] <= push_blocks;
       end
     end
   end
@@ -289,56 +302,18 @@ module txe_vlq
     .read_data  (sram_read_data[127:64])
   );
 
-  // Keep a copy of the last descriptor written, and note the data VL whose head it is
-  logic        copy_clk;
-  descriptor_t copy_descriptor;
-  logic [7:0]  copy_head;
-
-  txe_clock_gate u_copy_gate (
-    .clk         (clk),
-    .enable      (enqueue_data_vl),
-    .test_enable (scan_en),
-    .gated_clk   (copy_clk)
-  );
-
-  always_ff @(posedge copy_clk) begin
-    copy_descriptor <= enqueue_descriptor;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int v = 0; v < DATA_VLS; v++) begin
-      logic push;
-      logic pop;
-      push = enqueue_data_vl & (enqueue_queue == 3'(v));
-      pop = grant_data_vl & (grant_vl[2:0] == 3'(v));
-      if (reset) begin
-        copy_head[v] <= 1'b0;
-      end else if (enqueue_data_vl) begin
-        copy_head[v] <= push & (count[v] == (pop ? 5'd1 : 5'd0));
-      end else if (pop) begin
-        copy_head[v] <= 1'b0;
-      end
-    end
-  end
-
-  // Pass a granted head from the copy in its grant cycle, with no SRAM read. A read
-  // that is due in that cycle goes first, and the grant then reads the SRAM.
-  assign forward_now = grant_data_vl & copy_head[grant_vl[2:0]] & ~read_valid;
-
-  // Pass any other granted descriptor on in the cycle after its read. A freed VL15
+  // Pass the granted descriptor on in the cycle after its read. A freed VL15
   // entry can be written again only from the cycle after that.
   logic output_vl15;
   logic output_vl15_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_valid <= 1'b0;
+      descriptor_valid <= 1'b0;
     end else begin
-      read_valid <= read_go;
+      descriptor_valid <= read_go;
     end
   end
-
-  assign descriptor_valid = read_valid | forward_now;
 
   always_ff @(posedge clk) begin
     if (read_go) begin
@@ -347,14 +322,6 @@ module txe_vlq
     end
   end
 
-  always_comb begin
-    if (forward_now) begin
-      descriptor = copy_descriptor;
-    end else if (output_vl15) begin
-      descriptor = vl15_entry[output_vl15_index];
-    end else begin
-      descriptor = descriptor_t'(sram_read_data[DESCRIPTOR_BITS-1:0]);
-    end
-  end
+  assign descriptor = output_vl15 ? vl15_entry[output_vl15_index] : descriptor_t'(sram_read_data[DESCRIPTOR_BITS-1:0]);
 
 endmodule
