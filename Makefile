@@ -225,7 +225,7 @@ function:
 
 # Test command of the project, as CI runs it
 ci: function ci-flow
-	@$(MAKE) --no-print-directory selftest-layout selftest-xprop selftest-scan
+	@$(MAKE) --no-print-directory selftest-layout selftest-xprop selftest-scan selftest-floorplan
 
 # Rate of zero-byte messages with SLOTS at 4, a listed miss in signoff/pending, outside CI and sign-off
 .PHONY: empty-messages

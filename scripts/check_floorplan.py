@@ -21,16 +21,39 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_[RL]$")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
 
 floorplan_path, placed_path = sys.argv[1:3]
+pending_path = sys.argv[3] if len(sys.argv) > 3 else "signoff/pending"
 passed = 0
 failed = 0
+listed = 0
+
+
+def pending_keys(path):
+    keys = set()
+    for line in open(path):
+        if line.strip() and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+# A miss listed in the pending file under floorplan_NAME is reported and does not fail the check,
+# and a listed item that passes fails it, so that the list stays true
+pending = pending_keys(pending_path)
 
 
 def check(name, ok, detail):
-    global passed, failed
-    print(f"check_floorplan: {'PASS' if ok else 'FAIL'} {name}: {detail}")
-    if ok:
+    global passed, failed, listed
+    key = "floorplan_" + name.replace(" ", "_")
+    if key in pending and ok:
+        print(f"check_floorplan: FAIL {name}: {detail}, but listed as a miss under {key} in {pending_path}")
+        failed += 1
+    elif key in pending:
+        print(f"check_floorplan: MISS {name}: {detail}, listed under {key} in {pending_path}")
+        listed += 1
+    elif ok:
+        print(f"check_floorplan: PASS {name}: {detail}")
         passed += 1
     else:
+        print(f"check_floorplan: FAIL {name}: {detail}")
         failed += 1
 
 
@@ -267,5 +290,5 @@ check("scan flops", scan and not unsynchronized and not loose,
       + (f", plain flops {unsynchronized[:3]}" if unsynchronized else "")
       + (f", enables not from scan_en {loose[:3]}" if loose else ""))
 
-print(f"check_floorplan: {passed} passed, {failed} failed")
+print(f"check_floorplan: {passed} passed, {failed} failed, {listed} listed misses")
 sys.exit(1 if failed else 0)

@@ -27,7 +27,7 @@ define own_check
 	@echo "$(1) $$(test "$$(cat $(OWN)/$(1).status)" = 0 && echo PASS || echo FAIL)" >> $(OWN)/summary.txt
 endef
 
-.PHONY: own-checks selftest selftest-layout selftest-skew selftest-xprop selftest-scan selftest-handoff selftest-eco-vt compare-builds
+.PHONY: own-checks selftest selftest-layout selftest-skew selftest-xprop selftest-scan selftest-floorplan selftest-handoff selftest-eco-vt compare-builds
 
 # Check commands on the final outputs
 SLVT_CHECK := scripts/slvt_count $(OUT)/1_synth.v $(OUT)/3_place.odb $(OUT)/4_cts.odb $(ROUTE_ODB) $(OUT)/5_4_vt.odb \
@@ -59,8 +59,17 @@ own-checks:
 	@! grep -q FAIL $(OWN)/summary.txt
 
 # Bad inputs, each of which its check must refuse
-selftest: selftest-layout selftest-skew selftest-xprop selftest-scan
+selftest: selftest-layout selftest-skew selftest-xprop selftest-scan selftest-floorplan
 	@echo "selftest: PASS"
+
+# A pending file that lists a passing item, and a placed design with a square die
+selftest-floorplan: selftest-layout
+	@{ cat signoff/pending; echo "floorplan_outline   planted row"; } > $(SELFTEST)/pending_stale
+	@$(EXPECT_FAIL) floorplan_stale "FAIL outline: .*listed as a miss" -- \
+	  openroad -python -no_splash -exit scripts/check_floorplan.py $(SELFTEST_ODB) $(OUT)/3_1_place_gp.odb \
+	  $(SELFTEST)/pending_stale
+	@$(EXPECT_FAIL) floorplan_square "FAIL outline" -- \
+	  openroad -python -no_splash -exit scripts/check_floorplan.py $(SELFTEST_ODB) $(SELFTEST)/square.odb
 
 selftest-layout:
 	@mkdir -p $(SELFTEST)
