@@ -172,7 +172,7 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 32
      - 200 single-packet messages of 256 bytes over 16 QPs, with the host posting each send on the completion that returns its slot credit. The work-request head took one send every 4 cycles and a message held its slot for about 23 cycles, so with ``SLOTS`` at 4 the three data credits carried one message every 8 cycles and ``tx`` was busy 62% of the time. Zero-byte sends left one every 7.4 cycles.
      - high
-     - The head decides a send in its first loaded cycle and reads the context of the send behind it ahead, and a release writes the PSN back in its own cycle. The descriptor SRAM reads a grant in its own cycle unless that cycle writes, the gather cursor opens when the message's first packet is queued, and the header builder takes each record as it arrives. A message holds its slot 14 cycles, or 11 without payload, so with ``SLOTS`` at 4 256-byte messages leave one every 5.00 cycles and zero-byte ones every 4.03. The zero-byte rate needs a hold time of 6 cycles, which this pipeline does not reach, so the defect is mended in part (*TXE design specification*, section Slot hold time).
+     - The head decides a send in its first loaded cycle and reads the context of the send behind it ahead, and a release writes the PSN back in its own cycle. The descriptor SRAM reads a grant in its own cycle unless that cycle writes, the gather cursor opens when the message's first packet is queued, and the header builder takes each record as it arrives. A message holds its slot 14 cycles, or 11 without payload, so with ``SLOTS`` at 4 256-byte messages leave one every 5.00 cycles and zero-byte ones every 4.03. The zero-byte rate needs a hold time of 5 cycles, which this pipeline does not reach, so the defect is mended in part (*TXE design specification*, section Slot hold time).
      - ``short_messages`` in sign-off's ``credits_slots`` run; ``empty_messages`` failing, outside sign-off (``make empty-messages``)
    * - 33
      - The shift mode held ``scan_en`` high by case analysis and the functional mode held it low, so no sign-off mode timed ``scan_en`` against its 4 ns budget, and the flow dropped its setup check in every stage.
