@@ -442,52 +442,52 @@ No allowed value of ``SLOTS`` brings the block near the planned 48,000 placed ce
      - Reason
    * - Scheduler
      - 10,000
-     - 17,384
-     - 4,117
-     - 7,384
-     - Slot state is 337 flops per slot in ``txe_sched`` (231 of them cached header fields) and 122 in the slot's gather cursor in ``txe_fetch``, 459 in all against the planned 400. The gather cursors and the FIFO of read lengths came with rows 2 and 3 of the design review, after the estimate. The fetch unit holds its queues in flops: 64 fragment lengths (896 flops) and 16 granted packets (704 flops), each with its read multiplexer, and two read-ahead gather entries (194 flops). ``txe_fetch`` alone is 10,539 cells.
+     - 18,997
+     - 4,401
+     - 8,997
+     - Slot state is about 408 flops per slot in ``txe_sched`` (231 of them cached header fields) and 123 in the slot's gather cursor in ``txe_fetch``. The gather cursors and the FIFO of read lengths came with rows 2 and 3 of the design review, after the estimate. The fetch unit holds its queues in flops: 64 fragment lengths (896 flops) and 16 granted packets (704 flops), each with its read multiplexer, and two read-ahead gather entries (194 flops). ``txe_fetch`` alone is 10,637 cells.
    * - Header builder and aligner
      - 12,000
-     - 14,296
-     - 1,559
-     - 2,296
-     - ``txe_align`` is 12,692 cells. It holds the merged beat and the residue (1,016 flops), rotates 512 bits through six levels of 2:1 multiplexers and merges header, residue and payload into both registers. The kit has no multiplexer cell, so these map to AND-OR gates and inverters. ``txe_hdr`` is 1,604 cells.
+     - 25,801
+     - 5,908
+     - 13,801
+     - ``txe_align`` is 12,688 cells. It holds the merged beat and the residue (1,016 flops), rotates 512 bits through six levels of 2:1 multiplexers and merges header, residue and payload into both registers. The kit has no multiplexer cell, so these map to AND-OR gates and inverters. ``txe_hdr`` is 13,113 cells with 4,632 flops, of which 4,336 are its queue of 16 records of 271 bits (the packet fields and a copy of the slot's header fields, row 37 of the design review), read through a 16-way multiplexer.
    * - CRC
      - 11,000
-     - 17,048
+     - 16,913
      - 1,804
-     - 6,048
-     - The ICRC and VCRC data terms are 12,302 two-input XORs before sharing, mapped to 8,551 XOR and XNOR cells. The beat also passes through three 512-bit registers (data term, state and output beat, 1,536 flops).
+     - 5,913
+     - The ICRC and VCRC data terms are 12,302 two-input XORs before sharing, mapped to 8,606 XOR and XNOR cells. The beat also passes through three 512-bit registers (data term, state and output beat, 1,536 flops).
    * - Credit and VL arbiter
      - 3,000
-     - 6,448
+     - 6,417
      - 420
-     - 3,448
+     - 3,417
      - FCTBS, FCCL and the available credit of 8 VLs are 288 flops, and each VL has three 12-bit subtractors, an adder and the credit test. Both 16-entry tables are searched in every arbitration from the 384 table flops in ``txe_regs``, through one-hot selects and 16-way multiplexers of VL and weight.
    * - SRAMs and port registers
      - 6,000
-     - 19,682
-     - 4,147
-     - 13,682
-     - The four port slices with skid entries (row 7 of the design review) carry 1,428 bits, each with an output flop, a skid flop and about nine cells of multiplexers and inverters, 15,359 cells and 2,868 flops in all. The payload slice is 5,475 of them here but 1,028 in a flat synthesis, as described below. ``txe_vlq`` holds the block count of every queued packet in flops (row 4, 8 VLs of 16 entries of 7 bits, 896 flops) and the two-entry VL15 queue (134 flops), 4,046 cells. The SRAM wrappers hold only their macros.
+     - 21,218
+     - 4,146
+     - 15,218
+     - The four port slices with skid entries (row 7 of the design review) carry 1,428 bits, each with an output flop, a skid flop and about nine cells of multiplexers and inverters, 16,787 cells and 2,868 flops in all. The payload slice is about 5,000 of them here but 1,028 in a flat synthesis, as described below. ``txe_vlq`` holds the block count of every queued packet in flops (row 4, 8 VLs of 16 entries of 7 bits, 896 flops) and the two-entry VL15 queue, 4,154 cells with 1,223 flops. The SRAM wrappers hold only their macros.
    * - APB and control
      - 6,000
-     - 9,292
-     - 1,333
-     - 3,292
-     - ``txe_regs`` is 8,509 cells with 1,235 flops: the arbitration tables (384), the indirect access data (256), the SGID (128) and ten 32-bit counters with their incrementers (320). The 241 clock gates of the other units count here.
+     - 9,217
+     - 1,335
+     - 3,217
+     - ``txe_regs`` is 8,444 cells with 1,235 flops: the arbitration tables (384), the indirect access data (256), the SGID (128) and ten 32-bit counters with their incrementers (320). The 257 clock gates of the other units count here.
    * - Total
      - 48,000
-     - 84,150
-     - 13,380
-     - 36,150
+     - 98,563
+     - 18,014
+     - 50,563
      -
 
 Every flop maps to ``DFFHQNx1``, whose only output is inverted, and 7,221 of the 10,178 inverters follow a flop directly. The kit has no enable flop either, so a register with a load enable and no clock gate of its own takes a feedback multiplexer.
 
-The units sum to 84,150 cells, 10,705 more than the 73,445 of the flat netlist ``1_synth.v`` of the flow, and 750 more flops. The flat synthesis optimizes across module boundaries, which a count by module instance cannot. Most of the difference is the payload slice. Its output ready is tied high at the top level, so the flat synthesis removes its skid entry (513 flops) and its multiplexers. ``make size SIZE_FLATTEN=u_dma_rsp_slice`` flattens that slice alone into the top level, where it takes 1,028 cells in place of 5,475, and the sum falls to 79,559. Of the 6,114 cells and 237 flops left, the flat netlist drops the 66 bits of the work-request word that no unit reads from both registers of its slice (132 flops). The rest is spread over the other boundaries, where every module is mapped on its own with its own buffers (422 more than flat) and inverters (216 more). Note that runs which differ only in other units move a unit by up to 99 cells (1.5%), because ABC results depend on the order of the netlist.
+The units sum to 98,563 cells, 10,556 more than the 88,007 of the flat netlist ``1_synth.v`` of the flow, and 598 more flops. The flat synthesis optimizes across module boundaries, which a count by module instance cannot. Most of the difference is the payload slice. Its output ready is tied high at the top level, so the flat synthesis removes its skid entry (513 flops) and its multiplexers. ``make size SIZE_FLATTEN=u_dma_rsp_slice`` flattens that slice alone into the top level, where it takes 1,028 cells, and the sum falls to 93,670. The 5,663 cells and 85 flops left are spread over the other boundaries, where every module is mapped on its own with its own buffers (696 more than flat). Note that runs which differ only in other units move a unit by up to about 150 cells, because ABC results depend on the order of the netlist.
 
-``make size SIZE_SLOTS=8`` gives 91,445 cells and 15,261 flops. Each slot therefore adds about 1,850 cells and 470 flops: 1,090 cells and 347 flops in ``txe_sched``, 525 cells and 123 flops in ``txe_fetch``, 236 cells of slot multiplexer in ``txe_hdr`` and five clock gates. At ``SLOTS`` = 4 the slots take about 7,400 of the 84,150 cells, and the rest does not depend on ``SLOTS``. The block keeps ``SLOTS`` at 4, the smallest allowed value.
+``make size SIZE_SLOTS=8`` gives 107,777 cells and 20,138 flops. Each slot therefore adds about 2,300 cells and 530 flops: 1,510 cells and 408 flops in ``txe_sched``, 460 cells and 123 flops in ``txe_fetch``, 257 cells of slot multiplexer in ``txe_hdr`` and five clock gates. At ``SLOTS`` = 4 the slots take about 9,200 of the 98,563 cells, and the rest does not depend on ``SLOTS``. The block keeps ``SLOTS`` at 4, the smallest allowed value.
 
 Placement, the clock tree and routing add buffers, hold cells and inverters to the synthesized netlist, and resize the other cells without changing their number. The final netlist of run 9 holds 84,918 cells.
 

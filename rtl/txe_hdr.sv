@@ -85,19 +85,15 @@ module txe_hdr #(
   assign incoming.payload_length = packet.payload_length;
   assign incoming.fields = selected;
 
+  // Load each entry through an enable rather than a clock gate. An entry's 271 flops spread over
+  // the header builder, and a gated branch that wide arrives too unevenly for hold repair.
   for (genvar e = 0; e < RECORD_DEPTH; e++) begin : g_record
-    logic    entry_clk;
     record_t entry;
 
-    txe_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (capture & (queue_write == RECORD_BITS'(e))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= incoming;
+    always_ff @(posedge clk) begin
+      if (capture & (queue_write == RECORD_BITS'(e))) begin
+        entry <= incoming;
+      end
     end
 
     assign queue_entry[e] = entry;
