@@ -249,6 +249,15 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      - 0 deck markers, 0 router markers
      - 93,388 cells, 13,174 um\ :sup:`2`, and 14,205 macros (59.7%)
      - ``26_release.rst``
+   * - 27
+     - ``make signoff`` at ``c523469`` (header builder's queue of 16 records behind clock gates), stopped in global-route repair: hold repair at the tree inserted 9,236 buffers and setup fell to -206.8 ps
+     - -242.8 at global route
+     - -61,340.8 at global route
+     - -36.6 at global route
+     - 0 global-route overflows
+     -
+     - 28,143 um\ :sup:`2` at placement (61%)
+     - ``27_record_queue.rst``
    * - 9, ECO
      - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
      - +5.1, changed nets estimated
