@@ -228,9 +228,13 @@ ci: function ci-flow
 	@$(MAKE) --no-print-directory selftest-layout selftest-xprop selftest-scan selftest-floorplan
 
 # Rate of zero-byte messages with SLOTS at 4, a listed miss in signoff/pending, outside CI and sign-off
-.PHONY: empty-messages
+.PHONY: empty-messages latency-rate
 empty-messages:
 	@tests/bench_run --build build/bench_rates +test=empty_messages
+
+# Rate of 256-byte messages with SLOTS at 4 at DMA latencies of 8, 30 and 60, a listed miss, outside CI and sign-off
+latency-rate:
+	@tests/bench_run --build build/bench_rates +test=latency_rate
 
 # Murphi models of credit flow control and packet order, outside CI
 model:

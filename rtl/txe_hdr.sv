@@ -23,30 +23,8 @@ module txe_hdr #(
   output logic [3:0]                     header_tail
 );
 
-  localparam int RECORD_DEPTH = 16;
-  localparam int RECORD_BITS = $clog2(RECORD_DEPTH);
-
-  typedef struct packed {
-    logic                   first;
-    logic                   last;
-    logic                   solicited;
-    logic [23:0]            psn;
-    logic [12:0]            payload_length;
-    txe_pkg::slot_context_t fields;
-  } record_t;
-
   txe_pkg::slot_context_t selected;
   txe_pkg::slot_context_t context_held;
-  record_t                incoming;
-  record_t                queue_entry [RECORD_DEPTH];
-  record_t                source;
-  logic [RECORD_BITS-1:0] queue_write;
-  logic [RECORD_BITS-1:0] queue_read;
-  logic [RECORD_BITS:0]   queue_count;
-  logic                   capture;
-  logic                   held_free;
-  logic                   bypass;
-  logic                   queue_pop;
   logic                   first_held;
   logic                   last_held;
   logic                   solicited_held;
@@ -72,56 +50,9 @@ module txe_hdr #(
     end
   end
 
-  // Capture each record with a copy of its slot context as it arrives, so that the slot can be
-  // released while earlier packets still wait for their payload. The queue covers about 60 cycles of
-  // host DMA latency for packets of five beats.
-  assign packet_ready = (queue_count != (RECORD_BITS + 1)'(RECORD_DEPTH)) & ~reset;
-  assign capture = packet_valid & packet_ready;
-
-  assign incoming.first = packet.first;
-  assign incoming.last = packet.last;
-  assign incoming.solicited = packet.solicited;
-  assign incoming.psn = packet.psn;
-  assign incoming.payload_length = packet.payload_length;
-  assign incoming.fields = selected;
-
-  // Load each entry through an enable rather than a clock gate. An entry's 271 flops spread over
-  // the header builder, and a gated branch that wide arrives too unevenly for hold repair.
-  for (genvar e = 0; e < RECORD_DEPTH; e++) begin : g_record
-    record_t entry;
-
-    always_ff @(posedge clk) begin
-      if (capture & (queue_write == RECORD_BITS'(e))) begin
-        entry <= incoming;
-      end
-    end
-
-    assign queue_entry[e] = entry;
-  end
-
-  // Load the held header from the queue, or straight from the port when the queue is empty. A record
-  // that goes straight through is still written to its entry, which the pointers then skip.
-  assign held_free = ~header_valid | header_taken;
-  assign bypass = capture & (queue_count == '0) & held_free;
-  assign queue_pop = (queue_count != '0) & held_free;
-  assign load = bypass | queue_pop;
-  assign source = queue_pop ? queue_entry[queue_read] : incoming;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
-    end else begin
-      if (capture) begin
-        queue_write <= queue_write + 1'b1;
-      end
-      if (load) begin
-        queue_read <= queue_read + 1'b1;
-      end
-      queue_count <= queue_count + (RECORD_BITS + 1)'(capture) - (RECORD_BITS + 1)'(load);
-    end
-  end
+  // Hold one packet until the aligner takes its header
+  assign packet_ready = (~header_valid | header_taken) & ~reset;
+  assign load = packet_valid & packet_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -143,26 +74,26 @@ module txe_hdr #(
   // Capture the packet and its slot context. The tail is the number of words
   // from LRH through pad in the last covered beat, with 0 for a full beat.
   always_ff @(posedge held_clk) begin
-    first_held <= source.first;
-    last_held <= source.last;
-    solicited_held <= source.solicited;
-    psn_held <= source.psn;
-    length_held <= source.payload_length;
-    context_held <= source.fields;
-    header_grh <= source.fields.grh;
-    header_empty <= source.payload_length == 13'd0;
-    header_tail <= (source.fields.grh ? 4'd15 : 4'd5) + source.payload_length[5:2] + {3'd0, |source.payload_length[1:0]};
+    first_held <= packet.first;
+    last_held <= packet.last;
+    solicited_held <= packet.solicited;
+    psn_held <= packet.psn;
+    length_held <= packet.payload_length;
+    context_held <= selected;
+    header_grh <= selected.grh;
+    header_empty <= packet.payload_length == 13'd0;
+    header_tail <= (selected.grh ? 4'd15 : 4'd5) + packet.payload_length[5:2] + {3'd0, |packet.payload_length[1:0]};
   end
 
-  // Report each slot context copy
+  // Report the slot context read
   always_ff @(posedge clk) begin
     if (reset) begin
       header_done <= 1'b0;
       header_done_slot <= '0;
       header_done_last <= 1'b0;
     end else begin
-      header_done <= capture;
-      if (capture) begin
+      header_done <= load;
+      if (load) begin
         header_done_slot <= packet.slot;
         header_done_last <= packet.last;
       end
