@@ -1,7 +1,7 @@
 TXE design review
 =================
 
-The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. Rows 21 to 26 come from a review by reading of the requirements, the specification and the floorplan after RTL freeze. The RTL is frozen, so they are fixed in the documents alone. Rows 27 to 29 come from a review by reading of functional ECO 1 (``eco/txe_eco1.patch``, ``eco/README.rst``) against the requirements and *TXE interface*, section Behavior in reset, through each reset alone, both resets in each order and an access in the first cycle after each reset ends. It found no fault that the patch brings in. Rows 27 and 28 hold in the released RTL as well. Rows 30 to 34 are faults of release 1.1 against the requirements and *TXE interface*, each shown by a failing case, and mended in the RTL, the constraints or the documents of release 1.2, whose RTL includes ECO 1. Rows 35 and 36 were found in the builds of release 1.2, and row 37 in its RTL, by a failing case, before its sign-off.
+The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. Rows 21 to 26 come from a review by reading of the requirements, the specification and the floorplan after RTL freeze. The RTL is frozen, so they are fixed in the documents alone. Rows 27 to 29 come from a review by reading of functional ECO 1 (``eco/txe_eco1.patch``, ``eco/README.rst``) against the requirements and *TXE interface*, section Behavior in reset, through each reset alone, both resets in each order and an access in the first cycle after each reset ends. It found no fault that the patch brings in. Rows 27 and 28 hold in the released RTL as well. Rows 30 to 34 are faults of release 1.1 against the requirements and *TXE interface*, each shown by a failing case, and mended in the RTL, the constraints or the documents of release 1.2, whose RTL includes ECO 1. Rows 35 and 36 were found in the builds of release 1.2, and row 37 in its RTL, by a failing case.
 
 The budgets that were recomputed and held are the core of about 296 x 148 um at 53%, the macro width with 10 um pin channels, the pin counts per side, the CRC tree depth, the byte rotator in one cycle, and the staging FIFO against DMA latency. They are derived in *TXE design specification*, sections Floorplan and Sizes and margins.
 
@@ -17,7 +17,7 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 1
      - A message waits for credit on VL1, its slot is reused by a message of another QP, and the old packet is then built with the new QP's LRH, GRH and BTH fields.
      - high
-     - A slot is released only after the header builder has copied the slot's header fields for its message's last packet, in the cycle of the PSN write-back.
+     - A slot is released only after the header of its message's last packet has been formed, in the cycle of the PSN write-back.
      - ``slots`` (a starved message keeps its slot while other messages reuse slots), model ``order_release_at_grant``
    * - 2
      - Packet 2 of a message with gather entries of 1,000, 5,000 and 2,192 bytes needs "entry 1, offset 3,096" in its descriptor, but the scheduler never reads gather lengths.
@@ -162,7 +162,7 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 30
      - One 1,024-byte packet with GRH from sixteen 64-byte gather entries, with a host DMA that answers each read in the next cycle. The fetch unit handed the packet to the header builder only after it had cut the last of its 16 reads, one a cycle, so payload beat 0 waited 22 cycles for its last packet beat, against the limit of 12.
      - high
-     - The fetch unit hands each packet to the header builder when the packet starts. The release still waits for the copy of the last packet's header fields and the DMA port's acceptance of the last read (*TXE design specification*, section Scheduler and slots).
+     - The fetch unit hands each packet to the header builder when the packet starts. The release still waits for the last header and the DMA port's acceptance of the last read (*TXE design specification*, section Scheduler and slots).
      - ``latency_gather`` (1 to 16 entries at DMA latencies 1 and 4, every payload beat within 12 cycles)
    * - 31
      - Two messages on VL 0 in different slots, a third on VL 3, and a full VL 0 queue. One round-robin pointer served every slot and moved with each pick of the VL 3 slot, so each freed VL 0 entry went to the same VL 0 slot and one message sent up to 6 packets in a row while the other waited.
@@ -195,9 +195,9 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
      - Open. The tree stage has yet to move such sinks onto a leaf near them, which needs a new layout (``signoff/pending``).
      - sign-off ``clocks`` (``slew/func/TT``, ``slew/shift/TT``, failing)
    * - 37
-     - The 200 single-packet messages of 256 bytes of row 32, with ``SLOTS`` at 4 and a host DMA that answers each read after 8, 30 or 60 cycles. The header builder read a slot's header fields only when it loaded the next header, after the aligner had taken the one before, which waits for that packet's first payload beat. Each release therefore waited for the payload of earlier messages, the hold time grew with the DMA latency (18.5, 35.0 and 57.5 cycles), and the rate fell to one message every 6.50, 12.00 and 19.50 cycles.
+     - The 200 single-packet messages of 256 bytes of row 32, with ``SLOTS`` at 4 and a host DMA that answers each read after 8, 30 or 60 cycles. The header builder reads a slot's header fields only when it loads the next header, after the aligner has taken the one before, which waits for that packet's first payload beat. Each release therefore waits for the payload of earlier messages, the hold time grows with the DMA latency (18.5, 35.0 and 57.5 cycles), and the rate falls to one message every 6.50, 12.00 and 19.50 cycles.
      - high
-     - The header builder copies each record with its slot's header fields into a queue of 16 as the descriptor arrives, and ``header_done`` reports the copy. A message holds its slot 14 cycles at every DMA latency, and 256-byte messages leave one every 5.00 cycles at 8, 30 and 60.
-     - ``latency_rate`` in sign-off's ``credits_slots`` run
+     - Open. A queue of 16 records with a copy of their slot's header fields gives 5.00 cycles at each latency in the RTL (commit ``afff28d``), but its 4,336 flops did not close in the fixed outline (``runs/27_record_queue.rst``, ``runs/28_release.rst``), so it is not in the layout (``signoff/pending``).
+     - ``latency_rate``, failing, outside sign-off (``make latency-rate``)
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

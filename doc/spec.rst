@@ -46,7 +46,7 @@ A packet moves through the engine as follows.
 2. The scheduler serves the slots round-robin, and the slots of each VL in turn. For each packet it writes a descriptor (slot, PSN, first and last flags, payload length, byte offset within the message, pad count) into the queue of the message's VL, and writes the packet's block count into flops so that the arbiter sees the next head of a VL in the cycle after a grant.
 3. The arbiter grants one VL whose head packet has credit, and the grant debits FCTBS. The granted descriptor is read once.
 4. The fetch unit opens the slot's gather cursor when the message's first descriptor is queued, and reads the first gather entry then. On a grant it advances the cursor (entry and offset), reserves staging space and issues one DMA read for each piece of the packet that lies in one gather entry. This is correct because the packets of one slot are granted in PSN order from one VL queue. The length of every read is passed to the aligner through a small FIFO, so the aligner knows the valid bytes of each beat.
-5. As each descriptor arrives, the header builder copies the packet's record and the slot's cached header fields into a queue of 16 records and reports the copy with ``header_done``. It forms each header from its copy when the aligner has taken the header before it. The fetch unit reports the message's last read once the DMA port has accepted it. When both have been seen, in either order, the scheduler writes the next PSN back to the QP context and releases the slot, and the release is reported to the host on ``wqe_done_valid`` with the message's QP and VL.
+5. The header builder forms the header from the descriptor and the slot's cached fields and reports it with ``header_done``. The fetch unit reports the message's last read once the DMA port has accepted it. When both have been seen, in either order, the scheduler writes the next PSN back to the QP context and releases the slot, and the release is reported to the host on ``wqe_done_valid`` with the message's QP and VL.
 6. The payload passes through the staging FIFO, the aligner and the CRC unit to the east port.
 
 Payload is fetched only after its packet is granted, so the staging FIFO holds only packets that already have credit. A VL without credit therefore never fills the staging FIFO and never blocks the other VLs. Staging space is reserved when a DMA read is issued, so ``dma_rsp_ready`` never drops for lack of space.
@@ -99,14 +99,13 @@ The arbiter starts at most one packet every two cycles (see the credit loop belo
 Scheduler and slots
 -------------------
 
-A slot holds one message from its start to its release, with about 400 flops of message state and cached header fields. ``SLOTS`` may be set from 4 to 16. Single-packet messages of 256 bytes reach the full rate with any ``SLOTS`` and any host DMA latency up to 60 cycles, and messages of one beat reach it only with more slots (section Slot hold time). The plan gave 8. The first synthesis of the full RTL gave about 90,000 cells at 8 slots and 73,000 at 4, so ``SLOTS`` is set to 4, the value nearest the planned 48,000 placed cells. One slot costs about 1,850 cells and 470 flops, and most of the block's size does not depend on ``SLOTS`` (section Sizes and margins).
+A slot holds one message from its start to its release, with about 400 flops of message state and cached header fields. ``SLOTS`` may be set from 4 to 16. Single-packet messages of 256 bytes reach the full rate with any ``SLOTS`` when the host DMA answers in 2 cycles. With ``SLOTS`` at 4 their rate falls with a longer DMA latency, and messages of one beat reach the full rate only with more slots (section Slot hold time). The plan gave 8. The first synthesis of the full RTL gave about 90,000 cells at 8 slots and 73,000 at 4, so ``SLOTS`` is set to 4, the value nearest the planned 48,000 placed cells. One slot costs about 1,850 cells and 470 flops, and most of the block's size does not depend on ``SLOTS`` (section Sizes and margins).
 
 The slot rules below keep every packet in PSN order on the wire and build every header from its own message's fields. The Murphi model of the pipeline (see Model checking) found each of them necessary.
 
-- A slot is released only after the header builder has copied the record of its message's last packet with the slot's header fields, and the last DMA read of that packet has been accepted at the DMA port (``dma_req_valid`` and ``dma_req_ready`` high at one edge). A message with no payload is released after its last copy. When the last packet ends in zeros past a short gather list, the zeros are issued only after every earlier read has left the DMA port, and the release follows them.
-- The fetch unit hands each packet to the header builder as its descriptor arrives from the VL queue, before the packet starts and before any of its reads is cut from the gather cursor, because the descriptor and the slot's cached fields hold every header field. The last packet's record can therefore be copied while that packet waits for its gather entry or while its reads still wait to be cut, in the issue register or in the DMA request slice. The last read is cut after every other read of the message, so a release that waits for it never frees the slot while the engine still reads the message's gather list or host memory.
-- Releasing at the last grant, or earlier, lets a new message take the slot before an old packet's fields are copied, and the old packet is then built with the new message's LRH, GRH and BTH fields. Releasing at the last copy alone frees the slot while the message's last reads may still be waiting to be cut.
-- The release never waits for payload. The aligner takes a header only with its packet's first payload beat, so a header builder that copied the slot's fields only when it formed the header would hold each release until the payload of every earlier packet had come back from the host.
+- A slot is released only after the header of its message's last packet has been formed and the last DMA read of that packet has been accepted at the DMA port (``dma_req_valid`` and ``dma_req_ready`` high at one edge). A message with no payload is released after its last header. When the last packet ends in zeros past a short gather list, the zeros are issued only after every earlier read has left the DMA port, and the release follows them.
+- The fetch unit hands each packet to the header builder as its descriptor arrives from the VL queue, before the packet starts and before any of its reads is cut from the gather cursor, because the descriptor and the slot's cached fields hold every header field. The header of a message's last packet can therefore be formed while that packet waits for its gather entry or while its reads still wait to be cut, in the issue register or in the DMA request slice. The last read is cut after every other read of the message, so a release that waits for it never frees the slot while the engine still reads the message's gather list or host memory.
+- Releasing at the last grant, or earlier, lets a new message take the slot while an old packet still waits for its header, and the old packet is then built with the new message's LRH, GRH and BTH fields. Releasing at the last header alone frees the slot while the message's last reads may still be waiting to be cut.
 - The PSN write-back and the release happen in the same cycle. When the QP context SRAM is taken by an APB access that has waited 8 cycles, the release waits with the write-back. A release ahead of a delayed write-back lets the QP's next message read the old PSN, and a PSN is sent twice.
 - The next message of a QP is segmented only when the previous message's slot has been released. None of the previous message's packets then waits in a VL queue, so a change of path or VL between the messages cannot reorder them. Waiting only until the previous message's last descriptor is queued is not enough.
 - A send whose QP already holds a slot is accepted into a free slot at once, so it never holds the work-request port. At acceptance the slot records, as a mask, the slots that hold earlier messages of its QP, and each release clears its bit in every mask. The slot is not segmented while its mask is not zero. The release that clears the last bit loads the slot's PSN with the PSN that the release writes back, because the context read at acceptance holds an older PSN. A send is never accepted in the cycle of a release of its own QP, and a release between the context read and the acceptance makes the read stale, so it is read again.
@@ -131,12 +130,12 @@ A slot is picked for segmentation in any cycle that does not itself write the de
 Release and write-back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A release writes the next PSN back in the cycle of its last event (the last copy or the last read), with the whole of context word 0 taken from the slot's copy. The copy is current because an APB write to a context is refused while its QP holds a slot. When an APB access that has waited 8 cycles holds the port, the release waits with its write-back. A send is never accepted while a slot of its own QP releases.
+A release writes the next PSN back in the cycle of its last event (the last header or the last read), with the whole of context word 0 taken from the slot's copy. The copy is current because an APB write to a context is refused while its QP holds a slot. When an APB access that has waited 8 cycles holds the port, the release waits with its write-back. A send is never accepted while a slot of its own QP releases.
 
 Slot hold time
 ~~~~~~~~~~~~~~
 
-With ``SLOTS`` at 4, a message with one packet of 5 beats holds its slot for 14 cycles from the edge at which the port takes its send to its ``wqe_done_valid``, whatever the host DMA latency. The cycles are listed below, counted from the first cycle after that edge. A message with no payload leaves out the gather read and the DMA request and is released by the copy of its record, 11 cycles after its send.
+With ``SLOTS`` at 4, a message with one packet of 5 beats and a DMA latency of 2 holds its slot for 14 cycles from the edge at which the port takes its send to its ``wqe_done_valid``. The cycles are listed below, counted from the first cycle after that edge. A message with no payload leaves out the gather read and the DMA request and is released by its header, 11 cycles after its send.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +153,7 @@ With ``SLOTS`` at 4, a message with one packet of 5 beats holds its slot for 14 
    * - 6
      - grant, descriptor SRAM read, gather entry read
    * - 7
-     - descriptor to the fetch unit, record and header fields copied by the header builder
+     - descriptor to the fetch unit and the header builder
    * - 8 to 10
      - packet start, read cut, read issued to the DMA request slice
    * - 11
@@ -164,7 +163,7 @@ With ``SLOTS`` at 4, a message with one packet of 5 beats holds its slot for 14 
    * - 13
      - ``wqe_done_valid``
 
-With the host posting in the cycle after each completion, a credit comes round every 15 cycles for 256-byte messages and every 12 for zero-byte ones, so the three data credits give one message every 5.00 and 4.03 cycles, against 5 and 2 at the full rate. The copy in cycle 7 does not wait for the aligner, so the last read alone decides the release. The aligner takes each header with its packet's first payload beat, so at one message every 5 cycles and a DMA latency of L about (L + 8)/5 copied records wait in the header builder. Its 16 records cover L up to about 60, the latency that the 128-beat staging buffer covers (8 records held the full rate up to 30 and gave 6.66 cycles a message at 60 in a scratch build). The zero-byte rate would need a credit to come round in 6 cycles, which is out of reach of this pipeline, because the head, the queue push, the grant, the descriptor read, the record copy and the completion are each a registered stage. With ``SLOTS`` at 16 both reach the full rate (5.00 and 2.00 cycles in a scratch build of the RTL with 16 slots).
+With the host posting in the cycle after each completion, a credit comes round every 15 cycles for 256-byte messages and every 12 for zero-byte ones, so the three data credits give one message every 5.00 and 4.03 cycles, against 5 and 2 at the full rate. At 5 cycles a message the header of each packet is formed in cycle 11, as the aligner takes the previous packet's header, so the header and the last read reach the release in the same cycle. The header builder holds one header and reads the slot's fields only when it loads the next one, after the aligner has taken the one before, which needs that packet's first payload beat. At a DMA latency above 2 cycles the release of each message therefore waits for the payload of the message before it. With ``SLOTS`` at 4, 256-byte messages hold their slots 18.5, 35.0 and 57.5 cycles at DMA latencies of 8, 30 and 60 cycles and leave one every 6.50, 12.00 and 19.50 cycles (``make latency-rate``). A queue of 16 records, each with a copy of its slot's header fields, keeps the hold at 14 cycles up to a latency of 60, but its 4,336 flops did not close in the fixed outline (``runs/28_release.rst``). The zero-byte rate would need a credit to come round in 6 cycles, which is out of reach of this pipeline, because the head, the queue push, the grant, the descriptor read, the header and the completion are each a registered stage. With ``SLOTS`` at 16 both reach the full rate (5.00 and 2.00 cycles in a scratch build of the RTL with 16 slots).
 
 Credit loop
 -----------
