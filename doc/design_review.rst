@@ -197,7 +197,7 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 37
      - The 200 single-packet messages of 256 bytes of row 32, with ``SLOTS`` at 4 and a host DMA that answers each read after 8, 30 or 60 cycles. The header builder reads a slot's header fields only when it loads the next header, after the aligner has taken the one before, which waits for that packet's first payload beat. Each release therefore waits for the payload of earlier messages, the hold time grows with the DMA latency (18.5, 35.0 and 57.5 cycles), and the rate falls to one message every 6.50, 12.00 and 19.50 cycles.
      - high
-     - Open. A queue of 16 records with a copy of their slot's header fields gives 5.00 cycles at each latency in the RTL (commit ``afff28d``), but its 4,336 flops did not close in the fixed outline (``runs/27_record_queue.rst``, ``runs/28_release.rst``), so it is not in the layout (``signoff/pending``).
+     - Open. A queue of 16 records with a copy of their slot's header fields gives 5.00 cycles at each latency in the RTL (commit ``afff28d``), but its 4,336 flops did not close in the fixed outline (``runs/27_record_queue.rst``, ``runs/28_record_enables.rst``), so it is not in the layout (``signoff/pending``).
      - ``latency_rate``, failing, outside sign-off (``make latency-rate``)
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

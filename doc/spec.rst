@@ -163,7 +163,7 @@ With ``SLOTS`` at 4, a message with one packet of 5 beats and a DMA latency of 2
    * - 13
      - ``wqe_done_valid``
 
-With the host posting in the cycle after each completion, a credit comes round every 15 cycles for 256-byte messages and every 12 for zero-byte ones, so the three data credits give one message every 5.00 and 4.03 cycles, against 5 and 2 at the full rate. At 5 cycles a message the header of each packet is formed in cycle 11, as the aligner takes the previous packet's header, so the header and the last read reach the release in the same cycle. The header builder holds one header and reads the slot's fields only when it loads the next one, after the aligner has taken the one before, which needs that packet's first payload beat. At a DMA latency above 2 cycles the release of each message therefore waits for the payload of the message before it. With ``SLOTS`` at 4, 256-byte messages hold their slots 18.5, 35.0 and 57.5 cycles at DMA latencies of 8, 30 and 60 cycles and leave one every 6.50, 12.00 and 19.50 cycles (``make latency-rate``). A queue of 16 records, each with a copy of its slot's header fields, keeps the hold at 14 cycles up to a latency of 60, but its 4,336 flops did not close in the fixed outline (``runs/28_release.rst``). The zero-byte rate would need a credit to come round in 6 cycles, which is out of reach of this pipeline, because the head, the queue push, the grant, the descriptor read, the header and the completion are each a registered stage. With ``SLOTS`` at 16 both reach the full rate (5.00 and 2.00 cycles in a scratch build of the RTL with 16 slots).
+With the host posting in the cycle after each completion, a credit comes round every 15 cycles for 256-byte messages and every 12 for zero-byte ones, so the three data credits give one message every 5.00 and 4.03 cycles, against 5 and 2 at the full rate. At 5 cycles a message the header of each packet is formed in cycle 11, as the aligner takes the previous packet's header, so the header and the last read reach the release in the same cycle. The header builder holds one header and reads the slot's fields only when it loads the next one, after the aligner has taken the one before, which needs that packet's first payload beat. At a DMA latency above 2 cycles the release of each message therefore waits for the payload of the message before it. With ``SLOTS`` at 4, 256-byte messages hold their slots 18.5, 35.0 and 57.5 cycles at DMA latencies of 8, 30 and 60 cycles and leave one every 6.50, 12.00 and 19.50 cycles (``make latency-rate``). A queue of 16 records, each with a copy of its slot's header fields, keeps the hold at 14 cycles up to a latency of 60, but its 4,336 flops did not close in the fixed outline (``runs/28_record_enables.rst``). The zero-byte rate would need a credit to come round in 6 cycles, which is out of reach of this pipeline, because the head, the queue push, the grant, the descriptor read, the header and the completion are each a registered stage. With ``SLOTS`` at 16 both reach the full rate (5.00 and 2.00 cycles in a scratch build of the RTL with 16 slots).
 
 Credit loop
 -----------

@@ -258,6 +258,15 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      -
      - 28,143 um\ :sup:`2` at placement (61%)
      - ``27_record_queue.rst``
+   * - 28
+     - ``make signoff`` at ``bb87d85`` (record entries on load enables, 61.3% at the floorplan), stopped in the clock-tree stage by DPL-0036 on one east-edge port register; again at ``2f92c2d`` with a legalization window that covered the die, stopped in global routing
+     - -1,113.4 at the tree
+     - -133,973.9 at the tree
+     - -25.5 at the tree
+     -
+     - 1 legalization failure
+     - 29,102 um\ :sup:`2` at placement (63%)
+     - ``28_record_enables.rst``
    * - 9, ECO
      - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
      - +5.1, changed nets estimated
