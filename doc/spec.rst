@@ -441,16 +441,16 @@ No allowed value of ``SLOTS`` brings the block near the planned 48,000 placed ce
      - Reason
    * - Scheduler
      - 10,000
-     - 19,150
+     - 19,120
      - 4,401
-     - 9,150
+     - 9,120
      - Slot state is about 408 flops per slot in ``txe_sched`` (231 of them cached header fields) and 123 in the slot's gather cursor in ``txe_fetch``. The gather cursors and the FIFO of read lengths came with rows 2 and 3 of the design review, after the estimate. The fetch unit holds its queues in flops: 64 fragment lengths (896 flops) and 16 granted packets (704 flops), each with its read multiplexer, and two read-ahead gather entries (194 flops). ``txe_fetch`` alone is 10,637 cells.
    * - Header builder and aligner
      - 12,000
-     - 35,946
-     - 5,908
-     - 23,946
-     - ``txe_align`` is 12,688 cells. It holds the merged beat and the residue (1,016 flops), rotates 512 bits through six levels of 2:1 multiplexers and merges header, residue and payload into both registers. The kit has no multiplexer cell, so these map to AND-OR gates and inverters. ``txe_hdr`` is 23,258 cells with 4,632 flops, of which 4,336 are its queue of 16 records of 271 bits (the packet fields and a copy of the slot's header fields, row 37 of the design review). Each record bit has a load multiplexer, because the entries sit on the register tree rather than behind clock gates (``runs/27_record_queue.rst``), and the queue is read through a 16-way multiplexer.
+     - 14,292
+     - 1,559
+     - 2,292
+     - ``txe_align`` is 12,688 cells. It holds the merged beat and the residue (1,016 flops), rotates 512 bits through six levels of 2:1 multiplexers and merges header, residue and payload into both registers. The kit has no multiplexer cell, so these map to AND-OR gates and inverters. ``txe_hdr`` is 1,604 cells with 283 flops.
    * - CRC
      - 11,000
      - 16,913
@@ -459,34 +459,34 @@ No allowed value of ``SLOTS`` brings the block near the planned 48,000 placed ce
      - The ICRC and VCRC data terms are 12,302 two-input XORs before sharing, mapped to 8,606 XOR and XNOR cells. The beat also passes through three 512-bit registers (data term, state and output beat, 1,536 flops).
    * - Credit and VL arbiter
      - 3,000
-     - 6,399
+     - 6,263
      - 420
-     - 3,399
+     - 3,263
      - FCTBS, FCCL and the available credit of 8 VLs are 288 flops, and each VL has three 12-bit subtractors, an adder and the credit test. Both 16-entry tables are searched in every arbitration from the 384 table flops in ``txe_regs``, through one-hot selects and 16-way multiplexers of VL and weight.
    * - SRAMs and port registers
      - 6,000
-     - 21,234
+     - 21,233
      - 4,146
-     - 15,234
-     - The four port slices with skid entries (row 7 of the design review) carry 1,428 bits, each with an output flop, a skid flop and about nine cells of multiplexers and inverters, 16,787 cells and 2,868 flops in all. The payload slice is about 5,000 of them here but 1,028 in a flat synthesis, as described below. ``txe_vlq`` holds the block count of every queued packet in flops (row 4, 8 VLs of 16 entries of 7 bits, 896 flops) and the two-entry VL15 queue, 4,170 cells with 1,223 flops. The SRAM wrappers hold only their macros.
+     - 15,233
+     - The four port slices with skid entries (row 7 of the design review) carry 1,428 bits, each with an output flop, a skid flop and about nine cells of multiplexers and inverters, 16,787 cells and 2,868 flops in all. The payload slice is about 5,000 of them here but 1,028 in a flat synthesis, as described below. ``txe_vlq`` holds the block count of every queued packet in flops (row 4, 8 VLs of 16 entries of 7 bits, 896 flops) and the two-entry VL15 queue, 4,169 cells with 1,223 flops. The SRAM wrappers hold only their macros.
    * - APB and control
      - 6,000
-     - 9,181
+     - 9,201
      - 1,335
-     - 3,181
-     - ``txe_regs`` is 8,424 cells with 1,235 flops: the arbitration tables (384), the indirect access data (256), the SGID (128) and ten 32-bit counters with their incrementers (320). The 241 clock gates of the other units count here.
+     - 3,201
+     - ``txe_regs`` is 8,444 cells with 1,235 flops: the arbitration tables (384), the indirect access data (256), the SGID (128) and ten 32-bit counters with their incrementers (320). The 241 clock gates of the other units count here.
    * - Total
      - 48,000
-     - 108,823
-     - 18,014
-     - 60,823
+     - 87,022
+     - 13,665
+     - 39,022
      -
 
 Every flop maps to ``DFFHQNx1``, whose only output is inverted, so most inverters follow a flop directly. The kit has no enable flop either, so a register with a load enable and no clock gate of its own takes a feedback multiplexer.
 
-The units sum to 108,823 cells, 8,546 more than the 100,277 of the flat netlist ``1_synth.v`` of the flow, and 598 more flops. The flat synthesis optimizes across module boundaries, which a count by module instance cannot. Most of the difference is the payload slice. Its output ready is tied high at the top level, so the flat synthesis removes its skid entry (513 flops) and its multiplexers. ``make size SIZE_FLATTEN=u_dma_rsp_slice`` flattens that slice alone into the top level, where it takes 1,028 cells, and the sum falls to 103,973. The 3,696 cells and 85 flops left are spread over the other boundaries, where every module is mapped on its own with its own buffers (283 more than flat). Note that runs which differ only in other units move a unit by up to about 150 cells, because ABC results depend on the order of the netlist.
+The units sum to 87,022 cells, 11,171 more than the 75,851 of the flat netlist ``1_synth.v`` of the flow, and 598 more flops. The flat synthesis optimizes across module boundaries, which a count by module instance cannot. Most of the difference is the payload slice. Its output ready is tied high at the top level, so the flat synthesis removes its skid entry (513 flops) and its multiplexers. ``make size SIZE_FLATTEN=u_dma_rsp_slice`` flattens that slice alone into the top level, where it takes 1,028 cells, and the sum falls to 82,435. The 6,584 cells and 85 flops left are spread over the other boundaries, where every module is mapped on its own with its own buffers (419 more than flat) and inverters (868 more). Note that runs which differ only in other units move a unit by up to about 150 cells, because ABC results depend on the order of the netlist.
 
-``make size SIZE_SLOTS=8`` gives 119,556 cells and 20,141 flops. Each slot therefore adds about 2,700 cells and 530 flops: 1,430 cells and 409 flops in ``txe_sched``, 460 cells and 123 flops in ``txe_fetch``, 720 cells of slot multiplexer in ``txe_hdr`` and five clock gates. At ``SLOTS`` = 4 the slots take about 10,700 of the 108,823 cells, and the rest does not depend on ``SLOTS``. The block keeps ``SLOTS`` at 4, the smallest allowed value.
+``make size SIZE_SLOTS=8`` gives 95,817 cells and 15,789 flops. Each slot therefore adds about 2,200 cells and 530 flops: 1,420 cells and 408 flops in ``txe_sched``, 460 cells and 123 flops in ``txe_fetch``, 240 cells of slot multiplexer in ``txe_hdr`` and five clock gates. At ``SLOTS`` = 4 the slots take about 8,800 of the 87,022 cells, and the rest does not depend on ``SLOTS``. The block keeps ``SLOTS`` at 4, the smallest allowed value.
 
 Placement, the clock tree and routing add buffers, hold cells and inverters to the synthesized netlist, and resize the other cells without changing their number. The final netlist of run 9 holds 84,918 cells.
 
@@ -506,7 +506,7 @@ Placement, the clock tree and routing add buffers, hold cells and inverters to t
    * - Final netlist (``6_final.v``, run 9)
      - 84,918
 
-The scan step swaps 17,410 flops for ``SDFHx1`` one for one and keeps the 6 synchronizer first stages, so it adds no cells. It adds 0.0729 um2 to each flop (0.2916 to 0.3645 um2), 1,269 um2 in all, a quarter more flop area, because the scan multiplexer sits inside the flop.
+The scan step swaps 13,061 flops for ``SDFHx1`` one for one and keeps the 6 synchronizer first stages, so it adds no cells. It adds 0.0729 um2 to each flop (0.2916 to 0.3645 um2), 952 um2 in all, a quarter more flop area, because the scan multiplexer sits inside the flop.
 
 Staging depth against DMA latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
