@@ -408,7 +408,7 @@ Checks
 
 The project's own checks, which ``make signoff`` runs after the hand-off views, count SLVT cells once more in ``1_synth.v``, ``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb``, ``5_4_vt.odb``, ``6_final.odb`` and ``6_final.gds``.
 
-``scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb`` holds the databases and ``flow/config.mk`` to the floorplan and scan targets: the utilization at the floorplan (53% within 1.5 points), the 2:1 outline, the macro grid, halos and channels, cells clear of the halos, no macro whose data and address nets lead, through the buffers that repair adds, to logic that lies on average behind its back edge, the pin side of every port, supply pins on M9 and no signal wiring above M7, the scan ports, and a scan flop with its enable from ``scan_en`` in place of every flop but the synchronizer first stages. It prints one line for each check and exits with 1 when any fails.
+``scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb`` holds the databases and ``flow/config.mk`` to the floorplan and scan targets: the utilization at the floorplan (53% within 1.5 points), the 2:1 outline, the macro grid, halos and channels, cells clear of the halos, no macro whose data and address nets lead, through the buffers that repair adds, to logic that lies on average behind its back edge, the pin side of every port, supply pins on M9 and no signal wiring above M7, the scan ports, and a scan flop with its enable from ``scan_en`` in place of every flop but the synchronizer first stages. It prints one line for each check and exits with 1 when any fails. A miss that ``signoff/pending`` lists under ``floorplan_NAME`` (the check's name with underscores) is printed as MISS and does not fail the script, and a listed item that passes fails it, so that the list stays true. ``make -f scripts/checks.mk selftest-floorplan`` plants a listed row for a passing item and a square die, and the script must fail on each.
 
 Results
 -------

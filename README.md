@@ -10,7 +10,7 @@ The TXE block is the InfiniBand send engine of an NDR host channel adapter, for 
 
 ## RTL
 
-The RTL was frozen at commit `9db40dd` for releases 1.0 to 1.1. Release 1.2 changes it for three defects that each have a bench run that fails on release 1.1 (`doc/design_review.rst`, rows 30 to 32). The fetch unit hands a packet to the header builder before it starts (`latency_gather`), and the scheduler keeps a round-robin turn for each VL queue (`vl_interleave`). The work-request head reads ahead and writes the PSN back in one cycle, the descriptor SRAM reads a grant in its own cycle, and the gather cursor opens when a message's first packet is queued (`short_messages`, passing, and `empty_messages`, still missed with `SLOTS` at 4). Functional ECO 1's fix of the APB slave is part of the sources.
+The RTL was frozen at commit `9db40dd` for releases 1.0 to 1.1. Release 1.2 changes it for three defects that each have a bench run that fails on release 1.1 (`doc/design_review.rst`, rows 30 to 32). The fetch unit hands a packet to the header builder before it starts (`latency_gather`), and the scheduler keeps a round-robin turn for each VL queue (`vl_interleave`). The work-request head reads ahead and writes the PSN back in one cycle, the descriptor SRAM reads a grant in its own cycle, and the gather cursor opens when a message's first packet is queued (`short_messages`, passing). Zero-byte messages (`empty_messages`) and 256-byte messages at host DMA latencies above 2 cycles (`latency_rate`) still miss the full rate with `SLOTS` at 4, and both runs stay outside sign-off as listed misses (Open items). Functional ECO 1's fix of the APB slave is part of the sources.
 
 ## Targets and results
 
@@ -72,13 +72,14 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/txe.toml --only lock,design,bench,mutants,coverage`, then the flow through global placement with `check_setup`, the floorplan check, the SLVT count and `signoff run --early`, then the bad-input tests of the layout, four-state and scan shift checks |
+| `make ci` | the test command: `signoff run signoff/txe.toml --only lock,design,bench,mutants,coverage`, then the flow through global placement with `check_setup`, the floorplan check, the SLVT count and `signoff run --early`, then the bad-input tests of the layout, floorplan, four-state and scan shift checks |
 | `make signoff` | the block from a clean checkout: the whole flow to GDS, the threshold-voltage ECO included, `signoff run signoff/txe.toml --record`, the hand-off views (`make handoff`) and the own checks (`make own-checks`); it exits non-zero when the verdict is SIGNOFF FAIL or an own check fails |
 | `make scan`, `make cts`, `make route`, `make final` | the flow up to that stage, with a database under `build/txe/` after each stage; `make scan` writes the scan netlist |
 | `make eco_vt` | the extraction of the routed database and the threshold-voltage ECO (`flow/eco_vt.tcl`), which `make final` runs first |
 | `make eco` | the resizing ECO on the routed database, outside `make final` and `make signoff`; the router crash of its earlier runs is avoided (`runs/19_eco_route_crash.rst`), but the stage has not been run on the full block since |
 | `make handoff` | the hand-off views of the final block in `build/txe/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, SDC for each mode, scan netlist and STIL chain description, SPEF (`doc/integration.rst`) |
 | `make empty-messages` | the zero-byte message rate run with `SLOTS` at 4 (`empty_messages`), outside sign-off; it fails while the rate misses |
+| `make latency-rate` | the 256-byte message rate run with `SLOTS` at 4 at DMA latencies of 8, 30 and 60 (`latency_rate`), outside sign-off; it fails while the rate misses |
 | `make -f scripts/checks.mk selftest` | every bad-input test of the project's own checks, the port-register skew test included |
 | `make -f scripts/checks.mk selftest-handoff` | the bad-input tests of the hand-off checks, after `make handoff` |
 | `make -f scripts/checks.mk selftest-eco-vt` | the bad-input test of the threshold-voltage ECO stage, after `make route` |
