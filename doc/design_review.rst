@@ -192,8 +192,8 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 36
      - The clock-tree stage hung the clock pin of ``gather_access_write_data[109]`` on a branch net of the register tree, 62 um from its ``BUFx12`` driver, and the pin reads 127.3 ps of slew at TT against 60 ps (run 26).
      - medium
-     - Open. The tree stage has yet to move such sinks onto a leaf near them, which needs a new layout (``signoff/pending``).
-     - sign-off ``clocks`` (``slew/func/TT``, ``slew/shift/TT``, failing)
+     - The clock-tree stage checks every flop clock pin after its own moves. A pin on a net that drives tree buffers, more than 45 um from its driver or over 56 ps at the slow corner on placement parasitics moves to a leaf of its own clock group, or gets a ``BUFx4`` of its own, and the stage stops when a pin stays over. In run 29 this flop got a leaf buffer, and the worst clock pin reads 42.7 ps at TT.
+     - sign-off ``clocks`` (``slew/func/TT``, ``slew/shift/TT``), run 29
    * - 37
      - The 200 single-packet messages of 256 bytes of row 32, with ``SLOTS`` at 4 and a host DMA that answers each read after 8, 30 or 60 cycles. The header builder reads a slot's header fields only when it loads the next header, after the aligner has taken the one before, which waits for that packet's first payload beat. Each release therefore waits for the payload of earlier messages, the hold time grows with the DMA latency (18.5, 35.0 and 57.5 cycles), and the rate falls to one message every 6.50, 12.00 and 19.50 cycles.
      - high

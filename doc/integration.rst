@@ -10,29 +10,29 @@ At the release commits that follow 1.1, ``make signoff`` builds release 1.2's bl
 Release 1.2
 -----------
 
-Release 1.2 is a new layout of mended RTL (run 26, ``runs/26_release.rst``), not signed off: one flop's clock pin reads 127.3 ps of slew at TT against 60 ps, and sign-off's ``clocks`` check fails on it. ``make signoff`` writes its views into ``build/txe/handoff`` under the names below, from the same scripts, each timing view in a session of its own corner. Its outline, pins, pin order, supply pins and floorplan are release 1.1's, so those figures below hold for it. Its netlist and layout are new, and the figures that they move are:
+Release 1.2 is a new layout of mended RTL (run 29, ``runs/29_release.rst``), whose sign-off verdict is SIGNOFF PASS. ``make signoff`` writes its views into ``build/txe/handoff`` under the names below, from the same scripts, each timing view in a session of its own corner. Its outline, pins, pin order, supply pins and floorplan are release 1.1's, so those figures below hold for it. Its netlist and layout are new, and the figures that they move are:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (run 20)
-     - Release 1.2 (run 26)
+     - Release 1.2 (run 29)
    * - setup at SS, func
      - +6.064 ps
-     - +5.278 ps
+     - +5.103 ps
    * - hold at FF, both modes
      - +11.22 ps
-     - +12.20 ps
+     - +13.71 ps
    * - setup at SS, shift, with ``scan_en`` timed
      - not timed from ``scan_en``
-     - +597.1 ps
+     - +594.2 ps
    * - port registers from the mean arrival, worst corner
      - 40.8 ps
-     - 28.1 ps (FF)
+     - 26.8 ps (FF)
    * - placed cells
      - 90,937
-     - 93,388
+     - 93,644
    * - power
      - 125.8 mW
      - 126.3 mW
@@ -40,7 +40,7 @@ Release 1.2 is a new layout of mended RTL (run 26, ``runs/26_release.rst``), not
      - 1.66%
      - 1.67%
 
-Release 1.2's port slacks at every corner are in ``runs/26_own_checks.txt``. The other tables below are run 18's, and release 1.2's timing models and clock report were not compared with them arc by arc here.
+Release 1.2's port slacks at every corner are in ``runs/29_own_checks.txt``. The other tables below are run 18's, and release 1.2's timing models and clock report were not compared with them arc by arc here.
 
 Release 1.1
 -----------

@@ -1,35 +1,39 @@
-Release 1.2, laid out, not signed off
-=====================================
+Release 1.2
+===========
 
-Release 1.2 is a new layout of mended RTL. It mends three defects of release 1.1 against the requirements and *TXE interface*, folds functional ECO 1 into the sources, times ``scan_en`` in the shift mode, and states the share of the die that the sign-off DRC deck covers. The outline, the pins and their order and the limits are those of release 1.1. ``make signoff`` builds and signs off this block alone. Its layout (run 26) closes timing, and its sign-off fails one check, ``clocks``, on the slew of one flop's clock pin, which stands in ``signoff/pending``. Releases 1.0.1 and 1.1 stay buildable from their tags, ``release-1.0.1`` and ``release-1.1``, where ECO 1's stage (``eco/eco1.mk``, ``flow/eco1*``, ``signoff/txe_eco1.toml``) runs.
+Release 1.2 is a new layout of mended RTL. It mends three defects of release 1.1 against the requirements and *TXE interface*, folds functional ECO 1 into the sources, times ``scan_en`` in the shift mode, and states the share of the die that the sign-off DRC deck covers. The outline, the pins and their order and the limits are those of release 1.1. ``make signoff`` builds and signs off this block alone. Its layout is run 29 (``runs/29_release.rst``), and its sign-off verdict is SIGNOFF PASS, with 27 checks passed and none open. Two rates with ``SLOTS`` at 4 still miss and stand in ``signoff/pending`` (Open items). Releases 1.0.1 and 1.1 stay buildable from their tags, ``release-1.0.1`` and ``release-1.1``, where ECO 1's stage (``eco/eco1.mk``, ``flow/eco1*``, ``signoff/txe_eco1.toml``) runs.
 
 Changes
 -------
 
 - ``txe_fetch``: each packet's record goes to the header builder as its descriptor arrives, not after its last read has been cut from the gather cursor, one cut a cycle. A 1,024-byte packet from 16 gather entries of 64 bytes took up to 22 cycles from a payload beat to its last packet beat with a host DMA that answers in one cycle. It now takes 10 for 1 to 16 entries (``latency_gather``).
 - ``txe_sched``: each VL queue keeps its own round-robin turn among its slots, so messages in different slots of one VL alternate when their queue is full (``vl_interleave``).
-- ``txe_sched``, ``txe_slice``, ``txe_vlq`` and ``txe_fetch``: the work-request head decides a send in its first loaded cycle, reads the context of the send in the skid entry ahead, and writes the PSN back in one cycle. The descriptor SRAM reads a grant in its own cycle unless that cycle writes, and the gather cursor opens when a message's first packet is queued. A message holds its slot 14 cycles with one 5-beat packet, against 23, so 256-byte messages leave at the full rate with ``SLOTS`` at 4 (``short_messages``). Zero-byte messages still miss it (Open items).
+- ``txe_sched``, ``txe_slice``, ``txe_vlq`` and ``txe_fetch``: the work-request head decides a send in its first loaded cycle, reads the context of the send in the skid entry ahead, and writes the PSN back in one cycle. The descriptor SRAM reads a grant in its own cycle unless that cycle writes, and the gather cursor opens when a message's first packet is queued. A message holds its slot 14 cycles with one 5-beat packet and a DMA latency of 2, against 23, so 256-byte messages leave at the full rate with ``SLOTS`` at 4 (``short_messages``). Zero-byte messages, and 256-byte messages at longer DMA latencies, still miss it (Open items).
 - ``txe_apb``, testbench and ``design.json``: functional ECO 1's fix and its ``reset_overlap`` and ``gather_rewrite`` tests (``eco/README.rst``).
+- Testbench: ``send_latency`` checks the cycles from a zero-byte send to its packet on ``tx`` on an idle engine, and ``latency_rate`` the 256-byte rate at DMA latencies of 8, 30 and 60 (outside sign-off, ``make latency-rate``). ``vl_interleave`` sends its long message at a 256-byte MTU, so that its VL queue stays contended with more packets buffered after the grant.
 - ``constraints/txe_shift.sdc``: ``scan_en`` is left free, so the shift mode times its 4 ns budget to every scan enable and clock-gate test enable.
 - ``flow/scan_enable_tree.tcl``: after global placement, ``scan_en`` is rebuilt as a tree of clusters by location, four stages from the port to any load, and ``flow/txe.sdc`` bounds it at 2 ns in place of dropping its setup check.
+- ``flow/cts.tcl``: every flop clock pin on a net that drives tree buffers, far from its driver, or over 56 ps at the slow corner on placement parasitics moves to a leaf of its own clock group or gets a ``BUFx4``, and the stage stops when a pin stays over.
 - ``flow/global_route_repair.tcl``: hold is repaired to 22 ps, and to 38 ps at the SRAM inputs through a hold uncertainty at their clock pins during the repair.
 - ``flow/synth.tcl`` and ``rtl/txe_sram_sp128x64.sv``: every SRAM instance is kept, also ``u_desc_mem1``, whose read data is now unread.
 - ``flow/floorplan.py``: ``u_desc_mem1`` is placed west of ``u_desc_mem0``.
-- ``make signoff`` and ``make ci`` judge the block alone. ``make empty-messages`` runs the listed zero-byte rate miss.
+- ``scripts/check_floorplan.py``: a miss listed in ``signoff/pending`` under ``floorplan_NAME`` is reported without failing the check, and a listed item that passes fails it.
+- ``make signoff`` and ``make ci`` judge the block alone. ``make empty-messages`` and ``make latency-rate`` run the listed rate misses.
 
 What was run
 ------------
 
-- Run 26 (``runs/26_release.rst``): one ``make signoff`` from a clean checkout of ``0c8ce29`` with an empty build folder. Global route had no overflow, detailed routing ended with 0 violations, and the threshold-voltage ECO left setup at +5.3 ps at SS and hold at +12.2 ps at FF after 61 swaps. Its sign-off failed ``slack`` on a pending row that no longer failed, ``rtl`` on ``u_desc_mem1``, which the check's synthesis of the RTL dropped, and ``clocks``. ``make signoff`` was run again in the same checkout at ``5afcb23``, with the row removed and ``keep`` on the SRAM in the RTL. Synthesis wrote the same netlist byte for byte and every later stage was up to date. That run gave SIGNOFF OPEN: 26 checks passed and ``clocks`` failed on two pending items, the slew of one clock pin at TT in each mode (``runs/26_signoff_report.txt``).
-- Runs 24 and 25 (``runs/24_scan_tree.rst``) were stopped early: run 24's hold margin of 34 ps on every endpoint faced 12,420 endpoints, and run 25's synthesis had dropped ``u_desc_mem1``.
-- CI (``.ci/run``) passed in a fresh clone with an empty home folder at ``0c8ce29`` (17 minutes).
+- Run 29 (``runs/29_release.rst``): one ``make signoff`` from a fresh clone of ``0ccb8f9``, with run 26's build folder copied in. The stages up to the scan netlist were up to date, and the clock tree and every later stage ran again. Global route had no overflow, detailed routing ended with 0 violations, and the threshold-voltage ECO left setup at +5.1 ps at SS and hold at +13.7 ps at FF after 40 swaps. Sign-off gave SIGNOFF PASS (``runs/29_signoff_report.txt``), and its ``clocks`` check passes with the worst flop clock pin at 42.7 ps at TT.
+- Runs 27 and 28 (``runs/27_record_queue.rst``, ``runs/28_record_enables.rst``) laid out the RTL with a queue of 16 header records in the header builder, which mends the 256-byte rate at long DMA latency. Behind clock gates, hold repair at the clock tree inserted 9,236 buffers and broke setup. On load enables, the netlist filled the floorplan to 61.3% and legalization failed in the clock-tree stage. Both were stopped, and the queue is not in the release.
+- Run 26 (``runs/26_release.rst``): the first layout of this RTL, without the clock-pin check. Its sign-off gave SIGNOFF OPEN, with ``clocks`` failing on one flop's clock pin at 127.3 ps of slew at TT.
+- CI (``.ci/run``) passed in a fresh clone with an empty home folder at ``834d975`` (31 minutes), with the RTL, the testbench and the flow of run 29.
 
 Open items
 ----------
 
-- The clock pin of ``gather_access_write_data[109]`` hangs on a branch net of the register tree, 62 um from its driver, and reads 127.3 ps of slew at TT against 60 ps. The clock-tree stage put it there, and the fix needs a new layout (``signoff/pending``).
-- With ``SLOTS`` at 4, zero-byte messages leave one every 4.03 cycles against 2 (``make empty-messages``, ``signoff/pending``). A message without payload holds its slot 11 cycles, and the 3 data credits need at most 6. With ``SLOTS`` at 16 a scratch build gave 2.00.
-- The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um. Four draws ran on release 1.2's GDS (sign-off's own and ``--seed`` 1, 2 and 3, ``runs/26_drc_draws.txt``), each with 0 deck violations, which covers at most 412 windows. The overlap between the draws was not computed, and the deck has not run over the whole die.
+- With ``SLOTS`` at 4, zero-byte messages leave one every 4.03 cycles against 2 (``make empty-messages``, ``signoff/pending``). A message without payload holds its slot 11 cycles, and the 3 data credits need a hold of at most 5. Three attempts were made, the last of which (an arbitration in the descriptor's write cycle, 3.01 cycles) is not in the RTL. With ``SLOTS`` at 16 a scratch build gave 2.00.
+- With ``SLOTS`` at 4, 256-byte messages leave one every 6.50, 12.00 and 19.50 cycles at DMA latencies of 8, 30 and 60, against 5 (``make latency-rate``, ``signoff/pending``). A release waits until the header builder loads its message's last header, which waits for the payload of the message before it. One attempt, the queue of header records of runs 27 and 28, was made.
+- The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, so the deck has not been run over the whole die of this release.
 - ``u_desc_mem1`` holds only descriptor bits that no unit reads.
 - Coverage misses two branches (*TXE design specification*, section Coverage).
 - The SRAM macros have typical-corner views only, so their paths at SS and FF are estimates.

@@ -1,7 +1,7 @@
 TXE design specification
 ========================
 
-The TXE is the send engine of one 400 Gb/s 4x NDR port of a host channel adapter. It takes work requests for 256 queue pairs (QPs) from the host, reads their payload over a DMA read port, and sends InfiniBand SEND packets of the RC and UC transports (FIRST, MIDDLE, LAST and ONLY) to the link layer at one 64-byte beat per cycle. The adapter carries two engines, one for each port. Each is one flat block, the level ``txe`` with the top module ``txe``, built in ASAP7 with RVT and LVT cells only. It runs at 850 MHz (1176 ps) and holds about 85,000 placed cells and 18 SRAM macros. The plan gave about 48,000 cells, and section Sizes and margins gives the measured count by unit.
+The TXE is the send engine of one 400 Gb/s 4x NDR port of a host channel adapter. It takes work requests for 256 queue pairs (QPs) from the host, reads their payload over a DMA read port, and sends InfiniBand SEND packets of the RC and UC transports (FIRST, MIDDLE, LAST and ONLY) to the link layer at one 64-byte beat per cycle. The adapter carries two engines, one for each port. Each is one flat block, the level ``txe`` with the top module ``txe``, built in ASAP7 with RVT and LVT cells only. It runs at 850 MHz (1176 ps) and holds about 94,000 placed cells and 18 SRAM macros. The plan gave about 48,000 cells, and section Sizes and margins gives the measured count by unit.
 
 Every packet carries LRH and BTH (20 bytes), or LRH, GRH and BTH (60 bytes), then the payload, a pad to a 4-byte boundary, the ICRC and the VCRC. No extended transport header is sent. The header formats are those of the InfiniBand Architecture Specification, Volume 1, sections 7.7 (LRH), 8.3 (GRH) and 9.2 (BTH), and the CRCs are those of sections 7.8.1 (ICRC) and 7.8.2 (VCRC). What you see at the ports and in the registers, with every value that a testbench checks, is given in *TXE interface*. This document explains how the engine produces it and derives the sizes, margins and floorplan.
 
@@ -488,7 +488,7 @@ The units sum to 87,022 cells, 11,171 more than the 75,851 of the flat netlist `
 
 ``make size SIZE_SLOTS=8`` gives 95,817 cells and 15,789 flops. Each slot therefore adds about 2,200 cells and 530 flops: 1,420 cells and 408 flops in ``txe_sched``, 460 cells and 123 flops in ``txe_fetch``, 240 cells of slot multiplexer in ``txe_hdr`` and five clock gates. At ``SLOTS`` = 4 the slots take about 8,800 of the 87,022 cells, and the rest does not depend on ``SLOTS``. The block keeps ``SLOTS`` at 4, the smallest allowed value.
 
-Placement, the clock tree and routing add buffers, hold cells and inverters to the synthesized netlist, and resize the other cells without changing their number. The final netlist of run 9 holds 84,918 cells.
+Placement, the clock tree and routing add buffers, hold cells, inverters and tie cells to the synthesized netlist, and resize the other cells. The final netlist of run 29 holds 93,644 cells and the 18 macros.
 
 .. list-table::
    :header-rows: 1
@@ -496,15 +496,17 @@ Placement, the clock tree and routing add buffers, hold cells and inverters to t
    * - Cells
      - Count
    * - Synthesized, flat (``1_synth.v``)
-     - 73,445
-   * - Hold delay cells (``HB4xp67``)
-     - 6,359
+     - 75,851
+   * - Hold delay cells (``HB1xp67`` to ``HB4xp67``)
+     - 11,849
    * - Buffers from repair and the clock tree
-     - 4,612
+     - 4,856
    * - Inverters
-     - 502
-   * - Final netlist (``6_final.v``, run 9)
-     - 84,918
+     - 482
+   * - Tie cells and others
+     - 606
+   * - Final netlist (``6_final.v``, run 29)
+     - 93,644
 
 The scan step swaps 13,061 flops for ``SDFHx1`` one for one and keeps the 6 synchronizer first stages, so it adds no cells. It adds 0.0729 um2 to each flop (0.2916 to 0.3645 um2), 952 um2 in all, a quarter more flop area, because the scan multiplexer sits inside the flop.
 

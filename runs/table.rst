@@ -267,6 +267,15 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      - 1 legalization failure
      - 29,102 um\ :sup:`2` at placement (63%)
      - ``28_record_enables.rst``
+   * - 29
+     - ``make signoff`` from a fresh clone of ``0ccb8f9`` (release 1.2's RTL with the clock-pin check of the tree stage) on a copy of run 26's build, stages up to the scan netlist up to date, through the threshold-voltage ECO (40 swaps) to GDS and sign-off: SIGNOFF PASS, 27 checks passed, none open
+     - +5.1
+     - 0
+     - +13.7
+     - 0 global-route overflows
+     - 0 deck markers, 0 router markers
+     - 93,644 cells, 13,201 um\ :sup:`2`, and 14,205 macros (59.7%)
+     - ``29_release.rst``
    * - 9, ECO
      - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
      - +5.1, changed nets estimated
