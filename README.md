@@ -2,9 +2,9 @@
 
 The TXE block is the InfiniBand send engine of an NDR host channel adapter, for one 400 Gb/s 4x port. It takes work requests for 256 queue pairs, reads the payload from host memory, and sends RC and UC SEND packets with LRH, GRH, BTH, ICRC and VCRC at one 64-byte beat per cycle. It is one flat level, `txe`, on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with 18 SRAM macros.
 
-![Routed layout of release 1.2 (run 26): SRAM macros (purple, pins red), standard cells in the band and strips, clock tree (magenta)](runs/26_layout.png)
+![Routed layout of release 1.2 (run 29): SRAM macros (purple, pins red), standard cells in the band and strips, clock tree (magenta)](runs/29_layout.png)
 
-**Release 1.2 is laid out but not signed off.** Run 26 (`runs/26_release.rst`), one `make signoff` from a clean checkout of commit `0c8ce29`, routed the mended RTL with 0 violations and closed timing: setup +5.3 ps at SS and hold +12.2 ps at FF, and `scan_en` meets its shift budget. Its sign-off was run again at commit `5afcb23` in the same checkout, where synthesis wrote the same netlist and every later stage was up to date, and gives SIGNOFF OPEN: 26 checks pass, and the one that fails, `clocks`, is on the pending list, so release 1.2 is not signed off. One flop's clock pin, which the clock-tree stage hung on a branch net 62 um from its driver, reads 127.3 ps of slew at TT against 60 ps (`signoff/pending`). Zero-byte messages still miss the full rate with `SLOTS` at 4 (Open items).
+**Release 1.2 is signed off by the sign-off command, with two rate misses listed.** Run 29 (`runs/29_release.rst`), one `make signoff` from a fresh clone of commit `0ccb8f9` with run 26's stage databases copied in, found every stage up to the scan netlist up to date, built the clock tree with the new check of flop clock pins, routed with 0 violations and closed timing after 40 threshold-voltage swaps: setup +5.1 ps at SS and hold +13.7 ps at FF. Its sign-off gives SIGNOFF PASS with 27 checks passed and none open (`runs/29_signoff_report.txt`), and the flop clock pin that failed run 26's `clocks` check now reads under the limit, with the worst pin at 42.7 ps at TT against 60 ps. Two rates with `SLOTS` at 4 miss and stand in `signoff/pending`: zero-byte messages, and 256-byte messages at host DMA latencies above 2 cycles (Open items).
 
 **Releases 1.1 and 1.0.1 stay signed off** and buildable from their tags. Release 1.1 (tag `release-1.1`, commit `2f83687`) is functional ECO 1 on release 1.0.1's database, signed off with `--release` in run 20 and rebuilt by one clean `make signoff` in run 22. Release 1.0.1 (tag `release-1.0.1`, commit `6cc37ca`) is run 18. At those tags `make signoff` builds them as they were released, and release 1.1's figures below are the hand-over's.
 
@@ -14,40 +14,42 @@ The RTL was frozen at commit `9db40dd` for releases 1.0 to 1.1. Release 1.2 chan
 
 ## Targets and results
 
-Release 1.2's figures are from run 26 (`runs/26_release.rst`, `runs/26_signoff_report.txt`, `runs/signoff.csv`, `runs/26_own_checks.txt`), whose sign-off and own checks ran at commit `5afcb23` on the databases built from a clean checkout of `0c8ce29`. Release 1.1's are from run 20, the sign-off of ECO 1's database (`runs/20_eco1.rst`, `runs/eco1_signoff_report.txt`, `runs/eco1_own_checks.txt`), made at commit `2f83687`; run 22, the clean `make signoff` at that commit, gave the same figures. Release 1.0.1's figures are within a few hundredths of a picosecond or a few cells of release 1.1's (`doc/release.rst`).
+Release 1.2's figures are from run 29 (`runs/29_release.rst`, `runs/29_signoff_report.txt`, `runs/signoff.csv`), made at commit `0ccb8f9`. Its hand-off views and own checks were still running in `make signoff` at this commit, so the rows that rest on the own checks give no release 1.2 figure. Release 1.1's are from run 20, the sign-off of ECO 1's database (`runs/20_eco1.rst`, `runs/eco1_signoff_report.txt`, `runs/eco1_own_checks.txt`), made at commit `2f83687`; run 22, the clean `make signoff` at that commit, gave the same figures. Release 1.0.1's figures are within a few hundredths of a picosecond or a few cells of release 1.1's (`doc/release.rst`).
 
-| Target | Limit | Release 1.2 (run 26) | Release 1.1 (run 20) | Source |
+| Target | Limit | Release 1.2 (run 29) | Release 1.1 (run 20) | Source |
 |---|---|---|---|---|
-| Setup, SS, func | no violation | +5.3 ps (TT +186.2 ps, FF +253.2 ps; shift +597.1 ps) | +6.1 ps (TT +184.3 ps, FF +255.3 ps; shift +632.7 ps) | sign-off `slack` |
-| Hold, SS, TT, FF, both modes | no violation; 6 ps at FF for flat timing at the top | +38.0 ps, +22.5 ps, +12.2 ps | +33.0 ps, +23.9 ps, +11.2 ps | sign-off `slack` |
-| `scan_en` in shift, 4 ns budget | no violation | within the shift mode's +597.1 ps at SS | not timed (held by case analysis) | sign-off `slack` |
-| West inputs, 530 ps budget | no violation | setup +60.3 ps (DMA requests in), hold +53.8 ps (payload in) at SS | setup +23.9 ps, hold +72.6 ps at SS | `scripts/port_slack` |
-| West outputs, 530 ps | no violation | setup +248.3 ps, hold +148.3 ps at SS | setup +237.9 ps, hold +129.3 ps at SS | `scripts/port_slack` |
-| East packets out, 590 ps | no violation | setup +254.6 ps, hold +148.1 ps at SS | setup +277.1 ps, hold +128.8 ps at SS | `scripts/port_slack` |
-| East `tx_ready` in, 590 ps | no violation | setup +42.4 ps, hold +77.8 ps at SS | setup +42.4 ps, hold +101.3 ps at SS | `scripts/port_slack` |
-| East credit updates in, 470 ps | no violation | setup +234.5 ps, hold +85.0 ps at SS | setup +172.6 ps, hold +107.3 ps at SS | `scripts/port_slack` |
-| South APB, 4 ns in and out | no violation | +5,289 ps in, +5,652 ps out at SS | +5,469 ps in, +5,739 ps out at SS | `scripts/port_slack` |
-| Port registers within 58.8 ps of the mean arrival | every corner | 28.1 ps at FF (sign-off); own check passes, +24.5 ps at SS | 40.8 ps at FF | sign-off `clocks`, `scripts/check_layout.py` |
-| Clock-pin slew at TT | 60 ps | 127.3 ps at one pin, `gather_access_write_data[109]` (miss, `signoff/pending`); 1 of 13,067 pins over | 46.1 ps, no pin over | sign-off `clocks` |
-| Slew, capacitance, fanout | no violation | none (worst slew 309.2 ps at SS, limit 320 ps) | none (worst slew 313.3 ps at SS) | sign-off `electrical` |
-| Routing, DRC, LVS | no marker, no short | 0 router violations; 0 deck violations in each of four draws of 103 of the 512 windows of 10 um (sign-off's own and `--seed` 1, 2 and 3, `runs/26_drc_draws.txt`), at most 412 windows, with the overlap between the draws not computed; LVS clean | 0 router violations, 0 deck violations on one draw of 103 of 512 windows, LVS clean | sign-off `routing`, `drc`, `lvs` |
+| Setup, SS, func | no violation | +5.1 ps (TT +182.3 ps, FF +250.0 ps; shift +594.2 ps) | +6.1 ps (TT +184.3 ps, FF +255.3 ps; shift +632.7 ps) | sign-off `slack` |
+| Hold, SS, TT, FF, both modes | no violation; 6 ps at FF for flat timing at the top | +40.3 ps, +24.3 ps, +13.7 ps | +33.0 ps, +23.9 ps, +11.2 ps | sign-off `slack` |
+| `scan_en` in shift, 4 ns budget | no violation | within the shift mode's +594.2 ps at SS | not timed (held by case analysis) | sign-off `slack` |
+| West inputs, 530 ps budget | no violation | not measured at this commit: run 29's own checks had not finished | setup +23.9 ps, hold +72.6 ps at SS | `scripts/port_slack` |
+| West outputs, 530 ps | no violation | not measured at this commit: run 29's own checks had not finished | setup +237.9 ps, hold +129.3 ps at SS | `scripts/port_slack` |
+| East packets out, 590 ps | no violation | not measured at this commit: run 29's own checks had not finished | setup +277.1 ps, hold +128.8 ps at SS | `scripts/port_slack` |
+| East `tx_ready` in, 590 ps | no violation | not measured at this commit: run 29's own checks had not finished | setup +42.4 ps, hold +101.3 ps at SS | `scripts/port_slack` |
+| East credit updates in, 470 ps | no violation | not measured at this commit: run 29's own checks had not finished | setup +172.6 ps, hold +107.3 ps at SS | `scripts/port_slack` |
+| South APB, 4 ns in and out | no violation | not measured at this commit: run 29's own checks had not finished | +5,469 ps in, +5,739 ps out at SS | `scripts/port_slack` |
+| Port registers within 58.8 ps of the mean arrival | every corner | 26.8 ps at FF (sign-off); own check not finished at this commit | 40.8 ps at FF | sign-off `clocks`, `scripts/check_layout.py` |
+| Clock-pin slew at TT | 60 ps | 42.7 ps, no pin over (`u_sched.g_slot_message[0].last_blocks[1]`) | 46.1 ps, no pin over | sign-off `clocks` |
+| Slew, capacitance, fanout | no violation | none (worst slew 291.1 ps at SS, limit 320 ps) | none (worst slew 313.3 ps at SS) | sign-off `electrical` |
+| Routing, DRC, LVS | no marker, no short | 0 router violations; 0 deck violations on sign-off's draw of 103 of the 512 windows of 10 um; LVS clean | 0 router violations, 0 deck violations on one draw of 103 of 512 windows, LVS clean | sign-off `routing`, `drc`, `lvs` |
 | Final netlist against the RTL | equal | equal (`rtl` and `equiv`), with `u_desc_mem1` kept in both | equal (`rtl` and `equiv`) | sign-off |
 | SLVT instances | 0 | 0 from synthesis to GDS | 0 in the ECO database and GDS | `scripts/slvt_count` |
 | Static IR drop | 2.5% per rail | 1.67% (11.7 mV) | 1.66% (11.6 mV) | sign-off `ir` |
-| Power | | 126.3 mW, 104.9 mW of it the SRAMs' stated power | 125.8 mW | sign-off `power` |
+| Power |  | 126.3 mW, 104.9 mW of it the SRAMs' stated power | 125.8 mW | sign-off `power` |
 | 4 KB-MTU packet with GRH | 66 cycles | 66 | 66 | sign-off `bench` |
 | Payload beat in to packet beat out | 12 cycles | 10 in the workload, and 10 for 1 to 16 gather reads at DMA latency 1 and 4 (`latency_gather`) | 10 in the workload, 22 for a packet of 16 gather reads | sign-off `bench` |
 | Messages of one VL in different slots | round-robin | alternate in three trials (`vl_interleave`) | up to 6 packets of one message in a row | sign-off `bench` |
 | 256-byte messages, `SLOTS` 4 | one every 5 cycles | one every 5.00 cycles, `tx` busy 100% (`short_messages`) | 8.03, `tx` busy 62% | sign-off `bench` |
+| 256-byte messages, `SLOTS` 4, DMA latency 8, 30 and 60 | one every 5 cycles | one every 6.50, 12.00 and 19.50 cycles (miss, `signoff/pending`) | not measured | `make latency-rate` |
+| Zero-byte send to its packet on `tx`, idle engine | 16 cycles, 17 with GRH, one less on VL15 (*TXE interface*) | 16, 17, and 15 and 16 on VL15 (`send_latency`) | not measured | sign-off `bench` |
 | Zero-byte messages, `SLOTS` 4 | one every 2 cycles | one every 4.03 cycles (miss, `signoff/pending`) | 7.38 | `make empty-messages` |
 | VL grant to credit debit | two cycles | two-beat packets of one VL start every 2 cycles, and credit for two one-block packets sends exactly two (`fragments,credits,slots`) | the same | sign-off `bench` |
 | Coverage | 90% of lines and branches | 99.87% and 99.70% | 99.86% and 99.84% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
 | Outline | 2:1, west-east, 53%, fixed at freeze | die 311.04 x 155.52 um (48,373 um2), 54.2% at the floorplan, pins as release 1.1 | die 311.04 x 155.52 um, 53.8% at the floorplan | sign-off `goals`, `scripts/check_floorplan.py` |
 | Layers | signals M1-M7, M8-M9 power | signals M2-M7, supply pins on M9 | the same | `scripts/check_floorplan.py` |
-| Placed cells | about 48,000 (ceiling 96,000) | 93,388 (13,174 um2), 59.7%; 75,851 synthesized | 90,937 (12,848 um2), 59%; 73,968 synthesized | sign-off `size`, `placement` |
-| Scan | 16 chains | 16 chains, 15 on `clk` (longest 865 cells) and one on `pclk`, 13,061 cells; all shift through | 16 chains, all shift through | `scripts/scan_shift` |
-| Four-state reset | no unknown control output | none | none | `scripts/xprop_reset` |
+| Placed cells | about 48,000 (ceiling 96,000) | 93,644 (13,201 um2), 59.7%; 75,851 synthesized | 90,937 (12,848 um2), 59%; 73,968 synthesized | sign-off `size`, `placement` |
+| Scan | 16 chains | not measured at this commit: run 29's own checks had not finished | 16 chains, all shift through | `scripts/scan_shift` |
+| Four-state reset | no unknown control output | not measured at this commit: run 29's own checks had not finished | none | `scripts/xprop_reset` |
 
 ## Layout of the repository
 
@@ -91,14 +93,14 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 ## Open items
 
-- One clock pin misses the clock slew limit in release 1.2: the clock-tree stage hung `gather_access_write_data[109]` on the branch net `clknet_6_54_0_clk_regs`, 62 um from its driver, and the pin reads 127.3 ps at TT against 60 ps (`signoff/pending`, `runs/26_release.rst`). The tree stage has yet to move such sinks onto a leaf near them, and the fix needs a new layout.
-- With `SLOTS` at 4, zero-byte messages miss the full rate: they leave one every 4.03 cycles against 2 (`make empty-messages`, `signoff/pending`). A message without payload holds its slot 11 cycles from its send to its completion, and the three data credits would need 6, which is out of reach of this pipeline (*TXE design specification*, section Slot hold time). With `SLOTS` at 16 a scratch build sent them at the full rate.
-- The sign-off `drc` check runs the deck on a draw of 103 of the die's 512 windows of 10 um. On release 1.2 four draws ran (sign-off's own and `--seed` 1, 2 and 3), each with 0 deck violations, so at most 412 windows are covered and the deck has not been run over the whole die. Releases 1.0.1 and 1.1 had one draw each.
-- Nothing reads the descriptor's queue pair and gather fields since the gather cursor opens at the first enqueue, so `u_vlq.u_desc_mem1`, which holds their top three bits, stores data that no unit reads. It is kept, with `keep` in the RTL and in synthesis, so that the block keeps its 18 macros and floorplan. Dropping the fields and the macro changes the floorplan.
-- Setup in release 1.2 rests on 61 LVT swaps of the threshold-voltage ECO, most of them on the paths from `message_read_done` through the release decision to the write data of `u_qpc_mem0`, which lost 56 ps from the global route to the routed block (`runs/26_release.rst`).
+- With `SLOTS` at 4, zero-byte messages miss the full rate: they leave one every 4.03 cycles against 2 (`make empty-messages`, `signoff/pending`). A message without payload holds its slot 11 cycles from its send to its completion, and the three data credits would need 5 (*TXE design specification*, section Slot hold time). Three attempts were made. The third, which arbitrates a descriptor in its write cycle and passes a granted head from a flop copy (commit `7280fe5`, 8 cycles and 3.01 cycles a message), is not in the RTL, because both mixed arbitration runs failed on it. Their trace showed the engine keeping its rule, with the testbench's arbitration model counting a VL15 packet as waiting before its descriptor was written, so that model is looser than the specification. With `SLOTS` at 16 a scratch build sent zero-byte messages at the full rate.
+- With `SLOTS` at 4, 256-byte messages miss the full rate at host DMA latencies above 2 cycles: one every 6.50, 12.00 and 19.50 cycles at 8, 30 and 60 (`make latency-rate`, `signoff/pending`). The header builder reads a slot's fields only when it loads the next header, which waits for the previous packet's payload, so each release waits for the payload of the message before it. One attempt was made: a queue of 16 records with a copy of their header fields gives 5.00 cycles at every latency in the RTL (commit `afff28d`), but its 4,336 flops did not close in the fixed outline (runs 27 and 28, `runs/27_record_queue.rst`, `runs/28_record_enables.rst`).
+- The sign-off `drc` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, so the deck has not been run over the whole die of run 29. On run 26's GDS four draws ran, each with 0 deck violations, which covers at most 412 windows.
+- Nothing reads the descriptor's queue pair and gather fields since the gather cursor opens at the first enqueue, so `u_vlq.u_desc_mem1`, which holds their top three bits, stores data that no unit reads. It is kept, with `keep` in the RTL and in synthesis, so that the block keeps its 18 macros and floorplan.
+- Setup in release 1.2 rests on 40 LVT swaps of the threshold-voltage ECO: the routed block read -28.7 ps at SS before them (`runs/29_release.rst`).
 - Coverage misses two branches: `txe_regs.sv` line 209 and `txe_sched.sv` line 235 (*TXE design specification*, section Coverage).
 - One mutant survives the sign-off draw, `txe_vlq.sv:202`; `make formal` proves it equivalent at module level under two stated neighbour rules.
-- The floorplan check's macro orientation test judges each macro by the mean position, at global placement, of the logic on its data and address nets. In run 26 the closest macro, `u_qpc_mem1`, passes by 11.2 um, and in run 25, whose synthesis had dropped `u_desc_mem1`, `u_gather_mem0` failed by 4.6 um (`runs/24_scan_tree.rst`), so a change of the netlist can turn the verdict.
+- The floorplan check's macro orientation test judges each macro by the mean position, at global placement, of the logic on its data and address nets. In run 26, whose placement run 29 reuses, the closest macro, `u_qpc_mem1`, passes by 11.2 um, so a change of the netlist can turn the verdict.
 - Two reset behaviours of the APB slave are stated in the interface rather than fixed: the APB outputs are held low only from the fourth `pclk` edge of an APB reset, and a `MEM_COMMAND` write in progress when `rst_n` falls can take effect and still complete with `pslverr`.
 - The resizing ECO (`make eco`) holds the other nets as special nets without special wires, which the router ignores, so its routing would short them as ECO 1's third run did; it stays outside `make signoff`.
 - Placed cells are about 95% over the planned 48,000 (*TXE design specification*, section Sizes and margins).
