@@ -40,7 +40,7 @@ Release 1.2 is a new layout of mended RTL (run 29, ``runs/29_release.rst``), who
      - 1.66%
      - 1.67%
 
-Release 1.2's port slacks were not in hand when these notes were written (the own checks of run 29 were still running), and run 26's are in ``runs/26_own_checks.txt``. The other tables below are run 18's, and release 1.2's timing models and clock report were not compared with them arc by arc here.
+Release 1.2's port slacks at every corner are in ``runs/29_own_checks.txt``. The other tables below are run 18's, and release 1.2's timing models and clock report were not compared with them arc by arc here.
 
 Release 1.1
 -----------

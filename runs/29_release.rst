@@ -65,6 +65,6 @@ Sign-off
 
 Setup is +5.1 ps at SS (``u_fetch.queue_record[0]`` to ``u_hdr.context_held[40]``), +182.3 ps at TT and +250.0 ps at FF, and +594.2 ps in the shift mode at SS with ``scan_en`` timed. Hold is +40.3 ps at SS, +24.3 ps at TT and +13.7 ps at FF. The block holds 93,644 placed cells (13,201 um2, 59.7%), draws 126.3 mW in the workload at TT and drops 1.67% on VDD. ``lock`` is not applicable in the clone, which holds the repository alone, and ran in the project checkout with ``make ci``.
 
-The hand-off views and the own checks of ``make signoff`` were still running when this record was written, and their results are not part of it.
+``make signoff`` then wrote the hand-off views, and all seven own checks passed (``runs/29_own_checks.txt``). It exited 0 at 04:04:46.
 
 Not run: the deck over the whole die (sign-off's own draw covers 103 of its 512 windows).

@@ -14,20 +14,20 @@ The RTL was frozen at commit `9db40dd` for releases 1.0 to 1.1. Release 1.2 chan
 
 ## Targets and results
 
-Release 1.2's figures are from run 29 (`runs/29_release.rst`, `runs/29_signoff_report.txt`, `runs/signoff.csv`), made at commit `0ccb8f9`. Its hand-off views and own checks were still running in `make signoff` at this commit, so the rows that rest on the own checks give no release 1.2 figure. Release 1.1's are from run 20, the sign-off of ECO 1's database (`runs/20_eco1.rst`, `runs/eco1_signoff_report.txt`, `runs/eco1_own_checks.txt`), made at commit `2f83687`; run 22, the clean `make signoff` at that commit, gave the same figures. Release 1.0.1's figures are within a few hundredths of a picosecond or a few cells of release 1.1's (`doc/release.rst`).
+Release 1.2's figures are from run 29 (`runs/29_release.rst`, `runs/29_signoff_report.txt`, `runs/signoff.csv`), made at commit `0ccb8f9`, whose `make signoff` exited 0 with every own check passing (`runs/29_own_checks.txt`). Release 1.1's are from run 20, the sign-off of ECO 1's database (`runs/20_eco1.rst`, `runs/eco1_signoff_report.txt`, `runs/eco1_own_checks.txt`), made at commit `2f83687`; run 22, the clean `make signoff` at that commit, gave the same figures. Release 1.0.1's figures are within a few hundredths of a picosecond or a few cells of release 1.1's (`doc/release.rst`).
 
 | Target | Limit | Release 1.2 (run 29) | Release 1.1 (run 20) | Source |
 |---|---|---|---|---|
 | Setup, SS, func | no violation | +5.1 ps (TT +182.3 ps, FF +250.0 ps; shift +594.2 ps) | +6.1 ps (TT +184.3 ps, FF +255.3 ps; shift +632.7 ps) | sign-off `slack` |
 | Hold, SS, TT, FF, both modes | no violation; 6 ps at FF for flat timing at the top | +40.3 ps, +24.3 ps, +13.7 ps | +33.0 ps, +23.9 ps, +11.2 ps | sign-off `slack` |
 | `scan_en` in shift, 4 ns budget | no violation | within the shift mode's +594.2 ps at SS | not timed (held by case analysis) | sign-off `slack` |
-| West inputs, 530 ps budget | no violation | not measured at this commit: run 29's own checks had not finished | setup +23.9 ps, hold +72.6 ps at SS | `scripts/port_slack` |
-| West outputs, 530 ps | no violation | not measured at this commit: run 29's own checks had not finished | setup +237.9 ps, hold +129.3 ps at SS | `scripts/port_slack` |
-| East packets out, 590 ps | no violation | not measured at this commit: run 29's own checks had not finished | setup +277.1 ps, hold +128.8 ps at SS | `scripts/port_slack` |
-| East `tx_ready` in, 590 ps | no violation | not measured at this commit: run 29's own checks had not finished | setup +42.4 ps, hold +101.3 ps at SS | `scripts/port_slack` |
-| East credit updates in, 470 ps | no violation | not measured at this commit: run 29's own checks had not finished | setup +172.6 ps, hold +107.3 ps at SS | `scripts/port_slack` |
-| South APB, 4 ns in and out | no violation | not measured at this commit: run 29's own checks had not finished | +5,469 ps in, +5,739 ps out at SS | `scripts/port_slack` |
-| Port registers within 58.8 ps of the mean arrival | every corner | 26.8 ps at FF (sign-off); own check not finished at this commit | 40.8 ps at FF | sign-off `clocks`, `scripts/check_layout.py` |
+| West inputs, 530 ps budget | no violation | setup +47.9 ps (work requests in), hold +46.8 ps (payload in) at SS | setup +23.9 ps, hold +72.6 ps at SS | `scripts/port_slack` |
+| West outputs, 530 ps | no violation | setup +249.5 ps, hold +149.0 ps at SS | setup +237.9 ps, hold +129.3 ps at SS | `scripts/port_slack` |
+| East packets out, 590 ps | no violation | setup +257.4 ps, hold +148.0 ps at SS | setup +277.1 ps, hold +128.8 ps at SS | `scripts/port_slack` |
+| East `tx_ready` in, 590 ps | no violation | setup +54.6 ps, hold +86.9 ps at SS | setup +42.4 ps, hold +101.3 ps at SS | `scripts/port_slack` |
+| East credit updates in, 470 ps | no violation | setup +257.8 ps, hold +65.9 ps at SS | setup +172.6 ps, hold +107.3 ps at SS | `scripts/port_slack` |
+| South APB, 4 ns in and out | no violation | +5,286 ps in, +5,673 ps out at SS | +5,469 ps in, +5,739 ps out at SS | `scripts/port_slack` |
+| Port registers within 58.8 ps of the mean arrival | every corner | 26.8 ps at FF (sign-off); own check passes | 40.8 ps at FF | sign-off `clocks`, `scripts/check_layout.py` |
 | Clock-pin slew at TT | 60 ps | 42.7 ps, no pin over (`u_sched.g_slot_message[0].last_blocks[1]`) | 46.1 ps, no pin over | sign-off `clocks` |
 | Slew, capacitance, fanout | no violation | none (worst slew 291.1 ps at SS, limit 320 ps) | none (worst slew 313.3 ps at SS) | sign-off `electrical` |
 | Routing, DRC, LVS | no marker, no short | 0 router violations; 0 deck violations on sign-off's draw of 103 of the 512 windows of 10 um; LVS clean | 0 router violations, 0 deck violations on one draw of 103 of 512 windows, LVS clean | sign-off `routing`, `drc`, `lvs` |
@@ -48,8 +48,8 @@ Release 1.2's figures are from run 29 (`runs/29_release.rst`, `runs/29_signoff_r
 | Outline | 2:1, west-east, 53%, fixed at freeze | die 311.04 x 155.52 um (48,373 um2), 54.2% at the floorplan, pins as release 1.1 | die 311.04 x 155.52 um, 53.8% at the floorplan | sign-off `goals`, `scripts/check_floorplan.py` |
 | Layers | signals M1-M7, M8-M9 power | signals M2-M7, supply pins on M9 | the same | `scripts/check_floorplan.py` |
 | Placed cells | about 48,000 (ceiling 96,000) | 93,644 (13,201 um2), 59.7%; 75,851 synthesized | 90,937 (12,848 um2), 59%; 73,968 synthesized | sign-off `size`, `placement` |
-| Scan | 16 chains | not measured at this commit: run 29's own checks had not finished | 16 chains, all shift through | `scripts/scan_shift` |
-| Four-state reset | no unknown control output | not measured at this commit: run 29's own checks had not finished | none | `scripts/xprop_reset` |
+| Scan | 16 chains | 16 chains, 15 on `clk` (longest 865 cells) and one on `pclk`; all shift through | 16 chains, all shift through | `scripts/scan_shift` |
+| Four-state reset | no unknown control output | none | none | `scripts/xprop_reset` |
 
 ## Layout of the repository
 
