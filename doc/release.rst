@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is a new layout of mended RTL. It mends three defects of release 1.1 against the requirements and *TXE interface*, folds functional ECO 1 into the sources, times ``scan_en`` in the shift mode, and states the share of the die that the sign-off DRC deck covers. The outline, the pins and their order and the limits are those of release 1.1. ``make signoff`` builds and signs off this block alone. Its layout is run 29 (``runs/29_release.rst``), and its sign-off verdict is SIGNOFF PASS, with 27 checks passed and none open. Two rates with ``SLOTS`` at 4 still miss and stand in ``signoff/pending`` (Open items). Releases 1.0.1 and 1.1 stay buildable from their tags, ``release-1.0.1`` and ``release-1.1``, where ECO 1's stage (``eco/eco1.mk``, ``flow/eco1*``, ``signoff/txe_eco1.toml``) runs.
+Release 1.2 is a new layout of mended RTL. It mends three defects of release 1.1 against the requirements and *TXE interface*, folds functional ECO 1 into the sources, times ``scan_en`` in the shift mode, and states the share of the die that the sign-off DRC deck covers. The outline, the pins and their order and the limits are those of release 1.1. Release 1.2 is not signed off, because two of its rate targets miss with ``SLOTS`` at 4: zero-byte messages leave one every 4.03 cycles against 2, and 256-byte messages one every 6.50, 12.00 and 19.50 cycles against 5 at host DMA latencies of 8, 30 and 60. Both stand in ``signoff/pending`` (Open items). Its layout is run 29 (``runs/29_release.rst``), on which the sign-off command's verdict is SIGNOFF PASS, with 27 checks passed and none open. ``make signoff`` builds this block alone. Releases 1.0.1 and 1.1 stay buildable from their tags, ``release-1.0.1`` and ``release-1.1``, where ECO 1's stage (``eco/eco1.mk``, ``flow/eco1*``, ``signoff/txe_eco1.toml``) runs.
 
 Changes
 -------

@@ -68,3 +68,8 @@ Setup is +5.1 ps at SS (``u_fetch.queue_record[0]`` to ``u_hdr.context_held[40]`
 ``make signoff`` then wrote the hand-off views, and all seven own checks passed (``runs/29_own_checks.txt``). It exited 0 at 04:04:46.
 
 Not run: the deck over the whole die (sign-off's own draw covers 103 of its 512 windows).
+
+Release verdict
+---------------
+
+SIGNOFF PASS above is the sign-off command's verdict on this layout, not the sign-off of release 1.2. Two rate targets with ``SLOTS`` at 4 miss, and their runs (``make empty-messages`` at 4.03 cycles a message against 2, ``make latency-rate`` at 6.50, 12.00 and 19.50 against 5) stand in ``signoff/pending`` and are not part of ``make signoff``, so its exit status of 0 does not cover them. This run also started from run 26's build folder, so the stages up to the scan netlist were counted as up to date rather than rebuilt. Release 1.2 is therefore not signed off. A release is called signed off only after one ``make signoff`` from a clean checkout with an empty build folder gives SIGNOFF PASS and every own check and rate run passes.

@@ -4,7 +4,7 @@ The TXE block is the InfiniBand send engine of an NDR host channel adapter, for 
 
 ![Routed layout of release 1.2 (run 29): SRAM macros (purple, pins red), standard cells in the band and strips, clock tree (magenta)](runs/29_layout.png)
 
-**Release 1.2 is signed off by the sign-off command, with two rate misses listed.** Run 29 (`runs/29_release.rst`), one `make signoff` from a fresh clone of commit `0ccb8f9` with run 26's stage databases copied in, found every stage up to the scan netlist up to date, built the clock tree with the new check of flop clock pins, routed with 0 violations and closed timing after 40 threshold-voltage swaps: setup +5.1 ps at SS and hold +13.7 ps at FF. Its sign-off gives SIGNOFF PASS with 27 checks passed and none open (`runs/29_signoff_report.txt`), and the flop clock pin that failed run 26's `clocks` check now reads under the limit, with the worst pin at 42.7 ps at TT against 60 ps. Two rates with `SLOTS` at 4 miss and stand in `signoff/pending`: zero-byte messages, and 256-byte messages at host DMA latencies above 2 cycles (Open items).
+**Release 1.2 is not signed off, because two of its rate targets miss with `SLOTS` at 4:** zero-byte messages leave one every 4.03 cycles against 2, and 256-byte messages one every 6.50, 12.00 and 19.50 cycles against 5 at host DMA latencies of 8, 30 and 60 (Open items, `signoff/pending`). `make signoff` does not run these two rate runs, so its exit status does not cover them. The sign-off command's verdict on the layout of run 29 (`runs/29_release.rst`) is SIGNOFF PASS, with 27 checks passed and none open (`runs/29_signoff_report.txt`). Run 29 was one `make signoff` from a fresh clone of commit `0ccb8f9` with run 26's stage databases copied in, so the stages up to the scan netlist were taken as up to date rather than rebuilt. It built the clock tree with the new check of flop clock pins, routed with 0 violations and closed timing after 40 threshold-voltage swaps: setup +5.1 ps at SS and hold +13.7 ps at FF. The worst flop clock pin reads 42.7 ps at TT against 60 ps.
 
 **Releases 1.1 and 1.0.1 stay signed off** and buildable from their tags. Release 1.1 (tag `release-1.1`, commit `2f83687`) is functional ECO 1 on release 1.0.1's database, signed off with `--release` in run 20 and rebuilt by one clean `make signoff` in run 22. Release 1.0.1 (tag `release-1.0.1`, commit `6cc37ca`) is run 18. At those tags `make signoff` builds them as they were released, and release 1.1's figures below are the hand-over's.
 
