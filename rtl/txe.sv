@@ -305,12 +305,15 @@ module txe #(
   );
 
   // Scheduler
-  slot_context_t         slot_context [SLOTS];
+  slot_context_t         header_context [CONTEXTS];
+  logic [CONTEXT_BITS-1:0] slot_context_index [SLOTS];
   logic                  header_done;
-  logic [SLOT_BITS-1:0]  header_done_slot;
+  logic [CONTEXT_BITS-1:0] header_done_context;
   logic                  header_done_last;
   logic                  message_read_done;
   logic [SLOT_BITS-1:0]  message_read_slot;
+  logic                  message_empty_done;
+  logic [SLOT_BITS-1:0]  message_empty_slot;
   logic                  message_open;
   logic [SLOT_BITS-1:0]  message_open_slot;
   logic [7:0]            message_open_qp;
@@ -383,12 +386,15 @@ module txe #(
     .enqueue_vl               (enqueue_vl),
     .enqueue_blocks           (enqueue_blocks),
     .enqueue_descriptor       (enqueue_descriptor),
-    .slot_context             (slot_context),
+    .header_context           (header_context),
+    .slot_context_index       (slot_context_index),
     .header_done              (header_done),
-    .header_done_slot         (header_done_slot),
+    .header_done_context      (header_done_context),
     .header_done_last         (header_done_last),
     .message_read_done        (message_read_done),
     .message_read_slot        (message_read_slot),
+    .message_empty_done       (message_empty_done),
+    .message_empty_slot       (message_empty_slot),
     .message_open             (message_open),
     .message_open_slot        (message_open_slot),
     .message_open_qp          (message_open_qp),
@@ -443,6 +449,8 @@ module txe #(
   // Gather lists and DMA reads
   logic       packet_valid;
   packet_t    packet;
+  logic [CONTEXT_BITS-1:0] packet_context;
+  logic [CONTEXTS-1:0] packet_select;
   logic       packet_ready;
   logic       fragment_valid;
   fragment_t  fragment;
@@ -482,6 +490,9 @@ module txe #(
     .dma_port_slot            (dma_port_slot),
     .message_read_done        (message_read_done),
     .message_read_slot        (message_read_slot),
+    .message_empty_done       (message_empty_done),
+    .message_empty_slot       (message_empty_slot),
+    .slot_context_index       (slot_context_index),
     .message_open             (message_open),
     .message_open_slot        (message_open_slot),
     .message_open_qp          (message_open_qp),
@@ -490,6 +501,8 @@ module txe #(
     .message_open_empty       (message_open_empty),
     .packet_valid             (packet_valid),
     .packet                   (packet),
+    .packet_context           (packet_context),
+    .packet_select            (packet_select),
     .packet_ready             (packet_ready),
     .fragment_valid           (fragment_valid),
     .fragment                 (fragment),
@@ -540,11 +553,13 @@ module txe #(
     .packet_valid     (packet_valid),
     .packet_ready     (packet_ready),
     .packet           (packet),
-    .slot_context     (slot_context),
+    .packet_context   (packet_context),
+    .packet_select    (packet_select),
+    .header_context   (header_context),
     .port_lid         (port_lid),
     .sgid             (sgid),
     .header_done      (header_done),
-    .header_done_slot (header_done_slot),
+    .header_done_context (header_done_context),
     .header_done_last (header_done_last),
     .header_valid     (header_valid),
     .header_taken     (header_taken),

@@ -38,6 +38,9 @@ module txe_fetch
   input  logic [SLOT_BITS-1:0] dma_port_slot,
   output logic                 message_read_done,
   output logic [SLOT_BITS-1:0] message_read_slot,
+  output logic                 message_empty_done,
+  output logic [SLOT_BITS-1:0] message_empty_slot,
+  input  logic [CONTEXT_BITS-1:0] slot_context_index [SLOTS],
   input  logic                 message_open,
   input  logic [SLOT_BITS-1:0] message_open_slot,
   input  logic [7:0]           message_open_qp,
@@ -47,6 +50,8 @@ module txe_fetch
 
   output logic                 packet_valid,
   output packet_t              packet,
+  output logic [CONTEXT_BITS-1:0] packet_context,
+  output logic [CONTEXTS-1:0]  packet_select,
   input  logic                 packet_ready,
   output logic                 fragment_valid,
   output fragment_t            fragment,
@@ -79,6 +84,8 @@ module txe_fetch
   logic [INDEX_BITS-1:0] queue_slot [QUEUE_DEPTH];
   logic                  queue_last [QUEUE_DEPTH];
   logic [12:0]           queue_length [QUEUE_DEPTH];
+  logic [CONTEXT_BITS-1:0] queue_context [QUEUE_DEPTH];
+  logic [CONTEXT_BITS-1:0] arriving_context;
   logic                  record_pop;
   logic [QUEUE_BITS+1:0] record_lead;
   logic                  entry_free;
@@ -91,12 +98,18 @@ module txe_fetch
   assign next_length = queue_length[queue_start];
   assign packet_valid = record_count != '0;
   assign packet = queue_entry[queue_record];
+  assign packet_context = queue_context[queue_record];
   assign record_pop = packet_valid & packet_ready;
+
+  // Take the header context of a granted packet's slot, which the slot keeps until
+  // its last read has left
+  assign arriving_context = slot_context_index[descriptor.packet.slot[INDEX_BITS-1:0]];
 
   // Write each entry through its own clock gate
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
-    logic    entry_clk;
-    packet_t entry;
+    logic                    entry_clk;
+    packet_t                 entry;
+    logic [CONTEXT_BITS-1:0] context_index;
 
     txe_clock_gate u_entry_gate (
       .clk         (clk),
@@ -107,9 +120,11 @@ module txe_fetch
 
     always_ff @(posedge entry_clk) begin
       entry <= descriptor.packet;
+      context_index <= arriving_context;
     end
 
     assign queue_entry[e] = entry;
+    assign queue_context[e] = context_index;
     assign queue_slot[e] = entry.slot[INDEX_BITS-1:0];
     assign queue_last[e] = entry.last;
     assign queue_length[e] = entry.payload_length;
@@ -194,6 +209,36 @@ module txe_fetch
       record_lead <= '0;
     end else begin
       record_lead <= record_lead + (QUEUE_BITS + 2)'(record_pop) - (QUEUE_BITS + 2)'(packet_start);
+    end
+  end
+
+  // Register the header builder's context select for the next record, one-hot, to keep
+  // the pointer and queue multiplexers out of its 16-way select. An entry written at
+  // this edge is taken from the arriving descriptor.
+  logic [QUEUE_BITS-1:0]   record_next;
+  logic [CONTEXT_BITS-1:0] context_stay;
+  logic [CONTEXT_BITS-1:0] context_move;
+
+  assign record_next = queue_record + 1'b1;
+
+  always_comb begin
+    if (descriptor_valid & (queue_write == queue_record)) begin
+      context_stay = arriving_context;
+    end else begin
+      context_stay = queue_context[queue_record];
+    end
+    if (descriptor_valid & (queue_write == record_next)) begin
+      context_move = arriving_context;
+    end else begin
+      context_move = queue_context[record_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      packet_select <= '0;
+    end else begin
+      packet_select <= CONTEXTS'(1) << (record_pop ? context_move : context_stay);
     end
   end
 
@@ -804,6 +849,19 @@ module txe_fetch
 
   always_ff @(posedge clk) begin
     message_read_slot <= dma_port_valid ? dma_port_slot : SLOT_BITS'(issue_slot);
+  end
+
+  // Report a packet without payload as it starts. Only a message of length 0 has one.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      message_empty_done <= 1'b0;
+    end else begin
+      message_empty_done <= packet_start & next_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    message_empty_slot <= SLOT_BITS'(next_slot);
   end
 
   // Queue fragments for the aligner, which takes them only as their data arrives.

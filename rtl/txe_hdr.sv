@@ -9,11 +9,13 @@ module txe_hdr #(
   input  logic                           packet_valid,
   output logic                           packet_ready,
   input  txe_pkg::packet_t               packet,
-  input  txe_pkg::slot_context_t         slot_context [SLOTS],
+  input  logic [txe_pkg::CONTEXT_BITS-1:0] packet_context,
+  input  logic [txe_pkg::CONTEXTS-1:0]   packet_select,
+  input  txe_pkg::slot_context_t         header_context [txe_pkg::CONTEXTS],
   input  logic [15:0]                    port_lid,
   input  logic [127:0]                   sgid,
   output logic                           header_done,
-  output logic [txe_pkg::SLOT_BITS-1:0]  header_done_slot,
+  output logic [txe_pkg::CONTEXT_BITS-1:0] header_done_context,
   output logic                           header_done_last,
   output logic                           header_valid,
   input  logic                           header_taken,
@@ -42,11 +44,11 @@ module txe_hdr #(
   logic [95:0]            bth;
   logic [479:0]           network_order;
 
-  // Select the slot context
+  // Select the packet's header context
   always_comb begin
     selected = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      selected = selected | (slot_context[s] & {$bits(txe_pkg::slot_context_t){packet.slot == txe_pkg::SLOT_BITS'(s)}});
+    for (int p = 0; p < txe_pkg::CONTEXTS; p++) begin
+      selected = selected | (header_context[p] & {$bits(txe_pkg::slot_context_t){packet_select[p]}});
     end
   end
 
@@ -85,16 +87,16 @@ module txe_hdr #(
     header_tail <= (selected.grh ? 4'd15 : 4'd5) + packet.payload_length[5:2] + {3'd0, |packet.payload_length[1:0]};
   end
 
-  // Report the slot context read
+  // Report the header context read
   always_ff @(posedge clk) begin
     if (reset) begin
       header_done <= 1'b0;
-      header_done_slot <= '0;
+      header_done_context <= '0;
       header_done_last <= 1'b0;
     end else begin
       header_done <= load;
       if (load) begin
-        header_done_slot <= packet.slot;
+        header_done_context <= packet_context;
         header_done_last <= packet.last;
       end
     end

@@ -4,8 +4,10 @@ package txe_pkg;
 
   localparam int SLOT_BITS = 4;
   localparam int DATA_VLS = 8;
+  localparam int CONTEXTS = 16;
+  localparam int CONTEXT_BITS = 4;
 
-  // Header fields cached in a slot at message start
+  // Header fields read at message start, held in a header context
   typedef struct packed {
     logic         grh;
     logic         unreliable;

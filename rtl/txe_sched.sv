@@ -52,12 +52,15 @@ module txe_sched
   output logic [6:0]           enqueue_blocks,
   output descriptor_t          enqueue_descriptor,
 
-  output slot_context_t        slot_context [SLOTS],
+  output slot_context_t        header_context [CONTEXTS],
+  output logic [CONTEXT_BITS-1:0] slot_context_index [SLOTS],
   input  logic                 header_done,
-  input  logic [SLOT_BITS-1:0] header_done_slot,
+  input  logic [CONTEXT_BITS-1:0] header_done_context,
   input  logic                 header_done_last,
   input  logic                 message_read_done,
   input  logic [SLOT_BITS-1:0] message_read_slot,
+  input  logic                 message_empty_done,
+  input  logic [SLOT_BITS-1:0] message_empty_slot,
   output logic                 message_open,
   output logic [SLOT_BITS-1:0] message_open_slot,
   output logic [7:0]           message_open_qp,
@@ -85,8 +88,6 @@ module txe_sched
   // Slot state
   logic                 slot_active [SLOTS];
   logic                 slot_releasing [SLOTS];
-  logic                 slot_header_seen [SLOTS];
-  logic                 slot_read_seen [SLOTS];
   logic [SLOTS-1:0]     slot_behind [SLOTS];
   logic                 slot_chain_load [SLOTS];
   logic                 slot_segmenting [SLOTS];
@@ -101,12 +102,17 @@ module txe_sched
   logic [6:0]           slot_last_blocks [SLOTS];
   logic [2:0]           slot_mtu [SLOTS];
   logic [23:0]          slot_psn [SLOTS];
-  slot_context_t        slot_fields [SLOTS];
+  logic                 slot_unreliable [SLOTS];
+  logic                 slot_migrated [SLOTS];
+  logic [15:0]          slot_pkey [SLOTS];
+  logic [23:0]          slot_dest_qp [SLOTS];
   logic [3:0]           slot_vl [SLOTS];
   logic                 slot_grh [SLOTS];
   logic [39:0]          slot_context_high [SLOTS];
   logic [15:0]          slot_context_spare [SLOTS];
   logic [2:0]           slot_context_bits [SLOTS];
+  logic [SLOTS-1:0]     slot_has_context;
+  logic [CONTEXT_BITS-1:0] context_of_slot [SLOTS];
 
   logic [4:0]           vl_slots [DATA_VLS];
   logic [4:0]           data_slots;
@@ -251,19 +257,17 @@ module txe_sched
   logic [23:0]           writeback_psn;
   logic [127:0]          slot_context_word [SLOTS];
 
-  // Release a slot once its last header is formed and its last read has left the DMA port,
-  // in either order. Both events come from flops, so a release writes back in its own cycle
-  // unless the port is taken, and waits in slot_releasing otherwise.
-  logic             header_event [SLOTS];
-  logic             read_event [SLOTS];
+  // Release a slot once its last read has left the DMA port, or once its packet without
+  // payload has started. The header fields stay in the message's header context, so the
+  // release does not wait for the header. The events come from flops, so a release writes
+  // back in its own cycle unless the port is taken, and waits in slot_releasing otherwise.
   logic [SLOTS-1:0] release_now;
   logic [SLOTS-1:0] release_pending;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      header_event[s] = header_done & header_done_last & (header_done_slot == SLOT_BITS'(s));
-      read_event[s] = message_read_done & (message_read_slot == SLOT_BITS'(s));
-      release_now[s] = header_event[s] & (read_event[s] | slot_read_seen[s]) | read_event[s] & slot_header_seen[s];
+      release_now[s] = message_read_done & (message_read_slot == SLOT_BITS'(s))
+                     | message_empty_done & (message_empty_slot == SLOT_BITS'(s));
       release_pending[s] = slot_releasing[s] | release_now[s];
     end
   end
@@ -423,11 +427,11 @@ module txe_sched
     next_any_free = 1'b0;
     next_free_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!slot_active[s] && !(next_holds_target && next_target == INDEX_BITS'(s))) begin
+      if (!slot_active[s] && slot_has_context[s] && !(next_holds_target && next_target == INDEX_BITS'(s))) begin
         head_any_free = 1'b1;
         head_free_slot = INDEX_BITS'(s);
       end
-      if (!slot_active[s] && !(head_holds_target && head_target == INDEX_BITS'(s))) begin
+      if (!slot_active[s] && slot_has_context[s] && !(head_holds_target && head_target == INDEX_BITS'(s))) begin
         next_any_free = 1'b1;
         next_free_slot = INDEX_BITS'(s);
       end
@@ -886,26 +890,6 @@ module txe_sched
     end
   end
 
-  // Note each release event of a slot
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (reset) begin
-        slot_header_seen[s] <= 1'b0;
-        slot_read_seen[s] <= 1'b0;
-      end else if (head_accept && head_target == INDEX_BITS'(s)) begin
-        slot_header_seen[s] <= 1'b0;
-        slot_read_seen[s] <= word_length == 32'd0;
-      end else begin
-        if (header_event[s]) begin
-          slot_header_seen[s] <= 1'b1;
-        end
-        if (read_event[s]) begin
-          slot_read_seen[s] <= 1'b1;
-        end
-      end
-    end
-  end
-
   // Hold a message behind the earlier messages of its QP until they are released. The
   // last of them to go hands over its next PSN, which the context does not yet hold.
   always_comb begin
@@ -967,16 +951,138 @@ module txe_sched
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_load
-    logic          load_clk;
-    slot_context_t fields;
-    logic [2:0]    mtu;
-    logic [39:0]   context_high;
-    logic [15:0]   context_spare;
-    logic [2:0]    context_bits;
+    logic        load_clk;
+    logic        grh;
+    logic        unreliable;
+    logic        migrated;
+    logic [3:0]  vl;
+    logic [15:0] pkey;
+    logic [23:0] dest_qp;
+    logic [2:0]  mtu;
+    logic [39:0] context_high;
+    logic [15:0] context_spare;
+    logic [2:0]  context_bits;
 
     txe_clock_gate u_load_gate (
       .clk         (clk),
       .enable      (slot_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      grh <= av0_read_data[24];
+      unreliable <= qpc0_read_data[1];
+      migrated <= qpc0_read_data[2];
+      vl <= av0_read_data[23:20];
+      pkey <= qpc0_read_data[47:32];
+      dest_qp <= qpc0_read_data[31:8];
+      mtu <= qpc0_read_data[6:4];
+      context_high <= qpc0_read_data[127:88];
+      context_spare <= qpc0_read_data[63:48];
+      context_bits <= {qpc0_read_data[7], qpc0_read_data[3], qpc0_read_data[0]};
+    end
+
+    assign slot_grh[s] = grh;
+    assign slot_unreliable[s] = unreliable;
+    assign slot_migrated[s] = migrated;
+    assign slot_vl[s] = vl;
+    assign slot_pkey[s] = pkey;
+    assign slot_dest_qp[s] = dest_qp;
+    assign slot_mtu[s] = mtu;
+    assign slot_context_high[s] = context_high;
+    assign slot_context_spare[s] = context_spare;
+    assign slot_context_bits[s] = context_bits;
+  end
+
+  // Hand out header contexts. A slot holds one while it is free or active, and a
+  // released message keeps its context until its last header is formed, so the
+  // header builder can fall behind the releases by up to CONTEXTS - SLOTS messages.
+  logic [CONTEXTS-1:0]     context_owned;
+  logic [CONTEXTS-1:0]     context_owed;
+  logic                    context_give;
+  logic [INDEX_BITS-1:0]   context_give_slot;
+  logic [CONTEXT_BITS-1:0] context_give_entry;
+  logic                    context_slot_wanted;
+  logic                    context_entry_found;
+
+  always_comb begin
+    context_slot_wanted = 1'b0;
+    context_give_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (!slot_has_context[s]) begin
+        context_slot_wanted = 1'b1;
+        context_give_slot = INDEX_BITS'(s);
+      end
+    end
+  end
+
+  always_comb begin
+    context_entry_found = 1'b0;
+    context_give_entry = '0;
+    for (int p = CONTEXTS - 1; p >= 0; p--) begin
+      if (!context_owned[p] && !context_owed[p]) begin
+        context_entry_found = 1'b1;
+        context_give_entry = CONTEXT_BITS'(p);
+      end
+    end
+  end
+
+  assign context_give = context_slot_wanted & context_entry_found;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset) begin
+        slot_has_context[s] <= 1'b1;
+        context_of_slot[s] <= CONTEXT_BITS'(s);
+      end else if (writeback_write_now && writeback_slot == INDEX_BITS'(s)) begin
+        slot_has_context[s] <= 1'b0;
+      end else if (context_give && context_give_slot == INDEX_BITS'(s)) begin
+        slot_has_context[s] <= 1'b1;
+        context_of_slot[s] <= context_give_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < CONTEXTS; p++) begin
+      if (reset) begin
+        context_owned[p] <= p < SLOTS;
+        context_owed[p] <= 1'b0;
+      end else begin
+        if (context_give && context_give_entry == CONTEXT_BITS'(p)) begin
+          context_owned[p] <= 1'b1;
+        end else if (writeback_write_now && context_of_slot[writeback_slot] == CONTEXT_BITS'(p)) begin
+          context_owned[p] <= 1'b0;
+        end
+        if (head_accept && context_of_slot[head_target] == CONTEXT_BITS'(p)) begin
+          context_owed[p] <= 1'b1;
+        end else if (header_done && header_done_last && header_done_context == CONTEXT_BITS'(p)) begin
+          context_owed[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign slot_context_index = context_of_slot;
+
+  // Load a slot's header context from the context SRAMs with the slot, through a clock
+  // gate per context
+  for (genvar p = 0; p < CONTEXTS; p++) begin : g_header_context
+    logic          load;
+    logic          load_clk;
+    slot_context_t fields;
+
+    always_comb begin
+      load = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        load = load | (slot_load[s] & (context_of_slot[s] == CONTEXT_BITS'(p)));
+      end
+    end
+
+    txe_clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (load_clk)
     );
@@ -994,19 +1100,9 @@ module txe_sched
       fields.dgid <= av1_read_data;
       fields.pkey <= qpc0_read_data[47:32];
       fields.dest_qp <= qpc0_read_data[31:8];
-      mtu <= qpc0_read_data[6:4];
-      context_high <= qpc0_read_data[127:88];
-      context_spare <= qpc0_read_data[63:48];
-      context_bits <= {qpc0_read_data[7], qpc0_read_data[3], qpc0_read_data[0]};
     end
 
-    assign slot_fields[s] = fields;
-    assign slot_context_high[s] = context_high;
-    assign slot_context_spare[s] = context_spare;
-    assign slot_context_bits[s] = context_bits;
-    assign slot_vl[s] = fields.vl;
-    assign slot_grh[s] = fields.grh;
-    assign slot_mtu[s] = mtu;
+    assign header_context[p] = fields;
   end
 
   // Advance the segmented slot once, for every slot to share
@@ -1103,13 +1199,11 @@ module txe_sched
 
   // Rebuild context word 0 of each slot for its write-back
   for (genvar s = 0; s < SLOTS; s++) begin : g_context_word
-    slot_context_t fields;
-    logic [2:0]    bits;
+    logic [2:0] bits;
 
-    assign fields = slot_fields[s];
     assign bits = slot_context_bits[s];
-    assign slot_context_word[s] = {slot_context_high[s], slot_psn[s], slot_context_spare[s], fields.pkey, fields.dest_qp,
-                                   bits[2], slot_mtu[s], bits[1], fields.migrated, fields.unreliable, bits[0]};
+    assign slot_context_word[s] = {slot_context_high[s], slot_psn[s], slot_context_spare[s], slot_pkey[s], slot_dest_qp[s],
+                                   bits[2], slot_mtu[s], bits[1], slot_migrated[s], slot_unreliable[s], bits[0]};
   end
 
   // Count slots per VL and in use
@@ -1155,12 +1249,5 @@ module txe_sched
   assign done_valid = writeback_write_now;
   assign done_qp = writeback_qp;
   assign done_vl = slot_vl[writeback_slot];
-
-  // Cached header fields for the header builder
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_context[s] = slot_fields[s];
-    end
-  end
 
 endmodule
