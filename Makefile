@@ -232,7 +232,7 @@ ci: function ci-flow
 empty-messages:
 	@tests/bench_run --build build/bench_rates +test=empty_messages
 
-# Rate of 256-byte messages with SLOTS at 4 at DMA latencies of 8, 30 and 60, a listed miss, outside CI and sign-off
+# Rate of 256-byte messages with SLOTS at 4 at DMA latencies of 8, 30 and 60, alone (sign-off runs it too)
 latency-rate:
 	@tests/bench_run --build build/bench_rates +test=latency_rate
 

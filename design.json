@@ -44,7 +44,7 @@
       "+test=reset_apb,reset_both,reset_overlap",
       "+test=gather_release,gather_rewrite",
       "+test=done,latency_gather,send_latency",
-      "+test=credits_slots,short_messages",
+      "+test=credits_slots,short_messages,latency_rate",
       "+test=icrc_grh,vl_interleave",
       "+test=ready_toggle",
       "+test=reset_late_dma"
