@@ -214,10 +214,13 @@ module txe_fetch
 
   // Register the header builder's context select for the next record, one-hot, to keep
   // the pointer and queue multiplexers out of its 16-way select. An entry written at
-  // this edge is taken from the arriving descriptor.
+  // this edge is taken from the arriving descriptor. Both selects are decoded ahead of
+  // the pop, which comes late from the aligner.
   logic [QUEUE_BITS-1:0]   record_next;
   logic [CONTEXT_BITS-1:0] context_stay;
   logic [CONTEXT_BITS-1:0] context_move;
+  logic [CONTEXTS-1:0]     select_stay;
+  logic [CONTEXTS-1:0]     select_move;
 
   assign record_next = queue_record + 1'b1;
 
@@ -234,11 +237,16 @@ module txe_fetch
     end
   end
 
+  assign select_stay = CONTEXTS'(1) << context_stay;
+  assign select_move = CONTEXTS'(1) << context_move;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       packet_select <= '0;
+    end else if (record_pop) begin
+      packet_select <= select_move;
     end else begin
-      packet_select <= CONTEXTS'(1) << (record_pop ? context_move : context_stay);
+      packet_select <= select_stay;
     end
   end
 
