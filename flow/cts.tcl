@@ -105,7 +105,7 @@ foreach net [$block getNets] {
   incr split_nets $touched
 }
 puts "cts: $split_buffers buffers on the far sinks of $split_nets nets behind clock gates"
-detailed_placement
+legalize
 
 # Measure the mean clock arrival at the ungated flops, which the SRAMs, clock gates and port registers follow
 set_propagated_clock [all_clocks]
@@ -702,7 +702,7 @@ foreach item $flagged {
   puts "cts: [$inst getName] given leaf buffer clkleaf_buf_$leaf_buffers on [$net getName]"
   incr leaf_buffers
 }
-detailed_placement
+legalize
 estimate_parasitics -placement
 puts "cts: [llength $flagged] register clock pins flagged, $leaf_moves moved to leaf nets, $leaf_buffers given leaf buffers"
 foreach term $touched_pins {
@@ -732,7 +732,7 @@ if {$over} {
 set ::clock_tree_built 1
 read_constraints flow/txe.sdc
 set_wire_rc -clock -layer M5
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 report_clock_skew -digits 1
@@ -743,7 +743,7 @@ report_worst_slack -min -digits 1
 
 # Repair setup, then hold at both corners with a margin for routing
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
+legalize
 estimate_parasitics -placement
 # The margin of 30 ps covers most of the 47 ps that run 12 lost from the placement estimate to the global route
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
@@ -751,7 +751,7 @@ repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
 # several buffers would. Most hold repairs are on the scan links between neighbouring flops.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-detailed_placement
+legalize
 # Leave out optimize_mirroring: it orders its candidates through a hash table keyed by net addresses, so
 # after the threaded steps above it mirrors a different set of cells from identical inputs in each run
 # (29,219 to 29,221 of them in runs 13 and 15), for 1% of wire length

@@ -31,7 +31,7 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 set sram_clocks [get_pins -hierarchical {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
 set_clock_uncertainty -hold 26 $sram_clocks
 repair_timing -hold -hold_margin 22 -max_buffer_percent 10
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 # Repair setup and hold once more, on the legalized placement and its new routes. Legalizing the first
@@ -41,7 +41,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 22 -max_buffer_percent 10
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair2.rpt
 unset_clock_uncertainty -hold $sram_clocks
 check_placement -verbose

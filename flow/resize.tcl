@@ -16,10 +16,10 @@ estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup at the slow corner
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
-detailed_placement
+legalize
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
