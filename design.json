@@ -46,7 +46,7 @@
       "+test=done,latency_gather,send_latency",
       "+test=credits_slots,short_messages,latency_rate",
       "+test=icrc_grh,vl_interleave",
-      "+test=ready_toggle",
+      "+test=ready_toggle,credit_stall",
       "+test=reset_late_dma"
     ]
   },

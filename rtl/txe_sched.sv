@@ -111,8 +111,14 @@ module txe_sched
   logic [39:0]          slot_context_high [SLOTS];
   logic [15:0]          slot_context_spare [SLOTS];
   logic [2:0]           slot_context_bits [SLOTS];
-  logic [SLOTS-1:0]     slot_has_context;
   logic [CONTEXT_BITS-1:0] context_of_slot [SLOTS];
+  logic [CONTEXTS-1:0]     context_owned;
+  logic [CONTEXTS-1:0]     context_owed;
+  logic [CONTEXT_BITS-1:0] context_free_entry;
+  logic                    context_free_found;
+  logic [SLOTS-1:0]        slot_context_owed;
+  logic [SLOTS-1:0]        release_ready;
+  logic                    release_swap;
 
   logic [4:0]           vl_slots [DATA_VLS];
   logic [4:0]           data_slots;
@@ -277,7 +283,7 @@ module txe_sched
     writeback_slot = '0;
     writeback_select = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (release_pending[s]) begin
+      if (release_pending[s] & release_ready[s]) begin
         writeback_request = 1'b1;
         writeback_slot = INDEX_BITS'(s);
         writeback_select = SLOTS'(1) << s;
@@ -427,11 +433,11 @@ module txe_sched
     next_any_free = 1'b0;
     next_free_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!slot_active[s] && slot_has_context[s] && !(next_holds_target && next_target == INDEX_BITS'(s))) begin
+      if (!slot_active[s] && !(next_holds_target && next_target == INDEX_BITS'(s))) begin
         head_any_free = 1'b1;
         head_free_slot = INDEX_BITS'(s);
       end
-      if (!slot_active[s] && slot_has_context[s] && !(head_holds_target && head_target == INDEX_BITS'(s))) begin
+      if (!slot_active[s] && !(head_holds_target && head_target == INDEX_BITS'(s))) begin
         next_any_free = 1'b1;
         next_free_slot = INDEX_BITS'(s);
       end
@@ -995,51 +1001,37 @@ module txe_sched
     assign slot_context_bits[s] = context_bits;
   end
 
-  // Hand out header contexts. A slot holds one while it is free or active, and a
-  // released message keeps its context until its last header is formed, so the
-  // header builder can fall behind the releases by up to CONTEXTS - SLOTS messages.
-  logic [CONTEXTS-1:0]     context_owned;
-  logic [CONTEXTS-1:0]     context_owed;
-  logic                    context_give;
-  logic [INDEX_BITS-1:0]   context_give_slot;
-  logic [CONTEXT_BITS-1:0] context_give_entry;
-  logic                    context_slot_wanted;
-  logic                    context_entry_found;
-
+  // Hand out header contexts. A slot holds one at every time. A released message keeps its
+  // context until its last header is formed, and its slot then takes a free one at the
+  // release, so the header builder can fall behind the releases by up to CONTEXTS - SLOTS
+  // messages. With none free, the release waits, so that a completion never returns a slot
+  // that cannot take a send.
   always_comb begin
-    context_slot_wanted = 1'b0;
-    context_give_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!slot_has_context[s]) begin
-        context_slot_wanted = 1'b1;
-        context_give_slot = INDEX_BITS'(s);
-      end
-    end
-  end
-
-  always_comb begin
-    context_entry_found = 1'b0;
-    context_give_entry = '0;
+    context_free_found = 1'b0;
+    context_free_entry = '0;
     for (int p = CONTEXTS - 1; p >= 0; p--) begin
       if (!context_owned[p] && !context_owed[p]) begin
-        context_entry_found = 1'b1;
-        context_give_entry = CONTEXT_BITS'(p);
+        context_free_found = 1'b1;
+        context_free_entry = CONTEXT_BITS'(p);
       end
     end
   end
 
-  assign context_give = context_slot_wanted & context_entry_found;
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_context_owed[s] = context_owed[context_of_slot[s]];
+      release_ready[s] = ~slot_context_owed[s] | context_free_found;
+    end
+  end
+
+  assign release_swap = writeback_write_now & slot_context_owed[writeback_slot];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (reset) begin
-        slot_has_context[s] <= 1'b1;
         context_of_slot[s] <= CONTEXT_BITS'(s);
-      end else if (writeback_write_now && writeback_slot == INDEX_BITS'(s)) begin
-        slot_has_context[s] <= 1'b0;
-      end else if (context_give && context_give_slot == INDEX_BITS'(s)) begin
-        slot_has_context[s] <= 1'b1;
-        context_of_slot[s] <= context_give_entry;
+      end else if (release_swap && writeback_slot == INDEX_BITS'(s)) begin
+        context_of_slot[s] <= context_free_entry;
       end
     end
   end
@@ -1050,9 +1042,9 @@ module txe_sched
         context_owned[p] <= p < SLOTS;
         context_owed[p] <= 1'b0;
       end else begin
-        if (context_give && context_give_entry == CONTEXT_BITS'(p)) begin
+        if (release_swap && context_free_entry == CONTEXT_BITS'(p)) begin
           context_owned[p] <= 1'b1;
-        end else if (writeback_write_now && context_of_slot[writeback_slot] == CONTEXT_BITS'(p)) begin
+        end else if (release_swap && context_of_slot[writeback_slot] == CONTEXT_BITS'(p)) begin
           context_owned[p] <= 1'b0;
         end
         if (head_accept && context_of_slot[head_target] == CONTEXT_BITS'(p)) begin
