@@ -647,7 +647,10 @@ foreach term $pins {
 
 # Move each flagged pin onto the leaf of its group within reach whose flops arrive nearest the mean.
 # Port registers keep within the port tolerance of their own mean. A pin without such a leaf that
-# is on a branch net or over the limit gets a BUFx4 of its own beside it.
+# is on a branch net or over the limit gets a BUFx4 of its own beside it. A leaf takes at most four
+# moved pins, because in run 33 the 21 pins of one gate's branch all went to one leaf and took its
+# slew to 68 ps.
+set leaf_added [dict create]
 set leaf_moves 0
 set leaf_buffers 0
 set touched_pins {}
@@ -666,6 +669,9 @@ foreach item $flagged {
     if {$candidate_group ne $group || $candidate eq $net} {
       continue
     }
+    if {[dict exists $leaf_added [$candidate getName]] && [dict get $leaf_added [$candidate getName]] >= 4} {
+      continue
+    }
     set distance [pin_distance $term $driver]
     if {$distance > $leaf_reach || ($port && abs($arrival - $port_mean) > $port_tolerance)} {
       continue
@@ -680,6 +686,7 @@ foreach item $flagged {
     lassign $best candidate distance arrival
     $term disconnect
     $term connect $candidate
+    dict incr leaf_added [$candidate getName]
     puts [format "cts: %s moved from %s to %s, %.1f um from its driver, flops there at %.1f ps" \
       [$inst getName] [$net getName] [$candidate getName] $distance $arrival]
     incr leaf_moves
