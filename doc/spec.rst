@@ -533,13 +533,17 @@ The static IR drop limit is 2.5% of 0.63 V, 15.75 mV, for each rail, measured fr
 Model checking
 --------------
 
-The credit loop and the order of one QP's packets through slots, VL queues and the arbiter are model-checked in Murphi (rumur 2025.02.02, verifiers compiled with ``-O2 -mcx16``, 4 threads). ``make model`` runs every configuration outside CI and checks each result. A configuration marked "must fail" undoes one design choice and passes only when the verifier reports the stated error, so every property is seen to fail once.
+The credit loop and the order of one QP's packets through slots, header contexts, VL queues and the arbiter are model-checked in Murphi (rumur 2025.02.02, verifiers compiled with ``-O2 -mcx16``, 4 threads). ``make model`` runs every configuration outside CI and checks each result. A configuration marked "must fail" undoes one design choice and passes only when the verifier reports the stated error, so every property is seen to fail once.
 
 The credit model (``model/credit.m``) runs one data VL with its FCTBS and FCCL, the two-cycle grant and debit, FCCL updates through the edge register, the link to the partner in order, a partner with a buffer of 6 blocks that advertises at most the window, and one core reset at any time with the link re-initialization. The counters run modulo 8 with a window of 4, in place of 4096 and 2048, and a packet takes 1 to 3 blocks in place of 66. The check stays exact because a packet is shorter than the window, as at full size. A second VL only takes grant cycles from the first, and the model lets the arbiter pass over the VL in any cycle for that reason. With two VLs the model did not finish within 15 minutes at these sizes, nor within 10 minutes with 2-block packets (37.7 million states by then), so it was cut to one.
 
-The order model (``model/order.m``) runs the work-request port, the slots with their cached fields, segmentation, the VL queues, VL15 first, the grant every two cycles, a header builder that may stall in any cycle, the release after the last header and the PSN write-back, with credit given and withdrawn at any time and the address vector of the observed QP rewritten at any time. One QP is observed with PSNs. A send of the observed QP reads the QP context at least one cycle before its acceptance, takes any free slot under the cap and the VL15 reservation while the QP's earlier messages hold slots, and waits there behind them, with the PSN handed over at the last release. The messages of all other QPs take slots and queue entries and are checked for their header fields only. Sizes are cut to 3 slots, 2 data VLs and VL15, queues of 2 entries (16 in the engine), messages of 1 or 2 packets (1 for other QPs) and PSNs modulo 3. The slot runs use 4 slots, 3 data VLs and VL15 without the observed QP, with queues of 1 entry. The slots are a scalarset, so states that differ only in the numbering of the slots are counted once.
+The order model (``model/order.m``) runs the work-request port, the slots, the pool of header contexts, segmentation, the VL queues, VL15 first, the grant, a header builder that may stall in any cycle, and the release with its PSN write-back, with credit given and withdrawn at any time and the address vector of the observed QP rewritten at any time. A slot owns one context while it is free or active. A send that is accepted loads its header fields into the context of its slot, and the context is then owed. A packet records the context of its slot when it is granted, and the header builder checks the fields of the context that the packet recorded. The model has no DMA, so a slot may be released at the edge that takes its message's last packet from the VL queue or at any later edge, which stands for the wait for the last read at the DMA port. At the release the slot gives up its context, and it is handed a free context (one that is neither owned nor owed) at any later time. The released message's context stays owed until the header of its last packet is formed. The header fields are cut to two, whether the message is the observed QP's and its VL.
 
-Deadlock is checked as a bounded drain. From every reachable state a rule may stop the requests, return credit to every VL that is not starved and let the header builder keep up, and then every VL with credit must be empty, every slot must be free, on a starved VL or waiting behind its QP, and no request for such a VL may wait at the port, within 26 cycles. The messages of one QP drain one after another, so the ``order`` run needs 24 cycles (23 fail) and ``order_vl0_starved`` 26 (25 fail). The liveness pass of rumur was tried first and had not finished after 5 minutes on a smaller order configuration.
+One QP is observed with PSNs. A send of the observed QP reads the QP context at least one cycle before its acceptance, takes a free slot with a context under the cap and the VL15 reservation while the QP's earlier messages hold slots, and waits there behind them, with the PSN handed over at the last release. The messages of all other QPs take slots, contexts and queue entries and are checked for their header fields only. Besides the header fields and the PSN order on the wire, three invariants are checked in every state. Every queued packet's slot still holds the packet's message, a waiting slot waits only on busy slots of its own QP, and a context is owed only while a busy slot owns it or a granted packet has recorded it.
+
+Sizes are cut to 3 slots, 4 header contexts (16 in the engine), 2 data VLs and VL15, queues of 2 entries (16 in the engine), one granted packet waiting for the header builder, messages of 1 or 2 packets (1 for other QPs) and PSNs modulo 3. Four contexts for three slots is the smallest pool in which a slot takes a new message while the header of its previous message is still to be formed. With one granted packet at most one released message owes a context, so at this size a released slot always finds a free context, and a grant comes at most every three cycles. With two granted packets the ``order`` configuration took 17.3 million states (544 seconds, with another verifier running beside it), so it was cut to one. The slot runs use 4 slots with 4 contexts, 3 data VLs and VL15 without the observed QP, with queues of 1 entry. There a released slot waits for a context until the last header of a released message is formed, and the drain check covers that wait. The slots and the contexts are scalarsets, so states that differ only in their numbering are counted once. The credit of a VL with an empty queue is cleared at each edge. Credit may change at any time and only the packet at the head of a queue sees it, so this removes states but no behaviour, and it halved the ``order`` configuration.
+
+Deadlock is checked as a bounded drain. From every reachable state a rule may stop the requests, return credit to every VL that is not starved and let the header builder keep up, with releases and contexts handed out at once. Every VL with credit must then be empty, every slot must be free, on a starved VL or waiting behind its QP, and no request for such a VL may wait at the port, within 27 cycles. The messages of one QP drain one after another, so the ``order`` run needs 25 cycles (24 fail) and ``order_vl0_starved`` 27 (26 fail). The liveness pass of rumur was tried first and had not finished after 5 minutes on a smaller order configuration.
 
 .. list-table::
    :header-rows: 1
@@ -555,30 +559,30 @@ Deadlock is checked as a bounded drain. From every reachable state a rule may st
      - no error
      - 238,824
      - 2,700,178
-     - 4
+     - 3
    * - ``credit_grant_every_cycle``
      - grants in consecutive cycles, must fail
      - credit within partner space
-     - 263
-     - 946
+     - 154
+     - 594
      - 0
    * - ``credit_debit_three_cycles``
      - debit three cycles after the grant, must fail
      - credit within partner space
-     - 232
-     - 1,189
+     - 536
+     - 2,775
      - 0
    * - ``credit_no_link_reinit``
      - partner keeps its ABR after a core reset, must fail
      - FCTBS matches ABR when idle
-     - 438
-     - 2,331
+     - 1,611
+     - 9,803
      - 0
    * - ``credit_stale_update``
      - an update from before the reset is delivered after it, must fail
      - credit within partner space
-     - 1,616
-     - 10,505
+     - 5,910
+     - 42,627
      - 0
    * - ``credit_no_clamp``
      - partner advertises its whole buffer, must fail
@@ -589,112 +593,148 @@ Deadlock is checked as a bounded drain. From every reachable state a rule may st
    * - ``order``
      - as designed
      - no error
-     - 6,661,619
-     - 57,295,503
-     - 132
+     - 6,498,747
+     - 42,696,486
+     - 199
    * - ``order_vl0_starved``
      - VL0 never gets credit, ``SLOT_CAP`` 1, the observed QP on VL1 and VL15 only
      - no error
-     - 962,452
-     - 6,048,972
-     - 17
+     - 1,164,525
+     - 6,371,157
+     - 35
    * - ``order_vl0_starved_behind``
      - as ``order_vl0_starved`` with the observed QP on VL0 too, a stated limit
      - work not drained in time
-     - 854,268
-     - 4,872,278
-     - 12
+     - 181,653
+     - 739,553
+     - 3
    * - ``slots``
-     - 4 slots, credit given and withdrawn
+     - 4 slots and 4 contexts, credit given and withdrawn
      - no error
-     - 211,411
-     - 2,216,485
-     - 9
+     - 106,623
+     - 837,948
+     - 7
    * - ``slots_vl0_starved``
      - VL0 never gets credit
      - no error
-     - 80,414
-     - 709,548
-     - 3
+     - 66,981
+     - 477,113
+     - 4
    * - ``slots_all_starved``
      - no data VL gets credit, VL15 must flow
      - no error
-     - 12,508
-     - 76,526
-     - 0
+     - 21,311
+     - 105,235
+     - 2
    * - ``slots_two_starved_cap1``
      - VL0 and VL1 never get credit, ``SLOT_CAP`` 1
      - no error
-     - 23,549
-     - 167,148
+     - 25,730
+     - 154,081
      - 1
    * - ``slots_two_starved``
      - VL0 and VL1 never get credit, ``SLOT_CAP`` 2, a stated limit
      - work not drained in time
-     - 25,152
-     - 178,013
-     - 1
-   * - ``order_release_at_grant``
-     - slot released at its last grant, must fail
+     - 27,688
+     - 146,234
+     - 2
+   * - ``order_context_free_at_release``
+     - context freed at its slot's release, before the last header, must fail
+     - header built with another VL
+     - 114,331
+     - 393,088
+     - 2
+   * - ``order_context_free_at_first_header``
+     - context freed at its message's first header, must fail
      - header built with another QP's fields
-     - 38,499
-     - 131,868
+     - 143,626
+     - 522,185
+     - 3
+   * - ``order_header_reads_slot``
+     - header built from the slot's context at the header in place of the packet's, must fail
+     - header built with another QP's fields
+     - 16,216
+     - 40,117
+     - 1
+   * - ``order_target_without_context``
+     - a send accepted into a slot without a context, must fail
+     - header built with another QP's fields
+     - 41,822
+     - 109,849
+     - 0
+   * - ``order_context_shared``
+     - a context that a free slot owns handed to another slot, must fail
+     - header built with another VL
+     - 628,099
+     - 2,630,781
+     - 11
+   * - ``order_owed_at_release``
+     - context owed from the release in place of the acceptance, must fail
+     - owed contexts are in use
+     - 6,883
+     - 16,190
+     - 0
+   * - ``order_release_before_grant``
+     - slot released once its last descriptor is queued, must fail
+     - queued packets keep their slot
+     - 98
+     - 187
      - 0
    * - ``order_next_message_early``
      - a waiting message starts once the earlier one's last descriptor is queued, must fail
      - observed QP out of PSN order
-     - 89,383
-     - 308,619
+     - 27,227
+     - 65,749
      - 1
    * - ``order_late_writeback``
      - PSN write-back lands after the release, must fail
      - observed QP out of PSN order
-     - 1,217,922
-     - 6,816,416
-     - 15
+     - 733,375
+     - 3,334,783
+     - 14
    * - ``order_no_wait_in_slot``
      - a message behind an earlier one of its QP is segmented at once, must fail
      - observed QP out of PSN order
-     - 122,222
-     - 437,443
+     - 162,202
+     - 433,163
      - 1
    * - ``order_no_psn_hand_over``
      - a waiting message keeps the PSN read at its acceptance, must fail
      - observed QP out of PSN order
-     - 621,955
-     - 3,701,793
-     - 8
+     - 107,089
+     - 404,260
+     - 2
    * - ``order_no_reread``
      - a context read is kept across a release of its QP, must fail
      - observed QP out of PSN order
-     - 904,977
-     - 5,094,865
-     - 11
+     - 121,032
+     - 386,296
+     - 1
    * - ``order_accept_at_release``
      - a send is accepted in the cycle of its QP's release, must fail
      - waiting slots wait on busy slots of their QP
-     - 34,013
-     - 113,648
+     - 11,639
+     - 26,784
      - 0
    * - ``slots_no_cap``
      - ``SLOT_CAP`` 3 of 3 data slots, VL0 starved, must fail
      - work not drained in time
-     - 74,423
-     - 650,488
-     - 3
+     - 2,861
+     - 8,277
+     - 0
    * - ``slots_no_vl15_slot``
      - no slot kept for VL15, no data VL has credit, must fail
      - work not drained in time
-     - 6,938
-     - 33,097
+     - 8,702
+     - 34,318
      - 0
 
-The whole ``make model`` took 4 minutes 54 seconds of wall time, and the longest run, ``order``, 132 seconds. With 4 threads the verifier stops at the first error that any thread finds, so the state count and the trace of a must-fail run change from run to run. The counts above are from one run of the final models. The traces of the last five rows below were seen in these runs, and the others in the runs of the model before it held waiting messages, whose failures these runs repeat.
+The whole ``make model`` took 7 minutes 20 seconds of wall time on a host that was running other jobs, and the longest run, ``order``, 199 seconds. With 4 threads the verifier stops at the first error that any thread finds, so the state count and the trace of a must-fail run change from run to run. The counts above are from one run of the final models.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-Every counterexample below is also a testbench scenario at full size.
+Each counterexample below is given a testbench scenario at full size. The order and slot traces were seen in the runs above, and the credit traces in earlier runs of the same credit model. The six header-context runs from ``order_context_free_at_release`` to ``order_owed_at_release`` have no directed test in the testbench yet. The ``mixed`` run, with random ``tx_ready`` stalls and every byte of every packet checked, can reach such cases, but nothing checks that it does.
 
 .. list-table::
    :header-rows: 1
@@ -717,11 +757,29 @@ Every counterexample below is also a testbench scenario at full size.
    * - ``credit_no_clamp``
      - The partner advertises all 6 free blocks. The check of a 1-block packet gives 5, above the window of 4, so the packet is refused although it fits, and the VL stays stalled.
      - The check at its bounds. FCCL 2048 blocks ahead lets a 66-block packet go. With FCTBS at 4090, FCCL 60 lets a 66-block packet go and FCCL 59 holds it. The link model never advertises more than 2048 blocks beyond its ABR.
-   * - ``order_release_at_grant``
-     - The observed QP's last packet is granted and its slot is released. The QP's next message, on another VL, takes the same slot before that packet's header is formed, and the header is built with the new VL. With the VL check removed, the same configuration gives the case of design review finding 1, in which a message of another QP takes the slot and the old packet is built with that QP's fields.
-     - Messages of QP A are granted while ``tx_ready`` stalls hold back the header builder, A's address vector is rewritten to another VL, and sends of other QPs wait for a slot. Every header is checked against the reference model.
+   * - ``order_context_free_at_release``
+     - A one-packet message of another QP on VL1 is in slot 1 with context 1. Its packet is granted and the slot is released at that edge while the header builder stalls. Context 1 is freed with the slot and handed back to it, a send of a third QP on VL0 is accepted into slot 1 and loads context 1, and the waiting packet is then built with VL0. This is the case of design review finding 1 in the engine with header contexts.
+     - QP A sends two-packet messages on VL 0 while ``tx_ready`` stalls hold back the header builder, so that each slot is released at its last read before A's last header is formed, and sends of other QPs on VL 0 take the released slots at once. Every header is checked against the expected packet.
+   * - ``order_context_free_at_first_header``
+     - The first header of a two-packet message of the observed QP on VL0 is formed, and the context is freed by that header while the last packet waits for its grant. The slot is released at the last grant, the context is free and goes back to the slot, a send of another QP on VL0 loads it, and the last packet is built with the other QP's fields.
+     - The scenario of ``order_context_free_at_release``, in which the header builder forms the first header of each message before its last packet is granted.
+   * - ``order_header_reads_slot``
+     - A one-packet message of another QP on VL0 is released at its grant, and its slot is handed a free context before the packet's header is formed. The header builder reads the slot's new context, which holds none of the message's fields.
+     - The scenario of ``order_context_free_at_release``, which fails in the same way when the header is built from the slot's context.
+   * - ``order_target_without_context``
+     - A two-packet message of the observed QP on VL15 is released at its last grant while its last header waits. Before the slot gets a new context, a send of another QP on VL0 is accepted into it and loads the context that the slot last owned, and the observed QP's last packet is built with the other QP's fields.
+     - Sends held at the port until a slot is released, so that the released slot, still without a new context, is the only free one, while ``tx_ready`` stalls hold back the header builder. The send waits for the slot's new context, and every header is checked.
+   * - ``order_context_shared``
+     - A released slot is handed the context that a free slot still owns. It takes a VL15 message of another QP, the free slot then takes a VL0 message of another QP and loads the same context, and the VL15 packet is built with VL0.
+     - ``tx_ready`` held low while more messages are released than there are spare contexts (``CONTEXTS`` − ``SLOTS``, 12) and then raised, so that the released slots get contexts one by one as the headers are formed while sends take every slot. Every header is checked.
+   * - ``order_owed_at_release``
+     - The header of a one-packet message of another QP on VL15 is formed at the edge at which its slot is released. The context is marked owed by the release, after its only header, and nothing clears it again.
+     - More than 12 messages whose last header is formed before their last read leaves the DMA port, which ``dma_req_ready`` stalls ensure, followed by traffic that needs every slot. Every send completes.
+   * - ``order_release_before_grant``
+     - A two-packet message of the observed QP on VL0 is released once both descriptors are queued, as its first packet is granted, and its last packet waits in the VL0 queue for a slot that no longer holds its message.
+     - A message waits for credit on VL 1 while messages on VL 2 take and release slots, the case of design review finding 1 (``slots``).
    * - ``order_next_message_early``
-     - The observed QP's message waits on VL1 without credit. Its next message starts on another VL once the first one's last descriptor is queued, and its first packet leaves ahead of the first message's PSNs.
+     - The observed QP's two-packet message waits on VL0 without credit. Its next message, on VL1, is segmented once the first one's last descriptor is queued, and its packet leaves ahead of the first message's PSNs.
      - QP A sends on VL1 without credit, its address vector is rewritten to VL0, and A's next send follows. The send takes a slot but none of its packets leaves until the first message has left, and the PSNs leave in order.
    * - ``order_late_writeback``
      - The slot is released while the PSN write-back is still pending. The QP's next message reads the old PSN from the QP context, and that PSN is sent twice.
@@ -736,13 +794,13 @@ Every counterexample below is also a testbench scenario at full size.
      - VL0 takes 2 slots and VL1 takes 1, all 3 data slots, and a send for VL2 waits although VL2 has credit.
      - VL0 and VL1 without credit. At the reset ``SLOT_CAP`` four VL0 sends and three VL1 sends hold every data slot and a VL2 send waits at the port. With ``SLOT_CAP`` 3, three VL0 sends and three VL1 sends leave a data slot and the VL2 send starts.
    * - ``order_no_wait_in_slot``
-     - A two-packet message of the observed QP is in a slot on VL1, and the QP's next message is accepted into a slot of its own on VL0. It is segmented at once with the PSN that the context still holds, so its packet leaves with the first message's first PSN.
+     - A two-packet message of the observed QP is in a slot on VL15, and the QP's next message, also on VL15, is accepted into a slot of its own. It is segmented at once with the PSN that the context still holds, so PSN 0 is sent twice.
      - QP 110 waits on VL 5 without credit, its address vector is rewritten to VL 1, and its next send takes a slot. No packet of the second message leaves until VL 5 gets credit, and the PSNs then run on (``credits_slots``).
    * - ``order_no_psn_hand_over``
-     - Two one-packet messages of the observed QP on VL15. The second waits behind the first, and at the release it starts from the PSN read at its acceptance, so that PSN is sent twice.
+     - A two-packet message of the observed QP on VL0 and a one-packet message behind it on VL15. At the first message's release the second starts from the PSN read at its acceptance, so PSN 0 is sent twice.
      - The same scenario, in which the second message starts only after the release of the first (``credits_slots``).
    * - ``order_no_reread``
-     - A send of the observed QP is read at the port while every slot is taken. The QP's previous message is released and writes its PSN back before a slot frees, and the send starts from the old read, so a PSN is sent twice.
+     - A send of the observed QP is read at the port one cycle before the QP's previous message is released and writes its PSN back. The send is not accepted in the cycle of the release, and in the next cycle it starts from the old read, so PSN 0 is sent twice.
      - Without the host rule, one QP's short message and two long ones of other QPs fill the three data slots, and the QP's next send waits at the port. Sixteen such rounds with random lengths (``credits_slots``).
    * - ``order_accept_at_release``
      - A send of the observed QP is accepted in the cycle in which the QP's previous message is released. Its slot records the releasing slot as an earlier message, and no later release clears that record.
@@ -758,10 +816,12 @@ Writing the models settled several points that were open until then.
 
 - The partner is assumed to follow section 7.9 in advertising at most 2048 blocks beyond ABR. The engine does not check it.
 - The link re-initialization after a core reset is defined by three rules (ABR reset in order behind the old packets, no stale update, repeated updates), because the engine ignores updates while ``rst_active`` is high.
-- The slot's cached fields stay in their flops after release, as in the RTL. The data check therefore catches a reused slot, not merely a released one.
+- A context's fields are undefined while no message needs them, because its flops then hold whatever was loaded last, and a header built from such a context fails the data check. A context that a granted packet has recorded keeps its fields until it is loaded again, so the data check also catches a context that is reused, not only one that is freed.
 - A message that waits in its slot behind its QP's earlier messages needs four rules, and each is seen to be needed: it is not segmented until every earlier message is released, it takes its first PSN from the release of the last of them, a release of its QP between its context read and its acceptance makes the read stale, and it is never accepted in the cycle of such a release.
 - A waiting message holds its slot and the cap of its own VL for as long as the earlier message waits, so a VL without credit can hold slots on other VLs through a QP that changes VL (``order_vl0_starved_behind``). The host's slot credits count that message on its own VL, so the port is not held, but the other data VLs lose that credit until the starved VL gets credit. This adds to the stated limit of the slot cap.
-- The slot is released by the PSN write-back, not by the header alone. The model leaves out the DMA, so the wait for the last read at the DMA port is not modelled. It only delays the release, which the model already lets the header builder do in any cycle.
+- The slot is released with its PSN write-back at its last grant or later and no longer waits for the header. The model leaves out the DMA, so the wait for the last read at the DMA port becomes a release at any later edge. Releasing at the last grant was a must-fail run of the model with the header fields cached in the slots (``order_release_at_grant``, the case of design review finding 1). It is now the design, because the header builder reads the context that the packet recorded at its grant, so that run was dropped. Freeing the context together with the slot gives the same case (``order_context_free_at_release``), and a release before the last grant still fails (``order_release_before_grant``).
+- The model loads a context at the acceptance, where the engine loads it at the context read a cycle or more before. The target slot and its context cannot change in between, because the slot is free and only a slot without a context is handed one.
+- A context that is never freed was first left to the drain check. For ``order_owed_at_release`` that check had not failed after 5 minutes and 13.2 million states, because a send waits for good only once every context is lost. The invariant on owed contexts finds the first lost context at once.
 - The slot cap protects against one VL without credit at its reset value, and the rule for more VLs is stated for software.
 - Deadlock is checked as a bounded drain rather than with the liveness pass of rumur.
 
@@ -777,18 +837,21 @@ The credit model leaves out:
 
 The order model leaves out:
 
-- the payload path, the DMA and the staging FIFO, and so the wait of the release for the last read at the DMA port,
+- the payload path, the DMA and the staging FIFO, so the release waits for no read and may come at any edge from the last grant on,
+- header fields beyond the owner and the VL, so a header built from the context of another QP's message on the same VL passes when both messages belong to QPs other than the observed one,
+- more than one granted packet waiting for the header builder, so the header builder falls behind the releases by at most one message, and more than 4 contexts,
 - the sharing of the descriptor SRAM between writes and reads, covered by a scheduler that may idle in any cycle,
 - APB accesses to the QP context and address vector tables, except the delayed write-back of one must-fail run and the rewrite of the observed QP's address vector, which the model reads at acceptance where the engine reads it a cycle or more earlier and reads it again after an APB write to it,
 - the head read pipeline of the scheduler, cut to one context read at least one cycle before the acceptance,
 - core resets and ``CONTROL.ENABLE``, and changes of ``SLOT_CAP`` at run time,
 - waiting messages of any QP but the observed one (the others send one-packet messages of distinct QPs), and more than three messages of the observed QP at once (one slot each),
 - gather lists, message lengths beyond two packets, and PSNs beyond modulo 3,
-- the lowest-free-slot rule, replaced by any free slot so that the slots are symmetric, which allows every choice that the engine makes,
+- the lowest free slot with a context, replaced by the first in the verifier's order, which covers every choice that the engine makes under the symmetry reduction because free slots with contexts differ only in their numbers,
+- the lowest free context handed to the lowest slot without one in the next cycle, replaced by any free context handed to any such slot at any later time,
 - the round-robin order of segmentation, replaced by any slot with work, and the arbitration tables and the limit of high priority, replaced by any data VL with a packet and credit,
 - the slot runs' observed QP, so at 4 slots and 3 data VLs no message waits behind another.
 
-Deadlock is checked only as the bounded drain above. Messages that take longer than 26 cycles to drain at these sizes, or that need more slots than the model has, are not covered.
+Deadlock is checked only as the bounded drain above. Messages that take longer than 27 cycles to drain at these sizes, or that need more slots or contexts than the model has, are not covered.
 
 Verification
 ------------

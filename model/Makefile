@@ -31,7 +31,7 @@ endef
 
 # Constant edits
 set = -e 's/^  $(1) : [^;]*;/  $(1) : $(2);/'
-slot_run = $(call set,SLOTS,4) $(call set,DATA_VLS,3) $(call set,OBSERVED_QP,false) $(call set,QUEUE_DEPTH,1) $(call set,GRANTED_DEPTH,1)
+slot_run = $(call set,SLOTS,4) $(call set,CONTEXTS,4) $(call set,DATA_VLS,3) $(call set,OBSERVED_QP,false) $(call set,QUEUE_DEPTH,1)
 
 # Credit loop as designed
 $(eval $(call run,credit,credit,,$(PASS)))
@@ -59,8 +59,16 @@ $(eval $(call run,slots_two_starved_cap1,order,$(slot_run) $(call set,STARVED,3)
 # Two VLs without credit fill the data slots at the reset cap, a stated limit
 $(eval $(call run,slots_two_starved,order,$(slot_run) $(call set,STARVED,3),work not drained in time))
 
+# Header contexts with one design choice undone, each must fail
+$(eval $(call run,order_context_free_at_release,order,$(call set,OWED_AFTER_RELEASE,false),header built with another))
+$(eval $(call run,order_context_free_at_first_header,order,$(call set,OWED_TO_LAST_HEADER,false),header built with another))
+$(eval $(call run,order_header_reads_slot,order,$(call set,PACKET_RECORDS_CONTEXT,false),header built with another))
+$(eval $(call run,order_target_without_context,order,$(call set,TARGET_HAS_CONTEXT,false),header built with another))
+$(eval $(call run,order_context_shared,order,$(call set,FREE_ONLY_UNOWNED,false),header built with another))
+$(eval $(call run,order_owed_at_release,order,$(call set,OWED_FROM_ACCEPT,false),owed contexts are in use))
+$(eval $(call run,order_release_before_grant,order,$(call set,RELEASE_AFTER_LAST_GRANT,false),queued packets keep their slot))
+
 # Packet order with one design choice undone, each must fail
-$(eval $(call run,order_release_at_grant,order,$(call set,RELEASE_AT_HEADER,false),header built with another))
 $(eval $(call run,order_next_message_early,order,$(call set,NEXT_MESSAGE_AFTER_RELEASE,false),observed QP out of PSN order))
 $(eval $(call run,order_late_writeback,order,$(call set,WRITEBACK_WITH_RELEASE,false),observed QP out of PSN order))
 $(eval $(call run,order_no_wait_in_slot,order,$(call set,WAIT_IN_SLOT,false),observed QP out of PSN order))

@@ -1,25 +1,26 @@
--- Packet order through slots, VL queues and the arbiter
+-- Packet order through slots, header contexts, VL queues and the arbiter
 
 -- One QP is observed and carries PSNs. Every other message belongs to some
--- other QP, has one packet, and only takes slots and queue entries. VL index
--- DATA_VLS stands for VL15. The engine's 16-entry VL queues are cut to
--- QUEUE_DEPTH. A send of the observed QP takes a free slot even while
--- earlier messages of the QP hold slots, and waits there behind them.
+-- other QP, has one packet, and only takes slots, contexts and queue
+-- entries. VL index DATA_VLS stands for VL15. The engine's 16-entry VL queues
+-- are cut to QUEUE_DEPTH, and its 16 header contexts to CONTEXTS. A send of
+-- the observed QP takes a free slot even while earlier messages of the QP
+-- hold slots, and waits there behind them.
 const
   SLOTS : 3;
+  CONTEXTS : 4;
   CAP : 2;
   DATA_VLS : 2;
   QUEUE_DEPTH : 2;
   VL15_DEPTH : 2;
-  GRANTED_DEPTH : 2;
+  GRANTED_DEPTH : 1;
   PSN_MODULUS : 3;
   MAX_PACKETS : 2;
   VL15 : DATA_VLS;
   OBSERVED_WORDS : 2 * (DATA_VLS + 1);
-  DRAIN_LIMIT : 26;
+  DRAIN_LIMIT : 27;
 
   -- design choices, each set to the value that the engine uses
-  RELEASE_AT_HEADER : true;
   NEXT_MESSAGE_AFTER_RELEASE : true;
   WRITEBACK_WITH_RELEASE : true;
   RESERVE_VL15 : true;
@@ -27,6 +28,15 @@ const
   HAND_OVER_PSN : true;
   REREAD_AFTER_RELEASE : true;
   ACCEPT_AT_RELEASE : false;
+
+  -- design choices of the header contexts
+  RELEASE_AFTER_LAST_GRANT : true;
+  PACKET_RECORDS_CONTEXT : true;
+  TARGET_HAS_CONTEXT : true;
+  OWED_FROM_ACCEPT : true;
+  OWED_TO_LAST_HEADER : true;
+  OWED_AFTER_RELEASE : true;
+  FREE_ONLY_UNOWNED : true;
 
   -- run set-up: data VLs that never get credit (bit 0 for VL0), whether
   -- the observed QP sends at all, and whether it may use those VLs
@@ -36,12 +46,13 @@ const
 
 type
   slot_t : scalarset(SLOTS);
+  context_t : scalarset(CONTEXTS);
   vl_t : 0..DATA_VLS;
   data_vl_t : 0..DATA_VLS-1;
   owner_t : enum { observed, other };
   psn_t : 0..PSN_MODULUS-1;
   packets_t : 1..MAX_PACKETS;
-  emitted_t : 0..MAX_PACKETS;
+  left_t : 0..MAX_PACKETS;
   word_t : 0..OBSERVED_WORDS+DATA_VLS+1;
 
   -- behind names the slots that held earlier messages of the QP at
@@ -50,10 +61,20 @@ type
     busy : boolean;
     owner : owner_t;
     vl : vl_t;
-    packets : packets_t;
-    emitted : emitted_t;
+    left : left_t;
     psn : psn_t;
     behind : array [slot_t] of boolean;
+    has_context : boolean;
+    context : context_t;
+  end;
+
+  -- The header fields are cut to the owner and the VL. A context is owed
+  -- from its message's acceptance until the message's last header is formed,
+  -- and free while no slot owns it and it is not owed.
+  context_state_t : record
+    owed : boolean;
+    owner : owner_t;
+    vl : vl_t;
   end;
 
   -- The owner is not held by the engine. It follows the packet to check the
@@ -68,6 +89,7 @@ type
   granted_t : record
     vl : vl_t;
     packet : descriptor_t;
+    context : context_t;
   end;
 
 var
@@ -91,6 +113,7 @@ var
   writeback_psn : psn_t;
 
   slots : array [slot_t] of slot_state_t;
+  contexts : array [context_t] of context_state_t;
   queue : array [data_vl_t] of array [0..QUEUE_DEPTH-1] of descriptor_t;
   queue_count : array [data_vl_t] of 0..QUEUE_DEPTH;
   vl15_queue : array [0..VL15_DEPTH-1] of descriptor_t;
@@ -134,6 +157,14 @@ begin
   return QUEUE_DEPTH;
 end;
 
+function queued (vl : vl_t; i : 0..QUEUE_DEPTH+VL15_DEPTH) : descriptor_t;
+begin
+  if vl = VL15 then
+    return vl15_queue[i];
+  end;
+  return queue[vl][i];
+end;
+
 function slots_on (vl : vl_t) : 0..SLOTS;
 var count : 0..SLOTS;
 begin
@@ -175,13 +206,47 @@ begin
   if WAIT_IN_SLOT & waiting(s) then
     return false;
   end;
-  return slots[s].emitted < slots[s].packets
+  return slots[s].left > 0
     & count_of(slots[s].vl) < depth_of(slots[s].vl);
+end;
+
+-- Every packet of the slot's message is queued, and none is left in its VL
+-- queue but one granted at this edge
+function can_release (s : slot_t) : boolean;
+var
+  vl : vl_t;
+  entry : descriptor_t;
+begin
+  if !slots[s].busy then
+    return false;
+  end;
+  if slots[s].left > 0 then
+    return false;
+  end;
+  if !RELEASE_AFTER_LAST_GRANT then
+    return true;
+  end;
+  vl := slots[s].vl;
+  for i : 0..QUEUE_DEPTH+VL15_DEPTH-1 do
+    if i < count_of(vl) then
+      entry := queued(vl, i);
+      if entry.slot = s & !(i = 0 & grant_valid & grant_vl = vl) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 function eligible (vl : data_vl_t) : boolean;
 begin
   return queue_count[vl] > 0 & credit[vl];
+end;
+
+-- The arbiter picks a data VL at this edge if one has a packet and credit
+function arbitrate_data () : boolean;
+begin
+  return !grant_valid & granted_count < GRANTED_DEPTH & vl15_count = 0;
 end;
 
 function request_vl () : vl_t;
@@ -192,36 +257,62 @@ begin
   return port_vl;
 end;
 
--- The header formed at this edge releases a slot of the observed QP
-function observed_release (form : boolean) : boolean;
+function owned (c : context_t) : boolean;
 begin
-  if RELEASE_AT_HEADER then
-    if form & granted_count > 0 then
-      return granted[0].packet.last & granted[0].packet.owner = observed;
+  return exists s : slot_t do slots[s].has_context & slots[s].context = c end;
+end;
+
+function free_context (c : context_t) : boolean;
+begin
+  return (!owned(c) | !FREE_ONLY_UNOWNED) & !contexts[c].owed;
+end;
+
+function can_give () : boolean;
+begin
+  return (exists s : slot_t do !slots[s].has_context end)
+    & (exists c : context_t do free_context(c) end);
+end;
+
+function can_target (s : slot_t) : boolean;
+begin
+  return !slots[s].busy & (slots[s].has_context | !TARGET_HAS_CONTEXT);
+end;
+
+-- A context whose fields a header or an active slot may still need
+function context_in_use (c : context_t) : boolean;
+begin
+  if contexts[c].owed then
+    return true;
+  end;
+  if exists s : slot_t do slots[s].busy & slots[s].has_context & slots[s].context = c end then
+    return true;
+  end;
+  if PACKET_RECORDS_CONTEXT then
+    for i : 0..GRANTED_DEPTH-1 do
+      if i < granted_count then
+        if granted[i].context = c then
+          return true;
+        end;
+      end;
     end;
-  elsif grant_valid then
-    if grant_vl = VL15 then
-      return vl15_queue[0].last & vl15_queue[0].owner = observed;
-    end;
-    return queue[grant_vl][0].last & queue[grant_vl][0].owner = observed;
   end;
   return false;
 end;
 
-function can_accept (form : boolean) : boolean;
+function can_accept (retire : boolean; finished : slot_t) : boolean;
 var vl : vl_t;
 begin
   if !port_valid then
     return false;
   end;
-  if !(exists s : slot_t do !slots[s].busy end) then
+  if !(exists s : slot_t do can_target(s) end) then
     return false;
   end;
   if port_owner = observed then
     if !port_read then
       return false;
     end;
-    if !ACCEPT_AT_RELEASE & observed_release(form) then
+    if !ACCEPT_AT_RELEASE & retire & slots[finished].owner = observed then
       return false;
     end;
   end;
@@ -335,17 +426,29 @@ begin
   end;
 end;
 
--- A released slot keeps its cached header fields, as the flops do, so a
--- header formed late reads whatever the slot holds by then.
+-- The slot gives up its context, which stays owed to the message's headers.
+-- A slot without a context keeps the index in the engine. Only the runs in
+-- which the index is still read keep it here.
 procedure release (s : slot_t);
 begin
   if slots[s].owner = observed & NEXT_MESSAGE_AFTER_RELEASE then
     write_back(slots[s].psn);
     hand_over(s);
   end;
+  if !OWED_FROM_ACCEPT then
+    contexts[slots[s].context].owed := true;
+  end;
+  if !OWED_AFTER_RELEASE then
+    contexts[slots[s].context].owed := false;
+  end;
   slots[s].busy := false;
-  undefine slots[s].packets;
-  undefine slots[s].emitted;
+  slots[s].has_context := false;
+  if PACKET_RECORDS_CONTEXT & TARGET_HAS_CONTEXT then
+    undefine slots[s].context;
+  end;
+  undefine slots[s].owner;
+  undefine slots[s].vl;
+  undefine slots[s].left;
   undefine slots[s].psn;
   undefine slots[s].behind;
 end;
@@ -427,9 +530,23 @@ begin
   undefine av_vl;
   writeback_pending := false;
   undefine writeback_psn;
+  undefine contexts;
+  for c : context_t do
+    contexts[c].owed := false;
+  end;
   for s : slot_t do
     undefine slots[s];
     slots[s].busy := false;
+    slots[s].has_context := false;
+  end;
+  -- give each slot a context of its own
+  for s : slot_t do
+    for c : context_t do
+      if !slots[s].has_context & !owned(c) then
+        slots[s].has_context := true;
+        slots[s].context := c;
+      end;
+    end;
   end;
   undefine queue;
   for v : data_vl_t do
@@ -452,29 +569,39 @@ end;
 -- One core clock edge. Every condition is taken from the flops before the
 -- edge, so nothing freed at this edge is seen before the next cycle. The
 -- header builder may be busy, the arbitration tables may pick any data
--- VL with a packet and credit, and the scheduler may serve any slot with
--- work or none. A send takes any free slot, where the engine takes the
--- lowest, so that the slots are symmetric.
-ruleset form : boolean; pick : data_vl_t; segment : boolean; serve : slot_t; target : slot_t do
+-- VL with a packet and credit, the scheduler may serve any slot with work
+-- or none, and a slot may be released at the edge that takes its last
+-- packet from the VL queue or at any later edge, which stands for the DMA.
+-- A send takes the first free slot with a context. Such slots differ only
+-- in their numbers, so under symmetry this covers the engine's lowest one.
+ruleset form : boolean; pick : data_vl_t; segment : boolean; serve : slot_t;
+        retire : boolean; finished : slot_t do
   rule "clock edge"
     (form | granted_count > 0)
-    & (eligible(pick) | (pick = 0 & !(exists v : data_vl_t do eligible(v) end)))
+    & ((!segment | !retire) -> serve = finished)
     & (segment -> can_emit(serve))
-    & (!segment -> serve = target)
-    & (can_accept(form) -> !slots[target].busy)
+    & (retire -> can_release(finished))
+    & ((arbitrate_data() & eligible(pick))
+       | (pick = 0 & !(arbitrate_data() & exists v : data_vl_t do eligible(v) end)))
     & (!draining
-       | (form & !settled()
-          & (segment | !(exists s : slot_t do can_emit(s) end))))
+       | (form & !settled() & !can_give()
+          & (segment | !(exists s : slot_t do can_emit(s) end))
+          & (retire | !(exists s : slot_t do can_release(s) end))))
   ==>
   var
     take_header : boolean;
     header : granted_t;
+    header_context : context_t;
     take_grant : boolean;
+    grant_entry : descriptor_t;
+    grant_context : context_t;
     arbitrate : boolean;
     winner : vl_t;
     emit : boolean;
     emit_vl : vl_t;
     accept : boolean;
+    target : slot_t;
+    found : boolean;
     accept_vl : vl_t;
     read_context : boolean;
     read_psn : psn_t;
@@ -486,10 +613,21 @@ ruleset form : boolean; pick : data_vl_t; segment : boolean; serve : slot_t; tar
     take_header := form & granted_count > 0;
     if take_header then
       header := granted[0];
+      if PACKET_RECORDS_CONTEXT then
+        header_context := header.context;
+      else
+        header_context := slots[header.packet.slot].context;
+      end;
     end;
 
-    -- sample the registered grant
+    -- sample the registered grant and the context of its slot
     take_grant := grant_valid;
+    if take_grant then
+      grant_entry := queued(grant_vl, 0);
+      if PACKET_RECORDS_CONTEXT then
+        grant_context := slots[grant_entry.slot].context;
+      end;
+    end;
 
     -- sample arbitration, VL15 first and exempt from credit
     arbitrate := false;
@@ -519,16 +657,23 @@ ruleset form : boolean; pick : data_vl_t; segment : boolean; serve : slot_t; tar
     end;
 
     -- sample slot start, behind the slots that the QP holds
-    accept := can_accept(form);
+    accept := can_accept(retire, finished);
     if accept then
+      found := false;
+      for s : slot_t do
+        if !found & can_target(s) then
+          found := true;
+          target := s;
+        end;
+      end;
       accept_vl := request_vl();
       for t : slot_t do
         accept_behind[t] := false;
         if port_owner = observed & slots[t].busy then
           if slots[t].owner = observed then
             accept_behind[t] := NEXT_MESSAGE_AFTER_RELEASE
-              | slots[t].emitted + 1 < slots[t].packets
-              | (slots[t].emitted + 1 = slots[t].packets & !(emit & serve = t));
+              | slots[t].left > 1
+              | (slots[t].left = 1 & !(emit & serve = t));
           end;
         end;
       end;
@@ -543,37 +688,41 @@ ruleset form : boolean; pick : data_vl_t; segment : boolean; serve : slot_t; tar
       port_psn := read_psn;
     end;
 
-    -- form a header from the slot's cached fields
+    -- form a header from the packet's context. An idle context's fields
+    -- are undefined, because its flops hold whatever message was loaded last.
     if take_header then
       pop_granted();
-      assert slots[header.packet.slot].owner = header.packet.owner
+      assert !isundefined(contexts[header_context].owner)
+        & contexts[header_context].owner = header.packet.owner
         "header built with another QP's fields";
-      assert slots[header.packet.slot].vl = header.vl
+      assert !isundefined(contexts[header_context].vl)
+        & contexts[header_context].vl = header.vl
         "header built with another VL";
       if header.packet.owner = observed then
         assert header.packet.psn = wire_psn "observed QP out of PSN order";
         wire_psn := next_psn(wire_psn);
       end;
-      if header.packet.last & RELEASE_AT_HEADER then
-        release(header.packet.slot);
+      if header.packet.last | !OWED_TO_LAST_HEADER then
+        contexts[header_context].owed := false;
       end;
     end;
 
-    -- move the granted head to the header builder
+    -- move the granted head to the header builder with its slot's context
     if take_grant then
-      if grant_vl = VL15 then
-        entry := vl15_queue[0];
-      else
-        entry := queue[grant_vl][0];
-      end;
       pop_queue(grant_vl);
       assert granted_count < GRANTED_DEPTH "granted queue overflow";
       granted[granted_count].vl := grant_vl;
-      granted[granted_count].packet := entry;
-      granted_count := granted_count + 1;
-      if entry.last & !RELEASE_AT_HEADER then
-        release(entry.slot);
+      granted[granted_count].packet := grant_entry;
+      if PACKET_RECORDS_CONTEXT then
+        granted[granted_count].context := grant_context;
+        undefine granted[granted_count].packet.slot;
       end;
+      granted_count := granted_count + 1;
+    end;
+
+    -- release one slot, writing its PSN back
+    if retire then
+      release(finished);
     end;
 
     -- register the grant
@@ -590,29 +739,34 @@ ruleset form : boolean; pick : data_vl_t; segment : boolean; serve : slot_t; tar
       undefine entry;
       entry.slot := serve;
       entry.owner := slots[serve].owner;
-      entry.last := slots[serve].emitted + 1 = slots[serve].packets;
+      entry.last := slots[serve].left = 1;
       if slots[serve].owner = observed then
         entry.psn := slots[serve].psn;
         slots[serve].psn := next_psn(slots[serve].psn);
       end;
       push_queue(emit_vl, entry);
-      slots[serve].emitted := slots[serve].emitted + 1;
+      slots[serve].left := slots[serve].left - 1;
       if entry.last & entry.owner = observed & !NEXT_MESSAGE_AFTER_RELEASE then
         write_back(slots[serve].psn);
         hand_over(serve);
       end;
     end;
 
-    -- start a message, reading the address vector once
+    -- start a message, loading the slot's context with its header fields
     if accept then
       slots[target].busy := true;
       slots[target].owner := port_owner;
       slots[target].vl := accept_vl;
-      slots[target].packets := port_packets;
-      slots[target].emitted := 0;
+      slots[target].left := port_packets;
       slots[target].behind := accept_behind;
       if port_owner = observed then
         slots[target].psn := accept_psn;
+      end;
+      slots[target].has_context := true;
+      contexts[slots[target].context].owner := port_owner;
+      contexts[slots[target].context].vl := accept_vl;
+      if OWED_FROM_ACCEPT then
+        contexts[slots[target].context].owed := true;
       end;
     end;
 
@@ -621,11 +775,40 @@ ruleset form : boolean; pick : data_vl_t; segment : boolean; serve : slot_t; tar
       load_port(0);
     end;
 
+    -- drop the credit of empty VLs, which the next packet finds either way
+    if !draining then
+      for v : data_vl_t do
+        if queue_count[v] = 0 then
+          credit[v] := false;
+        end;
+      end;
+    end;
+
+    -- undefine the fields of idle contexts
+    for c : context_t do
+      if !context_in_use(c) then
+        undefine contexts[c].owner;
+        undefine contexts[c].vl;
+      end;
+    end;
+
     -- count drain cycles
     if draining then
       assert drain_cycles < DRAIN_LIMIT "work not drained in time";
       drain_cycles := drain_cycles + 1;
     end;
+  end;
+end;
+
+-- A slot without a context gets a free one, at any time after its release
+-- and at once while draining
+ruleset s : slot_t; c : context_t do
+  rule "context handed out"
+    !slots[s].has_context & free_context(c)
+  ==>
+  begin
+    slots[s].has_context := true;
+    slots[s].context := c;
   end;
 end;
 
@@ -644,7 +827,7 @@ end;
 -- Link partner returns or withholds credit
 ruleset v : data_vl_t do
   rule "credit changes"
-    !draining & !starved(v)
+    !draining & !starved(v) & queue_count[v] > 0
   ==>
   begin
     credit[v] := !credit[v];
@@ -690,13 +873,31 @@ invariant "context PSN matches the wire when the QP is idle"
 
 -- Every queued packet still owns its slot
 invariant "queued packets keep their slot"
-  forall v : data_vl_t do
-    forall i : 0..QUEUE_DEPTH-1 do
-      i < queue_count[v]
-      ->
-      (slots[queue[v][i].slot].busy
-       & slots[queue[v][i].slot].owner = queue[v][i].owner)
-    end
+  (forall v : data_vl_t do
+     forall i : 0..QUEUE_DEPTH-1 do
+       i < queue_count[v]
+       ->
+       (slots[queue[v][i].slot].busy
+        & slots[queue[v][i].slot].owner = queue[v][i].owner)
+     end
+   end)
+  & (forall i : 0..VL15_DEPTH-1 do
+       i < vl15_count
+       ->
+       (slots[vl15_queue[i].slot].busy
+        & slots[vl15_queue[i].slot].owner = vl15_queue[i].owner)
+     end);
+
+-- A context stays owed only while a slot or a granted packet needs it, so
+-- none is lost to the pool
+invariant "owed contexts are in use"
+  PACKET_RECORDS_CONTEXT
+  ->
+  forall c : context_t do
+    contexts[c].owed
+    ->
+    ((exists s : slot_t do slots[s].busy & slots[s].has_context & slots[s].context = c end)
+     | (exists i : 0..GRANTED_DEPTH-1 do i < granted_count & granted[i].context = c end))
   end;
 
 -- A waiting slot names only busy slots of its own QP
