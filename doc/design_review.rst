@@ -1,7 +1,7 @@
 TXE design review
 =================
 
-The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. Rows 21 to 26 come from a review by reading of the requirements, the specification and the floorplan after RTL freeze. The RTL is frozen, so they are fixed in the documents alone. Rows 27 to 29 come from a review by reading of functional ECO 1 (``eco/txe_eco1.patch``, ``eco/README.rst``) against the requirements and *TXE interface*, section Behavior in reset, through each reset alone, both resets in each order and an access in the first cycle after each reset ends. It found no fault that the patch brings in. Rows 27 and 28 hold in the released RTL as well. Rows 30 to 34 are faults of release 1.1 against the requirements and *TXE interface*, each shown by a failing case, and mended in the RTL, the constraints or the documents of release 1.2, whose RTL includes ECO 1. Rows 35 and 36 were found in the builds of release 1.2, and row 37 in its RTL, by a failing case.
+The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and errors, and budgets) and reported only faults that it could show with a failing case. The table keeps each finding, its severity, the fix that went into the plan, and the testbench run (``+test=NAME``) or ``make model`` run that covers it. Rows 12 and 13 are the two cases that the review left to the specification. Rows 14 to 20 come from a second review of the plan, made when the message completion port was added, and follow the same form. Rows 21 to 26 come from a review by reading of the requirements, the specification and the floorplan after RTL freeze. The RTL is frozen, so they are fixed in the documents alone. Rows 27 to 29 come from a review by reading of functional ECO 1 (``eco/txe_eco1.patch``, ``eco/README.rst``) against the requirements and *TXE interface*, section Behavior in reset, through each reset alone, both resets in each order and an access in the first cycle after each reset ends. It found no fault that the patch brings in. Rows 27 and 28 hold in the released RTL as well. Rows 30 to 34 are faults of release 1.1 against the requirements and *TXE interface*, each shown by a failing case, and mended in the RTL, the constraints or the documents of release 1.2, whose RTL includes ECO 1. Rows 35 and 36 were found in the builds of release 1.2, and row 37 in its RTL, by a failing case. Row 38 comes from a review by reading and simulation of the header contexts of row 37, which also found that the order model still described the release after the last header (section Model checking of the specification).
 
 The budgets that were recomputed and held are the core of about 296 x 148 um at 53%, the macro width with 10 um pin channels, the pin counts per side, the CRC tree depth, the byte rotator in one cycle, and the staging FIFO against DMA latency. They are derived in *TXE design specification*, sections Floorplan and Sizes and margins.
 
@@ -17,8 +17,8 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 1
      - A message waits for credit on VL1, its slot is reused by a message of another QP, and the old packet is then built with the new QP's LRH, GRH and BTH fields.
      - high
-     - A slot is released only after the header of its message's last packet has been formed, in the cycle of the PSN write-back.
-     - ``slots`` (a starved message keeps its slot while other messages reuse slots), model ``order_release_at_grant``
+     - A slot is released only after the header of its message's last packet has been formed, in the cycle of the PSN write-back. Since row 37 the header fields live in a header context, which is freed only after that header, and the slot is released at its last read.
+     - ``slots`` (a starved message keeps its slot while other messages reuse slots), model ``order_context_free_at_release`` and ``order_release_before_grant``
    * - 2
      - Packet 2 of a message with gather entries of 1,000, 5,000 and 2,192 bytes needs "entry 1, offset 3,096" in its descriptor, but the scheduler never reads gather lengths.
      - high
@@ -82,7 +82,7 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 14
      - ``dma_req_ready`` is held low while the last packet of a message is cut. Its header is formed and the slot is released, although the packet's last DMA read still waits in the request slice. The host can then take the message as finished and rewrite its gather entries or buffers before the engine has read them. The working copy of the cursor is not at fault, because a new message's cursor never reaches that copy.
      - high
-     - The fetch unit carries the slot and a last-read flag through the DMA request slice and reports, with a registered pulse, the edge at which the port accepts the message's last read. The slot is released when both that report and the last header have been seen, in either order. A message with no payload is released after its last header, and zeros that end a short message wait until the DMA port is empty.
+     - The fetch unit carries the slot and a last-read flag through the DMA request slice and reports, with a registered pulse, the edge at which the port accepts the message's last read. The slot is released when both that report and the last header have been seen, in either order (since row 37, at that report alone, with the header fields kept in a header context). A message with no payload is released after its last header (since row 37, as its packet starts), and zeros that end a short message wait until the DMA port is empty.
      - ``gather_release`` (``dma_req_ready`` held low across the last header, gather entries rewritten right after the completion)
    * - 15
      - The host has no way to tell when a message is finished with, so it cannot know when a gather entry or a buffer may be reused, or when a slot is free again.
@@ -162,7 +162,7 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 30
      - One 1,024-byte packet with GRH from sixteen 64-byte gather entries, with a host DMA that answers each read in the next cycle. The fetch unit handed the packet to the header builder only after it had cut the last of its 16 reads, one a cycle, so payload beat 0 waited 22 cycles for its last packet beat, against the limit of 12.
      - high
-     - The fetch unit hands each packet to the header builder when the packet starts. The release still waits for the last header and the DMA port's acceptance of the last read (*TXE design specification*, section Scheduler and slots).
+     - The fetch unit hands each packet to the header builder when the packet starts. The release still waits for the DMA port's acceptance of the last read (*TXE design specification*, section Scheduler and slots).
      - ``latency_gather`` (1 to 16 entries at DMA latencies 1 and 4, every payload beat within 12 cycles)
    * - 31
      - Two messages on VL 0 in different slots, a third on VL 3, and a full VL 0 queue. One round-robin pointer served every slot and moved with each pick of the VL 3 slot, so each freed VL 0 entry went to the same VL 0 slot and one message sent up to 6 packets in a row while the other waited.
@@ -197,7 +197,12 @@ The budgets that were recomputed and held are the core of about 296 x 148 um at 
    * - 37
      - The 200 single-packet messages of 256 bytes of row 32, with ``SLOTS`` at 4 and a host DMA that answers each read after 8, 30 or 60 cycles. The header builder reads a slot's header fields only when it loads the next header, after the aligner has taken the one before, which waits for that packet's first payload beat. Each release therefore waits for the payload of earlier messages, the hold time grows with the DMA latency (18.5, 35.0 and 57.5 cycles), and the rate falls to one message every 6.50, 12.00 and 19.50 cycles.
      - high
-     - Open. A queue of 16 records with a copy of their slot's header fields gives 5.00 cycles at each latency in the RTL (commit ``afff28d``), but its 4,336 flops did not close in the fixed outline (``runs/27_record_queue.rst``, ``runs/28_record_enables.rst``), so it is not in the layout (``signoff/pending``).
-     - ``latency_rate``, failing, outside sign-off (``make latency-rate``)
+     - The header fields live in 16 header contexts that the slots share. A message's context is freed only after its last header, and its slot is released at the DMA port's acceptance of its last read (*TXE design specification*, section Header contexts). The hold stays at 14 cycles and the rate at 5.00 at every latency. A first mend, a queue of 16 records with a copy of the slot's fields, did not close in the fixed outline (``runs/27_record_queue.rst``, ``runs/28_record_enables.rst``).
+     - ``latency_rate`` (DMA latency 8, 30 and 60), in sign-off
+   * - 38
+     - The change of row 37 as first written handed a slot a new context only after its release. With ``tx_ready`` low for 600 cycles and a host that keeps the slot-credit rule (``SLOTS`` 4, 256-byte messages, DMA latency 8), releases ran on until every context was owed by a released message, the free slots had none, and a send posted on a returned credit waited 514 cycles at the port.
+     - medium
+     - A slot holds a context at every time. At its release it keeps its own context when nothing is owed on it, and otherwise takes a free one at the same edge. With none free the release and its completion wait, so the completions stop while the header builder is held, not the sends.
+     - ``credit_stall`` (worst wait of a send at the port 3 cycles), in sign-off
 
 The model checking found three more rules of the same kind (the PSN write-back with the release, the link re-initialization rules, and ``SLOT_CAP`` against several VLs without credit). They are listed with their runs in *TXE design specification*, section Model checking.

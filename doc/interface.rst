@@ -85,7 +85,7 @@ The re-initialization must meet three rules, or the partner's buffer can overrun
 
 The engine takes credit updates around a core reset as follows. An update presented in a cycle in which ``rst_active`` is high is ignored, except in the last such cycle, the one that ends at the edge at which ``rst_active`` falls. An update in that last cycle is taken like any later one. It is registered at the edge at which ``rst_active`` falls and reaches FCCL at the next edge. The link layer cannot tell in advance which cycle of the reset is the last, which is why the second rule covers every cycle in which ``rst_active`` is high. An update presented before ``rst_active`` rises is cleared with FCCL by the reset.
 
-A completion does not mean that a message's packets have left the engine. ``wqe_done_valid`` follows the message's last header and its last DMA read, and the packets can still be in the staging buffer, the aligner, the CRC unit or the ``tx`` register slice. A core reset alone therefore loses every packet, or part of one, that has not been accepted on ``tx``, even for a message that has completed. A message in progress may also have a prefix on the wire, while the next PSN in its QP context is still the one written at the last release of its QP. Before you set ``CONTROL.ENABLE`` again after a core reset alone, do one of the following for each RC QP with a message that the responder has not acknowledged:
+A completion does not mean that a message's packets have left the engine. ``wqe_done_valid`` follows the message's last DMA read, and the packets can still wait for their headers or be in the staging buffer, the aligner, the CRC unit or the ``tx`` register slice. A core reset alone therefore loses every packet, or part of one, that has not been accepted on ``tx``, even for a message that has completed. A message in progress may also have a prefix on the wire, while the next PSN in its QP context is still the one written at the last release of its QP. Before you set ``CONTROL.ENABLE`` again after a core reset alone, do one of the following for each RC QP with a message that the responder has not acknowledged:
 
 - Rewrite the next PSN in its QP context (a read and a write through ``MEM_COMMAND``) to the PSN after the last one that the responder has acknowledged, and post again every message that the responder has not acknowledged, in their first order.
 - Move the QP to the error state, clear the valid bit of its QP context and post no more sends for it.
@@ -173,9 +173,9 @@ Other bits are ignored. The message takes its gather entries from consecutive in
 
 The words form one in-order stream. A gather write lands in the gather list before any later word is acted on, so a send always sees the gather entries written ahead of it.
 
-The three completion outputs come straight from flops, are zero while the core is in reset, and report every accepted send exactly once, in the order of the releases. Completions of one QP come in the order of its sends. A completion means that the engine has formed the message's last header, that the DMA read request port has accepted its last read, and that the engine will read none of its gather entries again. The gather entries of a message must not be rewritten, by a gather write on this port or through ``MEM_COMMAND``, between its send and its completion. The outcome of such a rewrite is given in section Ordering and shared resources.
+The three completion outputs come straight from flops, are zero while the core is in reset, and report every accepted send exactly once, in the order of the releases. Completions of one QP come in the order of its sends. A completion means that the DMA read request port has accepted the message's last read, and that the engine will read none of its gather entries again. The headers of its packets can still be formed later, from the header fields that the message read at its start. ``PORT_LID`` and ``SGID0`` to ``SGID3`` are read when each header is formed, so a change of them after a completion can still reach that message's packets. The gather entries of a message must not be rewritten, by a gather write on this port or through ``MEM_COMMAND``, between its send and its completion. The outcome of such a rewrite is given in section Ordering and shared resources.
 
-An accepted send holds a slot until it is released. The slot is released when the header of the message's last packet has been formed and the last DMA read of that packet has been accepted on the DMA read request port (``dma_req_valid`` and ``dma_req_ready`` high at one edge), in either order. A message with no payload is released after its last header. When the last packet ends in zeros past a short gather list, the zeros follow every earlier read of the message through the DMA port, and the release follows them. The release writes the next PSN back to the QP context.
+An accepted send holds a slot until it is released. The slot is released when the last DMA read of the message's last packet has been accepted on the DMA read request port (``dma_req_valid`` and ``dma_req_ready`` high at one edge). A message with no payload is released when its packet starts in the engine, after its grant. The engine keeps the header fields of up to 12 released messages whose headers are not yet formed. While it holds 12, for example while ``tx_ready`` is low, further releases and their completions wait, so a returned credit always finds a slot that can take a send. When the last packet ends in zeros past a short gather list, the zeros follow every earlier read of the message through the DMA port, and the release follows them. The release writes the next PSN back to the QP context.
 
 A send is refused, consumed and counted in ``ERRORS`` when its QP context is not valid (code 2), when its address vector names VL 8 to 14 (code 3), or when it names more than 16 gather entries (code 4). A send refused for several reasons reports the lowest of its codes. A send is refused as soon as it reaches the head of the port, whatever the value of ``CONTROL.ENABLE``. A refused send sends nothing.
 
@@ -474,6 +474,8 @@ Ordering and shared resources
      - The scheduler goes first, but an APB access waits no more than 8 ``clk`` cycles for the SRAM.
    * - APB write to the QP context of a QP that holds a slot
      - Completes with ``pslverr`` and changes nothing.
+   * - APB write to the QP context or address vector of a completed message whose headers are not yet formed
+     - Takes effect. The message's remaining headers are built from the fields that it read at its start.
    * - APB write to an address vector in use
      - Takes effect. A message in progress keeps the header fields that it read at its start. A send that is posted but not yet accepted takes the new fields, its VL among them (section Slot credits).
    * - Gather write or APB write to a gather entry of a message before its completion
@@ -656,6 +658,6 @@ Performance
    * - DMA latency covered at full rate
      - about 60 cycles, with the 128-beat staging buffer
    * - Short messages, ``SLOTS`` at 4
-     - a message holds its slot for 14 cycles from its send to its completion with one 5-beat packet and a DMA latency of 2, and 11 cycles with no payload, so a host that posts on each returned credit gets one 256-byte message every 5 cycles, the full rate, and one zero-byte message every 4 cycles, against 2 at the full rate. At DMA latencies of 8, 30 and 60 cycles the 256-byte messages hold their slots 18.5, 35.0 and 57.5 cycles and leave one every 6.50, 12.00 and 19.50 cycles
+     - a message holds its slot for 14 cycles from its send to its completion with one 5-beat packet and a DMA latency of 2, and 11 cycles with no payload, so a host that posts on each returned credit gets one 256-byte message every 5 cycles, the full rate, and one zero-byte message every 4 cycles, against 2 at the full rate. The 256-byte messages hold their slots 14 cycles and keep the full rate at every DMA latency up to 60 cycles
 
 Each extra partial beat of a gather entry costs one input cycle.

@@ -22,7 +22,7 @@ Units and data flow
    * - Header builder and aligner
      - ``txe_hdr``, ``txe_align``
      - 12,000
-     - Forms LRH, GRH and BTH from the slot's cached fields and the descriptor, and packs the DMA fragments behind the 20- or 60-byte header with a 64-position byte rotator.
+     - Forms LRH, GRH and BTH from the packet's header context and the descriptor, and packs the DMA fragments behind the 20- or 60-byte header with a 64-position byte rotator.
    * - CRC
      - ``txe_crc``
      - 11,000
@@ -42,11 +42,11 @@ Units and data flow
 
 A packet moves through the engine as follows.
 
-1. A send at the head of the work-request port starts a message in the lowest free slot. The slot reads the QP context and the address vector once and caches the header fields (``slot_context_t``) and the first PSN. When an earlier message of the same QP still holds a slot, the new message waits in its own slot and takes its first PSN from the earlier message's release.
+1. A send at the head of the work-request port starts a message in the lowest free slot. The slot reads the QP context and the address vector once, loads the header fields (``slot_context_t``) into its header context, and keeps the first PSN. When an earlier message of the same QP still holds a slot, the new message waits in its own slot and takes its first PSN from the earlier message's release.
 2. The scheduler serves the slots round-robin, and the slots of each VL in turn. For each packet it writes a descriptor (slot, PSN, first and last flags, payload length, byte offset within the message, pad count) into the queue of the message's VL, and writes the packet's block count into flops so that the arbiter sees the next head of a VL in the cycle after a grant.
 3. The arbiter grants one VL whose head packet has credit, and the grant debits FCTBS. The granted descriptor is read once.
 4. The fetch unit opens the slot's gather cursor when the message's first descriptor is queued, and reads the first gather entry then. On a grant it advances the cursor (entry and offset), reserves staging space and issues one DMA read for each piece of the packet that lies in one gather entry. This is correct because the packets of one slot are granted in PSN order from one VL queue. The length of every read is passed to the aligner through a small FIFO, so the aligner knows the valid bytes of each beat.
-5. The header builder forms the header from the descriptor and the slot's cached fields and reports it with ``header_done``. The fetch unit reports the message's last read once the DMA port has accepted it. When both have been seen, in either order, the scheduler writes the next PSN back to the QP context and releases the slot, and the release is reported to the host on ``wqe_done_valid`` with the message's QP and VL.
+5. The header builder forms the header from the descriptor and the header context that the fetch unit recorded for the packet at its grant, and reports it with ``header_done``, which frees the context after the message's last packet. The fetch unit reports the message's last read once the DMA port has accepted it. The scheduler then writes the next PSN back to the QP context and releases the slot, and the release is reported to the host on ``wqe_done_valid`` with the message's QP and VL.
 6. The payload passes through the staging FIFO, the aligner and the CRC unit to the east port.
 
 Payload is fetched only after its packet is granted, so the staging FIFO holds only packets that already have credit. A VL without credit therefore never fills the staging FIFO and never blocks the other VLs. Staging space is reserved when a DMA read is issued, so ``dma_rsp_ready`` never drops for lack of space.
@@ -99,13 +99,13 @@ The arbiter starts at most one packet every two cycles (see the credit loop belo
 Scheduler and slots
 -------------------
 
-A slot holds one message from its start to its release, with about 400 flops of message state and cached header fields. ``SLOTS`` may be set from 4 to 16. Single-packet messages of 256 bytes reach the full rate with any ``SLOTS`` when the host DMA answers in 2 cycles. With ``SLOTS`` at 4 their rate falls with a longer DMA latency, and messages of one beat reach the full rate only with more slots (section Slot hold time). The plan gave 8. The first synthesis of the full RTL gave about 90,000 cells at 8 slots and 73,000 at 4, so ``SLOTS`` is set to 4, the value nearest the planned 48,000 placed cells. One slot costs about 1,850 cells and 470 flops, and most of the block's size does not depend on ``SLOTS`` (section Sizes and margins).
+A slot holds one message from its start to its release, with its message state and the fields of its PSN write-back. The header fields of the message are held in a header context, one of 16 that the slots share (section Header contexts). ``SLOTS`` may be set from 4 to 16. Single-packet messages of 256 bytes reach the full rate with any ``SLOTS`` at every DMA latency up to 60 cycles, and messages of one beat reach the full rate only with more slots (section Slot hold time). The plan gave 8. The first synthesis of the full RTL gave about 90,000 cells at 8 slots and 73,000 at 4, so ``SLOTS`` is set to 4, the value nearest the planned 48,000 placed cells. One slot now costs about 1,640 cells and 350 flops, and most of the block's size does not depend on ``SLOTS`` (section Sizes and margins).
 
 The slot rules below keep every packet in PSN order on the wire and build every header from its own message's fields. The Murphi model of the pipeline (see Model checking) found each of them necessary.
 
-- A slot is released only after the header of its message's last packet has been formed and the last DMA read of that packet has been accepted at the DMA port (``dma_req_valid`` and ``dma_req_ready`` high at one edge). A message with no payload is released after its last header. When the last packet ends in zeros past a short gather list, the zeros are issued only after every earlier read has left the DMA port, and the release follows them.
-- The fetch unit hands each packet to the header builder as its descriptor arrives from the VL queue, before the packet starts and before any of its reads is cut from the gather cursor, because the descriptor and the slot's cached fields hold every header field. The header of a message's last packet can therefore be formed while that packet waits for its gather entry or while its reads still wait to be cut, in the issue register or in the DMA request slice. The last read is cut after every other read of the message, so a release that waits for it never frees the slot while the engine still reads the message's gather list or host memory.
-- Releasing at the last grant, or earlier, lets a new message take the slot while an old packet still waits for its header, and the old packet is then built with the new message's LRH, GRH and BTH fields. Releasing at the last header alone frees the slot while the message's last reads may still be waiting to be cut.
+- A slot is released only after the last DMA read of its message's last packet has been accepted at the DMA port (``dma_req_valid`` and ``dma_req_ready`` high at one edge). A message with no payload is released when its packet starts in the fetch unit. When the last packet ends in zeros past a short gather list, the zeros are issued only after every earlier read has left the DMA port, and the release follows them.
+- The fetch unit records the header context of each packet's slot as its descriptor arrives from the VL queue, and hands the packet to the header builder from then on, before the packet starts and before any of its reads is cut from the gather cursor, because the descriptor and the header context hold every header field. The last read is cut after every other read of the message, so a release that waits for it never frees the slot while the engine still reads the message's gather list or host memory.
+- A header context is freed only when the header of its message's last packet has been formed and no slot holds it. Freeing it at the release lets a new message load it while an old packet still waits for its header, and the old packet is then built with the new message's LRH, GRH and BTH fields. Releasing the slot before its last read has left the DMA port frees it while the message's last reads may still be waiting to be cut.
 - The PSN write-back and the release happen in the same cycle. When the QP context SRAM is taken by an APB access that has waited 8 cycles, the release waits with the write-back. A release ahead of a delayed write-back lets the QP's next message read the old PSN, and a PSN is sent twice.
 - The next message of a QP is segmented only when the previous message's slot has been released. None of the previous message's packets then waits in a VL queue, so a change of path or VL between the messages cannot reorder them. Waiting only until the previous message's last descriptor is queued is not enough.
 - A send whose QP already holds a slot is accepted into a free slot at once, so it never holds the work-request port. At acceptance the slot records, as a mask, the slots that hold earlier messages of its QP, and each release clears its bit in every mask. The slot is not segmented while its mask is not zero. The release that clears the last bit loads the slot's PSN with the PSN that the release writes back, because the context read at acceptance holds an older PSN. A send is never accepted in the cycle of a release of its own QP, and a release between the context read and the acceptance makes the read stale, so it is read again.
@@ -127,15 +127,20 @@ Segmentation
 
 A slot is picked for segmentation in any cycle that does not itself write the descriptor queue, so the writes are at least two cycles apart. Each VL queue (VL 0 to 7 and VL15) keeps its own round-robin turn among its slots, which moves only when one of its slots is picked, and the queues share the writes by a turn among all slots. A message whose queue is full keeps its turn, so messages in different slots of one VL alternate once the queue has room. A message can be picked in the cycle of its acceptance when no other slot is eligible.
 
+Header contexts
+~~~~~~~~~~~~~~~
+
+A header context holds the 231 bits of a message's header fields from its QP context and address vector (the LRH, GRH and BTH fields of *TXE interface*, section Packet format, apart from the PSN, the opcode and the lengths). There are 16, written through a clock gate each. A slot holds one context at every time, and the context read of a send loads the target slot's context with the slot, from the SRAM outputs. A message's context stays owed from its acceptance until the header of its last packet has been formed. At the release the slot keeps its context when nothing is owed on it, and otherwise takes the lowest free context at the same edge, leaving the old one to the message's remaining headers. A context is free when no slot holds it and nothing is owed on it. When none is free the release waits, so a completion never returns a slot that cannot take a send, and while ``tx_ready`` is low the completions stop rather than the sends (``credit_stall``). With ``SLOTS`` at 4, twelve released messages can wait for their headers. Single-packet messages of 256 bytes hold a context for about 5 cycles of the header builder each, so the twelve cover a host DMA latency of about 60 cycles at the full rate; ``latency_rate`` passes at 60, and the rate begins to fall above a latency of 64. The header builder selects the packet's context through a one-hot select that the fetch unit registers for its next record.
+
 Release and write-back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A release writes the next PSN back in the cycle of its last event (the last header or the last read), with the whole of context word 0 taken from the slot's copy. The copy is current because an APB write to a context is refused while its QP holds a slot. When an APB access that has waited 8 cycles holds the port, the release waits with its write-back. A send is never accepted while a slot of its own QP releases.
+A release writes the next PSN back in the cycle after the DMA port takes the message's last read, or after its packet without payload starts, when a header context is at hand for the slot, with the whole of context word 0 taken from the slot's copy. The copy is current because an APB write to a context is refused while its QP holds a slot. When an APB access that has waited 8 cycles holds the port, the release waits with its write-back. A send is never accepted while a slot of its own QP releases.
 
 Slot hold time
 ~~~~~~~~~~~~~~
 
-With ``SLOTS`` at 4, a message with one packet of 5 beats and a DMA latency of 2 holds its slot for 14 cycles from the edge at which the port takes its send to its ``wqe_done_valid``. The cycles are listed below, counted from the first cycle after that edge. A message with no payload leaves out the gather read and the DMA request and is released by its header, 11 cycles after its send.
+With ``SLOTS`` at 4, a message with one packet of 5 beats and a DMA latency of 2 holds its slot for 14 cycles from the edge at which the port takes its send to its ``wqe_done_valid``. The cycles are listed below, counted from the first cycle after that edge. A message with no payload leaves out the gather read and the DMA request and is released when its packet starts, 11 cycles after its send.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +168,7 @@ With ``SLOTS`` at 4, a message with one packet of 5 beats and a DMA latency of 2
    * - 13
      - ``wqe_done_valid``
 
-With the host posting in the cycle after each completion, a credit comes round every 15 cycles for 256-byte messages and every 12 for zero-byte ones, so the three data credits give one message every 5.00 and 4.03 cycles, against 5 and 2 at the full rate. At 5 cycles a message the header of each packet is formed in cycle 11, as the aligner takes the previous packet's header, so the header and the last read reach the release in the same cycle. The header builder holds one header and reads the slot's fields only when it loads the next one, after the aligner has taken the one before, which needs that packet's first payload beat. At a DMA latency above 2 cycles the release of each message therefore waits for the payload of the message before it. With ``SLOTS`` at 4, 256-byte messages hold their slots 18.5, 35.0 and 57.5 cycles at DMA latencies of 8, 30 and 60 cycles and leave one every 6.50, 12.00 and 19.50 cycles (``make latency-rate``). A queue of 16 records, each with a copy of its slot's header fields, keeps the hold at 14 cycles up to a latency of 60, but its 4,336 flops did not close in the fixed outline (``runs/28_record_enables.rst``). The zero-byte rate would need a credit to come round in 6 cycles, which is out of reach of this pipeline, because the head, the queue push, the grant, the descriptor read, the header and the completion are each a registered stage. With ``SLOTS`` at 16 both reach the full rate (5.00 and 2.00 cycles in a scratch build of the RTL with 16 slots).
+With the host posting in the cycle after each completion, a credit comes round every 15 cycles for 256-byte messages and every 12 for zero-byte ones, so the three data credits give one message every 5.00 and 4.03 cycles, against 5 and 2 at the full rate. The release waits for the message's last read alone, and the header builder takes the fields of a released message from its header context, so the hold of a 256-byte message does not grow with the DMA latency. With ``SLOTS`` at 4 the 256-byte messages leave one every 5.00 cycles at DMA latencies of 8, 30 and 60 cycles, with 14 cycles from send to completion (``latency_rate``). The zero-byte rate would need a credit to come round in 6 cycles, which is out of reach of this pipeline, because the head, the queue push, the grant, the descriptor read, the packet start and the completion are each a registered stage. With ``SLOTS`` at 8 or 16 both reach the full rate (5.00 and 2.00 cycles in scratch builds of the RTL with 8 and 16 slots).
 
 Credit loop
 -----------
@@ -346,7 +351,7 @@ The macros block M1 to M4 and have every pin on one long edge. Every macro stand
      - 19.5
      -
 
-No group spans the core height. The staging SRAMs stand in columns of two, so the center group reaches 98.9 um down from the north edge, and the core keeps a band 52.3 um tall along its south edge that no macro crosses (65.2 um under the gather and QP context rows). Each macro faces its pins west. The gather lists face the fetch logic and the work-request registers, which lie west and south of them. The QP context and address vector SRAMs face the scheduler's slot caches in the band below and to their west. The staging SRAMs take their write data from the west and give their read data to the aligner in the band below them, so both orientations serve equally well, and R0 keeps every channel on the west.
+No group spans the core height. The staging SRAMs stand in columns of two, so the center group reaches 98.9 um down from the north edge, and the core keeps a band 52.3 um tall along its south edge that no macro crosses (65.2 um under the gather and QP context rows). Each macro faces its pins west. The gather lists face the fetch logic and the work-request registers, which lie west and south of them. The QP context and address vector SRAMs face the scheduler's slots and header contexts in the band below and to their west. The staging SRAMs take their write data from the west and give their read data to the aligner in the band below them, so both orientations serve equally well, and R0 keeps every channel on the west.
 
 West-east band
 ~~~~~~~~~~~~~~
@@ -374,7 +379,7 @@ Regions and pins
    * - Center
      - the eight staging SRAMs in four columns of two, with the aligner in the band under them and to their east
    * - North-east
-     - the two QP context and two address vector SRAMs, next to the slots' header caches
+     - the two QP context and two address vector SRAMs, next to the slots and their header contexts
    * - East band
      - header builder and CRC
    * - East edge
@@ -428,7 +433,7 @@ Sizes and margins
 Cells by unit
 ~~~~~~~~~~~~~
 
-No allowed value of ``SLOTS`` brings the block near the planned 48,000 placed cells. The table gives the synthesized cells and flops of each unit at ``SLOTS`` = 4 against its estimate. You get it from ``make size``, which runs the synthesis of the flow (same reader, cell set, flop mapping and ABC script) with every module instance kept apart, and prints the cell mix of each module and unit. Cells exclude the 18 macros. The units are those of the unit table, so the edge registers of the top level count with the port registers, and the 241 clock gates count under APB and control although they sit in the units whose flops they clock.
+No allowed value of ``SLOTS`` brings the block near the planned 48,000 placed cells. The table gives the synthesized cells and flops of each unit at ``SLOTS`` = 4 against its estimate. You get it from ``make size``, which runs the synthesis of the flow (same reader, cell set, flop mapping and ABC script) with every module instance kept apart, and prints the cell mix of each module and unit. Cells exclude the 18 macros. The units are those of the unit table, so the edge registers of the top level count with the port registers, and the 257 clock gates count under APB and control although they sit in the units whose flops they clock.
 
 .. list-table::
    :header-rows: 1
@@ -441,52 +446,52 @@ No allowed value of ``SLOTS`` brings the block near the planned 48,000 placed ce
      - Reason
    * - Scheduler
      - 10,000
-     - 19,120
-     - 4,401
-     - 9,120
-     - Slot state is about 408 flops per slot in ``txe_sched`` (231 of them cached header fields) and 123 in the slot's gather cursor in ``txe_fetch``. The gather cursors and the FIFO of read lengths came with rows 2 and 3 of the design review, after the estimate. The fetch unit holds its queues in flops: 64 fragment lengths (896 flops) and 16 granted packets (704 flops), each with its read multiplexer, and two read-ahead gather entries (194 flops). ``txe_fetch`` alone is 10,637 cells.
+     - 25,656
+     - 7,484
+     - 15,656
+     - The 16 header contexts hold 3,696 flops (231 each) in ``txe_sched``. Slot state is about 226 flops per slot in ``txe_sched`` and 124 in the slot's gather cursor in ``txe_fetch``. The gather cursors and the FIFO of read lengths came with rows 2 and 3 of the design review, after the estimate. The fetch unit holds its queues in flops: 64 fragment lengths (896 flops) and 16 granted packets with their header context (768 flops), each with its read multiplexer, and two read-ahead gather entries (194 flops). ``txe_fetch`` alone is 10,743 cells.
    * - Header builder and aligner
      - 12,000
-     - 14,292
+     - 16,672
      - 1,559
-     - 2,292
-     - ``txe_align`` is 12,688 cells. It holds the merged beat and the residue (1,016 flops), rotates 512 bits through six levels of 2:1 multiplexers and merges header, residue and payload into both registers. The kit has no multiplexer cell, so these map to AND-OR gates and inverters. ``txe_hdr`` is 1,604 cells with 283 flops.
+     - 4,672
+     - ``txe_align`` is 12,688 cells. It holds the merged beat and the residue (1,016 flops), rotates 512 bits through six levels of 2:1 multiplexers and merges header, residue and payload into both registers. The kit has no multiplexer cell, so these map to AND-OR gates and inverters. ``txe_hdr`` is 4,042 cells with 283 flops, most of them the 16-way select of the header contexts.
    * - CRC
      - 11,000
-     - 16,913
+     - 17,105
      - 1,804
-     - 5,913
+     - 6,105
      - The ICRC and VCRC data terms are 12,302 two-input XORs before sharing, mapped to 8,606 XOR and XNOR cells. The beat also passes through three 512-bit registers (data term, state and output beat, 1,536 flops).
    * - Credit and VL arbiter
      - 3,000
-     - 6,263
+     - 6,381
      - 420
-     - 3,263
+     - 3,381
      - FCTBS, FCCL and the available credit of 8 VLs are 288 flops, and each VL has three 12-bit subtractors, an adder and the credit test. Both 16-entry tables are searched in every arbitration from the 384 table flops in ``txe_regs``, through one-hot selects and 16-way multiplexers of VL and weight.
    * - SRAMs and port registers
      - 6,000
-     - 21,233
+     - 21,208
      - 4,146
-     - 15,233
-     - The four port slices with skid entries (row 7 of the design review) carry 1,428 bits, each with an output flop, a skid flop and about nine cells of multiplexers and inverters, 16,787 cells and 2,868 flops in all. The payload slice is about 5,000 of them here but 1,028 in a flat synthesis, as described below. ``txe_vlq`` holds the block count of every queued packet in flops (row 4, 8 VLs of 16 entries of 7 bits, 896 flops) and the two-entry VL15 queue, 4,169 cells with 1,223 flops. The SRAM wrappers hold only their macros.
+     - 15,208
+     - The four port slices with skid entries (row 7 of the design review) carry 1,428 bits, each with an output flop, a skid flop and about nine cells of multiplexers and inverters, 16,787 cells and 2,868 flops in all. The payload slice is about 5,000 of them here but 1,028 in a flat synthesis, as described below. ``txe_vlq`` holds the block count of every queued packet in flops (row 4, 8 VLs of 16 entries of 7 bits, 896 flops) and the two-entry VL15 queue, 4,144 cells with 1,223 flops. The SRAM wrappers hold only their macros.
    * - APB and control
      - 6,000
-     - 9,201
+     - 9,354
      - 1,335
-     - 3,201
-     - ``txe_regs`` is 8,444 cells with 1,235 flops: the arbitration tables (384), the indirect access data (256), the SGID (128) and ten 32-bit counters with their incrementers (320). The 241 clock gates of the other units count here.
+     - 3,354
+     - ``txe_regs`` is 8,581 cells with 1,235 flops: the arbitration tables (384), the indirect access data (256), the SGID (128) and ten 32-bit counters with their incrementers (320). The 257 clock gates of the other units count here.
    * - Total
      - 48,000
-     - 87,022
-     - 13,665
-     - 39,022
+     - 96,376
+     - 16,748
+     - 48,376
      -
 
 Every flop maps to ``DFFHQNx1``, whose only output is inverted, so most inverters follow a flop directly. The kit has no enable flop either, so a register with a load enable and no clock gate of its own takes a feedback multiplexer.
 
-The units sum to 87,022 cells, 11,171 more than the 75,851 of the flat netlist ``1_synth.v`` of the flow, and 598 more flops. The flat synthesis optimizes across module boundaries, which a count by module instance cannot. Most of the difference is the payload slice. Its output ready is tied high at the top level, so the flat synthesis removes its skid entry (513 flops) and its multiplexers. ``make size SIZE_FLATTEN=u_dma_rsp_slice`` flattens that slice alone into the top level, where it takes 1,028 cells, and the sum falls to 82,435. The 6,584 cells and 85 flops left are spread over the other boundaries, where every module is mapped on its own with its own buffers (419 more than flat) and inverters (868 more). Note that runs which differ only in other units move a unit by up to about 150 cells, because ABC results depend on the order of the netlist.
+The units sum to 96,376 cells, 13,638 more than the 82,738 of the flat netlist ``1_synth.v`` of the flow, and 630 more flops. The flat synthesis optimizes across module boundaries, which a count by module instance cannot. Most of the difference is the payload slice. Its output ready is tied high at the top level, so the flat synthesis removes its skid entry (513 flops) and its multiplexers. ``make size SIZE_FLATTEN=u_dma_rsp_slice`` flattens that slice alone into the top level, and the sum falls to 91,105. The 8,367 cells and 117 flops left are spread over the other boundaries, where every module is mapped on its own with its own buffers and inverters. Note that runs which differ only in other units move a unit by up to about 250 cells, because ABC results depend on the order of the netlist.
 
-``make size SIZE_SLOTS=8`` gives 95,817 cells and 15,789 flops. Each slot therefore adds about 2,200 cells and 530 flops: 1,420 cells and 408 flops in ``txe_sched``, 460 cells and 123 flops in ``txe_fetch``, 240 cells of slot multiplexer in ``txe_hdr`` and five clock gates. At ``SLOTS`` = 4 the slots take about 8,800 of the 87,022 cells, and the rest does not depend on ``SLOTS``. The block keeps ``SLOTS`` at 4, the smallest allowed value.
+``make size SIZE_SLOTS=8`` gives 102,921 cells and 18,145 flops. Each slot therefore adds about 1,640 cells and 350 flops: 1,070 cells and 226 flops in ``txe_sched``, 510 cells and 124 flops in ``txe_fetch``, and five clock gates. The header contexts and their select do not depend on ``SLOTS``. At ``SLOTS`` = 4 the slots take about 6,500 of the 96,376 cells. The block keeps ``SLOTS`` at 4, the smallest allowed value.
 
 Placement, the clock tree and routing add buffers, hold cells, inverters and tie cells to the synthesized netlist, and resize the other cells. The final netlist of run 29 holds 93,644 cells and the 18 macros.
 
@@ -537,7 +542,7 @@ The credit loop and the order of one QP's packets through slots, header contexts
 
 The credit model (``model/credit.m``) runs one data VL with its FCTBS and FCCL, the two-cycle grant and debit, FCCL updates through the edge register, the link to the partner in order, a partner with a buffer of 6 blocks that advertises at most the window, and one core reset at any time with the link re-initialization. The counters run modulo 8 with a window of 4, in place of 4096 and 2048, and a packet takes 1 to 3 blocks in place of 66. The check stays exact because a packet is shorter than the window, as at full size. A second VL only takes grant cycles from the first, and the model lets the arbiter pass over the VL in any cycle for that reason. With two VLs the model did not finish within 15 minutes at these sizes, nor within 10 minutes with 2-block packets (37.7 million states by then), so it was cut to one.
 
-The order model (``model/order.m``) runs the work-request port, the slots, the pool of header contexts, segmentation, the VL queues, VL15 first, the grant, a header builder that may stall in any cycle, and the release with its PSN write-back, with credit given and withdrawn at any time and the address vector of the observed QP rewritten at any time. A slot owns one context while it is free or active. A send that is accepted loads its header fields into the context of its slot, and the context is then owed. A packet records the context of its slot when it is granted, and the header builder checks the fields of the context that the packet recorded. The model has no DMA, so a slot may be released at the edge that takes its message's last packet from the VL queue or at any later edge, which stands for the wait for the last read at the DMA port. At the release the slot gives up its context, and it is handed a free context (one that is neither owned nor owed) at any later time. The released message's context stays owed until the header of its last packet is formed. The header fields are cut to two, whether the message is the observed QP's and its VL.
+The order model (``model/order.m``) runs the work-request port, the slots, the pool of header contexts, segmentation, the VL queues, VL15 first, the grant, a header builder that may stall in any cycle, and the release with its PSN write-back, with credit given and withdrawn at any time and the address vector of the observed QP rewritten at any time. A slot owns one context while it is free or active. A send that is accepted loads its header fields into the context of its slot, and the context is then owed. A packet records the context of its slot when it is granted, and the header builder checks the fields of the context that the packet recorded. The model has no DMA, so a slot may be released at the edge that takes its message's last packet from the VL queue or at any later edge, which stands for the wait for the last read at the DMA port. At the release the slot gives up its context, and it is handed a free context (one that is neither owned nor owed) at any later time. The engine instead exchanges the context at the release edge, or lets the slot keep its own when nothing is owed on it, and delays the release while no context is free. A slot without a context is never a target, so each of the engine's orders is one of the model's with the hand-out one edge later. The released message's context stays owed until the header of its last packet is formed. The header fields are cut to two, whether the message is the observed QP's and its VL.
 
 One QP is observed with PSNs. A send of the observed QP reads the QP context at least one cycle before its acceptance, takes a free slot with a context under the cap and the VL15 reservation while the QP's earlier messages hold slots, and waits there behind them, with the PSN handed over at the last release. The messages of all other QPs take slots, contexts and queue entries and are checked for their header fields only. Besides the header fields and the PSN order on the wire, three invariants are checked in every state. Every queued packet's slot still holds the packet's message, a waiting slot waits only on busy slots of its own QP, and a context is owed only while a busy slot owns it or a granted packet has recorded it.
 
@@ -768,7 +773,7 @@ Each counterexample below is given a testbench scenario at full size. The order 
      - The scenario of ``order_context_free_at_release``, which fails in the same way when the header is built from the slot's context.
    * - ``order_target_without_context``
      - A two-packet message of the observed QP on VL15 is released at its last grant while its last header waits. Before the slot gets a new context, a send of another QP on VL0 is accepted into it and loads the context that the slot last owned, and the observed QP's last packet is built with the other QP's fields.
-     - Sends held at the port until a slot is released, so that the released slot, still without a new context, is the only free one, while ``tx_ready`` stalls hold back the header builder. The send waits for the slot's new context, and every header is checked.
+     - Sends held at the port until a slot is released, so that the released slot is the only free one, while ``tx_ready`` stalls hold back the header builder. The release waits until a context is free (``credit_stall`` covers the wait, not the header check of this case).
    * - ``order_context_shared``
      - A released slot is handed the context that a free slot still owns. It takes a VL15 message of another QP, the free slot then takes a VL0 message of another QP and loads the same context, and the VL15 packet is built with VL0.
      - ``tx_ready`` held low while more messages are released than there are spare contexts (``CONTEXTS`` − ``SLOTS``, 12) and then raised, so that the released slots get contexts one by one as the headers are formed while sends take every slot. Every header is checked.
@@ -819,7 +824,7 @@ Writing the models settled several points that were open until then.
 - A context's fields are undefined while no message needs them, because its flops then hold whatever was loaded last, and a header built from such a context fails the data check. A context that a granted packet has recorded keeps its fields until it is loaded again, so the data check also catches a context that is reused, not only one that is freed.
 - A message that waits in its slot behind its QP's earlier messages needs four rules, and each is seen to be needed: it is not segmented until every earlier message is released, it takes its first PSN from the release of the last of them, a release of its QP between its context read and its acceptance makes the read stale, and it is never accepted in the cycle of such a release.
 - A waiting message holds its slot and the cap of its own VL for as long as the earlier message waits, so a VL without credit can hold slots on other VLs through a QP that changes VL (``order_vl0_starved_behind``). The host's slot credits count that message on its own VL, so the port is not held, but the other data VLs lose that credit until the starved VL gets credit. This adds to the stated limit of the slot cap.
-- The slot is released with its PSN write-back at its last grant or later and no longer waits for the header. The model leaves out the DMA, so the wait for the last read at the DMA port becomes a release at any later edge. Releasing at the last grant was a must-fail run of the model with the header fields cached in the slots (``order_release_at_grant``, the case of design review finding 1). It is now the design, because the header builder reads the context that the packet recorded at its grant, so that run was dropped. Freeing the context together with the slot gives the same case (``order_context_free_at_release``), and a release before the last grant still fails (``order_release_before_grant``).
+- The slot is released with its PSN write-back at its last grant or later and no longer waits for the header. The model leaves out the DMA, so the wait for the last read at the DMA port becomes a release at any later edge. A release at the last grant is safe because the header builder reads the context that the packet recorded at its grant. Freeing the context together with the slot gives the case of design review finding 1 (``order_context_free_at_release``), and a release before the last grant fails (``order_release_before_grant``).
 - The model loads a context at the acceptance, where the engine loads it at the context read a cycle or more before. The target slot and its context cannot change in between, because the slot is free and only a slot without a context is handed one.
 - A context that is never freed was first left to the drain check. For ``order_owed_at_release`` that check had not failed after 5 minutes and 13.2 million states, because a send waits for good only once every context is lost. The invariant on owed contexts finds the first lost context at once.
 - The slot cap protects against one VL without credit at its reset value, and the rule for more VLs is stated for software.
@@ -847,7 +852,7 @@ The order model leaves out:
 - waiting messages of any QP but the observed one (the others send one-packet messages of distinct QPs), and more than three messages of the observed QP at once (one slot each),
 - gather lists, message lengths beyond two packets, and PSNs beyond modulo 3,
 - the lowest free slot with a context, replaced by the first in the verifier's order, which covers every choice that the engine makes under the symmetry reduction because free slots with contexts differ only in their numbers,
-- the lowest free context handed to the lowest slot without one in the next cycle, replaced by any free context handed to any such slot at any later time,
+- the exchange of contexts at the release edge, and the release's wait while no context is free, replaced by a release that gives up the context and any free context handed to the slot at any later time,
 - the round-robin order of segmentation, replaced by any slot with work, and the arbitration tables and the limit of high priority, replaced by any data VL with a packet and credit,
 - the slot runs' observed QP, so at 4 slots and 3 data VLs no message waits behind another.
 
