@@ -280,7 +280,7 @@ M6 and M8 both run west to east, so sparse M7 straps join them. The M6 to M7 via
 Placement
 ---------
 
-Global placement is timing and routability driven at a target density of 0.62, after synthesis buffers are removed and every port gets a buffer. The placer leaves ``scan_en`` untimed. The stage legalizes the cells, because the last timing-driven pass leaves its buffers where it inserted them, some of them over the macros. It then replaces the placer's buffering of ``scan_en`` with a tree of clusters by location (``flow/scan_enable_tree.tcl``): the 13,315 scan enables and clock-gate test enables are split in halves along the longer side until each leaf holds at most 32, each leaf gets a ``BUFx4f`` at its centre, and the leaf buffers are grouped the same way under ``BUFx12f`` buffers, at most 16 to a group, which gives four stages from the port to any load. The placer had buffered the net along one Steiner tree through all its loads, a chain of 40 buffers and 6.5 ns that missed the shift budget by 547 ps (run 23). On run 23's placement the tree takes 651 ps at SS from the port to the last load. Synthesis maps each constant to a single tie cell, which would drive loads all over the die with a slew far beyond the limit, so ``repair_tie_fanout`` first gives every load of a constant a ``TIELOx1`` or ``TIEHIx1`` of its own beside it. Repair then fixes slew and capacitance (20% margin) and setup at the slow corner (10 ps margin). Detailed placement legalizes the cells. OpenROAD's ``optimize_mirroring`` is not run here or in the clock tree stage: it orders its candidate cells through a hash table keyed by the nets' addresses, so it can mirror a different set of cells from identical inputs, and in the clock tree stage it did (29,219 to 29,221 cells in three builds, ``runs/17_repeatability.rst``). It shortened the wires by about 1%. Every other step of the flow gives the same database from the same inputs at the same thread count. The reports are in ``build/txe/reports/``: ``3_place_timing.txt`` (worst slack and total negative slack), ``3_place_paths.txt`` (the ten worst paths at the slow corner) and ``3_place.png``. In the picture, flops are blue, buffers and inverters orange, other logic green, macros lilac with their pin edge in red, and the channel blockages beige.
+Global placement is timing and routability driven at a target density of 0.62, after synthesis buffers are removed and every port gets a buffer. The placer leaves ``scan_en`` untimed. The stage legalizes the cells, because the last timing-driven pass leaves its buffers where it inserted them, some of them over the macros. It then replaces the placer's buffering of ``scan_en`` with a tree of clusters by location (``flow/scan_enable_tree.tcl``): the 13,315 scan enables and clock-gate test enables are split in halves along the longer side until each leaf holds at most 32, each leaf gets a ``BUFx4f`` at its centre, and the leaf buffers are grouped the same way under ``BUFx12f`` buffers, at most 16 to a group, which gives four stages from the port to any load. The placer had buffered the net along one Steiner tree through all its loads, a chain of 40 buffers and 6.5 ns that missed the shift budget by 547 ps (run 23). On run 23's placement the tree takes 651 ps at SS from the port to the last load. Synthesis maps each constant to a single tie cell, which would drive loads all over the die with a slew far beyond the limit, so ``repair_tie_fanout`` first gives every load of a constant a ``TIELOx1`` or ``TIEHIx1`` of its own beside it. Repair then fixes slew and capacitance (20% margin) and setup at the slow corner (10 ps margin). Detailed placement legalizes the cells. Every legalization of this stage, the clock tree stage and the global-route repair keeps a site free on each side of every cell for the router's pin access. When it fails with DPL-0036, the padding is dropped on every cell of a 10 um bin whose padded cells exceed its free sites, and the cells are legalized again, then at 90% and 80% (``legalize`` in ``flow/util.tcl``, ``[WARNING FLW-0020]``). The south-west corner of the core needed this after hold repair in run 31. OpenROAD's ``optimize_mirroring`` is not run here or in the clock tree stage: it orders its candidate cells through a hash table keyed by the nets' addresses, so it can mirror a different set of cells from identical inputs, and in the clock tree stage it did (29,219 to 29,221 cells in three builds, ``runs/17_repeatability.rst``). It shortened the wires by about 1%. Every other step of the flow gives the same database from the same inputs at the same thread count. The reports are in ``build/txe/reports/``: ``3_place_timing.txt`` (worst slack and total negative slack), ``3_place_paths.txt`` (the ten worst paths at the slow corner) and ``3_place.png``. In the picture, flops are blue, buffers and inverters orange, other logic green, macros lilac with their pin edge in red, and the channel blockages beige.
 
 Scan chains
 -----------
@@ -299,7 +299,7 @@ The tree builder gives a gated net of a few dozen sinks two levels without leaf 
 - The SRAM clock pins are taken off ``clk`` before the tree is built, so that the tree builder does not give them a macro tree of their own. Afterwards each SRAM is fed through a chain of ``BUFx12`` from a net of the ungated register tree within 160 um, with one buffer for every 50 um of the way, so that no clock wire is long enough to break the slew limit. The chain runs west or east from the net and then north or south along the SRAM's pin channel. The net is the one whose arrival, with the chain, comes nearest the mean arrival at the ungated flops. The first choice models a chain as 20 ps a buffer and 0.25 ps/um, and two more choices each add the SRAM's error from the one before. Single buffers on the nearest nets left the SRAMs up to 130 ps after the flops, and repair could not clear the hold misses at their write data (runs 11 and 12).
 - A clock gate whose branch arrives ahead of the ungated flops gets a chain of ``BUFx4`` at its clock input, one buffer for each 18 ps of the difference. Without these chains the gated branches arrived up to 90 ps early, and hold repair then delayed paths that had no setup slack (run 9, ``runs/09_first_pass.rst``).
 - The port registers are found by connectivity, as the flops that a port drives through buffers and inverters and the flops that drive a port. Each one that arrives more than 25 ps from the port registers' mean moves to the register-tree net within 20 um that brings it nearest the mean, in up to three passes. The registers at the west and east ends lie farthest from the root, and the tree builder balances them only with the whole register tree.
-- Every flop clock pin is then checked on the placement estimate at the slow corner. A pin is flagged when its net also drives tree buffers (``clkbuf_*``), when it lies more than 45 um from its driver, or when its slew exceeds 56 ps. A flagged pin moves to the leaf net of its own clock group (the ungated ``clk_regs`` tree, or one clock gate's branch) whose driver lies within 30 um and whose flops arrive nearest the group's mean, and a port register only to a leaf within 25 ps of the port registers' mean. A pin with no such leaf gets a ``BUFx4`` (LVT) beside it (``clkleaf_buf_*``) when it is on a branch net or over the slew limit. The stage stops with ``[ERROR FLW-0017]`` when any flop clock pin is still over 56 ps after the step. The limit is derived from run 26, where sign-off's routed slew at TT was 0.75 times this estimate on leaf nets and 1.06 times it for a flop 62 um down a branch net, so 56 ps keeps even the second case under the 60 ps clock-pin limit. In run 26 the tree builder itself left the flop ``gather_access_write_data[109]`` on the branch net ``clknet_6_54_0_clk_regs``, 77 um (Manhattan) from its ``BUFx12``, with no leaf driver within 30 um, and the pin read 127.3 ps at TT after routing. None of the script's own steps moved it.
+- Every flop clock pin is then checked on the placement estimate at the slow corner. A pin is flagged when its net also drives tree buffers (``clkbuf_*``), when it lies more than 45 um from its driver, or when its slew exceeds 56 ps. A flagged pin moves to the leaf net of its own clock group (the ungated ``clk_regs`` tree, or one clock gate's branch) whose driver lies within 30 um and whose flops arrive nearest the group's mean, and a port register only to a leaf within 25 ps of the port registers' mean. A leaf takes at most four moved pins, because in run 33 the 21 flagged pins of one gate's branch all went to one leaf and raised its slew to 68 ps. A pin with no such leaf gets a ``BUFx4`` (LVT) beside it (``clkleaf_buf_*``) when it is on a branch net or over the slew limit. The stage stops with ``[ERROR FLW-0017]`` when any flop clock pin is still over 56 ps after the step. The limit is derived from run 26, where sign-off's routed slew at TT was 0.75 times this estimate on leaf nets and 1.06 times it for a flop 62 um down a branch net, so 56 ps keeps even the second case under the 60 ps clock-pin limit. In run 26 the tree builder itself left the flop ``gather_access_write_data[109]`` on the branch net ``clknet_6_54_0_clk_regs``, 77 um (Manhattan) from its ``BUFx12``, with no leaf driver within 30 um, and the pin read 127.3 ps at TT after routing. None of the script's own steps moved it.
 - The constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the tree's mean arrival.
 
 Repair then fixes slew and capacitance (20% margin), setup at the slow corner with a 30 ps margin, and hold at both corners with a 10 ps margin. The setup margin covers most of the slack that is lost from the placement estimate to the global route. For hold it may use the ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform's don't-use list bars by its ``*xp*`` pattern. Most hold repairs are on scan links between neighbouring flops, where one delay cell serves in place of several buffers.

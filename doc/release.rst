@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is a new layout of mended RTL. It mends three defects of release 1.1 against the requirements and *TXE interface*, folds functional ECO 1 into the sources, times ``scan_en`` in the shift mode, and states the share of the die that the sign-off DRC deck covers. The outline, the pins and their order and the limits are those of release 1.1. Release 1.2 is not signed off, because two of its rate targets miss with ``SLOTS`` at 4: zero-byte messages leave one every 4.03 cycles against 2, and 256-byte messages one every 6.50, 12.00 and 19.50 cycles against 5 at host DMA latencies of 8, 30 and 60. Both stand in ``signoff/pending`` (Open items). Its layout is run 29 (``runs/29_release.rst``), on which the sign-off command's verdict is SIGNOFF PASS, with 27 checks passed and none open. ``make signoff`` builds this block alone. Releases 1.0.1 and 1.1 stay buildable from their tags, ``release-1.0.1`` and ``release-1.1``, where ECO 1's stage (``eco/eco1.mk``, ``flow/eco1*``, ``signoff/txe_eco1.toml``) runs.
+Release 1.2 is a new layout of mended RTL. It mends three defects of release 1.1 against the requirements and *TXE interface*, folds functional ECO 1 into the sources, times ``scan_en`` in the shift mode, and states the share of the die that the sign-off DRC deck covers. The outline, the pins and their order and the limits are those of release 1.1. Release 1.2 is not signed off, because two of its rate targets miss with ``SLOTS`` at 4: zero-byte messages leave one every 4.03 cycles against 2, and 256-byte messages one every 6.50, 12.00 and 19.50 cycles against 5 at host DMA latencies of 8, 30 and 60. Both stood in ``signoff/pending`` at run 29's commit (Open items). Its layout is run 29 (``runs/29_release.rst``), on which the sign-off command's verdict is SIGNOFF PASS, with 27 checks passed and none open. ``make signoff`` builds this block alone. The RTL at the head of main has moved on from run 29 with the header contexts below, which mend the 256-byte rate in the bench, and the layout of that RTL is not complete. Releases 1.0.1 and 1.1 stay buildable from their tags, ``release-1.0.1`` and ``release-1.1``, where ECO 1's stage (``eco/eco1.mk``, ``flow/eco1*``, ``signoff/txe_eco1.toml``) runs.
 
 Changes
 -------
@@ -9,8 +9,10 @@ Changes
 - ``txe_fetch``: each packet's record goes to the header builder as its descriptor arrives, not after its last read has been cut from the gather cursor, one cut a cycle. A 1,024-byte packet from 16 gather entries of 64 bytes took up to 22 cycles from a payload beat to its last packet beat with a host DMA that answers in one cycle. It now takes 10 for 1 to 16 entries (``latency_gather``).
 - ``txe_sched``: each VL queue keeps its own round-robin turn among its slots, so messages in different slots of one VL alternate when their queue is full (``vl_interleave``).
 - ``txe_sched``, ``txe_slice``, ``txe_vlq`` and ``txe_fetch``: the work-request head decides a send in its first loaded cycle, reads the context of the send in the skid entry ahead, and writes the PSN back in one cycle. The descriptor SRAM reads a grant in its own cycle unless that cycle writes, and the gather cursor opens when a message's first packet is queued. A message holds its slot 14 cycles with one 5-beat packet and a DMA latency of 2, against 23, so 256-byte messages leave at the full rate with ``SLOTS`` at 4 (``short_messages``). Zero-byte messages, and 256-byte messages at longer DMA latencies, still miss it (Open items).
+- ``txe_sched``, ``txe_fetch`` and ``txe_hdr``, after run 29: the header fields of each message live in one of 16 header contexts that the slots share. A slot is released at its last read and takes a free context at the release, or waits for one. 256-byte messages keep one every 5.00 cycles at DMA latencies of 8, 30 and 60 (``latency_rate``), and a stall of ``tx_ready`` stops the completions rather than the sends (``credit_stall``). Both runs are in sign-off's bench. These changes are not in run 29's layout.
+- ``flow/util.tcl``, ``flow/cts.tcl``, ``flow/resize.tcl`` and ``flow/global_route_repair.tcl``, after run 29: a legalization that fails with DPL-0036 drops the routing padding in crowded bins and runs again, and a leaf of the clock-pin check takes at most four moved pins.
 - ``txe_apb``, testbench and ``design.json``: functional ECO 1's fix and its ``reset_overlap`` and ``gather_rewrite`` tests (``eco/README.rst``).
-- Testbench: ``send_latency`` checks the cycles from a zero-byte send to its packet on ``tx`` on an idle engine, and ``latency_rate`` the 256-byte rate at DMA latencies of 8, 30 and 60 (outside sign-off, ``make latency-rate``). ``vl_interleave`` sends its long message at a 256-byte MTU, so that its VL queue stays contended with more packets buffered after the grant.
+- Testbench: ``send_latency`` checks the cycles from a zero-byte send to its packet on ``tx`` on an idle engine, and ``latency_rate`` the 256-byte rate at DMA latencies of 8, 30 and 60 (in sign-off since the header contexts, and alone with ``make latency-rate``). ``vl_interleave`` sends its long message at a 256-byte MTU, so that its VL queue stays contended with more packets buffered after the grant.
 - ``constraints/txe_shift.sdc``: ``scan_en`` is left free, so the shift mode times its 4 ns budget to every scan enable and clock-gate test enable.
 - ``flow/scan_enable_tree.tcl``: after global placement, ``scan_en`` is rebuilt as a tree of clusters by location, four stages from the port to any load, and ``flow/txe.sdc`` bounds it at 2 ns in place of dropping its setup check.
 - ``flow/cts.tcl``: every flop clock pin on a net that drives tree buffers, far from its driver, or over 56 ps at the slow corner on placement parasitics moves to a leaf of its own clock group or gets a ``BUFx4``, and the stage stops when a pin stays over.
@@ -18,11 +20,12 @@ Changes
 - ``flow/synth.tcl`` and ``rtl/txe_sram_sp128x64.sv``: every SRAM instance is kept, also ``u_desc_mem1``, whose read data is now unread.
 - ``flow/floorplan.py``: ``u_desc_mem1`` is placed west of ``u_desc_mem0``.
 - ``scripts/check_floorplan.py``: a miss listed in ``signoff/pending`` under ``floorplan_NAME`` is reported without failing the check, and a listed item that passes fails it.
-- ``make signoff`` and ``make ci`` judge the block alone. ``make empty-messages`` and ``make latency-rate`` run the listed rate misses.
+- ``make signoff`` and ``make ci`` judge the block alone. ``make empty-messages`` runs the listed zero-byte miss, and ``make latency-rate`` the 256-byte rate run alone.
 
 What was run
 ------------
 
+- Runs 30 to 34 (``runs/30_header_contexts.rst``, ``runs/31_legalization.rst``, ``runs/34_route_repair.rst``): layouts of the RTL with header contexts. Run 34 came through global-route repair with -65.2 ps of setup at SS and went on into detailed routing, which had not ended when these notes were written (Open items).
 - Run 29 (``runs/29_release.rst``): one ``make signoff`` from a fresh clone of ``0ccb8f9``, with run 26's build folder copied in. The stages up to the scan netlist were up to date, and the clock tree and every later stage ran again. Global route had no overflow, detailed routing ended with 0 violations, and the threshold-voltage ECO left setup at +5.1 ps at SS and hold at +13.7 ps at FF after 40 swaps. Sign-off gave SIGNOFF PASS (``runs/29_signoff_report.txt``), and its ``clocks`` check passes with the worst flop clock pin at 42.7 ps at TT.
 - Runs 27 and 28 (``runs/27_record_queue.rst``, ``runs/28_record_enables.rst``) laid out the RTL with a queue of 16 header records in the header builder, which mends the 256-byte rate at long DMA latency. Behind clock gates, hold repair at the clock tree inserted 9,236 buffers and broke setup. On load enables, the netlist filled the floorplan to 61.3% and legalization failed in the clock-tree stage. Both were stopped, and the queue is not in the release.
 - Run 26 (``runs/26_release.rst``): the first layout of this RTL, without the clock-pin check. Its sign-off gave SIGNOFF OPEN, with ``clocks`` failing on one flop's clock pin at 127.3 ps of slew at TT.
@@ -32,7 +35,7 @@ Open items
 ----------
 
 - With ``SLOTS`` at 4, zero-byte messages leave one every 4.03 cycles against 2 (``make empty-messages``, ``signoff/pending``). A message without payload holds its slot 11 cycles, and the 3 data credits need a hold of at most 5. Three attempts were made, the last of which (an arbitration in the descriptor's write cycle, 3.01 cycles) is not in the RTL. With ``SLOTS`` at 16 a scratch build gave 2.00.
-- With ``SLOTS`` at 4, 256-byte messages leave one every 6.50, 12.00 and 19.50 cycles at DMA latencies of 8, 30 and 60, against 5 (``make latency-rate``, ``signoff/pending``). A release waits until the header builder loads its message's last header, which waits for the payload of the message before it. One attempt, the queue of header records of runs 27 and 28, was made.
+- With ``SLOTS`` at 4, 256-byte messages leave one every 6.50, 12.00 and 19.50 cycles at DMA latencies of 8, 30 and 60 in run 29's layout, against 5. The header contexts at the head of main give 5.00 in the bench, but their layout has not been completed in the fixed outline, where they fill the core to 57.4% at the floorplan (``signoff/pending``).
 - The sign-off ``drc`` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, so the deck has not been run over the whole die of this release.
 - ``u_desc_mem1`` holds only descriptor bits that no unit reads.
 - Coverage misses two branches (*TXE design specification*, section Coverage).

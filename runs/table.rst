@@ -276,6 +276,60 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      - 0 deck markers, 0 router markers
      - 93,644 cells, 13,201 um\ :sup:`2`, and 14,205 macros (59.7%)
      - ``29_release.rst``
+   * - 30
+     - ``make global_route`` at ``d362ef9`` (16 header contexts shared by the slots), stopped in the second round of global-route repair after more than an hour in the incremental route
+     - -57.6 at global route, -7.6 in repair
+     - -8,754.6 at global route
+     - -2.3 at global route
+     - 0 global-route overflows
+     -
+     - 27,258 um\ :sup:`2` at placement (59%), 82,630 synthesized cells
+     - ``30_header_contexts.rst``
+   * - 31
+     - ``make signoff`` at ``5988838``, stopped in global-route repair by DPL-0036 (57 cells in the south-west corner)
+     - -144.0 at global route
+     -
+     - -31.6 at global route
+     - 0 global-route overflows
+     - 57 legalization failures
+     - 29,067 um\ :sup:`2` at the tree (63%)
+     - ``31_legalization.rst``
+   * - 32
+     - ``make signoff`` at ``6a249f4``, stopped during global placement for the fix of design review row 38
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``31_legalization.rst``
+   * - 33
+     - ``make signoff`` at ``46a0610``, stopped in the clock-tree stage by FLW-0017 (21 moved clock pins on one leaf at 68.2 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``31_legalization.rst``
+   * - 34
+     - ``make signoff`` from a fresh clone of ``88ae883`` on a copy of run 33's build, through global-route repair into detailed routing
+     - -65.2 after global-route repair
+     - -201.6 after global-route repair
+     - +18.2 after global-route repair
+     - 0 global-route overflows
+     -
+     - 29,705 um\ :sup:`2` after global-route repair (64%)
+     - ``34_route_repair.rst``
+   * - 35
+     - ``make global_route`` at ``88ae883`` with global placement held to 60% in the south-west corner, on run 33's synthesis and floorplan; stopped after global route
+     - -98.8 at global route
+     - -5,498.5 at global route
+     - -25.3 at global route
+     - 0 global-route overflows
+     -
+     - 28,958 um\ :sup:`2` at the tree (62%)
+     - ``34_route_repair.rst``
    * - 9, ECO
      - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
      - +5.1, changed nets estimated

@@ -4,13 +4,15 @@ The TXE block is the InfiniBand send engine of an NDR host channel adapter, for 
 
 ![Routed layout of release 1.2 (run 29): SRAM macros (purple, pins red), standard cells in the band and strips, clock tree (magenta)](runs/29_layout.png)
 
-**Release 1.2 is not signed off, because two of its rate targets miss with `SLOTS` at 4:** zero-byte messages leave one every 4.03 cycles against 2, and 256-byte messages one every 6.50, 12.00 and 19.50 cycles against 5 at host DMA latencies of 8, 30 and 60 (Open items, `signoff/pending`). `make signoff` does not run these two rate runs, so its exit status does not cover them. The sign-off command's verdict on the layout of run 29 (`runs/29_release.rst`) is SIGNOFF PASS, with 27 checks passed and none open (`runs/29_signoff_report.txt`). Run 29 was one `make signoff` from a fresh clone of commit `0ccb8f9` with run 26's stage databases copied in, so the stages up to the scan netlist were taken as up to date rather than rebuilt. It built the clock tree with the new check of flop clock pins, routed with 0 violations and closed timing after 40 threshold-voltage swaps: setup +5.1 ps at SS and hold +13.7 ps at FF. The worst flop clock pin reads 42.7 ps at TT against 60 ps.
+**Release 1.2 is not signed off, because two of its rate targets miss with `SLOTS` at 4:** zero-byte messages leave one every 4.03 cycles against 2, and 256-byte messages one every 6.50, 12.00 and 19.50 cycles against 5 at host DMA latencies of 8, 30 and 60 (Open items). At run 29's commit both misses stand in `signoff/pending`, and `make signoff` does not run them, so its exit status does not cover them. The sign-off command's verdict on the layout of run 29 (`runs/29_release.rst`) is SIGNOFF PASS, with 27 checks passed and none open (`runs/29_signoff_report.txt`). Run 29 was one `make signoff` from a fresh clone of commit `0ccb8f9` with run 26's stage databases copied in, so the stages up to the scan netlist were taken as up to date rather than rebuilt. It routed with 0 violations and closed timing after 40 threshold-voltage swaps: setup +5.1 ps at SS and hold +13.7 ps at FF. The worst flop clock pin reads 42.7 ps at TT against 60 ps.
+
+**The RTL at the head of main is ahead of that layout, and its own layout is not complete.** It keeps each message's header fields in one of 16 header contexts that the slots share and releases a slot at its last read, so 256-byte messages keep one every 5.00 cycles at DMA latencies of 8, 30 and 60 in sign-off's bench (`latency_rate`, `credit_stall`). Its netlist fills the fixed core to 57.4% at the floorplan, against 53 +/- 1.5% (`signoff/pending`). Of its layouts (runs 30 to 34, `runs/30_header_contexts.rst`, `runs/31_legalization.rst`, `runs/34_route_repair.rst`), run 34 came furthest: through global-route repair with setup at -65.2 ps at SS on the arbiter's grant register, more than the threshold-voltage ECO has recovered before, and on into detailed routing, which had not ended when this was written. Every figure of the table below is therefore run 29's, on the RTL of `0ccb8f9`, unless it says otherwise.
 
 **Releases 1.1 and 1.0.1 stay signed off** and buildable from their tags. Release 1.1 (tag `release-1.1`, commit `2f83687`) is functional ECO 1 on release 1.0.1's database, signed off with `--release` in run 20 and rebuilt by one clean `make signoff` in run 22. Release 1.0.1 (tag `release-1.0.1`, commit `6cc37ca`) is run 18. At those tags `make signoff` builds them as they were released, and release 1.1's figures below are the hand-over's.
 
 ## RTL
 
-The RTL was frozen at commit `9db40dd` for releases 1.0 to 1.1. Release 1.2 changes it for three defects that each have a bench run that fails on release 1.1 (`doc/design_review.rst`, rows 30 to 32). The fetch unit hands a packet to the header builder before it starts (`latency_gather`), and the scheduler keeps a round-robin turn for each VL queue (`vl_interleave`). The work-request head reads ahead and writes the PSN back in one cycle, the descriptor SRAM reads a grant in its own cycle, and the gather cursor opens when a message's first packet is queued (`short_messages`, passing). Zero-byte messages (`empty_messages`) and 256-byte messages at host DMA latencies above 2 cycles (`latency_rate`) still miss the full rate with `SLOTS` at 4, and both runs stay outside sign-off as listed misses (Open items). Functional ECO 1's fix of the APB slave is part of the sources.
+The RTL was frozen at commit `9db40dd` for releases 1.0 to 1.1. Release 1.2 changes it for three defects that each have a bench run that fails on release 1.1 (`doc/design_review.rst`, rows 30 to 32). The fetch unit hands a packet to the header builder before it starts (`latency_gather`), and the scheduler keeps a round-robin turn for each VL queue (`vl_interleave`). The work-request head reads ahead and writes the PSN back in one cycle, the descriptor SRAM reads a grant in its own cycle, and the gather cursor opens when a message's first packet is queued (`short_messages`, passing). After run 29 the header fields moved from the slots to 16 header contexts that the slots share (*TXE design specification*, section Header contexts). A slot is released at its last read and takes a free context at the release, or waits for one, so 256-byte messages reach the full rate at DMA latencies up to 60 cycles (`latency_rate`), and a stall of `tx_ready` stops the completions, never the sends (`credit_stall`). Both runs are in sign-off's bench. Zero-byte messages (`empty_messages`) still miss the full rate with `SLOTS` at 4, and that run stays outside sign-off as a listed miss (Open items). Functional ECO 1's fix of the APB slave is part of the sources.
 
 ## Targets and results
 
@@ -39,13 +41,13 @@ Release 1.2's figures are from run 29 (`runs/29_release.rst`, `runs/29_signoff_r
 | Payload beat in to packet beat out | 12 cycles | 10 in the workload, and 10 for 1 to 16 gather reads at DMA latency 1 and 4 (`latency_gather`) | 10 in the workload, 22 for a packet of 16 gather reads | sign-off `bench` |
 | Messages of one VL in different slots | round-robin | alternate in three trials (`vl_interleave`) | up to 6 packets of one message in a row | sign-off `bench` |
 | 256-byte messages, `SLOTS` 4 | one every 5 cycles | one every 5.00 cycles, `tx` busy 100% (`short_messages`) | 8.03, `tx` busy 62% | sign-off `bench` |
-| 256-byte messages, `SLOTS` 4, DMA latency 8, 30 and 60 | one every 5 cycles | one every 6.50, 12.00 and 19.50 cycles (miss, `signoff/pending`) | not measured | `make latency-rate` |
+| 256-byte messages, `SLOTS` 4, DMA latency 8, 30 and 60 | one every 5 cycles | one every 6.50, 12.00 and 19.50 cycles (miss); 5.00 at each latency with the head's RTL, in the bench only | not measured | sign-off `bench` (`latency_rate`) |
 | Zero-byte send to its packet on `tx`, idle engine | 16 cycles, 17 with GRH, one less on VL15 (*TXE interface*) | 16, 17, and 15 and 16 on VL15 (`send_latency`) | not measured | sign-off `bench` |
 | Zero-byte messages, `SLOTS` 4 | one every 2 cycles | one every 4.03 cycles (miss, `signoff/pending`) | 7.38 | `make empty-messages` |
 | VL grant to credit debit | two cycles | two-beat packets of one VL start every 2 cycles, and credit for two one-block packets sends exactly two (`fragments,credits,slots`) | the same | sign-off `bench` |
-| Coverage | 90% of lines and branches | 99.87% and 99.70% | 99.86% and 99.84% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
-| Outline | 2:1, west-east, 53%, fixed at freeze | die 311.04 x 155.52 um (48,373 um2), 54.2% at the floorplan, pins as release 1.1 | die 311.04 x 155.52 um, 53.8% at the floorplan | sign-off `goals`, `scripts/check_floorplan.py` |
+| Coverage | 90% of lines and branches | 99.87% and 99.70%; 99.87% and 99.71% with the head's RTL (`make function`) | 99.86% and 99.84% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the same with the head's RTL | 29 of 30, 20 of 20 | sign-off `mutants` |
+| Outline | 2:1, west-east, 53%, fixed at freeze | die 311.04 x 155.52 um (48,373 um2), 54.2% at the floorplan, pins as release 1.1; 57.4% with the head's RTL (miss, `signoff/pending`) | die 311.04 x 155.52 um, 53.8% at the floorplan | sign-off `goals`, `scripts/check_floorplan.py` |
 | Layers | signals M1-M7, M8-M9 power | signals M2-M7, supply pins on M9 | the same | `scripts/check_floorplan.py` |
 | Placed cells | about 48,000 (ceiling 96,000) | 93,644 (13,201 um2), 59.7%; 75,851 synthesized | 90,937 (12,848 um2), 59%; 73,968 synthesized | sign-off `size`, `placement` |
 | Scan | 16 chains | 16 chains, 15 on `clk` (longest 865 cells) and one on `pclk`; all shift through | 16 chains, all shift through | `scripts/scan_shift` |
@@ -81,7 +83,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make eco` | the resizing ECO on the routed database, outside `make final` and `make signoff`; the router crash of its earlier runs is avoided (`runs/19_eco_route_crash.rst`), but the stage has not been run on the full block since |
 | `make handoff` | the hand-off views of the final block in `build/txe/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, SDC for each mode, scan netlist and STIL chain description, SPEF (`doc/integration.rst`) |
 | `make empty-messages` | the zero-byte message rate run with `SLOTS` at 4 (`empty_messages`), outside sign-off; it fails while the rate misses |
-| `make latency-rate` | the 256-byte message rate run with `SLOTS` at 4 at DMA latencies of 8, 30 and 60 (`latency_rate`), outside sign-off; it fails while the rate misses |
+| `make latency-rate` | the 256-byte message rate run with `SLOTS` at 4 at DMA latencies of 8, 30 and 60 (`latency_rate`) alone; sign-off's bench runs it too |
 | `make -f scripts/checks.mk selftest` | every bad-input test of the project's own checks, the port-register skew test included |
 | `make -f scripts/checks.mk selftest-handoff` | the bad-input tests of the hand-off checks, after `make handoff` |
 | `make -f scripts/checks.mk selftest-eco-vt` | the bad-input test of the threshold-voltage ECO stage, after `make route` |
@@ -94,11 +96,13 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 ## Open items
 
 - With `SLOTS` at 4, zero-byte messages miss the full rate: they leave one every 4.03 cycles against 2 (`make empty-messages`, `signoff/pending`). A message without payload holds its slot 11 cycles from its send to its completion, and the three data credits would need 5 (*TXE design specification*, section Slot hold time). Three attempts were made. The third, which arbitrates a descriptor in its write cycle and passes a granted head from a flop copy (commit `7280fe5`, 8 cycles and 3.01 cycles a message), is not in the RTL, because both mixed arbitration runs failed on it. Their trace showed the engine keeping its rule, with the testbench's arbitration model counting a VL15 packet as waiting before its descriptor was written, so that model is looser than the specification. With `SLOTS` at 16 a scratch build sent zero-byte messages at the full rate.
-- With `SLOTS` at 4, 256-byte messages miss the full rate at host DMA latencies above 2 cycles: one every 6.50, 12.00 and 19.50 cycles at 8, 30 and 60 (`make latency-rate`, `signoff/pending`). The header builder reads a slot's fields only when it loads the next header, which waits for the previous packet's payload, so each release waits for the payload of the message before it. One attempt was made: a queue of 16 records with a copy of their header fields gives 5.00 cycles at every latency in the RTL (commit `afff28d`), but its 4,336 flops did not close in the fixed outline (runs 27 and 28, `runs/27_record_queue.rst`, `runs/28_record_enables.rst`).
+- The layout of the head's RTL is not complete. Release 1.2's layout (run 29) sends 256-byte messages one every 6.50, 12.00 and 19.50 cycles at DMA latencies of 8, 30 and 60, because each release there waits for the payload of the message before it. The head's header contexts (3,696 flops, 82,738 synthesized cells against 75,851) give 5.00 cycles at each latency in the bench, but fill the fixed core to 57.4% at the floorplan (`signoff/pending`, `floorplan_utilization`). In run 31 the south-west corner could not be legalized with the routing padding after hold repair (mended by a fallback that drops the padding in crowded bins), and run 34, the furthest, left -65.2 ps of setup on the arbiter's grant register after global-route repair (`runs/31_legalization.rst`, `runs/34_route_repair.rst`). Run 33's clock-pin check failure is fixed. This is the second attempt at the rate; the first, a queue of header records, did not close either (runs 27 and 28).
+- The testbench assumes `SLOTS` at 4 in its slot-credit checks: at 8 and 16, `credits_slots` fails on release 1.2's RTL as on the head's, so other values of `SLOTS` are covered only by the rate runs in scratch builds.
+- Six counterexamples of the order model with header contexts have no directed bench run (*TXE design specification*, section Model checking); the random `mixed` runs may reach them, but nothing checks that they do.
 - The sign-off `drc` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, so the deck has not been run over the whole die of run 29. On run 26's GDS four draws ran, each with 0 deck violations, which covers at most 412 windows.
 - Nothing reads the descriptor's queue pair and gather fields since the gather cursor opens at the first enqueue, so `u_vlq.u_desc_mem1`, which holds their top three bits, stores data that no unit reads. It is kept, with `keep` in the RTL and in synthesis, so that the block keeps its 18 macros and floorplan.
 - Setup in release 1.2 rests on 40 LVT swaps of the threshold-voltage ECO: the routed block read -28.7 ps at SS before them (`runs/29_release.rst`).
-- Coverage misses two branches: `txe_regs.sv` line 209 and `txe_sched.sv` line 235 (*TXE design specification*, section Coverage).
+- Coverage misses two branches: `txe_regs.sv` line 209 and `txe_sched.sv` line 235 in run 29 (line 247 in the head's RTL) (*TXE design specification*, section Coverage).
 - One mutant survives the sign-off draw, `txe_vlq.sv:202`; `make formal` proves it equivalent at module level under two stated neighbour rules.
 - The floorplan check's macro orientation test judges each macro by the mean position, at global placement, of the logic on its data and address nets. In run 26, whose placement run 29 reuses, the closest macro, `u_qpc_mem1`, passes by 11.2 um, so a change of the netlist can turn the verdict.
 - Two reset behaviours of the APB slave are stated in the interface rather than fixed: the APB outputs are held low only from the fourth `pclk` edge of an APB reset, and a `MEM_COMMAND` write in progress when `rst_n` falls can take effect and still complete with `pslverr`.
