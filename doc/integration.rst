@@ -10,7 +10,7 @@ At the release commits that follow 1.1, ``make signoff`` builds release 1.2's bl
 Release 1.2
 -----------
 
-Release 1.2 is a new layout of mended RTL (run 29, ``runs/29_release.rst``). It is not signed off, because two rate targets miss with ``SLOTS`` at 4 (zero-byte messages, and 256-byte messages at host DMA latencies of 8, 30 and 60, listed in ``signoff/pending``). The sign-off command's verdict on its layout is SIGNOFF PASS. ``make signoff`` writes its views into ``build/txe/handoff`` under the names below, from the same scripts, each timing view in a session of its own corner. Its outline, pins, pin order, supply pins and floorplan are release 1.1's, so those figures below hold for it. Its netlist and layout are new, and the figures that they move are:
+Release 1.2 is a new layout of mended RTL (run 29, ``runs/29_release.rst``). It is not signed off, because two rate targets miss with ``SLOTS`` at 4 (zero-byte messages, and 256-byte messages at host DMA latencies of 8, 30 and 60, both listed in ``signoff/pending`` at run 29's commit). The sign-off command's verdict on its layout is SIGNOFF PASS. The RTL at the head of main has moved on with the header contexts of *TXE design specification*, section Header contexts, which change no port, and no layout of it has been completed, so the figures below are run 29's. ``make signoff`` writes its views into ``build/txe/handoff`` under the names below, from the same scripts, each timing view in a session of its own corner. Its outline, pins, pin order, supply pins and floorplan are release 1.1's, so those figures below hold for it. Its netlist and layout are new, and the figures that they move are:
 
 .. list-table::
    :header-rows: 1
