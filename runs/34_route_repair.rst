@@ -46,4 +46,4 @@ The next endpoints are within 15 ps. Release 1.2's threshold-voltage ECO recover
 
 A second trial from the same placement inputs, run 35, kept global placement to 60% density in the south-west corner of the core (x 2 to 24 um, y 2 to 44 um), where every global-route overflow of the repair trials lay. It gave -42.4 ps at the clock tree and -98.8 ps (TNS -5,498.5 ps) at global route, worse than run 34, and still needed the router's extra rounds to remove overflow, so it was stopped and not kept.
 
-Detailed routing of run 34 was started after the repair. Its result, and sign-off, are not part of this record.
+Detailed routing of run 34 started after the repair on 12 threads. Its first pass left 81,491 violations and its second 24,648, against 39,985 and 6,966 in run 29, at about 50 and 30 minutes a pass. The run had not ended when this record was written, so its result, the threshold-voltage ECO, sign-off and the own checks are not part of it.
