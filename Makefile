@@ -21,7 +21,7 @@ FLOW_SDC := flow/txe.sdc constraints/txe_func.sdc
 export OUT REPORTS RTL_FILES CLOCK_PERIOD THREADS
 export SYNTH_ABC_SCRIPT SYNTH_NOABC
 export CORE_UTILIZATION CORE_ASPECT DIE_SIZE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY
-export SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_PIN_LAYER ROUTE_ITERATIONS
+export SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_PIN_LAYER ROUTE_ADJUSTMENTS ROUTE_ITERATIONS
 
 .PHONY: tech synth floorplan global_place place ci-flow
 
@@ -92,13 +92,13 @@ cts: scan
 
 global_route: cts
 	@$(STAGE) global_route --log $(LOGS)/5_1_global_route.log --in $(TECH) flow/util.tcl $(FLOW_SDC) \
-	  flow/global_route.tcl $(OUT)/4_cts.odb --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS)" \
+	  flow/global_route.tcl $(OUT)/4_cts.odb --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS)" \
 	  --out $(OUT)/5_1_grt_route.odb $(REPORTS)/5_1_congestion.csv -- $(OPENROAD_GUI) flow/global_route.tcl
 	@$(STAGE) congestion_picture --log $(LOGS)/5_1_picture.log --in flow/picture.py $(OUT)/5_1_grt_route.odb \
 	  $(REPORTS)/5_1_congestion.csv --out $(REPORTS)/5_1_congestion.png -- $(OPENROAD_PY) flow/picture.py \
 	  $(OUT)/5_1_grt_route.odb $(REPORTS)/5_1_congestion.png --congestion $(REPORTS)/5_1_congestion.csv
 	@$(STAGE) global_route_repair --log $(LOGS)/5_1_global_route_repair.log --in $(TECH) flow/util.tcl $(FLOW_SDC) \
-	  flow/global_route_repair.tcl $(OUT)/5_1_grt_route.odb --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS)" \
+	  flow/global_route_repair.tcl $(OUT)/5_1_grt_route.odb --key "$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS)" \
 	  --out $(OUT)/5_1_grt.odb -- $(OPENROAD) flow/global_route_repair.tcl
 
 route: global_route

@@ -27,6 +27,9 @@ SIGNAL_LAYERS := M2-M7
 CLOCK_LAYERS := M4-M7
 SUPPLY_PIN_LAYER := M9
 
+# Global-route capacity kept back on each layer, more on the crowded lower layers (runs 34 and 36)
+ROUTE_ADJUSTMENTS := M2 0.50 M3 0.40 M4 0.35 M5 0.15 M6 0.15 M7 0.15
+
 # Detailed routing on 12 threads, to the router's own end of 64 passes or no violation
 ROUTE_THREADS := 12
 ROUTE_ITERATIONS := 64

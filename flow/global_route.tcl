@@ -6,10 +6,14 @@ set reports $::env(REPORTS)
 set ::clock_tree_built 1
 read_constraints flow/txe.sdc
 
-# Route signals on M2 to M7 and clocks on M4 to M7, with a quarter of each layer kept for the detailed router.
-# Any overflow left after the congestion rounds stops the flow here.
+# Route signals on M2 to M7 and clocks on M4 to M7. M2 to M4 carry the cell pins, and with a quarter of each
+# layer kept back run 34's detailed routing left 24,648 violations on them after two passes while M5 to M7
+# were 20%, 38% and 2% used, so the lower layers keep back more. Any overflow left after the congestion
+# rounds stops the flow here.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 

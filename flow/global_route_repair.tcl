@@ -11,7 +11,9 @@ set reports $::env(REPORTS)
 set ::clock_tree_built 1
 read_constraints flow/txe.sdc
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Repair slew and capacitance on the routed wire lengths, then setup, then hold with the delay cells freed as
 # in the clock tree stage, and route the changed nets again. In run 12 the extracted block was 30 ps slower
