@@ -330,6 +330,24 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      -
      - 28,958 um\ :sup:`2` at the tree (62%)
      - ``34_route_repair.rst``
+   * - 36
+     - ``make signoff`` from a fresh clone of ``eb573ff`` on a copy of run 34's build, stages up to global-route repair up to date; stopped in the seventh pass of detailed routing at 4,038 violations, after 3 h 35 min
+     - -65.2 after global-route repair
+     - -201.6 after global-route repair
+     - +18.2 after global-route repair
+     - 0 global-route overflows
+     - 4,038 router markers after seven passes
+     - 29,705 um\ :sup:`2` after global-route repair (64%)
+     - ``36_route_layers.rst``
+   * - 37
+     - ``make signoff`` from a fresh clone of ``10bcfaf`` (more of M2 to M4 kept back in global routing) on a copy of run 34's build, stages up to the clock tree up to date; in the incremental route of global-route repair when this table was written
+     - -47.8 at global route
+     - -2,418.4 at global route
+     - -15.0 at global route
+     - 0 global-route overflows
+     -
+     -
+     - ``36_route_layers.rst``
    * - 9, ECO
      - ECO stage on run 9's routed database through global routing, detailed routing stopped at 12 GB
      - +5.1, changed nets estimated
