@@ -307,7 +307,7 @@ Repair then fixes slew and capacitance (20% margin), setup at the slow corner wi
 Routing
 -------
 
-Global routing runs on M2 to M7 for signals and M4 to M7 for the clock, with at most 30 rounds to remove overflow (``5_1_grt_route.odb``). It keeps back half of M2, 40% of M3, 35% of M4 and 15% of M5 to M7 (``ROUTE_ADJUSTMENTS``), because the cell pins crowd M2 to M4. With a quarter of every layer kept back, the detailed router left about 4,000 violations on those layers after seven passes on the block with header contexts (run 36), while global routing had used M7 for 2.5% of its capacity. Any overflow left stops the flow there, because the router runs without ``-allow_congestion``. The stage runs in an OpenROAD session with the GUI loaded offscreen (``QT_QPA_PLATFORM=offscreen``), because only such a session can write the router's congestion map (``reports/5_1_congestion.csv``), which ``flow/picture.py`` draws over the placement (``reports/5_1_congestion.png``). A second stage works on the global-route parasitics. It repairs slew and capacitance (20% margin), which catches the nets whose routed length is longer than the placement estimate that passed them, then setup with a 40 ps margin and hold with a 22 ps margin, which is 16 ps wider at the SRAMs, and routes the changed nets again, again without overflow. It then repeats the setup and hold repair once on the legalized placement and its new routes, because legalizing the first round's hold buffers moves their neighbours, and routes the changed nets once more (``5_1_grt.odb``). On a trial build the first round alone left setup at -5.3 ps and hold at 8.2 ps on the new routes, where the second round left +13.0 ps and +17.9 ps (both rounds at 18 ps of hold). The setup margin is wider than in the clock tree stage, because the slack after extraction can still fall tens of picoseconds below that of the repaired global route. The hold margin covers the loss of hold from the global route to the routed block, which was up to 13.9 ps at FF in run 15 and 24 ps on the write data of ``u_qpc_mem0`` in run 23, and leaves a few picoseconds for the threshold-voltage ECO. The SRAMs get their wider margin from a hold uncertainty of 26 ps at their clock pins, in place of the clock's 10 ps, during the repair alone. A 34 ps margin everywhere would have repaired 12,415 endpoints of run 24's global route, against 5,369 at 22 ps. The routed clock branches come out faster than their global-route estimate, by 14 to 32 ps, and not by the same amount on each branch, so the skew between two registers moves. The block must keep 6 ps of hold at FF, because flat timing at the top reads hold up to 6 ps worse than the block alone. Filler and decap cells fill every row before detailed routing, so that the router sees their metal. Detailed routing uses the same layers on 12 threads and runs until no violation is left or the router's 64 passes end. The technology LEF of ASAP7 has no antenna rules, so no diodes are inserted.
+Global routing runs on M2 to M7 for signals and M4 to M7 for the clock, with at most 30 rounds to remove overflow (``5_1_grt_route.odb``). It keeps back half of M2, 40% of M3, 35% of M4 and 15% of M5 to M7 (``ROUTE_ADJUSTMENTS``), because the cell pins crowd M2 to M4. With a quarter of every layer kept back, the detailed router left about 4,000 violations on those layers after seven passes on the block with header contexts (run 36), while global routing had used M7 for 2.5% of its capacity. These settings have been carried only through global routing (run 37). Any overflow left stops the flow there, because the router runs without ``-allow_congestion``. The stage runs in an OpenROAD session with the GUI loaded offscreen (``QT_QPA_PLATFORM=offscreen``), because only such a session can write the router's congestion map (``reports/5_1_congestion.csv``), which ``flow/picture.py`` draws over the placement (``reports/5_1_congestion.png``). A second stage works on the global-route parasitics. It repairs slew and capacitance (20% margin), which catches the nets whose routed length is longer than the placement estimate that passed them, then setup with a 40 ps margin and hold with a 22 ps margin, which is 16 ps wider at the SRAMs, and routes the changed nets again, again without overflow. It then repeats the setup and hold repair once on the legalized placement and its new routes, because legalizing the first round's hold buffers moves their neighbours, and routes the changed nets once more (``5_1_grt.odb``). On a trial build the first round alone left setup at -5.3 ps and hold at 8.2 ps on the new routes, where the second round left +13.0 ps and +17.9 ps (both rounds at 18 ps of hold). The setup margin is wider than in the clock tree stage, because the slack after extraction can still fall tens of picoseconds below that of the repaired global route. The hold margin covers the loss of hold from the global route to the routed block, which was up to 13.9 ps at FF in run 15 and 24 ps on the write data of ``u_qpc_mem0`` in run 23, and leaves a few picoseconds for the threshold-voltage ECO. The SRAMs get their wider margin from a hold uncertainty of 26 ps at their clock pins, in place of the clock's 10 ps, during the repair alone. A 34 ps margin everywhere would have repaired 12,415 endpoints of run 24's global route, against 5,369 at 22 ps. The routed clock branches come out faster than their global-route estimate, by 14 to 32 ps, and not by the same amount on each branch, so the skew between two registers moves. The block must keep 6 ps of hold at FF, because flat timing at the top reads hold up to 6 ps worse than the block alone. Filler and decap cells fill every row before detailed routing, so that the router sees their metal. Detailed routing uses the same layers on 12 threads and runs until no violation is left or the router's 64 passes end. The technology LEF of ASAP7 has no antenna rules, so no diodes are inserted.
 
 Threshold-voltage ECO
 ---------------------

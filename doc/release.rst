@@ -25,7 +25,7 @@ Changes
 What was run
 ------------
 
-- Runs 30 to 37 (``runs/30_header_contexts.rst``, ``runs/31_legalization.rst``, ``runs/34_route_repair.rst``, ``runs/36_route_layers.rst``): layouts of the RTL with header contexts. Run 34 came through global-route repair with -65.2 ps of setup at SS, and its detailed routing, continued as run 36, still had 4,038 violations after seven passes when it was stopped. Run 37 keeps back more of M2 to M4 in global routing and had not passed global-route repair when these notes were written (Open items).
+- Runs 30 to 37 (``runs/30_header_contexts.rst``, ``runs/31_legalization.rst``, ``runs/34_route_repair.rst``, ``runs/36_route_layers.rst``): layouts of the RTL with header contexts. Run 34 came through global-route repair with -65.2 ps of setup at SS, and its detailed routing, continued as run 36, still had 4,038 violations after seven passes when it was stopped. Run 37 keeps back more of M2 to M4 in global routing and was stopped in the incremental route of global-route repair (Open items).
 - Run 29 (``runs/29_release.rst``): one ``make signoff`` from a fresh clone of ``0ccb8f9``, with run 26's build folder copied in. The stages up to the scan netlist were up to date, and the clock tree and every later stage ran again. Global route had no overflow, detailed routing ended with 0 violations, and the threshold-voltage ECO left setup at +5.1 ps at SS and hold at +13.7 ps at FF after 40 swaps. Sign-off gave SIGNOFF PASS (``runs/29_signoff_report.txt``), and its ``clocks`` check passes with the worst flop clock pin at 42.7 ps at TT.
 - Runs 27 and 28 (``runs/27_record_queue.rst``, ``runs/28_record_enables.rst``) laid out the RTL with a queue of 16 header records in the header builder, which mends the 256-byte rate at long DMA latency. Behind clock gates, hold repair at the clock tree inserted 9,236 buffers and broke setup. On load enables, the netlist filled the floorplan to 61.3% and legalization failed in the clock-tree stage. Both were stopped, and the queue is not in the release.
 - Run 26 (``runs/26_release.rst``): the first layout of this RTL, without the clock-pin check. Its sign-off gave SIGNOFF OPEN, with ``clocks`` failing on one flop's clock pin at 127.3 ps of slew at TT.

@@ -65,7 +65,14 @@ The setup miss after global-route repair runs from the arbiter's credit register
                         1176.0 1176.0   clock clk (rise edge)
                          503.4 1679.4   clock network delay (propagated)
 
-The threshold-voltage ECO can swap only the five RVT gates, which carry 185 ps of the path, and the two registers. The launch register is clocked 99.4 ps after the capture register.
+The threshold-voltage ECO can swap only the five RVT gates, which carry 185 ps of the path, and the two registers. The launch register is clocked 99.4 ps after the capture register. On the same estimate the paths that start at the four grant registers keep +83.7 to +183.5 ps of setup at SS, and hold at their inputs is +27.2 to +34.4 ps at FF:
+
+.. code-block:: text
+
+   u_arb.available[1][7]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1659.8 1574.1   83.7 (MET)    from grant_vl[1]
+   grant_vl[2]$_SDFFE_PP0P_/SI (SDFHx2_ASAP7_75t_R)  333.4  360.6   27.2 (MET)
+
+A later clock at the grant registers would therefore give their setup paths time that the paths after them can spare, with hold repair at their inputs. No run has tried it.
 
 Run 37
 ------
@@ -96,4 +103,4 @@ Run 37 keeps back more of the lower layers in global routing and its repair: hal
 
 M2 lost a quarter of its global-route demand and M3 a sixth, which moved to M5 and M6, for 1.7% more wire. Global routing took 1.9 minutes. The worst setup endpoints before repair are the PSN registers of slot 3 (-47.8 ps) and the arbiter's grant register (-40.8 ps).
 
-The repair's first round then fixed setup to -21.5 ps on the global-route estimate and inserted 64 hold buffers, and legalization moved cells by 0.7 um on average (10% more wire length by its estimate). The incremental route of the moved cells' nets that follows ran on one thread for more than 40 minutes, as in run 30, where run 34's whole repair stage had taken 32.4 minutes. The run had not passed this step when this record was written, so detailed routing with the new settings is not judged here.
+The repair's first round then fixed setup to -21.5 ps on the global-route estimate and inserted 64 hold buffers, and legalization moved cells by 0.7 um on average (10% more wire length by its estimate). The incremental route of the moved cells' nets that follows ran on one thread in the router's overflow rounds (``FastRouteCore::routeMonotonicAll`` under ``GlobalRouter::endIncremental``) from 14:38 until the run was stopped at 15:58, as in run 30, where run 34's whole repair stage had taken 32.4 minutes. Detailed routing with the new settings is therefore not judged, and the settings stay in the flow unproven beyond global routing.

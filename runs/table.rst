@@ -340,7 +340,7 @@ Every run used the full RTL. Up to run 8, slack is at the slow corner on placeme
      - 29,705 um\ :sup:`2` after global-route repair (64%)
      - ``36_route_layers.rst``
    * - 37
-     - ``make signoff`` from a fresh clone of ``10bcfaf`` (more of M2 to M4 kept back in global routing) on a copy of run 34's build, stages up to the clock tree up to date; in the incremental route of global-route repair when this table was written
+     - ``make signoff`` from a fresh clone of ``10bcfaf`` (more of M2 to M4 kept back in global routing) on a copy of run 34's build, stages up to the clock tree up to date; stopped after 80 minutes in the incremental route of global-route repair's first round
      - -47.8 at global route
      - -2,418.4 at global route
      - -15.0 at global route

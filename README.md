@@ -6,7 +6,7 @@ The TXE block is the InfiniBand send engine of an NDR host channel adapter, for 
 
 **Release 1.2 is not signed off, because two of its rate targets miss with `SLOTS` at 4:** zero-byte messages leave one every 4.03 cycles against 2, and 256-byte messages one every 6.50, 12.00 and 19.50 cycles against 5 at host DMA latencies of 8, 30 and 60 (Open items). At run 29's commit both misses stand in `signoff/pending`, and `make signoff` does not run them, so its exit status does not cover them. The sign-off command's verdict on the layout of run 29 (`runs/29_release.rst`) is SIGNOFF PASS, with 27 checks passed and none open (`runs/29_signoff_report.txt`). Run 29 was one `make signoff` from a fresh clone of commit `0ccb8f9` with run 26's stage databases copied in, so the stages up to the scan netlist were taken as up to date rather than rebuilt. It routed with 0 violations and closed timing after 40 threshold-voltage swaps: setup +5.1 ps at SS and hold +13.7 ps at FF. The worst flop clock pin reads 42.7 ps at TT against 60 ps.
 
-**The RTL at the head of main is ahead of that layout, and its own layout is not complete.** It keeps each message's header fields in one of 16 header contexts that the slots share and releases a slot at its last read, so 256-byte messages keep one every 5.00 cycles at DMA latencies of 8, 30 and 60 in sign-off's bench (`latency_rate`, `credit_stall`). Its netlist fills the fixed core to 57.4% at the floorplan, against 53 +/- 1.5% (`signoff/pending`). Of its layouts (runs 30 to 37, `runs/30_header_contexts.rst`, `runs/31_legalization.rst`, `runs/34_route_repair.rst`, `runs/36_route_layers.rst`), runs 34 and 36 came furthest. They passed global-route repair with setup at -65.2 ps at SS on the arbiter's grant register, whose path is already mostly LVT, and detailed routing still left 4,038 violations on M2 to M4 after seven passes and 3 h 35 min, when run 36 was stopped. Run 37 keeps back more of M2 to M4 in global routing, which moved a quarter of M2's demand to M5 and M6 without overflow, but it has not yet passed global-route repair. Every figure of the table below is therefore run 29's, on the RTL of `0ccb8f9`, unless it says otherwise.
+**The RTL at the head of main is ahead of that layout, and its own layout is not complete.** It keeps each message's header fields in one of 16 header contexts that the slots share and releases a slot at its last read, so 256-byte messages keep one every 5.00 cycles at DMA latencies of 8, 30 and 60 in sign-off's bench (`latency_rate`, `credit_stall`). Its netlist fills the fixed core to 57.4% at the floorplan, against 53 +/- 1.5% (`signoff/pending`). Of its layouts (runs 30 to 37, `runs/30_header_contexts.rst`, `runs/31_legalization.rst`, `runs/34_route_repair.rst`, `runs/36_route_layers.rst`), runs 34 and 36 came furthest. They passed global-route repair with setup at -65.2 ps at SS on the arbiter's grant register, whose path is already mostly LVT, and detailed routing still left 4,038 violations on M2 to M4 after seven passes and 3 h 35 min, when run 36 was stopped. Run 37 keeps back more of M2 to M4 in global routing, which moved a quarter of M2's demand to M5 and M6 without overflow, but it was stopped after 80 minutes in the incremental route of global-route repair. Every figure of the table below is therefore run 29's, on the RTL of `0ccb8f9`, unless it says otherwise.
 
 **Releases 1.1 and 1.0.1 stay signed off** and buildable from their tags. Release 1.1 (tag `release-1.1`, commit `2f83687`) is functional ECO 1 on release 1.0.1's database, signed off with `--release` in run 20 and rebuilt by one clean `make signoff` in run 22. Release 1.0.1 (tag `release-1.0.1`, commit `6cc37ca`) is run 18. At those tags `make signoff` builds them as they were released, and release 1.1's figures below are the hand-over's.
 
@@ -96,7 +96,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 ## Open items
 
 - With `SLOTS` at 4, zero-byte messages miss the full rate: they leave one every 4.03 cycles against 2 (`make empty-messages`, `signoff/pending`). A message without payload holds its slot 11 cycles from its send to its completion, and the three data credits would need 5 (*TXE design specification*, section Slot hold time). Three attempts were made. The third, which arbitrates a descriptor in its write cycle and passes a granted head from a flop copy (commit `7280fe5`, 8 cycles and 3.01 cycles a message), is not in the RTL, because both mixed arbitration runs failed on it. Their trace showed the engine keeping its rule, with the testbench's arbitration model counting a VL15 packet as waiting before its descriptor was written, so that model is looser than the specification. With `SLOTS` at 16 a scratch build sent zero-byte messages at the full rate.
-- The layout of the head's RTL is not complete. Release 1.2's layout (run 29) sends 256-byte messages one every 6.50, 12.00 and 19.50 cycles at DMA latencies of 8, 30 and 60, because each release there waits for the payload of the message before it. The head's header contexts (3,696 flops, 82,738 synthesized cells against 75,851) give 5.00 cycles at each latency in the bench, but fill the fixed core to 57.4% at the floorplan (`signoff/pending`, `floorplan_utilization`). In run 31 the south-west corner could not be legalized with the routing padding after hold repair (mended by a fallback that drops the padding in crowded bins), and run 34 left -65.2 ps of setup on the arbiter's grant register after global-route repair (`runs/31_legalization.rst`, `runs/34_route_repair.rst`). That path runs through 26 gates, 21 of them already LVT, and its capture register is clocked 99.4 ps before its launch register, so the threshold-voltage ECO alone is not expected to close it. Detailed routing from run 34's database (run 36) fell only to 4,038 violations in seven passes, against 0 after 20 passes in run 29, and was stopped. The global-route layer settings of run 37 (`ROUTE_ADJUSTMENTS`) have not yet been carried through detailed routing (`runs/36_route_layers.rst`). Run 33's clock-pin check failure is fixed. This is the second attempt at the rate; the first, a queue of header records, did not close either (runs 27 and 28).
+- The layout of the head's RTL is not complete. Release 1.2's layout (run 29) sends 256-byte messages one every 6.50, 12.00 and 19.50 cycles at DMA latencies of 8, 30 and 60, because each release there waits for the payload of the message before it. The head's header contexts (3,696 flops, 82,738 synthesized cells against 75,851) give 5.00 cycles at each latency in the bench, but fill the fixed core to 57.4% at the floorplan (`signoff/pending`, `floorplan_utilization`). In run 31 the south-west corner could not be legalized with the routing padding after hold repair (mended by a fallback that drops the padding in crowded bins), and run 34 left -65.2 ps of setup on the arbiter's grant register after global-route repair (`runs/31_legalization.rst`, `runs/34_route_repair.rst`). That path runs through 26 gates, 21 of them already LVT, and its capture register is clocked 99.4 ps before its launch register, so the threshold-voltage ECO alone is not expected to close it. Detailed routing from run 34's database (run 36) fell only to 4,038 violations in seven passes, against 0 after 20 passes in run 29, and was stopped. The global-route layer settings of run 37 (`ROUTE_ADJUSTMENTS`) have not been carried through global-route repair or detailed routing (`runs/36_route_layers.rst`). Run 33's clock-pin check failure is fixed. This is the second attempt at the rate; the first, a queue of header records, did not close either (runs 27 and 28).
 - The testbench assumes `SLOTS` at 4 in its slot-credit checks: at 8 and 16, `credits_slots` fails on release 1.2's RTL as on the head's, so other values of `SLOTS` are covered only by the rate runs in scratch builds.
 - Six counterexamples of the order model with header contexts have no directed bench run (*TXE design specification*, section Model checking); the random `mixed` runs may reach them, but nothing checks that they do.
 - The sign-off `drc` check runs the deck on a draw of 103 of the die's 512 windows of 10 um, so the deck has not been run over the whole die of run 29. On run 26's GDS four draws ran, each with 0 deck violations, which covers at most 412 windows.
