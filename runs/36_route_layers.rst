@@ -55,7 +55,7 @@ Run 34's global route had left those layers 42.5%, 45.2% and 39.5% used, with a 
 The grant path
 --------------
 
-The setup miss after global-route repair runs from the arbiter's credit registers to its grant register, through 26 gates, 21 of them already LVT (``5_1_grt.odb`` on placement parasitics):
+The setup miss after global-route repair runs from the arbiter's credit registers to its grant register, through 26 gates, 21 of them already LVT. On placement parasitics, which read it at -21.2 ps against -65.2 ps on the global route, ``5_1_grt.odb`` gives:
 
 .. code-block:: text
 
@@ -103,4 +103,4 @@ Run 37 keeps back more of the lower layers in global routing and its repair: hal
 
 M2 lost a quarter of its global-route demand and M3 a sixth, which moved to M5 and M6, for 1.7% more wire. Global routing took 1.9 minutes. The worst setup endpoints before repair are the PSN registers of slot 3 (-47.8 ps) and the arbiter's grant register (-40.8 ps).
 
-The repair's first round then fixed setup to -21.5 ps on the global-route estimate and inserted 64 hold buffers, and legalization moved cells by 0.7 um on average (10% more wire length by its estimate). The incremental route of the moved cells' nets that follows ran on one thread in the router's overflow rounds (``FastRouteCore::routeMonotonicAll`` under ``GlobalRouter::endIncremental``) from 14:38 until the run was stopped at 15:58, as in run 30, where run 34's whole repair stage had taken 32.4 minutes. Detailed routing with the new settings is therefore not judged, and the settings stay in the flow unproven beyond global routing.
+In the repair's first round, setup repair ended with ``RSZ-0062`` (unable to repair all setup violations), hold repair inserted 64 buffers and ended with ``RSZ-0064`` (not all hold checks within the margin), and legalization moved cells by 0.7 um on average (10% more wire length by its estimate). The incremental route of the moved cells' nets that follows ran on one thread in the router's overflow rounds (``FastRouteCore::routeMonotonicAll`` under ``GlobalRouter::endIncremental``) from 14:38 until the run was stopped at 15:58, as in run 30, where run 34's whole repair stage had taken 32.4 minutes. Detailed routing with the new settings is therefore not judged, and the settings stay in the flow unproven beyond global routing.
